@@ -1,0 +1,730 @@
+=====================================
+Dickcissel-ESCH Interface Description
+=====================================
+
+Dickcissel-ESCH (`esch_top`) selects, in every core cycle, the consumer that
+receives the event at the head of its ingress FIFO. This document specifies
+what is seen at the ports and registers of `esch_top` and at the ports of the
+hardened partition `esch_part`, fully enough to verify the block from them.
+All numbers are given for the planned size of 256 consumers per partition
+(`CONSUMERS` = 256, 1,024 consumers in all).
+
+1 Clocks and Resets
+===================
+
+The three clocks are mutually asynchronous. Each reset is an asynchronous,
+active-low input that is synchronized by two flip-flops in its own domain, so
+a reset is seen by the logic two to three cycles of its clock after the port
+changes, in both directions.
+
+.. list-table:: Clocks and resets
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Reset
+     - Domain contents
+   * - `clk_core`
+     - 1.25 ns
+     - 10 ns
+     - `rst_core_n`
+     - partitions, FIFO, pick, pools, grant, completion router, core side of the registers
+   * - `clk_fabric`
+     - 1.00 ns
+     - 10 ns
+     - `rst_fabric_n`
+     - packet bus pipeline
+   * - `clk_apb`
+     - 5.00 ns
+     - 10 ns
+     - `rst_apb_n`
+     - APB slave and its registers
+
+1.1 Reset of One Domain Alone
+-----------------------------
+
+The following table lists what each reset does when it is asserted while the
+other two domains keep running.
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+
+   * - Reset
+     - Ports while in reset
+     - State after reset
+   * - `rst_core_n`
+     - `ev_ready`, `cpl_ready` and `gnt_valid` are 0. APB accesses to
+       core-domain registers complete with `apb_pslverr` = 1 and
+       `apb_prdata` = 0.
+     - FIFO empty, grant buffer empty, return queues empty, no sweep running,
+       every eligible bit, headroom class and pending bit 0, every pool open
+       flag 0 (closed), counters 0. Consumer words and pool balances are held
+       in SRAM and are not cleared; software must write every consumer word
+       and pool half that it uses before it sets an eligible bit.
+   * - `rst_fabric_n`
+     - `bus_out` is all zeros from the third fabric cycle after the port falls
+       until the first word after reset leaves.
+     - Both bus stages cleared.
+   * - `rst_apb_n`
+     - `apb_pready` is 0 and `apb_pslverr` 0.
+     - APB registers cleared. An indirect access that was in flight in the
+       core domain completes there and its result is discarded.
+
+The first transfer in the first cycle after a reset ends is handled as any
+other. `ev_ready` and `cpl_ready` rise at the earliest in the second core cycle
+after the synchronized reset is released. The first APB access after
+`rst_apb_n` rises is served normally, and the first bus word after
+`rst_fabric_n` rises leaves with the normal latency.
+
+2 Top-Level Ports
+=================
+
+Every functional input and output is registered next to its port. The budget
+is the share of the cycle that is outside the block, counted from the mean
+clock arrival at the port registers, and applies to inputs and outputs alike.
+
+.. list-table:: Ports of `esch_top`
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Description
+   * - `clk_core`, `clk_fabric`, `clk_apb`
+     - in
+     - 1
+     - --
+     - --
+     - clocks
+   * - `rst_core_n`, `rst_fabric_n`, `rst_apb_n`
+     - in
+     - 1
+     - async
+     - --
+     - resets, active low
+   * - `ev_valid`, `ev_ready`
+     - in, out
+     - 1
+     - `clk_core`
+     - 560 ps
+     - ingress event handshake
+   * - `ev_data`
+     - in
+     - 128
+     - `clk_core`
+     - 560 ps
+     - event; bits [11:0] are its cost, unsigned
+   * - `cpl_valid`, `cpl_ready`
+     - in, out
+     - 1
+     - `clk_core`
+     - 625 ps
+     - completion handshake
+   * - `cpl_consumer`
+     - in
+     - 10
+     - `clk_core`
+     - 625 ps
+     - consumer that completed
+   * - `cpl_credits`
+     - in
+     - 16
+     - `clk_core`
+     - 625 ps
+     - credits returned, unsigned
+   * - `gnt_valid`, `gnt_ready`
+     - out, in
+     - 1
+     - `clk_core`
+     - 680 ps
+     - grant handshake
+   * - `gnt_event`
+     - out
+     - 128
+     - `clk_core`
+     - 680 ps
+     - the granted event, unchanged
+   * - `gnt_consumer`
+     - out
+     - 10
+     - `clk_core`
+     - 680 ps
+     - consumer that receives the event
+   * - `bus_in`
+     - in
+     - 576
+     - `clk_fabric`
+     - 400 ps
+     - packet bus from the north: data [511:0], sideband [575:512]
+   * - `bus_out`
+     - out
+     - 576
+     - `clk_fabric`
+     - 400 ps
+     - packet bus to the south
+   * - `apb_psel`, `apb_penable`, `apb_pwrite`
+     - in
+     - 1
+     - `clk_apb`
+     - 2.5 ns
+     - APB3 control
+   * - `apb_paddr`
+     - in
+     - 16
+     - `clk_apb`
+     - 2.5 ns
+     - byte address
+   * - `apb_pwdata`, `apb_prdata`
+     - in, out
+     - 32
+     - `clk_apb`
+     - 2.5 ns
+     - APB3 data
+   * - `apb_pready`, `apb_pslverr`
+     - out
+     - 1
+     - `clk_apb`
+     - 2.5 ns
+     - APB3 response
+   * - `scan_en`, `test_mode`
+     - in
+     - 1
+     - --
+     - --
+     - scan shift enable, test mode (memory bypass); 0 in functional use
+   * - `scan_in`, `scan_out`
+     - in, out
+     - 24
+     - per chain
+     - --
+     - scan chains (section 7); `scan_out` is 0 in the RTL
+
+A consumer number is `{partition, index}`: bits [9:8] select `u_part0` to
+`u_part3` and bits [7:0] are the index inside the partition. The tenant group
+of a consumer is its core, bits [9:4], so a group holds 16 consecutive
+consumers and there are 64 groups.
+
+2.1 Handshakes
+--------------
+
+A transfer takes place at a rising clock edge at which both valid and ready
+are 1. A valid, once raised, is held with its data until the transfer. A ready
+can rise and fall at any time.
+
+2.2 Events, Grants and Completions
+----------------------------------
+
+Accepted events enter the ingress FIFO (512 entries). Events are granted in
+the order in which they were accepted, each exactly once, with `gnt_event`
+equal to `ev_data`. An event accepted at edge n can be granted at edge n + 4
+at the earliest.
+
+A consumer is a candidate when all of the following hold:
+
+- its eligible bit is 1,
+- its headroom class is above 0,
+- it has no debit in flight (it is not pending),
+- its tenant group is open.
+
+The grant pairs the FIFO head with the best candidate of the whole block: the
+highest headroom class wins, and ties are broken by a rotating priority that
+changes with every grant. Every granted consumer had class above 0 when it was
+picked. A grant debits the event's cost from the consumer's deficit and
+credits, and from one half of its group's pool.
+
+Each accepted completion adds `cpl_credits` to the consumer's credits and to
+one half of its group's pool. Completions need not match grants.
+
+Throughput is one grant and one completion per core cycle, sustained, as long
+as the following hold:
+
+- the FIFO is not empty and `gnt_ready` and `cpl_valid` are 1,
+- at least seven candidates exist in the block, spread over at least two
+  banks of a partition, or over two partitions,
+- no sweep is running and no configuration access has waited 16 cycles.
+
+A consumer is offered again at the earliest seven cycles after it was picked,
+so a consumer granted at edge n is never granted again before edge n + 7.
+Traffic confined to consumers of one bank (the same `index` mod 4 in one
+partition) runs at half the grant rate, because every return to that bank must
+wait for a cycle without a debit. A return waits in its partition for at most
+8 cycles.
+
+3 Consumer State
+================
+
+Every consumer has a 64-bit word in its partition's banks and a few flags in
+flip-flops.
+
+.. list-table:: Consumer word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Type
+     - Description
+   * - [23:0]
+     - deficit
+     - signed 24-bit
+     - work the consumer may still receive in this round
+   * - [39:24]
+     - credits
+     - signed 16-bit
+     - work the consumer may still accept, returned by completions
+   * - [47:40]
+     - weight
+     - unsigned 8-bit
+     - share of the consumer
+   * - [63:48]
+     - quantum
+     - unsigned 16-bit
+     - deficit added per sweep and unit of weight
+
+.. list-table:: Consumer flags
+   :header-rows: 1
+
+   * - Flag
+     - Written by
+     - Description
+   * - eligible
+     - software
+     - the consumer takes events
+   * - class
+     - hardware
+     - headroom class, 0 to 15
+   * - pending
+     - hardware
+     - a debit is in flight
+   * - credits-positive
+     - hardware
+     - credits above 0
+
+3.1 Headroom Class
+------------------
+
+Let m be the smaller of the deficit and the credits (both signed). The class is
+0 when m is 0 or negative. Otherwise it is the bit length of m, the position of
+its highest 1 bit counted from 1, which is 1 to 15 because m is at most
+32,767. The class is recomputed from the word whenever the word is written.
+
+3.2 Updates
+-----------
+
+All arithmetic saturates at the limits of the field.
+
+.. list-table:: Updates of a consumer word
+   :header-rows: 1
+
+   * - Event
+     - Deficit
+     - Credits
+   * - debit of cost c (0 to 4,095)
+     - deficit - c, at least -8,388,608
+     - credits - c, at least -32,768
+   * - return of r (0 to 65,535)
+     - unchanged
+     - credits + r, at most 32,767
+   * - sweep
+     - the larger of the deficit and min(deficit + weight x quantum, cap)
+     - unchanged
+   * - configuration write
+     - the written field, where selected
+     - the written field, where selected
+
+The sweep cap is twice weight x quantum, and at most 8,388,607. A consumer
+whose deficit is already above the cap keeps it. Credits are signed, so a
+grant may take them below zero; the consumer then has class 0 until
+completions bring them back above 0. The largest credit value that software
+should write is 32,767.
+
+3.3 Sweep
+---------
+
+The block adds quanta to every consumer when no consumer has headroom. A sweep
+starts when all of the following hold in every partition at once:
+
+- no eligible consumer of an open group has class above 0,
+- no consumer is pending and no debit is in flight,
+- no sweep is running,
+
+and at least one eligible consumer of an open group, in any partition, has
+credits above 0. All four partitions then sweep together. Each partition
+visits every consumer once, on bank cycles that debits and returns leave free,
+and a sweep takes at least 64 core cycles. With no eligible consumer, or with
+the credits of every eligible consumer exhausted, no sweep starts, so deficits
+do not grow while consumers are slow. The counter `SWEEP_COUNT` counts sweeps.
+
+4 Tenant Pools
+==============
+
+Each of the 64 tenant groups has a pool, kept as two halves of signed 32-bit
+balance, half 0 and half 1. The group's balance is the sum of its halves. A
+half is open when its balance is above 0, and a group is open when either half
+is open.
+
+- A grant debits the event's cost from half 0 of the consumer's group if half
+  0 is open, else from half 1.
+- A completion credits `cpl_credits` to half 0, unless a grant in the same
+  cycle uses half 0's bank, in which case it credits half 1. Balances saturate
+  at 2,147,483,647.
+- The open flags follow each debit or credit with a latency of four cycles, so
+  up to four grants of one group can be picked on a stale flag. A half's
+  balance therefore never falls below -4 x 4,095 = -16,380, as long as
+  software writes no smaller value.
+
+A candidate whose group closes while it is offered is not granted once the
+flag shows the group closed.
+
+5 Packet Bus
+============
+
+The packet bus crosses the block from `bus_in` to `bus_out` in two fabric
+cycles. Bit 512, the lowest sideband bit, is the valid flag of the data bits.
+
+- Bits [575:512] are passed every cycle: `bus_out[575:512]` equals
+  `bus_in[575:512]` two fabric cycles earlier.
+- Bits [511:0] of a word are passed when bit 512 of that word is 1:
+  `bus_out[511:0]` equals the data of the newest word with bit 512 set that
+  entered at least two cycles earlier. While bit 512 is 0, the data bits of
+  `bus_out` hold the last valid data and are not to be used.
+
+6 Registers
+===========
+
+The registers are reached over APB3 with 32-bit words at byte addresses. An
+access to an address not listed completes with `apb_pslverr` = 1 and reads 0.
+Registers marked core are read or acted on in the core domain, and their
+access holds `apb_pready` low until the core domain has answered.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Description
+   * - 0x000
+     - `ID`
+     - RO
+     - APB
+     - 0x4553_4348
+   * - 0x004
+     - `STATUS`
+     - RO
+     - APB
+     - bit 0: the core domain is in reset
+   * - 0x010
+     - `IND_ADDR`
+     - RW
+     - APB
+     - bits [9:0]: consumer number, or bits [5:0] group number for a pool
+       access; bit 12: pool half
+   * - 0x014
+     - `IND_CTRL`
+     - WO
+     - core
+     - writing starts an indirect access (section 6.1)
+   * - 0x018
+     - `IND_WDATA_LO`
+     - RW
+     - APB
+     - write data, bits [31:0]
+   * - 0x01C
+     - `IND_WDATA_HI`
+     - RW
+     - APB
+     - write data, bits [63:32]
+   * - 0x020
+     - `IND_RDATA_LO`
+     - RO
+     - APB
+     - read data of the last indirect access, bits [31:0]
+   * - 0x024
+     - `IND_RDATA_HI`
+     - RO
+     - APB
+     - read data of the last indirect access, bits [63:32]
+   * - 0x030
+     - `GRANT_COUNT`
+     - RO
+     - core
+     - grants since reset, 32-bit, wraps
+   * - 0x034
+     - `CPL_COUNT`
+     - RO
+     - core
+     - completions since reset, 32-bit, wraps
+   * - 0x038
+     - `SWEEP_COUNT`
+     - RO
+     - core
+     - sweeps started since reset, 32-bit, wraps
+
+6.1 Indirect Access
+-------------------
+
+A write to `IND_CTRL` performs one access to consumer or pool state with the
+address in `IND_ADDR` and the data in `IND_WDATA_HI` and `IND_WDATA_LO`. The
+write completes when the access is done, and `IND_RDATA_HI` and `IND_RDATA_LO`
+then hold its result.
+
+.. list-table:: `IND_CTRL`
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [1:0]
+     - target
+     - 0: consumer word, 1: consumer flags, 2: pool half; 3 completes with
+       `apb_pslverr` = 1
+   * - [4]
+     - write
+     - 1 writes, 0 reads
+   * - [11:8]
+     - fields
+     - consumer word writes: bit 8 deficit, bit 9 credits, bit 10 weight,
+       bit 11 quantum; a field whose bit is 0 keeps its value
+
+.. list-table:: Indirect data by target
+   :header-rows: 1
+
+   * - Target
+     - Write data
+     - Read data
+   * - consumer word
+     - the word, by field
+     - the word after the access
+   * - consumer flags
+     - bit 0: eligible
+     - bit 0 eligible, bits [7:4] class, bit 8 pending, bit 9 credits-positive
+   * - pool half
+     - bits [31:0]: balance
+     - bits [31:0] balance, bits [63:32] its sign extension
+
+A consumer-word or flags access goes through the consumer's bank pipeline in
+order with debits, returns and the sweep, so the word read or partly written
+is always the newest. A field write changes only the selected fields; a
+debit or return that is applied before or after it keeps its effect on the
+other fields. Writing the flags recomputes the class and credits-positive bit
+from the word.
+
+6.2 Access Bound
+----------------
+
+Configuration accesses have the lowest priority at a bank. An access that has
+waited 16 core cycles is given a slot: the partition removes the consumer's
+bank from its next offers and holds returns to that bank for one cycle; a pool
+access holds the pick and the completion router for one cycle. An indirect
+access therefore completes within 40 core cycles of reaching the core domain,
+and within 24 `clk_apb` cycles of the `IND_CTRL` write's setup phase at the
+functional periods. It costs at most one grant and one completion.
+
+6.3 Accesses During a Core Reset
+--------------------------------
+
+While the core domain is in reset, and until the first core access after it
+can be served, an access to a core register completes within 8 `clk_apb` cycles
+with `apb_pslverr` = 1 and `apb_prdata` = 0. `STATUS` bit 0 shows the state.
+An access whose core part was cut by a core reset also completes with
+`apb_pslverr` = 1.
+
+7 Test
+======
+
+Every flip-flop is a scan flip-flop, and every chain holds flip-flops of one
+clock domain only.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - `scan_in` / `scan_out` bits
+     - Chains
+   * - [15:0]
+     - four chains of each partition, `u_partP` chain c on bit 4P + c
+   * - [20:16]
+     - top, `clk_core`
+   * - [22:21]
+     - top, `clk_fabric`
+   * - [23]
+     - top, `clk_apb`
+
+In shift mode `scan_en` and `test_mode` are 1 and every clock runs at 100 MHz.
+In functional and capture use `scan_en` is 0. With `test_mode` at 1, each
+memory wrapper registers its memory's inputs and drives its read data from
+that register, so the logic around each memory is observable by scan.
+
+8 Partition Ports
+=================
+
+A partition owns 256 consumers. Its index is `{upper, subtree}`, with bits
+[3:0] selecting one of 16 subtrees. The consumer's bank is its index modulo 4
+and its entry in the bank is the index divided by 4. Its tenant group inside
+the partition is index bits [7:4].
+
+.. list-table:: Ports of `esch_part`
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - `clk_core`
+     - in
+     - 1
+     - core clock
+   * - `rst_core_n`
+     - in
+     - 1
+     - core reset, already synchronized, used synchronously
+   * - `offer_valid`, `offer_index`, `offer_class`
+     - out
+     - 1, 8, 4
+     - the partition's best candidate, from a register
+   * - `take_valid`
+     - in
+     - 1
+     - the current offer is granted in this cycle
+   * - `take_cost`
+     - in
+     - 12
+     - the granted event's cost, valid with `take_valid`
+   * - `ret_valid`, `ret_ready`
+     - in, out
+     - 1
+     - return handshake; `ret_ready` is from a register
+   * - `ret_index`, `ret_credits`
+     - in
+     - 8, 16
+     - consumer and credits returned
+   * - `grp_open`
+     - in
+     - 16
+     - open flag of each of the partition's 16 tenant groups
+   * - `cfg_req`, `cfg_ready`
+     - in, out
+     - 1
+     - configuration request handshake; `cfg_ready` is from a register
+   * - `cfg_write`
+     - in
+     - 1
+     - 1 writes, 0 reads
+   * - `cfg_addr`
+     - in
+     - 9
+     - bit 8: 0 word, 1 flags; bits [7:0]: index
+   * - `cfg_mask`
+     - in
+     - 4
+     - field selects of a word write, as `IND_CTRL` bits [11:8]
+   * - `cfg_wdata`
+     - in
+     - 64
+     - write data
+   * - `cfg_rvalid`, `cfg_rdata`
+     - out
+     - 1, 64
+     - one pulse per accepted request, with the result as in section 6.1
+   * - `sweep_start`
+     - in
+     - 1
+     - one-cycle pulse: start a sweep
+   * - `sweep_headroom`
+     - out
+     - 1
+     - some eligible consumer of an open group has class above 0
+   * - `sweep_credit`
+     - out
+     - 1
+     - some eligible consumer of an open group has credits above 0
+   * - `sweep_busy`
+     - out
+     - 1
+     - a consumer is pending, a debit is in flight or a sweep is running
+   * - `scan_en`, `test_mode`
+     - in
+     - 1
+     - test controls
+   * - `scan_in`, `scan_out`
+     - in, out
+     - 4
+     - scan chains; `scan_out` is 0 in the RTL
+
+The three `sweep_` outputs come from registers and lag the leaves by one
+cycle. `take_valid` is asserted only while `offer_valid` is 1, and is an
+input that arrives late in the cycle: the partition selects its next offer
+with it at the end of the same cycle.
+
+8.1 Partition Pipeline
+----------------------
+
+Cycle c0 is the cycle in which the offer is taken.
+
+.. list-table:: Debit pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Partition
+   * - c0
+     - `offer_*` shows consumer X, `take_valid` is 1. Stage 1 already leaves X
+       out of the subtree winners that it loads at the end of c0. The next
+       offer, loaded at the end of c0, excludes X.
+   * - c1
+     - take register holds X and its cost, masks X, sets its pending bit
+   * - c2
+     - debit read issued to X's bank
+   * - c3
+     - read data, bypass from writes in flight, new word and class computed
+   * - c4
+     - bank write; new class and credits-positive bit broadcast to the leaf
+   * - c5
+     - leaf shows the new class, pending bit clear; X is a stage 1 candidate
+       again
+   * - c7
+     - X can be offered again
+
+When the offer is not taken, the offered consumer stays a candidate for the
+next offer, with the class that it was offered with, as long as its leaf is
+still a candidate.
+
+8.2 Requests That Meet
+----------------------
+
+.. list-table:: Outcome where requests meet on one resource
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - debit and return to one consumer in one cycle
+     - the debit takes the bank first and the return issues in a later cycle;
+       both are applied, and the result is the same in either order unless
+       the credits saturate at 32,767
+   * - two returns to one consumer
+     - applied one after the other in arrival order; the credits are their
+       saturating sum
+   * - a return on the bank of this cycle's debit
+     - waits; after four cycles of waiting its bank is removed from the next
+       offers until it issues, so it waits at most 8 cycles
+   * - configuration write and debit of one word
+     - applied in the order in which they reach the bank; which comes first is
+       free, and both take effect
+   * - grant and completion on one pool group in one cycle
+     - on different halves, as section 4 states; both take effect
+   * - a pool closing while its consumer is offered
+     - the pick does not take the offer once the open flag shows the group
+       closed, and the partition drops it from its offers within two cycles
+       of `grp_open` falling
+   * - FIFO read and write in one cycle, FIFO empty
+     - the event written is not granted in that cycle; it is granted four
+       cycles after acceptance at the earliest
+   * - FIFO read and write in one cycle, FIFO full
+     - `ev_ready` is 0 while full, so no write takes place; the read frees an
+       entry and `ev_ready` rises in a later cycle
+   * - APB access during a core reset
+     - section 6.3
+   * - first access after each reset ends
+     - section 1.1

@@ -1,0 +1,21 @@
+// ============================================================================
+// esch_sync.sv : two-flop synchronizer
+// ============================================================================
+
+module esch_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  // no reset: the synchronizer also carries the reset itself
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q      <= stage1;
+  end
+
+endmodule
