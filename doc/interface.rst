@@ -63,8 +63,9 @@ other two domains keep running.
        in SRAM and are not cleared; software must write every consumer word
        and pool half that it uses before it sets an eligible bit.
    * - `rst_fabric_n`
-     - `bus_out` is all zeros from the third fabric cycle after the port falls
-       until the first word after reset leaves.
+     - `bus_out` is all zeros from the third fabric cycle after the port falls.
+       After the reset ends, the sideband bits follow `bus_in` again, and the
+       data bits stay zero until the first word with bit 512 set leaves.
      - Both bus stages cleared.
    * - `rst_apb_n`
      - `apb_pready` is 0 and `apb_pslverr` 0.
@@ -242,8 +243,9 @@ Throughput is one grant and one completion per core cycle, sustained, as long
 as the following hold:
 
 - the FIFO is not empty and `gnt_ready` and `cpl_valid` are 1,
-- at least seven candidates exist in the block, spread over at least two
-  banks of a partition, or over two partitions,
+- at least seven candidates exist in the block,
+- no bank of a partition carries more than half of the grants, since every
+  grant brings a debit and, later, a return to its consumer's bank,
 - no sweep is running and no configuration access has waited 16 cycles.
 
 A consumer is offered again at the earliest seven cycles after it was picked,
@@ -251,7 +253,7 @@ so a consumer granted at edge n is never granted again before edge n + 7.
 Traffic confined to consumers of one bank (the same `index` mod 4 in one
 partition) runs at half the grant rate, because every return to that bank must
 wait for a cycle without a debit. A return waits in its partition for at most
-8 cycles.
+9 cycles.
 
 3 Consumer State
 ================
@@ -370,10 +372,12 @@ is open.
 - A completion credits `cpl_credits` to half 0, unless a grant in the same
   cycle uses half 0's bank, in which case it credits half 1. Balances saturate
   at 2,147,483,647.
-- The open flags follow each debit or credit with a latency of four cycles, so
-  up to four grants of one group can be picked on a stale flag. A half's
-  balance therefore never falls below -4 x 4,095 = -16,380, as long as
-  software writes no smaller value.
+- The open flags follow each debit or credit with a latency of three cycles:
+  a grant picked at edge n changes the flag at edge n + 2. After the grant
+  that closes a half, two more grants of the group can be picked on the stale
+  flag. A half's balance therefore never falls below 1 - 3 x 4,095 = -12,284,
+  as long as software writes no smaller value. Debits saturate at
+  -2,147,483,648.
 
 A candidate whose group closes while it is offered is not granted once the
 flag shows the group closed.
@@ -616,7 +620,8 @@ the partition is index bits [7:4].
    * - `cfg_addr`
      - in
      - 9
-     - bit 8: 0 word, 1 flags; bits [7:0]: index
+     - bit 8: 0 word, 1 flags; bits [7:0]: index (the index width follows
+       `CONSUMERS`, and the flag bit sits above it)
    * - `cfg_mask`
      - in
      - 4
@@ -708,7 +713,8 @@ still a candidate.
        saturating sum
    * - a return on the bank of this cycle's debit
      - waits; after four cycles of waiting its bank is removed from the next
-       offers until it issues, so it waits at most 8 cycles
+       offers until it issues, so it waits at most 9 cycles (8, plus one
+       cycle in which an aged configuration access holds returns)
    * - configuration write and debit of one word
      - applied in the order in which they reach the bank; which comes first is
        free, and both take effect

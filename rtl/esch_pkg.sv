@@ -5,7 +5,7 @@
 package esch_pkg;
 
   // consumers and partitions
-  localparam int CONSUMERS       = 256;
+  localparam int CONSUMERS       = 192;
   localparam int PARTS           = 4;
   localparam int INDEX_W         = $clog2(CONSUMERS);
   localparam int CONSUMER_W      = $clog2(PARTS * CONSUMERS);
@@ -15,7 +15,8 @@ package esch_pkg;
   localparam int BANK_DEPTH      = 64;
   localparam int GROUP_SIZE      = 16;
   localparam int GROUPS_PER_PART = CONSUMERS / GROUP_SIZE;
-  localparam int GROUPS          = PARTS * GROUPS_PER_PART;
+  localparam int GROUP_STRIDE    = 2 ** (INDEX_W - 4);
+  localparam int GROUPS          = PARTS * GROUP_STRIDE;
   localparam int SUBTREES        = 16;
 
   // interfaces

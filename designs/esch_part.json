@@ -1,0 +1,88 @@
+{
+  "top": "esch_part",
+  "files": [
+    "rtl/esch_pkg.sv",
+    "rtl/lib/esch_clock_gate.sv",
+    "rtl/lib/esch_ram_1r1w.sv",
+    "rtl/lib/esch_ram_sp.sv",
+    "rtl/lib/esch_sync.sv",
+    "rtl/macros/fakeram_256x128.v",
+    "rtl/macros/fakeregfile_64x64.v",
+    "rtl/part/esch_part.sv",
+    "rtl/part/esch_part_bank.sv",
+    "rtl/part/esch_part_cfg.sv",
+    "rtl/part/esch_part_offer.sv",
+    "rtl/part/esch_part_retq.sv",
+    "rtl/part/esch_part_subtree.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "esch_tb",
+    "files": [
+      "rtl/esch_pkg.sv",
+      "rtl/lib/esch_clock_gate.sv",
+      "rtl/lib/esch_ram_1r1w.sv",
+      "rtl/lib/esch_ram_sp.sv",
+      "rtl/lib/esch_sync.sv",
+      "rtl/macros/fakeram_256x128.v",
+      "rtl/macros/fakeregfile_64x64.v",
+      "rtl/top/esch_bus.sv",
+      "rtl/top/esch_cplroute.sv",
+      "rtl/top/esch_grant.sv",
+      "rtl/top/esch_ingress.sv",
+      "rtl/top/esch_pick.sv",
+      "rtl/top/esch_pools.sv",
+      "rtl/top/esch_regs.sv",
+      "rtl/top/esch_top.sv",
+      "tb/esch_model.sv",
+      "tb/esch_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke",
+      "+test=sustained",
+      "+test=virus",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_apb",
+      "+test=backpressure",
+      "+test=single_part",
+      "+test=one_bank",
+      "+test=config",
+      "+test=sweep",
+      "+test=pool"
+    ],
+    "instance": "dut.u_part0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/esch_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/esch_part/config.mk",
+    "sdc": [
+      "constraints/esch_part.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

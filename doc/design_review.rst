@@ -1,0 +1,172 @@
+==============================
+Dickcissel-ESCH Design Review
+==============================
+
+1 Faults and Fixes
+==================
+
+The plan was reviewed against the requirements before design work, and the
+table below keeps the result. Faults R1 to R10 were found in that review.
+Faults S1 to S5 were found in a second review of the fixed plan, and their
+fixes are part of the Dickcissel-ESCH Interface Description. Every fault was
+shown with a failing case, and each is covered by a run of the testbench
+`esch_tb` (named by its `+test` argument) or by a flow run.
+
+.. list-table:: Faults found in review
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - Consumer X is offered and taken in c0, but the subtree register loaded
+       at the end of c0 still holds X. X is offered again and taken in c1,
+       before its first debit has reached the bank.
+     - high
+     - Stage 2 masks by leaf index and forms two next offers, one without X,
+       selected by `take_valid`. The take register masks X at both stages in
+       c1. Subtrees are interleaved by `index[3:0]`.
+     - `single_part`, `pool` (one group open), with the assertion that no
+       consumer is taken again before its debit reaches its leaf
+   * - R2
+     - With the bank taken as index / 64, consumers 0 to 63 share bank 0.
+       Debits to bank 0 in every cycle leave no slot for returns, the return
+       queue fills, `cpl_ready` falls for the whole block and both rates
+       settle near 50%.
+     - high
+     - Banks are interleaved by index modulo the bank count. A return that
+       has waited four cycles blocks its bank from the offers. The half rate
+       of traffic confined to one bank is specified.
+     - `sustained` (one core's 16 queues at 100%), `one_bank` (half rate,
+       return wait at most 8 cycles)
+   * - R3
+     - A group's pool closes while 12 of its consumers keep class above 0,
+       and every other consumer runs down to class 0. The partition has no
+       candidate, yet the sweep condition still sees headroom and waits for
+       the pool to refill, possibly for ever.
+     - high
+     - The sweep condition counts only eligible consumers of open groups, and
+       the sweep caps every deficit at twice weight x quantum.
+     - `sweep` (one group closed while its consumers keep headroom, offers
+       resume), `pool`
+   * - R4
+     - Every eligible consumer has spent its credits, so every class is 0
+       while deficits are positive. The sweep repeats until every deficit
+       saturates and the weights stop mattering. After a core reset, with no
+       consumer eligible, the sweep never stops and the first consumer-word
+       write never gets a bank.
+     - high
+     - A credits-positive bit per leaf. A sweep starts only when some
+       eligible consumer of an open group has credits above 0, none has class
+       above 0 and none is pending.
+     - `sweep` (completions withheld for 20,000 cycles leave deficits
+       unchanged, then grant shares follow the weights), `reset_core` (words
+       written before any eligible bit, with a watchdog on `apb_pready`)
+   * - R5
+     - At the full rate a grant and a completion hold both pool banks in
+       every cycle. An APB access to a pool never gets a slot and
+       `apb_pready` stays low. A consumer word on a busy bank waits in the
+       same way.
+     - medium
+     - An access that has waited 16 cycles takes a slot by holding its bank,
+       or the pick and the completion router, for one cycle. The bound and
+       its cost of one grant and one completion are specified.
+     - `config` (accesses during sustained traffic complete within the
+       bound, rates fall by no more than stated)
+   * - R6
+     - With both bus stages gated by `bus_in[512]`, stage 2 keeps the last
+       valid word and repeats it in every idle cycle. With the gates closed,
+       a fabric reset is never clocked in.
+     - high
+     - Valid and sideband flops are ungated, stage 2 data is gated by stage
+       1's valid, and every gate's enable includes the synchronous reset.
+     - `smoke` (single words between idle gaps leave once each),
+       `reset_fabric` (`bus_out` zero soon after `rst_fabric_n` on an idle
+       bus), `virus`
+   * - R7
+     - A clock gate on the bus port registers is clocked 150 to 220 ps ahead
+       of its 576 flops at SS, far beyond the skew limit at port registers.
+     - medium
+     - Stage 1 is not gated.
+     - the top's timing run, clock item for the `bus_in` port registers
+   * - R8
+     - At the estimated 90 mW (1.6 W/mm2) of the power virus, a grid fed at
+       one point per bump drops about 2.7% at the top alone, more than the
+       2.4% that both levels share.
+     - high
+     - Each bump is modelled as feed points over its pad. M8 and M9 straps
+       run at the bump pitch with one under every bump. The limit is split
+       0.3% partition and 2.1% top. Banks are centred in their partitions,
+       not in a column at the die edge. The top grid is checked at the
+       estimated power before placement.
+     - the top's layout run with virus activity, each partition's own IR
+       run, the top-grid estimate before placement
+   * - R9
+     - At 320 consumers, five 28 um banks in one column need 140 um before
+       halos, against a partition core height of about 116 to 130 um at 48%
+       and 1.5:1.
+     - medium
+     - Two facing columns with pins inward and the debit and return unit
+       between them.
+     - the floorplan step and the floorplan check at `CONSUMERS` = 320
+   * - R10
+     - A group's open flag follows a debit by a few cycles. Grants in that
+       window are admitted on a stale flag and the pool falls further below
+       zero with no stated limit.
+     - medium
+     - The flag latency is fixed at three cycles and the lowest balance it
+       allows, -12,284, is specified.
+     - `pool` (one pool drained at the full rate never falls below the
+       bound)
+   * - S1
+     - Credits were unsigned. A debit of 4,000 from a consumer with 100
+       credits either wraps, which gives class 15, or stops at 0 and drops
+       3,900 of debt. The consumer then takes more work than its completions
+       have paid for.
+     - high
+     - Credits are signed 16-bit, debits saturate at -32,768, and the class
+       stays 0 until completions bring the credits above 0.
+     - `sustained` and `smoke` (costs above the credits, words checked
+       against the reference model), `config` (words read back)
+   * - S2
+     - Each partition swept when it alone had no headroom. A consumer of
+       weight 1 alone in `u_part0` was refilled whenever it ran out and took
+       about half of all grants against 100 consumers of weight 1 in
+       `u_part1`, instead of one in 101.
+     - medium
+     - Every partition reports `sweep_headroom`, `sweep_credit` and
+       `sweep_busy`, and the pick sends one `sweep_start` to all four.
+     - `sweep` (grant shares follow the weights with unequal consumer counts
+       in the partitions)
+   * - S3
+     - The plan took `bus_in[512]` as the valid flag of the whole word, but
+       the requirements name no valid flag. A sideband change carried in a
+       word with bit 512 at 0 was lost.
+     - high
+     - Sideband bits [575:512] pass every cycle. Only the data bits are
+       gated by bit 512.
+     - `smoke` (sideband changes in words with bit 512 at 0 reach `bus_out`
+       two cycles later), `virus`
+   * - S4
+     - To change a weight, software read the consumer word and wrote all 64
+       bits back. A debit or return that reached the bank between the read
+       and the write was overwritten and lost.
+     - high
+     - Field write masks in `IND_CTRL` bits [11:8] and on `cfg_mask`. A field
+       write is ordered with debits and returns in the bank pipeline.
+     - `config` (weight and quantum writes during sustained traffic, words
+       match the reference model)
+   * - S5
+     - Consumer X, taken in c0, was masked at stage 2 only. Its subtree
+       register still held X in c1 and that subtree offered nothing. With
+       the candidates in two subtrees, two grants left in every three
+       cycles.
+     - medium
+     - Stage 1 masks the current offer in c0 without waiting for
+       `take_valid`, and stage 2 keeps X from the offer register when it is
+       not taken.
+     - `single_part` (candidates in two subtrees of `u_part0`,
+       `grant_rate_pct` of 100)

@@ -1,0 +1,832 @@
+=====================================
+Dickcissel-ESCH Design Specification
+=====================================
+
+1 Design
+========
+
+Dickcissel-ESCH is the consumer selector of a DPU event scheduler. In every
+core cycle it pairs the event at the head of its ingress FIFO with the consumer
+that has the most headroom, and it returns credits when consumers report
+completed work. It serves 1,024 consumers (64 cores with 16 work queues each)
+at 800 MHz in ASAP7, and it carries the DPU's 576-bit packet bus across its
+area on the fabric clock. The ports, registers and the behaviour seen at them
+are specified in the Dickcissel-ESCH Interface Description, which this document
+does not repeat. Cases R1 to R10 and S1 to S5 are those of the
+Dickcissel-ESCH Design Review.
+
+The block is built in two levels. The partition `esch_part` owns 256 consumers
+and is hardened once, then placed four times as `u_part0` to `u_part3`. The
+top `esch_top` holds the four partitions, the units that are shared by all
+consumers, and the bus. The levels are listed below with their planned sizes.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - partition
+     - `esch_part`
+     - `u_part0` to `u_part3`
+     - 25,000 each
+     - 4 x `fakeregfile_64x64`
+   * - top
+     - `esch_top`
+     - one
+     - 15,000
+     - 2 x `fakeregfile_64x64`, 2 x `fakeram_256x128`
+
+The size is set by `CONSUMERS`, the consumers per partition, in `esch_pkg`. The
+build uses 256, and 192 and 320 must also elaborate and fit the floorplan
+(section 7.1). A partition has `CONSUMERS/64` banks. A consumer's bank is its
+index modulo the bank count, and its entry is the quotient. Consecutive
+consumers therefore fall on different banks.
+
+1.1 Units
+---------
+
+Each unit of the top is a module of its own. The partition's units are
+described by function in section 2. The following table lists the units of
+both levels.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - leaf state and max tree
+     - `esch_part`
+     - per consumer the eligible, class, pending and credits-positive flops,
+       16 subtrees and the offer register
+   * - debit and return unit
+     - `esch_part`
+     - one read-modify-write pipeline per bank, the return queue, the
+       configuration port and the sweep
+   * - four-way pick
+     - `esch_pick`
+     - picks one of the four offers, drives `take_valid` and `take_cost`,
+       starts the sweep of all partitions
+   * - ingress FIFO
+     - `esch_ingress`
+     - 512 events in two single-port 256x128 macros
+   * - tenant pools
+     - `esch_pools`
+     - two halves of balance for each of the 64 groups, in two 64x64 banks,
+       and the open flags
+   * - grant output
+     - `esch_grant`
+     - two-entry skid buffer on `gnt_*`
+   * - completion router
+     - `esch_cplroute`
+     - sends each completion to its partition's `ret_*` port and to the pools
+   * - registers
+     - `esch_regs`
+     - APB3 slave, crossing into `clk_core`, indirect access, counters
+   * - bus spine
+     - `esch_bus`
+     - two-stage 576-bit pipeline on `clk_fabric`
+
+Memories, clock gates and synchronizers are used only through the wrappers
+`esch_ram_1r1w`, `esch_ram_sp`, `esch_clock_gate` and `esch_sync`. The kit
+macros `fakeregfile_64x64` (8.36 x 28.0 um) and `fakeram_256x128` (16.72 x
+84.0 um) have their pins on the left edge on M4 and block M1 to M4.
+
+2 Operation
+===========
+
+2.1 Grant Path
+--------------
+
+Every partition offers its best candidate from a register (`offer_*`). The
+four-way pick in the top compares the four offers in the same cycle and takes
+the one with the highest class whose tenant group is open, as long as the FIFO
+head is valid and the grant buffer has room. Equal classes are resolved round
+robin over the partitions. The pick is combinational from the offer registers
+to `take_valid` and `take_cost` of the chosen partition, which select that
+partition's next offer at the end of the same cycle. This loop crosses the
+spine twice within one core cycle, and section 6.3 gives its budget. It is
+what lets a single partition sustain one grant per cycle. At the end of the
+cycle the grant register is loaded with the head event and `{partition,
+index}`, and the pools start the debit of the group.
+
+2.2 Partition Pipeline
+----------------------
+
+The tree has two registered stages. Stage 1 holds 16 subtrees, where subtree
+`s` contains the consumers whose `index[3:0]` is `s`, and registers each
+subtree's winner. Stage 2 chooses among the 16 subtree winners and the current
+offer and loads the offer register. Because a tenant group is 16 consecutive
+consumers, every group and every core is spread over all 16 subtrees and over
+every bank.
+
+A leaf is a stage 1 candidate when it is eligible, its class is above 0, its
+group is open (`grp_open`), it is not pending, its bank is not blocked by an
+aged return or configuration access, and it is neither the consumer in the take
+register nor the consumer now offered. The table below follows consumer X from
+the cycle c0 in which it is offered and taken. The port view of the same
+sequence is in the Interface Description, section 8.1.
+
+.. list-table:: Partition pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Tree and offer
+     - Take register and bank
+     - Top
+   * - c0
+     - `offer_*` shows X. Stage 1 masks X. Stage 2 forms the next offer with
+       X and the next offer without X.
+     - take register holds the previous take
+     - pick, `take_valid` to X's partition, grant register loaded at the end
+       of c0
+   * - c1
+     - offer register holds the offer without X. The take register masks X at
+       stage 1 and stage 2.
+     - take register holds X and its cost. X's pending bit is set at the end
+       of c1.
+     - grant valid at `gnt_*`
+   * - c2
+     - X masked by its pending bit
+     - read of X's word issued to its bank
+     -
+   * - c3
+     -
+     - read data, bypass, debit of deficit and credits, new word registered
+     -
+   * - c4
+     -
+     - bank write, new class and credits-positive bit sent to the leaf with
+       the pending clear
+     -
+   * - c5
+     - leaf holds the new class. X is a stage 1 candidate again.
+     -
+     -
+   * - c6
+     - X can be in its subtree register
+     -
+     -
+   * - c7
+     - X can be offered
+     -
+     -
+
+Stage 2 computes two next offers because `take_valid` comes from the top late
+in c0. The first excludes X and is loaded when X is taken. The second also
+considers X, with the class that it was offered with, as long as its leaf is
+still a candidate, and is loaded when X is not taken. Both exclude any subtree
+winner that equals X, since a subtree register loaded at the end of the
+previous cycle can still hold it. Only the final 2:1 select and the load of
+the take register depend on `take_valid`.
+
+Stage 1 masks the current offer as well, without waiting for `take_valid`,
+which comes too late for it. The subtree register loaded at the end of c0 then
+holds the next best consumer of X's subtree instead of X. If X were masked at
+stage 2 only, its subtree would offer nothing in c1, and with the candidates in
+two subtrees only two grants would leave in every three cycles (S5). When X is
+not taken, nothing is lost, because stage 2 keeps X from the offer register
+itself. The take register masks X at both stages in c1, before the pending bit
+takes over from c2.
+
+2.3 Tie-Break
+-------------
+
+Within a partition, the offer is the candidate with the largest key `{class,
+position XOR rot}`. The position of a leaf is its place in the tree,
+`{index[3:0], index[7:4]}` at 256 consumers (the subtree, then the leaf within
+the subtree). The counter `rot` has one bit per index bit (eight at 256
+consumers) and advances by one on every take.
+
+The key needs no wide compare. Every node of the tree joins two halves whose
+positions agree in all higher bits and first differ in one bit k. When their
+classes are equal, the comparison of position XOR rot is settled by bit k
+alone. The half whose position has bit k set wins when `rot[k]` is 0, and the
+other half wins when it is 1. Each tree level therefore uses one bit of `rot`.
+The levels inside a subtree use the bits that belong to `index[7:4]`, and stage
+2 uses those of `index[3:0]`. The comparison of the held offer X against the
+stage 2 result is the only full-key compare. At 192 and 320 consumers the
+subtrees hold 12 or 20 leaves, the missing leaves are never candidates, and the
+rule is unchanged.
+
+2.4 Debit and Return Unit
+-------------------------
+
+Each bank has one read-modify-write pipeline with three stages: the read
+address register (c2), the modify stage that receives the read data and
+registers the new word (c3), and the write stage (c4). A bank performs one
+operation per cycle. The operations take a bank in the following order of
+priority:
+
+1. the debit from the take register,
+2. a configuration access that has waited 16 cycles,
+3. returns, oldest first,
+4. the sweep,
+5. a configuration access.
+
+The modify stage takes the newest word from one of the two writes that can
+still be in flight to the same entry: the one in the write stage, and the one
+written at the previous edge. The second bypass is needed because the 1R1W
+macro returns the old word when a read and a write to one entry fall on the
+same edge. A word read three or more cycles after a write comes from the bank.
+The arithmetic of each operation and its saturation are given in the
+Interface Description, section 3.2. The sweep's 8 x 16-bit product of weight
+and quantum is its longest path, and it may take an extra stage, since the
+sweep only uses cycles that debits and returns leave free.
+
+Returns enter a queue of at least four entries at up to one per cycle, and up
+to two issue per cycle on two banks other than the debit's bank. A return that
+has waited four cycles blocks its bank: the bank's leaves are removed at stage
+1 and from the held offer until the return issues. Debits already picked or
+offered still reach the bank, and the return issues within 8 cycles of its
+arrival. Without the block, traffic confined to one bank would never leave a
+cycle for returns (R2).
+
+A configuration access uses the same pipeline and is ordered with debits,
+returns and the sweep at its bank. A flags write needs a bank slot like a word
+access, because it reads the word to recompute the class and credits-positive
+bit. A flags read needs no bank.
+
+2.5 Sweep
+---------
+
+A leaf holds a credits-positive bit beside its class. Each partition reports
+three registered flags to the pick: `sweep_headroom` (an eligible consumer of
+an open group has class above 0), `sweep_credit` (an eligible consumer of an
+open group has credits above 0) and `sweep_busy` (a take, a pending bit, a
+debit in flight or a running sweep). The pick pulses `sweep_start` to all four
+partitions at once when no partition reports headroom or busy and at least one
+reports credit. It then waits until the flags reflect the sweep before it
+considers another one. Each partition visits all its entries once, on free
+bank cycles, which takes at least 64 cycles.
+
+The start is global because a partition that swept on its own flags would
+refill its consumers while the others still spend the previous round. One
+consumer alone in `u_part0` with weight 1 would then be refilled every time it
+ran out, and would receive about half of all grants against 100 consumers of
+equal weight in `u_part1`, instead of one in 101 (S2).
+
+Because the flags count only consumers of open groups, a closed group whose
+consumers keep their headroom does not hold off the sweep (R3). With no
+eligible consumer, or with every eligible consumer out of credits, no sweep
+starts, and deficits do not run up while consumers are slow (R4). Consumers of
+closed groups and consumers without credits are still swept, and the cap of
+twice weight x quantum keeps their deficit within two rounds of work. Without
+the cap, a consumer idle for many rounds would win every tie of class for a
+long time once it returned.
+
+2.6 Tenant Pools
+----------------
+
+Each group's pool is kept as two halves, half 0 in one 64x64 bank and half 1
+in the other, each with its own read-modify-write pipeline and bypass. A grant
+debits half 0 when half 0 is open and half 1 otherwise. A completion credits
+half 0 unless the grant of the same cycle uses half 0's bank, in which case it
+credits half 1. The two operations of a cycle therefore never meet on one bank
+and both banks sustain one grant and one completion per cycle.
+
+The 128 open flags are flops beside the banks. They feed the pick and the
+partitions' `grp_open`, and a flag shows the debit of a grant picked in c0 from
+c2 on. After the grant that takes a half from at least 1 to 0 or below, at most
+two more grants of the group can be picked on the stale flag. The lowest
+balance is then 1 - 3 x 4,095 = -12,284, as the Interface Description,
+section 4 states.
+
+2.7 Ingress FIFO
+----------------
+
+The FIFO holds 512 events of 128 bits in two single-port 256x128 macros. Even
+entries are in one macro and odd entries in the other. A port register
+captures each accepted event, a one-entry write buffer holds a write that
+loses its macro to a read, and a two-entry prefetch holds the head and the
+next event in flops. The pick always sees a registered head.
+
+One write and one read per cycle fit in two single-port macros because both the
+write and the read pointer alternate between the macros. When both want the
+same macro in one cycle, the read goes first and the write waits in the buffer.
+In the next cycle the read moves to the other macro, the buffered write
+proceeds and the new write enters the buffer. From then on the two streams stay
+on opposite macros while both run every cycle, and a one-entry buffer is
+enough. The prefetch covers the macro's read latency by issuing each read one
+cycle ahead of the pick that needs it.
+
+2.8 Completions, Grants and Registers
+-------------------------------------
+
+The completion router registers `cpl_*` at the port, holds a completion in an
+input skid buffer when its partition's `ret_ready` is low or the pools hold it,
+and sends each completion to `ret_*` of partition `consumer[9:8]` and to the
+pools of group `consumer[9:4]`. The grant output is a two-entry skid buffer
+whose first entry drives `gnt_*` and which tells the pick when it has room.
+
+The registers run on `clk_apb`. An access to a core register passes a request
+to `clk_core` through a four-phase request and acknowledge handshake, with an
+`esch_sync` in each direction. The core side performs indirect accesses on the
+partitions' `cfg_*` ports and on the pools, and reads the counters. The
+`IND_CTRL` field mask makes a weight or quantum change a write of those fields
+alone (S4). The access bound is treated in section 3.2.
+
+2.9 Packet Bus
+--------------
+
+The bus is a two-stage pipeline on `clk_fabric`. Stage 1 is the port register
+at the north end of the spine and stage 2 is the `bus_out` register at the
+south end. Both stages are placed next to their ports, which keeps the 1,152
+bus flops and their clock buffers away from the partitions' offer and take
+pins at mid-height, where the pick's wires cross the spine. The run of about
+250 um between the stages is buffered and takes well under half of the
+1,000 ps cycle.
+
+Stage 2 passes the sideband bits [575:512] every cycle and loads the data bits
+[511:0] only when bit 512 of stage 1 is set. The requirements give the bus 64
+sideband bits and name no valid flag, so a sideband change in a word with bit
+512 at 0 must still reach `bus_out` (S3). The data bits are clock gated in 16
+groups of 32 by stage 1's bit 512, which saves the clock power of 512 flops in
+every idle cycle. Stage 1 and every valid and sideband flop are ungated. A gate
+on the port registers would be clocked well ahead of its 576 flops and break
+the skew limit at port registers (R7).
+
+3 Special Cases
+===============
+
+3.1 Reset of One Domain
+-----------------------
+
+Each reset port is synchronized by `esch_sync` in its own domain, and every
+other flop uses the synchronized reset synchronously, because no ASAP7 scan
+flop has an asynchronous reset. The partitions receive the synchronized core
+reset. Every clock gate's enable includes its domain's reset, and a reset
+therefore reaches the gated flops even on an idle bus. Ports driven by a domain
+in reset are held by registers that are cleared by that reset (`ev_ready`,
+`cpl_ready`, `gnt_valid`, `bus_out`, `apb_pready`). No port accepts a transfer
+while the logic behind it is in reset. The effect of each reset is listed in
+the Interface Description, section 1.1.
+
+SRAM contents survive a core reset, while every flag, queue and FIFO pointer is
+cleared. Software therefore writes the consumer words and pool halves that it
+uses before it sets an eligible bit. Because no sweep can start before a
+consumer is eligible, the first configuration writes after a core reset find
+free banks (R4).
+
+A core reset cuts the handshake between the domains. The APB side sees the core
+reset through `STATUS` bit 0 and completes every core access with `apb_pslverr`
+during it and for the access that it cut. After the core reset ends, the core
+side acts only on a new request edge. A request level left over from before the
+reset is not performed twice. After an APB reset, the APB side waits for the
+core's acknowledge to fall before it raises a new request. A fabric reset
+affects only the bus.
+
+3.2 Configuration Access Bound
+------------------------------
+
+Configuration accesses have the lowest priority at a bank, but one that has
+waited 16 core cycles is given a slot. At a consumer bank, the partition
+removes the bank from its next offers and holds returns to it for one cycle. At
+the pools, the access holds the pick and the completion router for one cycle.
+At the full rate a grant and a completion hold both pool banks in every cycle,
+and every pool access takes its slot this way (R5). The bound seen at the
+registers is given in the Interface Description, section 6.2.
+
+A forced slot costs at most one grant and one completion. Accesses are serial,
+and each one that forces a slot spends its 16 cycles of waiting plus at least
+one APB setup phase (4 core cycles). Back-to-back accesses therefore cost at
+most one grant and one completion in 20 core cycles, or 5%. A consumer access
+usually finds a free cycle at its bank long before it ages, because one debit
+and one return per cycle leave each of the four banks free half of the time.
+
+Because an aged configuration access has priority over returns, a return can be
+held for one cycle more than the 8 cycles stated for returns alone.
+
+4 Throughput
+============
+
+4.1 Candidates for the Full Rate
+--------------------------------
+
+A consumer picked in c0 is masked from c1 to c6 and can be offered again in
+c7, so it can be granted once in every seven cycles at most. For one grant per
+cycle, every seven consecutive grants must go to seven different consumers.
+Seven candidates are therefore the least that sustain the full rate, also when
+all of them sit in one partition. With exactly seven, six are in flight in any
+cycle and the seventh is the offer.
+
+4.2 Bank Load
+-------------
+
+Since a bank performs one operation per cycle, the debits and returns at a bank
+must average at most one per cycle. When completions follow grants, this holds
+while no bank carries more than half of the grants. Traffic confined to one
+bank (the same `index` modulo 4 in one partition) runs at half rate: each
+return to that bank waits until the aging block of section 2.4 leaves the bank
+a cycle without a debit. The condition of the Interface Description, section
+2.2, that the candidates are spread over two banks or two partitions, should be
+read with this load limit.
+
+4.3 Sweep Overhead
+------------------
+
+No grant leaves while a sweep is running, because a sweep starts only when no
+consumer has headroom. With a sweep of at least 64 core cycles, a round that
+holds G grants runs at G / (G + 64) of the full rate at best. Quanta should be
+set so that one round holds several thousand grants.
+
+4.4 Configuration Accesses
+--------------------------
+
+Each configuration access costs at most one grant and one completion, and
+back-to-back accesses cost at most 5% of both rates (section 3.2).
+
+5 Test
+======
+
+Scan is full. Every flop is an ASAP7 `SDFH*` scan flop. Its only output is QN,
+and each chain inverts along its length. Chains never mix clock domains, hold
+at most 1,000 flops, and never end on a synchronizer's first stage, because a
+flop that can go metastable in functional use must not drive a scan output
+port. Each partition has four chains, and the top has five chains on
+`clk_core`, two on `clk_fabric` and one on `clk_apb`. The mapping to `scan_in`
+and `scan_out` is given in the Interface Description, section 7.
+
+The flops are swapped and stitched by the project's own scripts, because the
+flow's scan insertion fails on ASAP7. Chains are stitched by placement within
+each domain, and flops behind a clock gate stay in the gate's domain. With
+`test_mode` at 1, every memory wrapper registers its macro's inputs and drives
+the read data from that register, so the logic around each macro is
+observable. Capture is launch-off-capture on the functional clock ports, so
+`scan_en` is not timed at speed, and the functional mode, with `test_mode`
+free, also times the bypass paths at speed. Shift runs every clock at 100 MHz
+from its own port.
+
+6 Clocking and Timing
+=====================
+
+6.1 Clocks and Corners
+----------------------
+
+The three clocks are mutually asynchronous. Every crossing is a level through
+`esch_sync`: a reset, the request or acknowledge of the register handshake, or
+the core reset status. The uncertainties used in both modes are listed below.
+
+.. list-table:: Clock uncertainty
+   :header-rows: 1
+
+   * - Clock
+     - Setup
+     - Hold
+   * - `clk_core`
+     - 35 ps
+     - 8 ps
+   * - `clk_fabric`
+     - 30 ps
+     - 8 ps
+   * - `clk_apb`
+     - 150 ps
+     - 8 ps
+
+Setup and hold are signed off at SS, 0.63 V and 100 C with a 5% OCV derate on
+cells and nets, and hold also at FF. The SRAM macros have one typical Liberty
+view. They carry a 10% derate, and every figure that depends on them (bank
+read paths, FIFO and pool timing, SRAM power) is an estimate. Cells are LVT
+and SLVT, with SLVT at most 32% of all cells. The modes are `func` and
+`shift`.
+
+6.2 Port Budgets
+----------------
+
+Every functional port is registered next to it, and its budget counts from the
+mean clock arrival at the port registers. The clock tree's insertion delay does
+not enter it. The inside share of each interface, after the uncertainty and,
+for inputs, a register setup of 30 ps, is shown below.
+
+.. list-table:: Inside share of the top-level port budgets
+   :header-rows: 1
+
+   * - Interface
+     - Period
+     - Outside
+     - Inside
+     - Input path
+     - Output path
+   * - events
+     - 1,250 ps
+     - 560 ps
+     - 690 ps
+     - 625 ps
+     - 655 ps
+   * - completions
+     - 1,250 ps
+     - 625 ps
+     - 625 ps
+     - 560 ps
+     - 590 ps
+   * - grants
+     - 1,250 ps
+     - 680 ps
+     - 570 ps
+     - 505 ps
+     - 535 ps
+   * - packet bus
+     - 1,000 ps
+     - 400 ps
+     - 600 ps
+     - 540 ps
+     - 570 ps
+   * - APB3
+     - 5,000 ps
+     - 2,500 ps
+     - 2,500 ps
+     - 2,320 ps
+     - 2,350 ps
+
+An output path is the port register's clock-to-output of about 70 ps plus its
+wire to the pin. An input path is the wire from the pin and any buffering. The
+5% derate takes a few tens of picoseconds more, which leaves these budgets
+wide. What limits the port registers is their clock skew, which is why none of
+them is behind a clock gate.
+
+6.3 Offer to Take Budget
+------------------------
+
+The path from a partition's offer register through the top's pick back to a
+partition's offer register must close in one core cycle of 1,250 ps, of which
+1,215 ps remain after the uncertainty. The estimates below use about 30 ps per
+gate level at SS, a pick built as six 4-bit class compares in parallel with the
+16:1 selection of each offer's open flag, and about 100 um of wire each way
+between a partition's offer and take pins at mid-height and the pick at the
+channel row.
+
+.. list-table:: Offer to take path
+   :header-rows: 1
+
+   * - Segment
+     - Content
+     - Estimate
+     - Budget
+   * - partition output
+     - offer register clock-to-output 70 ps, output buffer 30 ps, derate
+     - 105 ps
+     - 250 ps
+   * - top
+     - wire to the pick 80 ps, compares and open flags 120 ps, winner and
+       round robin 60 ps, take decode 60 ps, wire back 80 ps, derate 20 ps,
+       clock skew between partitions 60 ps
+     - 480 ps
+     - 650 ps
+   * - partition input
+     - `take_valid` fanout to about 40 loads 60 ps, offer select 30 ps, setup
+       30 ps, derate
+     - 125 ps
+     - 315 ps
+   * - total
+     -
+     - 710 ps
+     - 1,215 ps
+
+The top gets the largest budget because its wires and the skew between the
+partitions' clock trees are the least certain figures. The partition's
+constraints follow from the split. The output delay on `offer_*` is the top's
+share plus the partition input share, 650 + 315 = 965 ps. The input delay on
+`take_*` is the partition output share plus the top's, 250 + 650 = 900 ps. The
+other partition ports get half a cycle each (625 ps), because the far end of
+each is a register. `grp_open` feeds stage 1 directly, and the 16-leaf compare
+behind it must close in the remaining 590 ps.
+
+6.4 Debit Budget
+----------------
+
+The architecture requires a debit to reach its leaf within 8 cycles of the pick
+leaving the partition. The pick is in c0 and the leaf is updated in c5, which
+leaves three cycles. Together with the take broadcast, the write-back to the
+256 leaves is the partition's longest net, and the three cycles are kept for
+registering it if it does not close in one cycle. Each added cycle delays the
+re-offer by one cycle (c7 at present) and raises the candidates needed for the
+full rate by one (section 4.1).
+
+7 Floorplan
+===========
+
+7.1 Partition Outline
+---------------------
+
+The partition core is a 1.5:1 portrait rectangle at 48% utilization, counted
+over cells and macros. The estimate below assumes 0.10 um2 per placed cell on
+average: about 3,000 scan flops at 0.36 um2 (`SDFHx1`) and 22,000 other cells
+at about 0.065 um2. All figures are estimates until the first synthesis
+(section 7.6).
+
+.. list-table:: Partition outline
+   :header-rows: 1
+
+   * - Item
+     - 192 consumers
+     - 256 consumers
+     - 320 consumers
+   * - cells
+     - 18,750
+     - 25,000
+     - 31,250
+   * - cell area
+     - 1,875 um2
+     - 2,500 um2
+     - 3,125 um2
+   * - banks (8.36 x 28.0 um each)
+     - 3, 702 um2
+     - 4, 936 um2
+     - 5, 1,170 um2
+   * - core area at 48%
+     - 5,370 um2
+     - 7,160 um2
+     - 8,950 um2
+   * - core width x height at 1.5:1
+     - 60 x 90 um
+     - 69 x 104 um
+     - 77 x 116 um
+
+The cell count at 192 and 320 is scaled with the consumer count, which
+overstates the change, since the debit and return unit does not scale.
+
+The banks stand in two facing columns with their pins inward. The west column
+is mirrored about the y axis so that its pins face east, the east column is
+unmirrored, and the debit and return unit fills the channel between them. With
+a 2 um halo each bank takes 32 um of column height. At 256 consumers each
+column holds two banks (64 um), at 320 the taller column holds three (96 um),
+and both fit the core height of 104 and 116 um. At 192 consumers the columns
+hold two banks and one within a 90 um core. One column of five banks would need
+160 um (R9). The bank block is about 37 um wide (two banks, their halos and a
+12 um channel) and is centred in the partition. This puts the debit and return
+unit at the centre of the leaves it writes back to and keeps the banks' 10 mW
+off the die edge (R8). The subtrees fill the area around it, and their winners
+run to the offer register at the spine edge.
+
+All pins are on the edge that faces the spine, which is the east edge in the
+partition's own orientation. The partition has about 229 signal pins (145 of
+them `cfg_*`), which need 44 um of the 104 um edge at four M4 tracks each.
+`offer_*` and `take_*` sit at mid-height beside the offer register, and the
+clock pin is centred.
+
+7.2 Top Outline
+---------------
+
+The partitions stand in a 2x2 array around a vertical spine: `u_part0`
+north-west, `u_part1` south-west, `u_part2` north-east and `u_part3`
+south-east. The east column is the same block mirrored about the y axis, so
+every partition's pins face the spine. The north and south partitions are
+separated by a plain channel of at most 12 um. The die size follows from the
+table below.
+
+.. list-table:: Top outline at 256 consumers
+   :header-rows: 1
+
+   * - Item
+     - Width
+     - Height
+   * - partitions
+     - 2 x 69 um
+     - 2 x 104 um
+   * - spine
+     - 60 um
+     -
+   * - channel
+     -
+     - 12 um
+   * - margins for port registers
+     - 2 x 10 um
+     - 2 x 15 um
+   * - die
+     - about 220 um
+     - about 250 um
+
+At 320 consumers the die grows to about 234 x 274 um. The spine holds the two
+FIFO macros along its sides with their pins inward (37 um of its width with
+halos), the pools and the pick at the channel row, the registers at the south
+end and the bus stages at the north and south ends. Its 13,200 um2 carry about
+5,300 um2 of cells and macros, of which about 2,000 um2 are the top's cells.
+The top is flop-heavy (about 3,400 flops, 1,152 of them in the bus), and its
+cells average about 0.13 um2.
+
+The channel carries the event and completion wires from the west edge to the
+spine and the grant wires from the spine to the east edge. The two sides use
+different halves of the channel, and each side's 160 or fewer wires take about
+a fifth of the channel's horizontal tracks on M2, M4 and M6. The port
+registers of these interfaces sit in the margins at the channel row. The bus
+pins are centred over the spine on M5 and M7 (288 on each), and the bus runs
+straight down the spine, where it uses about a quarter of the vertical
+tracks on those layers. APB, test, clock and reset pins are on the south
+edge.
+
+7.3 Layers
+----------
+
+The routing and supply layers of each level are listed below.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Power grid
+     - Supply pins
+   * - partition
+     - M1 to M6
+     - rails on M1 and M2, straps on M5 and M6, bank supply pins on M4
+     - M6
+   * - top
+     - M1 to M7
+     - rails on M1 and M2, straps to M7, M8 and M9 at the bump pitch
+     - bumps on M9
+
+M8 and M9 carry power only. The bumps lie at a 50 um pitch over the whole die,
+VDD and VSS alternating, with an M8 and an M9 strap under every bump. For IR
+analysis each bump is modelled as a set of feed points over its pad footprint
+on M9, not as one point.
+
+7.4 IR Drop
+-----------
+
+The requirement is a static drop of at most 3% of 0.7 V, 21 mV per rail, at
+1.25 times the power-virus power. Static drop is linear in current, so at the
+virus power itself the limit is 21 / 1.25 = 16.8 mV, or 2.4%. It is shared
+between the levels, since their drops add: 0.3% (2.1 mV) inside a partition
+from its M6 pins down, and 2.1% (14.7 mV) at the top from the bumps to the
+partition pins and the top's own cells. The partition is fed over its whole
+area from straps directly above it, and its share covers only the short
+descent through M6 to M1.
+
+The virus power is estimated below. The logic figure assumes 1.5 fF switched
+per cell and an activity of 0.5 under the virus: 115,000 x 1.5 fF x 0.5 x
+(0.7 V)^2 x 800 MHz = 34 mW.
+
+.. list-table:: Power-virus estimate
+   :header-rows: 1
+
+   * - Item
+     - Power
+   * - consumer banks, 16 x 2.5 mW
+     - 40 mW
+   * - pool banks, 2 x 2.5 mW
+     - 5 mW
+   * - FIFO macros, 2 x 6.0 mW
+     - 12 mW
+   * - logic and clock, 115,000 cells
+     - 34 mW
+   * - total, about
+     - 90 mW
+
+Over 220 x 250 um (0.055 mm2) this is about 1.6 W/mm2 and 129 mA at 0.7 V.
+The die has 20 bump sites, and each of the 10 VDD bumps carries about 13 mA.
+A partition draws about 17 mW (10 mW in its banks). With one feed point per
+bump, the top alone reads about 2.7% at this density (R8), which is why each
+bump is spread over its pad and the top grid's drop is checked at the
+estimated power before placement.
+
+7.5 Hot Spots
+-------------
+
+Hot spots found on the virus activity are cleared by added straps and vias
+and by spreading clock buffers. After the last change, setup and hold must
+still close in both modes.
+
+7.6 Estimates and First Synthesis
+---------------------------------
+
+The figures below are estimates of this document. Each is replaced by the
+measured figure once the first synthesis and floorplan of its level have run,
+and the derivations of sections 6 and 7 are then redone. None of them has run
+yet.
+
+.. list-table:: Estimates to be replaced by first synthesis
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - First synthesis
+   * - partition cells
+     - 25,000
+     - not yet run
+   * - partition flops
+     - 3,000
+     - not yet run
+   * - partition cell area
+     - 2,500 um2
+     - not yet run
+   * - partition core
+     - 69 x 104 um
+     - not yet run
+   * - top cells
+     - 15,000
+     - not yet run
+   * - top flops
+     - 3,400
+     - not yet run
+   * - top cell area
+     - 2,000 um2
+     - not yet run
+   * - die
+     - 220 x 250 um
+     - not yet run
+   * - power-virus power
+     - 90 mW
+     - not yet run

@@ -1,0 +1,191 @@
+// ============================================================================
+// esch_part_offer.sv : second-stage pick, offer and take registers
+// ============================================================================
+
+module esch_part_offer
+  import esch_pkg::*;
+#(
+  parameter int UPPER_W = INDEX_W - $clog2(SUBTREES),
+  parameter int LEAVES  = CONSUMERS / SUBTREES
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // subtree winners
+  input  logic [SUBTREES-1:0]               winner_valid,
+  input  logic [SUBTREES-1:0][UPPER_W-1:0]  winner_upper,
+  input  logic [SUBTREES-1:0][CLASS_W-1:0]  winner_class,
+  input  logic [BANKS-1:0]                  bank_block,
+  input  logic                              offer_alive,
+
+  // partition ports
+  output logic                              offer_valid,
+  output logic [INDEX_W-1:0]                offer_index,
+  output logic [CLASS_W-1:0]                offer_class,
+  input  logic                              take_valid,
+  input  logic [COST_W-1:0]                 take_cost,
+
+  // take register and rotation
+  output logic                              take_valid_q,
+  output logic [INDEX_W-1:0]                take_index_q,
+  output logic [COST_W-1:0]                 take_cost_q,
+  output logic [UPPER_W-1:0]                rot_upper,
+
+  // decoded offer and take index for the leaves
+  output logic [SUBTREES-1:0]               offer_sub_hot,
+  output logic [LEAVES-1:0]                 offer_upper_hot,
+  output logic [SUBTREES-1:0]               take_sub_hot,
+  output logic [LEAVES-1:0]                 take_upper_hot
+);
+
+  localparam int SUB_W  = $clog2(SUBTREES);
+  localparam int BANK_W = $clog2(BANKS);
+
+  logic [INDEX_W-1:0] rot;
+
+  // Tie order of a consumer: the subtree bits rank above the upper bits, as
+  // in the two tree stages, so that the held offer is judged by the same
+  // order as the subtree winners.
+  function automatic logic [INDEX_W-1:0] order(input logic [INDEX_W-1:0] value,
+                                               input logic [INDEX_W-1:0] rotation);
+    logic [INDEX_W-1:0] mixed;
+
+    mixed = value ^ rotation;
+    return {mixed[SUB_W-1:0], mixed[INDEX_W-1:SUB_W]};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: all-pairs compare
+  // ---------------------------------------------------------------------------
+
+  // Every pair of subtree winners is compared in parallel, which is shallower
+  // than a tree. Ties go by subtree number XOR rot, the same order that a
+  // binary tree over index[3:0] would give. A winner loaded before the current
+  // offer was chosen can still be that offer, so it is masked by index.
+  logic [SUBTREES-1:0]               valid;
+  logic [SUBTREES-1:0][INDEX_W-1:0]  index;
+  logic [SUBTREES-1:0][SUBTREES-1:0] beats;
+  logic [SUBTREES-1:0]               best;
+  logic [SUBTREES-1:0]               held_beats;
+  logic [SUBTREES-1:0][LEAVES-1:0]   upper_hot;
+
+  for (genvar a = 0; a < SUBTREES; a++) begin : g_row
+    logic [BANK_W-1:0] bank;
+
+    assign index[a] = {winner_upper[a], SUB_W'(a)};
+    assign bank     = BANK_W'(index[a] % INDEX_W'(BANKS));
+    assign valid[a] = winner_valid[a]
+                    & ~(offer_valid & (index[a] == offer_index))
+                    & ~bank_block[bank];
+
+    for (genvar u = 0; u < LEAVES; u++) begin : g_upper
+      assign upper_hot[a][u] = (winner_upper[a] == UPPER_W'(u));
+    end
+
+    assign beats[a][a] = 1'b1;
+
+    for (genvar b = a + 1; b < SUBTREES; b++) begin : g_pair
+      localparam int HIGH  = $clog2((a ^ b) + 1) - 1;
+      localparam bit A_BIT = 1'((a >> HIGH) & 1);
+
+      assign beats[a][b] = (winner_class[a] > winner_class[b])
+                         | ((winner_class[a] == winner_class[b]) & (rot[HIGH] != A_BIT));
+      assign beats[b][a] = ~beats[a][b];
+    end
+
+    assign best[a]       = valid[a] & (&(beats[a] | ~valid));
+    assign held_beats[a] = {offer_class, order(offer_index, rot)} > {winner_class[a], order(index[a], rot)};
+  end
+
+  logic               tree_valid;
+  logic [INDEX_W-1:0] tree_index;
+  logic [CLASS_W-1:0] tree_class;
+  logic [LEAVES-1:0]  tree_upper_hot;
+
+  always_comb begin
+    tree_index     = '0;
+    tree_class     = '0;
+    tree_upper_hot = '0;
+    for (int a = 0; a < SUBTREES; a++) begin
+      tree_index     = tree_index | (best[a] ? index[a] : '0);
+      tree_class     = tree_class | (best[a] ? winner_class[a] : '0);
+      tree_upper_hot = tree_upper_hot | (best[a] ? upper_hot[a] : '0);
+    end
+  end
+
+  assign tree_valid = |valid;
+
+  // ---------------------------------------------------------------------------
+  // Held offer against the subtree winners
+  // ---------------------------------------------------------------------------
+
+  logic held_valid;
+  logic held_wins;
+  logic next_valid;
+
+  assign held_valid = offer_valid & offer_alive;
+  assign held_wins  = held_valid & (&(held_beats | ~valid));
+
+  // take_valid arrives late, so it only selects between the two finished offers
+  assign next_valid = take_valid ? tree_valid : (tree_valid | held_valid);
+
+  // The offer index is also kept decoded, so that the leaf masks of the next
+  // cycle start from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid     <= 1'b0;
+      offer_index     <= '0;
+      offer_class     <= '0;
+      offer_sub_hot   <= '0;
+      offer_upper_hot <= '0;
+    end else begin
+      offer_valid <= next_valid;
+      if (take_valid || !held_wins) begin
+        offer_index     <= tree_index;
+        offer_class     <= tree_class;
+        offer_sub_hot   <= best;
+        offer_upper_hot <= tree_upper_hot;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Take register and rotation
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_valid_q   <= 1'b0;
+      take_index_q   <= '0;
+      take_cost_q    <= '0;
+      take_sub_hot   <= '0;
+      take_upper_hot <= '0;
+      rot            <= '0;
+    end else begin
+      take_valid_q <= take_valid;
+      take_sub_hot <= take_valid ? offer_sub_hot : '0;
+      if (take_valid) begin
+        take_index_q   <= offer_index;
+        take_cost_q    <= take_cost;
+        take_upper_hot <= offer_upper_hot;
+        rot            <= rot + 1'b1;
+      end
+    end
+  end
+
+  assign rot_upper = rot[INDEX_W-1:INDEX_W-UPPER_W];
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!take_valid || offer_valid);
+      assert (!(take_valid_q && offer_valid && (offer_index == take_index_q)));
+      assert (offer_sub_hot == (offer_valid ? (SUBTREES'(1) << offer_index[SUB_W-1:0]) : '0));
+      assert (!offer_valid || (offer_upper_hot == (LEAVES'(1) << offer_index[INDEX_W-1:SUB_W])));
+    end
+  end
+
+endmodule

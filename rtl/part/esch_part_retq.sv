@@ -1,0 +1,184 @@
+// ============================================================================
+// esch_part_retq.sv : return queues, one per bank
+// ============================================================================
+
+module esch_part_retq
+  import esch_pkg::*;
+#(
+  parameter int ENTRY_W = $clog2(BANK_DEPTH)
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  // partition port
+  input  logic                                ret_valid,
+  output logic                                ret_ready,
+  input  logic [INDEX_W-1:0]                  ret_index,
+  input  logic [CREDIT_W-1:0]                 ret_credits,
+
+  // queue heads to the banks
+  output logic [BANKS-1:0]                    head_valid,
+  output logic [BANKS-1:0][ENTRY_W-1:0]       head_entry,
+  output logic [BANKS-1:0][CREDIT_W-1:0]      head_credits,
+  input  logic [BANKS-1:0]                    head_issue,
+
+  // aged return: keep debits off its bank
+  output logic [BANKS-1:0]                    block
+);
+
+  localparam int SLOTS     = 4;
+  localparam int SLOT_W    = $clog2(SLOTS);
+  localparam int AGE_W     = 3;
+  localparam int AGE_BLOCK = 4;
+  localparam int BANK_W    = $clog2(BANKS);
+
+  logic                accept;
+  logic [BANK_W-1:0]   arrival_bank;
+  logic                port_valid;
+  logic [INDEX_W-1:0]  port_index;
+  logic [CREDIT_W-1:0] port_credits;
+  logic [BANK_W-1:0]   port_bank;
+  logic [ENTRY_W-1:0]  port_entry;
+  logic [BANKS-1:0]    room;
+  logic [BANKS-1:0]    aged;
+
+  assign accept       = ret_valid & ret_ready;
+  assign arrival_bank = BANK_W'(ret_index % INDEX_W'(BANKS));
+
+  // port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid   <= 1'b0;
+      port_index   <= '0;
+      port_credits <= '0;
+    end else begin
+      port_valid   <= accept;
+      port_index   <= ret_index;
+      port_credits <= ret_credits;
+    end
+  end
+
+  assign port_bank  = BANK_W'(port_index % INDEX_W'(BANKS));
+  assign port_entry = ENTRY_W'(port_index / INDEX_W'(BANKS));
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic                                port_here;
+    logic                                empty;
+    logic                                direct;
+    logic                                push;
+    logic                                pop;
+    logic [SLOT_W-1:0]                   write_slot;
+    logic [SLOT_W-1:0]                   read_slot;
+    logic [SLOTS-1:0]                    valid;
+    logic [SLOTS-1:0][AGE_W-1:0]         age;
+    logic [SLOTS-1:0][ENTRY_W-1:0]       entry;
+    logic [SLOTS-1:0][CREDIT_W-1:0]      credits;
+    logic [SLOTS-1:0]                    valid_next;
+    logic [SLOTS-1:0][AGE_W-1:0]         age_next;
+    logic [SLOTS-1:0]                    aged_next;
+    logic [SLOT_W:0]                     count_next;
+
+    // an empty queue hands the port register straight to the bank
+    assign port_here = port_valid & (port_bank == BANK_W'(b));
+    assign empty     = ~valid[read_slot];
+    assign direct    = empty & port_here & head_issue[b];
+    assign push      = port_here & ~direct;
+    assign pop       = head_issue[b] & ~empty;
+
+    // pointers
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_slot <= '0;
+        read_slot  <= '0;
+      end else begin
+        if (push) begin
+          write_slot <= (write_slot == SLOT_W'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
+        end
+        if (pop) begin
+          read_slot <= (read_slot == SLOT_W'(SLOTS - 1)) ? '0 : read_slot + 1'b1;
+        end
+      end
+    end
+
+    // slot valid and waiting time, counted from the port register
+    for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+      logic                slot_clk;
+      logic [ENTRY_W-1:0]  slot_entry;
+      logic [CREDIT_W-1:0] slot_credits;
+
+      always_comb begin
+        valid_next[k] = valid[k];
+        age_next[k]   = age[k];
+        if (push && (write_slot == SLOT_W'(k))) begin
+          valid_next[k] = 1'b1;
+          age_next[k]   = AGE_W'(1);
+        end else if (pop && (read_slot == SLOT_W'(k))) begin
+          valid_next[k] = 1'b0;
+          age_next[k]   = '0;
+        end else if (valid[k] && (age[k] != '1)) begin
+          age_next[k] = age[k] + 1'b1;
+        end
+      end
+
+      assign aged_next[k] = valid_next[k] & (age_next[k] >= AGE_W'(AGE_BLOCK));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          valid[k] <= 1'b0;
+          age[k]   <= '0;
+        end else begin
+          valid[k] <= valid_next[k];
+          age[k]   <= age_next[k];
+        end
+      end
+
+      esch_clock_gate u_slot_gate (
+        .clk     (clk),
+        .enable  ((push & (write_slot == SLOT_W'(k))) | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        if (!rst_n) begin
+          slot_entry   <= '0;
+          slot_credits <= '0;
+        end else begin
+          slot_entry   <= port_entry;
+          slot_credits <= port_credits;
+        end
+      end
+
+      assign entry[k]   = slot_entry;
+      assign credits[k] = slot_credits;
+    end
+
+    assign head_valid[b]   = ~empty | port_here;
+    assign head_entry[b]   = empty ? port_entry : entry[read_slot];
+    assign head_credits[b] = empty ? port_credits : credits[read_slot];
+
+    // The return accepted now is pushed a cycle later, so room is kept for it.
+    always_comb begin
+      count_next = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        count_next = count_next + (SLOT_W+1)'(valid_next[k]);
+      end
+    end
+
+    assign room[b] = (count_next + (SLOT_W+1)'(accept & (arrival_bank == BANK_W'(b)))) < (SLOT_W+1)'(SLOTS);
+    assign aged[b] = |aged_next;
+  end
+
+  // ready and block registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_ready <= 1'b0;
+      block     <= '0;
+    end else begin
+      ret_ready <= &room;
+      block     <= aged;
+    end
+  end
+
+endmodule

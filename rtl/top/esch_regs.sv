@@ -1,0 +1,538 @@
+// ============================================================================
+// esch_regs.sv : APB3 registers and indirect access to the core
+// ============================================================================
+
+module esch_regs
+  import esch_pkg::*;
+(
+  // APB domain
+  input  logic                              clk_apb,
+  input  logic                              rst_apb_n,
+  input  logic                              apb_psel,
+  input  logic                              apb_penable,
+  input  logic                              apb_pwrite,
+  input  logic [15:0]                       apb_paddr,
+  input  logic [31:0]                       apb_pwdata,
+  output logic [31:0]                       apb_prdata,
+  output logic                              apb_pready,
+  output logic                              apb_pslverr,
+
+  // core domain
+  input  logic                              clk_core,
+  input  logic                              rst_core_n,
+  input  logic                              scan_en,
+
+  // partition configuration
+  output logic [PARTS-1:0]                  cfg_req,
+  input  logic [PARTS-1:0]                  cfg_ready,
+  output logic                              cfg_write,
+  output logic [INDEX_W:0]                  cfg_addr,
+  output logic [3:0]                        cfg_mask,
+  output logic [WORD_W-1:0]                 cfg_wdata,
+  input  logic [PARTS-1:0]                  cfg_rvalid,
+  input  logic [PARTS-1:0][WORD_W-1:0]      cfg_rdata,
+
+  // pool access
+  output logic                              pool_start,
+  output logic                              pool_write,
+  output logic [$clog2(GROUPS)-1:0]         pool_group,
+  output logic                              pool_half,
+  output logic [31:0]                       pool_wdata,
+  input  logic                              pool_rvalid,
+  input  logic [31:0]                       pool_rdata,
+
+  // counter pulses
+  input  logic                              grant_pulse,
+  input  logic                              cpl_pulse,
+  input  logic                              sweep_pulse
+);
+
+  localparam int PART_W = $clog2(PARTS);
+  localparam int GROUP_SIZE_W = $clog2(GROUP_STRIDE);
+
+  // register addresses
+  localparam logic [15:0] ADDR_ID           = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS       = 16'h0004;
+  localparam logic [15:0] ADDR_IND_ADDR     = 16'h0010;
+  localparam logic [15:0] ADDR_IND_CTRL     = 16'h0014;
+  localparam logic [15:0] ADDR_IND_WDATA_LO = 16'h0018;
+  localparam logic [15:0] ADDR_IND_WDATA_HI = 16'h001C;
+  localparam logic [15:0] ADDR_IND_RDATA_LO = 16'h0020;
+  localparam logic [15:0] ADDR_IND_RDATA_HI = 16'h0024;
+  localparam logic [15:0] ADDR_GRANT_COUNT  = 16'h0030;
+  localparam logic [15:0] ADDR_CPL_COUNT    = 16'h0034;
+  localparam logic [15:0] ADDR_SWEEP_COUNT  = 16'h0038;
+
+  localparam logic [31:0] ID_VALUE = 32'h4553_4348;
+
+  // core command kinds
+  localparam logic [1:0] KIND_INDIRECT = 2'd0;
+  localparam logic [1:0] KIND_GRANT    = 2'd1;
+  localparam logic [1:0] KIND_CPL      = 2'd2;
+  localparam logic [1:0] KIND_SWEEP    = 2'd3;
+
+  // indirect targets
+  localparam logic [1:0] TARGET_POOL    = 2'd2;
+  localparam logic [1:0] TARGET_INVALID = 2'd3;
+
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_REQUEST,
+    APB_DRAIN
+  } apb_state_t;
+
+  typedef enum logic [2:0] {
+    CORE_IDLE,
+    CORE_CFG,
+    CORE_CFG_WAIT,
+    CORE_POOL,
+    CORE_ACK
+  } core_state_t;
+
+  // APB port registers
+  logic              psel_q;
+  logic              penable_q;
+  logic              pwrite_q;
+  logic [15:0]       paddr_q;
+  logic [31:0]       pwdata_q;
+
+  // APB registers
+  logic [CONSUMER_W-1:0] ind_addr;
+  logic                  ind_half;
+  logic [31:0]           ind_wdata_lo;
+  logic [31:0]           ind_wdata_hi;
+  logic [31:0]           ind_rdata_lo;
+  logic [31:0]           ind_rdata_hi;
+
+  // APB access control
+  apb_state_t        apb_state;
+  logic              answered;
+  logic              access;
+  logic              respond;
+  logic              local_access;
+  logic              core_access;
+  logic              decode_error;
+  logic              ind_exists;
+  logic [31:0]       local_rdata;
+  logic              apb_req;
+  logic [1:0]        cmd_kind;
+  logic [1:0]        cmd_target;
+  logic              cmd_write;
+  logic [3:0]        cmd_fields;
+
+  // crossings
+  logic              core_ack;
+  logic              ack_apb;
+  logic              core_alive_apb;
+  logic              req_core;
+
+  // core side
+  core_state_t              core_state;
+  logic                     armed;
+  logic                     start;
+  logic                     run_flags;
+  logic                     run_write;
+  logic [3:0]               run_fields;
+  logic [CONSUMER_W-1:0]    run_addr;
+  logic                     run_half;
+  logic [WORD_W-1:0]        run_wdata;
+  logic                     run_clk;
+  logic                     resp_error;
+  logic [WORD_W-1:0]        resp_data;
+  logic [WORD_W-1:0]        resp_next;
+  logic                     resp_load;
+  logic                     resp_clk;
+  logic                     finish;
+  logic [PART_W-1:0]        run_part;
+  logic [31:0]              grant_count;
+  logic [31:0]              cpl_count;
+  logic [31:0]              sweep_count;
+
+  // ===========================================================================
+  // APB domain
+  // ===========================================================================
+
+  always_ff @(posedge clk_apb) begin
+    if (!rst_apb_n) begin
+      psel_q    <= 1'b0;
+      penable_q <= 1'b0;
+      pwrite_q  <= 1'b0;
+      paddr_q   <= '0;
+      pwdata_q  <= '0;
+    end else begin
+      psel_q    <= apb_psel;
+      penable_q <= apb_penable;
+      pwrite_q  <= apb_pwrite;
+      paddr_q   <= apb_paddr;
+      pwdata_q  <= apb_pwdata;
+    end
+  end
+
+  esch_sync #(
+    .WIDTH (2)
+  ) u_apb_sync (
+    .clk (clk_apb),
+    .d   ({core_ack, rst_core_n}),
+    .q   ({ack_apb, core_alive_apb})
+  );
+
+  // ---------------------------------------------------------------------------
+  // Decode
+  // ---------------------------------------------------------------------------
+
+  // An access is taken up from the registered setup phase, or from the access
+  // phase alone when the setup phase fell into the reset synchronizer's delay.
+  // After the answer the bus is ignored until the next setup phase.
+  assign access = psel_q & ~(answered & penable_q);
+
+  // consumers and groups that exist at this size
+  always_comb begin
+    if (pwdata_q[1:0] == TARGET_POOL) begin
+      ind_exists = ind_addr[GROUP_SIZE_W-1:0] < GROUP_SIZE_W'(GROUPS_PER_PART);
+    end else begin
+      ind_exists = ind_addr[INDEX_W-1:0] < INDEX_W'(CONSUMERS);
+    end
+  end
+
+  always_comb begin
+    local_access = 1'b1;
+    core_access  = 1'b0;
+    decode_error = 1'b0;
+    local_rdata  = '0;
+    case (paddr_q)
+      ADDR_ID: begin
+        local_rdata = ID_VALUE;
+      end
+      ADDR_STATUS: begin
+        local_rdata = {31'd0, ~core_alive_apb};
+      end
+      ADDR_IND_ADDR: begin
+        local_rdata = {19'd0, ind_half, 2'd0, ind_addr};
+      end
+      ADDR_IND_CTRL: begin
+        if (pwrite_q) begin
+          local_access = (pwdata_q[1:0] == TARGET_INVALID) | ~ind_exists;
+          core_access  = ~local_access;
+          decode_error = local_access;
+        end
+      end
+      ADDR_IND_WDATA_LO: begin
+        local_rdata = ind_wdata_lo;
+      end
+      ADDR_IND_WDATA_HI: begin
+        local_rdata = ind_wdata_hi;
+      end
+      ADDR_IND_RDATA_LO: begin
+        local_rdata = ind_rdata_lo;
+      end
+      ADDR_IND_RDATA_HI: begin
+        local_rdata = ind_rdata_hi;
+      end
+      ADDR_GRANT_COUNT, ADDR_CPL_COUNT, ADDR_SWEEP_COUNT: begin
+        local_access = pwrite_q;
+        core_access  = ~pwrite_q;
+      end
+      default: begin
+        decode_error = 1'b1;
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Access control
+  // ---------------------------------------------------------------------------
+
+  // A core access waits in APB_DRAIN until the acknowledge of the previous one
+  // has fallen. While the core domain is in reset it is answered at once with
+  // an error, also when its request is already out.
+  assign respond = access & (local_access |
+                             ~core_alive_apb |
+                             ((apb_state == APB_REQUEST) & ack_apb));
+
+  always_ff @(posedge clk_apb) begin
+    if (!rst_apb_n) begin
+      apb_state   <= APB_DRAIN;
+      answered    <= 1'b0;
+      apb_req     <= 1'b0;
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= '0;
+      cmd_kind    <= KIND_INDIRECT;
+      cmd_target  <= '0;
+      cmd_write   <= 1'b0;
+      cmd_fields  <= '0;
+    end else begin
+      answered    <= respond | (answered & penable_q);
+      apb_pready  <= respond;
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= '0;
+
+      // answer
+      if (respond) begin
+        if (local_access) begin
+          apb_pslverr <= decode_error;
+          apb_prdata  <= pwrite_q ? 32'd0 : local_rdata;
+        end else if (~core_alive_apb) begin
+          apb_pslverr <= 1'b1;
+        end else begin
+          apb_pslverr <= resp_error;
+          apb_prdata  <= ((cmd_kind == KIND_INDIRECT) | resp_error) ? 32'd0 : resp_data[31:0];
+        end
+      end
+
+      // handshake to the core
+      case (apb_state)
+        APB_IDLE: begin
+          if (access & core_access & core_alive_apb) begin
+            apb_req    <= 1'b1;
+            apb_state  <= APB_REQUEST;
+            cmd_target <= pwdata_q[1:0];
+            cmd_write  <= pwdata_q[4];
+            cmd_fields <= pwdata_q[11:8];
+            case (paddr_q)
+              ADDR_GRANT_COUNT: cmd_kind <= KIND_GRANT;
+              ADDR_CPL_COUNT:   cmd_kind <= KIND_CPL;
+              ADDR_SWEEP_COUNT: cmd_kind <= KIND_SWEEP;
+              default:          cmd_kind <= KIND_INDIRECT;
+            endcase
+          end
+        end
+        APB_REQUEST: begin
+          if (ack_apb | ~core_alive_apb) begin
+            apb_req   <= 1'b0;
+            apb_state <= APB_DRAIN;
+          end
+        end
+        default: begin
+          if (~ack_apb) begin
+            apb_state <= APB_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_apb) begin
+    if (!rst_apb_n) begin
+      ind_addr     <= '0;
+      ind_half     <= 1'b0;
+      ind_wdata_lo <= '0;
+      ind_wdata_hi <= '0;
+      ind_rdata_lo <= '0;
+      ind_rdata_hi <= '0;
+    end else begin
+      if (respond & local_access & pwrite_q & ~decode_error) begin
+        case (paddr_q)
+          ADDR_IND_ADDR: begin
+            ind_addr <= pwdata_q[CONSUMER_W-1:0];
+            ind_half <= pwdata_q[12];
+          end
+          ADDR_IND_WDATA_LO: begin
+            ind_wdata_lo <= pwdata_q;
+          end
+          ADDR_IND_WDATA_HI: begin
+            ind_wdata_hi <= pwdata_q;
+          end
+          default: begin
+          end
+        endcase
+      end
+      if (respond & core_access & core_alive_apb & ~resp_error & (cmd_kind == KIND_INDIRECT)) begin
+        ind_rdata_lo <= resp_data[31:0];
+        ind_rdata_hi <= resp_data[63:32];
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Core domain
+  // ===========================================================================
+
+  esch_sync u_core_sync (
+    .clk (clk_core),
+    .d   (apb_req),
+    .q   (req_core)
+  );
+
+  // A request is new only after the core has seen the request line low. This
+  // keeps a request that outlives a core reset from being performed twice,
+  // and it drops the result of a request withdrawn by an APB reset.
+  assign start  = (core_state == CORE_IDLE) & req_core & armed;
+  assign finish = ((core_state == CORE_CFG_WAIT) & cfg_rvalid[run_part]) |
+                  ((core_state == CORE_POOL) & pool_rvalid);
+
+  assign run_part = run_addr[CONSUMER_W-1 -: PART_W];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      armed <= 1'b0;
+    end else begin
+      armed <= (armed | ~req_core) & ~start;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Command capture
+  // ---------------------------------------------------------------------------
+
+  // The APB side holds the command and data stable while the request is up.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      run_flags  <= 1'b0;
+      run_write  <= 1'b0;
+      run_fields <= '0;
+      run_addr   <= '0;
+      run_half   <= 1'b0;
+    end else if (start) begin
+      run_flags  <= cmd_target[0];
+      run_write  <= cmd_write;
+      run_fields <= cmd_fields;
+      run_addr   <= ind_addr;
+      run_half   <= ind_half;
+    end
+  end
+
+  esch_clock_gate u_run_gate (
+    .clk     (clk_core),
+    .enable  (start | ~rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    if (!rst_core_n) begin
+      run_wdata <= '0;
+    end else begin
+      run_wdata <= {ind_wdata_hi, ind_wdata_lo};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core sequence
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_state <= CORE_IDLE;
+      core_ack   <= 1'b0;
+      resp_error <= 1'b0;
+      cfg_req    <= '0;
+      pool_start <= 1'b0;
+    end else begin
+      pool_start <= 1'b0;
+      case (core_state)
+        CORE_IDLE: begin
+          if (req_core & ~armed) begin
+            core_state <= CORE_ACK;
+            core_ack   <= 1'b1;
+            resp_error <= 1'b1;
+          end else if (start & (cmd_kind != KIND_INDIRECT)) begin
+            core_state <= CORE_ACK;
+            core_ack   <= 1'b1;
+            resp_error <= 1'b0;
+          end else if (start & (cmd_target == TARGET_POOL)) begin
+            core_state <= CORE_POOL;
+            pool_start <= 1'b1;
+          end else if (start) begin
+            core_state <= CORE_CFG;
+            cfg_req[ind_addr[CONSUMER_W-1 -: PART_W]] <= 1'b1;
+          end
+        end
+        CORE_CFG: begin
+          if (cfg_ready[run_part]) begin
+            core_state <= CORE_CFG_WAIT;
+            cfg_req    <= '0;
+          end
+        end
+        CORE_CFG_WAIT, CORE_POOL: begin
+          if (finish & armed) begin
+            core_state <= CORE_IDLE;
+          end else if (finish) begin
+            core_state <= CORE_ACK;
+            core_ack   <= 1'b1;
+            resp_error <= 1'b0;
+          end
+        end
+        default: begin
+          if (~req_core) begin
+            core_state <= CORE_IDLE;
+            core_ack   <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Response data
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    resp_load = 1'b1;
+    resp_next = '0;
+    if (core_state == CORE_CFG_WAIT) begin
+      resp_next = cfg_rdata[run_part];
+    end else if (core_state == CORE_POOL) begin
+      resp_next = {{32{pool_rdata[31]}}, pool_rdata};
+    end else if (start & (cmd_kind == KIND_GRANT)) begin
+      resp_next = {32'd0, grant_count};
+    end else if (start & (cmd_kind == KIND_CPL)) begin
+      resp_next = {32'd0, cpl_count};
+    end else if (start & (cmd_kind == KIND_SWEEP)) begin
+      resp_next = {32'd0, sweep_count};
+    end else begin
+      resp_load = 1'b0;
+    end
+    resp_load = resp_load & (finish | start);
+  end
+
+  esch_clock_gate u_resp_gate (
+    .clk     (clk_core),
+    .enable  (resp_load | ~rst_core_n),
+    .scan_en (scan_en),
+    .gclk    (resp_clk)
+  );
+
+  always_ff @(posedge resp_clk) begin
+    if (!rst_core_n) begin
+      resp_data <= '0;
+    end else begin
+      resp_data <= resp_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Partition and pool requests
+  // ---------------------------------------------------------------------------
+
+  assign cfg_write  = run_write;
+  assign cfg_addr   = {run_flags, run_addr[INDEX_W-1:0]};
+  assign cfg_mask   = run_fields;
+  assign cfg_wdata  = run_wdata;
+
+  assign pool_write = run_write;
+  assign pool_group = run_addr[$clog2(GROUPS)-1:0];
+  assign pool_half  = run_half;
+  assign pool_wdata = run_wdata[31:0];
+
+  // ---------------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      grant_count <= '0;
+      cpl_count   <= '0;
+      sweep_count <= '0;
+    end else begin
+      grant_count <= grant_count + 32'(grant_pulse);
+      cpl_count   <= cpl_count + 32'(cpl_pulse);
+      sweep_count <= sweep_count + 32'(sweep_pulse);
+    end
+  end
+
+endmodule
