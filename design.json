@@ -85,6 +85,7 @@
   "spec": "doc/plan.rst",
   "model": "tb/esch_model.sv",
   "macros": [
+    "esch_part",
     "fakeregfile_64x64",
     "fakeram_256x128"
   ],

@@ -40,8 +40,9 @@ shown with a failing case, and each is covered by a run of the testbench
      - Banks are interleaved by index modulo the bank count. A return that
        has waited four cycles blocks its bank from the offers. The half rate
        of traffic confined to one bank is specified.
-     - `sustained` (one core's 16 queues at 100%), `one_bank` (half rate,
-       return wait at most 8 cycles)
+     - `sustained` (one core's 16 queues at 100%), `one_bank` (one-bank rates
+       of the Interface Description, section 2.2, return wait at most 9
+       cycles)
    * - R3
      - A group's pool closes while 12 of its consumers keep class above 0,
        and every other consumer runs down to class 0. The partition has no
@@ -105,9 +106,9 @@ shown with a failing case, and each is covered by a run of the testbench
      - the top's layout run with virus activity, each partition's own IR
        run, the top-grid estimate before placement
    * - R9
-     - At 320 consumers, five 28 um banks in one column need 140 um before
-       halos, against a partition core height of about 116 to 130 um at 48%
-       and 1.5:1.
+     - At 320 consumers, five 28 um banks in one column need 160 um with
+       their 2 um halos, against a partition core height of about 154 um at
+       48% and 1.5:1.
      - medium
      - Two facing columns with pins inward and the debit and return unit
        between them.

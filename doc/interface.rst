@@ -6,8 +6,8 @@ Dickcissel-ESCH (`esch_top`) selects, in every core cycle, the consumer that
 receives the event at the head of its ingress FIFO. This document specifies
 what is seen at the ports and registers of `esch_top` and at the ports of the
 hardened partition `esch_part`, fully enough to verify the block from them.
-All numbers are given for the planned size of 256 consumers per partition
-(`CONSUMERS` = 256, 1,024 consumers in all).
+All numbers are given for the build size of 192 consumers per partition
+(`CONSUMERS` = 192, 768 consumers in all).
 
 1 Clocks and Resets
 ===================
@@ -73,10 +73,12 @@ other two domains keep running.
        core domain completes there and its result is discarded.
 
 The first transfer in the first cycle after a reset ends is handled as any
-other. `ev_ready` and `cpl_ready` rise at the earliest in the second core cycle
-after the synchronized reset is released. The first APB access after
-`rst_apb_n` rises is served normally, and the first bus word after
-`rst_fabric_n` rises leaves with the normal latency.
+other. `ev_ready` and `cpl_ready` rise in the second core cycle after the
+synchronized reset is released. The first APB access after `rst_apb_n` rises
+is served normally, also when its setup phase falls into the reset
+synchronizer's delay, because the slave takes up an access from its access
+phase alone. The first bus word after `rst_fabric_n` rises leaves with the
+normal latency.
 
 2 Top-Level Ports
 =================
@@ -204,9 +206,11 @@ clock arrival at the port registers, and applies to inputs and outputs alike.
      - scan chains (section 7); `scan_out` is 0 in the RTL
 
 A consumer number is `{partition, index}`: bits [9:8] select `u_part0` to
-`u_part3` and bits [7:0] are the index inside the partition. The tenant group
-of a consumer is its core, bits [9:4], so a group holds 16 consecutive
-consumers and there are 64 groups.
+`u_part3` and bits [7:0] are the index inside the partition, 0 to 191. Numbers
+whose index is 192 to 255 do not exist. The tenant group of a consumer is its
+core, bits [9:4], so a group holds 16 consecutive consumers. A partition has
+12 groups and the block 48. Group numbers whose bits [3:0] are 12 to 15 do not
+exist.
 
 2.1 Handshakes
 --------------
@@ -218,10 +222,13 @@ can rise and fall at any time.
 2.2 Events, Grants and Completions
 ----------------------------------
 
-Accepted events enter the ingress FIFO (512 entries). Events are granted in
-the order in which they were accepted, each exactly once, with `gnt_event`
-equal to `ev_data`. An event accepted at edge n can be granted at edge n + 4
-at the earliest.
+Accepted events enter the ingress FIFO, which holds 512 events counted at the
+port. Events in the port register, the write buffer and the read prefetch
+count against that capacity, and `ev_ready` is 0 while 512 events are held.
+Events are granted in the order in which they were accepted, each exactly
+once, with `gnt_event` equal to `ev_data`. An event accepted at edge n is
+loaded into the grant register at edge n + 4 at the earliest, or at edge n + 5
+when its FIFO write meets a FIFO read on the same macro.
 
 A consumer is a candidate when all of the following hold:
 
@@ -230,14 +237,20 @@ A consumer is a candidate when all of the following hold:
 - it has no debit in flight (it is not pending),
 - its tenant group is open.
 
-The grant pairs the FIFO head with the best candidate of the whole block: the
-highest headroom class wins, and ties are broken by a rotating priority that
-changes with every grant. Every granted consumer had class above 0 when it was
-picked. A grant debits the event's cost from the consumer's deficit and
-credits, and from one half of its group's pool.
+The grant pairs the FIFO head with the best candidate of the whole block.
+Each partition offers its own best candidate in the order of section 8.2. The
+pick takes the offer with the highest headroom class whose group is open, and
+equal classes go by a rank of the partitions. The partition just granted gets
+the lowest rank, and the one after it (in the order `u_part0` to `u_part3`,
+wrapping) the highest. After reset `u_part0` ranks highest. Every granted
+consumer had class above 0 when it was picked. A grant debits the event's cost
+from the consumer's deficit and credits, and from one half of its group's
+pool.
 
 Each accepted completion adds `cpl_credits` to the consumer's credits and to
-one half of its group's pool. Completions need not match grants.
+one half of its group's pool. Completions need not match grants. A completion
+for a consumer that does not exist is accepted, counted in `CPL_COUNT` and
+dropped, and it credits no consumer and no pool.
 
 Throughput is one grant and one completion per core cycle, sustained, as long
 as the following hold:
@@ -250,10 +263,11 @@ as the following hold:
 
 A consumer is offered again at the earliest seven cycles after it was picked,
 so a consumer granted at edge n is never granted again before edge n + 7.
-Traffic confined to consumers of one bank (the same `index` mod 4 in one
-partition) runs at half the grant rate, because every return to that bank must
-wait for a cycle without a debit. A return waits in its partition for at most
-9 cycles.
+Traffic confined to consumers of one bank (the same `index` mod 3 in one
+partition) runs at half the grant rate at most, because every return to that
+bank must wait for a cycle without a debit. The grant rate of such traffic is
+50% when completions follow grants and 36% when a completion is offered in
+every cycle. A return waits in its partition for at most 9 cycles.
 
 3 Consumer State
 ================
@@ -354,21 +368,28 @@ starts when all of the following hold in every partition at once:
 
 and at least one eligible consumer of an open group, in any partition, has
 credits above 0. All four partitions then sweep together. Each partition
-visits every consumer once, on bank cycles that debits and returns leave free,
-and a sweep takes at least 64 core cycles. With no eligible consumer, or with
-the credits of every eligible consumer exhausted, no sweep starts, so deficits
-do not grow while consumers are slow. The counter `SWEEP_COUNT` counts sweeps.
+visits every consumer once, on bank cycles that debits and returns leave free.
+A sweep takes at least 3 core cycles per bank entry, about 196 cycles for the
+64 entries of a bank. With no eligible consumer, or with the credits of every
+eligible consumer exhausted, no sweep starts, so deficits do not grow while
+consumers are slow.
+
+The pick drives `sweep_start` from a register, one cycle after the `sweep_`
+reports that allow it. After each pulse the pick ignores the reports for 8
+cycles, so pulses are at least 9 cycles apart. `SWEEP_COUNT` counts the
+pulses.
 
 4 Tenant Pools
 ==============
 
-Each of the 64 tenant groups has a pool, kept as two halves of signed 32-bit
+Each of the 48 tenant groups has a pool, kept as two halves of signed 32-bit
 balance, half 0 and half 1. The group's balance is the sum of its halves. A
 half is open when its balance is above 0, and a group is open when either half
 is open.
 
 - A grant debits the event's cost from half 0 of the consumer's group if half
-  0 is open, else from half 1.
+  0 is open, else from half 1. The half is chosen with the open flags of the
+  cycle after the pick.
 - A completion credits `cpl_credits` to half 0, unless a grant in the same
   cycle uses half 0's bank, in which case it credits half 1. Balances saturate
   at 2,147,483,647.
@@ -398,10 +419,16 @@ cycles. Bit 512, the lowest sideband bit, is the valid flag of the data bits.
 6 Registers
 ===========
 
-The registers are reached over APB3 with 32-bit words at byte addresses. An
-access to an address not listed completes with `apb_pslverr` = 1 and reads 0.
+The registers are reached over APB3 with 32-bit words at byte addresses.
+Registers marked APB answer in 3 `clk_apb` cycles, with one wait state.
 Registers marked core are read or acted on in the core domain, and their
-access holds `apb_pready` low until the core domain has answered.
+access holds `apb_pready` low until the core domain has answered. The
+following rules hold for every register:
+
+- an access to an address that is not listed or not word-aligned completes
+  with `apb_pslverr` = 1,
+- a write to a read-only register is ignored and completes without error,
+- `apb_prdata` is 0 on writes and on errors.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -426,12 +453,13 @@ access holds `apb_pready` low until the core domain has answered.
      - RW
      - APB
      - bits [9:0]: consumer number, or bits [5:0] group number for a pool
-       access; bit 12: pool half
+       access; bit 12: pool half; other bits read 0
    * - 0x014
      - `IND_CTRL`
      - WO
      - core
-     - writing starts an indirect access (section 6.1)
+     - writing starts an indirect access (section 6.1); reads return 0 and
+       make no core access
    * - 0x018
      - `IND_WDATA_LO`
      - RW
@@ -456,17 +484,19 @@ access holds `apb_pready` low until the core domain has answered.
      - `GRANT_COUNT`
      - RO
      - core
-     - grants since reset, 32-bit, wraps
+     - transfers on `gnt_*` since reset, 32-bit, wraps
    * - 0x034
      - `CPL_COUNT`
      - RO
      - core
-     - completions since reset, 32-bit, wraps
+     - transfers on `cpl_*` since reset, 32-bit, wraps
    * - 0x038
      - `SWEEP_COUNT`
      - RO
      - core
-     - sweeps started since reset, 32-bit, wraps
+     - `sweep_start` pulses since reset, 32-bit, wraps
+
+Each counter is updated one cycle after the transfer or pulse that it counts.
 
 6.1 Indirect Access
 -------------------
@@ -474,7 +504,11 @@ access holds `apb_pready` low until the core domain has answered.
 A write to `IND_CTRL` performs one access to consumer or pool state with the
 address in `IND_ADDR` and the data in `IND_WDATA_HI` and `IND_WDATA_LO`. The
 write completes when the access is done, and `IND_RDATA_HI` and `IND_RDATA_LO`
-then hold its result.
+then hold its result. They change only on an indirect access that completes
+without error. A write to `IND_CTRL` completes with `apb_pslverr` = 1 and
+makes no core access when its target is 3, when a consumer target addresses
+a consumer that does not exist, or when a pool target addresses a group that
+does not exist.
 
 .. list-table:: `IND_CTRL`
    :header-rows: 1
@@ -484,8 +518,7 @@ then hold its result.
      - Description
    * - [1:0]
      - target
-     - 0: consumer word, 1: consumer flags, 2: pool half; 3 completes with
-       `apb_pslverr` = 1
+     - 0: consumer word, 1: consumer flags, 2: pool half, 3: none
    * - [4]
      - write
      - 1 writes, 0 reads
@@ -505,37 +538,45 @@ then hold its result.
      - the word after the access
    * - consumer flags
      - bit 0: eligible
-     - bit 0 eligible, bits [7:4] class, bit 8 pending, bit 9 credits-positive
+     - bit 0 eligible, bits [7:4] class, bit 8 pending, bit 9 credits-positive;
+       after a write, the flags as they stand one cycle after the write
    * - pool half
      - bits [31:0]: balance
-     - bits [31:0] balance, bits [63:32] its sign extension
+     - bits [31:0] balance after the access (the written balance after a
+       write), bits [63:32] its sign extension
 
-A consumer-word or flags access goes through the consumer's bank pipeline in
-order with debits, returns and the sweep, so the word read or partly written
-is always the newest. A field write changes only the selected fields; a
-debit or return that is applied before or after it keeps its effect on the
-other fields. Writing the flags recomputes the class and credits-positive bit
-from the word.
+A consumer-word access or a flags write goes through the consumer's bank
+pipeline in order with debits, returns and the sweep, so the word read or
+partly written is always the newest. A field write changes only the selected
+fields, and a debit or return that is applied before or after it keeps its
+effect on the other fields. A flags write sets the eligible bit in the same
+order and recomputes the class and credits-positive bit from the word. A pool
+read is performed as an update by zero, in order with the grants and
+completions of its group.
 
 6.2 Access Bound
 ----------------
 
-Configuration accesses have the lowest priority at a bank. An access that has
-waited 16 core cycles is given a slot: the partition removes the consumer's
-bank from its next offers and holds returns to that bank for one cycle; a pool
-access holds the pick and the completion router for one cycle. An indirect
-access therefore completes within 40 core cycles of reaching the core domain,
-and within 24 `clk_apb` cycles of the `IND_CTRL` write's setup phase at the
-functional periods. It costs at most one grant and one completion.
+Configuration accesses have the lowest priority at a bank. A consumer access
+that has waited 16 core cycles removes its bank from the partition's next
+offers and goes ahead of returns to that bank until it issues. A pool access
+that has waited 16 core cycles holds the pick and the completion router for
+one cycle, and its result is returned at most 20 core cycles after its
+request. An indirect access completes within 40 core cycles of reaching the
+core domain, and within 24 `clk_apb` cycles of the `IND_CTRL` write's setup
+phase at the functional periods. It costs at most one grant and one
+completion.
 
 6.3 Accesses During a Core Reset
 --------------------------------
 
-While the core domain is in reset, and until the first core access after it
-can be served, an access to a core register completes within 8 `clk_apb` cycles
-with `apb_pslverr` = 1 and `apb_prdata` = 0. `STATUS` bit 0 shows the state.
-An access whose core part was cut by a core reset also completes with
-`apb_pslverr` = 1.
+While the core domain is in reset, as `STATUS` bit 0 shows, an access to a
+core register completes in 3 `clk_apb` cycles with `apb_pslverr` = 1 and
+`apb_prdata` = 0. An access whose core part was cut by a core reset also
+completes with `apb_pslverr` = 1, and it may or may not have been performed.
+The core domain acts only on a request that it has seen rise. A request that
+is already high when the core domain leaves reset is answered with
+`apb_pslverr` = 1 and is not performed.
 
 7 Test
 ======
@@ -565,10 +606,12 @@ that register, so the logic around each memory is observable by scan.
 8 Partition Ports
 =================
 
-A partition owns 256 consumers. Its index is `{upper, subtree}`, with bits
-[3:0] selecting one of 16 subtrees. The consumer's bank is its index modulo 4
-and its entry in the bank is the index divided by 4. Its tenant group inside
-the partition is index bits [7:4].
+A partition owns 192 consumers, index 0 to 191. The index is `{upper,
+subtree}`, with bits [3:0] selecting one of 16 subtrees of 12 leaves each. The
+consumer's bank is its index modulo 3, and its entry in the bank is the index
+divided by 3 (0 to 63). Its tenant group inside the partition is index bits
+[7:4], 0 to 11. The top sends no return and no configuration access for an
+index of 192 or above.
 
 .. list-table:: Ports of `esch_part`
    :header-rows: 1
@@ -600,19 +643,20 @@ the partition is index bits [7:4].
    * - `ret_valid`, `ret_ready`
      - in, out
      - 1
-     - return handshake; `ret_ready` is from a register
+     - return handshake; `ret_ready` is from a register, 0 in reset
    * - `ret_index`, `ret_credits`
      - in
      - 8, 16
      - consumer and credits returned
    * - `grp_open`
      - in
-     - 16
-     - open flag of each of the partition's 16 tenant groups
+     - 12
+     - open flag of each of the partition's 12 tenant groups
    * - `cfg_req`, `cfg_ready`
      - in, out
      - 1
-     - configuration request handshake; `cfg_ready` is from a register
+     - configuration request handshake; `cfg_ready` is from a register, 0 in
+       reset
    * - `cfg_write`
      - in
      - 1
@@ -637,7 +681,8 @@ the partition is index bits [7:4].
    * - `sweep_start`
      - in
      - 1
-     - one-cycle pulse: start a sweep
+     - one-cycle pulse: start a sweep; a bank whose sweep still runs
+       ignores it
    * - `sweep_headroom`
      - out
      - 1
@@ -649,7 +694,9 @@ the partition is index bits [7:4].
    * - `sweep_busy`
      - out
      - 1
-     - a consumer is pending, a debit is in flight or a sweep is running
+     - a take, a pending consumer or a running sweep; 1 until the last sweep
+       write has reached the leaves, and not set by returns or configuration
+       accesses in flight
    * - `scan_en`, `test_mode`
      - in
      - 1
@@ -661,10 +708,42 @@ the partition is index bits [7:4].
 
 The three `sweep_` outputs come from registers and lag the leaves by one
 cycle. `take_valid` is asserted only while `offer_valid` is 1, and is an
-input that arrives late in the cycle: the partition selects its next offer
-with it at the end of the same cycle.
+input that arrives late in the cycle, because the partition selects its next
+offer with it at the end of the same cycle. `ret_ready` and `cfg_ready` rise
+at the first edge after the reset ends.
 
-8.1 Partition Pipeline
+8.1 Returns and Configuration Requests
+--------------------------------------
+
+A return is accepted at an edge with `ret_valid` and `ret_ready` at 1.
+`ret_ready` falls when the return queue of any bank, with the return just
+accepted, could not take another. A configuration request holds `cfg_req` and
+its fields until it is accepted at an edge with `cfg_ready` at 1. `cfg_ready`
+then falls and rises again in the cycle of `cfg_rvalid`. The latency from the
+accepting edge to `cfg_rvalid` is given below.
+
+.. list-table:: Configuration latency
+   :header-rows: 1
+
+   * - Access
+     - Cycles
+   * - flags read
+     - 2
+   * - word read or word write
+     - 5 at least
+   * - flags write
+     - 6 at least
+
+8.2 Offer Order
+---------------
+
+The offer is the candidate with the largest key `{class, s, u}`, where s is
+`index[3:0]` XOR `rot[3:0]` and u is `index[7:4]` XOR `rot[7:4]`. The 8-bit
+counter `rot` is 0 after reset and advances by one on every take. The subtree
+bits therefore rank above the upper bits. The held offer of section 8.3 is
+compared with the new candidates by the same key.
+
+8.3 Partition Pipeline
 ----------------------
 
 Cycle c0 is the cycle in which the offer is taken.
@@ -692,12 +771,16 @@ Cycle c0 is the cycle in which the offer is taken.
    * - c7
      - X can be offered again
 
-When the offer is not taken, the offered consumer stays a candidate for the
-next offer, with the class that it was offered with, as long as its leaf is
-still a candidate.
+When the offer is not taken, the offered consumer is held as a candidate for
+the next offer, with the class that it was offered with. It is dropped when
+its leaf stops being a candidate, because its eligible bit is cleared, its
+class becomes 0, its group closes or its bank is blocked.
 
-8.2 Requests That Meet
+8.4 Requests That Meet
 ----------------------
+
+The table below gives the outcome wherever requests can meet on one address or
+resource.
 
 .. list-table:: Outcome where requests meet on one resource
    :header-rows: 1
@@ -712,9 +795,10 @@ still a candidate.
      - applied one after the other in arrival order; the credits are their
        saturating sum
    * - a return on the bank of this cycle's debit
-     - waits; after four cycles of waiting its bank is removed from the next
-       offers until it issues, so it waits at most 9 cycles (8, plus one
-       cycle in which an aged configuration access holds returns)
+     - waits; once it has waited 4 cycles, counted from its accepting edge,
+       its bank is removed from the next offers and from the held offer until
+       it issues, so it waits at most 9 cycles (8, plus one cycle in which an
+       aged configuration access holds returns)
    * - configuration write and debit of one word
      - applied in the order in which they reach the bank; which comes first is
        free, and both take effect
@@ -725,11 +809,18 @@ still a candidate.
        closed, and the partition drops it from its offers within two cycles
        of `grp_open` falling
    * - FIFO read and write in one cycle, FIFO empty
-     - the event written is not granted in that cycle; it is granted four
-       cycles after acceptance at the earliest
+     - the event written is not granted in that cycle; section 2.2 gives its
+       earliest grant
    * - FIFO read and write in one cycle, FIFO full
      - `ev_ready` is 0 while full, so no write takes place; the read frees an
        entry and `ev_ready` rises in a later cycle
+   * - sweep and return at one bank
+     - served one at a time; both take effect in either order, because the
+       sweep changes only deficits and a return only credits. A sweep can be
+       held back while its bank receives a return in every cycle
+   * - configuration write and sweep of one word
+     - applied in the order in which they reach the bank; which comes first is
+       free, and both take effect
    * - APB access during a core reset
      - section 6.3
    * - first access after each reset ends

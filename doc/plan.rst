@@ -8,17 +8,17 @@ Dickcissel-ESCH Design Specification
 Dickcissel-ESCH is the consumer selector of a DPU event scheduler. In every
 core cycle it pairs the event at the head of its ingress FIFO with the consumer
 that has the most headroom, and it returns credits when consumers report
-completed work. It serves 1,024 consumers (64 cores with 16 work queues each)
+completed work. It serves 768 consumers (48 cores with 16 work queues each)
 at 800 MHz in ASAP7, and it carries the DPU's 576-bit packet bus across its
 area on the fabric clock. The ports, registers and the behaviour seen at them
 are specified in the Dickcissel-ESCH Interface Description, which this document
 does not repeat. Cases R1 to R10 and S1 to S5 are those of the
 Dickcissel-ESCH Design Review.
 
-The block is built in two levels. The partition `esch_part` owns 256 consumers
+The block is built in two levels. The partition `esch_part` owns 192 consumers
 and is hardened once, then placed four times as `u_part0` to `u_part3`. The
 top `esch_top` holds the four partitions, the units that are shared by all
-consumers, and the bus. The levels are listed below with their planned sizes.
+consumers, and the bus. The levels are listed below with their sizes.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -26,30 +26,37 @@ consumers, and the bus. The levels are listed below with their planned sizes.
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells
      - Macros
    * - partition
      - `esch_part`
      - `u_part0` to `u_part3`
-     - 25,000 each
-     - 4 x `fakeregfile_64x64`
+     - about 27,000 each (trial synthesis)
+     - 3 x `fakeregfile_64x64`
    * - top
      - `esch_top`
      - one
-     - 15,000
+     - 15,000 (estimate)
      - 2 x `fakeregfile_64x64`, 2 x `fakeram_256x128`
 
-The size is set by `CONSUMERS`, the consumers per partition, in `esch_pkg`. The
-build uses 256, and 192 and 320 must also elaborate and fit the floorplan
-(section 7.1). A partition has `CONSUMERS/64` banks. A consumer's bank is its
-index modulo the bank count, and its entry is the quotient. Consecutive
-consumers therefore fall on different banks.
+The size is set by `CONSUMERS`, the consumers per partition, in `esch_pkg`.
+The plan allowed 192 to 320 after trial synthesis, with 256 planned at about
+25,000 cells per partition. Trial synthesis gave 35,054 cells at 256 and about
+27,000 at 192, so the build uses 192, the setting nearest to the plan. The
+consumer count of the block follows, and the rates do not change. Section 7.1
+keeps the outline derivation for 320 as well.
+
+A partition has `CONSUMERS/64` banks, three at 192, so the block holds 16 SRAM
+macros: 12 consumer banks, 2 pool banks and 2 FIFO macros. A consumer's bank
+is its index modulo the bank count, and its entry is the quotient. Consecutive
+consumers therefore fall on different banks. The consumer number keeps its 10
+bits, and the tenant group keeps consumer bits [9:4], so a partition holds 12
+groups and group numbers with bits [3:0] of 12 to 15 are unused.
 
 1.1 Units
 ---------
 
-Each unit of the top is a module of its own. The partition's units are
-described by function in section 2. The following table lists the units of
+Each unit is a module of its own. The following table lists the units of
 both levels.
 
 .. list-table:: Units
@@ -58,14 +65,25 @@ both levels.
    * - Unit
      - Module
      - Function
-   * - leaf state and max tree
+   * - partition
      - `esch_part`
-     - per consumer the eligible, class, pending and credits-positive flops,
-       16 subtrees and the offer register
-   * - debit and return unit
-     - `esch_part`
-     - one read-modify-write pipeline per bank, the return queue, the
-       configuration port and the sweep
+     - joins the units below and registers the `sweep_` reports
+   * - leaves and subtree
+     - `esch_part_subtree`
+     - per consumer the eligible, class, pending and credits-positive flops
+       of one subtree, and its registered winner
+   * - offer
+     - `esch_part_offer`
+     - stage 2, the offer register, the take register and `rot`
+   * - return queue
+     - `esch_part_retq`
+     - the `ret_*` port register and one queue per bank
+   * - bank pipeline
+     - `esch_part_bank`
+     - one per bank: read-modify-write pipeline, bypass and the bank's sweep
+   * - configuration port
+     - `esch_part_cfg`
+     - the `cfg_*` port, flags reads and the aging of accesses
    * - four-way pick
      - `esch_pick`
      - picks one of the four offers, drives `take_valid` and `take_cost`,
@@ -75,7 +93,7 @@ both levels.
      - 512 events in two single-port 256x128 macros
    * - tenant pools
      - `esch_pools`
-     - two halves of balance for each of the 64 groups, in two 64x64 banks,
+     - two halves of balance for each of the 48 groups, in two 64x64 banks,
        and the open flags
    * - grant output
      - `esch_grant`
@@ -116,19 +134,20 @@ index}`, and the pools start the debit of the group.
 2.2 Partition Pipeline
 ----------------------
 
-The tree has two registered stages. Stage 1 holds 16 subtrees, where subtree
-`s` contains the consumers whose `index[3:0]` is `s`, and registers each
-subtree's winner. Stage 2 chooses among the 16 subtree winners and the current
-offer and loads the offer register. Because a tenant group is 16 consecutive
-consumers, every group and every core is spread over all 16 subtrees and over
-every bank.
+The tree has two registered stages. Stage 1 holds 16 subtrees of 12 leaves,
+where subtree `s` contains the consumers whose `index[3:0]` is `s`, and
+registers each subtree's winner. Stage 2 compares every pair of the 16 subtree
+winners at once, drops the winners on blocked banks, weighs the result against
+the current offer and loads the offer register. Because a tenant group is 16
+consecutive consumers, every group and every core is spread over all 16
+subtrees and over every bank.
 
 A leaf is a stage 1 candidate when it is eligible, its class is above 0, its
 group is open (`grp_open`), it is not pending, its bank is not blocked by an
 aged return or configuration access, and it is neither the consumer in the take
 register nor the consumer now offered. The table below follows consumer X from
 the cycle c0 in which it is offered and taken. The port view of the same
-sequence is in the Interface Description, section 8.1.
+sequence is in the Interface Description, section 8.3.
 
 .. list-table:: Partition pipeline
    :header-rows: 1
@@ -145,7 +164,7 @@ sequence is in the Interface Description, section 8.1.
        of c0
    * - c1
      - offer register holds the offer without X. The take register masks X at
-       stage 1 and stage 2.
+       stage 1.
      - take register holds X and its cost. X's pending bit is set at the end
        of c1.
      - grant valid at `gnt_*`
@@ -181,7 +200,9 @@ considers X, with the class that it was offered with, as long as its leaf is
 still a candidate, and is loaded when X is not taken. Both exclude any subtree
 winner that equals X, since a subtree register loaded at the end of the
 previous cycle can still hold it. Only the final 2:1 select and the load of
-the take register depend on `take_valid`.
+the take register depend on `take_valid`. Stage 2 does not mask by the take
+register, because the subtree registers loaded at the end of c0 already
+exclude X.
 
 Stage 1 masks the current offer as well, without waiting for `take_valid`,
 which comes too late for it. The subtree register loaded at the end of c0 then
@@ -189,28 +210,29 @@ holds the next best consumer of X's subtree instead of X. If X were masked at
 stage 2 only, its subtree would offer nothing in c1, and with the candidates in
 two subtrees only two grants would leave in every three cycles (S5). When X is
 not taken, nothing is lost, because stage 2 keeps X from the offer register
-itself. The take register masks X at both stages in c1, before the pending bit
-takes over from c2.
+itself. The take register masks X at stage 1 in c1, before the pending bit
+takes over from c2. Two assertions in the partition check the sequence: in c1
+the offer never equals the index in the take register, and the pending bit of
+X is clear 7 cycles after X enters the take register, so the debit reaches
+its leaf within 8 cycles.
 
 2.3 Tie-Break
 -------------
 
-Within a partition, the offer is the candidate with the largest key `{class,
-position XOR rot}`. The position of a leaf is its place in the tree,
-`{index[3:0], index[7:4]}` at 256 consumers (the subtree, then the leaf within
-the subtree). The counter `rot` has one bit per index bit (eight at 256
-consumers) and advances by one on every take.
+The offer order is the key of the Interface Description, section 8.2. It needs
+no wide compare. Every node of a subtree joins two halves whose upper index
+bits agree in all higher bits and first differ in one bit k. When their
+classes are equal, the comparison is settled by bit k alone. The half whose
+index has bit k set wins when `rot[k]` is 0, and the other half wins when it
+is 1. Each level inside a subtree therefore uses one bit of `rot[7:4]`.
 
-The key needs no wide compare. Every node of the tree joins two halves whose
-positions agree in all higher bits and first differ in one bit k. When their
-classes are equal, the comparison of position XOR rot is settled by bit k
-alone. The half whose position has bit k set wins when `rot[k]` is 0, and the
-other half wins when it is 1. Each tree level therefore uses one bit of `rot`.
-The levels inside a subtree use the bits that belong to `index[7:4]`, and stage
-2 uses those of `index[3:0]`. The comparison of the held offer X against the
-stage 2 result is the only full-key compare. At 192 and 320 consumers the
-subtrees hold 12 or 20 leaves, the missing leaves are never candidates, and the
-rule is unchanged.
+Stage 2 compares every pair of subtree winners in parallel, which is
+shallower than a tree. A tie of classes between subtrees a and b is settled by
+the highest bit k in which a and b differ and by `rot[k]`, which gives the
+order that a binary tree over `index[3:0]` would give. The comparison of the
+held offer against the subtree winners is the only full-key compare. At 192
+consumers the upper index bits of a subtree run from 0 to 11, the values 12 to
+15 are never candidates, and the rule is unchanged.
 
 2.4 Debit and Return Unit
 -------------------------
@@ -222,10 +244,11 @@ operation per cycle. The operations take a bank in the following order of
 priority:
 
 1. the debit from the take register,
-2. a configuration access that has waited 16 cycles,
-3. returns, oldest first,
-4. the sweep,
-5. a configuration access.
+2. the add pass of the sweep,
+3. a configuration access that has waited 16 cycles,
+4. a return,
+5. the multiply pass of the sweep,
+6. a configuration access.
 
 The modify stage takes the newest word from one of the two writes that can
 still be in flight to the same entry: the one in the write stage, and the one
@@ -233,22 +256,38 @@ written at the previous edge. The second bypass is needed because the 1R1W
 macro returns the old word when a read and a write to one entry fall on the
 same edge. A word read three or more cycles after a write comes from the bank.
 The arithmetic of each operation and its saturation are given in the
-Interface Description, section 3.2. The sweep's 8 x 16-bit product of weight
-and quantum is its longest path, and it may take an extra stage, since the
-sweep only uses cycles that debits and returns leave free.
+Interface Description, section 3.2.
 
-Returns enter a queue of at least four entries at up to one per cycle, and up
-to two issue per cycle on two banks other than the debit's bank. A return that
-has waited four cycles blocks its bank: the bank's leaves are removed at stage
-1 and from the held offer until the return issues. Debits already picked or
-offered still reach the bank, and the return issues within 8 cycles of its
-arrival. Without the block, traffic confined to one bank would never leave a
-cycle for returns (R2).
+The sweep takes two passes on its bank for every entry, because the 8 x 16-bit
+product of weight and quantum is the bank's longest path and gets a cycle of
+its own. The multiply pass reads weight and quantum, and the product is
+registered in the next cycle. The add pass then adds it to the
+deficit with the cap. The add pass ranks above returns and configuration
+accesses, so that a registered product is used at once. The two passes and
+the cycle between them set the sweep length given in the Interface
+Description, section 3.3.
+
+The `ret_*` port register is not clock gated and feeds one queue of 4 entries
+per bank. A return goes straight to its bank when that bank's queue is empty.
+Every bank other than the debit's can issue one return per cycle, so up to two
+returns issue per cycle with three banks. A return that has waited 4 cycles
+(Interface Description, section 8.4) blocks its bank. The bank's leaves are
+then removed at stage 1, its subtree winners at stage 2 and the held offer if
+it is on that bank, until the return issues. Debits already picked or offered
+still reach the bank. Without the block, traffic confined to one bank would
+never leave a cycle for returns (R2). The longest wait measured in the
+testbench is 7 cycles, against the bound of 9 in the Interface Description,
+section 8.4.
 
 A configuration access uses the same pipeline and is ordered with debits,
-returns and the sweep at its bank. A flags write needs a bank slot like a word
-access, because it reads the word to recompute the class and credits-positive
-bit. A flags read needs no bank.
+returns and the sweep at its bank. A word read does not write the bank, so it
+can never overwrite a debit or a return. A flags write reads the word to
+recompute the class and credits-positive bit, and it sets the eligible bit in
+the write stage, in order with debits and returns. A flags read needs no bank
+and is answered from the leaves. An access that has waited 16 cycles blocks
+its bank from the offers in the same way as an aged return, and it goes ahead
+of returns. It still yields to debits already offered and to add passes of
+the sweep, and the longest wait at a bank measured under load is 21 cycles.
 
 2.5 Sweep
 ---------
@@ -259,9 +298,8 @@ an open group has class above 0), `sweep_credit` (an eligible consumer of an
 open group has credits above 0) and `sweep_busy` (a take, a pending bit, a
 debit in flight or a running sweep). The pick pulses `sweep_start` to all four
 partitions at once when no partition reports headroom or busy and at least one
-reports credit. It then waits until the flags reflect the sweep before it
-considers another one. Each partition visits all its entries once, on free
-bank cycles, which takes at least 64 cycles.
+reports credit. Its holdoff after each pulse (Interface Description, section
+3.3) covers the time until every partition shows the sweep on `sweep_busy`.
 
 The start is global because a partition that swept on its own flags would
 refill its consumers while the others still spend the previous round. One
@@ -282,18 +320,19 @@ long time once it returned.
 ----------------
 
 Each group's pool is kept as two halves, half 0 in one 64x64 bank and half 1
-in the other, each with its own read-modify-write pipeline and bypass. A grant
-debits half 0 when half 0 is open and half 1 otherwise. A completion credits
-half 0 unless the grant of the same cycle uses half 0's bank, in which case it
-credits half 1. The two operations of a cycle therefore never meet on one bank
-and both banks sustain one grant and one completion per cycle.
+in the other, each with its own read-modify-write pipeline and bypass. A bank
+is addressed by the 6-bit group number, so 48 of its 64 entries are used. A
+grant debits half 0 when half 0 is open and half 1 otherwise. A completion
+credits half 0 unless the grant of the same cycle uses half 0's bank, in which
+case it credits half 1. The two operations of a cycle therefore never meet on
+one bank and both banks sustain one grant and one completion per cycle.
 
-The 128 open flags are flops beside the banks. They feed the pick and the
-partitions' `grp_open`, and a flag shows the debit of a grant picked in c0 from
-c2 on. After the grant that takes a half from at least 1 to 0 or below, at most
-two more grants of the group can be picked on the stale flag. The lowest
-balance is then 1 - 3 x 4,095 = -12,284, as the Interface Description,
-section 4 states.
+The open flags, two for every group, are flops beside the banks. They feed the
+pick and the partitions' `grp_open`, and a flag shows the debit of a grant
+picked in c0 from c2 on. After the grant that takes a half from at least 1 to 0
+or below, at most two more grants of the group can be picked on the stale flag.
+The lowest balance is then 1 - 3 x 4,095 = -12,284, as the Interface
+Description, section 4 states.
 
 2.7 Ingress FIFO
 ----------------
@@ -337,7 +376,7 @@ at the north end of the spine and stage 2 is the `bus_out` register at the
 south end. Both stages are placed next to their ports, which keeps the 1,152
 bus flops and their clock buffers away from the partitions' offer and take
 pins at mid-height, where the pick's wires cross the spine. The run of about
-250 um between the stages is buffered and takes well under half of the
+280 um between the stages is buffered and takes well under half of the
 1,000 ps cycle.
 
 Stage 2 passes the sideband bits [575:512] every cycle and loads the data bits
@@ -372,33 +411,61 @@ consumer is eligible, the first configuration writes after a core reset find
 free banks (R4).
 
 A core reset cuts the handshake between the domains. The APB side sees the core
-reset through `STATUS` bit 0 and completes every core access with `apb_pslverr`
-during it and for the access that it cut. After the core reset ends, the core
-side acts only on a new request edge. A request level left over from before the
-reset is not performed twice. After an APB reset, the APB side waits for the
-core's acknowledge to fall before it raises a new request. A fabric reset
-affects only the bus.
+reset through the synchronized core reset that also drives `STATUS` bit 0, and
+it answers at once while that is asserted. The core side keeps an armed flop
+that is set only after it has seen the request line low, so a request level
+left over from before the core reset is answered with an error and not
+performed twice. The same flop lets the core finish an access whose request an
+APB reset withdrew and drop its result. After an APB reset, the APB side
+waits for the core's acknowledge to fall before it raises a new request. The
+slave takes up an access from its access phase alone when the setup phase fell
+into the delay of the APB reset synchronizer. A fabric reset affects only the
+bus.
 
 3.2 Configuration Access Bound
 ------------------------------
 
 Configuration accesses have the lowest priority at a bank, but one that has
 waited 16 core cycles is given a slot. At a consumer bank, the partition
-removes the bank from its next offers and holds returns to it for one cycle. At
-the pools, the access holds the pick and the completion router for one cycle.
-At the full rate a grant and a completion hold both pool banks in every cycle,
-and every pool access takes its slot this way (R5). The bound seen at the
-registers is given in the Interface Description, section 6.2.
+removes the bank from its next offers and puts the access ahead of returns
+until it issues (section 2.4). At the pools, the access holds the pick and the
+completion router for one cycle, which frees both pool banks in the next
+cycle. At the full rate a grant and a completion hold both pool banks in every
+cycle, and every pool access takes its slot this way (R5). Its 20 cycles from
+request to result are 16 cycles of waiting, the hold, the issue, the update
+and the result. A pool access through `IND_CTRL` under full traffic took 12
+`clk_apb` cycles in the testbench. The bound seen at the registers is given in
+the Interface Description, section 6.2.
 
 A forced slot costs at most one grant and one completion. Accesses are serial,
 and each one that forces a slot spends its 16 cycles of waiting plus at least
 one APB setup phase (4 core cycles). Back-to-back accesses therefore cost at
 most one grant and one completion in 20 core cycles, or 5%. A consumer access
 usually finds a free cycle at its bank long before it ages, because one debit
-and one return per cycle leave each of the four banks free half of the time.
+and one return per cycle leave each of the three banks free a third of the
+time.
 
 Because an aged configuration access has priority over returns, a return can be
 held for one cycle more than the 8 cycles stated for returns alone.
+
+3.3 Known Limits
+----------------
+
+The following weaknesses of the design as built are known. None of the first
+three is covered by a test.
+
+- A core reset in the cycle in which the APB side samples the core's answer
+  can return corrupt data with `apb_pslverr` at 0.
+- The first access after a core reset can, in a narrow window, receive a
+  spurious `apb_pslverr`.
+- A debit can reach the lower saturation limits of deficit or credits only
+  when a configuration write races it.
+- Traffic confined to one bank reaches the half rate only when completions
+  follow grants. With a completion offered in every cycle it runs at 36%
+  (Interface Description, section 2.2).
+- The multiply pass of the sweep has no aging. A bank that receives a return
+  in every cycle and no debit holds its sweep back for as long as the returns
+  last, and `sweep_busy` stays 1 meanwhile.
 
 4 Throughput
 ============
@@ -419,18 +486,17 @@ cycle and the seventh is the offer.
 Since a bank performs one operation per cycle, the debits and returns at a bank
 must average at most one per cycle. When completions follow grants, this holds
 while no bank carries more than half of the grants. Traffic confined to one
-bank (the same `index` modulo 4 in one partition) runs at half rate: each
-return to that bank waits until the aging block of section 2.4 leaves the bank
-a cycle without a debit. The condition of the Interface Description, section
-2.2, that the candidates are spread over two banks or two partitions, should be
-read with this load limit.
+bank (the same `index` modulo 3 in one partition) runs at half rate at best:
+each return to that bank waits until the aging block of section 2.4 leaves the
+bank a cycle without a debit. The measured rates of such traffic are given in
+the Interface Description, section 2.2.
 
 4.3 Sweep Overhead
 ------------------
 
 No grant leaves while a sweep is running, because a sweep starts only when no
-consumer has headroom. With a sweep of at least 64 core cycles, a round that
-holds G grants runs at G / (G + 64) of the full rate at best. Quanta should be
+consumer has headroom. With a sweep of about 196 core cycles, a round that
+holds G grants runs at G / (G + 196) of the full rate at best. Quanta should be
 set so that one round holds several thousand grants.
 
 4.4 Configuration Accesses
@@ -448,7 +514,10 @@ at most 1,000 flops, and never end on a synchronizer's first stage, because a
 flop that can go metastable in functional use must not drive a scan output
 port. Each partition has four chains, and the top has five chains on
 `clk_core`, two on `clk_fabric` and one on `clk_apb`. The mapping to `scan_in`
-and `scan_out` is given in the Interface Description, section 7.
+and `scan_out` is given in the Interface Description, section 7. Trial
+synthesis at 256 consumers gave 4,053 flops per partition, which four chains
+could not hold within the limit. Scaled to 192 consumers, a partition has
+about 3,100 flops, or fewer than 800 per chain.
 
 The flops are swapped and stitched by the project's own scripts, because the
 flow's scan insertion fails on ASAP7. Chains are stitched by placement within
@@ -554,7 +623,7 @@ The path from a partition's offer register through the top's pick back to a
 partition's offer register must close in one core cycle of 1,250 ps, of which
 1,215 ps remain after the uncertainty. The estimates below use about 30 ps per
 gate level at SS, a pick built as six 4-bit class compares in parallel with the
-16:1 selection of each offer's open flag, and about 100 um of wire each way
+12:1 selection of each offer's open flag, and about 100 um of wire each way
 between a partition's offer and take pins at mid-height and the pick at the
 channel row.
 
@@ -591,7 +660,7 @@ constraints follow from the split. The output delay on `offer_*` is the top's
 share plus the partition input share, 650 + 315 = 965 ps. The input delay on
 `take_*` is the partition output share plus the top's, 250 + 650 = 900 ps. The
 other partition ports get half a cycle each (625 ps), because the far end of
-each is a register. `grp_open` feeds stage 1 directly, and the 16-leaf compare
+each is a register. `grp_open` feeds stage 1 directly, and the 12-leaf compare
 behind it must close in the remaining 590 ps.
 
 6.4 Debit Budget
@@ -600,7 +669,7 @@ behind it must close in the remaining 590 ps.
 The architecture requires a debit to reach its leaf within 8 cycles of the pick
 leaving the partition. The pick is in c0 and the leaf is updated in c5, which
 leaves three cycles. Together with the take broadcast, the write-back to the
-256 leaves is the partition's longest net, and the three cycles are kept for
+192 leaves is the partition's longest net, and the three cycles are kept for
 registering it if it does not close in one cycle. Each added cycle delays the
 re-offer by one cycle (c7 at present) and raises the candidates needed for the
 full rate by one (section 4.1).
@@ -612,58 +681,58 @@ full rate by one (section 4.1).
 ---------------------
 
 The partition core is a 1.5:1 portrait rectangle at 48% utilization, counted
-over cells and macros. The estimate below assumes 0.10 um2 per placed cell on
-average: about 3,000 scan flops at 0.36 um2 (`SDFHx1`) and 22,000 other cells
-at about 0.065 um2. All figures are estimates until the first synthesis
-(section 7.6).
+over cells and macros. The floorplan sets `CORE_UTILIZATION` to 48 and the
+aspect ratio to 1.5, so the flow derives the core from the synthesized area.
+The figures at 256 consumers come from the first trial synthesis (35,054
+cells, 4,053 flops, 5,257 um2 of cells, about 0.15 um2 per cell). Those at 192
+and 320 are scaled from it by about 0.775 and 1.225. All are pre-placement
+figures. The scan swap after the floorplan, buffering and repair add area on
+top of them.
 
 .. list-table:: Partition outline
    :header-rows: 1
 
    * - Item
-     - 192 consumers
+     - 192 consumers (build)
      - 256 consumers
      - 320 consumers
    * - cells
-     - 18,750
-     - 25,000
-     - 31,250
+     - about 27,000
+     - 35,054
+     - about 43,000
    * - cell area
-     - 1,875 um2
-     - 2,500 um2
-     - 3,125 um2
+     - about 4,100 um2
+     - 5,257 um2
+     - about 6,440 um2
    * - banks (8.36 x 28.0 um each)
      - 3, 702 um2
      - 4, 936 um2
      - 5, 1,170 um2
    * - core area at 48%
-     - 5,370 um2
-     - 7,160 um2
-     - 8,950 um2
+     - about 10,000 um2
+     - 12,900 um2
+     - about 15,900 um2
    * - core width x height at 1.5:1
-     - 60 x 90 um
-     - 69 x 104 um
-     - 77 x 116 um
-
-The cell count at 192 and 320 is scaled with the consumer count, which
-overstates the change, since the debit and return unit does not scale.
+     - 82 x 122 um
+     - 93 x 139 um
+     - 103 x 154 um
 
 The banks stand in two facing columns with their pins inward. The west column
 is mirrored about the y axis so that its pins face east, the east column is
 unmirrored, and the debit and return unit fills the channel between them. With
-a 2 um halo each bank takes 32 um of column height. At 256 consumers each
-column holds two banks (64 um), at 320 the taller column holds three (96 um),
-and both fit the core height of 104 and 116 um. At 192 consumers the columns
-hold two banks and one within a 90 um core. One column of five banks would need
-160 um (R9). The bank block is about 37 um wide (two banks, their halos and a
-12 um channel) and is centred in the partition. This puts the debit and return
-unit at the centre of the leaves it writes back to and keeps the banks' 10 mW
-off the die edge (R8). The subtrees fill the area around it, and their winners
-run to the offer register at the spine edge.
+a 2 um halo each bank takes 32 um of column height. At 192 consumers the
+columns hold two banks and one, 64 um at most, within the 122 um core. At 256
+each column holds two, and at 320 the taller column holds three (96 um)
+within a 154 um core. One column of five banks would need 160 um at 320 (R9).
+The bank block is about 37 um wide (two banks, their halos and a 12 um
+channel) and is centred in the partition. This puts the debit and return unit
+at the centre of the leaves it writes back to and keeps the banks' 7.5 mW off
+the die edge (R8). The subtrees fill the area around it, and their winners run
+to the offer register at the spine edge.
 
 All pins are on the edge that faces the spine, which is the east edge in the
-partition's own orientation. The partition has about 229 signal pins (145 of
-them `cfg_*`), which need 44 um of the 104 um edge at four M4 tracks each.
+partition's own orientation. The partition has 225 signal pins (145 of them
+`cfg_*`), which need 43 um of the 122 um edge at four M4 tracks each.
 `offer_*` and `take_*` sit at mid-height beside the offer register, and the
 clock pin is centred.
 
@@ -677,15 +746,15 @@ every partition's pins face the spine. The north and south partitions are
 separated by a plain channel of at most 12 um. The die size follows from the
 table below.
 
-.. list-table:: Top outline at 256 consumers
+.. list-table:: Top outline at 192 consumers
    :header-rows: 1
 
    * - Item
      - Width
      - Height
    * - partitions
-     - 2 x 69 um
-     - 2 x 104 um
+     - 2 x 82 um
+     - 2 x 122 um
    * - spine
      - 60 um
      -
@@ -696,13 +765,13 @@ table below.
      - 2 x 10 um
      - 2 x 15 um
    * - die
-     - about 220 um
-     - about 250 um
+     - about 244 um
+     - about 286 um
 
-At 320 consumers the die grows to about 234 x 274 um. The spine holds the two
-FIFO macros along its sides with their pins inward (37 um of its width with
+At 320 consumers the die would grow to about 286 x 350 um. The spine holds the
+two FIFO macros along its sides with their pins inward (37 um of its width with
 halos), the pools and the pick at the channel row, the registers at the south
-end and the bus stages at the north and south ends. Its 13,200 um2 carry about
+end and the bus stages at the north and south ends. Its 15,400 um2 carry about
 5,300 um2 of cells and macros, of which about 2,000 um2 are the top's cells.
 The top is flop-heavy (about 3,400 flops, 1,152 of them in the bus), and its
 cells average about 0.13 um2.
@@ -756,31 +825,33 @@ area from straps directly above it, and its share covers only the short
 descent through M6 to M1.
 
 The virus power is estimated below. The logic figure assumes 1.5 fF switched
-per cell and an activity of 0.5 under the virus: 115,000 x 1.5 fF x 0.5 x
-(0.7 V)^2 x 800 MHz = 34 mW.
+per cell and an activity of 0.5 under the virus, over 4 x 27,000 partition
+cells and 15,000 top cells: 123,000 x 1.5 fF x 0.5 x (0.7 V)^2 x 800 MHz =
+36 mW.
 
 .. list-table:: Power-virus estimate
    :header-rows: 1
 
    * - Item
      - Power
-   * - consumer banks, 16 x 2.5 mW
-     - 40 mW
+   * - consumer banks, 12 x 2.5 mW
+     - 30 mW
    * - pool banks, 2 x 2.5 mW
      - 5 mW
    * - FIFO macros, 2 x 6.0 mW
      - 12 mW
-   * - logic and clock, 115,000 cells
-     - 34 mW
+   * - logic and clock, 123,000 cells
+     - 36 mW
    * - total, about
-     - 90 mW
+     - 83 mW
 
-Over 220 x 250 um (0.055 mm2) this is about 1.6 W/mm2 and 129 mA at 0.7 V.
-The die has 20 bump sites, and each of the 10 VDD bumps carries about 13 mA.
-A partition draws about 17 mW (10 mW in its banks). With one feed point per
-bump, the top alone reads about 2.7% at this density (R8), which is why each
-bump is spread over its pad and the top grid's drop is checked at the
-estimated power before placement.
+The SRAMs take 47 mW of this. Over 244 x 286 um (0.070 mm2) the total is
+about 1.2 W/mm2 and 119 mA at 0.7 V. The die has 30 bump sites, and each of
+the 15 VDD bumps carries about 8 mA. A partition draws about 15 mW (7.5 mW in
+its banks). At the first estimate of 90 mW and 1.6 W/mm2, one feed point per
+bump read about 2.7% at the top alone (R8), which is why each bump is spread
+over its pad and the top grid's drop is checked at the estimated power before
+placement.
 
 7.5 Hot Spots
 -------------
@@ -792,10 +863,11 @@ still close in both modes.
 7.6 Estimates and First Synthesis
 ---------------------------------
 
-The figures below are estimates of this document. Each is replaced by the
-measured figure once the first synthesis and floorplan of its level have run,
-and the derivations of sections 6 and 7 are then redone. None of them has run
-yet.
+The figures below were estimates of this document before any synthesis. Each
+is replaced by the measured figure once the first synthesis and floorplan of
+its level have run, and the derivations of sections 6 and 7 are then redone.
+Trial synthesis of the partition has run, and sections 5 and 7 use its
+figures. The floorplans and the top's synthesis have not run yet.
 
 .. list-table:: Estimates to be replaced by first synthesis
    :header-rows: 1
@@ -805,16 +877,16 @@ yet.
      - First synthesis
    * - partition cells
      - 25,000
-     - not yet run
+     - 35,054 at 256, about 27,000 at 192
    * - partition flops
      - 3,000
-     - not yet run
+     - 4,053 at 256, about 3,100 at 192 (scaled)
    * - partition cell area
      - 2,500 um2
-     - not yet run
+     - 5,257 um2 at 256, about 4,100 um2 at 192 (scaled)
    * - partition core
      - 69 x 104 um
-     - not yet run
+     - 82 x 122 um at 192 (derived, floorplan not yet run)
    * - top cells
      - 15,000
      - not yet run
@@ -826,7 +898,7 @@ yet.
      - not yet run
    * - die
      - 220 x 250 um
-     - not yet run
+     - about 244 x 286 um (derived, floorplan not yet run)
    * - power-virus power
      - 90 mW
-     - not yet run
+     - about 83 mW (estimate, not yet run)
