@@ -1,0 +1,2437 @@
+// ============================================================================
+// esch_tb.sv : self-checking testbench of esch_top
+// ============================================================================
+
+module esch_tb;
+
+  import esch_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam real FABRIC_PERIOD_NS = 1.0;
+  localparam real APB_PERIOD_NS    = 5.0;
+  localparam real CORE_DRIVE_NS    = 0.2;
+  localparam real FABRIC_DRIVE_NS  = 0.15;
+  localparam real APB_DRIVE_NS     = 1.0;
+
+  localparam int  OPEN_WINDOW      = 10;
+  localparam int  GRACE_CYCLES     = 10;
+  localparam int  CREDIT_GUARD     = 28000;
+  localparam int  REG_BOUND_APB    = 40;
+
+  real   core_period_ns;
+  string test_name;
+  int    seed;
+  bit    trace;
+  int    error_limit;
+
+  initial begin
+    core_period_ns = 1.25;
+    test_name      = "smoke";
+    seed           = 1;
+    error_limit    = 20;
+    trace          = $test$plusargs("trace");
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+  end
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic clk_core   = 1'b0;
+  logic clk_fabric = 1'b0;
+  logic clk_apb    = 1'b0;
+
+  logic rst_core_n   = 1'b0;
+  logic rst_fabric_n = 1'b0;
+  logic rst_apb_n    = 1'b0;
+
+  // phases chosen so that no two clocks share an edge early on
+  initial begin
+    #0.31;
+    forever begin
+      clk_core = 1'b1;
+      #(core_period_ns / 2.0);
+      clk_core = 1'b0;
+      #(core_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #0.17;
+    forever begin
+      clk_fabric = 1'b1;
+      #(FABRIC_PERIOD_NS / 2.0);
+      clk_fabric = 1'b0;
+      #(FABRIC_PERIOD_NS / 2.0);
+    end
+  end
+
+  initial begin
+    #1.13;
+    forever begin
+      clk_apb = 1'b1;
+      #(APB_PERIOD_NS / 2.0);
+      clk_apb = 1'b0;
+      #(APB_PERIOD_NS / 2.0);
+    end
+  end
+
+  longint core_cycle   = 0;
+  longint fabric_cycle = 0;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         ev_valid     = 1'b0;
+  logic         ev_ready;
+  logic [127:0] ev_data      = '0;
+  logic         cpl_valid    = 1'b0;
+  logic         cpl_ready;
+  logic [9:0]   cpl_consumer = '0;
+  logic [15:0]  cpl_credits  = '0;
+  logic         gnt_valid;
+  logic         gnt_ready    = 1'b0;
+  logic [127:0] gnt_event;
+  logic [9:0]   gnt_consumer;
+  logic [575:0] bus_in       = '0;
+  logic [575:0] bus_out;
+  logic         apb_psel     = 1'b0;
+  logic         apb_penable  = 1'b0;
+  logic         apb_pwrite   = 1'b0;
+  logic [15:0]  apb_paddr    = '0;
+  logic [31:0]  apb_pwdata   = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [23:0]  scan_out;
+
+  esch_top dut (
+    .clk_core     (clk_core),
+    .clk_fabric   (clk_fabric),
+    .clk_apb      (clk_apb),
+    .rst_core_n   (rst_core_n),
+    .rst_fabric_n (rst_fabric_n),
+    .rst_apb_n    (rst_apb_n),
+    .ev_valid     (ev_valid),
+    .ev_ready     (ev_ready),
+    .ev_data      (ev_data),
+    .cpl_valid    (cpl_valid),
+    .cpl_ready    (cpl_ready),
+    .cpl_consumer (cpl_consumer),
+    .cpl_credits  (cpl_credits),
+    .gnt_valid    (gnt_valid),
+    .gnt_ready    (gnt_ready),
+    .gnt_event    (gnt_event),
+    .gnt_consumer (gnt_consumer),
+    .bus_in       (bus_in),
+    .bus_out      (bus_out),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (24'd0),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Model and scoreboard
+  // ==========================================================================
+
+  esch_state  model  = new();
+  event_queue events = new();
+  int         errors = 0;
+  bit         finished = 0;
+
+  longint last_grant    [CONSUMER_COUNT];
+  int     last_cost     [CONSUMER_COUNT];
+  bit     grant_prompt  [CONSUMER_COUNT];
+  int     phase_grants  [CONSUMER_COUNT];
+  longint phase_service [CONSUMER_COUNT];
+
+  initial begin
+    for (int c = 0; c < CONSUMER_COUNT; c++) begin
+      last_grant[c]    = -100;
+      last_cost[c]     = 0;
+      grant_prompt[c]  = 0;
+      phase_grants[c]  = 0;
+      phase_service[c] = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Core domain stimulus
+  // ==========================================================================
+
+  typedef enum int {COST_RANDOM, COST_FIXED, COST_RANGE, COST_ZERO, COST_VIRUS} cost_mode_t;
+
+  typedef struct {
+    int     consumer;
+    int     amount;
+    longint ready;
+    bit     exact;
+  } completion_t;
+
+  typedef struct {
+    int     consumer;
+    longint deficit;
+    longint credits;
+    int     weight;
+    int     quantum;
+    bit     eligible;
+  } setup_t;
+
+  // events
+  bit           ev_enable     = 0;
+  int           ev_valid_pct  = 100;
+  longint       ev_budget     = -1;
+  cost_mode_t   cost_mode     = COST_RANDOM;
+  int           cost_fixed    = 0;
+  int           cost_low      = 0;
+  int           cost_high     = 4095;
+  bit           virus_toggle  = 0;
+  bit           ev_drop       = 0;
+  logic [127:0] ev_inject [$];
+
+  // completions
+  bit           cpl_enable    = 0;
+  bit           cpl_returns   = 0;
+  int           cpl_valid_pct = 100;
+  int           cpl_delay_min = 0;
+  int           cpl_delay_max = 0;
+  bit           cpl_drop      = 0;
+  completion_t  cpl_queue [$];
+  int           filler [$];
+
+  // grants and reset; grants are taken only once the reset has acted
+  bit           armed           = 0;
+  int           gnt_ready_pct   = 100;
+  longint       core_reset_from = -1;
+  longint       core_reset_to   = -1;
+
+  // ==========================================================================
+  // Core domain monitor state
+  // ==========================================================================
+
+  logic [15:0]  core_rst_hist   = '1;
+  bit           ev_fire         = 0;
+  bit           cpl_fire        = 0;
+  bit           grant_delayed   = 0;
+
+  bit           window_open     = 0;
+  longint       window_cycles   = 0;
+  longint       window_grants   = 0;
+  longint       window_cpls     = 0;
+  int           cpl_stall_run   = 0;
+  int           cpl_stall_max   = 0;
+  longint       last_grant_edge = 0;
+  longint       grant_gap_max   = 0;
+  bit           gap_watch       = 0;
+
+  // ==========================================================================
+  // Packet bus state
+  // ==========================================================================
+
+  typedef enum int {BUS_IDLE, BUS_FLITS, BUS_TOGGLE} bus_mode_t;
+
+  bus_mode_t    bus_mode          = BUS_FLITS;
+  longint       fabric_reset_from = -1;
+  longint       fabric_reset_to   = -1;
+  longint       bus_zero_from     = -1;
+  longint       bus_zero_to       = -1;
+  longint       bus_mark_at       = -1;
+  logic [575:0] bus_mark_word     = '0;
+  bit           bus_toggle        = 0;
+
+  logic [63:0]  in_side [16];
+  logic [511:0] in_data [16];
+  logic [15:0]  fabric_rst_hist   = '1;
+  logic [511:0] data_model        = '0;
+  bit           data_known        = 0;
+  longint       bus_checks        = 0;
+  longint       bus_flits         = 0;
+
+  // ==========================================================================
+  // APB state
+  // ==========================================================================
+
+  logic [15:0]  apb_rst_hist   = '1;
+  realtime      apb_free_at    = -1.0;
+  bit           apb_abort      = 0;
+  bit           apb_in_access  = 0;
+  int           ind_cycles_max = 0;
+  int           ind_count      = 0;
+
+  // APB-side copies of the indirect registers, to skip repeated writes
+  logic [31:0]  shadow_addr    = '0;
+  logic [31:0]  shadow_lo      = '0;
+  logic [31:0]  shadow_hi      = '0;
+  bit           shadow_ok      = 0;
+
+  // ==========================================================================
+  // Bench procedures
+  // ==========================================================================
+
+  class esch_bench;
+
+    function automatic void fail(string message);
+      errors++;
+      $display("ERROR %0.1f ns core cycle %0d: %s", $realtime, core_cycle, message);
+      if (errors >= error_limit && !finished) begin
+        finished = 1;
+        $display("too many errors, stopping");
+        $display("FIGURE cycles %0d", core_cycle);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    function automatic void note(string message);
+      $display("INFO  %0.1f ns core cycle %0d: %s", $realtime, core_cycle, message);
+    endfunction
+
+    function automatic int urand(int range);
+      return int'($urandom_range(range - 1, 0));
+    endfunction
+
+    task automatic finish_bench();
+      if (finished) begin
+        return;
+      end
+      finished = 1;
+      $display("FIGURE cycles %0d", core_cycle);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d errors", errors);
+      end
+      $finish;
+    endtask
+
+    function automatic void clear_phase();
+      for (int c = 0; c < CONSUMER_COUNT; c++) begin
+        phase_grants[c]  = 0;
+        phase_service[c] = 0;
+      end
+    endfunction
+
+    function automatic bit core_quiet_expected();
+      return (core_rst_hist[3:0] == 4'b0000) || (core_rst_hist[6:3] == 4'b0000);
+    endfunction
+
+    function automatic void push_return(int consumer, int amount);
+      completion_t entry;
+      entry.consumer = consumer;
+      entry.amount   = amount;
+      entry.ready    = core_cycle + cpl_delay_min + urand(cpl_delay_max - cpl_delay_min + 1);
+      entry.exact    = 0;
+      cpl_queue.push_back(entry);
+    endfunction
+
+    function automatic void push_completion(int consumer, int amount);
+      completion_t entry;
+      entry.consumer = consumer;
+      entry.amount   = amount;
+      entry.ready    = 0;
+      entry.exact    = 1;
+      cpl_queue.push_back(entry);
+    endfunction
+
+    function automatic void check_grant(int consumer, logic [127:0] data, longint edge_index);
+      event_entry expected;
+      string      problem;
+      int         cost;
+      int         lost;
+
+      if (!events.take(data, expected, lost)) begin
+        if (events.size() == 0) begin
+          fail($sformatf("grant to consumer %0d with no event outstanding", consumer));
+        end else begin
+          fail($sformatf("grant to consumer %0d carries %h, which is not outstanding; the oldest event is %h",
+                         consumer, data, events.entries[0].data));
+        end
+      end else begin
+        if (lost > 0) begin
+          fail($sformatf("grant to consumer %0d carries %h, so %0d older events were lost", consumer, data, lost));
+        end
+        if (edge_index - expected.accepted < EVENT_LATENCY) begin
+          fail($sformatf("event accepted at cycle %0d granted at cycle %0d", expected.accepted, edge_index));
+        end
+      end
+
+      problem = model.grant_problem(consumer, edge_index, OPEN_WINDOW);
+      if (problem != "") begin
+        fail($sformatf("consumer %0d granted although %s", consumer, problem));
+      end
+
+      // only grants that left without waiting in the grant buffer show their pick spacing
+      if (edge_index - last_grant[consumer] < REOFFER_CYCLES && grant_prompt[consumer] && !grant_delayed) begin
+        fail($sformatf("consumer %0d granted at cycles %0d and %0d", consumer, last_grant[consumer], edge_index));
+      end
+      grant_prompt[consumer] = !grant_delayed;
+
+      cost = int'(data[11:0]);
+      model.grant(consumer, cost, edge_index);
+      last_grant[consumer] = edge_index;
+      last_cost[consumer]  = cost;
+      phase_grants[consumer]++;
+      phase_service[consumer] += cost;
+
+      if (gap_watch && edge_index - last_grant_edge > grant_gap_max) begin
+        grant_gap_max = edge_index - last_grant_edge;
+      end
+      last_grant_edge = edge_index;
+
+      if (cpl_returns) begin
+        push_return(consumer, cost);
+      end
+    endfunction
+
+    task automatic core_monitor();
+      longint edge_index;
+      bit     gnt_fire;
+      edge_index    = core_cycle + 1;
+      core_rst_hist = {core_rst_hist[14:0], rst_core_n};
+
+      if (core_quiet_expected()) begin
+        if (ev_ready || cpl_ready || gnt_valid) begin
+          fail($sformatf("core domain in reset but ev_ready %0b cpl_ready %0b gnt_valid %0b",
+                         ev_ready, cpl_ready, gnt_valid));
+        end
+      end
+
+      ev_fire  = ev_valid && ev_ready;
+      cpl_fire = cpl_valid && cpl_ready;
+      gnt_fire = gnt_valid && gnt_ready;
+
+      if (ev_fire) begin
+        events.accept(ev_data, edge_index);
+      end
+      if (trace && (ev_fire || gnt_fire || cpl_fire)) begin
+        $display("CORE  cycle %0d event %0b %h grant %0b %0d %h completion %0b %0d %0d", edge_index,
+                 ev_fire, ev_data, gnt_fire, gnt_consumer, gnt_event, cpl_fire, cpl_consumer, cpl_credits);
+      end
+
+      if (gnt_fire) begin
+        check_grant(int'(gnt_consumer), gnt_event, edge_index);
+      end
+      if (!gnt_ready) begin
+        grant_delayed = 1;
+      end else if (!gnt_valid) begin
+        grant_delayed = 0;
+      end
+
+      if (cpl_fire) begin
+        model.complete(int'(cpl_consumer), int'(cpl_credits), edge_index);
+      end
+
+      if (cpl_valid && !cpl_ready && rst_core_n) begin
+        cpl_stall_run++;
+        if (cpl_stall_run > cpl_stall_max) begin
+          cpl_stall_max = cpl_stall_run;
+        end
+      end else begin
+        cpl_stall_run = 0;
+      end
+
+      if (window_open) begin
+        window_cycles++;
+        window_grants += longint'(gnt_fire);
+        window_cpls   += longint'(cpl_fire);
+      end
+    endtask
+
+    function automatic logic [127:0] make_event();
+      logic [127:0] data;
+      int           cost;
+      data = {$urandom, $urandom, $urandom, $urandom};
+      case (cost_mode)
+        COST_FIXED: cost = cost_fixed;
+        COST_RANGE: cost = cost_low + urand(cost_high - cost_low + 1);
+        COST_ZERO:  cost = 0;
+        COST_VIRUS: cost = 0;
+        default: begin
+          case (urand(10))
+            0:       cost = 0;
+            1:       cost = 4095;
+            default: cost = urand(4096);
+          endcase
+        end
+      endcase
+      data[11:0] = cost[11:0];
+      if (cost_mode == COST_VIRUS) begin
+        virus_toggle = !virus_toggle;
+        data = virus_toggle ? {64{2'b01}} : {64{2'b10}};
+      end
+      return data;
+    endfunction
+
+    task automatic core_drive();
+      completion_t entry;
+      int          amount;
+
+      // resets
+      if (core_reset_from >= 0 && core_cycle >= core_reset_from && core_cycle < core_reset_to) begin
+        rst_core_n = 1'b0;
+      end else if (core_reset_to >= 0 && core_cycle >= core_reset_to) begin
+        rst_core_n = 1'b1;
+      end
+
+      // events
+      if (ev_valid && ev_fire) begin
+        ev_valid = 1'b0;
+      end
+      if (ev_drop) begin
+        ev_valid = 1'b0;
+        ev_drop  = 0;
+      end
+      if (!ev_valid && ev_inject.size() > 0) begin
+        ev_data  = ev_inject.pop_front();
+        ev_valid = 1'b1;
+      end else if (!ev_valid && ev_enable && ev_budget != 0 && urand(100) < ev_valid_pct) begin
+        ev_data  = make_event();
+        ev_valid = 1'b1;
+        if (ev_budget > 0) begin
+          ev_budget--;
+        end
+      end
+
+      // completions
+      if (cpl_valid && cpl_fire) begin
+        cpl_valid = 1'b0;
+      end
+      if (cpl_drop) begin
+        cpl_valid = 1'b0;
+        cpl_drop  = 0;
+      end
+      if (!cpl_valid && cpl_enable && urand(100) < cpl_valid_pct) begin
+        if (cpl_queue.size() > 0 && cpl_queue[0].ready <= core_cycle) begin
+          entry  = cpl_queue.pop_front();
+          amount = entry.amount;
+          // keep the block's credits clear of saturation, where order matters
+          if (!entry.exact && model.credits[entry.consumer] + amount > CREDIT_GUARD) begin
+            amount = int'(CREDIT_GUARD - model.credits[entry.consumer]);
+            if (amount < 0) begin
+              amount = 0;
+            end
+          end
+          cpl_consumer = entry.consumer[9:0];
+          cpl_credits  = amount[15:0];
+          cpl_valid    = 1'b1;
+        end else if (filler.size() > 0) begin
+          cpl_consumer = filler[urand(filler.size())][9:0];
+          cpl_credits  = 16'd0;
+          cpl_valid    = 1'b1;
+        end
+      end
+
+      // grants
+      gnt_ready = armed && (urand(100) < gnt_ready_pct);
+    endtask
+
+    function automatic logic [575:0] random_word();
+      logic [575:0] word;
+      for (int k = 0; k < 18; k++) begin
+        word[k*32 +: 32] = $urandom;
+      end
+      return word;
+    endfunction
+
+    task automatic bus_drive();
+      logic [575:0] word;
+
+      if (fabric_reset_from >= 0 && fabric_cycle >= fabric_reset_from && fabric_cycle < fabric_reset_to) begin
+        rst_fabric_n = 1'b0;
+      end else if (fabric_reset_to >= 0 && fabric_cycle >= fabric_reset_to) begin
+        rst_fabric_n = 1'b1;
+      end
+
+      case (bus_mode)
+        BUS_FLITS: begin
+          word = random_word();
+          // single flits between idle gaps
+          word[512] = !bus_in[512] && (urand(3) == 0);
+        end
+        BUS_TOGGLE: begin
+          bus_toggle = !bus_toggle;
+          word = bus_toggle ? {288{2'b01}} : {288{2'b10}};
+          word[512] = 1'b1;
+        end
+        default: word = '0;
+      endcase
+      if (fabric_cycle >= bus_zero_from && fabric_cycle < bus_zero_to) begin
+        word = '0;
+      end
+      if (fabric_cycle == bus_mark_at) begin
+        word = bus_mark_word;
+      end
+      bus_in = word;
+    endtask
+
+    // bus_out at sample n shows the word sampled at n-2, and the data of the
+    // newest valid word up to then; resets are seen two to three cycles late
+    task automatic bus_monitor();
+      longint n;
+      int     slot;
+      int     entry;
+      bit     zero_known;
+
+      n    = fabric_cycle;
+      slot = int'(n % 16);
+      in_side[slot]   = bus_in[575:512];
+      in_data[slot]   = bus_in[511:0];
+      fabric_rst_hist = {fabric_rst_hist[14:0], rst_fabric_n};
+
+      if (n >= 2) begin
+        entry = int'((n - 2) % 16);
+        if (in_side[entry][0]) begin
+          if (fabric_rst_hist[4:2] == 3'b111) begin
+            data_model = in_data[entry];
+            data_known = 1;
+          end else begin
+            data_known = 0;
+          end
+        end
+      end
+
+      if (fabric_rst_hist[3:0] == 4'b0000) begin
+        if (bus_out !== '0) begin
+          fail($sformatf("fabric domain in reset but bus_out is not zero (fabric cycle %0d)", n));
+        end
+        data_model = '0;
+        data_known = 1;
+      end else if (fabric_rst_hist[4:0] == 5'b11111 && n >= 8) begin
+        bus_checks++;
+        if (bus_out[575:512] !== in_side[entry]) begin
+          fail($sformatf("bus_out sideband %h at fabric cycle %0d, expected %h",
+                         bus_out[575:512], n, in_side[entry]));
+        end
+        if (data_known && bus_out[511:0] !== data_model) begin
+          fail($sformatf("bus_out data at fabric cycle %0d is not the newest valid word", n));
+        end
+        if (bus_out[512]) begin
+          bus_flits++;
+        end
+      end else if (n >= 8) begin
+        zero_known = data_known && (data_model == '0)
+                     && (in_side[entry] == '0) && (in_side[(n - 3) % 16] == '0)
+                     && (in_data[entry] == '0) && (in_data[(n - 3) % 16] == '0);
+        if (zero_known && bus_out !== '0) begin
+          fail($sformatf("bus_out is not zero around a fabric reset (fabric cycle %0d)", n));
+        end
+      end
+    endtask
+
+    // One transfer; cycles counts clk_apb edges from the setup phase to the
+    // completing edge, so a transfer without wait states takes 2.
+    task automatic apb_transfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                input int bound, output logic [31:0] rdata, output bit slverr,
+                                output int cycles, output bit aborted);
+      if ($realtime != apb_free_at) begin
+        @(posedge clk_apb);
+        #(APB_DRIVE_NS);
+      end
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = write;
+      apb_paddr   = addr;
+      apb_pwdata  = write ? wdata : 32'h0;
+      @(posedge clk_apb);
+      #(APB_DRIVE_NS);
+      apb_penable   = 1'b1;
+      apb_in_access = 1;
+      cycles  = 1;
+      aborted = 0;
+      rdata   = '0;
+      slverr  = 0;
+      forever begin
+        @(negedge clk_apb);
+        cycles++;
+        if (apb_abort) begin
+          aborted = 1;
+          break;
+        end
+        if (apb_pready) begin
+          rdata  = apb_prdata;
+          slverr = apb_pslverr;
+          break;
+        end
+        if (cycles == bound + 1) begin
+          fail($sformatf("APB access to %h takes more than %0d clk_apb cycles", addr, bound));
+        end
+        if (cycles > 400) begin
+          fail($sformatf("APB access to %h never completes", addr));
+          aborted = 1;
+          break;
+        end
+      end
+      apb_in_access = 0;
+      if (trace) begin
+        $display("APB   %0.1f ns %s %h data %h pslverr %0b after %0d cycles%s", $realtime,
+                 write ? "write" : "read ", addr, write ? wdata : rdata, slverr, cycles, aborted ? " aborted" : "");
+      end
+      @(posedge clk_apb);
+      #(APB_DRIVE_NS);
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      apb_free_at = $realtime;
+    endtask
+
+    task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+      logic [31:0] rdata;
+      bit          slverr;
+      int          cycles;
+      bit          aborted;
+      apb_transfer(1, addr, data, REG_BOUND_APB, rdata, slverr, cycles, aborted);
+      if (slverr && !aborted) begin
+        fail($sformatf("APB write of %h to %h returns PSLVERR", data, addr));
+      end
+    endtask
+
+    task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+      bit slverr;
+      int cycles;
+      bit aborted;
+      apb_transfer(0, addr, 32'h0, REG_BOUND_APB, data, slverr, cycles, aborted);
+      if (slverr && !aborted) begin
+        fail($sformatf("APB read of %h returns PSLVERR", addr));
+      end
+    endtask
+
+    task automatic expect_error(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                input int bound);
+      logic [31:0] data;
+      bit          slverr;
+      int          cycles;
+      bit          aborted;
+      apb_transfer(write, addr, wdata, bound, data, slverr, cycles, aborted);
+      if (!slverr) begin
+        fail($sformatf("APB %s of %h completes without PSLVERR", write ? "write" : "read", addr));
+      end
+      if (!write && data !== 32'h0) begin
+        fail($sformatf("APB read of %h with PSLVERR returns %h, expected 0", addr, data));
+      end
+    endtask
+
+    task automatic ind_prepare(input int address, input logic [63:0] wdata, input bit lo, input bit hi);
+      if (!shadow_ok || shadow_addr != address) begin
+        reg_write(REG_IND_ADDR, address);
+        shadow_addr = address;
+      end
+      if (lo && (!shadow_ok || shadow_lo != wdata[31:0])) begin
+        reg_write(REG_IND_WDATA_LO, wdata[31:0]);
+        shadow_lo = wdata[31:0];
+      end
+      if (hi && (!shadow_ok || shadow_hi != wdata[63:32])) begin
+        reg_write(REG_IND_WDATA_HI, wdata[63:32]);
+        shadow_hi = wdata[63:32];
+      end
+      shadow_ok = 1;
+    endtask
+
+    task automatic ind_start(input int target, input bit write, input logic [3:0] fields,
+                             output bit slverr, output int cycles);
+      logic [31:0] control;
+      logic [31:0] rdata;
+      bit          aborted;
+      control       = '0;
+      control[1:0]  = target[1:0];
+      control[4]    = write;
+      control[11:8] = fields;
+      apb_transfer(1, REG_IND_CTRL, control, IND_BOUND_APB, rdata, slverr, cycles, aborted);
+      ind_count++;
+      if (cycles > ind_cycles_max) begin
+        ind_cycles_max = cycles;
+      end
+      if (slverr) begin
+        fail($sformatf("indirect access (target %0d, write %0b, address %h) returns PSLVERR",
+                       target, write, shadow_addr));
+      end
+    endtask
+
+    task automatic ind_result(output logic [63:0] data);
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_read(REG_IND_RDATA_LO, low);
+      reg_read(REG_IND_RDATA_HI, high);
+      data = {high, low};
+    endtask
+
+    task automatic write_word(input int consumer, input logic [63:0] word, input logic [3:0] fields);
+      bit slverr;
+      int cycles;
+      ind_prepare(consumer, word, 1, 1);
+      model.write_word(consumer, word, fields);
+      ind_start(TARGET_WORD, 1, fields, slverr, cycles);
+      if (slverr) begin
+        model.forget_consumer(consumer);
+      end
+    endtask
+
+    task automatic write_flags(input int consumer, input bit eligible);
+      bit          slverr;
+      int          cycles;
+      logic [63:0] wdata;
+      // only bit 0 counts, so keep whatever low word is already loaded
+      wdata = {shadow_hi, shadow_lo[31:1], eligible};
+      ind_prepare(consumer, wdata, 1, 0);
+      if (eligible) begin
+        model.set_eligible(consumer);
+      end
+      ind_start(TARGET_FLAGS, 1, 4'b0000, slverr, cycles);
+      if (!eligible || slverr) begin
+        model.clear_eligible(consumer, core_cycle + GRACE_CYCLES);
+      end
+    endtask
+
+    task automatic read_word(input int consumer, output logic [63:0] word);
+      bit slverr;
+      int cycles;
+      ind_prepare(consumer, '0, 0, 0);
+      ind_start(TARGET_WORD, 0, 4'b0000, slverr, cycles);
+      ind_result(word);
+    endtask
+
+    task automatic read_flags(input int consumer, output logic [63:0] flags);
+      bit slverr;
+      int cycles;
+      ind_prepare(consumer, '0, 0, 0);
+      ind_start(TARGET_FLAGS, 0, 4'b0000, slverr, cycles);
+      ind_result(flags);
+    endtask
+
+    task automatic write_pool(input int group, input int which, input longint value);
+      bit slverr;
+      int cycles;
+      ind_prepare(group | (which << 12), {32'h0, value[31:0]}, 1, 0);
+      model.write_pool(group, which, value, core_cycle);
+      ind_start(TARGET_POOL, 1, 4'b0000, slverr, cycles);
+      if (slverr) begin
+        model.forget_pool(group);
+      end
+    endtask
+
+    task automatic read_pool(input int group, input int which, output longint value);
+      bit          slverr;
+      int          cycles;
+      logic [63:0] data;
+      logic signed [31:0] balance;
+      ind_prepare(group | (which << 12), '0, 0, 0);
+      ind_start(TARGET_POOL, 0, 4'b0000, slverr, cycles);
+      ind_result(data);
+      balance = data[31:0];
+      value   = longint'(balance);
+      if (data[63:32] !== {32{data[31]}}) begin
+        fail($sformatf("pool %0d half %0d reads %h, upper word is not the sign extension", group, which, data));
+      end
+    endtask
+
+    function automatic setup_t make_setup(int consumer, longint deficit, longint credits,
+                                          int weight, int quantum, bit eligible);
+      setup_t entry;
+      entry.consumer = consumer;
+      entry.deficit  = deficit;
+      entry.credits  = credits;
+      entry.weight   = weight;
+      entry.quantum  = quantum;
+      entry.eligible = eligible;
+      return entry;
+    endfunction
+
+    function automatic setup_t traffic_setup(int consumer);
+      return make_setup(consumer, 4000000 + urand(100000), 8000 + urand(8000),
+                        1 + urand(255), 1 + urand(65535), 1);
+    endfunction
+
+    // words first, then pools, then eligible bits, as after a core reset
+    task automatic apply_setups(input setup_t list [$], input longint pool_value);
+      bit done [GROUP_COUNT];
+      foreach (done[g]) begin
+        done[g] = 0;
+      end
+      foreach (list[k]) begin
+        write_word(list[k].consumer,
+                   pack_word(list[k].deficit, list[k].credits, list[k].weight, list[k].quantum),
+                   FIELD_ALL);
+      end
+      if (pool_value != 0) begin
+        foreach (list[k]) begin
+          if (!done[group_of(list[k].consumer)]) begin
+            done[group_of(list[k].consumer)] = 1;
+            write_pool(group_of(list[k].consumer), 0, pool_value + urand(1000));
+            write_pool(group_of(list[k].consumer), 1, pool_value / 2 + urand(1000));
+          end
+        end
+      end
+      foreach (list[k]) begin
+        if (list[k].eligible) begin
+          write_flags(list[k].consumer, 1);
+        end
+      end
+    endtask
+
+    // Consumers that share one word, with both pool halves of their groups
+    // loaded from the same data. The deficit must be odd, so that bit 0 of the
+    // loaded data also serves as the eligible bit and one address write covers
+    // the word and the flags.
+    task automatic configure_uniform(input int consumers [$], input logic [63:0] word);
+      bit          slverr;
+      int          cycles;
+      bit          done [GROUP_COUNT];
+      logic signed [31:0] balance;
+      balance = word[31:0];
+      ind_prepare(consumers[0], word, 1, 1);
+      foreach (done[g]) begin
+        done[g] = 0;
+      end
+      foreach (consumers[k]) begin
+        if (!done[group_of(consumers[k])]) begin
+          done[group_of(consumers[k])] = 1;
+          for (int which = 0; which < 2; which++) begin
+            ind_prepare(group_of(consumers[k]) | (which << 12), word, 0, 0);
+            model.write_pool(group_of(consumers[k]), which, longint'(balance), core_cycle);
+            ind_start(TARGET_POOL, 1, 4'b0000, slverr, cycles);
+            if (slverr) begin
+              model.forget_pool(group_of(consumers[k]));
+            end
+          end
+        end
+      end
+      foreach (consumers[k]) begin
+        ind_prepare(consumers[k], word, 0, 0);
+        model.write_word(consumers[k], word, FIELD_ALL);
+        ind_start(TARGET_WORD, 1, FIELD_ALL, slverr, cycles);
+        if (slverr) begin
+          model.forget_consumer(consumers[k]);
+        end
+        model.set_eligible(consumers[k]);
+        ind_start(TARGET_FLAGS, 1, 4'b0000, slverr, cycles);
+        if (slverr) begin
+          model.clear_eligible(consumers[k], core_cycle + GRACE_CYCLES);
+        end
+      end
+    endtask
+
+    // a consumer or pool whose write failed was reported then and is skipped
+    task automatic check_consumer(input int consumer);
+      logic [63:0] word;
+      logic [63:0] flags;
+      logic [63:0] expected;
+      if (!model.known[consumer]) begin
+        return;
+      end
+      read_word(consumer, word);
+      expected = model.word(consumer);
+      if (word !== expected) begin
+        fail($sformatf("consumer %0d word %h (deficit %0d credits %0d weight %0d quantum %0d), expected %h (deficit %0d credits %0d weight %0d quantum %0d)",
+                       consumer, word, word_deficit(word), word_credits(word), word_weight(word), word_quantum(word),
+                       expected, model.deficit[consumer], model.credits[consumer], model.weight[consumer],
+                       model.quantum[consumer]));
+      end
+      read_flags(consumer, flags);
+      expected      = '0;
+      expected[0]   = model.eligible[consumer];
+      expected[7:4] = model.consumer_class(consumer);
+      expected[9]   = (model.credits[consumer] > 0);
+      if (flags[9:0] !== expected[9:0]) begin
+        fail($sformatf("consumer %0d flags %h, expected %h (eligible, class %0d, not pending, credits-positive)",
+                       consumer, flags[9:0], expected[9:0], model.consumer_class(consumer)));
+      end
+    endtask
+
+    task automatic check_pool(input int group);
+      longint low;
+      longint high;
+      if (!model.pool_known[group]) begin
+        return;
+      end
+      read_pool(group, 0, low);
+      read_pool(group, 1, high);
+      if (low + high != model.pool_sum(group)) begin
+        fail($sformatf("pool %0d halves %0d + %0d, expected a sum of %0d", group, low, high, model.pool_sum(group)));
+      end
+      if (model.split_exact[group] && (low != model.half[group][0] || high != model.half[group][1])) begin
+        fail($sformatf("pool %0d halves %0d and %0d, expected %0d and %0d",
+                       group, low, high, model.half[group][0], model.half[group][1]));
+      end
+      if (low < POOL_FLOOR || high < POOL_FLOOR) begin
+        fail($sformatf("pool %0d halves %0d and %0d, below the bound of %0d", group, low, high, POOL_FLOOR));
+      end
+      // the block is idle here, so the split is known again
+      model.half[group][0]     = low;
+      model.half[group][1]     = high;
+      model.split_exact[group] = 1;
+    endtask
+
+    task automatic check_counters();
+      logic [31:0] value;
+      reg_read(REG_GRANT_COUNT, value);
+      if (value != model.grants[31:0]) begin
+        fail($sformatf("GRANT_COUNT %0d, expected %0d", value, model.grants));
+      end
+      reg_read(REG_CPL_COUNT, value);
+      if (value != model.completions[31:0]) begin
+        fail($sformatf("CPL_COUNT %0d, expected %0d", value, model.completions));
+      end
+      reg_read(REG_SWEEP_COUNT, value);
+      if (value != model.sweeps[31:0]) begin
+        fail($sformatf("SWEEP_COUNT %0d, expected %0d", value, model.sweeps));
+      end
+    endtask
+
+    task automatic check_all(input setup_t list [$]);
+      bit done [GROUP_COUNT];
+      foreach (done[g]) begin
+        done[g] = 0;
+      end
+      foreach (list[k]) begin
+        check_consumer(list[k].consumer);
+      end
+      foreach (list[k]) begin
+        if (!done[group_of(list[k].consumer)] && model.pool_known[group_of(list[k].consumer)]) begin
+          done[group_of(list[k].consumer)] = 1;
+          check_pool(group_of(list[k].consumer));
+        end
+      end
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Traffic helpers
+    // ==========================================================================
+
+    task automatic core_wait(input longint cycles);
+      repeat (cycles) begin
+        @(posedge clk_core);
+      end
+      #(CORE_DRIVE_NS + 0.05);
+    endtask
+
+    task automatic fabric_wait(input longint cycles);
+      repeat (cycles) begin
+        @(posedge clk_fabric);
+      end
+      #(FABRIC_DRIVE_NS + 0.05);
+    endtask
+
+    task automatic start_traffic(input int ev_pct, input int cpl_pct, input int ready_pct,
+                                 input int delay_min, input int delay_max);
+      ev_valid_pct  = ev_pct;
+      cpl_valid_pct = cpl_pct;
+      gnt_ready_pct = ready_pct;
+      cpl_delay_min = delay_min;
+      cpl_delay_max = delay_max;
+      ev_budget     = -1;
+      cpl_returns   = 1;
+      cpl_enable    = 1;
+      ev_enable     = 1;
+    endtask
+
+    // stop new events, let the FIFO and the returns drain, then settle
+    task automatic quiesce(input longint limit);
+      longint start;
+      start = core_cycle;
+      while (ev_enable && ev_budget > 0 && core_cycle - start < limit) begin
+        core_wait(1);
+      end
+      ev_enable = 0;
+      while ((events.size() > 0 || ev_valid || ev_inject.size() > 0) && core_cycle - start < limit) begin
+        core_wait(1);
+      end
+      if (events.size() > 0 || ev_valid) begin
+        fail($sformatf("%0d events still not granted after %0d cycles", events.size(), limit));
+      end
+      cpl_valid_pct = 100;
+      while ((cpl_queue.size() > 0 || cpl_valid) && core_cycle - start < 2 * limit) begin
+        core_wait(1);
+      end
+      if (cpl_queue.size() > 0 || cpl_valid) begin
+        fail($sformatf("%0d completions still not accepted", cpl_queue.size()));
+      end
+      cpl_returns = 0;
+      core_wait(40);
+    endtask
+
+    task automatic measure(input longint cycles, output real grant_pct, output real cpl_pct);
+      window_cycles = 0;
+      window_grants = 0;
+      window_cpls   = 0;
+      window_open   = 1;
+      core_wait(cycles);
+      window_open   = 0;
+      grant_pct = 100.0 * real'(window_grants) / real'(window_cycles);
+      cpl_pct   = 100.0 * real'(window_cpls) / real'(window_cycles);
+    endtask
+
+    task automatic wait_grants(input longint total, input longint limit);
+      longint start;
+      start = core_cycle;
+      while (events.granted_total < total && core_cycle - start < limit) begin
+        core_wait(1);
+      end
+      if (events.granted_total < total) begin
+        fail($sformatf("only %0d of %0d events granted within %0d cycles", events.granted_total, total, limit));
+      end
+    endtask
+
+    function automatic int consumer_at(int part, int group, int queue);
+      return part * 256 + group * GROUP_SIZE + queue;
+    endfunction
+
+    // ==========================================================================
+    // Start-up
+    // ==========================================================================
+
+    task automatic start_up();
+      fork
+        begin
+          repeat (12) @(posedge clk_apb);
+          #(APB_DRIVE_NS);
+          rst_apb_n = 1'b1;
+        end
+        begin
+          repeat (37) @(posedge clk_fabric);
+          #(FABRIC_DRIVE_NS);
+          rst_fabric_n = 1'b1;
+        end
+        begin
+          repeat (45) @(posedge clk_core);
+          #(CORE_DRIVE_NS);
+          rst_core_n = 1'b1;
+        end
+      join
+      armed = 1;
+      core_wait(8);
+      wait_core_ready();
+    endtask
+
+    task automatic wait_core_ready();
+      logic [31:0] status;
+      int          polls;
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        polls++;
+      end while (status[0] && polls < 20);
+      if (status[0]) begin
+        fail("STATUS still shows the core domain in reset");
+      end
+    endtask
+
+    // ==========================================================================
+    // Run: smoke
+    // ==========================================================================
+
+    task automatic check_register_map();
+      logic [31:0] value;
+
+      reg_read(REG_ID, value);
+      if (value !== ID_VALUE) begin
+        fail($sformatf("ID reads %h", value));
+      end
+      reg_read(REG_STATUS, value);
+      if (value[0] !== 1'b0) begin
+        fail("STATUS shows the core domain in reset after start-up");
+      end
+
+      expect_error(0, 16'h008, 32'h0, REG_BOUND_APB);
+      expect_error(0, 16'h028, 32'h0, REG_BOUND_APB);
+      expect_error(0, 16'h03C, 32'h0, REG_BOUND_APB);
+      expect_error(0, 16'h100, 32'h0, REG_BOUND_APB);
+      expect_error(0, 16'hFFFC, 32'h0, REG_BOUND_APB);
+      expect_error(0, 16'h002, 32'h0, REG_BOUND_APB);
+      expect_error(1, 16'h00C, 32'hFFFF_FFFF, REG_BOUND_APB);
+      expect_error(1, 16'h040, 32'hFFFF_FFFF, REG_BOUND_APB);
+
+      reg_write(REG_IND_ADDR, 32'h0000_1155);
+      reg_read(REG_IND_ADDR, value);
+      if ((value & 32'h13FF) !== 32'h1155) begin
+        fail($sformatf("IND_ADDR reads %h after writing 1155", value));
+      end
+      reg_write(REG_IND_WDATA_LO, 32'hA5C3_0F96);
+      reg_write(REG_IND_WDATA_HI, 32'h5A3C_F069);
+      reg_read(REG_IND_WDATA_LO, value);
+      if (value !== 32'hA5C3_0F96) begin
+        fail($sformatf("IND_WDATA_LO reads %h", value));
+      end
+      reg_read(REG_IND_WDATA_HI, value);
+      if (value !== 32'h5A3C_F069) begin
+        fail($sformatf("IND_WDATA_HI reads %h", value));
+      end
+      shadow_addr = 32'h1155;
+      shadow_lo   = 32'hA5C3_0F96;
+      shadow_hi   = 32'h5A3C_F069;
+      shadow_ok   = 1;
+
+      expect_error(1, REG_IND_CTRL, 32'h0000_0013, IND_BOUND_APB);
+      check_counters();
+    endtask
+
+    task automatic run_smoke();
+      setup_t list [$];
+      int     high [$];
+      int     used [CONSUMER_COUNT];
+      int     group;
+      int     queue;
+      int     consumer;
+      logic [63:0] word;
+      int     closed_group;
+      longint target;
+
+      check_register_map();
+      foreach (used[c]) begin
+        used[c] = 0;
+      end
+
+      // traffic consumers: three queues in each of two groups per partition
+      for (int p = 0; p < PART_COUNT; p++) begin
+        for (int k = 0; k < 2; k++) begin
+          group = (p * 5 + 1 + k * 8) % 16;
+          for (int n = 0; n < 3; n++) begin
+            do begin
+              queue = urand(16);
+            end while (used[consumer_at(p, group, queue)]);
+            consumer = consumer_at(p, group, queue);
+            used[consumer] = 1;
+            list.push_back(traffic_setup(consumer));
+            if (n == 0 || (k == 0 && n == 1)) begin
+              high.push_back(consumer);
+            end
+          end
+        end
+      end
+
+      // consumers that must never be granted: no credits, negative credits,
+      // not eligible, and three in a closed group
+      for (int n = 0; n < 3; n++) begin
+        group = (n * 5 + 1) % 16;
+        queue = 0;
+        while (used[consumer_at(n, group, queue)]) begin
+          queue++;
+        end
+        consumer = consumer_at(n, group, queue);
+        used[consumer] = 1;
+        case (n)
+          0:       list.push_back(make_setup(consumer, 4000000, 0, 9, 100, 1));
+          1:       list.push_back(make_setup(consumer, 4000000, -700, 9, 100, 1));
+          default: list.push_back(make_setup(consumer, 4000000, 9000, 9, 100, 0));
+        endcase
+      end
+      closed_group = 60;
+      for (int n = 0; n < 3; n++) begin
+        list.push_back(make_setup(closed_group * GROUP_SIZE + 2 + 4 * n, 4000000, 9000, 9, 100, 1));
+      end
+
+      for (int k = 0; k < list.size(); k++) begin
+        write_word(list[k].consumer,
+                   pack_word(list[k].deficit, list[k].credits, list[k].weight, list[k].quantum), FIELD_ALL);
+      end
+      for (int k = 0; k < list.size(); k++) begin
+        group = group_of(list[k].consumer);
+        if (group == closed_group) begin
+          if (!model.pool_known[group]) begin
+            write_pool(group, 0, 0);
+            write_pool(group, 1, -5);
+          end
+        end else if (!model.pool_known[group]) begin
+          write_pool(group, 0, 100000000 + urand(1000000));
+          write_pool(group, 1, 50000000 + urand(1000000));
+        end
+      end
+      for (int k = 0; k < list.size(); k++) begin
+        if (list[k].eligible) begin
+          write_flags(list[k].consumer, 1);
+        end
+      end
+      for (int k = list.size() - 6; k < list.size(); k++) begin
+        check_consumer(list[k].consumer);
+      end
+
+      // random traffic with returns
+      cost_mode = COST_RANDOM;
+      start_traffic(90, 80, 100, 0, 40);
+      core_wait(1500);
+      quiesce(2000);
+      note($sformatf("%0d grants and %0d completions of random traffic", model.grants, model.completions));
+
+      // class priority with zero-cost events: the twelve class-15 consumers take every grant
+      foreach (list[k]) begin
+        if (list[k].credits >= 8000) begin
+          consumer = list[k].consumer;
+          word = pack_word(0, (consumer inside {high}) ? 20000 : 100 + urand(7900), 0, 0);
+          write_word(consumer, word, FIELD_CREDITS);
+        end
+      end
+      clear_phase();
+      target    = events.granted_total + 240;
+      cost_mode = COST_ZERO;
+      ev_budget = 240;
+      ev_enable = 1;
+      wait_grants(target, 3000);
+      quiesce(500);
+      foreach (list[k]) begin
+        consumer = list[k].consumer;
+        if (consumer inside {high}) begin
+          if (phase_grants[consumer] < 5) begin
+            fail($sformatf("class 15 consumer %0d got %0d of 240 grants", consumer, phase_grants[consumer]));
+          end
+        end else if (phase_grants[consumer] != 0) begin
+          fail($sformatf("consumer %0d of class %0d granted %0d times beside class 15 candidates",
+                         consumer, model.consumer_class(consumer), phase_grants[consumer]));
+        end
+      end
+
+      // returns that saturate, and two returns to one consumer
+      push_completion(list[0].consumer, 65535);
+      push_completion(list[1].consumer, 30000);
+      push_completion(list[1].consumer, 30000);
+      cpl_valid_pct = 100;
+      cpl_enable    = 1;
+      quiesce(200);
+
+      check_all(list);
+    endtask
+
+    // ==========================================================================
+    // Run: sustained and virus
+    // ==========================================================================
+
+    task automatic check_sample(input int count);
+      int consumer;
+      for (int k = 0; k < count; k++) begin
+        consumer = urand(CONSUMER_COUNT);
+        check_consumer(consumer);
+        if (k % 4 == 0) begin
+          check_pool(group_of(consumer));
+        end
+      end
+      check_counters();
+    endtask
+
+    // One consumer in every group, so every partition, bank and subtree
+    // takes part. Configuring all 1,024 over APB would take longer than the
+    // bench may run, and the virus run covers that.
+    task automatic run_sustained();
+      int  list [$];
+      real grant_pct;
+      real cpl_pct;
+
+      for (int g = 0; g < GROUP_COUNT; g++) begin
+        list.push_back(g * GROUP_SIZE + (g * 5 + g / 16) % 16);
+      end
+      configure_uniform(list, pack_word(8000001, 20000, 1, 1));
+
+      cost_mode = COST_RANGE;
+      cost_low  = 1;
+      cost_high = 4095;
+      start_traffic(100, 100, 100, 16, 16);
+      core_wait(300);
+      measure(2000, grant_pct, cpl_pct);
+      $display("FIGURE grant_rate_pct %0.2f", grant_pct);
+      $display("FIGURE completion_rate_pct %0.2f", cpl_pct);
+      if (window_grants != window_cycles || window_cpls != window_cycles) begin
+        fail($sformatf("sustained window of %0d cycles has %0d grants and %0d completions",
+                       window_cycles, window_grants, window_cpls));
+      end
+      quiesce(1000);
+      for (int k = 0; k < 16; k++) begin
+        check_consumer(list[k * 4 + urand(4)]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        check_pool(urand(GROUP_COUNT));
+      end
+      check_counters();
+    endtask
+
+    task automatic run_virus();
+      real     grant_pct;
+      real     cpl_pct;
+      realtime start_ns;
+      int      list [$];
+
+      for (int c = 0; c < CONSUMER_COUNT; c++) begin
+        list.push_back(c);
+      end
+      configure_uniform(list, pack_word(8000001, 20000, 1, 1));
+      bus_mode  = BUS_TOGGLE;
+      cost_mode = COST_VIRUS;
+      start_traffic(100, 100, 100, 8, 8);
+      core_wait(50);
+      start_ns = $realtime;
+      measure(1000, grant_pct, cpl_pct);
+      $display("FIGURE virus_start_ns %0.1f", start_ns);
+      $display("FIGURE virus_end_ns %0.1f", $realtime);
+      note($sformatf("virus window grant rate %0.2f%%, completion rate %0.2f%%", grant_pct, cpl_pct));
+      if (window_grants != window_cycles || window_cpls != window_cycles) begin
+        fail($sformatf("virus window of %0d cycles has %0d grants and %0d completions",
+                       window_cycles, window_grants, window_cpls));
+      end
+      bus_mode = BUS_FLITS;
+      quiesce(1000);
+      check_sample(8);
+    endtask
+
+    // ==========================================================================
+    // Runs: resets of one domain
+    // ==========================================================================
+
+    task automatic small_set(output setup_t list [$], input int count, input int first_part);
+      int consumer;
+      for (int k = 0; k < count; k++) begin
+        consumer = consumer_at((first_part + k) % PART_COUNT, (k * 7 + 3) % 16, (k * 5) % 16);
+        list.push_back(traffic_setup(consumer));
+      end
+    endtask
+
+    task automatic run_reset_core();
+      setup_t      list [$];
+      logic [31:0] value;
+      bit          slverr;
+      int          cycles;
+      bit          aborted;
+      longint      fall;
+      int          quiet_consumer;
+      logic [127:0] first_event;
+      longint      base;
+      longint      start;
+
+      small_set(list, 16, 0);
+      quiet_consumer = consumer_at(3, 14, 9);
+      apply_setups(list, 100000000);
+      write_word(quiet_consumer, pack_word(5000, 3000, 4, 100), FIELD_ALL);
+      write_pool(group_of(quiet_consumer), 0, 1000);
+      write_pool(group_of(quiet_consumer), 1, 1000);
+
+      cost_mode = COST_RANDOM;
+      start_traffic(90, 80, 90, 0, 30);
+      core_wait(400);
+
+      // an indirect read whose core part the reset cuts
+      ind_prepare(list[3].consumer, '0, 0, 0);
+      fork
+        begin
+          apb_transfer(1, REG_IND_CTRL, 32'h0000_0000, IND_BOUND_APB + RESET_BOUND_APB, value, slverr,
+                       cycles, aborted);
+          note($sformatf("indirect read cut by the core reset ends with PSLVERR %0b after %0d cycles",
+                         slverr, cycles));
+        end
+        begin
+          wait (apb_in_access);
+          @(posedge clk_core);
+          fall            = core_cycle + 1;
+          core_reset_from = fall;
+          core_reset_to   = fall + 400;
+        end
+      join
+
+      // inputs drop once ready is surely low, then the first transfers wait
+      while (core_cycle < fall + 5) begin
+        core_wait(1);
+      end
+      ev_enable  = 0;
+      cpl_enable = 0;
+      ev_drop    = 1;
+      cpl_drop   = 1;
+      core_wait(2);
+      model.core_reset();
+      events.flush();
+      base = events.granted_total;
+      cpl_queue.delete();
+      foreach (list[k]) begin
+        model.forget_consumer(list[k].consumer);
+        model.forget_pool(group_of(list[k].consumer));
+      end
+
+      reg_read(REG_STATUS, value);
+      if (value[0] !== 1'b1) begin
+        fail("STATUS does not show the core domain in reset");
+      end
+      expect_error(0, REG_GRANT_COUNT, 32'h0, RESET_BOUND_APB);
+      expect_error(0, REG_SWEEP_COUNT, 32'h0, RESET_BOUND_APB);
+      ind_prepare(quiet_consumer, pack_word(777, 777, 7, 7), 1, 1);
+      expect_error(1, REG_IND_CTRL, 32'h0000_0F10, RESET_BOUND_APB);
+      reg_read(REG_ID, value);
+      if (value !== ID_VALUE) begin
+        fail($sformatf("ID reads %h during the core reset", value));
+      end
+
+      first_event = {$urandom, $urandom, $urandom, $urandom};
+      first_event[11:0] = 12'd100;
+      ev_inject.push_back(first_event);
+      push_completion(quiet_consumer, 777);
+      cpl_enable = 1;
+      cpl_returns = 0;
+
+      while (core_cycle < core_reset_to + 2) begin
+        core_wait(1);
+      end
+      wait_core_ready();
+      reg_read(REG_GRANT_COUNT, value);
+      if (value != 0) begin
+        fail($sformatf("GRANT_COUNT reads %0d after the core reset", value));
+      end
+      start = core_cycle;
+      while ((ev_valid || cpl_valid) && core_cycle - start < 50) begin
+        core_wait(1);
+      end
+      if (events.size() != 1 || ev_valid || cpl_valid) begin
+        fail("the first event or completion after the core reset is not accepted");
+      end
+      reg_read(REG_CPL_COUNT, value);
+      if (value != 1) begin
+        fail($sformatf("CPL_COUNT reads %0d after one completion since the core reset", value));
+      end
+
+      // words first, with the pready watchdog, then pools, then eligible bits
+      foreach (list[k]) begin
+        list[k] = traffic_setup(list[k].consumer);
+      end
+      apply_setups(list, 90000000);
+      check_consumer(quiet_consumer);
+
+      wait_grants(base + 1, 200);
+      start_traffic(90, 80, 90, 0, 30);
+      core_wait(400);
+      quiesce(2000);
+      check_all(list);
+      check_consumer(quiet_consumer);
+      check_pool(group_of(quiet_consumer));
+    endtask
+
+    task automatic run_reset_fabric();
+      setup_t       list [$];
+      logic [575:0] first_word;
+      logic [31:0]  value;
+      longint       release_at;
+      bit           apb_running;
+
+      small_set(list, 8, 1);
+      apply_setups(list, 100000000);
+      cost_mode = COST_RANDOM;
+      start_traffic(60, 80, 100, 0, 20);
+
+      apb_running = 1;
+      fork
+        begin
+          while (apb_running) begin
+            reg_read(REG_ID, value);
+            if (value !== ID_VALUE) begin
+              fail($sformatf("ID reads %h during a fabric reset run", value));
+            end
+          end
+        end
+        begin
+          for (int round = 0; round < 2; round++) begin
+            fabric_wait(150);
+            if (round == 1) begin
+              // a valid word, then an idle bus, so the stage clock gates are closed
+              bus_mark_word      = random_word();
+              bus_mark_word[512] = 1'b1;
+              bus_mark_at        = fabric_cycle + 2;
+              fabric_wait(4);
+              bus_mode = BUS_IDLE;
+              fabric_wait(20);
+              if (bus_out[511:0] === '0) begin
+                fail("bus_out data does not hold the last valid word on an idle bus");
+              end
+            end
+            release_at        = fabric_cycle + 30;
+            fabric_reset_from = fabric_cycle + 1;
+            fabric_reset_to   = release_at;
+            bus_zero_from     = release_at - 3;
+            bus_zero_to       = release_at + 2;
+            first_word        = random_word();
+            first_word[512]   = 1'b1;
+            bus_mark_word     = first_word;
+            bus_mark_at       = release_at + 2;
+            while (fabric_cycle < release_at + 4) begin
+              fabric_wait(1);
+            end
+            bus_mode = BUS_FLITS;
+            @(negedge clk_fabric);
+            if (bus_out !== first_word) begin
+              fail("the first bus word after the fabric reset does not leave two cycles later");
+            end
+          end
+          apb_running = 0;
+        end
+      join
+      note($sformatf("%0d bus words checked, %0d of them valid", bus_checks, bus_flits));
+
+      quiesce(1000);
+      check_all(list);
+    endtask
+
+    task automatic run_reset_apb();
+      setup_t      list [$];
+      logic [31:0] value;
+      logic [63:0] word;
+      bit          slverr;
+      int          cycles;
+      bit          aborted;
+      int          quiet_consumer;
+
+      small_set(list, 12, 2);
+      apply_setups(list, 100000000);
+      quiet_consumer = consumer_at(1, 11, 6);
+      write_word(quiet_consumer, pack_word(123456, 2345, 17, 300), FIELD_ALL);
+      cost_mode = COST_RANDOM;
+      start_traffic(90, 80, 90, 0, 30);
+      core_wait(200);
+
+      // reset during an indirect read that waits on the core domain
+      ind_prepare(list[5].consumer, '0, 0, 0);
+      fork
+        begin
+          apb_transfer(1, REG_IND_CTRL, 32'h0000_0000, IND_BOUND_APB, value, slverr, cycles, aborted);
+          if (!aborted) begin
+            note("indirect read finished before the APB reset");
+          end
+        end
+        begin
+          wait (apb_in_access);
+          @(posedge clk_apb);
+          #(APB_DRIVE_NS);
+          rst_apb_n = 1'b0;
+          apb_abort = 1;
+        end
+      join
+      apb_abort = 0;
+      shadow_ok = 0;
+
+      // an attempted access while in reset sees no response
+      repeat (5) @(posedge clk_apb);
+      #(APB_DRIVE_NS);
+      apb_psel   = 1'b1;
+      apb_paddr  = REG_ID;
+      apb_pwrite = 1'b0;
+      @(posedge clk_apb);
+      #(APB_DRIVE_NS);
+      apb_penable = 1'b1;
+      repeat (6) @(posedge clk_apb);
+      #(APB_DRIVE_NS);
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      repeat (8) @(posedge clk_apb);
+      #(APB_DRIVE_NS);
+
+      // the first access starts in the cycle in which the reset ends
+      rst_apb_n   = 1'b1;
+      apb_free_at = $realtime;
+      apb_transfer(0, REG_ID, 32'h0, REG_BOUND_APB, value, slverr, cycles, aborted);
+      if (value !== ID_VALUE || slverr) begin
+        fail($sformatf("first APB access after the APB reset reads %h with PSLVERR %0b", value, slverr));
+      end
+
+      reg_read(REG_IND_ADDR, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("IND_ADDR reads %h after the APB reset", value));
+      end
+      reg_read(REG_IND_WDATA_LO, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("IND_WDATA_LO reads %h after the APB reset", value));
+      end
+      reg_read(REG_IND_WDATA_HI, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("IND_WDATA_HI reads %h after the APB reset", value));
+      end
+      reg_read(REG_IND_RDATA_LO, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("IND_RDATA_LO reads %h after the APB reset", value));
+      end
+      reg_read(REG_IND_RDATA_HI, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("IND_RDATA_HI reads %h after the APB reset", value));
+      end
+      shadow_addr = 0;
+      shadow_lo   = 0;
+      shadow_hi   = 0;
+      shadow_ok   = 1;
+
+      read_word(quiet_consumer, word);
+      if (word !== model.word(quiet_consumer)) begin
+        fail($sformatf("consumer %0d reads %h after the APB reset, expected %h",
+                       quiet_consumer, word, model.word(quiet_consumer)));
+      end
+      core_wait(200);
+      quiesce(2000);
+      check_all(list);
+    endtask
+
+    // ==========================================================================
+    // Run: backpressure
+    // ==========================================================================
+
+    task automatic run_backpressure();
+      setup_t      list [$];
+      logic [31:0] value;
+      longint      count_low;
+      longint      count_high;
+      longint      start;
+      longint      accepted;
+      bit          apb_running;
+      longint      pool_value;
+
+      small_set(list, 24, 0);
+      apply_setups(list, 100000000);
+      cost_mode = COST_RANDOM;
+      start_traffic(60, 50, 50, 0, 60);
+
+      // counters read under random APB gaps stay between the bench's counts
+      apb_running = 1;
+      fork
+        begin
+          core_wait(1500);
+          apb_running = 0;
+        end
+        begin
+          while (apb_running) begin
+            repeat (urand(6)) @(posedge clk_apb);
+            count_low = model.grants;
+            reg_read(REG_GRANT_COUNT, value);
+            count_high = model.grants;
+            if (longint'(value) < count_low || longint'(value) > count_high + 4) begin
+              fail($sformatf("GRANT_COUNT reads %0d between %0d and %0d grants", value, count_low, count_high));
+            end
+            count_low = model.completions;
+            reg_read(REG_CPL_COUNT, value);
+            count_high = model.completions;
+            if (longint'(value) + 16 < count_low || longint'(value) > count_high) begin
+              fail($sformatf("CPL_COUNT reads %0d between %0d and %0d completions", value, count_low, count_high));
+            end
+            read_pool(group_of(list[urand(list.size())].consumer), urand(2), pool_value);
+          end
+        end
+      join
+
+      // full FIFO: grants held off until ev_ready falls
+      gnt_ready_pct = 0;
+      ev_valid_pct  = 100;
+      start = core_cycle;
+      while (!(ev_valid && !ev_ready) && core_cycle - start < 1000) begin
+        core_wait(1);
+      end
+      core_wait(2);
+      if (ev_ready) begin
+        fail("ev_ready never falls with grants held off");
+      end
+      if (events.size() < FIFO_DEPTH) begin
+        fail($sformatf("ev_ready falls with %0d events outstanding", events.size()));
+      end
+      note($sformatf("ev_ready falls with %0d events outstanding", events.size()));
+      accepted = events.accepted_total;
+      core_wait(30);
+      if (events.accepted_total != accepted) begin
+        fail("events accepted while the FIFO is full");
+      end
+      gnt_ready_pct = 100;
+      cpl_valid_pct = 100;
+      start = core_cycle;
+      while (events.accepted_total == accepted && core_cycle - start < 200) begin
+        core_wait(1);
+      end
+      if (events.accepted_total == accepted) begin
+        fail("ev_ready does not rise again count_high grants resume");
+      end
+      gnt_ready_pct = 70;
+      ev_valid_pct  = 50;
+      core_wait(300);
+      gnt_ready_pct = 100;
+      quiesce(4000);
+      check_all(list);
+    endtask
+
+    // ==========================================================================
+    // Run: single partition and single group
+    // ==========================================================================
+
+    task automatic run_single_part();
+      setup_t list [$];
+      setup_t group_list [$];
+      real    grant_pct;
+      real    cpl_pct;
+      int     members [$];
+
+      // queues 0 and 1 of twelve cores of u_part0: two subtrees, two banks
+      for (int g = 0; g < 12; g++) begin
+        for (int q = 0; q < 2; q++) begin
+          list.push_back(make_setup(consumer_at(0, g, q), 4000000 + urand(1000), 20000, 1, 1, 1));
+        end
+      end
+      apply_setups(list, 100000000);
+      cost_mode = COST_RANGE;
+      cost_low  = 1;
+      cost_high = 4095;
+      start_traffic(100, 100, 100, 12, 12);
+      core_wait(200);
+      measure(800, grant_pct, cpl_pct);
+      note($sformatf("u_part0 alone: grant rate %0.2f%%, completion rate %0.2f%%", grant_pct, cpl_pct));
+      if (window_grants != window_cycles || window_cpls != window_cycles) begin
+        fail($sformatf("u_part0 alone gives %0d grants and %0d completions in %0d cycles",
+                       window_grants, window_cpls, window_cycles));
+      end
+      quiesce(1000);
+
+      // one open group with seven candidates in two banks; the other groups close
+      for (int g = 1; g < 12; g++) begin
+        write_pool(g, 0, 0);
+        write_pool(g, 1, 0);
+      end
+      members = '{0, 1, 4, 5, 8, 9, 12};
+      foreach (members[k]) begin
+        if (members[k] > 1) begin
+          group_list.push_back(make_setup(members[k], 4000000 + urand(1000), 20000, 1, 1, 1));
+        end
+      end
+      apply_setups(group_list, 0);
+      foreach (group_list[k]) begin
+        list.push_back(group_list[k]);
+      end
+      start_traffic(100, 100, 100, 12, 12);
+      core_wait(200);
+      measure(800, grant_pct, cpl_pct);
+      note($sformatf("one group, seven candidates: grant rate %0.2f%%, completion rate %0.2f%%",
+                     grant_pct, cpl_pct));
+      if (window_grants != window_cycles || window_cpls != window_cycles) begin
+        fail($sformatf("one group of seven gives %0d grants and %0d completions in %0d cycles",
+                       window_grants, window_cpls, window_cycles));
+      end
+      quiesce(1000);
+
+      // credits for one grant each: a second grant before the debit lands is caught
+      foreach (members[k]) begin
+        write_word(members[k], pack_word(0, 1000, 0, 0), FIELD_CREDITS);
+      end
+      clear_phase();
+      cost_mode = COST_FIXED;
+      cost_fixed = 1000;
+      cpl_returns = 0;
+      ev_budget = 20;
+      ev_enable = 1;
+      core_wait(300);
+      foreach (members[k]) begin
+        if (phase_grants[members[k]] != 1) begin
+          fail($sformatf("consumer %0d with credits for one grant granted %0d times",
+                         members[k], phase_grants[members[k]]));
+        end
+      end
+      if (events.size() != 13) begin
+        fail($sformatf("%0d events wait for credits, expected 13", events.size()));
+      end
+      foreach (members[k]) begin
+        push_completion(members[k], 12000);
+      end
+      cpl_enable = 1;
+      quiesce(1000);
+      check_all(list);
+    endtask
+
+    // ==========================================================================
+    // Run: one core and one bank
+    // ==========================================================================
+
+    task automatic run_one_bank();
+      setup_t core_list [$];
+      setup_t bank_list [$];
+      real    grant_pct;
+      real    cpl_pct;
+
+      // the 16 queues of one core
+      for (int q = 0; q < 16; q++) begin
+        core_list.push_back(make_setup(consumer_at(1, 5, q), 4000000 + urand(1000), 20000, 1, 1, 1));
+      end
+      apply_setups(core_list, 100000000);
+      cost_mode = COST_RANGE;
+      cost_low  = 1;
+      cost_high = 4095;
+      start_traffic(100, 100, 100, 12, 12);
+      core_wait(200);
+      measure(800, grant_pct, cpl_pct);
+      note($sformatf("one core: grant rate %0.2f%%, completion rate %0.2f%%", grant_pct, cpl_pct));
+      if (window_grants != window_cycles || window_cpls != window_cycles) begin
+        fail($sformatf("one core gives %0d grants and %0d completions in %0d cycles",
+                       window_grants, window_cpls, window_cycles));
+      end
+      quiesce(1000);
+      foreach (core_list[k]) begin
+        write_flags(core_list[k].consumer, 0);
+        core_list[k].eligible = 0;
+      end
+
+      // bank 0 of u_part2 alone, with zero-credit completions to fill the port
+      for (int k = 0; k < 16; k++) begin
+        bank_list.push_back(make_setup(consumer_at(2, k / 4, (k % 4) * 4), 4000000 + urand(1000), 20000, 1, 1, 1));
+        filler.push_back(bank_list[k].consumer);
+      end
+      apply_setups(bank_list, 100000000);
+      start_traffic(100, 100, 100, 4, 4);
+      core_wait(200);
+      cpl_stall_max = 0;
+      measure(800, grant_pct, cpl_pct);
+      note($sformatf("one bank: grant rate %0.2f%%, completion rate %0.2f%%, cpl_ready low for at most %0d cycles",
+                     grant_pct, cpl_pct, cpl_stall_max));
+      if (grant_pct < 48.0 || cpl_pct < 48.0) begin
+        fail($sformatf("one bank gives grant rate %0.2f%% and completion rate %0.2f%%, below half",
+                       grant_pct, cpl_pct));
+      end
+      if (cpl_stall_max > 16) begin
+        fail($sformatf("cpl_ready stays low for %0d cycles with traffic on one bank", cpl_stall_max));
+      end
+      filler.delete();
+      quiesce(2000);
+      check_all(core_list);
+      check_all(bank_list);
+    endtask
+
+    // ==========================================================================
+    // Run: configuration under traffic
+    // ==========================================================================
+
+    task automatic run_config();
+      setup_t      list [$];
+      setup_t      idle [$];
+      real         grant_pct;
+      real         cpl_pct;
+      logic [63:0] word;
+      logic [63:0] flags;
+      longint      high;
+      longint      low;
+      longint      balance;
+      int          consumer;
+      int          accesses;
+      int          removed;
+
+      for (int k = 0; k < 28; k++) begin
+        list.push_back(make_setup(consumer_at(k % 4, (k / 4) * 2 + k % 2, (k * 5) % 16),
+                                  4000000 + urand(100000), 20000, 1 + urand(200), 1 + urand(60000), 1));
+      end
+      for (int k = 0; k < 4; k++) begin
+        idle.push_back(make_setup(consumer_at(k, 15, 15 - k), 1000, 1000, 1, 1, 0));
+      end
+      apply_setups(list, 100000000);
+      apply_setups(idle, 0);
+      // even groups of u_part3 carry no traffic
+      for (int k = 0; k < 4; k++) begin
+        write_pool(48 + 2 * k, 0, 500);
+        write_pool(48 + 2 * k, 1, 500);
+      end
+
+      cost_mode = COST_RANGE;
+      cost_low  = 1;
+      cost_high = 4095;
+      start_traffic(100, 100, 100, 16, 16);
+      core_wait(200);
+
+      fork
+        measure(2500, grant_pct, cpl_pct);
+        begin
+          accesses = ind_count;
+          removed  = list[7].consumer;
+          for (int round = 0; round < 4; round++) begin
+            // active words: reads stay within the model's recent values
+            consumer = list[urand(list.size())].consumer;
+            high     = model.deficit[consumer];
+            if (core_cycle - last_grant[consumer] < 12) begin
+              high += last_cost[consumer];
+            end
+            read_word(consumer, word);
+            low = model.deficit[consumer];
+            if (word_deficit(word) > high || word_deficit(word) < low
+                || word_weight(word) != model.weight[consumer] || word_quantum(word) != model.quantum[consumer]) begin
+              fail($sformatf("consumer %0d reads %h during traffic, deficit expected between %0d and %0d",
+                             consumer, word, low, high));
+            end
+            read_flags(consumer, flags);
+            if (flags[0] !== 1'b1) begin
+              fail($sformatf("consumer %0d flags %h during traffic, eligible bit clear", consumer, flags));
+            end
+
+            // field writes of weight and quantum leave the balances to traffic
+            consumer = list[urand(list.size())].consumer;
+            write_word(consumer, pack_word(0, 0, 1 + urand(255), 0), FIELD_WEIGHT);
+            consumer = list[urand(list.size())].consumer;
+            write_word(consumer, pack_word(0, 0, 0, 1 + urand(65535)), FIELD_QUANTUM);
+
+            // pools of active groups read, pools of idle groups written
+            read_pool(group_of(list[urand(list.size())].consumer), urand(2), balance);
+            write_pool(48 + 2 * (round % 4), round % 2, 600 + round);
+
+            // idle words written in full
+            write_word(idle[round % 4].consumer, pack_word(2000 + round, 3000 + round, round + 1, 7), FIELD_ALL);
+            if (round == 2) begin
+              write_flags(removed, 0);
+            end
+          end
+          accesses = ind_count - accesses;
+        end
+      join
+      note($sformatf("%0d indirect accesses in %0d cycles, longest %0d clk_apb cycles: grant rate %0.2f%%, completion rate %0.2f%%",
+                     accesses, window_cycles, ind_cycles_max, grant_pct, cpl_pct));
+      if (window_grants + accesses < window_cycles || window_cpls + accesses < window_cycles) begin
+        fail($sformatf("%0d accesses cost more: %0d grants and %0d completions in %0d cycles",
+                       accesses, window_grants, window_cpls, window_cycles));
+      end
+      clear_phase();
+      core_wait(200);
+      if (phase_grants[removed] != 0) begin
+        fail($sformatf("consumer %0d granted %0d times after its eligible bit was cleared",
+                       removed, phase_grants[removed]));
+      end
+      foreach (list[k]) begin
+        if (list[k].consumer == removed) begin
+          list[k].eligible = 0;
+        end
+      end
+      quiesce(2000);
+      check_all(list);
+      check_all(idle);
+      for (int k = 0; k < 4; k++) begin
+        check_pool(48 + 2 * k);
+      end
+    endtask
+
+    // ==========================================================================
+    // Run: sweep
+    // ==========================================================================
+
+    task automatic wait_sweeps(input longint count, input longint limit);
+      logic [31:0] value;
+      longint      start;
+      start = core_cycle;
+      do begin
+        reg_read(REG_SWEEP_COUNT, value);
+      end while (value < count && core_cycle - start < limit);
+      if (value != count) begin
+        fail($sformatf("SWEEP_COUNT reads %0d, expected %0d", value, count));
+      end
+      core_wait(100);
+    endtask
+
+    task automatic run_sweep();
+      setup_t       arith [$];
+      setup_t       closed [$];
+      setup_t       open [$];
+      setup_t       wide [$];
+      logic [63:0]  word;
+      logic [63:0]  flags;
+      logic [31:0]  value;
+      int           weights [$];
+      int           signed_consumer;
+      int           pause;
+      longint       total;
+      longint       service_min;
+      longint       service_max;
+      longint       service;
+      longint       target;
+      bit           member [CONSUMER_COUNT];
+      int           uniform [$];
+      real          mean_small;
+      real          mean_large;
+      int           count_small;
+      int           count_large;
+
+      // sweep arithmetic and cap
+      arith.push_back(make_setup(consumer_at(0, 2, 3), 0, 1000, 3, 100, 1));
+      arith.push_back(make_setup(consumer_at(1, 4, 6), -50, 1000, 2, 100, 1));
+      arith.push_back(make_setup(consumer_at(2, 6, 9), 250, 0, 1, 100, 1));
+      arith.push_back(make_setup(consumer_at(3, 8, 12), 150, -5, 1, 100, 1));
+      arith.push_back(make_setup(consumer_at(1, 10, 1), 10, 100, 1, 50, 0));
+      arith.push_back(make_setup(consumer_at(2, 12, 2), -1000, 500, 255, 65535, 1));
+      arith.push_back(make_setup(consumer_at(3, 1, 0), 9000, 0, 255, 20, 1));
+      apply_setups(arith, 1000000);
+      wait_sweeps(1, 2000);
+      check_all(arith);
+
+      // a closed group keeps headroom while an open group runs out
+      foreach (arith[k]) begin
+        if (arith[k].eligible) begin
+          write_flags(arith[k].consumer, 0);
+          arith[k].eligible = 0;
+        end
+      end
+      for (int q = 0; q < 4; q++) begin
+        closed.push_back(make_setup(consumer_at(1, 9, q * 4 + 1), 1000000, 30000, 1, 100, 1));
+      end
+      weights = '{1, 1, 2, 2, 3, 3};
+      foreach (weights[k]) begin
+        open.push_back(make_setup(consumer_at(k % 4, 13, k * 2 + 1), 0, 30000, weights[k], 1000, 1));
+      end
+      foreach (closed[k]) begin
+        write_word(closed[k].consumer, pack_word(closed[k].deficit, closed[k].credits, 1, 100), FIELD_ALL);
+      end
+      write_pool(group_of(closed[0].consumer), 0, 0);
+      write_pool(group_of(closed[0].consumer), 1, 0);
+      foreach (closed[k]) begin
+        write_flags(closed[k].consumer, 1);
+      end
+      apply_setups(open, 1000000);
+      core_wait(200);
+
+      clear_phase();
+      cost_mode        = COST_FIXED;
+      cost_fixed       = 1000;
+      cpl_returns      = 0;
+      gnt_ready_pct    = 100;
+      ev_valid_pct     = 100;
+      ev_budget        = 36;
+      grant_gap_max    = 0;
+      last_grant_edge  = core_cycle;
+      gap_watch        = 1;
+      target           = events.granted_total + 36;
+      ev_enable        = 1;
+      wait_grants(target, 3000);
+      gap_watch = 0;
+      note($sformatf("three rounds of one group: longest gap between grants %0d cycles, %0d sweeps",
+                     grant_gap_max, model.sweeps));
+      if (grant_gap_max > 256) begin
+        fail($sformatf("offers resume %0d cycles after the open group runs out", grant_gap_max));
+      end
+      foreach (open[k]) begin
+        if (phase_grants[open[k].consumer] != 3 * weights[k]) begin
+          fail($sformatf("consumer %0d of weight %0d granted %0d times in three rounds",
+                         open[k].consumer, weights[k], phase_grants[open[k].consumer]));
+        end
+      end
+      quiesce(500);
+      wait_sweeps(model.sweeps, 2000);
+      check_all(open);
+      check_all(closed);
+
+      // no sweep while every credit is spent and completions are withheld
+      foreach (open[k]) begin
+        write_word(open[k].consumer, pack_word(0, (k % 2 == 0) ? 0 : -100, 0, 0), FIELD_CREDITS);
+      end
+      total = model.sweeps;
+      // 4,000 cycles span many sweep lengths, so a wrong start would show
+      pause = 4000;
+      core_wait(pause);
+      reg_read(REG_SWEEP_COUNT, value);
+      if (value != total) begin
+        fail($sformatf("%0d sweeps while every credit was exhausted", value - total));
+      end
+      foreach (open[k]) begin
+        check_consumer(open[k].consumer);
+      end
+      note($sformatf("deficits unchanged after %0d cycles without completions", pause));
+
+      // returns bring the credits back and shares follow the weights
+      foreach (open[k]) begin
+        push_completion(open[k].consumer, 20000);
+      end
+      cpl_valid_pct = 100;
+      cpl_enable    = 1;
+      core_wait(60);
+      clear_phase();
+      target    = events.granted_total + 36;
+      ev_budget = 36;
+      ev_enable = 1;
+      wait_grants(target, 3000);
+      foreach (open[k]) begin
+        if (phase_grants[open[k].consumer] != 3 * weights[k]) begin
+          fail($sformatf("after the pause consumer %0d of weight %0d granted %0d times in three rounds",
+                         open[k].consumer, weights[k], phase_grants[open[k].consumer]));
+        end
+      end
+      quiesce(500);
+      wait_sweeps(model.sweeps, 2000);
+      check_all(open);
+
+      // signed credits
+      foreach (open[k]) begin
+        write_flags(open[k].consumer, 0);
+      end
+      signed_consumer = consumer_at(2, 7, 5);
+      write_word(signed_consumer, pack_word(10000, 1, 1, 1), FIELD_ALL);
+      write_pool(group_of(signed_consumer), 0, 1000000);
+      write_pool(group_of(signed_consumer), 1, 0);
+      write_flags(signed_consumer, 1);
+      cost_mode  = COST_FIXED;
+      cost_fixed = 4095;
+      ev_budget  = 1;
+      ev_enable  = 1;
+      quiesce(200);
+      read_word(signed_consumer, word);
+      if (word_deficit(word) != 5905 || word_credits(word) != -4094) begin
+        fail($sformatf("deficit 10000, credits 1, cost 4095 gives deficit %0d and credits %0d",
+                       word_deficit(word), word_credits(word)));
+      end
+      read_flags(signed_consumer, flags);
+      if (flags[7:4] != 0 || flags[9] != 0) begin
+        fail($sformatf("negative credits leave class %0d and credits-positive %0b", flags[7:4], flags[9]));
+      end
+      check_consumer(signed_consumer);
+      write_flags(signed_consumer, 0);
+
+      // equal weights, 8 consumers in u_part1 and 256 in u_part2
+      for (int k = 0; k < 8; k++) begin
+        wide.push_back(make_setup(consumer_at(1, 2 + k / 4, (k % 4) * 3), 1, 32001, 1, 1000, 1));
+        uniform.push_back(wide[k].consumer);
+      end
+      for (int k = 0; k < 256; k++) begin
+        uniform.push_back(consumer_at(2, 0, 0) + k);
+      end
+      configure_uniform(uniform, pack_word(1, 32001, 1, 1000));
+
+      clear_phase();
+      total      = model.sweeps;
+      cost_mode  = COST_RANGE;
+      cost_low   = 500;
+      cost_high  = 1500;
+      target     = events.granted_total + 1056;
+      ev_budget  = 1056;
+      ev_enable  = 1;
+      wait_grants(target, 6000);
+      quiesce(500);
+      wait_sweeps(model.sweeps, 2000);
+
+      service_min = 64'sh7fffffffffffffff;
+      service_max = -64'sh7fffffffffffffff;
+      mean_small  = 0.0;
+      mean_large  = 0.0;
+      count_small = 0;
+      count_large = 0;
+      foreach (member[c]) begin
+        member[c] = (part_of(c) == 2);
+      end
+      foreach (wide[k]) begin
+        member[wide[k].consumer] = 1;
+      end
+      for (int c = 0; c < CONSUMER_COUNT; c++) begin
+        if (member[c]) begin
+          service = phase_service[c];
+          if (service < service_min) begin
+            service_min = service;
+          end
+          if (service > service_max) begin
+            service_max = service;
+          end
+          if (part_of(c) == 1) begin
+            mean_small += real'(service);
+            count_small++;
+          end else begin
+            mean_large += real'(service);
+            count_large++;
+          end
+        end
+      end
+      mean_small /= real'(count_small);
+      mean_large /= real'(count_large);
+      note($sformatf("%0d sweeps: service per consumer %0.0f in u_part1 (%0d consumers), %0.0f in u_part2 (%0d), range %0d to %0d",
+                     model.sweeps - total, mean_small, count_small, mean_large, count_large, service_min, service_max));
+      if (count_small != 8 || count_large != 256) begin
+        fail($sformatf("%0d and %0d consumers eligible, expected 8 and 256", count_small, count_large));
+      end
+      if (service_max - service_min > 1000 + 2 * 1500) begin
+        fail($sformatf("service per consumer ranges from %0d to %0d", service_min, service_max));
+      end
+      check_all(wide);
+      for (int k = 0; k < 16; k++) begin
+        check_consumer(consumer_at(2, k, urand(16)));
+      end
+    endtask
+
+    // ==========================================================================
+    // Run: pool drain
+    // ==========================================================================
+
+    task automatic run_pool();
+      setup_t list [$];
+      setup_t second [$];
+      setup_t spare [$];
+      longint low;
+      longint high;
+      longint grants;
+      longint start;
+      real    grant_pct;
+      real    cpl_pct;
+      int     group;
+      int     other;
+
+      // credits for seven grants each, enough to overdraw the pool
+      group = 50;
+      for (int q = 0; q < 16; q++) begin
+        list.push_back(make_setup(group * GROUP_SIZE + q, 4000000, 28000, 1, 1, 1));
+      end
+      foreach (list[k]) begin
+        write_word(list[k].consumer, pack_word(4000000, 28000, 1, 1), FIELD_ALL);
+      end
+      write_pool(group, 0, 410500);
+      write_pool(group, 1, 0);
+      foreach (list[k]) begin
+        write_flags(list[k].consumer, 1);
+      end
+
+      // drain at the full rate with the largest cost
+      cost_mode  = COST_FIXED;
+      cost_fixed = 4095;
+      start_traffic(100, 100, 100, 0, 10);
+      ev_budget   = 160;
+      cpl_returns = 0;
+      cpl_enable  = 0;
+      start = core_cycle;
+      while (model.grants == 0 && core_cycle - start < 300) begin
+        core_wait(1);
+      end
+      measure(90, grant_pct, cpl_pct);
+      if (window_grants != window_cycles) begin
+        fail($sformatf("one pool drains with %0d grants in %0d cycles", window_grants, window_cycles));
+      end
+      core_wait(300);
+      grants = model.grants;
+      note($sformatf("pool of 410500 gives %0d grants of 4095", grants));
+      if (grants < 101 || grants > 104) begin
+        fail($sformatf("pool of 410500 gives %0d grants of 4095, expected 101 to 104", grants));
+      end
+      if (events.size() == 0) begin
+        fail("no events left waiting behind the closed group");
+      end
+      check_pool(group);
+
+      // completions reopen the group for a few more grants
+      for (int k = 0; k < 5; k++) begin
+        push_completion(list[k].consumer, 4000);
+      end
+      cpl_enable = 1;
+      core_wait(300);
+      if (model.grants == grants) begin
+        fail($sformatf("group %0d stays closed after completions of 20000", group));
+      end
+      check_pool(group);
+
+      // half 0 closed from the start, half 1 pays
+      other = 51;
+      for (int q = 0; q < 4; q++) begin
+        second.push_back(make_setup(other * GROUP_SIZE + q * 5, 4000000, 32767, 1, 1, 1));
+      end
+      foreach (second[k]) begin
+        write_word(second[k].consumer, pack_word(4000000, 32767, 1, 1), FIELD_ALL);
+      end
+      write_pool(other, 0, 0);
+      write_pool(other, 1, 9190);
+      foreach (second[k]) begin
+        write_flags(second[k].consumer, 1);
+      end
+      core_wait(300);
+      read_pool(other, 0, low);
+      read_pool(other, 1, high);
+      note($sformatf("group %0d halves after draining half 1: %0d and %0d", other, low, high));
+      if (low != 0) begin
+        fail($sformatf("closed half 0 of group %0d debited to %0d", other, low));
+      end
+      if (high > 0 || high < POOL_FLOOR) begin
+        fail($sformatf("half 1 of group %0d ends at %0d", other, high));
+      end
+      check_pool(other);
+
+      // an open group takes the rest of the queue
+      for (int q = 0; q < 8; q++) begin
+        spare.push_back(make_setup(consumer_at(0, 3, q * 2), 4000000, 20000, 1, 1, 1));
+      end
+      cpl_returns   = 1;
+      cpl_enable    = 1;
+      cpl_delay_max = 10;
+      apply_setups(spare, 100000000);
+      quiesce(2000);
+      check_all(list);
+      check_all(second);
+      check_all(spare);
+    endtask
+
+  endclass
+
+  esch_bench bench = new();
+
+  initial begin
+    forever begin
+      @(negedge clk_core);
+      bench.core_monitor();
+      @(posedge clk_core);
+      core_cycle++;
+      #(CORE_DRIVE_NS);
+      bench.core_drive();
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge clk_fabric);
+      bench.bus_monitor();
+      @(posedge clk_fabric);
+      fabric_cycle++;
+      #(FABRIC_DRIVE_NS);
+      bench.bus_drive();
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge clk_apb);
+      apb_rst_hist = {apb_rst_hist[14:0], rst_apb_n};
+      if ((apb_rst_hist[3:0] == 4'b0000) || (apb_rst_hist[6:3] == 4'b0000)) begin
+        if (apb_pready || apb_pslverr) begin
+          bench.fail($sformatf("APB domain in reset but pready %0b pslverr %0b", apb_pready, apb_pslverr));
+        end
+      end
+      @(posedge clk_apb);
+    end
+  end
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    longint limit_ns;
+    #0.01;
+    void'($urandom(seed));
+    case (test_name)
+      "sustained", "virus": limit_ns = 400000;
+      "sweep":              limit_ns = 300000;
+      default:              limit_ns = 150000;
+    endcase
+    fork
+      begin
+        #(limit_ns * 1.0ns);
+        bench.fail($sformatf("watchdog: run %s still busy after %0d ns", test_name, limit_ns));
+        bench.finish_bench();
+      end
+    join_none
+
+    bench.start_up();
+    bench.note($sformatf("run %s, clk_core period %0.3f ns, seed %0d", test_name, core_period_ns, seed));
+    case (test_name)
+      "smoke":        bench.run_smoke();
+      "sustained":    bench.run_sustained();
+      "virus":        bench.run_virus();
+      "reset_core":   bench.run_reset_core();
+      "reset_fabric": bench.run_reset_fabric();
+      "reset_apb":    bench.run_reset_apb();
+      "backpressure": bench.run_backpressure();
+      "single_part":  bench.run_single_part();
+      "one_bank":     bench.run_one_bank();
+      "config":       bench.run_config();
+      "sweep":        bench.run_sweep();
+      "pool":         bench.run_pool();
+      default:        bench.fail($sformatf("unknown run %s", test_name));
+    endcase
+    bench.note($sformatf("%0d grants, %0d completions, %0d sweeps, %0d indirect accesses (longest %0d clk_apb cycles)",
+                   events.granted_total, model.completions, model.sweeps, ind_count, ind_cycles_max));
+    bench.finish_bench();
+  end
+
+endmodule
