@@ -4,15 +4,17 @@
 
 package esch_model;
 
+  import esch_pkg::*;
+
   // ==========================================================================
   // Sizes and limits
   // ==========================================================================
 
-  localparam int     CONSUMER_COUNT = 1024;
-  localparam int     PART_COUNT     = 4;
-  localparam int     GROUP_COUNT    = 64;
-  localparam int     GROUP_SIZE     = 16;
-  localparam int     BANK_COUNT     = 4;
+  // consumer and group numbers span the index field, so some do not exist
+  localparam int     INDEX_SPAN     = 2 ** INDEX_W;
+  localparam int     CONSUMER_SPAN  = PARTS * INDEX_SPAN;
+  localparam int     CONSUMER_TOTAL = PARTS * CONSUMERS;
+  localparam int     GROUP_TOTAL    = PARTS * GROUPS_PER_PART;
   localparam int     FIFO_DEPTH     = 512;
   localparam int     REOFFER_CYCLES = 7;
   localparam int     EVENT_LATENCY  = 4;
@@ -24,7 +26,7 @@ package esch_model;
   localparam longint CREDITS_MAX    = 64'sd32767;
   localparam longint CREDITS_MIN    = -64'sd32768;
   localparam longint POOL_MAX       = 64'sd2147483647;
-  localparam longint POOL_FLOOR     = -64'sd16380;
+  localparam longint POOL_FLOOR     = 1 - 3 * 4095;
   localparam int     COST_MAX       = 4095;
 
   // ==========================================================================
@@ -61,19 +63,40 @@ package esch_model;
   // ==========================================================================
 
   function automatic int part_of(int consumer);
-    return consumer / 256;
+    return consumer / INDEX_SPAN;
+  endfunction
+
+  function automatic int index_of(int consumer);
+    return consumer % INDEX_SPAN;
+  endfunction
+
+  function automatic bit consumer_exists(int consumer);
+    return consumer >= 0 && consumer < CONSUMER_SPAN && index_of(consumer) < CONSUMERS;
   endfunction
 
   function automatic int group_of(int consumer);
     return consumer / GROUP_SIZE;
   endfunction
 
+  function automatic bit group_exists(int group);
+    return group >= 0 && group < GROUPS && group % GROUP_STRIDE < GROUPS_PER_PART;
+  endfunction
+
   function automatic int bank_of(int consumer);
-    return (consumer % 256) % BANK_COUNT;
+    return index_of(consumer) % BANKS;
   endfunction
 
   function automatic int subtree_of(int consumer);
-    return consumer % 16;
+    return consumer % SUBTREES;
+  endfunction
+
+  // the n-th existing consumer and group, for loops over the whole block
+  function automatic int consumer_number(int n);
+    return (n / CONSUMERS) * INDEX_SPAN + n % CONSUMERS;
+  endfunction
+
+  function automatic int group_number(int n);
+    return (n / GROUPS_PER_PART) * GROUP_STRIDE + n % GROUPS_PER_PART;
   endfunction
 
   // ==========================================================================
@@ -168,25 +191,25 @@ package esch_model;
   class esch_state;
 
     // consumer words and flags
-    longint deficit      [CONSUMER_COUNT];
-    longint credits      [CONSUMER_COUNT];
-    int     weight       [CONSUMER_COUNT];
-    int     quantum      [CONSUMER_COUNT];
-    bit     known        [CONSUMER_COUNT];
-    bit     eligible     [CONSUMER_COUNT];
-    longint grace_until  [CONSUMER_COUNT];
+    longint deficit      [CONSUMER_SPAN];
+    longint credits      [CONSUMER_SPAN];
+    int     weight       [CONSUMER_SPAN];
+    int     quantum      [CONSUMER_SPAN];
+    bit     known        [CONSUMER_SPAN];
+    bit     eligible     [CONSUMER_SPAN];
+    longint grace_until  [CONSUMER_SPAN];
 
     // pools: the sum of the halves is exact, the split is an estimate
-    longint half         [GROUP_COUNT][2];
-    bit     pool_known   [GROUP_COUNT];
-    bit     pool_flagged [GROUP_COUNT];
-    bit     split_exact  [GROUP_COUNT];
-    longint flip_cycle   [GROUP_COUNT];
-    longint closed_cycle [GROUP_COUNT];
+    longint half         [GROUPS][2];
+    bit     pool_known   [GROUPS];
+    bit     pool_flagged [GROUPS];
+    bit     split_exact  [GROUPS];
+    longint flip_cycle   [GROUPS];
+    longint closed_cycle [GROUPS];
 
     // sweep condition, kept incrementally
-    bit     has_headroom [CONSUMER_COUNT];
-    bit     has_credit   [CONSUMER_COUNT];
+    bit     has_headroom [CONSUMER_SPAN];
+    bit     has_credit   [CONSUMER_SPAN];
     int     headroom_count;
     int     credit_count;
 
@@ -196,7 +219,7 @@ package esch_model;
     longint sweeps;
 
     function new();
-      for (int c = 0; c < CONSUMER_COUNT; c++) begin
+      for (int c = 0; c < CONSUMER_SPAN; c++) begin
         deficit[c]      = 0;
         credits[c]      = 0;
         weight[c]       = 0;
@@ -207,7 +230,7 @@ package esch_model;
         has_headroom[c] = 0;
         has_credit[c]   = 0;
       end
-      for (int g = 0; g < GROUP_COUNT; g++) begin
+      for (int g = 0; g < GROUPS; g++) begin
         half[g][0]      = 0;
         half[g][1]      = 0;
         pool_known[g]   = 0;
@@ -269,13 +292,13 @@ package esch_model;
       if (headroom_count != 0 || credit_count == 0) begin
         return 0;
       end
-      for (int c = 0; c < CONSUMER_COUNT; c++) begin
+      for (int c = 0; c < CONSUMER_SPAN; c++) begin
         if (known[c]) begin
           deficit[c] = sweep_deficit(deficit[c], weight[c], quantum[c]);
         end
       end
       sweeps++;
-      for (int c = 0; c < CONSUMER_COUNT; c++) begin
+      for (int c = 0; c < CONSUMER_SPAN; c++) begin
         refresh(c);
       end
       return 1;
@@ -339,12 +362,12 @@ package esch_model;
     // ------------------------------------------------------------------------
 
     function void core_reset();
-      for (int c = 0; c < CONSUMER_COUNT; c++) begin
+      for (int c = 0; c < CONSUMER_SPAN; c++) begin
         eligible[c]    = 0;
         grace_until[c] = -1;
         refresh(c);
       end
-      for (int g = 0; g < GROUP_COUNT; g++) begin
+      for (int g = 0; g < GROUPS; g++) begin
         pool_flagged[g] = 0;
         refresh_group(g);
       end
@@ -375,6 +398,9 @@ package esch_model;
     function string grant_problem(int consumer, longint cycle, int window);
       int group;
       group = group_of(consumer);
+      if (!consumer_exists(consumer)) begin
+        return "it does not exist";
+      end
       if (!known[consumer]) begin
         return "its consumer word was never written";
       end
@@ -404,7 +430,7 @@ package esch_model;
       deficit[consumer] = debit_deficit(deficit[consumer], cost);
       credits[consumer] = debit_credits(credits[consumer], cost);
 
-      // the half follows the open flag, which lags by four cycles
+      // the half follows the open flag, which lags by three cycles
       which = (half[group][0] > 0) ? 0 : 1;
       if (cycle - flip_cycle[group] <= 8) begin
         split_exact[group] = 0;
@@ -423,9 +449,14 @@ package esch_model;
       void'(sweep_if_due());
     endfunction
 
+    // a completion for a consumer that does not exist is only counted
     function void complete(int consumer, int amount, longint cycle);
       int group;
       bit was_open;
+      completions++;
+      if (!consumer_exists(consumer)) begin
+        return;
+      end
       group    = group_of(consumer);
       was_open = group_open(group);
 
@@ -442,7 +473,6 @@ package esch_model;
         closed_cycle[group] = cycle;
       end
 
-      completions++;
       refresh_group(group);
       void'(sweep_if_due());
     endfunction

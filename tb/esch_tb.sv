@@ -4,6 +4,7 @@
 
 module esch_tb;
 
+  import esch_pkg::*;
   import esch_model::*;
 
   timeunit 1ns;
@@ -97,12 +98,12 @@ module esch_tb;
   logic [127:0] ev_data      = '0;
   logic         cpl_valid    = 1'b0;
   logic         cpl_ready;
-  logic [9:0]   cpl_consumer = '0;
+  logic [CONSUMER_W-1:0] cpl_consumer = '0;
   logic [15:0]  cpl_credits  = '0;
   logic         gnt_valid;
   logic         gnt_ready    = 1'b0;
   logic [127:0] gnt_event;
-  logic [9:0]   gnt_consumer;
+  logic [CONSUMER_W-1:0] gnt_consumer;
   logic [575:0] bus_in       = '0;
   logic [575:0] bus_out;
   logic         apb_psel     = 1'b0;
@@ -113,7 +114,7 @@ module esch_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic [23:0]  scan_out;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   esch_top dut (
     .clk_core     (clk_core),
@@ -145,7 +146,7 @@ module esch_tb;
     .apb_pslverr  (apb_pslverr),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (24'd0),
+    .scan_in      ('0),
     .scan_out     (scan_out)
   );
 
@@ -158,14 +159,14 @@ module esch_tb;
   int         errors = 0;
   bit         finished = 0;
 
-  longint last_grant    [CONSUMER_COUNT];
-  int     last_cost     [CONSUMER_COUNT];
-  bit     grant_prompt  [CONSUMER_COUNT];
-  int     phase_grants  [CONSUMER_COUNT];
-  longint phase_service [CONSUMER_COUNT];
+  longint last_grant    [CONSUMER_SPAN];
+  int     last_cost     [CONSUMER_SPAN];
+  bit     grant_prompt  [CONSUMER_SPAN];
+  int     phase_grants  [CONSUMER_SPAN];
+  longint phase_service [CONSUMER_SPAN];
 
   initial begin
-    for (int c = 0; c < CONSUMER_COUNT; c++) begin
+    for (int c = 0; c < CONSUMER_SPAN; c++) begin
       last_grant[c]    = -100;
       last_cost[c]     = 0;
       grant_prompt[c]  = 0;
@@ -324,7 +325,7 @@ module esch_tb;
     endtask
 
     function automatic void clear_phase();
-      for (int c = 0; c < CONSUMER_COUNT; c++) begin
+      for (int c = 0; c < CONSUMER_SPAN; c++) begin
         phase_grants[c]  = 0;
         phase_service[c] = 0;
       end
@@ -530,11 +531,11 @@ module esch_tb;
               amount = 0;
             end
           end
-          cpl_consumer = entry.consumer[9:0];
+          cpl_consumer = entry.consumer[CONSUMER_W-1:0];
           cpl_credits  = amount[15:0];
           cpl_valid    = 1'b1;
         end else if (filler.size() > 0) begin
-          cpl_consumer = filler[urand(filler.size())][9:0];
+          cpl_consumer = filler[urand(filler.size())][CONSUMER_W-1:0];
           cpl_credits  = 16'd0;
           cpl_valid    = 1'b1;
         end
@@ -860,7 +861,7 @@ module esch_tb;
 
     // words first, then pools, then eligible bits, as after a core reset
     task automatic apply_setups(input setup_t list [$], input longint pool_value);
-      bit done [GROUP_COUNT];
+      bit done [GROUPS];
       foreach (done[g]) begin
         done[g] = 0;
       end
@@ -892,7 +893,7 @@ module esch_tb;
     task automatic configure_uniform(input int consumers [$], input logic [63:0] word);
       bit          slverr;
       int          cycles;
-      bit          done [GROUP_COUNT];
+      bit          done [GROUPS];
       logic signed [31:0] balance;
       balance = word[31:0];
       ind_prepare(consumers[0], word, 1, 1);
@@ -995,7 +996,7 @@ module esch_tb;
     endtask
 
     task automatic check_all(input setup_t list [$]);
-      bit done [GROUP_COUNT];
+      bit done [GROUPS];
       foreach (done[g]) begin
         done[g] = 0;
       end
@@ -1090,7 +1091,7 @@ module esch_tb;
     endtask
 
     function automatic int consumer_at(int part, int group, int queue);
-      return part * 256 + group * GROUP_SIZE + queue;
+      return part * INDEX_SPAN + group * GROUP_SIZE + queue;
     endfunction
 
     // ==========================================================================
@@ -1182,10 +1183,87 @@ module esch_tb;
       check_counters();
     endtask
 
+    // PSLVERR, IND_RDATA unchanged and no core access
+    task automatic ind_expect_error(input int target, input bit write, input logic [3:0] fields);
+      logic [31:0] control;
+      logic [31:0] rdata;
+      bit          slverr;
+      int          cycles;
+      bit          aborted;
+      control       = '0;
+      control[1:0]  = target[1:0];
+      control[4]    = write;
+      control[11:8] = fields;
+      apb_transfer(1, REG_IND_CTRL, control, IND_BOUND_APB, rdata, slverr, cycles, aborted);
+      if (!slverr) begin
+        fail($sformatf("indirect access (target %0d, write %0b) to address %h, which does not exist, completes without PSLVERR",
+                       target, write, shadow_addr));
+      end
+    endtask
+
+    // Words and pools that do not exist, aimed where a truncated index or
+    // group number would land on a configured consumer or pool.
+    task automatic check_missing_targets(input setup_t list [$]);
+      logic [63:0] earlier;
+      logic [63:0] later;
+      logic [63:0] junk;
+      int          missing [$];
+      int          consumer;
+      int          group;
+
+      foreach (list[k]) begin
+        if (index_of(list[k].consumer) < INDEX_SPAN - CONSUMERS && missing.size() < 4) begin
+          missing.push_back(list[k].consumer + CONSUMERS);
+        end
+      end
+      for (int p = 0; p < PARTS && CONSUMERS < INDEX_SPAN; p++) begin
+        missing.push_back(p * INDEX_SPAN + INDEX_SPAN - 1 - p);
+      end
+
+      read_word(list[0].consumer, earlier);
+      junk = pack_word(8388607, 32767, 255, 65535);
+      foreach (missing[k]) begin
+        consumer = missing[k];
+        ind_prepare(consumer, junk, 1, 1);
+        ind_expect_error(TARGET_WORD, 1, FIELD_ALL);
+        ind_expect_error(TARGET_FLAGS, 1, 4'b0000);
+        if (k < 2) begin
+          ind_expect_error(TARGET_WORD, 0, 4'b0000);
+          ind_expect_error(TARGET_FLAGS, 0, 4'b0000);
+        end
+      end
+      for (int p = 0; p < PARTS; p++) begin
+        for (int local_group = GROUPS_PER_PART; local_group < GROUP_STRIDE; local_group++) begin
+          group = p * GROUP_STRIDE + local_group;
+          ind_prepare(group | ((local_group % 2) << 12), {32'h0, 32'hFFF0_BDC0}, 1, 0);
+          ind_expect_error(TARGET_POOL, 1, 4'b0000);
+          if (local_group == GROUPS_PER_PART) begin
+            ind_expect_error(TARGET_POOL, 0, 4'b0000);
+          end
+        end
+      end
+      ind_result(later);
+      if (later !== earlier) begin
+        fail($sformatf("IND_RDATA changes from %h to %h on indirect accesses that end with PSLVERR", earlier, later));
+      end
+      note($sformatf("%0d consumers and %0d pool groups that do not exist answer with PSLVERR",
+                     missing.size(), PARTS * (GROUP_STRIDE - GROUPS_PER_PART)));
+
+      // completions for them are counted and dropped
+      for (int p = 0; p < PARTS && CONSUMERS < INDEX_SPAN; p++) begin
+        for (int k = 0; k < 4; k++) begin
+          push_completion(p * INDEX_SPAN + CONSUMERS + urand(INDEX_SPAN - CONSUMERS), 5000);
+        end
+      end
+      foreach (missing[k]) begin
+        push_completion(missing[k], 5000);
+      end
+    endtask
+
     task automatic run_smoke();
       setup_t list [$];
       int     high [$];
-      int     used [CONSUMER_COUNT];
+      int     used [CONSUMER_SPAN];
       int     group;
       int     queue;
       int     consumer;
@@ -1199,12 +1277,12 @@ module esch_tb;
       end
 
       // traffic consumers: three queues in each of two groups per partition
-      for (int p = 0; p < PART_COUNT; p++) begin
+      for (int p = 0; p < PARTS; p++) begin
         for (int k = 0; k < 2; k++) begin
-          group = (p * 5 + 1 + k * 8) % 16;
+          group = (p * 5 + 1 + k * 8) % GROUPS_PER_PART;
           for (int n = 0; n < 3; n++) begin
             do begin
-              queue = urand(16);
+              queue = urand(GROUP_SIZE);
             end while (used[consumer_at(p, group, queue)]);
             consumer = consumer_at(p, group, queue);
             used[consumer] = 1;
@@ -1219,7 +1297,7 @@ module esch_tb;
       // consumers that must never be granted: no credits, negative credits,
       // not eligible, and three in a closed group
       for (int n = 0; n < 3; n++) begin
-        group = (n * 5 + 1) % 16;
+        group = (n * 5 + 1) % GROUPS_PER_PART;
         queue = 0;
         while (used[consumer_at(n, group, queue)]) begin
           queue++;
@@ -1232,7 +1310,7 @@ module esch_tb;
           default: list.push_back(make_setup(consumer, 4000000, 9000, 9, 100, 0));
         endcase
       end
-      closed_group = 60;
+      closed_group = (PARTS - 1) * GROUP_STRIDE + GROUPS_PER_PART - 1;
       for (int n = 0; n < 3; n++) begin
         list.push_back(make_setup(closed_group * GROUP_SIZE + 2 + 4 * n, 4000000, 9000, 9, 100, 1));
       end
@@ -1261,6 +1339,7 @@ module esch_tb;
       for (int k = list.size() - 6; k < list.size(); k++) begin
         check_consumer(list[k].consumer);
       end
+      check_missing_targets(list);
 
       // random traffic with returns
       cost_mode = COST_RANDOM;
@@ -1314,7 +1393,7 @@ module esch_tb;
     task automatic check_sample(input int count);
       int consumer;
       for (int k = 0; k < count; k++) begin
-        consumer = urand(CONSUMER_COUNT);
+        consumer = consumer_number(urand(CONSUMER_TOTAL));
         check_consumer(consumer);
         if (k % 4 == 0) begin
           check_pool(group_of(consumer));
@@ -1324,15 +1403,17 @@ module esch_tb;
     endtask
 
     // One consumer in every group, so every partition, bank and subtree
-    // takes part. Configuring all 1,024 over APB would take longer than the
-    // bench may run, and the virus run covers that.
+    // takes part. Configuring every consumer over APB would take longer than
+    // the bench may run, and the virus run covers that.
     task automatic run_sustained();
       int  list [$];
       real grant_pct;
       real cpl_pct;
+      int  group;
 
-      for (int g = 0; g < GROUP_COUNT; g++) begin
-        list.push_back(g * GROUP_SIZE + (g * 5 + g / 16) % 16);
+      for (int n = 0; n < GROUP_TOTAL; n++) begin
+        group = group_number(n);
+        list.push_back(group * GROUP_SIZE + (n * 5 + n / GROUPS_PER_PART) % GROUP_SIZE);
       end
       configure_uniform(list, pack_word(8000001, 20000, 1, 1));
 
@@ -1350,10 +1431,10 @@ module esch_tb;
       end
       quiesce(1000);
       for (int k = 0; k < 16; k++) begin
-        check_consumer(list[k * 4 + urand(4)]);
+        check_consumer(list[urand(list.size())]);
       end
       for (int k = 0; k < 4; k++) begin
-        check_pool(urand(GROUP_COUNT));
+        check_pool(group_number(urand(GROUP_TOTAL)));
       end
       check_counters();
     endtask
@@ -1364,10 +1445,11 @@ module esch_tb;
       realtime start_ns;
       int      list [$];
 
-      for (int c = 0; c < CONSUMER_COUNT; c++) begin
-        list.push_back(c);
+      for (int n = 0; n < CONSUMER_TOTAL; n++) begin
+        list.push_back(consumer_number(n));
       end
       configure_uniform(list, pack_word(8000001, 20000, 1, 1));
+      note($sformatf("%0d consumers eligible", list.size()));
       bus_mode  = BUS_TOGGLE;
       cost_mode = COST_VIRUS;
       start_traffic(100, 100, 100, 8, 8);
@@ -1393,7 +1475,7 @@ module esch_tb;
     task automatic small_set(output setup_t list [$], input int count, input int first_part);
       int consumer;
       for (int k = 0; k < count; k++) begin
-        consumer = consumer_at((first_part + k) % PART_COUNT, (k * 7 + 3) % 16, (k * 5) % 16);
+        consumer = consumer_at((first_part + k) % PARTS, (k * 7 + 3) % GROUPS_PER_PART, (k * 5) % GROUP_SIZE);
         list.push_back(traffic_setup(consumer));
       end
     endtask
@@ -1411,7 +1493,7 @@ module esch_tb;
       longint      start;
 
       small_set(list, 16, 0);
-      quiet_consumer = consumer_at(3, 14, 9);
+      quiet_consumer = consumer_at(PARTS - 1, GROUPS_PER_PART - 1, 9);
       apply_setups(list, 100000000);
       write_word(quiet_consumer, pack_word(5000, 3000, 4, 100), FIELD_ALL);
       write_pool(group_of(quiet_consumer), 0, 1000);
@@ -1767,8 +1849,8 @@ module esch_tb;
       real    cpl_pct;
       int     members [$];
 
-      // queues 0 and 1 of twelve cores of u_part0: two subtrees, two banks
-      for (int g = 0; g < 12; g++) begin
+      // queues 0 and 1 of every core of u_part0: two subtrees, every bank
+      for (int g = 0; g < GROUPS_PER_PART; g++) begin
         for (int q = 0; q < 2; q++) begin
           list.push_back(make_setup(consumer_at(0, g, q), 4000000 + urand(1000), 20000, 1, 1, 1));
         end
@@ -1787,8 +1869,8 @@ module esch_tb;
       end
       quiesce(1000);
 
-      // one open group with seven candidates in two banks; the other groups close
-      for (int g = 1; g < 12; g++) begin
+      // one open group with seven candidates, at most three on one bank; the other groups close
+      for (int g = 1; g < GROUPS_PER_PART; g++) begin
         write_pool(g, 0, 0);
         write_pool(g, 1, 0);
       end
@@ -1852,7 +1934,7 @@ module esch_tb;
       real    cpl_pct;
 
       // the 16 queues of one core
-      for (int q = 0; q < 16; q++) begin
+      for (int q = 0; q < GROUP_SIZE; q++) begin
         core_list.push_back(make_setup(consumer_at(1, 5, q), 4000000 + urand(1000), 20000, 1, 1, 1));
       end
       apply_setups(core_list, 100000000);
@@ -1873,20 +1955,44 @@ module esch_tb;
         core_list[k].eligible = 0;
       end
 
-      // bank 0 of u_part2 alone, with zero-credit completions to fill the port
+      // bank 0 of u_part2 alone, first with completions that follow the grants
       for (int k = 0; k < 16; k++) begin
-        bank_list.push_back(make_setup(consumer_at(2, k / 4, (k % 4) * 4), 4000000 + urand(1000), 20000, 1, 1, 1));
-        filler.push_back(bank_list[k].consumer);
+        bank_list.push_back(make_setup(consumer_at(2, 0, 0) + k * BANKS, 4000000 + urand(1000), 20000, 1, 1, 1));
       end
       apply_setups(bank_list, 100000000);
       start_traffic(100, 100, 100, 4, 4);
       core_wait(200);
       cpl_stall_max = 0;
       measure(800, grant_pct, cpl_pct);
-      note($sformatf("one bank: grant rate %0.2f%%, completion rate %0.2f%%, cpl_ready low for at most %0d cycles",
+      note($sformatf("one bank, completions follow grants: grant rate %0.2f%%, completion rate %0.2f%%, cpl_ready low for at most %0d cycles",
                      grant_pct, cpl_pct, cpl_stall_max));
-      if (grant_pct < 48.0 || cpl_pct < 48.0) begin
-        fail($sformatf("one bank gives grant rate %0.2f%% and completion rate %0.2f%%, below half",
+      if (grant_pct < 48.0 || grant_pct > 51.0) begin
+        fail($sformatf("one bank with completions following grants gives a grant rate of %0.2f%%, expected 50%%",
+                       grant_pct));
+      end
+      if (cpl_pct < grant_pct - 2.0 || cpl_pct > grant_pct + 2.0) begin
+        fail($sformatf("one bank gives a completion rate of %0.2f%% against a grant rate of %0.2f%%",
+                       cpl_pct, grant_pct));
+      end
+      if (cpl_stall_max > 16) begin
+        fail($sformatf("cpl_ready stays low for %0d cycles with traffic on one bank", cpl_stall_max));
+      end
+
+      // then with zero-credit completions offered in every cycle
+      foreach (bank_list[k]) begin
+        filler.push_back(bank_list[k].consumer);
+      end
+      core_wait(200);
+      cpl_stall_max = 0;
+      measure(800, grant_pct, cpl_pct);
+      note($sformatf("one bank, a completion offered every cycle: grant rate %0.2f%%, completion rate %0.2f%%, cpl_ready low for at most %0d cycles",
+                     grant_pct, cpl_pct, cpl_stall_max));
+      if (grant_pct < 34.0 || grant_pct > 38.0) begin
+        fail($sformatf("one bank with a completion offered every cycle gives a grant rate of %0.2f%%, expected 36%%",
+                       grant_pct));
+      end
+      if (grant_pct + cpl_pct > 101.0) begin
+        fail($sformatf("one bank serves %0.2f%% grants and %0.2f%% completions, more than one access per cycle",
                        grant_pct, cpl_pct));
       end
       if (cpl_stall_max > 16) begin
@@ -1901,6 +2007,10 @@ module esch_tb;
     // ==========================================================================
     // Run: configuration under traffic
     // ==========================================================================
+
+    function automatic int idle_group(int k);
+      return (PARTS - 1) * GROUP_STRIDE + 2 * k;
+    endfunction
 
     task automatic run_config();
       setup_t      list [$];
@@ -1917,18 +2027,18 @@ module esch_tb;
       int          removed;
 
       for (int k = 0; k < 28; k++) begin
-        list.push_back(make_setup(consumer_at(k % 4, (k / 4) * 2 + k % 2, (k * 5) % 16),
+        list.push_back(make_setup(consumer_at(k % PARTS, ((k / 4) * 2 + k % 2) % GROUPS_PER_PART, (k * 5) % GROUP_SIZE),
                                   4000000 + urand(100000), 20000, 1 + urand(200), 1 + urand(60000), 1));
       end
       for (int k = 0; k < 4; k++) begin
-        idle.push_back(make_setup(consumer_at(k, 15, 15 - k), 1000, 1000, 1, 1, 0));
+        idle.push_back(make_setup(consumer_at(k, GROUPS_PER_PART - 1, 15 - k), 1000, 1000, 1, 1, 0));
       end
       apply_setups(list, 100000000);
       apply_setups(idle, 0);
       // even groups of u_part3 carry no traffic
       for (int k = 0; k < 4; k++) begin
-        write_pool(48 + 2 * k, 0, 500);
-        write_pool(48 + 2 * k, 1, 500);
+        write_pool(idle_group(k), 0, 500);
+        write_pool(idle_group(k), 1, 500);
       end
 
       cost_mode = COST_RANGE;
@@ -1969,7 +2079,7 @@ module esch_tb;
 
             // pools of active groups read, pools of idle groups written
             read_pool(group_of(list[urand(list.size())].consumer), urand(2), balance);
-            write_pool(48 + 2 * (round % 4), round % 2, 600 + round);
+            write_pool(idle_group(round % 4), round % 2, 600 + round);
 
             // idle words written in full
             write_word(idle[round % 4].consumer, pack_word(2000 + round, 3000 + round, round + 1, 7), FIELD_ALL);
@@ -2001,7 +2111,7 @@ module esch_tb;
       check_all(list);
       check_all(idle);
       for (int k = 0; k < 4; k++) begin
-        check_pool(48 + 2 * k);
+        check_pool(idle_group(k));
       end
     endtask
 
@@ -2038,7 +2148,7 @@ module esch_tb;
       longint       service_max;
       longint       service;
       longint       target;
-      bit           member [CONSUMER_COUNT];
+      bit           member [CONSUMER_SPAN];
       int           uniform [$];
       real          mean_small;
       real          mean_large;
@@ -2051,7 +2161,7 @@ module esch_tb;
       arith.push_back(make_setup(consumer_at(2, 6, 9), 250, 0, 1, 100, 1));
       arith.push_back(make_setup(consumer_at(3, 8, 12), 150, -5, 1, 100, 1));
       arith.push_back(make_setup(consumer_at(1, 10, 1), 10, 100, 1, 50, 0));
-      arith.push_back(make_setup(consumer_at(2, 12, 2), -1000, 500, 255, 65535, 1));
+      arith.push_back(make_setup(consumer_at(2, 11, 2), -1000, 500, 255, 65535, 1));
       arith.push_back(make_setup(consumer_at(3, 1, 0), 9000, 0, 255, 20, 1));
       apply_setups(arith, 1000000);
       wait_sweeps(1, 2000);
@@ -2069,7 +2179,7 @@ module esch_tb;
       end
       weights = '{1, 1, 2, 2, 3, 3};
       foreach (weights[k]) begin
-        open.push_back(make_setup(consumer_at(k % 4, 13, k * 2 + 1), 0, 30000, weights[k], 1000, 1));
+        open.push_back(make_setup(consumer_at(k % PARTS, 5, k * 2 + 1), 0, 30000, weights[k], 1000, 1));
       end
       foreach (closed[k]) begin
         write_word(closed[k].consumer, pack_word(closed[k].deficit, closed[k].credits, 1, 100), FIELD_ALL);
@@ -2177,12 +2287,12 @@ module esch_tb;
       check_consumer(signed_consumer);
       write_flags(signed_consumer, 0);
 
-      // equal weights, 8 consumers in u_part1 and 256 in u_part2
+      // equal weights, 8 consumers in u_part1 and every consumer of u_part2
       for (int k = 0; k < 8; k++) begin
         wide.push_back(make_setup(consumer_at(1, 2 + k / 4, (k % 4) * 3), 1, 32001, 1, 1000, 1));
         uniform.push_back(wide[k].consumer);
       end
-      for (int k = 0; k < 256; k++) begin
+      for (int k = 0; k < CONSUMERS; k++) begin
         uniform.push_back(consumer_at(2, 0, 0) + k);
       end
       configure_uniform(uniform, pack_word(1, 32001, 1, 1000));
@@ -2192,8 +2302,8 @@ module esch_tb;
       cost_mode  = COST_RANGE;
       cost_low   = 500;
       cost_high  = 1500;
-      target     = events.granted_total + 1056;
-      ev_budget  = 1056;
+      target     = events.granted_total + 4 * uniform.size();
+      ev_budget  = 4 * uniform.size();
       ev_enable  = 1;
       wait_grants(target, 6000);
       quiesce(500);
@@ -2206,12 +2316,12 @@ module esch_tb;
       count_small = 0;
       count_large = 0;
       foreach (member[c]) begin
-        member[c] = (part_of(c) == 2);
+        member[c] = (part_of(c) == 2) && consumer_exists(c);
       end
       foreach (wide[k]) begin
         member[wide[k].consumer] = 1;
       end
-      for (int c = 0; c < CONSUMER_COUNT; c++) begin
+      for (int c = 0; c < CONSUMER_SPAN; c++) begin
         if (member[c]) begin
           service = phase_service[c];
           if (service < service_min) begin
@@ -2233,15 +2343,15 @@ module esch_tb;
       mean_large /= real'(count_large);
       note($sformatf("%0d sweeps: service per consumer %0.0f in u_part1 (%0d consumers), %0.0f in u_part2 (%0d), range %0d to %0d",
                      model.sweeps - total, mean_small, count_small, mean_large, count_large, service_min, service_max));
-      if (count_small != 8 || count_large != 256) begin
-        fail($sformatf("%0d and %0d consumers eligible, expected 8 and 256", count_small, count_large));
+      if (count_small != 8 || count_large != CONSUMERS) begin
+        fail($sformatf("%0d and %0d consumers eligible, expected 8 and %0d", count_small, count_large, CONSUMERS));
       end
       if (service_max - service_min > 1000 + 2 * 1500) begin
         fail($sformatf("service per consumer ranges from %0d to %0d", service_min, service_max));
       end
       check_all(wide);
-      for (int k = 0; k < 16; k++) begin
-        check_consumer(consumer_at(2, k, urand(16)));
+      for (int k = 0; k < GROUPS_PER_PART; k++) begin
+        check_consumer(consumer_at(2, k, urand(GROUP_SIZE)));
       end
     endtask
 
@@ -2263,8 +2373,8 @@ module esch_tb;
       int     other;
 
       // credits for seven grants each, enough to overdraw the pool
-      group = 50;
-      for (int q = 0; q < 16; q++) begin
+      group = (PARTS - 1) * GROUP_STRIDE + 2;
+      for (int q = 0; q < GROUP_SIZE; q++) begin
         list.push_back(make_setup(group * GROUP_SIZE + q, 4000000, 28000, 1, 1, 1));
       end
       foreach (list[k]) begin
@@ -2294,8 +2404,9 @@ module esch_tb;
       core_wait(300);
       grants = model.grants;
       note($sformatf("pool of 410500 gives %0d grants of 4095", grants));
-      if (grants < 101 || grants > 104) begin
-        fail($sformatf("pool of 410500 gives %0d grants of 4095, expected 101 to 104", grants));
+      // 101 grants close the half, and the open flag's latency lets two more through
+      if (grants < 101 || grants > 103) begin
+        fail($sformatf("pool of 410500 gives %0d grants of 4095, expected 101 to 103", grants));
       end
       if (events.size() == 0) begin
         fail("no events left waiting behind the closed group");
@@ -2313,19 +2424,22 @@ module esch_tb;
       end
       check_pool(group);
 
-      // half 0 closed from the start, half 1 pays
-      other = 51;
-      for (int q = 0; q < 4; q++) begin
-        second.push_back(make_setup(other * GROUP_SIZE + q * 5, 4000000, 32767, 1, 1, 1));
+      // Half 0 closed from the start, half 1 pays. Its 8,191 leaves 1 after
+      // two grants, so two stale grants reach the bound exactly. The half is
+      // written last, so that all eight consumers become candidates at once.
+      other = group + 1;
+      for (int q = 0; q < 8; q++) begin
+        second.push_back(make_setup(other * GROUP_SIZE + q * 2, 4000000, 32767, 1, 1, 1));
       end
       foreach (second[k]) begin
         write_word(second[k].consumer, pack_word(4000000, 32767, 1, 1), FIELD_ALL);
       end
       write_pool(other, 0, 0);
-      write_pool(other, 1, 9190);
+      write_pool(other, 1, 0);
       foreach (second[k]) begin
         write_flags(second[k].consumer, 1);
       end
+      write_pool(other, 1, 2 * COST_MAX + 1);
       core_wait(300);
       read_pool(other, 0, low);
       read_pool(other, 1, high);
