@@ -83,7 +83,6 @@ module esch_part
     .winner_valid    (winner_valid),
     .winner_upper    (winner_upper),
     .winner_class    (winner_class),
-    .bank_block      (bank_block),
     .offer_alive     (|alive_sub),
     .offer_valid     (offer_valid),
     .offer_index     (offer_index),

@@ -69,6 +69,7 @@ module esch_part_cfg
   logic                issued;
   logic                done;
   logic                aged_next;
+  logic                block_next;
 
   assign accept   = cfg_req & cfg_ready;
   assign req_bank = BANK_W'(req_index % INDEX_W'(BANKS));
@@ -131,10 +132,13 @@ module esch_part_cfg
     end
   end
 
-  // The block register is set in the same cycle as bank_aged, because it
-  // fans out to the leaves and the offer selection.
   assign aged_next = (state == STATE_WAIT) & ~issued
                    & (bank_aged | (wait_count >= WAIT_W'(WAIT_SLOT - 1)));
+
+  // The block acts on the subtree winners, which reach the offer a cycle
+  // later, so it is set one cycle ahead of bank_aged.
+  assign block_next = (state == STATE_WAIT) & ~issued
+                    & (wait_count >= WAIT_W'(WAIT_SLOT - 2));
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     assign bank_req[b] = (state == STATE_WAIT) & (req_bank == BANK_W'(b));
@@ -143,7 +147,7 @@ module esch_part_cfg
       if (!rst_n) begin
         block[b] <= 1'b0;
       end else begin
-        block[b] <= aged_next & (req_bank == BANK_W'(b));
+        block[b] <= block_next & (req_bank == BANK_W'(b));
       end
     end
   end

@@ -15,7 +15,6 @@ module esch_part_offer
   input  logic [SUBTREES-1:0]               winner_valid,
   input  logic [SUBTREES-1:0][UPPER_W-1:0]  winner_upper,
   input  logic [SUBTREES-1:0][CLASS_W-1:0]  winner_class,
-  input  logic [BANKS-1:0]                  bank_block,
   input  logic                              offer_alive,
 
   // partition ports
@@ -39,7 +38,6 @@ module esch_part_offer
 );
 
   localparam int SUB_W  = $clog2(SUBTREES);
-  localparam int BANK_W = $clog2(BANKS);
 
   logic [INDEX_W-1:0] rot;
 
@@ -70,13 +68,8 @@ module esch_part_offer
   logic [SUBTREES-1:0][LEAVES-1:0]   upper_hot;
 
   for (genvar a = 0; a < SUBTREES; a++) begin : g_row
-    logic [BANK_W-1:0] bank;
-
     assign index[a] = {winner_upper[a], SUB_W'(a)};
-    assign bank     = BANK_W'(index[a] % INDEX_W'(BANKS));
-    assign valid[a] = winner_valid[a]
-                    & ~(offer_valid & (index[a] == offer_index))
-                    & ~bank_block[bank];
+    assign valid[a] = winner_valid[a] & ~(offer_valid & (index[a] == offer_index));
 
     for (genvar u = 0; u < LEAVES; u++) begin : g_upper
       assign upper_hot[a][u] = (winner_upper[a] == UPPER_W'(u));

@@ -30,7 +30,7 @@ module esch_part_retq
   localparam int SLOTS     = 4;
   localparam int SLOT_W    = $clog2(SLOTS);
   localparam int AGE_W     = 3;
-  localparam int AGE_BLOCK = 4;
+  localparam int AGE_BLOCK = 3;
   localparam int BANK_W    = $clog2(BANKS);
 
   logic                accept;
@@ -170,7 +170,8 @@ module esch_part_retq
     assign aged[b] = |aged_next;
   end
 
-  // ready and block registers
+  // The block acts on the subtree winners, which reach the offer a cycle
+  // later, so it is set one cycle before the return has waited 4 cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_ready <= 1'b0;

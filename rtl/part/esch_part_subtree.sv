@@ -51,6 +51,7 @@ module esch_part_subtree
   logic [LEAVES-1:0]              headroom_leaf;
   logic [LEAVES-1:0]              credit_leaf;
   logic [LEAVES-1:0]              pending_leaf;
+  logic [LEAVES-1:0]              take_leaf;
   logic [LEAVES-1:0][CLASS_W-1:0] class_leaf;
   logic [LEAVES-1:0][CLASS_W+2:0] flags_leaf;
 
@@ -105,12 +106,14 @@ module esch_part_subtree
     assign pending_leaf[u]  = pending;
     assign class_leaf[u]    = class_q;
     assign flags_leaf[u]    = flags_upper_hot[u] ? {cpos, pending, class_q, eligible} : '0;
+    assign take_leaf[u]     = take_hit;
+  end
 
-    // debit lands within 8 cycles of the pick
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!$past(take_hit, 7) || !pending);
-      end
+  // Debit lands within 8 cycles of the pick. The check stays outside the leaf
+  // loop because Verilator shares one $past history among generate instances.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (($past(take_leaf, 7) & pending_leaf) == '0);
     end
   end
 

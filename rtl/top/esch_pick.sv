@@ -16,7 +16,10 @@ module esch_pick
   output logic [COST_W-1:0]                take_cost,
 
   // conditions
+  // the flags of groups 12 to 15 of each partition do not exist at 192 consumers
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [GROUPS-1:0]                group_open,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                             head_valid,
   input  logic [COST_W-1:0]                head_cost,
   input  logic                             grant_space,
