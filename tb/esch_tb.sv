@@ -16,8 +16,7 @@ module esch_tb;
 
   localparam real FABRIC_PERIOD_NS = 1.0;
   localparam real APB_PERIOD_NS    = 5.0;
-  localparam real CORE_DRIVE_NS    = 0.2;
-  localparam real FABRIC_DRIVE_NS  = 0.15;
+  localparam real SETTLE_NS        = 0.05;
   localparam real APB_DRIVE_NS     = 1.0;
 
   localparam int  OPEN_WINDOW      = 10;
@@ -289,6 +288,30 @@ module esch_tb;
   // ==========================================================================
 
   class esch_bench;
+
+    // ------------------------------------------------------------------------
+    // Input drive values
+    // ------------------------------------------------------------------------
+
+    // These fields shadow the DUT's input ports and are copied to them by the
+    // module-level drive processes. The ports are never written from a class
+    // method, because Verilator does not re-evaluate the design's combinational
+    // logic after such a write, and the flops would then see stale handshakes.
+    logic                  rst_core_n   = 1'b0;
+    logic                  rst_fabric_n = 1'b0;
+    logic                  rst_apb_n    = 1'b0;
+    logic                  ev_valid     = 1'b0;
+    logic [127:0]          ev_data      = '0;
+    logic                  cpl_valid    = 1'b0;
+    logic [CONSUMER_W-1:0] cpl_consumer = '0;
+    logic [15:0]           cpl_credits  = '0;
+    logic                  gnt_ready    = 1'b0;
+    logic [575:0]          bus_in       = '0;
+    logic                  apb_psel     = 1'b0;
+    logic                  apb_penable  = 1'b0;
+    logic                  apb_pwrite   = 1'b0;
+    logic [15:0]           apb_paddr    = '0;
+    logic [31:0]           apb_pwdata   = '0;
 
     function automatic void fail(string message);
       errors++;
@@ -1020,14 +1043,16 @@ module esch_tb;
       repeat (cycles) begin
         @(posedge clk_core);
       end
-      #(CORE_DRIVE_NS + 0.05);
+      @(negedge clk_core);
+      #(SETTLE_NS);
     endtask
 
     task automatic fabric_wait(input longint cycles);
       repeat (cycles) begin
         @(posedge clk_fabric);
       end
-      #(FABRIC_DRIVE_NS + 0.05);
+      @(negedge clk_fabric);
+      #(SETTLE_NS);
     endtask
 
     task automatic start_traffic(input int ev_pct, input int cpl_pct, input int ready_pct,
@@ -1098,7 +1123,10 @@ module esch_tb;
     // Start-up
     // ==========================================================================
 
+    // core and fabric resets are released by their drive processes
     task automatic start_up();
+      core_reset_to   = 45;
+      fabric_reset_to = 37;
       fork
         begin
           repeat (12) @(posedge clk_apb);
@@ -1106,14 +1134,14 @@ module esch_tb;
           rst_apb_n = 1'b1;
         end
         begin
-          repeat (37) @(posedge clk_fabric);
-          #(FABRIC_DRIVE_NS);
-          rst_fabric_n = 1'b1;
+          while (!rst_fabric_n) begin
+            fabric_wait(1);
+          end
         end
         begin
-          repeat (45) @(posedge clk_core);
-          #(CORE_DRIVE_NS);
-          rst_core_n = 1'b1;
+          while (!rst_core_n) begin
+            core_wait(1);
+          end
         end
       join
       armed = 1;
@@ -1645,7 +1673,6 @@ module esch_tb;
               fabric_wait(1);
             end
             bus_mode = BUS_FLITS;
-            @(negedge clk_fabric);
             if (bus_out !== first_word) begin
               fail("the first bus word after the fabric reset does not leave two cycles later");
             end
@@ -2470,38 +2497,61 @@ module esch_tb;
 
   esch_bench bench = new();
 
+  // ==========================================================================
+  // Drive processes
+  // ==========================================================================
+
+  // Every domain is driven and then sampled at the falling edge, which saves
+  // a separate drive time in every cycle of a run. The monitor records the
+  // inputs just driven, which the next rising edge takes in, and the bench's
+  // waits end shortly after the falling edge.
   initial begin
     forever begin
       @(negedge clk_core);
+      bench.core_drive();
+      rst_core_n   = bench.rst_core_n;
+      ev_valid     = bench.ev_valid;
+      ev_data      = bench.ev_data;
+      cpl_valid    = bench.cpl_valid;
+      cpl_consumer = bench.cpl_consumer;
+      cpl_credits  = bench.cpl_credits;
+      gnt_ready    = bench.gnt_ready;
       bench.core_monitor();
       @(posedge clk_core);
       core_cycle++;
-      #(CORE_DRIVE_NS);
-      bench.core_drive();
     end
   end
 
   initial begin
     forever begin
       @(negedge clk_fabric);
+      bench.bus_drive();
+      rst_fabric_n = bench.rst_fabric_n;
+      bus_in       = bench.bus_in;
       bench.bus_monitor();
       @(posedge clk_fabric);
       fabric_cycle++;
-      #(FABRIC_DRIVE_NS);
-      bench.bus_drive();
     end
   end
 
+  // The APB tasks change their fields APB_DRIVE_NS after the rising edge,
+  // and the ports follow at the falling edge. The reset check runs here too,
+  // so that it sees the port after the copy.
   initial begin
     forever begin
       @(negedge clk_apb);
+      rst_apb_n   = bench.rst_apb_n;
+      apb_psel    = bench.apb_psel;
+      apb_penable = bench.apb_penable;
+      apb_pwrite  = bench.apb_pwrite;
+      apb_paddr   = bench.apb_paddr;
+      apb_pwdata  = bench.apb_pwdata;
       apb_rst_hist = {apb_rst_hist[14:0], rst_apb_n};
       if ((apb_rst_hist[3:0] == 4'b0000) || (apb_rst_hist[6:3] == 4'b0000)) begin
         if (apb_pready || apb_pslverr) begin
           bench.fail($sformatf("APB domain in reset but pready %0b pslverr %0b", apb_pready, apb_pslverr));
         end
       end
-      @(posedge clk_apb);
     end
   end
 
