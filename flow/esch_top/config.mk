@@ -1,0 +1,128 @@
+# ============================================================================
+# config.mk : ORFS settings of the top level esch_top
+# ============================================================================
+
+export ESCH_TOP_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ESCH_ROOT            ?= $(abspath $(ESCH_TOP_DIR)/../..)
+export ESCH_SCRIPTS   := $(ESCH_ROOT)/flow/scripts
+
+export DESIGN_NAME     = esch_top
+export DESIGN_NICKNAME = esch_top
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+PART_VIEWS      ?= $(ESCH_ROOT)/build/esch_part/abstract
+export PART_LEF        = $(PART_VIEWS)/esch_part.lef
+export PART_SLOW_LIB   = $(PART_VIEWS)/esch_part_slow.lib
+export PART_FAST_LIB   = $(PART_VIEWS)/esch_part_fast.lib
+
+SRAM_LEFS        = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# esch_part enters as the cell of its Liberty view. Read from its sources as
+# well, slang hands the partition's inner parameters to the black box and
+# the link fails.
+ESCH_TOP_RTL    ?= $(ESCH_ROOT)/rtl/esch_pkg.sv \
+                   $(sort $(wildcard $(ESCH_ROOT)/rtl/lib/*.sv)) \
+                   $(sort $(wildcard $(ESCH_ROOT)/rtl/top/*.sv))
+export VERILOG_FILES   = $(ESCH_TOP_RTL)
+export SDC_FILE        = $(ESCH_ROOT)/constraints/esch_top.sdc
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_BLACKBOXES       = esch_part
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# The kit's FA/HA map gives slow carry chains at these periods.
+export ADDER_MAP_FILE         =
+
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PART_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PART_SLOW_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_SLOW_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_FAST_LIB)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die from the partition outline: two columns around the spine and two rows
+# around the channel. Every length is in um.
+export SPINE_WIDTH     = 60
+export CHANNEL_HEIGHT  = 11.34
+export EDGE_MARGIN     = 0.54
+PART_SIZE       := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PART_LEF) 2>/dev/null)
+PART_WIDTH      := $(word 1,$(PART_SIZE))
+PART_HEIGHT     := $(word 2,$(PART_SIZE))
+DIE_WIDTH       := $(shell awk 'BEGIN {printf "%.3f", int((2 * $(PART_WIDTH) + $(SPINE_WIDTH) + 2 * $(EDGE_MARGIN)) / 0.432 + 0.999) * 0.432}')
+DIE_HEIGHT      := $(shell awk 'BEGIN {printf "%.3f", int((2 * $(PART_HEIGHT) + $(CHANNEL_HEIGHT) + 2 * $(EDGE_MARGIN)) / 0.27 + 0.999) * 0.27}')
+CORE_RIGHT      := $(shell awk 'BEGIN {printf "%.3f", $(DIE_WIDTH) - $(EDGE_MARGIN)}')
+CORE_TOP        := $(shell awk 'BEGIN {printf "%.3f", $(DIE_HEIGHT) - $(EDGE_MARGIN)}')
+export DIE_AREA        = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA       = $(EDGE_MARGIN) $(EDGE_MARGIN) $(CORE_RIGHT) $(CORE_TOP)
+
+# partitions, SRAMs and pins by script; rows cut around every block
+export FOOTPRINT_TCL      = $(ESCH_TOP_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X  = 1.62
+export MACRO_ROWS_HALO_Y  = 1.08
+
+# scan flops replace the plain flops before placement
+export POST_FLOORPLAN_TCL = $(ESCH_SCRIPTS)/scan_swap.tcl
+
+# grid up to the bumps
+export PDN_TCL            = $(ESCH_TOP_DIR)/pdn.tcl
+export BUMP_PITCH         = 50
+export BUMP_PAD           = 16
+export TOP_STRAP_WIDTH    = 1.6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PLACE_DENSITY         = 0.55
+export TNS_END_PERCENT       = 100
+
+# Top chains by domain on scan_in and scan_out [23:16]. Every pin is placed
+# in the floorplan, so the flow skips the placement without pins, and the
+# chains are stitched after the global placement instead.
+export SCAN_CHAINS           = clk_core {16 17 18 19 20} clk_fabric {21 22} clk_apb {23}
+export SCAN_CHAIN_FILE       = $(WORK_HOME)/scan_chains.txt
+export POST_GLOBAL_PLACE_TCL = $(ESCH_SCRIPTS)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# port budgets count from the built tree, so the SDC is read again after it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ESCH_TOP_DIR)/post_cts.tcl
+export ESCH_SDC               = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 15
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# The top has no supply pins: its drop is analysed from the bump feed points
+# (make top-ir-estimate, and sign-off's power sources), not by the flow's
+# final report, which needs pins.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -1,0 +1,90 @@
+# ============================================================================
+# rules.mk : top-level grid and floorplan checks
+# ============================================================================
+
+TOP_DIR     := flow/esch_top
+top_setting  = $(shell awk '$$2 == "$(1)" && $$3 == "=" {print $$4; exit}' $(TOP_DIR)/config.mk)
+IR_DIR      := $(BUILD)/$(TOP)/ir
+IR_LIBS     := $(filter-out %FAKE.lib,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_*)))
+CASES_DIR   := $(BUILD)/$(TOP)/cases
+
+.PHONY: top-ir-estimate top-timing check-floorplan check-floorplan-part check-floorplan-top \
+        check-floorplan-cases
+
+# ----------------------------------------------------------------------------
+# Static drop of the top grid at the estimated virus power
+# ----------------------------------------------------------------------------
+
+# $(call top_ir,ODB,OUTPUT_DIR)
+top_ir = mkdir -p $(2); \
+         ESCH_IR_ODB=$(1) ESCH_IR_DIR=$(2) ESCH_IR_LIBS='$(IR_LIBS)' \
+         ESCH_TOP_DIR=$(REPO)/$(TOP_DIR) ESCH_PKG=$(REPO)/rtl/esch_pkg.sv \
+         BUMP_PITCH=$(call top_setting,BUMP_PITCH) BUMP_PAD=$(call top_setting,BUMP_PAD) \
+         $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/top_ir_estimate.tcl \
+           > $(2)/top_ir_estimate.log 2>&1; \
+         status=$$?; grep '^top_ir_estimate:' $(2)/top_ir_estimate.log; exit $$status
+
+top-ir-estimate: top-floorplan
+	@$(call top_ir,$(TOP_OUT)/2_floorplan.odb,$(IR_DIR))
+
+# ----------------------------------------------------------------------------
+# Slack of each clock on the placed top, slow and fast corners, func mode
+# ----------------------------------------------------------------------------
+
+top-timing: top-place
+	@for corner in slow fast; do \
+	  $(call orfs,$(TOP)) run RUN_SCRIPT=$(REPO)/flow/scripts/top_timing.tcl \
+	    RUN_LOG_NAME_STEM=timing_$$corner CORNERS=$$corner ESCH_MODE=func \
+	    TIMING_DATABASE=$(TOP_OUT)/3_place.odb | grep '^top_timing:'; \
+	done
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of both placed levels
+# ----------------------------------------------------------------------------
+
+# $(call floorplan_check,LEVEL,ODB,CONFIG,STAGE,LOG)
+floorplan_check = CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_CONFIG=$(3) CHECK_STAGE=$(4) \
+                  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(5) 2>&1; \
+                  status=$$?; grep '^check_floorplan:' $(5); exit $$status
+
+# The partition is held to them from its global placement on, so that the
+# continuous integration run can include it.
+check-floorplan-part: part-gpl
+	@$(call floorplan_check,$(PART),$(PART_OUT)/3_3_place_gp.odb,flow/$(PART)/config.mk,placed,$(BUILD)/$(PART)/check_floorplan.log)
+
+check-floorplan-top: top-place
+	@$(call floorplan_check,$(TOP),$(TOP_OUT)/3_place.odb,$(TOP_DIR)/config.mk,placed,$(BUILD)/$(TOP)/check_floorplan.log)
+
+check-floorplan: check-floorplan-part check-floorplan-top
+
+# ----------------------------------------------------------------------------
+# Bad inputs: each check must fail on them
+# ----------------------------------------------------------------------------
+
+# A bad input passes this only if the check fails on the item it spoils.
+# $(call must_fail,NAME,COMMAND,LOG,PATTERN)
+must_fail = if ( $(2) ) > /dev/null; then echo "$(1): the check passed a bad input"; exit 1; \
+            elif grep -q '$(4)' $(3); then echo "$(1): failed as it must"; grep '$(4)' $(3); \
+            else echo "$(1): failed for another reason, see $(3)"; exit 1; fi
+
+check-floorplan-cases: top-place
+	@mkdir -p $(CASES_DIR)
+	@$(call must_fail,floorplan_top_layer,\
+	  $(call floorplan_check,$(TOP),$(TOP_OUT)/2_floorplan.odb,tests/cases/floorplan_top_layer.mk,floorplan,$(CASES_DIR)/floorplan_top_layer.log),\
+	  $(CASES_DIR)/floorplan_top_layer.log,routing_layer: FAIL)
+	@CASE_INPUT=$(TOP_OUT)/2_floorplan.odb CASE_OUTPUT=$(CASES_DIR)/floorplan_pin_moved.odb \
+	  $(OPENROAD) -no_init -exit tests/cases/floorplan_pin_moved.tcl > $(CASES_DIR)/floorplan_pin_moved_make.log 2>&1
+	@$(call must_fail,floorplan_pin_moved,\
+	  $(call floorplan_check,$(TOP),$(CASES_DIR)/floorplan_pin_moved.odb,$(TOP_DIR)/config.mk,floorplan,$(CASES_DIR)/floorplan_pin_moved.log),\
+	  $(CASES_DIR)/floorplan_pin_moved.log,pin_sides: FAIL.*ev_valid)
+	@CASE_INPUT=$(TOP_OUT)/2_floorplan.odb CASE_OUTPUT=$(CASES_DIR)/floorplan_ir_sparse_straps.odb \
+	  BUMP_PITCH=$(call top_setting,BUMP_PITCH) BUMP_PAD=$(call top_setting,BUMP_PAD) ESCH_TOP_DIR=$(REPO)/$(TOP_DIR) \
+	  $(OPENROAD) -no_init -exit tests/cases/floorplan_ir_sparse_straps.tcl > $(CASES_DIR)/floorplan_ir_sparse_straps_make.log 2>&1
+	@$(call must_fail,floorplan_ir_sparse_straps,\
+	  $(call top_ir,$(CASES_DIR)/floorplan_ir_sparse_straps.odb,$(CASES_DIR)/ir_sparse_straps),\
+	  $(CASES_DIR)/ir_sparse_straps/top_ir_estimate.log,static drop .*: FAIL)
+	@CASE_INPUT=$(TOP_OUT)/3_place.odb CASE_OUTPUT=$(CASES_DIR)/floorplan_chain_mixed.odb \
+	  $(OPENROAD) -no_init -exit tests/cases/floorplan_chain_mixed.tcl > $(CASES_DIR)/floorplan_chain_mixed_make.log 2>&1
+	@$(call must_fail,floorplan_chain_mixed,\
+	  $(call floorplan_check,$(TOP),$(CASES_DIR)/floorplan_chain_mixed.odb,$(TOP_DIR)/config.mk,placed,$(CASES_DIR)/floorplan_chain_mixed.log),\
+	  $(CASES_DIR)/floorplan_chain_mixed.log,scan_chains: FAIL.*mixes)
