@@ -22,6 +22,50 @@ sdc  = ["constraints/esch_part.sdc"]
 name = "shift"
 sdc  = ["constraints/esch_part.sdc"]
 
+# ----------------------------------------------------------------------------
+# Port budgets of the partition (outside share, against the mean clock arrival)
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name     = "take_*"
+input_ns = [0.0, 0.85]
+
+[[timing.port]]
+name      = "offer_*"
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name      = "ret_*"
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name      = "sweep_*"
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name     = "rst_core_n"
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -12,9 +12,9 @@ gds   = "build/esch_top/results/asap7/esch_top/base/6_final.gds"
 
 [[macro]]
 name = "esch_part"
-lef  = "build/esch_part/views/esch_part.lef"
+lef  = "build/esch_part/abstract/esch_part.lef"
 gds  = "build/esch_part/results/asap7/esch_part/base/6_final.gds"
-lib  = { slow = "build/esch_part/views/esch_part_slow.lib", fast = "build/esch_part/views/esch_part_fast.lib", typical = "build/esch_part/views/esch_part_typical.lib" }
+lib  = { slow = "build/esch_part/abstract/esch_part_slow.lib", fast = "build/esch_part/abstract/esch_part_fast.lib", typical = "build/esch_part/abstract/esch_part_typical.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"

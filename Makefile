@@ -1,0 +1,128 @@
+# ============================================================================
+# Makefile : implementation flow of the partition and the top
+# ============================================================================
+
+include flow/common.mk
+
+.NOTPARALLEL:
+.PHONY: all place ci ci-flow clean-part clean-top \
+        part-synth part-floorplan part-gpl part-place part-abstract part-check \
+        top-synth top-floorplan top-gpl top-place
+
+all: place
+
+place: part-place top-place
+
+# ============================================================================
+# Partition
+# ============================================================================
+
+PART        := esch_part
+PART_OUT    := $(call results,$(PART))
+PART_SYNTH  := flow/common.mk flow/$(PART)/synth.mk constraints/$(PART).sdc
+PART_CONFIG := flow/$(PART)/config.mk
+PART_RTL    := rtl/esch_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/part/*.sv))
+
+part-synth:
+	@$(call stage,$(PART),synth,,$(PART_SYNTH) $(PART_RTL),\
+	  do-yosys-canonicalize do-yosys do-1_synth,$(PART_OUT)/1_synth.odb)
+	@cp -p $(PART_OUT)/1_2_yosys.v $(PART_OUT)/1_synth.v
+
+part-floorplan: part-synth
+	@$(call stage,$(PART),floorplan,synth,$(PART_CONFIG) \
+	  flow/$(PART)/floorplan.tcl flow/$(PART)/pins.tcl flow/$(PART)/pdn.tcl \
+	  flow/scripts/scan_swap.tcl,\
+	  do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,$(PART_OUT)/2_floorplan.odb)
+
+part-gpl: part-floorplan
+	@$(call stage,$(PART),gpl,floorplan,$(PART_CONFIG) flow/scripts/scan_stitch.tcl \
+	  flow/scripts/global_connect.tcl,\
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(PART_OUT)/3_3_place_gp.odb)
+
+part-place: part-gpl
+	@$(call stage,$(PART),place,gpl,$(PART_CONFIG) flow/$(PART)/repair.tcl,\
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(PART_OUT)/3_place.odb)
+
+# timing views of the placed partition, one session for each corner
+PART_ABSTRACT := $(BUILD)/$(PART)/abstract
+part-abstract: part-place
+	@set -e; \
+	hash=$$(cat $(BUILD)/$(PART)/stamps/place constraints/$(PART).sdc \
+	  flow/scripts/write_abstract.tcl | sha256sum | cut -c1-32); \
+	if [ -f $(PART_ABSTRACT)/$(PART).lef ] && [ "$$hash" = "$$(cat $(BUILD)/$(PART)/stamps/abstract 2>/dev/null)" ]; then \
+	  echo "$(PART) abstract: up to date"; \
+	else \
+	  rm -f $(BUILD)/$(PART)/stamps/abstract; \
+	  for corner in slow fast typical; do \
+	    $(call orfs,$(PART)) run RUN_SCRIPT=$(REPO)/flow/scripts/write_abstract.tcl \
+	      RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
+	      ABSTRACT_DATABASE=$(PART_OUT)/3_place.odb ABSTRACT_DIR=$(PART_ABSTRACT) > /dev/null; \
+	  done; \
+	  echo $$hash > $(BUILD)/$(PART)/stamps/abstract; \
+	fi; \
+	ls $(PART_ABSTRACT)
+
+# flow checks held at global placement: OpenSTA only warns of a name that
+# matches nothing, so its log is searched for such warnings as well
+part-check: part-gpl
+	@set -e; for mode in func shift flow; do \
+	  log=$(BUILD)/$(PART)/logs/asap7/$(PART)/base/check_$$mode.log; \
+	  $(call orfs,$(PART)) run RUN_SCRIPT=$(REPO)/scripts/flow_check.tcl \
+	    RUN_LOG_NAME_STEM=check_$$mode ESCH_MODE=$$mode \
+	    CHECK_DATABASE=$(PART_OUT)/3_3_place_gp.odb CHECK_SDC=$(REPO)/constraints/$(PART).sdc \
+	    > /dev/null 2>&1 || { grep "FAIL\|Error" $$log; exit 1; }; \
+	  if grep "WARNING STA.*not found" $$log; then echo "part-check: $$mode: a name matches nothing"; exit 1; fi; \
+	  grep "^flow_check:" $$log; \
+	done
+
+clean-part:
+	rm -rf $(BUILD)/$(PART)
+
+# ============================================================================
+# Top
+# ============================================================================
+
+TOP         := esch_top
+TOP_OUT     := $(call results,$(TOP))
+TOP_CONFIG  := flow/common.mk $(sort $(wildcard flow/$(TOP)/*)) constraints/$(TOP).sdc
+TOP_RTL     := rtl/esch_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/part/*.sv rtl/top/*.sv))
+TOP_SCRIPTS := $(sort $(wildcard flow/scripts/*.tcl))
+
+# The top reads the partition as a cell of its Liberty view from synthesis on.
+TOP_VIEWS   := $(PART_ABSTRACT)/$(PART).lef $(PART_ABSTRACT)/$(PART)_slow.lib \
+               $(PART_ABSTRACT)/$(PART)_fast.lib $(PART_ABSTRACT)/$(PART)_typical.lib
+
+top-synth: part-abstract
+	@$(call stage,$(TOP),synth,,$(TOP_CONFIG) $(TOP_RTL) $(TOP_VIEWS),\
+	  do-yosys-canonicalize do-yosys do-1_synth,$(TOP_OUT)/1_synth.odb)
+	@cp -p $(TOP_OUT)/1_2_yosys.v $(TOP_OUT)/1_synth.v
+
+top-floorplan: top-synth
+	@$(call stage,$(TOP),floorplan,synth,$(TOP_CONFIG) $(TOP_SCRIPTS),\
+	  do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,$(TOP_OUT)/2_floorplan.odb)
+
+top-gpl: top-floorplan
+	@$(call stage,$(TOP),gpl,floorplan,$(TOP_CONFIG) $(TOP_SCRIPTS),\
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(TOP_OUT)/3_3_place_gp.odb)
+
+top-place: top-gpl
+	@$(call stage,$(TOP),place,gpl,$(TOP_CONFIG) $(TOP_SCRIPTS),\
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(TOP_OUT)/3_place.odb)
+
+clean-top:
+	rm -rf $(BUILD)/$(TOP)
+
+# grid, timing and floorplan checks of the top, and the floorplan check of
+# the partition
+include flow/$(TOP)/rules.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# the partition from synthesis through global placement, held to its checks
+ci-flow: part-gpl part-check
+
+ci: ci-flow check-floorplan-part
