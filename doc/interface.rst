@@ -243,7 +243,13 @@ pick takes the offer with the highest headroom class whose group is open, and
 equal classes go by a rank of the partitions. The partition just granted gets
 the lowest rank, and the one after it (in the order `u_part0` to `u_part3`,
 wrapping) the highest. After reset `u_part0` ranks highest. Every granted
-consumer had class above 0 when it was picked. A grant debits the event's cost
+consumer had class above 0 when it was picked.
+
+The pick is exact by class with one exception. In the cycle after a partition
+is granted consumer X, its offer is the best candidate outside X's subtree,
+because the next candidate of that subtree reaches the offer one cycle later.
+A lower class of another partition can therefore be granted in that one cycle
+ahead of a higher class in X's subtree. A grant debits the event's cost
 from the consumer's deficit and credits, and from one half of its group's
 pool.
 
@@ -602,6 +608,12 @@ In shift mode `scan_en` and `test_mode` are 1 and every clock runs at 100 MHz.
 In functional and capture use `scan_en` is 0. With `test_mode` at 1, each
 memory wrapper registers its memory's inputs and drives its read data from
 that register, so the logic around each memory is observable by scan.
+
+`test_mode` is a static input. It is set before a test and must not change
+within four core cycles before a capture edge, nor while functional traffic
+runs. The timing constraints rely on this rule: paths that start at the
+`test_mode` port get four core cycles at the top and two in the partition,
+while the paths from the bypass registers are timed in one cycle.
 
 8 Partition Ports
 =================

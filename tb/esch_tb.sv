@@ -164,6 +164,12 @@ module esch_tb;
   int     phase_grants  [CONSUMER_SPAN];
   longint phase_service [CONSUMER_SPAN];
 
+  // candidates whose classes must be served in order
+  int     ladder [$];
+  bit     ladder_watch  = 0;
+  int     ladder_part   = 0;
+  longint ladder_edge   = -100;
+
   initial begin
     for (int c = 0; c < CONSUMER_SPAN; c++) begin
       last_grant[c]    = -100;
@@ -217,6 +223,7 @@ module esch_tb;
   bit           cpl_drop      = 0;
   completion_t  cpl_queue [$];
   int           filler [$];
+  int           filler_amount = 0;
 
   // grants and reset; grants are taken only once the reset has acted
   bit           armed           = 0;
@@ -409,6 +416,24 @@ module esch_tb;
       end
       grant_prompt[consumer] = !grant_delayed;
 
+      // One ladder member per subtree, so every offer can see the best one.
+      // A partition granted in the previous cycle is left out of the
+      // comparison, because the block does not take its next offer then.
+      if (ladder_watch) begin
+        foreach (ladder[k]) begin
+          if (model.consumer_class(ladder[k]) > model.consumer_class(consumer)
+              && !(part_of(ladder[k]) != part_of(consumer) && part_of(ladder[k]) == ladder_part
+                   && edge_index == ladder_edge + 1)) begin
+            fail($sformatf("consumer %0d of class %0d granted while consumer %0d of class %0d stands",
+                           consumer, model.consumer_class(consumer), ladder[k], model.consumer_class(ladder[k])));
+            break;
+          end
+        end
+      end
+
+      ladder_part = part_of(consumer);
+      ladder_edge = edge_index;
+
       cost = int'(data[11:0]);
       model.grant(consumer, cost, edge_index);
       last_grant[consumer] = edge_index;
@@ -559,7 +584,7 @@ module esch_tb;
           cpl_valid    = 1'b1;
         end else if (filler.size() > 0) begin
           cpl_consumer = filler[urand(filler.size())][CONSUMER_W-1:0];
-          cpl_credits  = 16'd0;
+          cpl_credits  = filler_amount[15:0];
           cpl_valid    = 1'b1;
         end
       end
@@ -1494,6 +1519,110 @@ module esch_tb;
       bus_mode = BUS_FLITS;
       quiesce(1000);
       check_sample(8);
+      check_every_consumer(list);
+    endtask
+
+    task automatic wait_completions(input longint limit);
+      longint start;
+      start = core_cycle;
+      while ((cpl_queue.size() > 0 || cpl_valid) && core_cycle - start < limit) begin
+        core_wait(1);
+      end
+      if (cpl_queue.size() > 0 || cpl_valid) begin
+        fail($sformatf("%0d completions still not accepted after %0d cycles", cpl_queue.size(), limit));
+      end
+    endtask
+
+    // Every consumer of the block, all eligible with equal words: each one is
+    // granted, ranks by its class and holds the sweep off while it alone has
+    // headroom.
+    task automatic check_every_consumer(input int list [$]);
+      logic [127:0] data;
+      longint       target;
+      longint       start;
+      int           consumer;
+      int           level;
+      int           amount;
+
+      // drain: grants of 4,095 take 20,000 credits to -475 in five grants each
+      clear_phase();
+      cpl_enable = 0;
+      cost_mode  = COST_FIXED;
+      cost_fixed = COST_MAX;
+      target     = events.granted_total + 5 * list.size();
+      ev_budget  = 5 * list.size();
+      ev_enable  = 1;
+      wait_grants(target, 8 * list.size());
+      quiesce(500);
+      foreach (list[k]) begin
+        if (phase_grants[list[k]] != 5) begin
+          fail($sformatf("consumer %0d with credits 20000 granted %0d times by events of cost 4095, expected 5",
+                         list[k], phase_grants[list[k]]));
+        end
+      end
+
+      // Ladder rounds: completions give one leaf of every subtree of one
+      // partition a random class from 1 to 12, and one event of 4,095 each
+      // must go out in class order. A round covers the leaves with index bits
+      // [7:4] equal to its upper number. Other partitions stay silent, so that
+      // a wrong offer is not hidden behind a better one elsewhere.
+      for (int round = 0; round < PARTS * CONSUMERS / SUBTREES; round++) begin
+        ladder.delete();
+        for (int s = 0; s < SUBTREES; s++) begin
+          consumer = (round % PARTS) * INDEX_SPAN + (round / PARTS) * SUBTREES + s;
+          level    = 1 + urand(12);
+          amount   = (1 << (level - 1)) + urand(1 << (level - 1)) - int'(model.credits[consumer]);
+          push_completion(consumer, amount);
+          ladder.push_back(consumer);
+        end
+        cpl_enable    = 1;
+        cpl_valid_pct = 100;
+        wait_completions(200);
+        core_wait(20);
+        clear_phase();
+        ladder_watch = 1;
+        target       = events.granted_total + ladder.size();
+        ev_budget    = ladder.size();
+        ev_enable    = 1;
+        wait_grants(target, 400);
+        core_wait(10);
+        ladder_watch = 0;
+        ev_enable    = 0;
+        foreach (ladder[k]) begin
+          if (phase_grants[ladder[k]] != 1) begin
+            fail($sformatf("ladder round %0d: consumer %0d of class %0d granted %0d times, expected once",
+                           round, ladder[k], model.consumer_class(ladder[k]), phase_grants[ladder[k]]));
+          end
+        end
+      end
+      ladder.delete();
+
+      // One consumer at a time gets credits 1 and then one event of cost 1.
+      // It alone has headroom for some cycles, so a lost headroom bit would
+      // let a sweep start.
+      clear_phase();
+      data = '0;
+      foreach (list[k]) begin
+        push_completion(list[k], 1 - int'(model.credits[list[k]]));
+        core_wait(12);
+        data[127:12] = {$urandom, $urandom, $urandom, $urandom};
+        data[11:0]   = 12'd1;
+        ev_inject.push_back(data);
+      end
+      start = core_cycle;
+      while ((events.size() > 0 || ev_valid || ev_inject.size() > 0) && core_cycle - start < 200) begin
+        core_wait(1);
+      end
+      core_wait(20);
+      foreach (list[k]) begin
+        if (phase_grants[list[k]] != 1) begin
+          fail($sformatf("consumer %0d, alone with class 1, granted %0d times, expected once",
+                         list[k], phase_grants[list[k]]));
+        end
+      end
+      check_sample(8);
+      note($sformatf("every one of %0d consumers drained, ranked in %0d ladder rounds and granted alone",
+                     list.size(), PARTS * CONSUMERS / SUBTREES));
     endtask
 
     // ==========================================================================
@@ -1605,6 +1734,20 @@ module esch_tb;
       reg_read(REG_CPL_COUNT, value);
       if (value != 1) begin
         fail($sformatf("CPL_COUNT reads %0d after one completion since the core reset", value));
+      end
+
+      // credits on every consumer with no eligible bit set start no sweep
+      for (int n = 0; n < GROUP_TOTAL; n++) begin
+        write_pool(group_number(n), 0, 1000000);
+      end
+      for (int n = 0; n < CONSUMER_TOTAL; n++) begin
+        push_completion(consumer_number(n), 1000);
+      end
+      wait_completions(2 * CONSUMER_TOTAL);
+      core_wait(40);
+      reg_read(REG_SWEEP_COUNT, value);
+      if (value != 0) begin
+        fail($sformatf("%0d sweeps after completions to consumers that are not eligible", value));
       end
 
       // words first, with the pready watchdog, then pools, then eligible bits
@@ -1957,6 +2100,8 @@ module esch_tb;
     task automatic run_one_bank();
       setup_t core_list [$];
       setup_t bank_list [$];
+      setup_t other_list [$];
+      int     filler_credit [$];
       real    grant_pct;
       real    cpl_pct;
 
@@ -2029,6 +2174,39 @@ module esch_tb;
       quiesce(2000);
       check_all(core_list);
       check_all(bank_list);
+
+      // bank 0 of u_part3, with completions of one credit offered in every
+      // cycle, so that a return lost from a full queue shows in the words
+      foreach (bank_list[k]) begin
+        write_flags(bank_list[k].consumer, 0);
+        bank_list[k].eligible = 0;
+      end
+      for (int k = 0; k < 16; k++) begin
+        other_list.push_back(make_setup(consumer_at(3, 0, 0) + k * BANKS, 4000000 + urand(1000), 20000, 1, 1, 1));
+        filler_credit.push_back(other_list[k].consumer);
+      end
+      apply_setups(other_list, 100000000);
+      start_traffic(100, 100, 100, 4, 4);
+      core_wait(100);
+      filler_amount = 1;
+      foreach (filler_credit[k]) begin
+        filler.push_back(filler_credit[k]);
+      end
+      cpl_stall_max = 0;
+      measure(600, grant_pct, cpl_pct);
+      note($sformatf("bank 0 of u_part3, a completion offered every cycle: grant rate %0.2f%%, completion rate %0.2f%%, cpl_ready low for at most %0d cycles",
+                     grant_pct, cpl_pct, cpl_stall_max));
+      if (grant_pct < 34.0 || grant_pct > 38.0) begin
+        fail($sformatf("bank 0 of u_part3 with a completion offered every cycle gives a grant rate of %0.2f%%, expected 36%%",
+                       grant_pct));
+      end
+      if (cpl_stall_max > 16) begin
+        fail($sformatf("cpl_ready stays low for %0d cycles with traffic on one bank", cpl_stall_max));
+      end
+      filler.delete();
+      quiesce(2000);
+      filler_amount = 0;
+      check_all(other_list);
     endtask
 
     // ==========================================================================
@@ -2164,6 +2342,7 @@ module esch_tb;
       setup_t       closed [$];
       setup_t       open [$];
       setup_t       wide [$];
+      setup_t       returned [$];
       logic [63:0]  word;
       logic [63:0]  flags;
       logic [31:0]  value;
@@ -2190,9 +2369,26 @@ module esch_tb;
       arith.push_back(make_setup(consumer_at(1, 10, 1), 10, 100, 1, 50, 0));
       arith.push_back(make_setup(consumer_at(2, 11, 2), -1000, 500, 255, 65535, 1));
       arith.push_back(make_setup(consumer_at(3, 1, 0), 9000, 0, 255, 20, 1));
+      for (int p = 0; p < PARTS; p++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          returned.push_back(make_setup(consumer_at(p, 7, 4 + b), 100, 0, 1, 1, 0));
+          write_word(returned[$].consumer, pack_word(100, 0, 1, 1), FIELD_ALL);
+        end
+      end
       apply_setups(arith, 1000000);
+
+      // returns to every bank while the sweep runs, to consumers that are not eligible
+      for (int round = 0; round < 16; round++) begin
+        foreach (returned[k]) begin
+          push_completion(returned[k].consumer, 7);
+        end
+      end
+      cpl_valid_pct = 100;
+      cpl_enable    = 1;
       wait_sweeps(1, 2000);
+      wait_completions(500);
       check_all(arith);
+      check_all(returned);
 
       // a closed group keeps headroom while an open group runs out
       foreach (arith[k]) begin
