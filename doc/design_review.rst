@@ -63,8 +63,8 @@ shown with a failing case, and each is covered by a run of the testbench
      - A credits-positive bit per leaf. A sweep starts only when some
        eligible consumer of an open group has credits above 0, none has class
        above 0 and none is pending.
-     - `sweep` (completions withheld for 20,000 cycles leave deficits
-       unchanged, then grant shares follow the weights), `reset_core` (words
+     - `sweep` (completions withheld for 4,000 cycles, many sweep lengths,
+       leave deficits unchanged, then grant shares follow the weights), `reset_core` (words
        written before any eligible bit, with a watchdog on `apb_pready`)
    * - R5
      - At the full rate a grant and a completion hold both pool banks in
@@ -92,7 +92,8 @@ shown with a failing case, and each is covered by a run of the testbench
        of its 576 flops at SS, far beyond the skew limit at port registers.
      - medium
      - Stage 1 is not gated.
-     - the top's timing run, clock item for the `bus_in` port registers
+     - the top's timing run after the clock tree, clock item for the
+       `bus_in` port registers (not run yet)
    * - R8
      - At the estimated 90 mW (1.6 W/mm2) of the power virus, a grid fed at
        one point per bump drops about 2.7% at the top alone, more than the
@@ -103,8 +104,9 @@ shown with a failing case, and each is covered by a run of the testbench
        0.3% partition and 2.1% top. Banks are centred in their partitions,
        not in a column at the die edge. The top grid is checked at the
        estimated power before placement.
-     - the top's layout run with virus activity, each partition's own IR
-       run, the top-grid estimate before placement
+     - the top-grid estimate before placement (run: 9.35 mV on VDD and
+       11.11 mV on VSS against 14.7 mV); the top's layout run with virus
+       activity and each partition's own IR run (not run yet)
    * - R9
      - At 320 consumers, five 28 um banks in one column need 160 um with
        their 2 um halos, against a partition core height of about 154 um at
@@ -112,7 +114,8 @@ shown with a failing case, and each is covered by a run of the testbench
      - medium
      - Two facing columns with pins inward and the debit and return unit
        between them.
-     - the floorplan step and the floorplan check at `CONSUMERS` = 320
+     - the floorplan step and the floorplan check at `CONSUMERS` = 320 (not
+       run yet; the build at 192 places three banks in two facing columns)
    * - R10
      - A group's open flag follows a debit by a few cycles. Grants in that
        window are admitted on a stale flag and the pool falls further below

@@ -655,13 +655,37 @@ channel row.
      - 1,215 ps
 
 The top gets the largest budget because its wires and the skew between the
-partitions' clock trees are the least certain figures. The partition's
-constraints follow from the split. The output delay on `offer_*` is the top's
-share plus the partition input share, 650 + 315 = 965 ps. The input delay on
-`take_*` is the partition output share plus the top's, 250 + 650 = 900 ps. The
-other partition ports get half a cycle each (625 ps), because the far end of
-each is a register. `grp_open` feeds stage 1 directly, and the 12-leaf compare
-behind it must close in the remaining 590 ps.
+partitions' clock trees are the least certain figures. By this split the
+output delay on `offer_*` would be 650 + 315 = 965 ps and the input delay on
+`take_*` 250 + 650 = 900 ps. Placement showed that the partition needs more of
+the cycle than the estimate gives it: about ten logic levels lie between
+`take_valid` and the offer registers. The partition's constraints therefore
+use 900 ps on `offer_*` and 850 ps on `take_*`, which leaves the top 550 ps
+for the pick, and the top is checked against the partition's timing view with
+those arcs. The other partition ports get half a cycle each (625 ps), because
+the far end of each is a register, except `grp_open`. It feeds stage 1
+without a register, and the 12-leaf compare behind it failed by 136 ps at
+625 ps, so the partition takes `grp_open` with a 300 ps input delay and the
+top drives it straight from its open-flag flops.
+
+6.5 Timing Exceptions
+---------------------
+
+Every exception is in the SDC of its level with its reason beside it. The
+following list gives the proof of the two that lie inside one clock.
+
+- `test_mode` is a static input (Interface Description, section 7). It does
+  not change within four core cycles before a capture edge, and in functional
+  use it is tied to 0, so its paths are given four cycles at the top and two
+  in the partition. The paths that start at the memory wrappers' bypass
+  registers stay timed in one cycle at speed. The testbench ties `test_mode`
+  to 0 throughout, so no simulation checks this rule; it rests on the usage
+  rule alone.
+- The three reset inputs and the crossings between `clk_apb` and `clk_core`
+  are bounded by `set_max_delay -ignore_clock_latency` at the shorter period,
+  with `set_false_path -hold`. Each crossing passes an `esch_sync`
+  synchronizer, and the request and acknowledge levels of the register
+  handshake are held until the other side answers.
 
 6.4 Debit Budget
 ----------------
