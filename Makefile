@@ -5,7 +5,7 @@
 include flow/common.mk
 
 .NOTPARALLEL:
-.PHONY: all place ci ci-flow clean-part clean-top \
+.PHONY: pictures all place ci ci-bench ci-early xcheck ci-flow clean-part clean-top \
         part-synth part-floorplan part-gpl part-place part-abstract part-check \
         top-synth top-floorplan top-gpl top-place
 
@@ -125,4 +125,34 @@ include flow/$(TOP)/rules.mk
 # the partition from synthesis through global placement, held to its checks
 ci-flow: part-gpl part-check
 
-ci: ci-flow check-floorplan-part
+ci: ci-bench xcheck ci-flow check-floorplan-part ci-early
+
+# sign-off checks that need only the sources, at both levels
+SIGNOFF_ONLY := lock,design,bench,mutants
+ci-bench:
+	signoff run signoff/$(PART).toml --only $(SIGNOFF_ONLY) -j $(NUM_CORES) --out $(BUILD)/signoff/ci_$(PART)
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_ONLY) -j $(NUM_CORES) --out $(BUILD)/signoff/ci_$(TOP)
+
+# four-state reset check in Icarus
+xcheck:
+	bash scripts/xcheck.sh
+
+# constraints and taps of the placed partition and the synthesized top
+ci-early: part-gpl top-synth
+	signoff run signoff/$(PART).toml --early $(PART_OUT)/3_3_place_gp.odb -j $(NUM_CORES)
+	signoff run signoff/$(TOP).toml --early $(TOP_OUT)/1_synth.v -j $(NUM_CORES)
+
+# ============================================================================
+# Pictures of the placed levels for the documents
+# ============================================================================
+
+# $(call picture,ODB,PNG,WIDTH,HEIGHT)
+picture = mkdir -p $(BUILD)/pictures; \
+          LAYOUT_ODB=$(1) LAYOUT_BOXES=$(BUILD)/pictures/$(notdir $(2)).boxes \
+          $(OPENROAD) -no_init -exit scripts/layout_boxes.tcl > /dev/null; \
+          $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/pictures/$(notdir $(2)).boxes $(2) $(3) $(4); \
+          rm -f $(2).gds
+
+pictures: part-place top-place
+	@$(call picture,$(PART_OUT)/3_place.odb,runs/img/esch_part_place.png,400,600)
+	@$(call picture,$(TOP_OUT)/3_place.odb,runs/img/esch_top_place.png,560,620)

@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD     := $(REPO)/build
 NUM_CORES ?= 4
 OPENROAD  ?= openroad
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # ----------------------------------------------------------------------------
 # OpenROAD-flow-scripts
