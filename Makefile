@@ -5,7 +5,7 @@
 include flow/common.mk
 
 .NOTPARALLEL:
-.PHONY: pictures all place ci ci-bench ci-early xcheck ci-flow clean-part clean-top \
+.PHONY: part-size-check pictures all place ci ci-bench ci-early xcheck ci-flow clean-part clean-top \
         part-synth part-floorplan part-gpl part-place part-abstract part-check \
         top-synth top-floorplan top-gpl top-place
 
@@ -156,3 +156,31 @@ picture = mkdir -p $(BUILD)/pictures; \
 pictures: part-place top-place
 	@$(call picture,$(PART_OUT)/3_place.odb,runs/img/esch_part_place.png,400,600)
 	@$(call picture,$(TOP_OUT)/3_place.odb,runs/img/esch_top_place.png,560,620)
+
+# ============================================================================
+# Partition floorplan at the largest accepted size
+# ============================================================================
+
+# Design review R9: five banks must fit two facing columns at 320 consumers.
+SIZE_CHECK     := 320
+SIZE_CHECK_DIR := $(BUILD)/$(PART)_$(SIZE_CHECK)
+
+part-size-check:
+	@mkdir -p $(SIZE_CHECK_DIR)/src
+	@sed 's/\(CONSUMERS *= *\)[0-9]*/\1$(SIZE_CHECK)/' rtl/esch_pkg.sv > $(SIZE_CHECK_DIR)/src/esch_pkg.sv
+	@grep -q 'CONSUMERS *= *$(SIZE_CHECK);' $(SIZE_CHECK_DIR)/src/esch_pkg.sv
+	@for target in do-yosys-canonicalize do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro; do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(REPO)/flow/$(PART)/size_check.mk WORK_HOME=$(SIZE_CHECK_DIR) \
+	    NUM_CORES=$(NUM_CORES) ESCH_MODE=$(FLOW_MODE) 'DONT_USE_CELLS=$(DONT_USE)' $$target || exit 1; \
+	done
+	@CHECK_LEVEL=$(PART) CHECK_ODB=$(SIZE_CHECK_DIR)/results/asap7/$(PART)/base/2_2_floorplan_macro.odb \
+	  CHECK_CONFIG=flow/$(PART)/size_check.mk CHECK_STAGE=floorplan \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(SIZE_CHECK_DIR)/check_floorplan.log 2>&1 || true
+	@grep '^check_floorplan:' $(SIZE_CHECK_DIR)/check_floorplan.log
+	@# rows, pins and layers are judged on the build size; this run judges the outline and banks
+	@for item in utilization outline bank_columns; do \
+	  grep -q "^check_floorplan: $$item: pass" $(SIZE_CHECK_DIR)/check_floorplan.log || \
+	    { echo "part-size-check: $$item fails at $(SIZE_CHECK) consumers"; exit 1; }; \
+	done
+	@echo "part-size-check: $(SIZE_CHECK) consumers fit the outline with the banks in two facing columns"

@@ -114,8 +114,9 @@ shown with a failing case, and each is covered by a run of the testbench
      - medium
      - Two facing columns with pins inward and the debit and return unit
        between them.
-     - the floorplan step and the floorplan check at `CONSUMERS` = 320 (not
-       run yet; the build at 192 places three banks in two facing columns)
+     - `make part-size-check`: synthesis and floorplan at `CONSUMERS` = 320
+       with the floorplan check (five banks in two facing columns, inside a
+       98.4 x 146.6 um outline)
    * - R10
      - A group's open flag follows a debit by a few cycles. Grants in that
        window are admitted on a stale flag and the pool falls further below

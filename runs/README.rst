@@ -91,6 +91,17 @@ estimates.
      - --
      - --
      - --
+   * - r07
+     - esch_part, 320 consumers
+     - this record's commit
+     - floorplan with banks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 98.4 x 146.6 um outline, 48.9%
    * - r06
      - mutants, both levels
      - c899fb7
@@ -113,6 +124,8 @@ The records:
 - r05_ir_estimate.rst: the top grid's static drop at the estimated virus
   power, before placement.
 - r06_mutants.rst: the first two mutant runs and the tests they led to.
+- r07_size_check_320.rst: the partition floorplan at 320 consumers (review
+  fault R9).
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r03 and

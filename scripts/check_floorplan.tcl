@@ -261,6 +261,13 @@ if {$level eq "esch_part"} {
   }
   set ok [expr {[dict size $columns] == 2}]
   set text "[llength $banks] banks in [dict size $columns] columns"
+  foreach name $banks {
+    set box [[$block findInst $name] getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      set ok 0
+      append text ", $name outside the core"
+    }
+  }
   if {$ok} {
     lassign [lsort -integer [dict keys $columns]] west_x east_x
     foreach inst [dict get $columns $west_x] {

@@ -61,7 +61,6 @@ Open:
   power and IR maps, the partition's own IR analysis: not run;
 - the timing exception on `test_mode` rests on the usage rule stated in the
   interface description; no simulation checks it (doc/plan.rst, section 6.5);
-- the floorplan at 320 consumers (review fault R9) has not been built.
 
 ## Building and testing
 
