@@ -93,7 +93,7 @@ estimates.
      - --
    * - r07
      - esch_part, 320 consumers
-     - this record's commit
+     - 205d0d9
      - floorplan with banks
      - --
      - --

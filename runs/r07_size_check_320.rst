@@ -6,7 +6,7 @@ Design review fault R9 asks whether the banks still fit the partition at the
 largest accepted size. `make part-size-check` synthesizes the partition with
 `CONSUMERS` = 320 (five banks), sizes the core from that synthesis at 48% and
 1:1.5, places the banks with the partition's own floorplan script and checks
-the outline and the bank columns. Commit of this record, four threads.
+the outline and the bank columns. Commit 205d0d9, four threads.
 
 .. code-block:: text
 
