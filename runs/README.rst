@@ -102,6 +102,17 @@ estimates.
      - --
      - --
      - 98.4 x 146.6 um outline, 48.9%
+   * - r08
+     - esch_part (trial B)
+     - 7cb2e06 with trial settings, not committed
+     - global route
+     - +5.6 ps
+     - 0
+     - +0.2 ps at FF
+     - 0
+     - not routed in detail
+     - not counted (1,476 hold buffers and 430 clock buffers added)
+     - 51% of the core
    * - r06
      - mutants, both levels
      - c899fb7
@@ -126,6 +137,8 @@ The records:
 - r06_mutants.rst: the first two mutant runs and the tests they led to.
 - r07_size_check_320.rst: the partition floorplan at 320 consumers (review
   fault R9).
+- r08_cts_trial.rst: a trial clock tree and global route of the partition, in
+  a scratch copy, and the `take_valid` path that limits it.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r03 and

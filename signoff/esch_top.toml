@@ -32,6 +32,63 @@ sdc  = ["constraints/esch_top.sdc"]
 name = "shift"
 sdc  = ["constraints/esch_top.sdc"]
 
+# ----------------------------------------------------------------------------
+# Ports beyond the specification's budgets: drivers and loads, the scan and
+# test ports, and the functional budgets kept in shift mode
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["func"]
+input_ns = [0.0, 0.125]
+
+[[timing.port]]
+name      = "ev_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name      = "cpl_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name      = "gnt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name      = "bus_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
