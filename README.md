@@ -79,7 +79,12 @@ It runs, in this order:
 
 Other targets: `make place` places both levels, `make part-abstract` writes the
 partition's timing views, `make top-ir-estimate` checks the top grid's static
-drop at the estimated virus power before placement.
+drop at the estimated virus power before placement, `make top-timing` reports
+the placed top's slack per clock, `make check-floorplan` and
+`make check-floorplan-cases` hold both placed levels to the floorplan and scan
+targets and show the check rejecting bad inputs, `make part-size-check` builds
+the partition's floorplan at 320 consumers, `make xcheck` runs the four-state
+reset check and `make pictures` draws the layout pictures.
 
 ## Tools
 
