@@ -18,8 +18,9 @@ their M6 pins. Commit 7cb2e06.
 
 The first version of the grid had no pair of M8 and M9 straps midway between
 the bumps, and VSS over the centre SRAMs read 14.4 to 17.8 mV. A midway pair
-was added. The same check, run with the outer and midway straps removed, reads
-43.2 mV on VDD and 71.6 mV on VSS and fails.
+was added. The same check, run on a copy of this floorplan with the outer and
+midway straps removed (`make check-floorplan-cases`), reads 49.03 mV on VDD and
+32.15 mV on VSS and fails.
 
 OpenROAD's grid analysis ignored per-instance power for any instance whose
 Liberty was loaded and used the SRAM views' own power instead (about 0.39 A per
