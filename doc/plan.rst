@@ -704,14 +704,16 @@ full rate by one (section 4.1).
 7.1 Partition Outline
 ---------------------
 
-The partition core is a 1.5:1 portrait rectangle at 48% utilization, counted
-over cells and macros. The floorplan sets `CORE_UTILIZATION` to 48 and the
-aspect ratio to 1.5, so the flow derives the core from the synthesized area.
-The figures at 256 consumers come from the first trial synthesis (35,054
-cells, 4,053 flops, 5,257 um2 of cells, about 0.15 um2 per cell). Those at 192
-and 320 are scaled from it by about 0.775 and 1.225. All are pre-placement
-figures. The scan swap after the floorplan, buffering and repair add area on
-top of them.
+The partition is a 1.5:1 portrait rectangle at 48% utilization, counted over
+cells, taps and macros in the core. The outline is fixed in the flow settings
+so that the top can rely on it. It is derived from the first synthesis at 192
+consumers (27,517 cells, 3,191 flops, 4,066 um2 of cells). The scan swap and
+placement repair grow this to 4,335 um2 of cells, taps and banks, so the core
+is sized for that figure at 48%: 77.274 x 116.910 um inside a die of
+79.434 x 119.070 um (1,471 sites by 441 rows, height 1.499 times the width),
+with four rows of margin all round. At global placement the partition uses
+47.5% of its core. The figures at 256 and 320 consumers follow the same rule
+from their own synthesis.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -720,39 +722,31 @@ top of them.
      - 192 consumers (build)
      - 256 consumers
      - 320 consumers
-   * - cells
-     - about 27,000
+   * - cells at synthesis
+     - 27,517
      - 35,054
-     - about 43,000
-   * - cell area
-     - about 4,100 um2
-     - 5,257 um2
-     - about 6,440 um2
+     - not counted
    * - banks (8.36 x 28.0 um each)
      - 3, 702 um2
      - 4, 936 um2
      - 5, 1,170 um2
-   * - core area at 48%
-     - about 10,000 um2
-     - 12,900 um2
-     - about 15,900 um2
-   * - core width x height at 1.5:1
-     - 82 x 122 um
-     - 93 x 139 um
-     - 103 x 154 um
+   * - outline
+     - 79.434 x 119.070 um (die)
+     - not built
+     - 98.4 x 146.6 um (floorplan only)
 
 The banks stand in two facing columns with their pins inward. The west column
 is mirrored about the y axis so that its pins face east, the east column is
-unmirrored, and the debit and return unit fills the channel between them. With
-a 2 um halo each bank takes 32 um of column height. At 192 consumers the
-columns hold two banks and one, 64 um at most, within the 122 um core. At 256
-each column holds two, and at 320 the taller column holds three (96 um)
-within a 154 um core. One column of five banks would need 160 um at 320 (R9).
-The bank block is about 37 um wide (two banks, their halos and a 12 um
-channel) and is centred in the partition. This puts the debit and return unit
-at the centre of the leaves it writes back to and keeps the banks' 7.5 mW off
-the die edge (R8). The subtrees fill the area around it, and their winners run
-to the offer register at the spine edge.
+unmirrored, and a 14 um channel between them holds the debit and return unit
+and the bank wiring. The block stands against the partition's west edge, the
+edge away from the spine, and is centred in height. This leaves one connected
+area from the banks to the spine edge for the subtrees, whose winners run to
+the offer register beside the pins. In the top the west edge of `u_part0` and
+`u_part1` is the die's west edge, and the mirrored partitions' is the east
+edge, so the banks lie within 1 um of the die edge. The top grid's estimate
+(section 7.4) carries the banks' power at their places. At 192 consumers the
+columns hold two banks and one, and at 320 three and two, which fits the
+146.6 um outline (R9). One column of five banks would need 160 um.
 
 All pins are on the edge that faces the spine, which is the east edge in the
 partition's own orientation. The partition has 225 signal pins (145 of them
@@ -777,28 +771,26 @@ table below.
      - Width
      - Height
    * - partitions
-     - 2 x 82 um
-     - 2 x 122 um
+     - 2 x 79.434 um
+     - 2 x 119.070 um
    * - spine
-     - 60 um
+     - 60.16 um
      -
    * - channel
      -
-     - 12 um
-   * - margins for port registers
-     - 2 x 10 um
-     - 2 x 15 um
+     - 11.35 um
+   * - edge margins
+     - 2 x 0.54 um, rounded to the site grid
+     - 2 x 0.54 um, rounded to the row grid
    * - die
-     - about 244 um
-     - about 286 um
+     - 220.32 um
+     - 250.56 um
 
-At 320 consumers the die would grow to about 286 x 350 um. The spine holds the
-two FIFO macros along its sides with their pins inward (37 um of its width with
-halos), the pools and the pick at the channel row, the registers at the south
-end and the bus stages at the north and south ends. Its 15,400 um2 carry about
-5,300 um2 of cells and macros, of which about 2,000 um2 are the top's cells.
-The top is flop-heavy (about 3,400 flops, 1,152 of them in the bus), and its
-cells average about 0.13 um2.
+The spine holds the two FIFO macros along its sides with their pins inward,
+the two pool macros stacked at its centre across the channel row, the pick and
+completion router at the channel row, the registers at the south end and the
+bus stages at the north and south ends. Placed, the top holds 17,823 cells
+(2,600 um2) with 3,391 scan flops, 1,154 of them in the bus.
 
 The channel carries the event and completion wires from the west edge to the
 spine and the grant wires from the spine to the east edge. The two sides use
@@ -869,9 +861,9 @@ cells and 15,000 top cells: 123,000 x 1.5 fF x 0.5 x (0.7 V)^2 x 800 MHz =
    * - total, about
      - 83 mW
 
-The SRAMs take 47 mW of this. Over 244 x 286 um (0.070 mm2) the total is
-about 1.2 W/mm2 and 119 mA at 0.7 V. The die has 30 bump sites, and each of
-the 15 VDD bumps carries about 8 mA. A partition draws about 15 mW (7.5 mW in
+The SRAMs take 47 mW of this. Over the 220.32 x 250.56 um die (0.055 mm2)
+the total is about 1.5 W/mm2 and 119 mA at 0.7 V. The die has 25 bump sites in
+a 5 x 5 array, and each of the 13 VDD bumps carries about 9 mA. A partition draws about 15 mW (7.5 mW in
 its banks). At the first estimate of 90 mW and 1.6 W/mm2, one feed point per
 bump read about 2.7% at the top alone (R8), which is why each bump is spread
 over its pad and the top grid's drop is checked at the estimated power before
@@ -887,42 +879,39 @@ still close in both modes.
 7.6 Estimates and First Synthesis
 ---------------------------------
 
-The figures below were estimates of this document before any synthesis. Each
-is replaced by the measured figure once the first synthesis and floorplan of
-its level have run, and the derivations of sections 6 and 7 are then redone.
-Trial synthesis of the partition has run, and sections 5 and 7 use its
-figures. The floorplans and the top's synthesis have not run yet.
+The figures below were estimates of this document before any synthesis. The
+table gives each beside the measured figure and the run record that holds it.
 
-.. list-table:: Estimates to be replaced by first synthesis
+.. list-table:: Estimates and measured figures
    :header-rows: 1
 
    * - Figure
      - Estimate
-     - First synthesis
+     - Measured (run)
    * - partition cells
      - 25,000
-     - 35,054 at 256, about 27,000 at 192
+     - 35,054 at 256, 27,517 at 192 (r01); 27,049 placed (r03)
    * - partition flops
      - 3,000
-     - 4,053 at 256, about 3,100 at 192 (scaled)
+     - 4,053 at 256, 3,191 at 192 (r01)
    * - partition cell area
      - 2,500 um2
-     - 5,257 um2 at 256, about 4,100 um2 at 192 (scaled)
-   * - partition core
+     - 5,257 um2 at 256, 4,066 um2 at 192 (r01)
+   * - partition die
      - 69 x 104 um
-     - 82 x 122 um at 192 (derived, floorplan not yet run)
+     - 79.434 x 119.070 um (r03)
    * - top cells
      - 15,000
-     - not yet run
+     - 14,420 at synthesis, 17,823 placed (r04)
    * - top flops
      - 3,400
-     - not yet run
+     - 3,391 (r04)
    * - top cell area
      - 2,000 um2
-     - not yet run
+     - 2,600 um2 placed (r04)
    * - die
      - 220 x 250 um
-     - about 244 x 286 um (derived, floorplan not yet run)
+     - 220.32 x 250.56 um (r04)
    * - power-virus power
      - 90 mW
-     - about 83 mW (estimate, not yet run)
+     - not simulated yet; the grid estimate uses 90 mW (r05)
