@@ -40,9 +40,9 @@ consumers, and the bus. The levels are listed below with their sizes.
      - 2 x `fakeregfile_64x64`, 2 x `fakeram_256x128`
 
 The size is set by `CONSUMERS`, the consumers per partition, in `esch_pkg`.
-The plan allowed 192 to 320 after trial synthesis, with 256 planned at about
-25,000 cells per partition. Trial synthesis gave 35,054 cells at 256 and about
-27,000 at 192, so the build uses 192, the setting nearest to the plan. The
+The specification accepts 192 to 320 after trial synthesis, with 256 planned
+at about 25,000 cells per partition. Trial synthesis gave 35,054 cells at 256
+and 27,517 at 192, so the build uses 192, the setting nearest to 25,000. The
 consumer count of the block follows, and the rates do not change. Section 7.1
 keeps the outline derivation for 320 as well.
 
@@ -690,7 +690,7 @@ following list gives the proof of the two that lie inside one clock.
 6.4 Debit Budget
 ----------------
 
-The architecture requires a debit to reach its leaf within 8 cycles of the pick
+The specification requires a debit to reach its leaf within 8 cycles of the pick
 leaving the partition. The pick is in c0 and the leaf is updated in c5, which
 leaves three cycles. Together with the take broadcast, the write-back to the
 192 leaves is the partition's longest net, and the three cycles are kept for
