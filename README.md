@@ -77,6 +77,10 @@ It runs, in this order:
   macros, unconnected supply pins) and to the floorplan and scan targets,
 - `signoff run --early` on the placed partition and on the synthesized top.
 
+On a clean checkout with eight threads it took 35 minutes (commit f668f2b), of
+which the two mutant checks take about 13 and the partition's placement and
+the top's synthesis, which the early check of the top needs, most of the rest.
+
 Other targets: `make place` places both levels, `make part-abstract` writes the
 partition's timing views, `make top-ir-estimate` checks the top grid's static
 drop at the estimated virus power before placement, `make top-timing` reports
