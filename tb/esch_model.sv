@@ -45,6 +45,10 @@ package esch_model;
   localparam logic [15:0] REG_CPL_COUNT    = 16'h034;
   localparam logic [15:0] REG_SWEEP_COUNT  = 16'h038;
 
+  // registers that an APB reset clears
+  localparam logic [15:0] CLEARED_REGS [5] = '{REG_IND_ADDR, REG_IND_WDATA_LO, REG_IND_WDATA_HI,
+                                               REG_IND_RDATA_LO, REG_IND_RDATA_HI};
+
   localparam logic [31:0] ID_VALUE         = 32'h4553_4348;
 
   localparam int TARGET_WORD  = 0;

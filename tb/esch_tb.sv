@@ -1890,25 +1890,11 @@ module esch_tb;
         fail($sformatf("first APB access after the APB reset reads %h with PSLVERR %0b", value, slverr));
       end
 
-      reg_read(REG_IND_ADDR, value);
-      if (value !== 32'h0) begin
-        fail($sformatf("IND_ADDR reads %h after the APB reset", value));
-      end
-      reg_read(REG_IND_WDATA_LO, value);
-      if (value !== 32'h0) begin
-        fail($sformatf("IND_WDATA_LO reads %h after the APB reset", value));
-      end
-      reg_read(REG_IND_WDATA_HI, value);
-      if (value !== 32'h0) begin
-        fail($sformatf("IND_WDATA_HI reads %h after the APB reset", value));
-      end
-      reg_read(REG_IND_RDATA_LO, value);
-      if (value !== 32'h0) begin
-        fail($sformatf("IND_RDATA_LO reads %h after the APB reset", value));
-      end
-      reg_read(REG_IND_RDATA_HI, value);
-      if (value !== 32'h0) begin
-        fail($sformatf("IND_RDATA_HI reads %h after the APB reset", value));
+      foreach (CLEARED_REGS[i]) begin
+        reg_read(CLEARED_REGS[i], value);
+        if (value !== 32'h0) begin
+          fail($sformatf("register %h reads %h after the APB reset", CLEARED_REGS[i], value));
+        end
       end
       shadow_addr = 0;
       shadow_lo   = 0;
