@@ -1129,6 +1129,27 @@ module esch_tb;
       cpl_pct   = 100.0 * real'(window_cpls) / real'(window_cycles);
     endtask
 
+    // every cycle of the last window carried a grant and a completion
+    task automatic expect_full_rate(input string what);
+      if (window_grants != window_cycles || window_cpls != window_cycles) begin
+        fail($sformatf("%s: %0d grants and %0d completions in %0d cycles",
+                       what, window_grants, window_cpls, window_cycles));
+      end
+    endtask
+
+    // traffic at the full rate on the consumers set up, then drained
+    task automatic full_rate_phase(input string what);
+      real grant_pct;
+      real cpl_pct;
+
+      start_traffic(100, 100, 100, 12, 12);
+      core_wait(200);
+      measure(800, grant_pct, cpl_pct);
+      note($sformatf("%s: grant rate %0.2f%%, completion rate %0.2f%%", what, grant_pct, cpl_pct));
+      expect_full_rate(what);
+      quiesce(1000);
+    endtask
+
     task automatic wait_grants(input longint total, input longint limit);
       longint start;
       start = core_cycle;
@@ -1478,10 +1499,7 @@ module esch_tb;
       measure(2000, grant_pct, cpl_pct);
       $display("FIGURE grant_rate_pct %0.2f", grant_pct);
       $display("FIGURE completion_rate_pct %0.2f", cpl_pct);
-      if (window_grants != window_cycles || window_cpls != window_cycles) begin
-        fail($sformatf("sustained window of %0d cycles has %0d grants and %0d completions",
-                       window_cycles, window_grants, window_cpls));
-      end
+      expect_full_rate("sustained window");
       quiesce(1000);
       for (int k = 0; k < 16; k++) begin
         check_consumer(list[urand(list.size())]);
@@ -1512,10 +1530,7 @@ module esch_tb;
       $display("FIGURE virus_start_ns %0.1f", start_ns);
       $display("FIGURE virus_end_ns %0.1f", $realtime);
       note($sformatf("virus window grant rate %0.2f%%, completion rate %0.2f%%", grant_pct, cpl_pct));
-      if (window_grants != window_cycles || window_cpls != window_cycles) begin
-        fail($sformatf("virus window of %0d cycles has %0d grants and %0d completions",
-                       window_cycles, window_grants, window_cpls));
-      end
+      expect_full_rate("virus window");
       bus_mode = BUS_FLITS;
       quiesce(1000);
       check_sample(8);
@@ -2001,8 +2016,6 @@ module esch_tb;
     task automatic run_single_part();
       setup_t list [$];
       setup_t group_list [$];
-      real    grant_pct;
-      real    cpl_pct;
       int     members [$];
 
       // queues 0 and 1 of every core of u_part0: two subtrees, every bank
@@ -2015,15 +2028,7 @@ module esch_tb;
       cost_mode = COST_RANGE;
       cost_low  = 1;
       cost_high = 4095;
-      start_traffic(100, 100, 100, 12, 12);
-      core_wait(200);
-      measure(800, grant_pct, cpl_pct);
-      note($sformatf("u_part0 alone: grant rate %0.2f%%, completion rate %0.2f%%", grant_pct, cpl_pct));
-      if (window_grants != window_cycles || window_cpls != window_cycles) begin
-        fail($sformatf("u_part0 alone gives %0d grants and %0d completions in %0d cycles",
-                       window_grants, window_cpls, window_cycles));
-      end
-      quiesce(1000);
+      full_rate_phase("u_part0 alone");
 
       // one open group with seven candidates, at most three on one bank; the other groups close
       for (int g = 1; g < GROUPS_PER_PART; g++) begin
@@ -2040,16 +2045,7 @@ module esch_tb;
       foreach (group_list[k]) begin
         list.push_back(group_list[k]);
       end
-      start_traffic(100, 100, 100, 12, 12);
-      core_wait(200);
-      measure(800, grant_pct, cpl_pct);
-      note($sformatf("one group, seven candidates: grant rate %0.2f%%, completion rate %0.2f%%",
-                     grant_pct, cpl_pct));
-      if (window_grants != window_cycles || window_cpls != window_cycles) begin
-        fail($sformatf("one group of seven gives %0d grants and %0d completions in %0d cycles",
-                       window_grants, window_cpls, window_cycles));
-      end
-      quiesce(1000);
+      full_rate_phase("one group of seven candidates");
 
       // credits for one grant each: a second grant before the debit lands is caught
       foreach (members[k]) begin
@@ -2099,15 +2095,7 @@ module esch_tb;
       cost_mode = COST_RANGE;
       cost_low  = 1;
       cost_high = 4095;
-      start_traffic(100, 100, 100, 12, 12);
-      core_wait(200);
-      measure(800, grant_pct, cpl_pct);
-      note($sformatf("one core: grant rate %0.2f%%, completion rate %0.2f%%", grant_pct, cpl_pct));
-      if (window_grants != window_cycles || window_cpls != window_cycles) begin
-        fail($sformatf("one core gives %0d grants and %0d completions in %0d cycles",
-                       window_grants, window_cpls, window_cycles));
-      end
-      quiesce(1000);
+      full_rate_phase("one core");
       foreach (core_list[k]) begin
         write_flags(core_list[k].consumer, 0);
         core_list[k].eligible = 0;
