@@ -5,9 +5,10 @@
 include flow/common.mk
 
 .NOTPARALLEL:
-.PHONY: part-size-check pictures all place ci ci-bench ci-early xcheck ci-flow clean-part clean-top \
-        part-synth part-floorplan part-gpl part-place part-abstract part-check \
-        top-synth top-floorplan top-gpl top-place
+.PHONY: part-size-check pictures all place ci ci-run ci-bench ci-early xcheck ci-flow clean-part clean-top \
+        part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final \
+        part-abstract part-check \
+        top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final
 
 all: place
 
@@ -44,22 +45,53 @@ part-place: part-gpl
 	@$(call stage,$(PART),place,gpl,$(PART_CONFIG) flow/$(PART)/repair.tcl,\
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(PART_OUT)/3_place.odb)
 
-# timing views of the placed partition, one session for each corner
+PART_CTS    := $(PART_CONFIG) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+
+part-cts: part-place
+	@$(call stage,$(PART),cts,place,$(PART_CTS),\
+	  do-4_1_cts do-4_cts,$(PART_OUT)/4_cts.odb)
+
+part-grt: part-cts
+	@$(call stage,$(PART),grt,cts,$(PART_CONFIG),\
+	  do-5_1_grt,$(PART_OUT)/5_1_grt.odb)
+
+part-route: part-grt
+	@$(call stage,$(PART),route,grt,$(PART_CONFIG),\
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(PART_OUT)/5_route.odb)
+
+part-final: part-route
+	@$(call stage,$(PART),final,route,$(PART_CONFIG),\
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(PART_OUT)/6_final.gds)
+
+# Timing views and LEF of the partition, one session for each corner. The
+# top is built on the views of the routed partition; continuous integration
+# takes them from the placed one (PART_VIEW_STAGE=place) to stay short.
+PART_VIEW_STAGE ?= final
+ifeq ($(PART_VIEW_STAGE),place)
+PART_ABSTRACT := $(BUILD)/$(PART)/abstract_place
+PART_VIEW_ODB := $(PART_OUT)/3_place.odb
+PART_VIEW_SPEF :=
+else
 PART_ABSTRACT := $(BUILD)/$(PART)/abstract
-part-abstract: part-place
+PART_VIEW_ODB := $(PART_OUT)/6_final.odb
+PART_VIEW_SPEF := $(PART_OUT)/6_final.spef
+endif
+
+part-abstract: part-$(PART_VIEW_STAGE)
 	@set -e; \
-	hash=$$(cat $(BUILD)/$(PART)/stamps/place constraints/$(PART).sdc \
+	hash=$$(cat $(BUILD)/$(PART)/stamps/$(PART_VIEW_STAGE) constraints/$(PART).sdc \
 	  flow/scripts/write_abstract.tcl | sha256sum | cut -c1-32); \
-	if [ -f $(PART_ABSTRACT)/$(PART).lef ] && [ "$$hash" = "$$(cat $(BUILD)/$(PART)/stamps/abstract 2>/dev/null)" ]; then \
+	if [ -f $(PART_ABSTRACT)/$(PART).lef ] && [ "$$hash" = "$$(cat $(PART_ABSTRACT)/stamp 2>/dev/null)" ]; then \
 	  echo "$(PART) abstract: up to date"; \
 	else \
-	  rm -f $(BUILD)/$(PART)/stamps/abstract; \
+	  rm -f $(PART_ABSTRACT)/stamp; \
 	  for corner in slow fast typical; do \
 	    $(call orfs,$(PART)) run RUN_SCRIPT=$(REPO)/flow/scripts/write_abstract.tcl \
-	      RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
-	      ABSTRACT_DATABASE=$(PART_OUT)/3_place.odb ABSTRACT_DIR=$(PART_ABSTRACT) > /dev/null; \
+	      RUN_LOG_NAME_STEM=abstract_$(PART_VIEW_STAGE)_$$corner CORNERS=$$corner \
+	      ABSTRACT_DATABASE=$(PART_VIEW_ODB) ABSTRACT_SPEF=$(PART_VIEW_SPEF) \
+	      ABSTRACT_DIR=$(PART_ABSTRACT) > /dev/null; \
 	  done; \
-	  echo $$hash > $(BUILD)/$(PART)/stamps/abstract; \
+	  echo $$hash > $(PART_ABSTRACT)/stamp; \
 	fi; \
 	ls $(PART_ABSTRACT)
 
@@ -111,6 +143,22 @@ top-place: top-gpl
 	@$(call stage,$(TOP),place,gpl,$(TOP_CONFIG) $(TOP_SCRIPTS),\
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(TOP_OUT)/3_place.odb)
 
+top-cts: top-place
+	@$(call stage,$(TOP),cts,place,$(TOP_CONFIG) $(TOP_SCRIPTS),\
+	  do-4_1_cts do-4_cts,$(TOP_OUT)/4_cts.odb)
+
+top-grt: top-cts
+	@$(call stage,$(TOP),grt,cts,$(TOP_CONFIG),\
+	  do-5_1_grt,$(TOP_OUT)/5_1_grt.odb)
+
+top-route: top-grt
+	@$(call stage,$(TOP),route,grt,$(TOP_CONFIG),\
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_OUT)/5_route.odb)
+
+top-final: top-route
+	@$(call stage,$(TOP),final,route,$(TOP_CONFIG),\
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_OUT)/6_final.gds)
+
 clean-top:
 	rm -rf $(BUILD)/$(TOP)
 
@@ -125,7 +173,11 @@ include flow/$(TOP)/rules.mk
 # the partition from synthesis through global placement, held to its checks
 ci-flow: part-gpl part-check
 
-ci: ci-bench xcheck ci-flow check-floorplan-part ci-early
+# The top is synthesized on the views of the placed partition here.
+ci:
+	@$(MAKE) --no-print-directory ci-run PART_VIEW_STAGE=place
+
+ci-run: ci-bench xcheck ci-flow check-floorplan-part ci-early
 
 # sign-off checks that need only the sources, at both levels
 SIGNOFF_ONLY := lock,design,bench,mutants

@@ -27,6 +27,7 @@ orfs    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
           WORK_HOME=$(BUILD)/$(1) \
           NUM_CORES=$(NUM_CORES) \
           ESCH_MODE=$(FLOW_MODE) \
+          PART_VIEWS=$(PART_ABSTRACT) \
           'DONT_USE_CELLS=$(DONT_USE)'
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base

@@ -54,3 +54,29 @@ export POST_DETAIL_PLACE_TCL = $(ESCH_SCRIPTS)/global_connect.tcl
 
 # setup repair once the design is buffered, ahead of legalization
 export POST_RESIZE_TCL       = $(PART_DIR)/repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Memory clock pins come off the clock net before the tree and go onto its
+# register leaves after it. Port budgets count from the built tree, so the
+# SDC is read again after it and timing is repaired only then.
+export PRE_CTS_TCL            = $(ESCH_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(ESCH_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ESCH_SDC               = $(SDC_FILE)
+
+# flat timing reads hold inside a block 4 to 6 ps worse than alone
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 5
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# Drop is analysed by sign-off from the block pins at virus power, not by the
+# flow's final report.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -113,7 +113,8 @@ export POST_GLOBAL_PLACE_TCL = $(ESCH_SCRIPTS)/scan_stitch.tcl
 
 # port budgets count from the built tree, so the SDC is read again after it
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(ESCH_TOP_DIR)/post_cts.tcl
+export PRE_CTS_TCL            = $(ESCH_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(ESCH_SCRIPTS)/cts_post.tcl
 export ESCH_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# write_abstract.tcl : LEF and Liberty view of a placed block
+# write_abstract.tcl : LEF and Liberty view of a block
 # ============================================================================
 
 # Run through the flow's make target 'run' with CORNERS set to the one corner
@@ -9,14 +9,26 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ABSTRACT_DATABASE)
-set ::env(ESCH_VIEW) 1
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# With ESCH_VIEW set the SDC sets no driving cell, whose delay would
+# otherwise enter every arc. Once the tree is built, its insertion delay
+# enters the arcs through propagated clocks.
+set ::env(ESCH_VIEW) 1
+set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The top derates the block's arcs as it derates any cell, so the view is
-# written without the block's own derates. With ESCH_VIEW set the SDC sets
-# no driving cell, whose delay would otherwise enter every arc.
+# written without the block's own derates.
 unset_timing_derate
 set_clock_latency -source 0 [all_clocks]
 

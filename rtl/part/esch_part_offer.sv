@@ -114,56 +114,65 @@ module esch_part_offer
 
   logic held_valid;
   logic held_wins;
-  logic next_valid;
 
   assign held_valid = offer_valid & offer_alive;
   assign held_wins  = held_valid & (&(held_beats | ~valid));
 
-  // take_valid arrives late, so it only selects between the two finished offers
-  assign next_valid = take_valid ? tree_valid : (tree_valid | held_valid);
+  // take_valid arrives late in the cycle (the top's four-way pick lies
+  // between offer and take), so every register that it steers gets two
+  // finished next states, the reset already applied to both, and take_valid
+  // drives only the final two-way select.
+  localparam int OFFER_W = 1 + INDEX_W + CLASS_W + SUBTREES + LEAVES;
+
+  logic [OFFER_W-1:0] offer_state;
+  logic [OFFER_W-1:0] offer_tree;
+  logic [OFFER_W-1:0] offer_if_take;
+  logic [OFFER_W-1:0] offer_if_keep;
 
   // The offer index is also kept decoded, so that the leaf masks of the next
   // cycle start from flops.
-  always_ff @(posedge clk) begin
+  assign offer_state = {offer_valid, offer_index, offer_class, offer_sub_hot, offer_upper_hot};
+  assign offer_tree  = {tree_valid, tree_index, tree_class, best, tree_upper_hot};
+
+  // taken: the tree's choice, which masks the taken offer
+  assign offer_if_take = rst_n ? offer_tree : '0;
+
+  // not taken: the held offer stays while it beats every subtree winner
+  always_comb begin
     if (!rst_n) begin
-      offer_valid     <= 1'b0;
-      offer_index     <= '0;
-      offer_class     <= '0;
-      offer_sub_hot   <= '0;
-      offer_upper_hot <= '0;
+      offer_if_keep = '0;
+    end else if (held_wins) begin
+      offer_if_keep = offer_state;
     end else begin
-      offer_valid <= next_valid;
-      if (take_valid || !held_wins) begin
-        offer_index     <= tree_index;
-        offer_class     <= tree_class;
-        offer_sub_hot   <= best;
-        offer_upper_hot <= tree_upper_hot;
-      end
+      offer_if_keep = offer_tree;
+      offer_if_keep[OFFER_W-1] = tree_valid | held_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    {offer_valid, offer_index, offer_class, offer_sub_hot, offer_upper_hot}
+      <= take_valid ? offer_if_take : offer_if_keep;
   end
 
   // ---------------------------------------------------------------------------
   // Take register and rotation
   // ---------------------------------------------------------------------------
 
+  localparam int TAKE_W = INDEX_W + COST_W + LEAVES + INDEX_W;
+
+  logic [TAKE_W-1:0] take_state;
+  logic [TAKE_W-1:0] take_if_take;
+  logic [TAKE_W-1:0] take_if_keep;
+
+  assign take_state   = {take_index_q, take_cost_q, take_upper_hot, rot};
+  assign take_if_take = rst_n ? {offer_index, take_cost, offer_upper_hot, rot + 1'b1} : '0;
+  assign take_if_keep = rst_n ? take_state : '0;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      take_valid_q   <= 1'b0;
-      take_index_q   <= '0;
-      take_cost_q    <= '0;
-      take_sub_hot   <= '0;
-      take_upper_hot <= '0;
-      rot            <= '0;
-    end else begin
-      take_valid_q <= take_valid;
-      take_sub_hot <= take_valid ? offer_sub_hot : '0;
-      if (take_valid) begin
-        take_index_q   <= offer_index;
-        take_cost_q    <= take_cost;
-        take_upper_hot <= offer_upper_hot;
-        rot            <= rot + 1'b1;
-      end
-    end
+    take_valid_q <= take_valid & rst_n;
+    take_sub_hot <= take_valid ? (rst_n ? offer_sub_hot : '0) : '0;
+    {take_index_q, take_cost_q, take_upper_hot, rot}
+      <= take_valid ? take_if_take : take_if_keep;
   end
 
   assign rot_upper = rot[INDEX_W-1:INDEX_W-UPPER_W];
