@@ -8,7 +8,8 @@ include flow/common.mk
 .PHONY: part-size-check pictures all place ci ci-run ci-bench ci-early xcheck ci-flow clean-part clean-top \
         part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final \
         part-abstract part-check \
-        top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final
+        top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final \
+        top-abstract handoff
 
 all: place
 
@@ -71,29 +72,35 @@ ifeq ($(PART_VIEW_STAGE),place)
 PART_ABSTRACT := $(BUILD)/$(PART)/abstract_place
 PART_VIEW_ODB := $(PART_OUT)/3_place.odb
 PART_VIEW_SPEF :=
+else ifeq ($(PART_VIEW_STAGE),cts)
+PART_ABSTRACT := $(BUILD)/$(PART)/abstract_cts
+PART_VIEW_ODB := $(PART_OUT)/4_cts.odb
+PART_VIEW_SPEF :=
 else
 PART_ABSTRACT := $(BUILD)/$(PART)/abstract
 PART_VIEW_ODB := $(PART_OUT)/6_final.odb
 PART_VIEW_SPEF := $(PART_OUT)/6_final.spef
 endif
 
-part-abstract: part-$(PART_VIEW_STAGE)
-	@set -e; \
-	hash=$$(cat $(BUILD)/$(PART)/stamps/$(PART_VIEW_STAGE) constraints/$(PART).sdc \
+# $(call views,LEVEL,STAGE,ODB,SPEF,DIR)
+views = set -e; \
+	hash=$$(cat $(BUILD)/$(1)/stamps/$(2) constraints/$(1).sdc \
 	  flow/scripts/write_abstract.tcl | sha256sum | cut -c1-32); \
-	if [ -f $(PART_ABSTRACT)/$(PART).lef ] && [ "$$hash" = "$$(cat $(PART_ABSTRACT)/stamp 2>/dev/null)" ]; then \
-	  echo "$(PART) abstract: up to date"; \
+	if [ -f $(5)/$(1).lef ] && [ "$$hash" = "$$(cat $(5)/stamp 2>/dev/null)" ]; then \
+	  echo "$(1) views: up to date"; \
 	else \
-	  rm -f $(PART_ABSTRACT)/stamp; \
+	  rm -f $(5)/stamp; \
 	  for corner in slow fast typical; do \
-	    $(call orfs,$(PART)) run RUN_SCRIPT=$(REPO)/flow/scripts/write_abstract.tcl \
-	      RUN_LOG_NAME_STEM=abstract_$(PART_VIEW_STAGE)_$$corner CORNERS=$$corner \
-	      ABSTRACT_DATABASE=$(PART_VIEW_ODB) ABSTRACT_SPEF=$(PART_VIEW_SPEF) \
-	      ABSTRACT_DIR=$(PART_ABSTRACT) > /dev/null; \
+	    $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/write_abstract.tcl \
+	      RUN_LOG_NAME_STEM=abstract_$(2)_$$corner CORNERS=$$corner \
+	      ABSTRACT_DATABASE=$(3) ABSTRACT_SPEF=$(4) ABSTRACT_DIR=$(5) > /dev/null; \
 	  done; \
-	  echo $$hash > $(PART_ABSTRACT)/stamp; \
+	  echo $$hash > $(5)/stamp; \
 	fi; \
-	ls $(PART_ABSTRACT)
+	ls $(5)
+
+part-abstract: part-$(PART_VIEW_STAGE)
+	@$(call views,$(PART),$(PART_VIEW_STAGE),$(PART_VIEW_ODB),$(PART_VIEW_SPEF),$(PART_ABSTRACT))
 
 # flow checks held at global placement: OpenSTA only warns of a name that
 # matches nothing, so its log is searched for such warnings as well
@@ -159,12 +166,42 @@ top-final: top-route
 	@$(call stage,$(TOP),final,route,$(TOP_CONFIG),\
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_OUT)/6_final.gds)
 
+# LEF and timing views of the routed top, for the chip above it
+TOP_ABSTRACT := $(BUILD)/$(TOP)/abstract
+top-abstract: top-final
+	@$(call views,$(TOP),final,$(TOP_OUT)/6_final.odb,$(TOP_OUT)/6_final.spef,$(TOP_ABSTRACT))
+
 clean-top:
 	rm -rf $(BUILD)/$(TOP)
 
 # grid, timing and floorplan checks of the top, and the floorplan check of
 # the partition
 include flow/$(TOP)/rules.mk
+
+# scan shift simulation, own measurements of both levels
+include flow/scan_shift.mk
+include flow/measure.mk
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both levels
+HANDOFF := $(BUILD)/handoff
+handoff: part-abstract top-abstract
+	@set -e; rm -rf $(HANDOFF); \
+	for level in $(PART) $(TOP); do \
+	  out=$(BUILD)/$$level/results/asap7/$$level/base; \
+	  views=$(BUILD)/$$level/abstract; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $$out/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$out/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$out/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $$views/$$level.lef $(HANDOFF)/$$level/; \
+	  for corner in slow fast typical; do cp $$views/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	done; \
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS && ls -R
 
 # ============================================================================
 # Continuous integration
@@ -179,8 +216,9 @@ ci:
 
 ci-run: ci-bench xcheck ci-flow check-floorplan-part ci-early
 
-# sign-off checks that need only the sources, at both levels
-SIGNOFF_ONLY := lock,design,bench,mutants
+# sign-off checks that need only the sources, at both levels (coverage
+# from RTL freeze on)
+SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 ci-bench:
 	signoff run signoff/$(PART).toml --only $(SIGNOFF_ONLY) -j $(NUM_CORES) --out $(BUILD)/signoff/ci_$(PART)
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_ONLY) -j $(NUM_CORES) --out $(BUILD)/signoff/ci_$(TOP)

@@ -774,7 +774,7 @@ table below.
      - 2 x 79.434 um
      - 2 x 119.070 um
    * - spine
-     - 60.16 um
+     - 60.37 um
      -
    * - channel
      -

@@ -238,6 +238,7 @@ module esch_tb;
   logic [15:0]  core_rst_hist   = '1;
   bit           ev_fire         = 0;
   bit           cpl_fire        = 0;
+  longint       last_cpl_edge   = -1;
   bit           grant_delayed   = 0;
 
   bit           window_open     = 0;
@@ -487,6 +488,7 @@ module esch_tb;
 
       if (cpl_fire) begin
         model.complete(int'(cpl_consumer), int'(cpl_credits), edge_index);
+        last_cpl_edge = edge_index;
       end
 
       if (cpl_valid && !cpl_ready && rst_core_n) begin
@@ -1214,6 +1216,8 @@ module esch_tb;
 
     task automatic check_register_map();
       logic [31:0] value;
+      logic [63:0] earlier;
+      logic [63:0] later;
 
       reg_read(REG_ID, value);
       if (value !== ID_VALUE) begin
@@ -1255,6 +1259,34 @@ module esch_tb;
 
       expect_error(1, REG_IND_CTRL, 32'h0000_0013, IND_BOUND_APB);
       check_counters();
+
+      // writes to read-only registers are ignored without error
+      ind_result(earlier);
+      reg_write(REG_ID, 32'h0000_0000);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_write(REG_IND_RDATA_LO, ~earlier[31:0]);
+      reg_write(REG_IND_RDATA_HI, ~earlier[63:32]);
+      reg_write(REG_GRANT_COUNT, 32'hFFFF_FFFF);
+      reg_write(REG_SWEEP_COUNT, 32'hFFFF_FFFF);
+      reg_read(REG_ID, value);
+      if (value !== ID_VALUE) begin
+        fail($sformatf("ID reads %h after a write", value));
+      end
+      reg_read(REG_STATUS, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("STATUS reads %h after a write", value));
+      end
+      ind_result(later);
+      if (later !== earlier) begin
+        fail($sformatf("IND_RDATA changes from %h to %h on writes", earlier, later));
+      end
+      check_counters();
+
+      // IND_CTRL is write-only and reads 0
+      reg_read(REG_IND_CTRL, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("IND_CTRL reads %h", value));
+      end
     endtask
 
     // PSLVERR, IND_RDATA unchanged and no core access
@@ -1535,6 +1567,9 @@ module esch_tb;
       quiesce(1000);
       check_sample(8);
       check_every_consumer(list);
+      clear_one_per_bank();
+      check_bank_neighbours();
+      check_return_wait();
     endtask
 
     task automatic wait_completions(input longint limit);
@@ -1640,6 +1675,157 @@ module esch_tb;
                      list.size(), PARTS * CONSUMERS / SUBTREES));
     endtask
 
+    // A flags write to one consumer of every bank, which no other consumer of
+    // that bank may take up
+    task automatic clear_one_per_bank();
+      for (int p = 0; p < PARTS; p++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          write_flags(p * INDEX_SPAN + b + (20 + 7 * p + 5 * b) * BANKS, 0);
+        end
+      end
+    endtask
+
+    // Four consumers of one bank at a time, each with credits for four grants
+    // of 1,000. Their debits land back to back on the bank, so a pending bit
+    // cleared by a neighbour's debit shows as a grant before the re-offer time.
+    task automatic check_bank_neighbours();
+      int     members [$];
+      int     consumer;
+      int     expected;
+      longint target;
+
+      cost_mode  = COST_FIXED;
+      cost_fixed = 1000;
+      for (int p = 0; p < PARTS; p++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          for (int first = 0; first < BANK_DEPTH; first += 4) begin
+            members.delete();
+            expected = 0;
+            for (int k = 0; k < 4; k++) begin
+              consumer = p * INDEX_SPAN + b + (first + k) * BANKS;
+              members.push_back(consumer);
+              push_completion(consumer, 4000 - int'(model.credits[consumer]));
+              expected += model.eligible[consumer] ? 4 : 0;
+            end
+            cpl_enable    = 1;
+            cpl_valid_pct = 100;
+            wait_completions(100);
+            core_wait(12);
+            clear_phase();
+            target    = events.granted_total + expected;
+            ev_budget = expected;
+            ev_enable = 1;
+            wait_grants(target, 300);
+            ev_enable = 0;
+            foreach (members[k]) begin
+              if (phase_grants[members[k]] != (model.eligible[members[k]] ? 4 : 0)) begin
+                fail($sformatf("consumer %0d (eligible %0b) with credits for four grants granted %0d times beside three of its bank",
+                               members[k], model.eligible[members[k]], phase_grants[members[k]]));
+              end
+            end
+          end
+        end
+      end
+      core_wait(10);
+      note($sformatf("%0d sets of four consumers of one bank granted back to back", PARTS * CONSUMERS / 4));
+    endtask
+
+    // Eight consumers of one bank take zero-cost grants at the full rate, so
+    // the bank has a debit in every cycle. Single completions then go to six
+    // more consumers of that bank, each to a higher class than all before, so
+    // each is granted as soon as its return lands. Six returns in turn use
+    // every slot of the bank's return queue.
+    task automatic check_return_wait();
+      int     traffic [$];
+      int     late [$];
+      int     consumer;
+      int     amount;
+      longint start;
+      longint wait_min;
+      longint wait_max;
+      longint target;
+      logic [63:0] word;
+
+      wait_min = 1000;
+      wait_max = 0;
+      for (int p = 0; p < PARTS; p++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          traffic.delete();
+          late.delete();
+          for (int m = 0; m < 14; m++) begin
+            consumer = p * INDEX_SPAN + b + m * BANKS;
+            if (m < 8) begin
+              traffic.push_back(consumer);
+              push_completion(consumer, 16 - int'(model.credits[consumer]));
+            end else begin
+              late.push_back(consumer);
+            end
+          end
+          cpl_enable    = 1;
+          cpl_valid_pct = 100;
+          wait_completions(100);
+          cost_mode    = COST_ZERO;
+          ev_valid_pct = 100;
+          ev_budget    = -1;
+          ev_enable    = 1;
+          core_wait(40);
+
+          // a word read waits for its slot on the busy bank
+          read_word(traffic[0], word);
+          if (word !== model.word(traffic[0])) begin
+            fail($sformatf("consumer %0d reads %h, expected %h", traffic[0], word, model.word(traffic[0])));
+          end
+
+          foreach (late[k]) begin
+            consumer = late[k];
+            amount   = (32 << k) - int'(model.credits[consumer]);
+            clear_phase();
+            push_completion(consumer, amount);
+            wait_completions(50);
+            start = last_cpl_edge;
+            while (phase_grants[consumer] == 0 && core_cycle - start < 60) begin
+              core_wait(1);
+            end
+            if (phase_grants[consumer] == 0) begin
+              fail($sformatf("consumer %0d of class %0d not granted within 60 cycles of its completion, with a debit on its bank in every cycle",
+                             consumer, model.consumer_class(consumer)));
+            end else begin
+              wait_min = (last_grant[consumer] - start < wait_min) ? last_grant[consumer] - start : wait_min;
+              wait_max = (last_grant[consumer] - start > wait_max) ? last_grant[consumer] - start : wait_max;
+            end
+          end
+
+          // one grant of 4,095 each takes every credit back
+          ev_enable = 0;
+          quiesce(200);
+          clear_phase();
+          cost_mode  = COST_FIXED;
+          cost_fixed = COST_MAX;
+          target     = events.granted_total + traffic.size() + late.size();
+          ev_budget  = traffic.size() + late.size();
+          ev_enable  = 1;
+          wait_grants(target, 300);
+          ev_enable = 0;
+          foreach (traffic[k]) begin
+            late.push_back(traffic[k]);
+          end
+          foreach (late[k]) begin
+            if (phase_grants[late[k]] != 1) begin
+              fail($sformatf("consumer %0d granted %0d times by events of 4095 with credits for one",
+                             late[k], phase_grants[late[k]]));
+            end
+          end
+        end
+      end
+      core_wait(10);
+      note($sformatf("returns on banks with a debit in every cycle: completion to grant in %0d to %0d cycles", wait_min, wait_max));
+      // every bank and queue slot blocks after the same wait
+      if (wait_min != wait_max) begin
+        fail($sformatf("returns in the same traffic land between %0d and %0d cycles after their completions",
+                       wait_min, wait_max));
+      end
+    endtask
+
     // ==========================================================================
     // Runs: resets of one domain
     // ==========================================================================
@@ -1661,6 +1847,8 @@ module esch_tb;
       longint      fall;
       int          quiet_consumer;
       logic [127:0] first_event;
+      logic [63:0] word;
+      logic [63:0] flags;
       longint      base;
       longint      start;
 
@@ -1751,6 +1939,16 @@ module esch_tb;
         fail($sformatf("CPL_COUNT reads %0d after one completion since the core reset", value));
       end
 
+      // a word read writes nothing, so the flags stay as the reset left them
+      foreach (list[k]) begin
+        read_word(list[k].consumer, word);
+        read_flags(list[k].consumer, flags);
+        if (flags[8:0] !== 9'h000) begin
+          fail($sformatf("consumer %0d shows flags %h after the core reset and a word read (word %h)",
+                         list[k].consumer, flags[9:0], word));
+        end
+      end
+
       // credits on every consumer with no eligible bit set start no sweep
       for (int n = 0; n < GROUP_TOTAL; n++) begin
         write_pool(group_number(n), 0, 1000000);
@@ -1779,6 +1977,38 @@ module esch_tb;
       check_all(list);
       check_consumer(quiet_consumer);
       check_pool(group_of(quiet_consumer));
+
+      // A core reset of two cycles while an indirect read waits behind
+      // returns at its bank. Whether or not the APB side sees the reset, the
+      // read ends with PSLVERR, and the next access is served normally.
+      filler.push_back(quiet_consumer);
+      filler_amount = 1;
+      cpl_valid_pct = 100;
+      cpl_enable    = 1;
+      ind_prepare(quiet_consumer, '0, 0, 0);
+      fork
+        begin
+          apb_transfer(1, REG_IND_CTRL, 32'h0000_0000, IND_BOUND_APB + RESET_BOUND_APB, value, slverr,
+                       cycles, aborted);
+          if (!slverr) begin
+            fail("indirect read cut by a short core reset completes without PSLVERR");
+          end
+        end
+        begin
+          wait (apb_in_access);
+          core_wait(18);
+          filler.delete();
+          filler_amount   = 0;
+          cpl_enable      = 0;
+          cpl_drop        = 1;
+          core_reset_from = core_cycle + 1;
+          core_reset_to   = core_cycle + 3;
+        end
+      join
+      core_wait(20);
+      model.core_reset();
+      core_wait(40);
+      check_counters();
     endtask
 
     task automatic run_reset_fabric();
@@ -1861,6 +2091,16 @@ module esch_tb;
       start_traffic(90, 80, 90, 0, 30);
       core_wait(200);
 
+      // Completions of one credit to the consumer read, in every cycle, keep
+      // its bank busy, so that the read still waits there when the reset
+      // clears the APB registers. Returns of grants are held back meanwhile.
+      cpl_delay_min = 300;
+      cpl_delay_max = 300;
+      cpl_valid_pct = 100;
+      core_wait(40);
+      filler.push_back(list[5].consumer);
+      filler_amount = 1;
+
       // reset during an indirect read that waits on the core domain
       ind_prepare(list[5].consumer, '0, 0, 0);
       fork
@@ -1896,6 +2136,11 @@ module esch_tb;
       apb_penable = 1'b0;
       repeat (8) @(posedge clk_apb);
       #(APB_DRIVE_NS);
+      filler.delete();
+      filler_amount = 0;
+      cpl_delay_min = 0;
+      cpl_delay_max = 30;
+      cpl_valid_pct = 80;
 
       // the first access starts in the cycle in which the reset ends
       rst_apb_n   = 1'b1;
@@ -2084,6 +2329,8 @@ module esch_tb;
       setup_t bank_list [$];
       setup_t other_list [$];
       int     filler_credit [$];
+      int     part;
+      int     bank;
       real    grant_pct;
       real    cpl_pct;
 
@@ -2149,38 +2396,50 @@ module esch_tb;
       check_all(core_list);
       check_all(bank_list);
 
-      // bank 0 of u_part3, with completions of one credit offered in every
-      // cycle, so that a return lost from a full queue shows in the words
+      // Bank 0 of u_part3, then the last bank of u_part0, with completions of
+      // one credit offered in every cycle, so that a return lost from a full
+      // queue shows in the words
       foreach (bank_list[k]) begin
         write_flags(bank_list[k].consumer, 0);
         bank_list[k].eligible = 0;
       end
-      for (int k = 0; k < 16; k++) begin
-        other_list.push_back(make_setup(consumer_at(3, 0, 0) + k * BANKS, 4000000 + urand(1000), 20000, 1, 1, 1));
-        filler_credit.push_back(other_list[k].consumer);
+      for (int round = 0; round < 2; round++) begin
+        part = (round == 0) ? PARTS - 1 : 0;
+        bank = (round == 0) ? 0 : BANKS - 1;
+        other_list.delete();
+        filler_credit.delete();
+        for (int k = 0; k < 16; k++) begin
+          other_list.push_back(make_setup(consumer_at(part, 0, bank) + k * BANKS, 4000000 + urand(1000), 20000, 1, 1, 1));
+          filler_credit.push_back(other_list[k].consumer);
+        end
+        apply_setups(other_list, 100000000);
+        start_traffic(100, 100, 100, 4, 4);
+        core_wait(100);
+        filler_amount = 1;
+        foreach (filler_credit[k]) begin
+          filler.push_back(filler_credit[k]);
+        end
+        cpl_stall_max = 0;
+        measure(600, grant_pct, cpl_pct);
+        note($sformatf("bank %0d of u_part%0d, a completion offered every cycle: grant rate %0.2f%%, completion rate %0.2f%%, cpl_ready low for at most %0d cycles",
+                       bank, part, grant_pct, cpl_pct, cpl_stall_max));
+        if (grant_pct < 34.0 || grant_pct > 38.0) begin
+          fail($sformatf("bank %0d of u_part%0d with a completion offered every cycle gives a grant rate of %0.2f%%, expected 36%%",
+                         bank, part, grant_pct));
+        end
+        if (cpl_stall_max > 16) begin
+          fail($sformatf("cpl_ready stays low for %0d cycles with traffic on one bank", cpl_stall_max));
+        end
+        filler.delete();
+        quiesce(2000);
+        filler_amount = 0;
+        check_all(other_list);
+        if (round == 0) begin
+          foreach (other_list[k]) begin
+            write_flags(other_list[k].consumer, 0);
+          end
+        end
       end
-      apply_setups(other_list, 100000000);
-      start_traffic(100, 100, 100, 4, 4);
-      core_wait(100);
-      filler_amount = 1;
-      foreach (filler_credit[k]) begin
-        filler.push_back(filler_credit[k]);
-      end
-      cpl_stall_max = 0;
-      measure(600, grant_pct, cpl_pct);
-      note($sformatf("bank 0 of u_part3, a completion offered every cycle: grant rate %0.2f%%, completion rate %0.2f%%, cpl_ready low for at most %0d cycles",
-                     grant_pct, cpl_pct, cpl_stall_max));
-      if (grant_pct < 34.0 || grant_pct > 38.0) begin
-        fail($sformatf("bank 0 of u_part3 with a completion offered every cycle gives a grant rate of %0.2f%%, expected 36%%",
-                       grant_pct));
-      end
-      if (cpl_stall_max > 16) begin
-        fail($sformatf("cpl_ready stays low for %0d cycles with traffic on one bank", cpl_stall_max));
-      end
-      filler.delete();
-      quiesce(2000);
-      filler_amount = 0;
-      check_all(other_list);
     endtask
 
     // ==========================================================================
@@ -2292,6 +2551,40 @@ module esch_tb;
       for (int k = 0; k < 4; k++) begin
         check_pool(idle_group(k));
       end
+      check_access_priority(idle);
+    endtask
+
+    // A word read whose bank takes a return in every cycle has the lowest
+    // priority there until it has waited 16 core cycles, so it takes at
+    // least three clk_apb cycles longer than the same read on an idle bank.
+    task automatic check_access_priority(input setup_t list [$]);
+      bit slverr;
+      int consumer;
+      int idle_cycles;
+      int busy_cycles;
+
+      foreach (list[k]) begin
+        consumer = list[k].consumer;
+        ind_prepare(consumer, '0, 0, 0);
+        ind_start(TARGET_WORD, 0, 4'b0000, slverr, idle_cycles);
+        filler.push_back(consumer);
+        filler_amount = 1;
+        cpl_valid_pct = 100;
+        cpl_enable    = 1;
+        core_wait(20);
+        ind_start(TARGET_WORD, 0, 4'b0000, slverr, busy_cycles);
+        filler.delete();
+        filler_amount = 0;
+        wait_completions(50);
+        note($sformatf("word read of consumer %0d: %0d clk_apb cycles idle, %0d with a return in every cycle",
+                       consumer, idle_cycles, busy_cycles));
+        if (busy_cycles < idle_cycles + 3) begin
+          fail($sformatf("word read of consumer %0d takes %0d clk_apb cycles with a return to its bank in every cycle and %0d without",
+                         consumer, busy_cycles, idle_cycles));
+        end
+      end
+      core_wait(20);
+      check_all(list);
     endtask
 
     // ==========================================================================
@@ -2317,6 +2610,7 @@ module esch_tb;
       setup_t       open [$];
       setup_t       wide [$];
       setup_t       returned [$];
+      bit           starter [$];
       logic [63:0]  word;
       logic [63:0]  flags;
       logic [31:0]  value;
@@ -2349,18 +2643,30 @@ module esch_tb;
           write_word(returned[$].consumer, pack_word(100, 0, 1, 1), FIELD_ALL);
         end
       end
+      foreach (arith[k]) begin
+        starter.push_back(arith[k].eligible && arith[k].credits > 0);
+        arith[k].eligible = arith[k].eligible && !starter[k];
+      end
       apply_setups(arith, 1000000);
 
-      // returns to every bank while the sweep runs, to consumers that are not eligible
-      for (int round = 0; round < 16; round++) begin
+      // Returns to every bank, to consumers that are not eligible, flow
+      // before the sweep starts and until after it ends, so that returns meet
+      // every pass of the sweep.
+      for (int round = 0; round < 40; round++) begin
         foreach (returned[k]) begin
           push_completion(returned[k].consumer, 7);
         end
       end
       cpl_valid_pct = 100;
       cpl_enable    = 1;
+      foreach (arith[k]) begin
+        if (starter[k]) begin
+          write_flags(arith[k].consumer, 1);
+          arith[k].eligible = 1;
+        end
+      end
       wait_sweeps(1, 2000);
-      wait_completions(500);
+      wait_completions(1000);
       check_all(arith);
       check_all(returned);
 
@@ -2661,6 +2967,20 @@ module esch_tb;
       check_all(list);
       check_all(second);
       check_all(spare);
+
+      // a completion saturates half 0 at the top of its range
+      group = group_of(spare[0].consumer);
+      write_pool(group, 0, POOL_MAX - 1000);
+      push_completion(spare[0].consumer, 65535);
+      cpl_enable = 1;
+      wait_completions(50);
+      core_wait(20);
+      read_pool(group, 0, low);
+      if (low != POOL_MAX) begin
+        fail($sformatf("half 0 of group %0d at %0d takes a completion of 65535 to %0d", group, POOL_MAX - 1000, low));
+      end
+      check_pool(group);
+      check_consumer(spare[0].consumer);
     endtask
 
   endclass

@@ -1,0 +1,141 @@
+# ============================================================================
+# measure.mk : clock tree, level summary and drop of both levels
+# ============================================================================
+
+MEASURE_DIR      ?= $(BUILD)/measure
+MEASURE_CASES    := $(MEASURE_DIR)/cases
+MEASURE_PART_OUT := $(call results,esch_part)
+MEASURE_TOP_OUT  := $(call results,esch_top)
+
+# The top reads the partition views that it was built on.
+MEASURE_VIEWS     = $(if $(PART_ABSTRACT),$(PART_ABSTRACT),$(BUILD)/esch_part/abstract)
+
+# The clock tree is measured on placement wires unless parasitics are given
+# (6_final.odb with 6_final.spef, for example).
+CLOCK_PART_ODB   ?= $(MEASURE_PART_OUT)/4_cts.odb
+CLOCK_TOP_ODB    ?= $(MEASURE_TOP_OUT)/4_cts.odb
+CLOCK_PART_SPEF  ?=
+CLOCK_TOP_SPEF   ?=
+SUMMARY_PART_ODB ?= $(MEASURE_PART_OUT)/6_final.odb
+SUMMARY_TOP_ODB  ?= $(MEASURE_TOP_OUT)/6_final.odb
+IR_PART_REPORT   ?= $(BUILD)/signoff/esch_part/report.json
+IR_TOP_REPORT    ?= $(BUILD)/signoff/esch_top/report.json
+
+.PHONY: measure measure-clock measure-clock-part measure-clock-top measure-summary \
+        measure-summary-part measure-summary-top measure-ir measure-cases
+
+measure: measure-clock measure-summary measure-ir
+
+# ----------------------------------------------------------------------------
+# Liberty by corner
+# ----------------------------------------------------------------------------
+
+MEASURE_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MEASURE_SRAMS    := $(MEASURE_LIB_DIR)/fakeregfile_64x64.lib $(MEASURE_LIB_DIR)/fakeram_256x128.lib
+measure_corner    = $(if $(filter slow,$(1)),SS,FF)
+measure_libs      = $(filter-out %FAKE.lib %_250407.lib.gz,$(sort $(foreach vt,R L SL,\
+                      $(wildcard $(MEASURE_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_$(call measure_corner,$(1))_nldm_*)))) \
+                    $(MEASURE_SRAMS)
+
+# ----------------------------------------------------------------------------
+# Clock arrival and skew after the tree, each corner in its own session
+# ----------------------------------------------------------------------------
+
+# $(call measure_clock,LEVEL,ODB,CORNER,EXTRA_LIBS,PART_FIGURES,LOG,SPEF)
+measure_clock = MEASURE_LEVEL=$(1) MEASURE_ODB=$(strip $(2)) MEASURE_CORNER=$(3) MEASURE_SPEF=$(strip $(7)) \
+                MEASURE_SDC=$(REPO)/constraints/$(1).sdc MEASURE_LIBS='$(call measure_libs,$(3)) $(4)' \
+                MEASURE_FIGURES=$(basename $(6)).txt MEASURE_PART_FIGURES=$(strip $(5)) \
+                MEASURE_PART_LIB=$(strip $(4)) FLOW_HOME=$(FLOW_HOME) \
+                $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/measure_clock_tree.tcl > $(6) 2>&1; \
+                status=$$?; grep '^clock_tree:' $(6); exit $$status
+
+measure-clock-part:
+	@mkdir -p $(MEASURE_DIR)/esch_part; status=0; \
+	$(foreach corner,slow fast,( $(call measure_clock,esch_part,$(CLOCK_PART_ODB),$(corner),,,\
+	  $(MEASURE_DIR)/esch_part/clock_tree_$(corner).log,$(CLOCK_PART_SPEF)) ) || status=1;) \
+	exit $$status
+
+# The partition's own insertion delay comes from its measurement above.
+measure-clock-top: measure-clock-part
+	@mkdir -p $(MEASURE_DIR)/esch_top; status=0; \
+	$(foreach corner,slow fast,( $(call measure_clock,esch_top,$(CLOCK_TOP_ODB),$(corner),\
+	  $(MEASURE_VIEWS)/esch_part_$(corner).lib,$(MEASURE_DIR)/esch_part/clock_tree_$(corner).txt,\
+	  $(MEASURE_DIR)/esch_top/clock_tree_$(corner).log,$(CLOCK_TOP_SPEF)) ) || status=1;) \
+	exit $$status
+
+measure-clock: measure-clock-top
+
+# ----------------------------------------------------------------------------
+# Level summary on the final databases
+# ----------------------------------------------------------------------------
+
+# $(call measure_summary,LEVEL,ODB,PART_FIGURES,LOG)
+measure_summary = SUMMARY_LEVEL=$(1) SUMMARY_ODB=$(strip $(2)) SUMMARY_PART_FIGURES=$(strip $(3)) \
+                  SUMMARY_FIGURES=$(basename $(4)).txt \
+                  $(OPENROAD) -no_init -exit scripts/measure_summary.tcl > $(4) 2>&1; \
+                  status=$$?; grep '^summary:' $(4); exit $$status
+
+# Utilization, outline, pin sides and the channel come from the floorplan
+# check, run here on the same database.
+measure-summary-part:
+	@mkdir -p $(MEASURE_DIR)/esch_part; status=0; \
+	( $(call floorplan_check,esch_part,$(SUMMARY_PART_ODB),flow/esch_part/config.mk,placed,\
+	  $(MEASURE_DIR)/esch_part/check_floorplan.log) ) || status=1; \
+	( $(call measure_summary,esch_part,$(SUMMARY_PART_ODB),,$(MEASURE_DIR)/esch_part/summary.log) ) || status=1; \
+	exit $$status
+
+measure-summary-top: measure-summary-part
+	@mkdir -p $(MEASURE_DIR)/esch_top; status=0; \
+	( $(call floorplan_check,esch_top,$(SUMMARY_TOP_ODB),flow/esch_top/config.mk,placed,\
+	  $(MEASURE_DIR)/esch_top/check_floorplan.log) ) || status=1; \
+	( $(call measure_summary,esch_top,$(SUMMARY_TOP_ODB),$(MEASURE_DIR)/esch_part/summary.txt,\
+	  $(MEASURE_DIR)/esch_top/summary.log) ) || status=1; \
+	exit $$status
+
+measure-summary: measure-summary-top
+
+# ----------------------------------------------------------------------------
+# Static drop of both levels against the whole limit
+# ----------------------------------------------------------------------------
+
+measure-ir:
+	@$(PYTHON_EXE) scripts/measure_ir.py $(IR_PART_REPORT) $(IR_TOP_REPORT)
+
+# ----------------------------------------------------------------------------
+# Bad inputs: each measurement must fail on them
+# ----------------------------------------------------------------------------
+
+# $(call measure_case,SCRIPT,INPUT,OUTPUT)
+measure_case = mkdir -p $(MEASURE_CASES); \
+               CASE_INPUT=$(2) CASE_OUTPUT=$(3) $(OPENROAD) -no_init -exit tests/cases/$(1) \
+                 > $(3:.odb=_make.log) 2>&1 || { echo "$(1): the bad input was not written"; exit 1; }
+
+measure-cases:
+	@$(call measure_case,clock_tree_flat.tcl,$(CLOCK_PART_ODB),$(MEASURE_CASES)/clock_tree_flat.odb)
+	@$(call must_fail,clock_tree_flat,\
+	  $(call measure_clock,esch_part,$(MEASURE_CASES)/clock_tree_flat.odb,slow,,,$(MEASURE_CASES)/clock_tree_flat.log),\
+	  $(MEASURE_CASES)/clock_tree_flat.log,FAIL .no clock tree:)
+	@$(call must_fail,clock_tree_no_partition,\
+	  $(call measure_clock,esch_top,$(CLOCK_TOP_ODB),slow,$(MEASURE_VIEWS)/esch_part_slow.lib,\
+	    $(MEASURE_CASES)/no_partition_figures.txt,$(MEASURE_CASES)/clock_tree_no_partition.log),\
+	  $(MEASURE_CASES)/clock_tree_no_partition.log,FAIL .no partition figures for)
+	@$(call measure_case,summary_slvt.tcl,$(SUMMARY_PART_ODB),$(MEASURE_CASES)/summary_slvt.odb)
+	@$(call must_fail,summary_slvt,\
+	  $(call measure_summary,esch_part,$(MEASURE_CASES)/summary_slvt.odb,,$(MEASURE_CASES)/summary_slvt.log),\
+	  $(MEASURE_CASES)/summary_slvt.log,slvt_share: FAIL)
+	@$(call must_fail,summary_part_small,\
+	  $(call measure_summary,esch_top,$(SUMMARY_TOP_ODB),tests/cases/summary_part_small.txt,$(MEASURE_CASES)/summary_part_small.log),\
+	  $(MEASURE_CASES)/summary_part_small.log,all_levels_cells: FAIL)
+	@$(call measure_case,summary_spine_wide.tcl,$(SUMMARY_TOP_ODB),$(MEASURE_CASES)/summary_spine_wide.odb)
+	@$(call must_fail,summary_spine_wide,\
+	  $(call measure_summary,esch_top,$(MEASURE_CASES)/summary_spine_wide.odb,tests/cases/summary_part_small.txt,\
+	    $(MEASURE_CASES)/summary_spine_wide.log),\
+	  $(MEASURE_CASES)/summary_spine_wide.log,spine: FAIL)
+	@$(call must_fail,ir_levels_part_over,\
+	  $(PYTHON_EXE) scripts/measure_ir.py tests/cases/ir_levels_part_over.json tests/cases/ir_levels_top.json \
+	    > $(MEASURE_CASES)/ir_levels_part_over.log 2>&1,\
+	  $(MEASURE_CASES)/ir_levels_part_over.log,sum: FAIL)
+	@$(call must_fail,ir_levels_top_not_run,\
+	  $(PYTHON_EXE) scripts/measure_ir.py tests/cases/ir_levels_part_over.json tests/cases/ir_levels_top_not_run.json \
+	    > $(MEASURE_CASES)/ir_levels_top_not_run.log 2>&1,\
+	  $(MEASURE_CASES)/ir_levels_top_not_run.log,no figure ir_drop_pct)
