@@ -9,7 +9,7 @@ include flow/common.mk
         part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final \
         part-abstract part-check \
         top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final \
-        top-abstract handoff
+        top-abstract handoff signoff
 
 all: place
 
@@ -181,6 +181,7 @@ include flow/$(TOP)/rules.mk
 # scan shift simulation, own measurements of both levels
 include flow/scan_shift.mk
 include flow/measure.mk
+include flow/flat_timing.mk
 
 # ============================================================================
 # Hand-off views
@@ -202,6 +203,28 @@ handoff: part-abstract top-abstract
 	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
 	done; \
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS && ls -R
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels to GDS and their hand-off views, then the sign-off command on
+# each level and the project's own checks on the final databases. Every
+# step runs; the target fails if any of them failed.
+FINAL_CHECKS := scan-shift scan-shift-case measure measure-cases flat-timing \
+                check-flat-timing-cases check-floorplan
+signoff:
+	@$(MAKE) --no-print-directory handoff
+	@status=0; \
+	signoff run signoff/$(PART).toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) || status=1; \
+	for target in $(FINAL_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target SCAN_SHIFT_STAGE=6_final \
+	    CLOCK_PART_ODB=$(PART_OUT)/6_final.odb CLOCK_PART_SPEF=$(PART_OUT)/6_final.spef \
+	    CLOCK_TOP_ODB=$(TOP_OUT)/6_final.odb CLOCK_TOP_SPEF=$(TOP_OUT)/6_final.spef \
+	    || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

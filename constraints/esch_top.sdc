@@ -76,7 +76,11 @@ if {$esch_mode eq "shift"} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written with ESCH_VIEW set and no driving cell, whose
+# delay write_timing_model would otherwise add to every arc.
+if {![info exists ::env(ESCH_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -148,6 +152,10 @@ if {$esch_mode eq "flow"} {
   create_clock -name scan_shift -period 10000
   set_input_delay -clock scan_shift -max [expr {$fabric_period / 4}] [get_ports scan_en]
   set_input_delay -clock scan_shift -min 0 [get_ports scan_en]
+  # Both sign-off modes hold scan_en constant by case analysis, so its own
+  # hold against the built tree (up to 500 ps late) needs no repair. The
+  # shift paths between scan flops keep their hold checks.
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # esch_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/esch_top.limits.toml"
+include = ["signoff/esch_top.limits.toml", "signoff/esch_top.sources.toml"]
 design  = "design.json"
 
 [files]

@@ -67,9 +67,14 @@ export POST_CTS_TCL           = $(ESCH_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ESCH_SDC               = $(SDC_FILE)
 
-# flat timing reads hold inside a block 4 to 6 ps worse than alone
+# Flat timing reads hold inside a block 4 to 6 ps worse than alone. The
+# first routed partition lost 37 ps of setup from global to detailed routing
+# on the reset's fanout (runs/r09), so repair keeps 40 ps in hand, and slew
+# and capacitance 20% below their limits.
 export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 5
+export SETUP_SLACK_MARGIN     = 40
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------------

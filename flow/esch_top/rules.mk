@@ -24,8 +24,16 @@ top_ir = mkdir -p $(2); \
            > $(2)/top_ir_estimate.log 2>&1; \
          status=$$?; grep '^top_ir_estimate:' $(2)/top_ir_estimate.log; exit $$status
 
+# The feed points also stand in signoff/esch_top.sources.toml, which must
+# equal the ones written here.
 top-ir-estimate: top-floorplan
 	@$(call top_ir,$(TOP_OUT)/2_floorplan.odb,$(IR_DIR))
+	@grep -v '^#' $(IR_DIR)/sources.toml > $(IR_DIR)/sources.body
+	@if grep -v '^#' signoff/$(TOP).sources.toml | diff -q $(IR_DIR)/sources.body - > /dev/null; then \
+	  echo "top-ir-estimate: signoff/$(TOP).sources.toml is current"; \
+	else \
+	  echo "top-ir-estimate: signoff/$(TOP).sources.toml differs from $(IR_DIR)/sources.toml"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Slack of each clock on the placed top, slow and fast corners, func mode

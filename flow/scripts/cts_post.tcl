@@ -108,6 +108,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
-repair_timing_helper
+# Shift paths between scan flops on different branches need hold buffers
+# beyond the resizer's default share of the design.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -66,10 +66,9 @@ proc is_first_stage {inst} {
 # Order
 # ----------------------------------------------------------------------------
 
-# Flops are cut into horizontal bands of equal count, one per chain. Each
-# band is walked in a U: west along its upper half and back east along its
-# lower half, in 2 um columns, so both ends of a chain lie at the east edge,
-# where the scan pins are.
+# Flops are cut into horizontal bands of equal count, one per chain, and
+# each group of a band is walked in 2 um columns, alternately from east and
+# from west.
 proc column_walk {flops step east_first} {
   set keyed {}
   foreach inst $flops {
@@ -82,6 +81,34 @@ proc column_walk {flops step east_first} {
     lappend keyed [list $column $row $inst]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Within a band, flops are taken in groups by the net on their clock pin, so
+# that a chain crosses from one clock branch to another (an ungated branch
+# to a clock gate's, say) once per group. Each crossing is a shift path
+# between branches that the tree builder balances only coarsely, and needs
+# hold buffers.
+proc branch_walk {flops step} {
+  set groups {}
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $inst
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend keyed [list [expr {-$sum / [llength $members]}] $net]
+  }
+  set order {}
+  set east_first 1
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend order {*}[column_walk [dict get $groups [lindex $entry 1]] $step $east_first]
+    set east_first [expr {!$east_first}]
+  }
+  return $order
 }
 
 set chains {}
@@ -106,10 +133,7 @@ dict for {clock members} $domains {
     set band [lrange $by_height $start [expr {$start + $length - 1}]]
     incr start $length
 
-    set half  [expr {$length / 2}]
-    set lower [lrange $band 0 [expr {$half - 1}]]
-    set upper [lrange $band $half end]
-    set order [concat [column_walk $upper $column_step 1] [column_walk $lower $column_step 0]]
+    set order [branch_walk $band $column_step]
 
     set last [expr {[llength $order] - 1}]
     while {$last >= 0 && [is_first_stage [lindex $order $last]]} {

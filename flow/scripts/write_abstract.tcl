@@ -16,14 +16,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # enters the arcs through propagated clocks.
 set ::env(ESCH_VIEW) 1
 set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
-if {$routed} {
+set tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+if {$tree} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
-if {$routed} {
+if {$tree} {
   set_propagated_clock [all_clocks]
+}
+if {$routed} {
   read_spef $::env(ABSTRACT_SPEF)
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
