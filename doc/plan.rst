@@ -711,8 +711,9 @@ consumers (27,517 cells, 3,191 flops, 4,066 um2 of cells). The scan swap and
 placement repair grow this to 4,335 um2 of cells, taps and banks, so the core
 is sized for that figure at 48%: 77.274 x 116.910 um inside a die of
 79.434 x 119.070 um (1,471 sites by 441 rows, height 1.499 times the width),
-with four rows of margin all round. At global placement the partition uses
-47.5% of its core. The figures at 256 and 320 consumers follow the same rule
+with four rows of margin all round. The partition's die area is therefore
+9,458.2 um2 (die_area_um2) and its core 9,034.1 um2. At global placement the
+partition uses 47.5% of its core. The figures at 256 and 320 consumers follow the same rule
 from their own synthesis.
 
 .. list-table:: Partition outline
@@ -785,6 +786,8 @@ table below.
    * - die
      - 220.32 um
      - 250.56 um
+
+The top's die area is 220.32 x 250.56 um = 55,203.4 um2 (die_area_um2).
 
 The spine holds the two FIFO macros along its sides with their pins inward,
 the two pool macros stacked at its centre across the channel row, the pick and
