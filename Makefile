@@ -6,7 +6,7 @@ include flow/common.mk
 
 .NOTPARALLEL:
 .PHONY: part-size-check pictures all place ci ci-run ci-bench ci-early xcheck ci-flow clean-part clean-top \
-        part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final \
+        part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final part-eco \
         part-abstract part-check \
         top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final \
         top-abstract handoff signoff
@@ -64,6 +64,37 @@ part-final: part-route
 	@$(call stage,$(PART),final,route,$(PART_CONFIG),\
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(PART_OUT)/6_final.gds)
 
+# Threshold swaps on the routed partition, judged on sign-off's own
+# parasitics of the routed layout (a swap moves no wire): the slow corner
+# for setup, then the fast one for slew. The final stage then runs again on
+# the swapped database, which replaces the routed one that it reads.
+ECO_OUT   := $(BUILD)/signoff/eco_$(PART)
+part-eco: part-final
+	@set -e; stamps=$(BUILD)/$(PART)/stamps; \
+	hash=$$(cat $$stamps/final flow/scripts/vt_eco.tcl constraints/$(PART).sdc | sha256sum | cut -c1-32); \
+	if [ "$$hash" = "$$(cat $$stamps/eco 2>/dev/null)" ]; then \
+	  echo "$(PART) eco: up to date"; \
+	else \
+	  rm -f $$stamps/eco; echo "$(PART) eco: running"; \
+	  signoff run signoff/$(PART).toml --only parasitics -j $(NUM_CORES) --out $(ECO_OUT) > /dev/null; \
+	  ls $(ECO_OUT)/parasitics/SS.spef $(ECO_OUT)/parasitics/FF.spef > /dev/null; \
+	  input=$(PART_OUT)/5_3_fillcell.odb; \
+	  for corner in slow fast; do \
+	    $(call orfs,$(PART)) run RUN_SCRIPT=$(REPO)/flow/scripts/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$corner \
+	      CORNERS=$$corner ECO_INPUT=$$input ECO_OUTPUT=$(PART_OUT)/5_4_eco_$$corner.odb \
+	      ECO_SDC=$(REPO)/constraints/$(PART).sdc ECO_MODES="func shift" ECO_SETUP_MARGIN=10 \
+	      ECO_SPEF_DIR=$(ECO_OUT)/parasitics > $(BUILD)/$(PART)/eco_$$corner.log 2>&1 \
+	      || { tail -20 $(BUILD)/$(PART)/eco_$$corner.log; exit 1; }; \
+	    grep '^vt_eco:' $(BUILD)/$(PART)/eco_$$corner.log | grep -v swapped; \
+	    input=$(PART_OUT)/5_4_eco_$$corner.odb; \
+	  done; \
+	  cp $$input $(PART_OUT)/5_route.odb; \
+	  for target in do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; do \
+	    $(call orfs,$(PART)) $$target > /dev/null; \
+	  done; \
+	  echo $$hash > $$stamps/eco; echo "$(PART) eco: done"; \
+	fi
+
 # Timing views and LEF of the partition, one session for each corner. The
 # top is built on the views of the routed partition; continuous integration
 # takes them from the placed one (PART_VIEW_STAGE=place) to stay short.
@@ -77,6 +108,7 @@ PART_ABSTRACT := $(BUILD)/$(PART)/abstract_cts
 PART_VIEW_ODB := $(PART_OUT)/4_cts.odb
 PART_VIEW_SPEF :=
 else
+PART_VIEW_STAGE := eco
 PART_ABSTRACT := $(BUILD)/$(PART)/abstract
 PART_VIEW_ODB := $(PART_OUT)/6_final.odb
 PART_VIEW_SPEF := $(PART_OUT)/6_final.spef
