@@ -93,7 +93,8 @@ shown with a failing case, and each is covered by a run of the testbench
      - medium
      - Stage 1 is not gated.
      - the top's timing run after the clock tree, clock item for the
-       `bus_in` port registers (not run yet)
+       `bus_in` port registers (not run yet: the top reached global route
+       only, runs/r12)
    * - R8
      - At the estimated 90 mW (1.6 W/mm2) of the power virus, a grid fed at
        one point per bump drops about 2.7% at the top alone, more than the
@@ -105,8 +106,10 @@ shown with a failing case, and each is covered by a run of the testbench
        not in a column at the die edge. The top grid is checked at the
        estimated power before placement.
      - the top-grid estimate before placement (run: 9.35 mV on VDD and
-       11.11 mV on VSS against 14.7 mV); the top's layout run with virus
-       activity and each partition's own IR run (not run yet)
+       11.11 mV on VSS against 14.7 mV); the partition's own IR run at the
+       virus activity (run: 0.274% on VDD and 0.303% on VSS against 0.3%,
+       runs/r11, open); the top's layout run with virus activity (not run
+       yet: the top reached global route only, runs/r12)
    * - R9
      - At 320 consumers, five 28 um banks in one column need 160 um with
        their 2 um halos, against a partition core height of about 154 um at

@@ -872,6 +872,12 @@ bump read about 2.7% at the top alone (R8), which is why each bump is spread
 over its pad and the top grid's drop is checked at the estimated power before
 placement.
 
+The routed partition drew 23.05 mW at the virus window (run r11), of which
+20.80 mW is in its three banks: the bank view's own internal power at that
+activity comes on top of the 2.5 mW that sign-off adds to each bank. The
+partition is thus about 50% above the estimate, and the top's share of the
+drop must be checked again at the measured power once the top is routed.
+
 7.5 Hot Spots
 -------------
 

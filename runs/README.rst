@@ -5,10 +5,12 @@ Run Record
 Each run that decided something has a record of its own in this folder. The
 table below lists them in order, with the figures at the stage that each run
 reached. Slack is at SS (0.63 V, 100 C) with 5% OCV, scan flip-flops and clock
-gates, and before the clock tree with ideal clocks. Hold at placement is
-therefore only indicative. Overflow and DRC count are not yet measured, since
-no run has routed. Figures that rest on the typical-only SRAM views are
-estimates.
+gates. Up to r08 it is before the clock tree with ideal clocks, so hold there
+is only indicative; from r09 on it is the sign-off command's own, on the
+extracted layout, where the run reached sign-off. Figures that rest on the
+typical-only SRAM views are estimates. The DRC count is the router's own
+count after detailed routing; the sign-off command's DRC check passed on
+every routed partition.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -113,6 +115,50 @@ estimates.
      - not routed in detail
      - not counted (1,476 hold buffers and 430 clock buffers added)
      - 51% of the core
+   * - r09
+     - esch_part
+     - 9a4c967
+     - GDS, sign-off run
+     - -32.2 ps (`rst_core_n` to the bank clock gates)
+     - -0.30 ns over 39 endpoints
+     - +8.9 ps at FF
+     - 0
+     - 0
+     - 30,303
+     - 3,963, 52.2% of the core with banks and taps
+   * - r10
+     - esch_top, trials
+     - 9a4c967 and 923c2e1
+     - clock tree
+     - +1.8 ps after repair (trial C)
+     - 0
+     - +15.0 ps after 7,712 hold buffers (trial C)
+     - --
+     - --
+     - --
+     - --
+   * - r11
+     - esch_part
+     - 923c2e1 (layout), 0678369 (ECO)
+     - GDS, ECO, sign-off run
+     - +0.1 ps after the ECO (-1.2 ps before it)
+     - 0
+     - +11.9 ps at FF
+     - 0
+     - 0
+     - 28,409
+     - 3,828, 50.7% of the core with banks and taps
+   * - r12
+     - esch_top
+     - 923c2e1
+     - global route, stopped
+     - +2.6 ps after the tree (flow view)
+     - 0
+     - +15.0 ps after the tree (flow view)
+     - 15,259 (no congestion iterations)
+     - not routed
+     - 24,782
+     - 80% of the core with the partitions and SRAMs
    * - r06
      - mutants, both levels
      - c899fb7
@@ -139,7 +185,17 @@ The records:
   fault R9).
 - r08_cts_trial.rst: a trial clock tree and global route of the partition, in
   a scratch copy, and the `take_valid` path that limits it.
+- r09_partition_first_route.rst: the first routed partition, its sign-off run
+  and the drop map before any hot-spot fix.
+- r10_top_clock_tree.rst: three clock tree trials of the top, and the scan
+  chains grouped by clock branch that closed hold after the tree.
+- r11_partition_second_route.rst: the partition with the fixes of r09, the
+  threshold-swap ECO, and the drop map after the bank fix.
+- r12_top_global_route.rst: the top to global route, its congestion and what
+  the floorplan must change.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r03 and
-r04.
+r04. The drop maps are drawn by scripts/ir_map.py from the sign-off command's
+voltage files of r09 and r11 (VDD left, VSS right, blue at no drop to red at
+the level's share, white above it).
