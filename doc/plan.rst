@@ -775,7 +775,7 @@ table below.
      - 2 x 79.434 um
      - 2 x 119.070 um
    * - spine
-     - 60.37 um
+     - 96.23 um
      -
    * - channel
      -
@@ -784,16 +784,24 @@ table below.
      - 2 x 0.54 um, rounded to the site grid
      - 2 x 0.54 um, rounded to the row grid
    * - die
-     - 220.32 um
+     - 256.176 um
      - 250.56 um
 
-The top's die area is 220.32 x 250.56 um = 55,203.4 um2 (die_area_um2).
+The top's die area is 256.176 x 250.56 um = 64,187.5 um2 (die_area_um2).
 
-The spine holds the two FIFO macros along its sides with their pins inward,
-the two pool macros stacked at its centre across the channel row, the pick and
-completion router at the channel row, the registers at the south end and the
-bus stages at the north and south ends. Placed, the top holds 17,823 cells
-(2,600 um2) with 3,391 scan flops, 1,154 of them in the bus.
+The spine was first 60.37 um wide. Global routing then overflowed by 15,259
+in the spine's macro zone (run r12): the bus, the north partitions'
+configuration wires and the pick's wiring all run north and south past the
+FIFO macros, which block M1 to M4. At 96.23 um it routes without overflow.
+
+The two FIFO macros stand back to back about the spine's centre line,
+centred on the channel row, with their pin edges facing each other across an
+8.64 um gap that holds their wiring. The corridors between them and the
+partitions are about 27 um wide. One pool macro stands on the centre line just
+north of the FIFO macros and one just south, each under a pair of the top's
+M7 supply straps, which are their only path to the grid. The pick and
+completion router sit at the channel row, the registers at the south end and
+the bus stages at the north and south ends.
 
 The channel carries the event and completion wires from the west edge to the
 spine and the grant wires from the spine to the east edge. The two sides use
@@ -864,8 +872,9 @@ cells and 15,000 top cells: 123,000 x 1.5 fF x 0.5 x (0.7 V)^2 x 800 MHz =
    * - total, about
      - 83 mW
 
-The SRAMs take 47 mW of this. Over the 220.32 x 250.56 um die (0.055 mm2)
-the total is about 1.5 W/mm2 and 119 mA at 0.7 V. The die has 25 bump sites in
+The SRAMs take 47 mW of this. Over the first 220.32 x 250.56 um die
+(0.055 mm2) the total is about 1.5 W/mm2 and 119 mA at 0.7 V; over the
+present 256.176 um wide die (0.064 mm2) about 1.3 W/mm2. The die has 25 bump sites in
 a 5 x 5 array, and each of the 13 VDD bumps carries about 9 mA. A partition draws about 15 mW (7.5 mW in
 its banks). At the first estimate of 90 mW and 1.6 W/mm2, one feed point per
 bump read about 2.7% at the top alone (R8), which is why each bump is spread
@@ -920,7 +929,9 @@ table gives each beside the measured figure and the run record that holds it.
      - 2,600 um2 placed (r04)
    * - die
      - 220 x 250 um
-     - 220.32 x 250.56 um (r04)
+     - 220.32 x 250.56 um (r04); 256.176 x 250.56 um with the wider spine
+       (r13)
    * - power-virus power
      - 90 mW
-     - not simulated yet; the grid estimate uses 90 mW (r05)
+     - partition 23.05 mW at the virus window (r11); the top not simulated
+       yet; the grid estimate uses 90 mW (r05)

@@ -71,6 +71,7 @@ measure-clock: measure-clock-top
 
 # $(call measure_summary,LEVEL,ODB,PART_FIGURES,LOG)
 measure_summary = SUMMARY_LEVEL=$(1) SUMMARY_ODB=$(strip $(2)) SUMMARY_PART_FIGURES=$(strip $(3)) \
+                  SUMMARY_SPINE=$(call top_setting,SPINE_WIDTH) \
                   SUMMARY_FIGURES=$(basename $(4)).txt \
                   $(OPENROAD) -no_init -exit scripts/measure_summary.tcl > $(4) 2>&1; \
                   status=$$?; grep '^summary:' $(4); exit $$status

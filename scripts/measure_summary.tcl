@@ -13,7 +13,7 @@ set failed      0
 set max_slvt_pct    32.0
 set planned_cells   115000
 set max_spine_error 0.5
-set planned_spine   60.16
+set planned_spine   $::env(SUMMARY_SPINE)
 
 # The accepted range of consumers per partition, 192 to 320 around the
 # planned 256, moves the cell count by up to a quarter either way.

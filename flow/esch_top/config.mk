@@ -63,8 +63,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_FAST_LIB)
 # ----------------------------------------------------------------------------
 
 # Die from the partition outline: two columns around the spine and two rows
-# around the channel. Every length is in um.
-export SPINE_WIDTH     = 60
+# around the channel. Every length is in um. The spine carries the bus, the
+# north partitions' configuration wires and the pick's wiring north and
+# south past the FIFO macros, which block M1 to M4; at 60 um global routing
+# overflowed there (runs/r12), so it is 96 um wide.
+export SPINE_WIDTH     = 96
 export CHANNEL_HEIGHT  = 11.34
 export EDGE_MARGIN     = 0.54
 PART_SIZE       := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PART_LEF) 2>/dev/null)
@@ -90,6 +93,11 @@ export PDN_TCL            = $(ESCH_TOP_DIR)/pdn.tcl
 export BUMP_PITCH         = 50
 export BUMP_PAD           = 16
 export TOP_STRAP_WIDTH    = 1.6
+
+# M7 straps over the whole die, VDD centre then VSS 1.344 um east of it; the
+# floorplan puts each pool macro under one such pair
+export TOP_M7_PITCH       = 10.8
+export TOP_M7_OFFSET      = 2.0
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -62,12 +62,13 @@ foreach inst $partitions {
 # Ingress FIFO macros
 # ----------------------------------------------------------------------------
 
-# One macro on each side of the spine, centred on the channel row, with its
-# pin edge turned to the spine's centre. A gap is left to the partition so
-# that the partition pins behind the macro stay reachable on M5. It is twice
-# the row halo: the tap cell step cuts the rows around every block by that
-# halo, so the gap holds no row and no cell.
-set fifo_gap    [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
+# Both macros stand back to back about the spine's centre line, centred on
+# the channel row, with their pin edges facing each other across a gap that
+# holds their wiring. The spine's traffic runs north and south past them, so
+# the corridors between the macros and the partitions are kept as wide as
+# the spine allows (runs/r12): a FIFO flush against a partition left 3.24 um
+# and global routing overflowed there.
+set fifo_gap    8.64
 set fifos       [esch_masters_of $block fakeram_256x128]
 if {[llength $fifos] != 2} {
   error "floorplan: expected 2 instances of fakeram_256x128, found [llength $fifos]"
@@ -79,17 +80,18 @@ set fifo_y      [expr {$channel_mid - $fifo_height / 2}]
 
 # pins on the master's left edge: MY turns them east
 place_macro -macro_name [[lindex $fifos 0] getName] \
-  -location [list [expr {$spine_left + $fifo_gap}] $fifo_y] -orientation MY
+  -location [list [expr {$spine_mid - $fifo_gap / 2 - $fifo_width}] $fifo_y] -orientation MY
 place_macro -macro_name [[lindex $fifos 1] getName] \
-  -location [list [expr {$spine_right - $fifo_gap - $fifo_width}] $fifo_y] -orientation R0
+  -location [list [expr {$spine_mid + $fifo_gap / 2}] $fifo_y] -orientation R0
 
 # ----------------------------------------------------------------------------
 # Tenant pool macros
 # ----------------------------------------------------------------------------
 
-# Stacked in the middle of the spine across the channel row, pins east
-# toward the pick and the grant path.
-set pool_gap    1.08
+# One on the spine's centre line just north of the FIFO macros and one just
+# south of them, pins east. Between the FIFO macros they stood in the way of
+# the north-south wiring.
+set pool_gap    2.16
 set pools       [esch_masters_of $block fakeregfile_64x64]
 if {[llength $pools] != 2} {
   error "floorplan: expected 2 instances of fakeregfile_64x64, found [llength $pools]"
@@ -97,12 +99,19 @@ if {[llength $pools] != 2} {
 set pool_master [[lindex $pools 0] getMaster]
 set pool_width  [expr {double([$pool_master getWidth]) / $dbu}]
 set pool_height [expr {double([$pool_master getHeight]) / $dbu}]
-set pool_x      [expr {$spine_mid - $pool_width / 2}]
+# The pools' own M5 and M6 straps reach the grid only through the top's M7
+# straps, so each pool stands under a VDD and VSS pair of them, the VDD
+# centre 3 um from its west edge.
+set core_left   [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set m7_pitch    $::env(TOP_M7_PITCH)
+set m7_first    [expr {$core_left + $::env(TOP_M7_OFFSET)}]
+set m7_index    [expr {round(($spine_mid - $pool_width / 2 + 3.0 - $m7_first) / $m7_pitch)}]
+set pool_x      [expr {$m7_first + $m7_index * $m7_pitch - 3.0}]
 
 place_macro -macro_name [[lindex $pools 0] getName] \
-  -location [list $pool_x [expr {$channel_mid + $pool_gap}]] -orientation MY
+  -location [list $pool_x [expr {$fifo_y + $fifo_height + $pool_gap}]] -orientation MY
 place_macro -macro_name [[lindex $pools 1] getName] \
-  -location [list $pool_x [expr {$channel_mid - $pool_gap - $pool_height}]] -orientation MY
+  -location [list $pool_x [expr {$fifo_y - $pool_gap - $pool_height}]] -orientation MY
 
 foreach inst [concat $fifos $pools] {
   $inst setPlacementStatus FIRM

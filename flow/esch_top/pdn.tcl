@@ -46,7 +46,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 
 # M7 over the whole die, also across the partitions' M6 supply pins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch $::env(TOP_M7_PITCH) \
+  -offset $::env(TOP_M7_OFFSET)
 
 # Three VDD and VSS pairs under every bump row (M8) and column (M9), all
 # within the 16 um pad, and one pair midway between the bumps. The midway
