@@ -159,6 +159,17 @@ every routed partition.
      - not routed
      - 24,782
      - 80% of the core with the partitions and SRAMs
+   * - r13
+     - esch_top, 96 um spine
+     - 18fae2b
+     - global route (detailed routing follows)
+     - +3.3 ps after repair at global route (flow view)
+     - 0
+     - +15.0 ps after 6,287 hold buffers (flow view)
+     - 0
+     - not routed yet
+     - --
+     - --
    * - r06
      - mutants, both levels
      - c899fb7
@@ -193,6 +204,8 @@ The records:
   threshold-swap ECO, and the drop map after the bank fix.
 - r12_top_global_route.rst: the top to global route, its congestion and what
   the floorplan must change.
+- r13_top_wider_spine.rst: the FIFO macros back to back, the spine widened to
+  96 um, and the top's global route without overflow.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r03 and
