@@ -300,7 +300,7 @@ picture = mkdir -p $(BUILD)/pictures; \
 
 pictures: part-place top-place
 	@$(call picture,$(PART_OUT)/3_place.odb,runs/img/esch_part_place.png,400,600)
-	@$(call picture,$(TOP_OUT)/3_place.odb,runs/img/esch_top_place.png,560,620)
+	@$(call picture,$(TOP_OUT)/3_place.odb,runs/img/esch_top_place.png,640,620)
 
 # ============================================================================
 # Partition floorplan at the largest accepted size

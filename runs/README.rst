@@ -208,7 +208,7 @@ The records:
   96 um, and the top's global route without overflow.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
-layout_boxes.tcl and layout_picture.py) from the placed databases of r03 and
-r04. The drop maps are drawn by scripts/ir_map.py from the sign-off command's
+layout_boxes.tcl and layout_picture.py) from the placed databases of r11
+(partition) and r13 (top). The drop maps are drawn by scripts/ir_map.py from the sign-off command's
 voltage files of r09 and r11 (VDD left, VSS right, blue at no drop to red at
 the level's share, white above it).

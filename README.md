@@ -17,7 +17,7 @@ yet. The table of targets below says what is met and what is open.
 The RTL is frozen at commit 9a4c967. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-![esch_top after placement: four partitions around the spine](runs/img/esch_top_place.png)
+![esch_top after placement, run r13: four partitions around the 96 um spine, FIFO macros back to back at its centre](runs/img/esch_top_place.png)
 
 ## Targets and results
 
