@@ -49,3 +49,9 @@ VDD and 10.70 mV on VSS against the 14.7 mV share (before: 9.32 and
      - overflow 0, usage 18.1%
    * - global route after repair
      - overflow 0, usage 30.8%, 460,549 um of wire
+
+Hold repair at global route then found 566 endpoints below the margin, the
+worst at -50 ps on port registers of the completion router and on scan
+inputs in the ingress. Each round of it ran an incremental global route with
+congestion iterations, and after 40 minutes it stood at -42 ps. The run was
+still in that repair at this record, so the top has no detailed routing yet.

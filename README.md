@@ -73,8 +73,9 @@ Closed:
 Open:
 
 - the top: global routing overflowed in the spine's macro zone (runs/r12)
-  until the spine was widened to 96 um (runs/r13). The top has no detailed
-  routing, GDS, hand-off views or sign-off run yet, and neither flat timing
+  until the spine was widened to 96 um (runs/r13). Hold repair at global
+  route then ran for over 40 minutes of incremental routes. The top has no
+  detailed routing, GDS, hand-off views or sign-off run yet, and neither flat timing
   (`make flat-timing`), the top's drop map nor the sum of the levels' drops
   has run on a routed top;
 - the partition's VSS drop, 0.303% against its 0.3% share, at clock leaf
