@@ -34,7 +34,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 
 # The banks draw about 3.6 mA each through their M4 pins. Most of the drop
-# to them lies in the M5 run from the nearest M6 pin strap (runs/r10), so
+# to them lies in the M5 run from the nearest M6 pin strap (runs/r09), so
 # the M6 pitch is 2.7 um and the M5 straps over a bank are 0.216 um wide.
 define_pdn_grid -name banks -voltage_domains CORE -macro \
   -cells fakeregfile_64x64 -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
