@@ -25,6 +25,40 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
+# Beside a bank's long edges the rows end MACRO_ROWS_HALO_X from the bank.
+# A periodic M5 pair may then stand up to 2.7 um from the row ends, so the
+# last cells there draw all their current along the rail to one via stack:
+# the clock leaf buffers beside the bank pins drew the worst drop of the
+# partition there (runs/r11). One more M5 pair stands 0.05 um inside the row
+# ends on each side of a bank that faces rows, unless a periodic pair stands
+# within 0.7 um of it already.
+set pdn_block     [ord::get_db_block]
+set pdn_core_x0   [ord::dbu_to_microns [[$pdn_block getCoreArea] xMin]]
+set pdn_core_x1   [ord::dbu_to_microns [[$pdn_block getCoreArea] xMax]]
+set pdn_m5_width  0.12
+set pdn_pair_step [expr {$pdn_m5_width + 0.072}]
+set pdn_row_halo  $::env(MACRO_ROWS_HALO_X)
+set pdn_extra     {}
+foreach inst [$pdn_block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set left  [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  set right [ord::dbu_to_microns [[$inst getBBox] xMax]]
+  # centre of the pair's first strap, west and east of the bank
+  set half [expr {$pdn_m5_width / 2}]
+  foreach centre [list [expr {$left - $pdn_row_halo - 0.05 - $half - $pdn_pair_step}] \
+                       [expr {$right + $pdn_row_halo + 0.05 + $half}]] {
+    if {$centre - $half < $pdn_core_x0 || $centre + $pdn_pair_step + $half > $pdn_core_x1} continue
+    set offset [expr {round(($centre - $pdn_core_x0) / 0.002) * 0.002}]
+    set phase  [expr {fmod($offset - 0.3, 2.7)}]
+    if {$phase < 0} { set phase [expr {$phase + 2.7}] }
+    if {$phase < 0.7 || $phase > 2.0 || $offset in $pdn_extra} continue
+    lappend pdn_extra $offset
+    add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing 0.072 \
+      -pitch 2.7 -offset $offset -number_of_straps 1
+  }
+}
+puts "pdn: M5 pairs beside the banks at core offsets $pdn_extra"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

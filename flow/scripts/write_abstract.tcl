@@ -14,21 +14,23 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # With ESCH_VIEW set the SDC sets no driving cell, whose delay would
 # otherwise enter every arc. Once the tree is built, its insertion delay
 # enters the arcs through propagated clocks.
+# The SDC takes its port budgets from the mean register clock arrival at
+# the time it is read, so the parasitics are read first, as in vt_eco.tcl.
 set ::env(ESCH_VIEW) 1
 set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
 set tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+if {$routed} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 if {$tree} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
 if {$tree} {
   set_propagated_clock [all_clocks]
-}
-if {$routed} {
-  read_spef $::env(ABSTRACT_SPEF)
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
 }
 
 # The top derates the block's arcs as it derates any cell, so the view is
