@@ -194,8 +194,11 @@ top-route: top-grt
 	@$(call stage,$(TOP),route,grt,$(TOP_CONFIG),\
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_OUT)/5_route.odb)
 
+# The top's GDS takes in the routed partition's, the layout behind its views.
+PART_GDS    := $(PART_OUT)/6_final.gds
+
 top-final: top-route
-	@$(call stage,$(TOP),final,route,$(TOP_CONFIG),\
+	@export ADDITIONAL_GDS=$(PART_GDS); $(call stage,$(TOP),final,route,$(TOP_CONFIG) $(PART_GDS),\
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_OUT)/6_final.gds)
 
 # LEF and timing views of the routed top, for the chip above it

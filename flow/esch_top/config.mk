@@ -108,6 +108,13 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.55
 export TNS_END_PERCENT       = 100
 
+# A 186 um wire along the spine, driven by a BUFx3, reached 0.42 ns of slew
+# at SS once routed, against Liberty's 0.32 ns, where the global route had
+# read it below the limit. Repair keeps a fifth of the slew and load limits
+# in hand.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
+
 # Top chains by domain on scan_in and scan_out [23:16]. Every pin is placed
 # in the floorplan, so the flow skips the placement without pins, and the
 # chains are stitched after the global placement instead.
@@ -122,7 +129,15 @@ export POST_GLOBAL_PLACE_TCL = $(ESCH_SCRIPTS)/scan_stitch.tcl
 # port budgets count from the built tree, so the SDC is read again after it
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(ESCH_SCRIPTS)/cts_pre.tcl
-export POST_CTS_TCL           = $(ESCH_SCRIPTS)/cts_post.tcl
+export POST_CTS_TCL           = $(ESCH_TOP_DIR)/cts_post.tcl
+
+# The partitions and the clock gates are the sinks of each clock's macro
+# tree. By default the tree builder groups them by fours within 238 um, so
+# that one leaf fed two partitions 130 um apart; groups of up to four within
+# 40 um keep each partition on a branch of its own. (A group size of one
+# stops the tree builder with a crash in this version.)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -macro_clustering_size 4 -macro_clustering_max_diameter 40
 export ESCH_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
 

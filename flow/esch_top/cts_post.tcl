@@ -1,0 +1,137 @@
+# ============================================================================
+# cts_post.tcl : the top's step after the clock tree (POST_CTS_TCL)
+# ============================================================================
+
+# The shared step hangs the memories' clock pins on the register tree, reads
+# the SDC again on the built tree and repairs timing on placement wires.
+source $::env(ESCH_SCRIPTS)/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# A buffer beside each partition's clock pin
+# ----------------------------------------------------------------------------
+
+# The tree builder taps the partitions' clock pins from buffers at the
+# spine's centre line, up to 90 um of wire away, which gave those pins 54 to
+# 103 ps of slew at SS on the global route (ASAP7's clock-pin limit is 60 ps
+# at typical). A buffer 2 um from each pin drives it instead.
+set pin_buffer     BUFx24_ASAP7_75t_L
+set pin_buffer_gap 2.0
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "esch_part"} {
+    continue
+  }
+  set name  [$inst getName]
+  set iterm [$inst findITerm clk_core]
+  set pin   [$iterm getBBox]
+  set body  [$inst getBBox]
+  set px [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  set py [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set cx [ord::dbu_to_microns [expr {([$body xMin] + [$body xMax]) / 2}]]
+  set width  [ord::dbu_to_microns [[[ord::get_db] findMaster $pin_buffer] getWidth]]
+  # the pin faces the spine: east of a west partition, west of an east one
+  if {$px > $cx} {
+    set x [expr {$px + $pin_buffer_gap}]
+  } else {
+    set x [expr {$px - $pin_buffer_gap - $width}]
+  }
+  insert_buffer -buffer_cell $pin_buffer -load_pins [get_pins $name/clk_core] \
+    -location [list $x $py] -buffer_name clkbuf_pin_$name -net_name clknet_pin_$name
+  [$iterm getNet] setSigType CLOCK
+  puts [format "cts_post: %s/clk_core at (%.2f, %.2f) driven by a buffer at (%.2f, %.2f)" \
+    $name $px $py $x $py]
+}
+
+# ----------------------------------------------------------------------------
+# A buffer at each port that meets logic
+# ----------------------------------------------------------------------------
+
+# The scan chains are stitched after the flow buffers the ports, so a chain
+# that starts or ends on a port can meet it without a buffer, and ASAP7's
+# scan flop has only QN, which the functional logic shares with scan_out.
+# Each such port gets a buffer of its own beside it (sign-off's electrical
+# check wants a buffer at each port that switches).
+set port_buffer BUFx2_ASAP7_75t_L
+set port_master [[ord::get_db] findMaster $port_buffer]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {($input || [$iterm isOutputSignal]) && ![string match BUF* [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set name [$bterm getName]
+  set stem [string map {[ _ ] _} $name]
+  set inst [odb::dbInst_create $block $port_master port_buffer_$stem]
+  set outer [odb::dbNet_create $block port_net_$stem]
+  $bterm connect $outer
+  if {$input} {
+    [$inst findITerm A] connect $outer
+    [$inst findITerm Y] connect $net
+  } else {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $outer
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "cts_post: $name buffered by port_buffer_$stem"
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Repair on the global route
+# ----------------------------------------------------------------------------
+
+# Clock nets cross the spine's macros on M4 to M7 and detour around them. A
+# leaf's arrival read from placement wires was up to 53 ps early against the
+# global route, so hold repair at global route found 566 endpoints and ran
+# an incremental route in every round for over 40 minutes (runs/r13).
+# Timing is therefore repaired once more here, on the parasitics of a
+# global route, which leaves the global-route stage the few endpoints that
+# its own route moves.
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+
+# The SDC takes each clock's reference register for the port budgets from
+# the arrivals when it is read. Read once more on the global route, it picks
+# the register at the mean that sign-off will see; read on placement wires,
+# its reference lay in a branch about 130 ps late, which hid hold misses at
+# the event ports from repair (sign-off -47 ps at FF).
+read_sdc $::env(ESCH_SDC)
+set_propagated_clock [all_clocks]
+foreach clock {clk_core clk_fabric clk_apb} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [string match fake* $master] || $master eq "esch_part"} {
+      continue
+    }
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "cts_post: %-10s %5d registers, arrival at SS from the mean %+.1f to %+.1f ps" $clock \
+    [llength $times] [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+}
+puts "cts_post: on the global route, before repair"
+report_worst_slack -min
+report_worst_slack -max
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
