@@ -114,7 +114,7 @@ PART_VIEW_ODB := $(PART_OUT)/6_final.odb
 PART_VIEW_SPEF := $(PART_OUT)/6_final.spef
 endif
 
-# $(call views,LEVEL,STAGE,ODB,SPEF,DIR)
+# $(call views,LEVEL,STAGE,ODB,SPEF,DIR,EXTRA_SETTINGS)
 views = set -e; \
 	hash=$$(cat $(BUILD)/$(1)/stamps/$(2) constraints/$(1).sdc \
 	  flow/scripts/write_abstract.tcl | sha256sum | cut -c1-32); \
@@ -125,7 +125,7 @@ views = set -e; \
 	  for corner in slow fast typical; do \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/write_abstract.tcl \
 	      RUN_LOG_NAME_STEM=abstract_$(2)_$$corner CORNERS=$$corner \
-	      ABSTRACT_DATABASE=$(3) ABSTRACT_SPEF=$(4) ABSTRACT_DIR=$(5) > /dev/null; \
+	      ABSTRACT_DATABASE=$(3) ABSTRACT_SPEF=$(4) ABSTRACT_DIR=$(5) $(6) > /dev/null; \
 	  done; \
 	  echo $$hash > $(5)/stamp; \
 	fi; \
@@ -194,17 +194,24 @@ top-route: top-grt
 	@$(call stage,$(TOP),route,grt,$(TOP_CONFIG),\
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_OUT)/5_route.odb)
 
-# The top's GDS takes in the routed partition's, the layout behind its views.
+# The top's GDS takes in the routed partition's, the layout behind its views,
+# and its port nets take their ports' names before the final netlist.
 PART_GDS    := $(PART_OUT)/6_final.gds
+PORT_NAMES  := flow/scripts/port_net_names.tcl
 
 top-final: top-route
-	@export ADDITIONAL_GDS=$(PART_GDS); $(call stage,$(TOP),final,route,$(TOP_CONFIG) $(PART_GDS),\
+	@export ADDITIONAL_GDS=$(PART_GDS) PRE_FINAL_REPORT_TCL=$(REPO)/$(PORT_NAMES); \
+	$(call stage,$(TOP),final,route,$(TOP_CONFIG) $(PART_GDS) $(PORT_NAMES),\
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_OUT)/6_final.gds)
 
 # LEF and timing views of the routed top, for the chip above it
 TOP_ABSTRACT := $(BUILD)/$(TOP)/abstract
+# The top's flow loads only the slow and fast corners; its typical view
+# takes the kit's typical Liberty and the partition's typical view.
+TOP_TYPICAL := 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(PART_VIEWS)/$(PART)_typical.lib'
+
 top-abstract: top-final
-	@$(call views,$(TOP),final,$(TOP_OUT)/6_final.odb,$(TOP_OUT)/6_final.spef,$(TOP_ABSTRACT))
+	@$(call views,$(TOP),final,$(TOP_OUT)/6_final.odb,$(TOP_OUT)/6_final.spef,$(TOP_ABSTRACT),$(TOP_TYPICAL))
 
 clean-top:
 	rm -rf $(BUILD)/$(TOP)

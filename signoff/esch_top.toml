@@ -10,11 +10,14 @@ synth = "build/esch_top/results/asap7/esch_top/base/1_synth.v"
 odb   = "build/esch_top/results/asap7/esch_top/base/6_final.odb"
 gds   = "build/esch_top/results/asap7/esch_top/base/6_final.gds"
 
+# The partition is simulated at the top by its routed netlist, the netlist
+# behind its layout and views.
 [[macro]]
-name = "esch_part"
-lef  = "build/esch_part/abstract/esch_part.lef"
-gds  = "build/esch_part/results/asap7/esch_part/base/6_final.gds"
-lib  = { slow = "build/esch_part/abstract/esch_part_slow.lib", fast = "build/esch_part/abstract/esch_part_fast.lib", typical = "build/esch_part/abstract/esch_part_typical.lib" }
+name  = "esch_part"
+lef   = "build/esch_part/abstract/esch_part.lef"
+gds   = "build/esch_part/results/asap7/esch_part/base/6_final.gds"
+lib   = { slow = "build/esch_part/abstract/esch_part_slow.lib", fast = "build/esch_part/abstract/esch_part_fast.lib", typical = "build/esch_part/abstract/esch_part_typical.lib" }
+model = ["build/esch_part/results/asap7/esch_part/base/6_final.v"]
 
 [[macro]]
 name  = "fakeregfile_64x64"
@@ -94,3 +97,28 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings (specification, sections 6.1 and 6.3)
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fabric_n", "rst_apb_n"]
+reason = "asynchronous reset inputs, each released through esch_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.apb_req", "u_regs.core_ack", "u_core_reset_sync.q"]
+reason = "request and acknowledge levels of the register handshake, and the core reset status read on the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cmd_kind", "u_regs.cmd_target", "u_regs.cmd_write", "u_regs.cmd_fields",
+          "u_regs.ind_addr", "u_regs.ind_half", "u_regs.ind_wdata_hi", "u_regs.ind_wdata_lo"]
+reason = "command held in clk_apb from the request until the acknowledge; clk_core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.resp_data", "u_regs.resp_error"]
+reason = "response held in clk_core from the acknowledge until the next request; clk_apb takes it on the synchronized acknowledge"

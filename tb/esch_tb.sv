@@ -24,6 +24,11 @@ module esch_tb;
   localparam int  CREDIT_GUARD     = 28000;
   localparam int  REG_BOUND_APB    = 40;
 
+  // clk_apb cycles from the completion that starts a sweep to the first
+  // write that meets it, set so that six shifts straddle both passes of
+  // entry 14
+  localparam int  WRITE_EDGE       = 5;
+
   real   core_period_ns;
   string test_name;
   int    seed;
@@ -2604,6 +2609,98 @@ module esch_tb;
       core_wait(100);
     endtask
 
+    // Configuration writes that meet the sweep of their own word, at entries
+    // 14, 38 and 62 of the three banks of one partition. The sweep passes
+    // these entries 72 core cycles (18 clk_apb cycles) apart. Over six sweeps
+    // the writes move by one core cycle at a time against the sweep, across
+    // both passes of the entry written. The quantum changes with every
+    // write, so a deficit raised by the product read before the write
+    // matches neither order.
+    task automatic check_write_meets_sweep();
+      int           starter;
+      int           part;
+      int           step;
+      int           shift;
+      int           quantum;
+      int           targets [BANKS];
+      logic [63:0]  word;
+      logic [63:0]  written_first;
+      logic [127:0] data;
+      bit           slverr;
+      int           cycles;
+      realtime      edge_ns;
+      longint       start;
+
+      starter = consumer_at(0, GROUPS_PER_PART - 1, GROUP_SIZE - 1);
+      write_word(starter, pack_word(0, 0, 1, 100), FIELD_ALL);
+      write_pool(group_of(starter), 0, 1000000);
+      write_pool(group_of(starter), 1, 1000000);
+      write_flags(starter, 1);
+      for (int p = 0; p < PARTS; p++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          write_word(p * INDEX_SPAN + (14 + 24 * b) * BANKS + b, pack_word(0, 0, 1, 100), FIELD_ALL);
+        end
+      end
+      quantum       = 100;
+      cpl_valid_pct = 100;
+      cpl_enable    = 1;
+      data          = '0;
+
+      for (int round = 0; round < 6 * PARTS; round++) begin
+        part    = round / 6;
+        step    = (round % 6 + 3) / 4;
+        shift   = 4 * step - round % 6;
+        quantum = (quantum == 100) ? 1000 : 100;
+        for (int b = 0; b < BANKS; b++) begin
+          targets[b] = part * INDEX_SPAN + (14 + 24 * b) * BANKS + b;
+        end
+        data[127:12] = {$urandom, $urandom, $urandom, $urandom};
+        data[11:0]   = 12'd100;
+        ev_inject.push_back(data);
+        ind_prepare(targets[0], pack_word(0, 0, 1, quantum), 1, 1);
+        clear_phase();
+
+        // completion, then writes on clk_apb edges
+        @(posedge clk_apb);
+        edge_ns = $realtime;
+        core_wait(shift);
+        push_completion(starter, 100);
+        wait_completions(50);
+        start = last_cpl_edge;
+        for (int b = 0; b < BANKS; b++) begin
+          ind_prepare(targets[b], pack_word(0, 0, 1, quantum), 1, 1);
+          while ($realtime < edge_ns + real'(WRITE_EDGE + step + 18 * b) * APB_PERIOD_NS - 0.5) begin
+            @(posedge clk_apb);
+          end
+          model.write_word(targets[b], pack_word(0, 0, 1, quantum), FIELD_ALL);
+          ind_start(TARGET_WORD, 1, FIELD_ALL, slverr, cycles);
+        end
+        while ((phase_grants[starter] == 0 || core_cycle < start + 300) && core_cycle - start < 600) begin
+          core_wait(1);
+        end
+        if (phase_grants[starter] != 1) begin
+          fail($sformatf("consumer %0d granted %0d times after the sweep that its credits started, expected once",
+                         starter, phase_grants[starter]));
+        end
+
+        // either order is allowed, and both must take effect
+        foreach (targets[b]) begin
+          read_word(targets[b], word);
+          written_first = pack_word(sweep_deficit(0, 1, quantum), 0, 1, quantum);
+          if (word === written_first) begin
+            model.deficit[targets[b]] = word_deficit(written_first);
+          end else if (word !== model.word(targets[b])) begin
+            fail($sformatf("consumer %0d written during the sweep of its word reads %h (deficit %0d), expected deficit 0 or %0d",
+                           targets[b], word, word_deficit(word), word_deficit(written_first)));
+            model.deficit[targets[b]] = word_deficit(word);
+          end
+        end
+      end
+      write_flags(starter, 0);
+      core_wait(20);
+      check_counters();
+    endtask
+
     task automatic run_sweep();
       setup_t       arith [$];
       setup_t       closed [$];
@@ -2628,6 +2725,8 @@ module esch_tb;
       real          mean_large;
       int           count_small;
       int           count_large;
+
+      check_write_meets_sweep();
 
       // sweep arithmetic and cap
       arith.push_back(make_setup(consumer_at(0, 2, 3), 0, 1000, 3, 100, 1));
@@ -2665,7 +2764,7 @@ module esch_tb;
           arith[k].eligible = 1;
         end
       end
-      wait_sweeps(1, 2000);
+      wait_sweeps(model.sweeps, 2000);
       wait_completions(1000);
       check_all(arith);
       check_all(returned);
