@@ -10,14 +10,11 @@ synth = "build/esch_top/results/asap7/esch_top/base/1_synth.v"
 odb   = "build/esch_top/results/asap7/esch_top/base/6_final.odb"
 gds   = "build/esch_top/results/asap7/esch_top/base/6_final.gds"
 
-# The partition is simulated at the top by its routed netlist, the netlist
-# behind its layout and views.
 [[macro]]
-name  = "esch_part"
-lef   = "build/esch_part/abstract/esch_part.lef"
-gds   = "build/esch_part/results/asap7/esch_part/base/6_final.gds"
-lib   = { slow = "build/esch_part/abstract/esch_part_slow.lib", fast = "build/esch_part/abstract/esch_part_fast.lib", typical = "build/esch_part/abstract/esch_part_typical.lib" }
-model = ["build/esch_part/results/asap7/esch_part/base/6_final.v"]
+name = "esch_part"
+lef  = "build/esch_part/abstract/esch_part.lef"
+gds  = "build/esch_part/results/asap7/esch_part/base/6_final.gds"
+lib  = { slow = "build/esch_part/abstract/esch_part_slow.lib", fast = "build/esch_part/abstract/esch_part_fast.lib", typical = "build/esch_part/abstract/esch_part_typical.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
