@@ -92,9 +92,9 @@ shown with a failing case, and each is covered by a run of the testbench
        of its 576 flops at SS, far beyond the skew limit at port registers.
      - medium
      - Stage 1 is not gated.
-     - the top's timing run after the clock tree, clock item for the
-       `bus_in` port registers (not run yet: the top reached global route
-       only, runs/r12)
+     - the top's whole sign-off run, clocks check: port registers of every
+       clock within the limit at every corner, port skew 36.6 ps at SS
+       against 62.5 ps (runs/r15, met)
    * - R8
      - At the estimated 90 mW (1.6 W/mm2) of the power virus, a grid fed at
        one point per bump drops about 2.7% at the top alone, more than the
@@ -107,9 +107,10 @@ shown with a failing case, and each is covered by a run of the testbench
        estimated power before placement.
      - the top-grid estimate before placement (run: 9.35 mV on VDD and
        11.11 mV on VSS against 14.7 mV); the partition's own IR run at the
-       virus activity (run: 0.274% on VDD and 0.303% on VSS against 0.3%,
-       runs/r11, open); the top's layout run with virus activity (not run
-       yet: the top reached global route only, runs/r12)
+       virus activity (0.274% on VDD and 0.303% on VSS in runs/r11; 0.210%
+       and 0.214% after the fix of runs/r14, met); the top's layout run with
+       virus activity (1.97% on VDD and 2.32% on VSS against 2.1% at
+       134.5 mW, runs/r15, open)
    * - R9
      - At 320 consumers, five 28 um banks in one column need 160 um with
        their 2 um halos, against a partition core height of about 154 um at

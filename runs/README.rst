@@ -170,6 +170,28 @@ every routed partition.
      - not routed yet
      - --
      - --
+   * - r14
+     - esch_part
+     - 58e8fc0
+     - sign-off (whole run)
+     - +1.1 ps
+     - 0
+     - +12.2 ps (FF)
+     - 0
+     - 0
+     - 28,757
+     - 3,855
+   * - r15
+     - esch_top
+     - f47d021, 646e434
+     - sign-off (whole runs)
+     - +23.5 ps
+     - 0
+     - -14.1 ps (FF), +1.8 ps (SS)
+     - 0
+     - 0 (router); 598 sign-off markers (M4.W.3)
+     - 23,748
+     - 3,170
    * - r06
      - mutants, both levels
      - c899fb7
@@ -206,9 +228,15 @@ The records:
   the floorplan must change.
 - r13_top_wider_spine.rst: the FIFO macros back to back, the spine widened to
   96 um, and the top's global route without overflow.
+- r14_partition_grid_fix.rst: an M5 pair beside each bank, the partition
+  rebuilt, and its whole sign-off run with every check but mutants passing.
+- r15_top_first_signoff.rst: the top's repair on a global route, routed to
+  GDS, its whole sign-off runs and flat timing across both levels.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11
-(partition) and r13 (top). The drop maps are drawn by scripts/ir_map.py from the sign-off command's
-voltage files of r09 and r11 (VDD left, VSS right, blue at no drop to red at
-the level's share, white above it).
+(partition) and r13 (top), and by the same scripts from the routed top of
+r15 (esch_top_final.png). The drop maps are drawn by scripts/ir_map.py from
+the sign-off command's voltage files of r09, r11 and r14 (partition) and r15
+(top) (VDD left, VSS right, blue at no drop to red at the level's share,
+white above it).
