@@ -24,3 +24,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: a 1.5:1 rectangle sized for 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9460.0

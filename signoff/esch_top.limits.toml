@@ -87,3 +87,8 @@ min = 100.0
 [[goal]]
 figure = "bench_completion_rate_pct"
 min = 100.0
+
+# Outline at RTL freeze: four partitions in a 2x2 around the spine, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 64190.0
