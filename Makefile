@@ -156,34 +156,36 @@ clean-part:
 
 TOP         := esch_top
 TOP_OUT     := $(call results,$(TOP))
-TOP_CONFIG  := flow/common.mk $(sort $(wildcard flow/$(TOP)/*)) constraints/$(TOP).sdc
+TOP_CONFIG  := flow/common.mk flow/$(TOP)/config.mk
 TOP_RTL     := rtl/esch_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/part/*.sv rtl/top/*.sv))
-TOP_SCRIPTS := $(sort $(wildcard flow/scripts/*.tcl))
+TOP_CTS     := $(TOP_CONFIG) constraints/$(TOP).sdc flow/scripts/cts_pre.tcl \
+               flow/scripts/cts_post.tcl flow/$(TOP)/cts_post.tcl
 
 # The top reads the partition as a cell of its Liberty view from synthesis on.
 TOP_VIEWS   := $(PART_ABSTRACT)/$(PART).lef $(PART_ABSTRACT)/$(PART)_slow.lib \
                $(PART_ABSTRACT)/$(PART)_fast.lib $(PART_ABSTRACT)/$(PART)_typical.lib
 
 top-synth: part-abstract
-	@$(call stage,$(TOP),synth,,$(TOP_CONFIG) $(TOP_RTL) $(TOP_VIEWS),\
+	@$(call stage,$(TOP),synth,,$(TOP_CONFIG) constraints/$(TOP).sdc $(TOP_RTL) $(TOP_VIEWS),\
 	  do-yosys-canonicalize do-yosys do-1_synth,$(TOP_OUT)/1_synth.odb)
 	@cp -p $(TOP_OUT)/1_2_yosys.v $(TOP_OUT)/1_synth.v
 
 top-floorplan: top-synth
-	@$(call stage,$(TOP),floorplan,synth,$(TOP_CONFIG) $(TOP_SCRIPTS),\
+	@$(call stage,$(TOP),floorplan,synth,$(TOP_CONFIG) flow/$(TOP)/floorplan.tcl \
+	  flow/$(TOP)/pdn.tcl flow/$(TOP)/bumps.tcl flow/scripts/scan_swap.tcl,\
 	  do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,$(TOP_OUT)/2_floorplan.odb)
 
 top-gpl: top-floorplan
-	@$(call stage,$(TOP),gpl,floorplan,$(TOP_CONFIG) $(TOP_SCRIPTS),\
+	@$(call stage,$(TOP),gpl,floorplan,$(TOP_CONFIG) flow/scripts/scan_stitch.tcl,\
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(TOP_OUT)/3_3_place_gp.odb)
 
 top-place: top-gpl
-	@$(call stage,$(TOP),place,gpl,$(TOP_CONFIG) $(TOP_SCRIPTS),\
+	@$(call stage,$(TOP),place,gpl,$(TOP_CONFIG),\
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(TOP_OUT)/3_place.odb)
 
 top-cts: top-place
-	@$(call stage,$(TOP),cts,place,$(TOP_CONFIG) $(TOP_SCRIPTS),\
+	@$(call stage,$(TOP),cts,place,$(TOP_CTS),\
 	  do-4_1_cts do-4_cts,$(TOP_OUT)/4_cts.odb)
 
 top-grt: top-cts

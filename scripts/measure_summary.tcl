@@ -94,6 +94,52 @@ report slvt_share [expr {$cells > 0 && $slvt_pct <= $max_slvt_pct}] \
 set figures [dict create level $level database $::env(SUMMARY_ODB) cells $cells slvt [dict get $vt SL]]
 
 # ----------------------------------------------------------------------------
+# Placed cells by kind
+# ----------------------------------------------------------------------------
+
+# The kind follows the instance name that each tool gives (the tree builder
+# clkbuf, clkload and delaybuf, hold repair hold, the port buffers input and
+# output) and the master otherwise. Taps and tie cells are listed beside the
+# count above, which leaves taps out.
+proc cell_kind {inst} {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  set leaf   [lindex [split $name /] end]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    return [expr {[string match TAPCELL* $master] ? "taps" : "fill"}]
+  }
+  if {[regexp {^TIE(HI|LO)} $master]} {
+    return ties
+  }
+  if {[regexp {^ICG} $master] || [regexp {^(clkbuf|clkload|delaybuf)} $leaf]} {
+    return clock
+  }
+  if {[regexp {^hold[0-9]} $leaf]} {
+    return hold
+  }
+  if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+    return flops
+  }
+  if {[regexp {^(input|output|port_buffer)[0-9_]} $leaf]} {
+    return ports
+  }
+  if {[regexp {^(BUF|INV|HB)} $master] && ![string match _* $leaf]} {
+    return repair
+  }
+  return logic
+}
+
+set kinds [dict create logic 0 flops 0 clock 0 hold 0 repair 0 ports 0 ties 0 taps 0 fill 0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  dict incr kinds [cell_kind $inst]
+}
+puts [format "summary: %s: kinds: logic %d, flops %d, clock buffers and gates %d, hold buffers %d, repair buffers %d, port buffers %d, tie cells %d, taps %d (fill and decaps %d)" \
+  $level {*}[dict values $kinds]]
+
+# ----------------------------------------------------------------------------
 # Spine (top)
 # ----------------------------------------------------------------------------
 
