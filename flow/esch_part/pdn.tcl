@@ -20,9 +20,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Nothing is drawn above M6.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
+set pdn_m5_width   0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch   2.7
+set pdn_m5_offset  0.3
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing \
+  -pitch $pdn_m5_pitch -offset $pdn_m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
 # Beside a bank's long edges the rows end MACRO_ROWS_HALO_X from the bank.
@@ -35,8 +41,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offs
 set pdn_block     [ord::get_db_block]
 set pdn_core_x0   [ord::dbu_to_microns [[$pdn_block getCoreArea] xMin]]
 set pdn_core_x1   [ord::dbu_to_microns [[$pdn_block getCoreArea] xMax]]
-set pdn_m5_width  0.12
-set pdn_pair_step [expr {$pdn_m5_width + 0.072}]
+set pdn_pair_step [expr {$pdn_m5_width + $pdn_m5_spacing}]
 set pdn_row_halo  $::env(MACRO_ROWS_HALO_X)
 set pdn_extra     {}
 foreach inst [$pdn_block getInsts] {
@@ -49,12 +54,12 @@ foreach inst [$pdn_block getInsts] {
                        [expr {$right + $pdn_row_halo + 0.05 + $half}]] {
     if {$centre - $half < $pdn_core_x0 || $centre + $pdn_pair_step + $half > $pdn_core_x1} continue
     set offset [expr {round(($centre - $pdn_core_x0) / 0.002) * 0.002}]
-    set phase  [expr {fmod($offset - 0.3, 2.7)}]
-    if {$phase < 0} { set phase [expr {$phase + 2.7}] }
+    set phase  [expr {fmod($offset - $pdn_m5_offset, $pdn_m5_pitch)}]
+    if {$phase < 0} { set phase [expr {$phase + $pdn_m5_pitch}] }
     if {$phase < 0.7 || $phase > 2.0 || $offset in $pdn_extra} continue
     lappend pdn_extra $offset
-    add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing 0.072 \
-      -pitch 2.7 -offset $offset -number_of_straps 1
+    add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing \
+      -pitch $pdn_m5_pitch -offset $offset -number_of_straps 1
   }
 }
 puts "pdn: M5 pairs beside the banks at core offsets $pdn_extra"
@@ -77,3 +82,24 @@ add_pdn_stripe -grid banks -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -of
 
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
+
+# Bank supply pins as M4 wiring
+# The banks are streamed as empty cells, so each M4-M5 via above would stand
+# alone in the GDS as a 0.216 x 0.096 um piece of M4, a height that rule
+# M4.W.3 forbids on pieces shorter than 0.481 um. Each M4 supply pin of a
+# bank is therefore drawn again as wiring of its net, and the vias merge
+# into the 8.168 um pin. A taller via pad would reach the bank's M4
+# obstruction between the pins.
+foreach inst [$pdn_block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] ni {POWER GROUND} || $net eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      if {[$layer getName] ne "M4"} continue
+      odb::dbSBox_create $swire $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
+    }
+  }
+}
