@@ -21,6 +21,7 @@ set hold_io          0
 
 set output_load      4
 set input_driver     BUFx4_ASAP7_75t_L
+set view_input_slew  80
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -85,9 +86,13 @@ if {$mode eq "shift"} {
 # ----------------------------------------------------------------------------
 
 # The timing views are written with ESCH_VIEW set and no driving cell, whose
-# delay write_timing_model would otherwise add to every arc.
+# delay write_timing_model would otherwise add to every arc. Their check
+# arcs are scalar, so they are taken at the slew that the top must keep at
+# each input pin, and the views carry it as the pin's max_transition.
 if {![info exists ::env(ESCH_VIEW)]} {
   set_driving_cell -lib_cell $input_driver -pin Y [all_inputs]
+} else {
+  set_input_transition $view_input_slew [all_inputs -no_clocks]
 }
 set_load $output_load [all_outputs]
 

@@ -258,16 +258,41 @@ if {$parasitics eq "spef"} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The port budgets in the SDC count from the mean register arrival once
-# clock_tree_built is set. Flat, that mean includes the partitions'
-# registers, which the top's own sign-off run does not see.
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, as in its sign-off, where each partition is a view with none.
+# Flat, the SDC would also average the partitions' registers and take one of
+# them (behind the partition's tree and clock gates) as the reference, so the
+# clock is stopped at each partition's clock pin while the SDC is read.
 set ::env(SIGNOFF_MODE) $mode
 if {$clocking eq "propagated"} {
   set ::clock_tree_built 1
 }
+set part_clock_pins {}
+foreach name $instances {
+  if {![llength [get_pins -quiet $name/clk_core]]} {
+    stop "constraints: $name has no pin clk_core"
+  }
+  foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $name/clk_core]] {
+    if {![get_property $leaf is_hierarchical] && [region $leaf] eq $name
+        && [get_property $leaf direction] eq "input"} {
+      lappend part_clock_pins $leaf
+    }
+  }
+}
+if {![llength $part_clock_pins]} {
+  stop "constraints: no cell inside a partition on its clock port's net"
+}
+set_disable_timing $part_clock_pins
 require_file constraints $sdc_file
 if {[catch {read_sdc $sdc_file} message]} {
   stop "constraints: $sdc_file: $message"
+}
+unset_disable_timing $part_clock_pins
+foreach clock $clocks {
+  foreach {key pin} [array get ::clock_arrival::chosen $clock,*] {
+    item "constraints: $clock budgets count from [get_full_name $pin]" \
+      [expr {[region $pin] eq "top" ? "PASS" : "FAIL"}]
+  }
 }
 if {$clocking eq "propagated"} {
   set_propagated_clock [all_clocks]

@@ -33,19 +33,165 @@ if {$tree} {
   set_propagated_clock [all_clocks]
 }
 
-# The top derates the block's arcs as it derates any cell, so the view is
-# written without the block's own derates.
-unset_timing_derate
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 set design $::env(DESIGN_NAME)
 file mkdir $::env(ABSTRACT_DIR)
+set view $::env(ABSTRACT_DIR)/${design}_$corner.lib
 
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $::env(ABSTRACT_DIR)/${design}_$corner.lib
+# ----------------------------------------------------------------------------
+# Check arcs with the block's derates
+# ----------------------------------------------------------------------------
+
+# write_timing_model ignores every set_timing_derate. At the top,
+# set_timing_derate -cell_delay then scales a view's delay arcs as it scales
+# any cell, which stands for the block's own derate on them, but never its
+# setup and hold arcs (those follow -cell_check, which the top leaves at 1).
+# Each check arc is therefore raised by what the block's derates add to it:
+# late data and early clock for setup, the other way round for hold. The
+# model's arc is data delay from the pin, less the capture clock's latency,
+# plus the register's margin.
+proc check_arc {port edge side} {
+  set ends [find_timing_paths -path_delay $side -${edge}_from $port \
+              -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return ""
+  }
+  set end [lindex $ends 0]
+  set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+  if {$side eq "max"} {
+    return [expr {$data - [$end target_clk_delay] + [$end margin]}]
+  }
+  return [expr {[$end target_clk_delay] - $data + [$end margin]}]
+}
+
+proc check_arcs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set arcs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set arc [check_arc $port $edge $side]
+        if {$arc ne ""} {
+          dict set arcs [get_full_name $port] $edge $side $arc
+        }
+      }
+    }
+  }
+  return $arcs
+}
+
+# A partition's views are written at the slew that the top must keep at its
+# input pins (view_input_slew in its SDC). A faster edge makes its hold
+# paths shorter, so the hold arcs take the block's derated paths at a slew
+# of 0 instead.
+set input_slew [expr {[info exists ::view_input_slew] ? $::view_input_slew : ""}]
+set derated_arcs [check_arcs]
+if {$input_slew ne ""} {
+  set_input_transition 0 [all_inputs -no_clocks]
+  dict for {port edges} [check_arcs] {
+    dict for {edge sides} $edges {
+      if {[dict exists $sides min]} {
+        dict set derated_arcs $port $edge min [dict get $sides min]
+      }
+    }
+  }
+  set_input_transition $input_slew [all_inputs -no_clocks]
+}
+unset_timing_derate
+set plain_arcs [check_arcs]
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $view
+
+# ----------------------------------------------------------------------------
+# Raise the check arcs
+# ----------------------------------------------------------------------------
+
+proc read_lines {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  return $lines
+}
+
+set lines [read_lines $view]
+if {![regexp {time_unit\s*:\s*"1ps"} [join $lines \n]]} {
+  error "write_abstract: $view is not in ps"
+}
+set pin ""
+set side ""
+set edge ""
+set raised 0
+set largest 0.0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+    set side ""
+  } elseif {[regexp {^\s*timing\s*\(} $line]} {
+    set side ""
+  } elseif {[regexp {timing_type\s*:\s*"?(setup|hold)_rising} $line -> check]} {
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+  } elseif {[regexp {timing_type\s*:\s*"?(setup|hold|recovery|removal)_falling} $line]} {
+    error "write_abstract: $pin has a falling-edge check, which this script does not raise"
+  } elseif {[regexp {^\s*(rise|fall)_constraint\s*\(} $line -> edge]} {
+  } elseif {$side ne "" && [regexp {^(\s*values\s*\()(.*)(\)\s*;\s*)$} $line -> head body tail]} {
+    if {![dict exists $derated_arcs $pin $edge $side] || ![dict exists $plain_arcs $pin $edge $side]} {
+      error "write_abstract: no $edge $side path from $pin for its check arc"
+    }
+    set added [expr {1e12 * ([dict get $derated_arcs $pin $edge $side] - [dict get $plain_arcs $pin $edge $side])}]
+    if {$added < 0} {
+      error "write_abstract: the derates lower the $edge $side check of $pin by [format %.2f [expr {-$added}]] ps"
+    }
+    set values {}
+    foreach value [regexp -all -inline {[-+0-9.eE]+} $body] {
+      lappend values [format %.5f [expr {$value + $added}]]
+    }
+    lset lines $index "$head\"[join $values {,}]\"$tail"
+    set largest [expr {max($largest, $added)}]
+    incr raised
+  }
+}
+if {!$raised} {
+  error "write_abstract: $design has no check arc to raise"
+}
+
+# each data input carries the slew that its arcs were taken at
+if {$input_slew ne ""} {
+  set clock_pins {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_pins [get_full_name $source]
+    }
+  }
+  set limited {}
+  set pin ""
+  foreach line $lines {
+    lappend limited $line
+    if {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && [regsub {\[[0-9]+\]$} $pin ""] ni $clock_pins} {
+      lappend limited "${indent}max_transition : $input_slew;"
+    }
+  }
+  set lines $limited
+}
+
+set file [open $view w]
+puts -nonewline $file [join $lines \n]
+close $file
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
 }
-puts "write_abstract: $design $corner"
+puts [format "write_abstract: %s %s, %d check tables raised by the derates, at most %.1f ps" \
+  $design $corner $raised $largest]
