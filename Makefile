@@ -231,22 +231,8 @@ include flow/flat_timing.mk
 # Hand-off views
 # ============================================================================
 
-# GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both levels
-HANDOFF := $(BUILD)/handoff
-handoff: part-abstract top-abstract
-	@set -e; rm -rf $(HANDOFF); \
-	for level in $(PART) $(TOP); do \
-	  out=$(BUILD)/$$level/results/asap7/$$level/base; \
-	  views=$(BUILD)/$$level/abstract; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$out/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$out/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$out/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $$views/$$level.lef $(HANDOFF)/$$level/; \
-	  for corner in slow fast typical; do cp $$views/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
-	done; \
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS && ls -R
+# GDS, LEF, Liberty, SPEF, netlists and SDC of both levels in build/handoff
+include flow/handoff.mk
 
 # ============================================================================
 # Sign-off
@@ -256,7 +242,7 @@ handoff: part-abstract top-abstract
 # each level and the project's own checks on the final databases. Every
 # step runs; the target fails if any of them failed.
 FINAL_CHECKS := scan-shift scan-shift-case measure measure-cases flat-timing \
-                check-flat-timing-cases check-floorplan
+                check-flat-timing-cases check-floorplan handoff-case
 signoff:
 	@$(MAKE) --no-print-directory handoff
 	@status=0; \
