@@ -149,9 +149,19 @@ module esch_part_offer
     end
   end
 
+  logic [OFFER_W-1:0] offer_next;
+
+  esch_part_take_select #(
+    .WIDTH (OFFER_W)
+  ) u_offer_select (
+    .take_valid (take_valid),
+    .if_take    (offer_if_take),
+    .if_keep    (offer_if_keep),
+    .next       (offer_next)
+  );
+
   always_ff @(posedge clk) begin
-    {offer_valid, offer_index, offer_class, offer_sub_hot, offer_upper_hot}
-      <= take_valid ? offer_if_take : offer_if_keep;
+    {offer_valid, offer_index, offer_class, offer_sub_hot, offer_upper_hot} <= offer_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -168,11 +178,21 @@ module esch_part_offer
   assign take_if_take = rst_n ? {offer_index, take_cost, offer_upper_hot, rot + 1'b1} : '0;
   assign take_if_keep = rst_n ? take_state : '0;
 
+  logic [TAKE_W-1:0] take_next;
+
+  esch_part_take_select #(
+    .WIDTH (TAKE_W)
+  ) u_take_select (
+    .take_valid (take_valid),
+    .if_take    (take_if_take),
+    .if_keep    (take_if_keep),
+    .next       (take_next)
+  );
+
   always_ff @(posedge clk) begin
     take_valid_q <= take_valid & rst_n;
     take_sub_hot <= take_valid ? (rst_n ? offer_sub_hot : '0) : '0;
-    {take_index_q, take_cost_q, take_upper_hot, rot}
-      <= take_valid ? take_if_take : take_if_keep;
+    {take_index_q, take_cost_q, take_upper_hot, rot} <= take_next;
   end
 
   assign rot_upper = rot[INDEX_W-1:INDEX_W-UPPER_W];
@@ -181,13 +201,51 @@ module esch_part_offer
   // Assertions
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The checks start once rst_n has been seen low at a clock edge. From an
+  // all-ones or random start it comes through the top's reset synchronizer
+  // and stays high for the first cycles. The initial statement clears the
+  // flag after the simulator's random start.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!take_valid || offer_valid);
       assert (!(take_valid_q && offer_valid && (offer_index == take_index_q)));
       assert (offer_sub_hot == (offer_valid ? (SUBTREES'(1) << offer_index[SUB_W-1:0]) : '0));
       assert (!offer_valid || (offer_upper_hot == (LEAVES'(1) << offer_index[INDEX_W-1:SUB_W])));
     end
   end
+`endif
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Final select of the take-steered registers
+// ----------------------------------------------------------------------------
+
+// Synthesis keeps this module whole, so that take_valid reaches each register
+// through one select. Flattened, Yosys turns the hold into a clock enable
+// shared with held_wins, and ABC, which sees every input arrive at the clock
+// edge, moves take_valid to the start of the held_wins compare.
+(* keep_hierarchy *)
+module esch_part_take_select #(
+  parameter int WIDTH = 1
+) (
+  input  logic             take_valid,
+  input  logic [WIDTH-1:0] if_take,
+  input  logic [WIDTH-1:0] if_keep,
+  output logic [WIDTH-1:0] next
+);
+
+  assign next = take_valid ? if_take : if_keep;
 
 endmodule

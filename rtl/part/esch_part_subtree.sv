@@ -109,13 +109,28 @@ module esch_part_subtree
     assign take_leaf[u]     = take_hit;
   end
 
+`ifndef SYNTHESIS
+  // The check starts once rst_n has been seen low at a clock edge, because
+  // it stays high for the first cycles of an all-ones or random start. The
+  // initial statement clears the flag after the simulator's random start.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Debit lands within 8 cycles of the pick. The check stays outside the leaf
   // loop because Verilator shares one $past history among generate instances.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (($past(take_leaf, 7) & pending_leaf) == '0);
     end
   end
+`endif
 
   assign offer_alive = |alive;
   assign headroom    = |headroom_leaf;
