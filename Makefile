@@ -7,7 +7,7 @@ include flow/common.mk
 .NOTPARALLEL:
 .PHONY: part-size-check pictures all place ci ci-run ci-bench ci-early xcheck ci-flow clean-part clean-top \
         part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final part-eco \
-        part-abstract part-check \
+        part-abstract part-check bench-own \
         top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final \
         top-abstract handoff signoff
 
@@ -267,7 +267,7 @@ ci-flow: part-gpl part-check
 ci:
 	@$(MAKE) --no-print-directory ci-run PART_VIEW_STAGE=place
 
-ci-run: ci-bench xcheck ci-flow check-floorplan-part ci-early
+ci-run: ci-bench bench-own xcheck ci-flow check-floorplan-part ci-early
 
 # sign-off checks that need only the sources, at both levels (coverage
 # from RTL freeze on)
@@ -275,6 +275,10 @@ SIGNOFF_ONLY := lock,design,bench,coverage,mutants
 ci-bench:
 	signoff run signoff/$(PART).toml --only $(SIGNOFF_ONLY) -j $(NUM_CORES) --out $(BUILD)/signoff/ci_$(PART)
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_ONLY) -j $(NUM_CORES) --out $(BUILD)/signoff/ci_$(TOP)
+
+# clock-gate runs and the bench's bad inputs, outside the sign-off benches
+bench-own:
+	bash scripts/bench_own.sh
 
 # four-state reset check in Icarus
 xcheck:

@@ -58,10 +58,11 @@ other two domains keep running.
        core-domain registers complete with `apb_pslverr` = 1 and
        `apb_prdata` = 0.
      - FIFO empty, grant buffer empty, return queues empty, no sweep running,
-       every eligible bit, headroom class and pending bit 0, every pool open
-       flag 0 (closed), counters 0. Consumer words and pool balances are held
-       in SRAM and are not cleared; software must write every consumer word
-       and pool half that it uses before it sets an eligible bit.
+       every eligible bit, headroom class, credits-positive bit and pending
+       bit 0, every pool open flag 0 (closed), counters 0. Consumer words and
+       pool balances are held in SRAM and are not cleared; software must
+       write every consumer word and pool half that it uses before it sets an
+       eligible bit.
    * - `rst_fabric_n`
      - `bus_out` is all zeros from the third fabric cycle after the port falls.
        After the reset ends, the sideband bits follow `bus_in` again, and the
@@ -72,6 +73,11 @@ other two domains keep running.
      - APB registers cleared. An indirect access that was in flight in the
        core domain completes there and its result is discarded.
 
+A consumer's class and credits-positive bit stay 0 after a core reset until
+its bank next writes the word, by a debit, a return, a sweep, a word write or
+a flags write. A word read writes nothing, so a flags read after a core reset
+shows both at 0 even where the credits in the word are above 0.
+
 The first transfer in the first cycle after a reset ends is handled as any
 other. `ev_ready` and `cpl_ready` rise in the second core cycle after the
 synchronized reset is released. The first APB access after `rst_apb_n` rises
@@ -79,6 +85,16 @@ is served normally, also when its setup phase falls into the reset
 synchronizer's delay, because the slave takes up an access from its access
 phase alone. The first bus word after `rst_fabric_n` rises leaves with the
 normal latency.
+
+1.2 Clock Gating
+----------------
+
+Every clock gate passes its clock while the reset of its domain is asserted,
+so that the synchronous resets behind it act. It is closed while its unit is
+idle, and the whole block is idle when no valid is raised on `ev`, `cpl` and
+`gnt`, no APB access is in progress, no sweep runs, `test_mode` is 0 and
+`bus_in` carries no word with bit 512 set. A gated clock rises only on a
+rising edge of its own clock.
 
 2 Top-Level Ports
 =================
@@ -322,7 +338,8 @@ flip-flops.
      - a debit is in flight
    * - credits-positive
      - hardware
-     - credits above 0
+     - credits above 0 in the word as the bank last wrote it, 0 after a core
+       reset until then
 
 3.1 Headroom Class
 ------------------
@@ -565,13 +582,20 @@ completions of its group.
 
 Configuration accesses have the lowest priority at a bank. A consumer access
 that has waited 16 core cycles removes its bank from the partition's next
-offers and goes ahead of returns to that bank until it issues. A pool access
-that has waited 16 core cycles holds the pick and the completion router for
-one cycle, and its result is returned at most 20 core cycles after its
-request. An indirect access completes within 40 core cycles of reaching the
-core domain, and within 24 `clk_apb` cycles of the `IND_CTRL` write's setup
-phase at the functional periods. It costs at most one grant and one
-completion.
+offers and goes ahead of returns to that bank until it issues. The bank is
+offered again from the cycle after the access issues. A pool access that has
+waited 16 core cycles holds the pick and the completion router for one cycle,
+and its result is returned at most 20 core cycles after its request. An
+indirect access completes within 40 core cycles of reaching the core domain,
+and within 24 `clk_apb` cycles of the `IND_CTRL` write's setup phase at the
+functional periods.
+
+Under the throughput conditions of section 2.2 an indirect access costs at
+most one grant and one completion, because candidates on other banks fill
+the cycles in which the waiting access holds its bank out of the offers.
+Traffic confined to one bank has no such cover. With a debit on that bank in
+every cycle, a consumer access to it stops the grants for at most four
+consecutive core cycles and costs at most four grants.
 
 6.3 Accesses During a Core Reset
 --------------------------------
@@ -605,15 +629,53 @@ clock domain only.
      - top, `clk_apb`
 
 In shift mode `scan_en` and `test_mode` are 1 and every clock runs at 100 MHz.
-In functional and capture use `scan_en` is 0. With `test_mode` at 1, each
-memory wrapper registers its memory's inputs and drives its read data from
-that register, so the logic around each memory is observable by scan.
+In functional and capture use `scan_en` is 0.
 
-`test_mode` is a static input. It is set before a test and must not change
-within four core cycles before a capture edge, nor while functional traffic
-runs. The timing constraints rely on this rule: paths that start at the
-`test_mode` port get four core cycles at the top and two in the partition,
-while the paths from the bypass registers are timed in one cycle.
+`test_mode` is a static input, set before a test and held. It may change only
+while the block is idle, and the block must stay idle for four more core
+cycles after the change. Idle means here that no valid has been raised on
+`ev`, `cpl` or `gnt` for 16 core cycles, the FIFO is empty, no APB access is
+in progress and no sweep runs. The testbench takes a sweep as running for 400
+core cycles after its start. The rule keeps every memory access out of the
+cycles in which a change of `test_mode` settles. The timing constraints rely
+on it: paths that start at the `test_mode` port get four core cycles at the
+top and two in the partition, while the paths from the bypass registers are
+timed in one cycle.
+
+7.1 Memory Bypass
+-----------------
+
+Each memory sits in a wrapper with a bypass register, so that the logic
+around it is observable by scan. With `test_mode` at 1 and `scan_en` at 0,
+the bypass register takes at every `clk_core` edge the memory's write data
+crossed (XOR) with its control inputs, and the wrapper drives its read data
+from that register instead of from the memory. The memory still performs the
+reads and writes that it is given. The bypass register is also clocked while
+the core reset is asserted, so that it holds a known value afterwards.
+
+The following table gives the control inputs that are crossed with the low
+bits of the write data. All higher bits are the write data alone.
+
+.. list-table:: Bypass register contents
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+     - Crossed with
+   * - 64x64 register file (consumer banks, pools)
+     - [13], [12], [11:6], [5:0]
+     - read enable, write enable, read address, write address
+   * - 256x128 FIFO memory
+     - [9], [8], [7:0]
+     - chip enable, write enable, address
+
+The read data of a cycle is thus the memory's inputs of the cycle before. At
+the ports this shows in consumer word reads. With the bank otherwise idle, a
+word read of the consumer in entry e that follows a word write of W, with
+every field selected, to the consumer in entry f of the same bank returns W
+XOR (8,192 + 64 e + f). Events, pool balances and the words of debits and
+returns are not meaningful while `test_mode` is 1, so no functional traffic
+may run then.
 
 8 Partition Ports
 =================

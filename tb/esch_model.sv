@@ -201,6 +201,7 @@ package esch_model;
     int     quantum      [CONSUMER_SPAN];
     bit     known        [CONSUMER_SPAN];
     bit     eligible     [CONSUMER_SPAN];
+    bit     cpos         [CONSUMER_SPAN];
     longint grace_until  [CONSUMER_SPAN];
 
     // pools: the sum of the halves is exact, the split is an estimate
@@ -230,6 +231,7 @@ package esch_model;
         quantum[c]      = 0;
         known[c]        = 0;
         eligible[c]     = 0;
+        cpos[c]         = 0;
         grace_until[c]  = -1;
         has_headroom[c] = 0;
         has_credit[c]   = 0;
@@ -270,6 +272,11 @@ package esch_model;
       return pack_word(deficit[consumer], credits[consumer], weight[consumer], quantum[consumer]);
     endfunction
 
+    // the leaf takes credits-positive from every bank write of the word
+    function void word_written(int consumer);
+      cpos[consumer] = (credits[consumer] > 0);
+    endfunction
+
     function void refresh(int consumer);
       bit counted;
       bit headroom;
@@ -299,6 +306,7 @@ package esch_model;
       for (int c = 0; c < CONSUMER_SPAN; c++) begin
         if (known[c]) begin
           deficit[c] = sweep_deficit(deficit[c], weight[c], quantum[c]);
+          word_written(c);
         end
       end
       sweeps++;
@@ -328,12 +336,14 @@ package esch_model;
       if (fields == FIELD_ALL) begin
         known[consumer] = 1;
       end
+      word_written(consumer);
       refresh(consumer);
       void'(sweep_if_due());
     endfunction
 
     function void set_eligible(int consumer);
       eligible[consumer] = 1;
+      word_written(consumer);
       refresh(consumer);
       void'(sweep_if_due());
     endfunction
@@ -342,6 +352,7 @@ package esch_model;
     function void clear_eligible(int consumer, longint grace);
       eligible[consumer]    = 0;
       grace_until[consumer] = grace;
+      word_written(consumer);
       refresh(consumer);
       void'(sweep_if_due());
     endfunction
@@ -368,6 +379,7 @@ package esch_model;
     function void core_reset();
       for (int c = 0; c < CONSUMER_SPAN; c++) begin
         eligible[c]    = 0;
+        cpos[c]        = 0;
         grace_until[c] = -1;
         refresh(c);
       end
@@ -433,6 +445,7 @@ package esch_model;
 
       deficit[consumer] = debit_deficit(deficit[consumer], cost);
       credits[consumer] = debit_credits(credits[consumer], cost);
+      word_written(consumer);
 
       // the half follows the open flag, which lags by three cycles
       which = (half[group][0] > 0) ? 0 : 1;
@@ -465,6 +478,7 @@ package esch_model;
       was_open = group_open(group);
 
       credits[consumer] = return_credits(credits[consumer], amount);
+      word_written(consumer);
 
       // the half taken depends on grants inside the block in the same cycle
       if (half[group][0] <= 0 && half[group][0] + amount > 0) begin
@@ -542,5 +556,28 @@ package esch_model;
     endfunction
 
   endclass
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // One record for every kit clock gate, filled by the watcher that the
+  // project's gate runs bind into the cell. The watcher copies its count into
+  // the record only on gate_sample, which keeps the count cheap.
+  class gate_record;
+    string  name;
+    longint pulses;
+
+    function new(string path);
+      name   = path;
+      pulses = 0;
+    endfunction
+  endclass
+
+  gate_record gates [$];
+  event       gate_sample;
+
+  // last rising edge of any bench clock, as no two of them rise together
+  realtime    last_rise = -1.0;
 
 endpackage

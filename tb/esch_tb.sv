@@ -24,6 +24,18 @@ module esch_tb;
   localparam int  CREDIT_GUARD     = 28000;
   localparam int  REG_BOUND_APB    = 40;
 
+  // test_mode changes only on an idle block: quiet core cycles before and
+  // after a change, and core cycles after a sweep start
+  localparam int  TEST_MODE_QUIET  = 16;
+  localparam int  TEST_MODE_SETTLE = 4;
+  localparam int  SWEEP_SPAN       = 400;
+
+  // core cycles of a clock gate window
+  localparam int  GATE_WINDOW      = 16;
+
+  // grants that one consumer access costs when every grant goes to its bank
+  localparam int  ACCESS_GRANTS    = 4;
+
   // clk_apb cycles from the completion that starts a sweep to the first
   // write that meets it, set so that six shifts straddle both passes of
   // entry 14
@@ -34,16 +46,21 @@ module esch_tb;
   int    seed;
   bit    trace;
   int    error_limit;
+  longint test_mode_at;
+  bit    gate_watch;
 
   initial begin
     core_period_ns = 1.25;
     test_name      = "smoke";
     seed           = 1;
     error_limit    = 20;
+    test_mode_at   = -1;
+    gate_watch     = $test$plusargs("gate_watch");
     trace          = $test$plusargs("trace");
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("test_mode_at=%d", test_mode_at));
     void'($value$plusargs("period_ns=%f", core_period_ns));
   end
 
@@ -63,6 +80,7 @@ module esch_tb;
   initial begin
     #0.31;
     forever begin
+      last_rise = $realtime;
       clk_core = 1'b1;
       #(core_period_ns / 2.0);
       clk_core = 1'b0;
@@ -73,6 +91,7 @@ module esch_tb;
   initial begin
     #0.17;
     forever begin
+      last_rise = $realtime;
       clk_fabric = 1'b1;
       #(FABRIC_PERIOD_NS / 2.0);
       clk_fabric = 1'b0;
@@ -83,6 +102,7 @@ module esch_tb;
   initial begin
     #1.13;
     forever begin
+      last_rise = $realtime;
       clk_apb = 1'b1;
       #(APB_PERIOD_NS / 2.0);
       clk_apb = 1'b0;
@@ -119,6 +139,7 @@ module esch_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic         test_mode    = 1'b0;
 
   esch_top dut (
     .clk_core     (clk_core),
@@ -149,7 +170,7 @@ module esch_tb;
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      ('0),
     .scan_out     (scan_out)
   );
@@ -256,6 +277,13 @@ module esch_tb;
   longint       grant_gap_max   = 0;
   bit           gap_watch       = 0;
 
+  logic         test_mode_seen  = 1'b0;
+  longint       test_mode_edge  = -1000;
+  longint       last_busy_edge  = -1000;
+  longint       last_sweep_edge = -1000;
+  longint       sweeps_seen     = 0;
+  longint       gate_mark [$];
+
   // ==========================================================================
   // Packet bus state
   // ==========================================================================
@@ -325,6 +353,7 @@ module esch_tb;
     logic                  apb_pwrite   = 1'b0;
     logic [15:0]           apb_paddr    = '0;
     logic [31:0]           apb_pwdata   = '0;
+    logic                  test_mode    = 1'b0;
 
     function automatic void fail(string message);
       errors++;
@@ -510,7 +539,38 @@ module esch_tb;
         window_grants += longint'(gnt_fire);
         window_cpls   += longint'(cpl_fire);
       end
+
+      watch_test_mode(edge_index);
     endtask
+
+    // test_mode may change only on an idle block, and is then held for
+    // TEST_MODE_SETTLE core cycles before any activity
+    function automatic void watch_test_mode(longint edge_index);
+      bit busy;
+      busy = ev_valid || cpl_valid || gnt_valid || apb_psel || (events.size() > 0);
+      if (model.sweeps != sweeps_seen) begin
+        sweeps_seen     = model.sweeps;
+        last_sweep_edge = edge_index;
+      end
+      if (test_mode !== test_mode_seen) begin
+        if (edge_index - last_busy_edge <= TEST_MODE_QUIET) begin
+          fail($sformatf("test_mode changed to %0b within %0d core cycles of activity (last at cycle %0d)",
+                         test_mode, TEST_MODE_QUIET, last_busy_edge));
+        end else if (edge_index - last_sweep_edge <= SWEEP_SPAN) begin
+          fail($sformatf("test_mode changed to %0b within %0d core cycles of a sweep start (cycle %0d)",
+                         test_mode, SWEEP_SPAN, last_sweep_edge));
+        end
+        test_mode_seen = test_mode;
+        test_mode_edge = edge_index;
+      end
+      if (busy) begin
+        if (edge_index - test_mode_edge <= TEST_MODE_SETTLE && last_busy_edge < test_mode_edge) begin
+          fail($sformatf("activity in core cycle %0d, within %0d core cycles of the test_mode change at cycle %0d",
+                         edge_index, TEST_MODE_SETTLE, test_mode_edge));
+        end
+        last_busy_edge = edge_index;
+      end
+    endfunction
 
     function automatic logic [127:0] make_event();
       logic [127:0] data;
@@ -598,6 +658,13 @@ module esch_tb;
 
       // grants
       gnt_ready = armed && (urand(100) < gnt_ready_pct);
+
+      // a test_mode pulse that breaks the usage rule, for the negative case
+      if (test_mode_at >= 0 && core_cycle == test_mode_at) begin
+        test_mode = 1'b1;
+      end else if (test_mode_at >= 0 && core_cycle == test_mode_at + 2) begin
+        test_mode = 1'b0;
+      end
     endtask
 
     function automatic logic [575:0] random_word();
@@ -1003,7 +1070,7 @@ module esch_tb;
       expected      = '0;
       expected[0]   = model.eligible[consumer];
       expected[7:4] = model.consumer_class(consumer);
-      expected[9]   = (model.credits[consumer] > 0);
+      expected[9]   = model.cpos[consumer];
       if (flags[9:0] !== expected[9:0]) begin
         fail($sformatf("consumer %0d flags %h, expected %h (eligible, class %0d, not pending, credits-positive)",
                        consumer, flags[9:0], expected[9:0], model.consumer_class(consumer)));
@@ -1173,6 +1240,83 @@ module esch_tb;
     endfunction
 
     // ==========================================================================
+    // Clock gates
+    // ==========================================================================
+
+    // The gate checks need the watcher of tb/models/esch_gate_watch.sv bound
+    // into the kit cell. Sign-off's bench may not reach inside the design, so
+    // only the project's own gate run compiles it and sets +gate_watch.
+
+    task automatic sample_gates();
+      -> gate_sample;
+      #(0.001);
+    endtask
+
+    task automatic mark_gates();
+      sample_gates();
+      gate_mark.delete();
+      foreach (gates[k]) begin
+        gate_mark.push_back(gates[k].pulses);
+      end
+      if (gates.size() == 0) begin
+        fail("no clock gate found in the design");
+      end
+    endtask
+
+    // Every gate passes its clock while the reset of its domain is asserted,
+    // so that the synchronous resets behind it act.
+    task automatic check_gates_in_reset();
+      int closed;
+      if (!gate_watch) begin
+        return;
+      end
+      while (core_cycle < 8) begin
+        core_wait(1);
+      end
+      mark_gates();
+      core_wait(GATE_WINDOW);
+      sample_gates();
+      closed = 0;
+      foreach (gates[k]) begin
+        if (gates[k].pulses - gate_mark[k] < GATE_WINDOW - 2) begin
+          closed++;
+          if (closed <= 4) begin
+            fail($sformatf("clock gate %s passes %0d edges in %0d core cycles with every reset asserted",
+                           gates[k].name, gates[k].pulses - gate_mark[k], GATE_WINDOW));
+          end
+        end
+      end
+    endtask
+
+    // Every gate stays closed while the block is idle: no port traffic, no
+    // APB access, no sweep and no valid word on the bus.
+    task automatic check_gates_idle(input string when);
+      bus_mode_t saved;
+      int        open;
+      if (!gate_watch) begin
+        return;
+      end
+      saved    = bus_mode;
+      bus_mode = BUS_IDLE;
+      core_wait(8);
+      mark_gates();
+      core_wait(GATE_WINDOW);
+      sample_gates();
+      bus_mode = saved;
+      open = 0;
+      foreach (gates[k]) begin
+        if (gates[k].pulses != gate_mark[k]) begin
+          open++;
+          if (open <= 4) begin
+            fail($sformatf("clock gate %s passes %0d edges in %0d idle core cycles %s",
+                           gates[k].name, gates[k].pulses - gate_mark[k], GATE_WINDOW, when));
+          end
+        end
+      end
+      note($sformatf("%0d clock gates closed %s", gates.size() - open, when));
+    endtask
+
+    // ==========================================================================
     // Start-up
     // ==========================================================================
 
@@ -1181,6 +1325,7 @@ module esch_tb;
       core_reset_to   = 45;
       fabric_reset_to = 37;
       fork
+        check_gates_in_reset();
         begin
           repeat (12) @(posedge clk_apb);
           #(APB_DRIVE_NS);
@@ -1200,6 +1345,7 @@ module esch_tb;
       armed = 1;
       core_wait(8);
       wait_core_ready();
+      check_gates_idle("after start-up");
     endtask
 
     task automatic wait_core_ready();
@@ -1495,6 +1641,7 @@ module esch_tb;
       quiesce(200);
 
       check_all(list);
+      check_gates_idle("after traffic");
     endtask
 
     // ==========================================================================
@@ -1748,11 +1895,13 @@ module esch_tb;
       longint start;
       longint wait_min;
       longint wait_max;
+      longint lost_max;
       longint target;
       logic [63:0] word;
 
       wait_min = 1000;
       wait_max = 0;
+      lost_max = 0;
       for (int p = 0; p < PARTS; p++) begin
         for (int b = 0; b < BANKS; b++) begin
           traffic.delete();
@@ -1775,8 +1924,23 @@ module esch_tb;
           ev_enable    = 1;
           core_wait(40);
 
-          // a word read waits for its slot on the busy bank
+          // A word read waits for its slot on the busy bank. Once aged it
+          // blocks the bank, which no other bank covers here, and the bank
+          // is offered again from the cycle after the read issues.
+          grant_gap_max   = 0;
+          last_grant_edge = core_cycle;
+          gap_watch       = 1;
+          window_cycles   = 0;
+          window_grants   = 0;
+          window_open     = 1;
           read_word(traffic[0], word);
+          window_open     = 0;
+          gap_watch       = 0;
+          lost_max = (window_cycles - window_grants > lost_max) ? window_cycles - window_grants : lost_max;
+          if (window_cycles - window_grants > ACCESS_GRANTS || grant_gap_max > ACCESS_GRANTS + 1) begin
+            fail($sformatf("a word read of consumer %0d, with every grant on its bank, costs %0d grants in %0d cycles and stops grants for %0d cycles",
+                           traffic[0], window_cycles - window_grants, window_cycles, grant_gap_max - 1));
+          end
           if (word !== model.word(traffic[0])) begin
             fail($sformatf("consumer %0d reads %h, expected %h", traffic[0], word, model.word(traffic[0])));
           end
@@ -1824,6 +1988,7 @@ module esch_tb;
       end
       core_wait(10);
       note($sformatf("returns on banks with a debit in every cycle: completion to grant in %0d to %0d cycles", wait_min, wait_max));
+      note($sformatf("word reads on banks with a debit in every cycle: at most %0d grants lost", lost_max));
       // every bank and queue slot blocks after the same wait
       if (wait_min != wait_max) begin
         fail($sformatf("returns in the same traffic land between %0d and %0d cycles after their completions",
@@ -1856,6 +2021,7 @@ module esch_tb;
       logic [63:0] flags;
       longint      base;
       longint      start;
+      bit          spared [CONSUMER_SPAN];
 
       small_set(list, 16, 0);
       quiet_consumer = consumer_at(PARTS - 1, GROUPS_PER_PART - 1, 9);
@@ -1863,6 +2029,24 @@ module esch_tb;
       write_word(quiet_consumer, pack_word(5000, 3000, 4, 100), FIELD_ALL);
       write_pool(group_of(quiet_consumer), 0, 1000);
       write_pool(group_of(quiet_consumer), 1, 1000);
+
+      // Every leaf of u_part0, the partition that is signed off on its own,
+      // shows credits above 0 when the reset hits, unless it carries traffic.
+      foreach (spared[c]) begin
+        spared[c] = 0;
+      end
+      foreach (list[k]) begin
+        spared[list[k].consumer] = 1;
+      end
+      spared[quiet_consumer] = 1;
+      for (int c = 0; c < CONSUMERS; c++) begin
+        if (!spared[c]) begin
+          push_completion(c, 32767);
+        end
+      end
+      cpl_valid_pct = 100;
+      cpl_enable    = 1;
+      wait_completions(2 * CONSUMERS);
 
       cost_mode = COST_RANDOM;
       start_traffic(90, 80, 90, 0, 30);
@@ -1948,9 +2132,21 @@ module esch_tb;
       foreach (list[k]) begin
         read_word(list[k].consumer, word);
         read_flags(list[k].consumer, flags);
-        if (flags[8:0] !== 9'h000) begin
+        if (flags[9:0] !== 10'h000) begin
           fail($sformatf("consumer %0d shows flags %h after the core reset and a word read (word %h)",
                          list[k].consumer, flags[9:0], word));
+        end
+      end
+
+      // credits-positive is cleared too, although the credits stay above 0
+      for (int c = 0; c < CONSUMERS; c++) begin
+        if (!spared[c]) begin
+          ind_prepare(c, '0, 0, 0);
+          ind_start(TARGET_FLAGS, 0, 4'b0000, slverr, cycles);
+          reg_read(REG_IND_RDATA_LO, value);
+          if (value[9:0] !== 10'h000) begin
+            fail($sformatf("consumer %0d shows flags %h after the core reset", c, value[9:0]));
+          end
         end
       end
 
@@ -2077,6 +2273,69 @@ module esch_tb;
 
       quiesce(1000);
       check_all(list);
+      check_bypass(list);
+    endtask
+
+    task automatic set_test_mode(input bit value);
+      core_wait(TEST_MODE_QUIET + 2);
+      test_mode = value;
+      core_wait(TEST_MODE_SETTLE + 2);
+    endtask
+
+    // One writer and one reader in every bank, outside the traffic set. With
+    // test_mode at 1 the reader's word read returns the writer's word crossed
+    // with the pins of the read, so every data and address bit of every bank
+    // bypass is seen at both values.
+    task automatic check_bypass(input setup_t list [$]);
+      bit          taken [CONSUMER_SPAN];
+      int          writers [$];
+      int          write_entry;
+      int          read_entry;
+      int          writer;
+      int          reader;
+      logic [63:0] word;
+      logic [63:0] seen;
+      logic [63:0] expected;
+
+      foreach (taken[c]) begin
+        taken[c] = 0;
+      end
+      foreach (list[k]) begin
+        taken[list[k].consumer] = 1;
+      end
+
+      set_test_mode(1);
+      for (int p = 0; p < PARTS; p++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          write_entry = (11 + 5 * b + 13 * p) % BANK_DEPTH;
+          while (taken[p * INDEX_SPAN + b + write_entry * BANKS]
+                 || taken[p * INDEX_SPAN + b + (BANK_DEPTH - 1 - write_entry) * BANKS]) begin
+            write_entry = (write_entry + 1) % BANK_DEPTH;
+          end
+          read_entry = BANK_DEPTH - 1 - write_entry;
+          writer     = p * INDEX_SPAN + b + write_entry * BANKS;
+          reader     = p * INDEX_SPAN + b + read_entry * BANKS;
+          word       = {$urandom, $urandom};
+          for (int round = 0; round < 2; round++) begin
+            write_word(writer, word, FIELD_ALL);
+            read_word(reader, seen);
+            expected = word ^ {50'd0, 1'b1, 1'b0, 6'(read_entry), 6'(write_entry)};
+            if (seen !== expected) begin
+              fail($sformatf("test_mode 1: consumer %0d reads %h after %h was written to consumer %0d, expected %h",
+                             reader, seen, word, writer, expected));
+            end
+            word = ~word;
+          end
+          writers.push_back(writer);
+        end
+      end
+      set_test_mode(0);
+
+      // the writes reached the memories as well
+      for (int k = 0; k < writers.size(); k += 5) begin
+        check_consumer(writers[k]);
+      end
+      note($sformatf("memory bypass read back in %0d banks with test_mode at 1", writers.size()));
     endtask
 
     task automatic run_reset_apb();
@@ -2375,7 +2634,6 @@ module esch_tb;
       if (cpl_stall_max > 16) begin
         fail($sformatf("cpl_ready stays low for %0d cycles with traffic on one bank", cpl_stall_max));
       end
-
       // then with zero-credit completions offered in every cycle
       foreach (bank_list[k]) begin
         filler.push_back(bank_list[k].consumer);
@@ -3105,6 +3363,7 @@ module esch_tb;
       cpl_consumer = bench.cpl_consumer;
       cpl_credits  = bench.cpl_credits;
       gnt_ready    = bench.gnt_ready;
+      test_mode    = bench.test_mode;
       bench.core_monitor();
       @(posedge clk_core);
       core_cycle++;
@@ -3188,3 +3447,4 @@ module esch_tb;
   end
 
 endmodule
+
