@@ -849,43 +849,124 @@ between the levels, since their drops add: 0.3% (2.1 mV) inside a partition
 from its M6 pins down, and 2.1% (14.7 mV) at the top from the bumps to the
 partition pins and the top's own cells. The partition is fed over its whole
 area from straps directly above it, and its share covers only the short
-descent through M6 to M1.
+descent through M6 to M1. The partition drops 0.214% at its own virus power
+(run r14). Both levels' drops are scaled by 1.25 and summed, so the top could
+take up to 3 / 1.25 - 0.214 = 2.186% before the sum reached 3%. Its own share
+of 2.1% is therefore the binding limit.
 
-The virus power is estimated below. The logic figure assumes 1.5 fF switched
-per cell and an activity of 0.5 under the virus, over 4 x 27,000 partition
-cells and 15,000 top cells: 123,000 x 1.5 fF x 0.5 x (0.7 V)^2 x 800 MHz =
-36 mW.
+The top grid runs from the bumps down to the rails as listed below. The bumps
+lie in a 5 x 5 array at a 50 um pitch, 13 VDD and 12 VSS. For IR analysis each
+bump is modelled as a set of feed points over its pad footprint on M9, not as
+one point (R8).
 
-.. list-table:: Power-virus estimate
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Placement
+   * - M9 and M8
+     - 1.6 um at a 2.8 um pitch, VDD and VSS alternating
+     - six under every bump column (M9) and row (M8), and six midway
+       between them
+   * - M7
+     - 0.544 um pairs at a 10.8 um pitch
+     - over the whole die and across the partitions' M6 supply pins, with
+       one more pair over the east side of each pool macro
+   * - M6 and M5
+     - 0.288 um and 0.12 um pairs at a 5.4 um pitch
+     - in the spine and the channel, cut by the partitions and macros, with
+       one more M5 pair in the middle of the FIFO gap
+   * - M2 and M1
+     - 0.018 um rails
+     - on every row
+
+The grid was first sized for an estimate of 90 mW. The routed top (run r15)
+draws 134.5 mW under the virus activity, about 192 mA at 0.7 V or 2.1 W/mm2
+over the 0.064 mm2 die, so each VDD bump carries about 14.8 mA and each VSS
+bump about 16.0 mA. The power is spread over the die as the following table
+shows. The SRAM figures are estimates, since they add the requirements'
+estimate for each macro to the internal power of its Liberty view.
+
+.. list-table:: Virus power of the routed top
    :header-rows: 1
 
    * - Item
      - Power
-   * - consumer banks, 12 x 2.5 mW
-     - 30 mW
-   * - pool banks, 2 x 2.5 mW
-     - 5 mW
-   * - FIFO macros, 2 x 6.0 mW
-     - 12 mW
-   * - logic and clock, 123,000 cells
-     - 36 mW
-   * - total, about
-     - 83 mW
+   * - partitions, 4 x 23.04 mW
+     - 92.17 mW
+   * - FIFO macros, 2 x 8.28 mW
+     - 16.57 mW
+   * - pool macros, 2 x 6.93 mW
+     - 13.87 mW
+   * - north end of the spine (bus input stage and its clock)
+     - 5.26 mW
+   * - spine beside and between the FIFO macros
+     - 4.07 mW
+   * - spine beside the pool macros
+     - 1.12 mW
+   * - south end of the spine (bus output stage and registers)
+     - 1.17 mW
+   * - channel
+     - 0.29 mW
+   * - total
+     - 134.51 mW
 
-The SRAMs take 47 mW of this. Over the first 220.32 x 250.56 um die
-(0.055 mm2) the total is about 1.5 W/mm2 and 119 mA at 0.7 V; over the
-present 256.176 um wide die (0.064 mm2) about 1.3 W/mm2. The die has 25 bump sites in
-a 5 x 5 array, and each of the 13 VDD bumps carries about 9 mA. A partition draws about 15 mW (7.5 mW in
-its banks). At the first estimate of 90 mW and 1.6 W/mm2, one feed point per
-bump read about 2.7% at the top alone (R8), which is why each bump is spread
-over its pad and the top grid's drop is checked at the estimated power before
-placement.
+At this power the first grid dropped 2.32% on VSS and 1.97% on VDD, both at
+the clock leaf buffer between the FIFO macros. Three places held the drop, and
+each has its own strap:
 
-The routed partition drew 23.05 mW at the virus window (run r11), of which
-20.80 mW is in its three banks: the bank view's own internal power at that
-activity comes on top of the 2.5 mW that sign-off adds to each bank. The
-partition is thus about 50% above the estimate, and the top's share of the
-drop must be checked again at the measured power once the top is routed.
+- The rows in the 8.64 um gap between the FIFO macros are 5.4 um long, and
+  the mesh pair at the gap's west edge lies outside them. Each row was fed
+  along its M1 and M2 rails from its east end alone, and the clock buffers of
+  the core tree stand in these rows. The M5 pair in the middle of the gap
+  halves the rail length.
+- Each pool macro draws 6.9 mW through the one M7 pair above it, and M7
+  carried most of its VDD drop. The second pair over each pool shares that
+  current.
+- Under a bump, the nearest bump of the other net is 50 um away along M8 or
+  M9, and a single pair midway between the bumps left little metal for that
+  current. Its VSS strap on M8 also fell outside the die at the north edge,
+  beside the bus input stage. Six midway straps carry the current and put a
+  VSS strap 4.5 um inside the north edge. M8 and M9 carry no signals, so
+  these straps cost no routing.
+
+The via stacks carry little of the drop. With the resistance of any one via
+layer from V2 to V8 set near zero, the worst drop moved by 1.4 mV at most.
+
+The drop of the present grid was found by rebuilding it on the routed database
+of run r15 and running the sign-off command's drop check on that database, at
+the same power, as the following table shows. The signal routing of run r15
+stays in place, so the figures are estimates until the top is rebuilt on this
+grid.
+
+.. list-table:: Top drop at the virus power (134.5 mW)
+   :header-rows: 1
+
+   * - Rail
+     - First grid
+     - Present grid
+     - Worst place on the present grid
+   * - VSS
+     - 16.24 mV (2.32%)
+     - 8.89 mV (1.27%)
+     - `u_part3`
+   * - VDD
+     - 13.76 mV (1.97%)
+     - 9.84 mV (1.41%)
+     - the pool macros
+
+The top is thus 0.69 points (4.9 mV) inside its 2.1% share on VDD, and 0.83
+points on VSS. With the partition's 0.214%, both levels together drop
+1.25 x (1.41 + 0.214) = 2.03% (14.2 mV) at 1.25 times the virus power, which
+leaves 0.97 points (6.8 mV) of the 3% limit.
+
+Before placement the grid is checked on the floorplan at the first estimate
+of 90 mW, with 47 mW in the SRAMs at the requirements' figures and the rest
+spread evenly over the rows. There the present grid drops 5.0 mV on VDD and
+6.0 mV on VSS, and the first grid 10.3 and 10.7 mV. The check cannot see
+clusters such as the clock buffers in the FIFO gap, so it is a floor for the
+routed figure and not an estimate of it.
 
 7.5 Hot Spots
 -------------
