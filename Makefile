@@ -196,14 +196,12 @@ top-route: top-grt
 	@$(call stage,$(TOP),route,grt,$(TOP_CONFIG),\
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_OUT)/5_route.odb)
 
-# The top's GDS takes in the routed partition's, the layout behind its views,
-# and its port nets take their ports' names before the final netlist.
+# The top's GDS takes in the routed partition's, the layout behind its views.
 PART_GDS    := $(PART_OUT)/6_final.gds
-PORT_NAMES  := flow/scripts/port_net_names.tcl
 
 top-final: top-route
-	@export ADDITIONAL_GDS=$(PART_GDS) PRE_FINAL_REPORT_TCL=$(REPO)/$(PORT_NAMES); \
-	$(call stage,$(TOP),final,route,$(TOP_CONFIG) $(PART_GDS) $(PORT_NAMES),\
+	@export ADDITIONAL_GDS=$(PART_GDS); \
+	$(call stage,$(TOP),final,route,$(TOP_CONFIG) $(PART_GDS),\
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_OUT)/6_final.gds)
 
 # LEF and timing views of the routed top, for the chip above it

@@ -59,9 +59,9 @@ export POST_RESIZE_TCL       = $(PART_DIR)/repair.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# Memory clock pins come off the clock net before the tree and go onto its
-# register leaves after it. Port budgets count from the built tree, so the
-# SDC is read again after it and timing is repaired only then.
+# Memory clock pins come off the clock net before the tree and go onto leaf
+# buffers of their own after it. Port budgets count from the built tree, so
+# the SDC is read again after it and timing is repaired only then.
 export PRE_CTS_TCL            = $(ESCH_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(ESCH_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -135,9 +135,13 @@ export POST_CTS_TCL           = $(ESCH_TOP_DIR)/cts_post.tcl
 # tree. By default the tree builder groups them by fours within 238 um, so
 # that one leaf fed two partitions 130 um apart; groups of up to four within
 # 40 um keep each partition on a branch of its own. (A group size of one
-# stops the tree builder with a crash in this version.)
+# stops the tree builder with a crash in this version.) The tree builder's
+# dummy loads (249 inverters beside the leaf buffers) are left out. They drew
+# current at the worst drop spots of the first routed top, and without them
+# clk_core's registers spread over 68 ps on the global route, against 97.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -macro_clustering_size 4 -macro_clustering_max_diameter 40
+                                -macro_clustering_size 4 -macro_clustering_max_diameter 40 \
+                                -dont_use_dummy_load
 export ESCH_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
 

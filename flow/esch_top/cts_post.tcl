@@ -2,8 +2,87 @@
 # cts_post.tcl : the top's step after the clock tree (POST_CTS_TCL)
 # ============================================================================
 
-# The shared step hangs the memories' clock pins on the register tree, reads
-# the SDC again on the built tree and repairs timing on placement wires.
+# ----------------------------------------------------------------------------
+# Branch buffers beside their drivers
+# ----------------------------------------------------------------------------
+
+# The tree builder put a branch buffer of clk_core's register tree 38 um
+# south of its driver, in the channel between the FIFO macros, while its
+# leaves lie west of the macros and clock most of the event-port registers.
+# Those registers came 10 to 16 ps after the clock's mean on the global route
+# and missed hold at sign-off. A branch buffer that stands over 20 um farther
+# from the centre of its sinks than its driver does is moved beside the
+# driver.
+proc esch_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set block [ord::get_db_block]
+set branch_limit [ord::microns_to_dbu 20]
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set input  [$inst findITerm A]
+  if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  if {[[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  set branch 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set branch 0
+    }
+    lappend sinks [$iterm getInst]
+  }
+  set driver ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {!$branch || ![llength $sinks] || $driver eq ""} {
+    continue
+  }
+
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [esch_centre $sink] sx sy
+    incr x $sx
+    incr y $sy
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  lassign [esch_centre $inst] ix iy
+  lassign [esch_centre $driver] dx dy
+  set own   [expr {abs($ix - $x) + abs($iy - $y)}]
+  set above [expr {abs($dx - $x) + abs($dy - $y)}]
+  if {$own - $above <= $branch_limit} {
+    continue
+  }
+
+  lassign [$driver getLocation] lx ly
+  $inst setLocation $lx $ly
+  puts [format "cts_post: %s moved beside %s, %.1f um nearer the centre of its sinks" \
+    [$inst getName] [$driver getName] [ord::dbu_to_microns [expr {$own - $above}]]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Memories and repair on placement wires
+# ----------------------------------------------------------------------------
+
+# The shared step gives the memories their clock leaves, reads the SDC again
+# on the built tree and repairs timing on placement wires.
 source $::env(ESCH_SCRIPTS)/cts_post.tcl
 
 # ----------------------------------------------------------------------------
@@ -72,17 +151,23 @@ foreach bterm [$block getBTerms] {
   if {!$bare} {
     continue
   }
+  # The port keeps its own net, which then holds only the port and the
+  # buffer, and the logic moves to a new net behind the buffer.
   set name [$bterm getName]
   set stem [string map {[ _ ] _} $name]
   set inst [odb::dbInst_create $block $port_master port_buffer_$stem]
-  set outer [odb::dbNet_create $block port_net_$stem]
-  $bterm connect $outer
+  set inner [odb::dbNet_create $block port_logic_$stem]
+  $inner setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {$input} {
-    [$inst findITerm A] connect $outer
-    [$inst findITerm Y] connect $net
-  } else {
     [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $outer
+    [$inst findITerm Y] connect $inner
+  } else {
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
   }
   set box [$bterm getBBox]
   set core [$block getCoreArea]

@@ -8,8 +8,8 @@ set_wire_rc -clock -layer M5
 
 # The tree builder puts memory clock pins on a macro tree of their own, which
 # clocks the memories well ahead of the registers that they talk to. Their
-# clock pins are taken off the clock net here and hung on the register tree
-# after it is built (cts_post.tcl).
+# clock pins are taken off the clock net here, and after the tree is built
+# each memory gets a leaf buffer of its own (cts_post.tcl).
 set ::esch_macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
