@@ -2,7 +2,7 @@
 # flat_timing.mk : flat timing of the top with its partitions' netlists
 # ============================================================================
 
-.PHONY: flat-timing check-flat-timing-cases
+.PHONY: flat-timing flat-timing-one check-flat-timing-cases
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -25,9 +25,11 @@ FLAT_TOP_SPEF     ?= $(BUILD)/signoff/$(TOP)/parasitics/%.spef
 FLAT_PART_SPEF    ?= $(BUILD)/signoff/$(PART)/parasitics/%.spef
 endif
 
-# spef or none, propagated or ideal; anything but the first fails the run
+# spef or none, propagated or ideal, top or all; anything but the first
+# fails the run
 FLAT_PARASITICS ?= spef
 FLAT_CLOCKS     ?= propagated
+FLAT_REFERENCES ?= top
 
 FLAT_CORNERS := slow fast typical
 FLAT_MODES   := func shift
@@ -43,7 +45,8 @@ STA          ?= sta
 flat_session = FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) \
                FLAT_TOP_NETLIST=$(4) FLAT_PART_NETLIST=$(5) \
                FLAT_TOP_SPEF=$(6) FLAT_PART_SPEF=$(7) \
-               FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) FLOW_HOME=$(FLOW_HOME) \
+               FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+               FLAT_REFERENCES=$(FLAT_REFERENCES) FLOW_HOME=$(FLOW_HOME) \
                $(STA) -no_init -exit $(REPO)/scripts/flat_timing.tcl > $(3) 2>&1
 
 # A session passes only on its own closing PASS line and a zero exit, so a
@@ -91,3 +94,12 @@ check-flat-timing-cases:
 	@$(call must_fail,flat_timing_spef_swapped,\
 	  $(call flat_session,slow,func,$(FLAT_CASES_DIR)/spef_swapped.log,$(FLAT_TOP_NETLIST),$(FLAT_PART_NETLIST),$(FLAT_PART_SPEF),$(FLAT_TOP_SPEF)),\
 	  $(FLAT_CASES_DIR)/spef_swapped.log,parasitics: .*FAIL)
+	@$(call must_fail,flat_timing_part_references,\
+	  $(MAKE) --no-print-directory flat-timing-one FLAT_REFERENCES=all FLAT_ONE_LOG=$(FLAT_CASES_DIR)/part_references.log,\
+	  $(FLAT_CASES_DIR)/part_references.log,budgets count from u_part.*FAIL)
+
+# one session, slow corner and func mode, for the cases above
+FLAT_ONE_LOG ?= $(FLAT_DIR)/one.log
+flat-timing-one:
+	@$(call flat_session,slow,func,$(FLAT_ONE_LOG),$(FLAT_TOP_NETLIST),$(FLAT_PART_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_PART_SPEF)); \
+	$(call flat_verdict,$(FLAT_ONE_LOG))

@@ -26,6 +26,7 @@ set top_spef              [setting FLAT_TOP_SPEF        $repo/build/signoff/$top
 set part_spef             [setting FLAT_PART_SPEF       $repo/build/signoff/$part/parasitics/%.spef]
 set sdc_file              [setting FLAT_SDC             $repo/constraints/$top.sdc]
 set unannotated_limit_pct [setting FLAT_UNANNOTATED_PCT 0.5]
+set references            [setting FLAT_REFERENCES      top]
 set clocks                {clk_core clk_fabric clk_apb}
 
 # ----------------------------------------------------------------------------
@@ -73,6 +74,9 @@ if {$parasitics ni {spef none}} {
 }
 if {$clocking ni {propagated ideal}} {
   stop "clocks: FLAT_CLOCKS must be propagated or ideal, not '$clocking'"
+}
+if {$references ni {top all}} {
+  stop "constraints: FLAT_REFERENCES must be top or all, not '$references'"
 }
 item "session: corner $corner, mode $mode, parasitics $parasitics, clocks $clocking"
 
@@ -282,12 +286,17 @@ foreach name $instances {
 if {![llength $part_clock_pins]} {
   stop "constraints: no cell inside a partition on its clock port's net"
 }
-set_disable_timing $part_clock_pins
+# FLAT_REFERENCES=all leaves the partitions' registers in, as a bad input.
+if {$references eq "top"} {
+  set_disable_timing $part_clock_pins
+}
 require_file constraints $sdc_file
 if {[catch {read_sdc $sdc_file} message]} {
   stop "constraints: $sdc_file: $message"
 }
-unset_disable_timing $part_clock_pins
+if {$references eq "top"} {
+  unset_disable_timing $part_clock_pins
+}
 foreach clock $clocks {
   foreach {key pin} [array get ::clock_arrival::chosen $clock,*] {
     item "constraints: $clock budgets count from [get_full_name $pin]" \
