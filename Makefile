@@ -8,7 +8,7 @@ include flow/common.mk
 .PHONY: part-size-check pictures all place ci ci-run ci-bench ci-early xcheck ci-flow clean-part clean-top \
         part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final part-eco \
         part-abstract part-check bench-own \
-        top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final \
+        top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-eco \
         top-abstract handoff signoff
 
 all: place
@@ -64,36 +64,58 @@ part-final: part-route
 	@$(call stage,$(PART),final,route,$(PART_CONFIG),\
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(PART_OUT)/6_final.gds)
 
-# Threshold swaps on the routed partition, judged on sign-off's own
-# parasitics of the routed layout (a swap moves no wire): the slow corner
-# for setup, then the fast one for slew. The final stage then runs again on
-# the swapped database, which replaces the routed one that it reads.
-ECO_OUT   := $(BUILD)/signoff/eco_$(PART)
+# ECO on the routed database of a level. Sign-off's own parasitics of the
+# layout are timed in func mode in one session for each corner. Where any
+# of them fails, one session with every corner loaded, in the flow's mode
+# (which also holds the shift paths), sizes and buffers, places the new
+# cells and routes what it touched once; the final stage then runs again on
+# it and the checks are repeated on new parasitics. What they still find is
+# left to sign-off. The stage always starts from the route stage's result.
+# Shift mode is not checked here: sign-off times it with clock-gate arcs
+# that the kit's Liberty conditions on the scan enable, so a flow session
+# would count its budgets from other registers.
+# $(call eco,LEVEL,FINAL_STAGE_ENV,SETTINGS)
+ECO_CHECKS := slow:func fast:func typical:func
+ECO_FINAL  := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+eco_checks = for step in $(ECO_CHECKS); do \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_check_$(2)_$${step%:*}_$${step\#*:} \
+	    CORNERS=$${step%:*} ECO_MODE=$${step\#*:} ECO_REPAIR=0 ECO_INPUT=$$out/6_final.odb \
+	    ECO_SPEF=$(BUILD)/signoff/eco_$(1)_$(2)/parasitics ECO_SDC=$(REPO)/constraints/$(1).sdc $(3) \
+	    > $$logs/check_$(2)_$${step%:*}_$${step\#*:}.log 2>&1 || { tail -20 $$logs/check_$(2)_$${step%:*}_$${step\#*:}.log; exit 1; }; \
+	  grep '^eco: .*\( before: \|: clean\|: fails\)' $$logs/check_$(2)_$${step%:*}_$${step\#*:}.log; \
+	done
+eco_parasitics = signoff run signoff/$(1).toml --only parasitics -j $(NUM_CORES) --out $(BUILD)/signoff/eco_$(1)_$(2) \
+	  > $$logs/parasitics_$(2).log || { tail -5 $$logs/parasitics_$(2).log; exit 1; }
+eco = set -e; $(2); out=$(call results,$(1)); stamps=$(BUILD)/$(1)/stamps; logs=$(BUILD)/$(1)/eco; \
+	hash=$$(cat $$stamps/final flow/scripts/eco.tcl constraints/$(1).sdc | sha256sum | cut -c1-32); \
+	if [ "$$hash" = "$$(cat $$stamps/eco 2>/dev/null)" ]; then echo "$(1) eco: up to date"; exit 0; fi; \
+	rm -f $$stamps/eco; rm -rf $$logs; mkdir -p $$logs; echo "$(1) eco: running"; start=$$(date +%s); \
+	if [ "$$(sha256sum < $$out/6_final.odb)" = "$$(cat $$stamps/eco_final 2>/dev/null)" ]; then \
+	  cp $$out/5_3_fillcell.odb $$out/5_route.odb; \
+	  for target in $(ECO_FINAL); do $(call orfs,$(1)) $$target > /dev/null; done; \
+	fi; \
+	rm -f $$stamps/eco_final; \
+	$(call eco_parasitics,$(1),before); \
+	$(call eco_checks,$(1),before,$(3)); \
+	if grep -q '^eco: .*: fails' $$logs/check_before_*.log; then \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_repair \
+	    CORNERS="slow fast typical" ECO_MODE=$(FLOW_MODE) ECO_REPAIR=1 ECO_INPUT=$$out/6_final.odb \
+	    ECO_SPEF=$(BUILD)/signoff/eco_$(1)_before/parasitics ECO_SDC=$(REPO)/constraints/$(1).sdc \
+	    ECO_OUTPUT=$$out/5_4_eco.odb ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 $(3) \
+	    > $$logs/repair.log 2>&1 || { tail -20 $$logs/repair.log; exit 1; }; \
+	  grep '^eco: .*\(cells added\|routing violations\|nothing to repair\|repaired\)' $$logs/repair.log; \
+	  if grep -q '^eco: .*: repaired' $$logs/repair.log; then \
+	    cp $$out/5_4_eco.odb $$out/5_route.odb; \
+	    for target in $(ECO_FINAL); do $(call orfs,$(1)) $$target > /dev/null; done; \
+	    sha256sum < $$out/6_final.odb > $$stamps/eco_final; \
+	    $(call eco_parasitics,$(1),after); \
+	    $(call eco_checks,$(1),after,$(3)); \
+	  fi; \
+	fi; \
+	echo $$hash > $$stamps/eco; echo "$(1) eco: done in $$(( $$(date +%s) - start )) s"
+
 part-eco: part-final
-	@set -e; stamps=$(BUILD)/$(PART)/stamps; \
-	hash=$$(cat $$stamps/final flow/scripts/vt_eco.tcl constraints/$(PART).sdc | sha256sum | cut -c1-32); \
-	if [ "$$hash" = "$$(cat $$stamps/eco 2>/dev/null)" ]; then \
-	  echo "$(PART) eco: up to date"; \
-	else \
-	  rm -f $$stamps/eco; echo "$(PART) eco: running"; \
-	  signoff run signoff/$(PART).toml --only parasitics -j $(NUM_CORES) --out $(ECO_OUT) > /dev/null; \
-	  ls $(ECO_OUT)/parasitics/SS.spef $(ECO_OUT)/parasitics/FF.spef > /dev/null; \
-	  input=$(PART_OUT)/5_3_fillcell.odb; \
-	  for corner in slow fast; do \
-	    $(call orfs,$(PART)) run RUN_SCRIPT=$(REPO)/flow/scripts/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$corner \
-	      CORNERS=$$corner ECO_INPUT=$$input ECO_OUTPUT=$(PART_OUT)/5_4_eco_$$corner.odb \
-	      ECO_SDC=$(REPO)/constraints/$(PART).sdc ECO_MODES="func shift" ECO_SETUP_MARGIN=10 \
-	      ECO_SPEF_DIR=$(ECO_OUT)/parasitics > $(BUILD)/$(PART)/eco_$$corner.log 2>&1 \
-	      || { tail -20 $(BUILD)/$(PART)/eco_$$corner.log; exit 1; }; \
-	    grep '^vt_eco:' $(BUILD)/$(PART)/eco_$$corner.log | grep -v swapped; \
-	    input=$(PART_OUT)/5_4_eco_$$corner.odb; \
-	  done; \
-	  cp $$input $(PART_OUT)/5_route.odb; \
-	  for target in do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; do \
-	    $(call orfs,$(PART)) $$target > /dev/null; \
-	  done; \
-	  echo $$hash > $$stamps/eco; echo "$(PART) eco: done"; \
-	fi
+	@$(call eco,$(PART),true)
 
 # Timing views and LEF of the partition, one session for each corner. The
 # top is built on the views of the routed partition; continuous integration
@@ -204,14 +226,17 @@ top-final: top-route
 	$(call stage,$(TOP),final,route,$(TOP_CONFIG) $(PART_GDS),\
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(TOP_OUT)/6_final.gds)
 
+top-eco: top-final
+	@$(call eco,$(TOP),export ADDITIONAL_GDS=$(PART_GDS),$(TOP_TYPICAL))
+
 # LEF and timing views of the routed top, for the chip above it
 TOP_ABSTRACT := $(BUILD)/$(TOP)/abstract
 # The top's flow loads only the slow and fast corners; its typical view
 # takes the kit's typical Liberty and the partition's typical view.
 TOP_TYPICAL := 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(PART_VIEWS)/$(PART)_typical.lib'
 
-top-abstract: top-final
-	@$(call views,$(TOP),final,$(TOP_OUT)/6_final.odb,$(TOP_OUT)/6_final.spef,$(TOP_ABSTRACT),$(TOP_TYPICAL))
+top-abstract: top-eco
+	@$(call views,$(TOP),eco,$(TOP_OUT)/6_final.odb,$(TOP_OUT)/6_final.spef,$(TOP_ABSTRACT),$(TOP_TYPICAL))
 
 clean-top:
 	rm -rf $(BUILD)/$(TOP)

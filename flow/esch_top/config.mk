@@ -143,7 +143,13 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -macro_clustering_size 4 -macro_clustering_max_diameter 40 \
                                 -dont_use_dummy_load
 export ESCH_SDC               = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 15
+
+# An input's hold check counts from its reference register's early arrival
+# and gets no credit for the tree that both share, so each bus bit already
+# needs about 38 ps from its port to its register at FF. The routed top is
+# repaired again on the sign-off parasitics (eco), so the flow keeps 8 ps in
+# hand, not 15: the first routed top took 5,649 hold buffers at 15.
+export HOLD_SLACK_MARGIN      = 8
 
 # ----------------------------------------------------------------------------
 # Final report

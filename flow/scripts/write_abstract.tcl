@@ -15,7 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # otherwise enter every arc. Once the tree is built, its insertion delay
 # enters the arcs through propagated clocks.
 # The SDC takes its port budgets from the mean register clock arrival at
-# the time it is read, so the parasitics are read first, as in vt_eco.tcl.
+# the time it is read, so the parasitics are read first, as in eco.tcl.
 set ::env(ESCH_VIEW) 1
 set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
 set tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]

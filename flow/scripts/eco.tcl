@@ -1,0 +1,267 @@
+# ============================================================================
+# eco.tcl : sizing and buffering ECO on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+
+# A check session takes one corner and one mode, as sign-off times them: the
+# SDC takes its port budgets from the register nearest the mean clock
+# arrival of the corners loaded. The repair session loads every corner in
+# the flow's mode, so that all repairs are routed once, and keeps margins
+# for the references that it picks across the corners.
+set corners $::env(CORNERS)
+set mode    $::env(ECO_MODE)
+set repair  $::env(ECO_REPAIR)
+set labels  {}
+foreach corner $corners {
+  lappend labels [dict get {slow SS fast FF typical TT} $corner]
+}
+set step "[join $labels +] $mode"
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints as sign-off reads them
+# ----------------------------------------------------------------------------
+
+# The SDC is read after the parasitics, so that it picks its reference
+# registers on the extracted layout.
+foreach corner $corners label $labels {
+  set spef $::env(ECO_SPEF)/$label.spef
+  if {![file exists $spef]} {
+    error "eco: no $spef"
+  }
+  if {[llength $corners] == 1} {
+    read_spef $spef
+    set ::env(SIGNOFF_CORNER) $label
+    set ::env(SIGNOFF_ROLE)   $corner
+  } else {
+    read_spef -corner $corner $spef
+  }
+}
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts "eco: $step reference $clock $pin"
+}
+
+proc state {when} {
+  global step
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set state [dict create \
+    setup $setup hold $hold \
+    setup_ends [sta::endpoint_violation_count max] \
+    hold_ends  [sta::endpoint_violation_count min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+  puts [format "eco: %s %s: setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints), %d slew and %d capacitance violations" \
+    $step $when $setup [dict get $state setup_ends] $hold [dict get $state hold_ends] \
+    [dict get $state slew] [dict get $state capacitance]]
+  foreach side {min max} name {hold setup} {
+    foreach path [find_timing_paths -path_delay $side -slack_max -1e-6 \
+                    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+      puts [format "eco: %s %s %s %.1f ps %s" $step $when $name \
+        [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      puts "eco: $step $when limit [string trim $line]"
+    }
+  }
+  return $state
+}
+
+set before [state before]
+if {!$repair} {
+  set misses [expr {[dict get $before setup_ends] + [dict get $before hold_ends] \
+                    + [dict get $before slew] + [dict get $before capacitance]}]
+  puts "eco: $step: [expr {$misses ? "fails" : "clean"}]"
+  exit
+}
+
+# the margins count as misses in the repair session
+set setup_fail [expr {[dict get $before setup] < $::env(ECO_SETUP_MARGIN)}]
+set hold_fail  [expr {[dict get $before hold] < $::env(ECO_HOLD_MARGIN)}]
+set rule_fail  [expr {[dict get $before slew] + [dict get $before capacitance] > 0}]
+if {!($setup_fail || $hold_fail || $rule_fail)} {
+  puts "eco: $step: nothing to repair"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# Pins and places of every net, to find the nets that the repair touches.
+# A cell and its twins of other thresholds share one layout, so a threshold
+# swap touches no wire.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+
+proc net_terms {} {
+  set terms [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[footprint $inst]/[$inst getLocation]/[$inst getOrient]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set terms [$net getName] [lsort $pins]
+  }
+  return $terms
+}
+
+proc masters {} {
+  set found [dict create]
+  foreach inst [$::block getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+
+remove_fillers
+set terms_before   [net_terms]
+set masters_before [masters]
+
+# Nets that the repair touches take placement estimates, and every other net
+# keeps its extracted parasitics. Global-route estimates fail here (RSZ-0074),
+# since a session that reads a routed database holds no global route.
+global_route -start_incremental
+est::set_parasitics_src placement
+set_dont_use $::env(DONT_USE_CELLS)
+
+if {$rule_fail} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+if {$setup_fail} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin 0 -verbose
+}
+if {$hold_fail} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
+
+# legalization of new and resized cells alone
+set masters_after [masters]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]
+      || [dict get $masters_before $name] ne [dict get $masters_after $name]} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of every net whose pins changed, moved or were resized
+set terms_after [net_terms]
+set touched {}
+dict for {name pins} $terms_after {
+  if {![dict exists $terms_before $name] || [dict get $terms_before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+set added   [expr {[dict size $masters_after] - [dict size $masters_before]}]
+set resized 0
+dict for {name master} $masters_after {
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne $master} {
+    incr resized
+  }
+}
+puts "eco: $step: $added cells added, $resized resized, [llength $touched] nets to route again"
+
+proc destroy_wires {names} {
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+destroy_wires $touched
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# Threshold swaps alone leave every wire in place.
+if {[llength $touched]} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+  # A pin that has lost its access point (DRT-1231) can sit on a net that the
+  # repair never touched. That net's wires are destroyed as well, and the
+  # route is run once more.
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match "*DRT-1231*" $message]} {
+      error $message
+    }
+    set stuck {}
+    foreach word [regexp -all -inline {\S+} $message] {
+      foreach pin [get_pins -quiet [string trim $word "(),."]] {
+        lappend stuck [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+    if {![llength $stuck]} {
+      error "eco: no net found in: $message"
+    }
+    puts "eco: $step: routing again after DRT-1231 on [lsort -unique $stuck]"
+    destroy_wires [lsort -unique $stuck]
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route {*}$route_args
+  }
+
+  set markers [drt::detailed_route_num_drvs]
+  puts "eco: $step: $markers routing violations"
+  if {$markers != 0} {
+    error "eco: $step left $markers routing violations, see $::env(REPORTS_DIR)/eco_drc.rpt"
+  }
+  if {![design_is_routed]} {
+    error "eco: $step left nets unrouted"
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Check on the new layout
+# ----------------------------------------------------------------------------
+
+write_db $::env(ECO_OUTPUT)
+puts "eco: $step: repaired"
