@@ -71,3 +71,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# The virus run first writes every consumer's word, then holds the virus
+# activity over a window that it prints; power and drop are taken over that
+# window, not over the whole run.
+[power]
+from_ns = "virus_start_ns"
+to_ns   = "virus_end_ns"

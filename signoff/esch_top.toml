@@ -119,3 +119,10 @@ reason = "command held in clk_apb from the request until the acknowledge; clk_co
 scheme = "qualified"
 from   = ["u_regs.resp_data", "u_regs.resp_error"]
 reason = "response held in clk_core from the acknowledge until the next request; clk_apb takes it on the synchronized acknowledge"
+
+# The virus run first writes every consumer's word, then holds the virus
+# activity over a window that it prints; power and drop are taken over that
+# window, not over the whole run.
+[power]
+from_ns = "virus_start_ns"
+to_ns   = "virus_end_ns"

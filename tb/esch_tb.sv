@@ -36,6 +36,9 @@ module esch_tb;
   // grants that one consumer access costs when every grant goes to its bank
   localparam int  ACCESS_GRANTS    = 4;
 
+  // ladder rounds of one pass, one per upper number of each partition
+  localparam int  LADDER_ROUNDS    = PARTS * CONSUMERS / SUBTREES;
+
   // clk_apb cycles from the completion that starts a sweep to the first
   // write that meets it, set so that six shifts straddle both passes of
   // entry 14
@@ -76,6 +79,9 @@ module esch_tb;
   logic rst_fabric_n = 1'b0;
   logic rst_apb_n    = 1'b0;
 
+  // holds clk_fabric low while the bus has nothing to carry
+  bit   fabric_hold  = 0;
+
   // phases chosen so that no two clocks share an edge early on
   initial begin
     #0.31;
@@ -91,6 +97,9 @@ module esch_tb;
   initial begin
     #0.17;
     forever begin
+      while (fabric_hold) begin
+        #(FABRIC_PERIOD_NS);
+      end
       last_rise = $realtime;
       clk_fabric = 1'b1;
       #(FABRIC_PERIOD_NS / 2.0);
@@ -930,12 +939,15 @@ module esch_tb;
       ind_result(word);
     endtask
 
+    // the flags sit in the low half of the read data
     task automatic read_flags(input int consumer, output logic [63:0] flags);
-      bit slverr;
-      int cycles;
+      bit          slverr;
+      int          cycles;
+      logic [31:0] low;
       ind_prepare(consumer, '0, 0, 0);
       ind_start(TARGET_FLAGS, 0, 4'b0000, slverr, cycles);
-      ind_result(flags);
+      reg_read(REG_IND_RDATA_LO, low);
+      flags = {32'h0, low};
     endtask
 
     task automatic write_pool(input int group, input int which, input longint value);
@@ -1694,16 +1706,115 @@ module esch_tb;
       check_counters();
     endtask
 
+    // Each consumer in turn is the only one with credits and without headroom,
+    // so its leaf alone must start a sweep, which gives it class 1. One event
+    // of cost 1 then takes its credit back. The next word is written while
+    // that sweep runs and before it reaches the word's entry, so the word
+    // meets exactly one sweep before its own (deficit -4,000,001, then -1,
+    // then 3,999,999). Entries go from the top of the banks down, so that the
+    // sweep before has always passed that entry. Weight 64 and quantum 62,500
+    // cap the deficits at 8,000,000.
+    task automatic sweep_every_leaf(input int list [$]);
+      logic [63:0]  word;
+      logic [127:0] data;
+      int           order [$];
+      longint       start;
+      bit           slverr;
+      int           cycles;
+
+      for (int entry = BANK_DEPTH - 1; entry >= 0; entry--) begin
+        foreach (list[k]) begin
+          if (index_of(list[k]) / BANKS == entry) begin
+            order.push_back(list[k]);
+          end
+        end
+      end
+
+      // no sweep runs ahead of the first consumer
+      word = pack_word(-1, 1, 64, 62500);
+      ind_prepare(order[0], word, 1, 1);
+      model.write_word(order[0], word, FIELD_ALL);
+      ind_start(TARGET_WORD, 1, FIELD_ALL, slverr, cycles);
+
+      word = pack_word(-4000001, 1, 64, 62500);
+      data = '0;
+      clear_phase();
+      foreach (order[k]) begin
+        if (k > 0) begin
+          while (phase_grants[order[k-1]] == 0 && core_cycle - start < 600) begin
+            core_wait(1);
+          end
+          if (phase_grants[order[k-1]] != 1) begin
+            fail($sformatf("consumer %0d, alone with credits and without headroom, granted %0d times: its leaf started no sweep",
+                           order[k-1], phase_grants[order[k-1]]));
+          end
+        end
+
+        // the flags write takes its eligible bit from bit 0 of the odd deficit
+        data[127:12] = {$urandom, $urandom, $urandom, $urandom};
+        data[11:0]   = 12'd1;
+        ev_inject.push_back(data);
+        if (k + 1 < order.size()) begin
+          model.write_word(order[k+1], word, FIELD_ALL);
+        end
+        model.set_eligible(order[k]);
+        ind_start(TARGET_FLAGS, 1, 4'b0000, slverr, cycles);
+        start = core_cycle;
+
+        if (k + 1 < order.size()) begin
+          ind_prepare(order[k+1], word, 1, 1);
+          ind_start(TARGET_WORD, 1, FIELD_ALL, slverr, cycles);
+        end
+      end
+      while (phase_grants[order[$]] == 0 && core_cycle - start < 600) begin
+        core_wait(1);
+      end
+      if (phase_grants[order[$]] != 1) begin
+        fail($sformatf("consumer %0d, alone with credits and without headroom, granted %0d times: its leaf started no sweep",
+                       order[$], phase_grants[order[$]]));
+      end
+      note($sformatf("%0d consumers started a sweep each, %0d sweeps in all", order.size(), model.sweeps));
+    endtask
+
     task automatic run_virus();
       real     grant_pct;
       real     cpl_pct;
       realtime start_ns;
       int      list [$];
+      longint  balance;
 
       for (int n = 0; n < CONSUMER_TOTAL; n++) begin
         list.push_back(consumer_number(n));
       end
-      configure_uniform(list, pack_word(8000001, 20000, 1, 1));
+
+      // Both pool halves meet the traffic at 544,870,913. Half 0 takes the
+      // sweep grants and the credits below, so it starts lower by their sum.
+      balance = 544870913;
+      for (int n = 0; n < GROUP_TOTAL; n++) begin
+        write_pool(group_number(n), 0, balance - GROUP_SIZE * (20000 - 1));
+      end
+      for (int n = 0; n < GROUP_TOTAL; n++) begin
+        write_pool(group_number(n), 1, balance);
+      end
+
+      // The bus carries nothing while the leaves are swept, and its clock is
+      // held to save simulation time.
+      bus_mode = BUS_IDLE;
+      fabric_wait(4);
+      fabric_hold = 1;
+      sweep_every_leaf(list);
+      fabric_hold = 0;
+      bus_mode = BUS_FLITS;
+
+      // credits for the traffic
+      foreach (list[k]) begin
+        push_completion(list[k], 20000);
+      end
+      cpl_valid_pct = 100;
+      cpl_enable    = 1;
+      wait_completions(2 * list.size());
+      cpl_enable    = 0;
+      core_wait(20);
       note($sformatf("%0d consumers eligible", list.size()));
       bus_mode  = BUS_TOGGLE;
       cost_mode = COST_VIRUS;
@@ -1744,6 +1855,8 @@ module esch_tb;
       longint       start;
       int           consumer;
       int           level;
+      int           first_level;
+      int           step;
       int           amount;
 
       // drain: grants of 4,095 take 20,000 credits to -475 in five grants each
@@ -1764,15 +1877,23 @@ module esch_tb;
       end
 
       // Ladder rounds: completions give one leaf of every subtree of one
-      // partition a random class from 1 to 12, and one event of 4,095 each
-      // must go out in class order. A round covers the leaves with index bits
-      // [7:4] equal to its upper number. Other partitions stay silent, so that
-      // a wrong offer is not hidden behind a better one elsewhere.
-      for (int round = 0; round < PARTS * CONSUMERS / SUBTREES; round++) begin
+      // partition a class from 1 to 12, and one event of 4,095 each must go
+      // out in class order. A round covers the leaves with index bits [7:4]
+      // equal to its upper number. Other partitions stay silent, so that a
+      // wrong offer is not hidden behind a better one elsewhere. The class
+      // rises by one from each subtree to the next and moves on by one in
+      // each round of a partition, from a random start. Over its 12 rounds
+      // every subtree then holds every class once, beside subtrees one and
+      // two classes above it, which is where a wrong bit in a comparison of
+      // classes shows. A second pass ranks every leaf again, six classes
+      // away, so that each leaf holds a class with bit 1 set in one pass.
+      first_level = urand(12);
+      for (int round = 0; round < 2 * LADDER_ROUNDS; round++) begin
         ladder.delete();
+        step = round % LADDER_ROUNDS;
         for (int s = 0; s < SUBTREES; s++) begin
-          consumer = (round % PARTS) * INDEX_SPAN + (round / PARTS) * SUBTREES + s;
-          level    = 1 + urand(12);
+          consumer = (step % PARTS) * INDEX_SPAN + (step / PARTS) * SUBTREES + s;
+          level    = 1 + (s + step / PARTS + first_level + 6 * (round / LADDER_ROUNDS)) % 12;
           amount   = (1 << (level - 1)) + urand(1 << (level - 1)) - int'(model.credits[consumer]);
           push_completion(consumer, amount);
           ladder.push_back(consumer);
@@ -1824,7 +1945,7 @@ module esch_tb;
       end
       check_sample(8);
       note($sformatf("every one of %0d consumers drained, ranked in %0d ladder rounds and granted alone",
-                     list.size(), PARTS * CONSUMERS / SUBTREES));
+                     list.size(), 2 * LADDER_ROUNDS));
     endtask
 
     // A flags write to one consumer of every bank, which no other consumer of
@@ -3087,8 +3208,8 @@ module esch_tb;
         write_word(open[k].consumer, pack_word(0, (k % 2 == 0) ? 0 : -100, 0, 0), FIELD_CREDITS);
       end
       total = model.sweeps;
-      // 4,000 cycles span many sweep lengths, so a wrong start would show
-      pause = 4000;
+      // three sweep lengths, so a wrong start would show
+      pause = 600;
       core_wait(pause);
       reg_read(REG_SWEEP_COUNT, value);
       if (value != total) begin
