@@ -117,9 +117,10 @@ eco = set -e; $(2); out=$(call results,$(1)); stamps=$(BUILD)/$(1)/stamps; logs=
 part-eco: part-final
 	@$(call eco,$(PART),true)
 
-# Timing views and LEF of the partition, one session for each corner. The
-# top is built on the views of the routed partition; continuous integration
-# takes them from the placed one (PART_VIEW_STAGE=place) to stay short.
+# Timing views and LEF of the partition, one session for each corner, the
+# three side by side. The top is built on the views of the routed
+# partition; continuous integration takes them from the placed one
+# (PART_VIEW_STAGE=place) to stay short.
 PART_VIEW_STAGE ?= final
 ifeq ($(PART_VIEW_STAGE),place)
 PART_ABSTRACT := $(BUILD)/$(PART)/abstract_place
@@ -143,12 +144,16 @@ views = set -e; \
 	if [ -f $(5)/$(1).lef ] && [ "$$hash" = "$$(cat $(5)/stamp 2>/dev/null)" ]; then \
 	  echo "$(1) views: up to date"; \
 	else \
-	  rm -f $(5)/stamp; \
+	  rm -f $(5)/stamp; mkdir -p $(5); \
 	  for corner in slow fast typical; do \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/write_abstract.tcl \
 	      RUN_LOG_NAME_STEM=abstract_$(2)_$$corner CORNERS=$$corner \
-	      ABSTRACT_DATABASE=$(3) ABSTRACT_SPEF=$(4) ABSTRACT_DIR=$(5) $(6) > /dev/null; \
+	      ABSTRACT_DATABASE=$(3) ABSTRACT_SPEF=$(4) ABSTRACT_DIR=$(5) $(6) \
+	      > $(5)/$$corner.log 2>&1 || touch $(5)/$$corner.failed & \
 	  done; \
+	  wait; \
+	  if ls $(5)/*.failed > /dev/null 2>&1; then tail -20 $(5)/*.log; rm -f $(5)/*.failed; exit 1; fi; \
+	  grep -h '^write_abstract:' $(5)/*.log; \
 	  echo $$hash > $(5)/stamp; \
 	fi; \
 	ls $(5)
