@@ -71,6 +71,10 @@ part-final: part-route
 # cells and routes what it touched once; the final stage then runs again on
 # it and the checks are repeated on new parasitics. What they still find is
 # left to sign-off. The stage always starts from the route stage's result.
+# The repair keeps 10 ps of hold in hand: its references are picked over
+# every corner at once, and the repaired layout moves the mean clock
+# arrival, so a check can take another register (on the first routed top a
+# 5 ps margin left one event-port register 2.9 ps short at FF).
 # Shift mode is not checked here: sign-off times it with clock-gate arcs
 # that the kit's Liberty conditions on the scan enable, so a flow session
 # would count its budgets from other registers.
@@ -101,7 +105,7 @@ eco = set -e; $(2); out=$(call results,$(1)); stamps=$(BUILD)/$(1)/stamps; logs=
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_repair \
 	    CORNERS="slow fast typical" ECO_MODE=$(FLOW_MODE) ECO_REPAIR=1 ECO_INPUT=$$out/6_final.odb \
 	    ECO_SPEF=$(BUILD)/signoff/eco_$(1)_before/parasitics ECO_SDC=$(REPO)/constraints/$(1).sdc \
-	    ECO_OUTPUT=$$out/5_4_eco.odb ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 $(3) \
+	    ECO_OUTPUT=$$out/5_4_eco.odb ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 $(3) \
 	    > $$logs/repair.log 2>&1 || { tail -20 $$logs/repair.log; exit 1; }; \
 	  grep '^eco: .*\(cells added\|routing violations\|nothing to repair\|repaired\)' $$logs/repair.log; \
 	  if grep -q '^eco: .*: repaired' $$logs/repair.log; then \
