@@ -81,10 +81,45 @@ proc state {when} {
   return $state
 }
 
+# ----------------------------------------------------------------------------
+# Registers on the tree's branches
+# ----------------------------------------------------------------------------
+
+# A register whose clock net also feeds clock buffers hangs on a branch wire
+# that the tree builder sized for buffers. One bus register of the rebuilt
+# top drew 128 ps of clock slew at TT there, against the 60 ps that sign-off
+# allows at a clock pin, which the kit's Liberty does not limit. Each such
+# register moves to the nearest leaf buffer of the same tree.
+proc stray_clock_pins {} {
+  set stray {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set clock ""
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [get_full_name [get_cells -of_objects $load]]
+      if {[regexp {^clkbuf_.*_(clk_[a-z]+(?:_regs)?)$} $inst -> name]} {
+        set clock $name
+      }
+    }
+    if {$clock ne ""} {
+      lappend stray [list [get_full_name $pin] $clock]
+    }
+  }
+  return $stray
+}
+
+set strays [stray_clock_pins]
+foreach entry $strays {
+  puts "eco: $step before clock pin on a branch [lindex $entry 0]"
+}
+
 set before [state before]
 if {!$repair} {
   set misses [expr {[dict get $before setup_ends] + [dict get $before hold_ends] \
-                    + [dict get $before slew] + [dict get $before capacitance]}]
+                    + [dict get $before slew] + [dict get $before capacitance] + [llength $strays]}]
   puts "eco: $step: [expr {$misses ? "fails" : "clean"}]"
   exit
 }
@@ -93,7 +128,7 @@ if {!$repair} {
 set setup_fail [expr {[dict get $before setup] < $::env(ECO_SETUP_MARGIN)}]
 set hold_fail  [expr {[dict get $before hold] < $::env(ECO_HOLD_MARGIN)}]
 set rule_fail  [expr {[dict get $before slew] + [dict get $before capacitance] > 0}]
-if {!($setup_fail || $hold_fail || $rule_fail)} {
+if {!($setup_fail || $hold_fail || $rule_fail || [llength $strays])} {
   puts "eco: $step: nothing to repair"
   exit
 }
@@ -149,6 +184,32 @@ set masters_before [masters]
 global_route -start_incremental
 est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
+
+foreach entry $strays {
+  lassign $entry pin_name clock
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf [$block getInsts] {
+    if {![string match "clkbuf_leaf_*_$clock" [$leaf getName]]} {
+      continue
+    }
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no leaf buffer of $clock for $pin_name"
+  }
+  $iterm disconnect
+  $iterm connect [[$best findITerm Y] getNet]
+  puts [format "eco: %s: %s moved to %s, %.1f um away" $step $pin_name [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
 
 if {$rule_fail} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
