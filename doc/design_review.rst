@@ -108,9 +108,13 @@ shown with a failing case, and each is covered by a run of the testbench
      - the top-grid estimate before placement (run: 9.35 mV on VDD and
        11.11 mV on VSS against 14.7 mV); the partition's own IR run at the
        virus activity (0.274% on VDD and 0.303% on VSS in runs/r11; 0.210%
-       and 0.214% after the fix of runs/r14, met); the top's layout run with
-       virus activity (1.97% on VDD and 2.32% on VSS against 2.1% at
-       134.5 mW, runs/r15, open)
+       and 0.214% after the fix of runs/r14; 0.274% and 0.302% over the virus
+       window on the rebuilt partition, runs/r16, open by 0.002 points); the
+       top's layout run with virus activity (1.97% on VDD and 2.32% on VSS
+       against 2.1% at 134.5 mW, runs/r15; 1.497% and 1.753% at 155.97 mW
+       over the virus window with the grid derived again, runs/r17, met);
+       both levels at 1.25 times the virus power 2.569% against 3%
+       (runs/r17, met)
    * - R9
      - At 320 consumers, five 28 um banks in one column need 160 um with
        their 2 um halos, against a partition core height of about 154 um at

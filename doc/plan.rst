@@ -1043,5 +1043,63 @@ table gives each beside the measured figure and the run record that holds it.
        (r13)
    * - power-virus power
      - 90 mW
-     - partition 23.05 mW at the virus window (r11); the top not simulated
-       yet; the grid estimate uses 90 mW (r05)
+     - partition 24.49 mW and top 155.9 mW over the virus window (r16,
+       r17); 134.5 mW over the whole virus run (r15); the first grid
+       estimate used 90 mW (r05)
+
+7.7 Placed Cells
+----------------
+
+The requirement's figure of about 115,000 placed cells was sized on logic
+and flops. The routed levels hold more, because every hold, repair and port
+buffer is a placed cell. The table below counts them by kind in the final
+databases (`make measure-summary`, taps not counted in the totals). The
+planned size of the block at 192 consumers per partition is therefore about
+137,500 placed cells, 1.20 times the requirement's figure, within the
+quarter either way that the accepted range of consumers allows.
+
+.. list-table:: Placed cells by kind
+   :header-rows: 1
+
+   * - Kind
+     - Partition (r16)
+     - Top (r17)
+     - Both levels
+   * - logic
+     - 22,203
+     - 9,939
+     - 98,751
+   * - flops
+     - 3,191
+     - 3,391
+     - 16,155
+   * - clock buffers and gates
+     - 592
+     - 480
+     - 2,848
+   * - hold buffers
+     - 850
+     - 4,757
+     - 8,157
+   * - repair buffers
+     - 1,256
+     - 3,165
+     - 8,189
+   * - port buffers
+     - 224
+     - 1,565
+     - 2,461
+   * - tie cells
+     - 192
+     - 192
+     - 960
+   * - placed cells
+     - 28,508
+     - 23,489
+     - 137,521
+
+Hold buffers are the largest addition. At the top most of them lie on the
+packet bus inputs and on shift paths between chains' neighbours on
+different clock leaves: an input's hold check counts from its reference
+register's early arrival with no credit for the shared tree (section 6.6),
+and at FF each bus bit needs about 38 ps from its port to its register.

@@ -192,6 +192,39 @@ every routed partition.
      - 0 (router); 598 sign-off markers (M4.W.3)
      - 23,748
      - 3,170
+   * - r16
+     - esch_part
+     - a0d57c4
+     - sign-off (whole run)
+     - +24.5 ps
+     - 0
+     - +11.2 ps (FF)
+     - 0
+     - 0
+     - 28,508
+     - 3,825
+   * - r17
+     - esch_top
+     - 2c74aea
+     - sign-off (whole runs), ECO stage
+     - +6.1 ps
+     - 0
+     - +9.0 ps (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 23,489
+     - 3,152
+   * - r18
+     - both levels, flat
+     - c002255
+     - timing views and flat timing on r14 and r15
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - r06
      - mutants, both levels
      - c899fb7
@@ -232,11 +265,19 @@ The records:
   rebuilt, and its whole sign-off run with every check but mutants passing.
 - r15_top_first_signoff.rst: the top's repair on a global route, routed to
   GDS, its whole sign-off runs and flat timing across both levels.
+- r16_partition_rebuild.rst: the partition rebuilt for closure (bank vias,
+  assertion guards, the `take_valid` select, bank clock leaves, the ECO
+  stage, views with the block's OCV) and its whole sign-off run.
+- r17_top_rebuild.rst: the top rebuilt for closure (grid from the measured
+  virus power, clock buffers at the hot spots, the ECO stage), its whole
+  sign-off runs, the drop maps before and after, and flat timing.
+- r18_flat_timing_trace.rst: the gap between the partition's views and flat
+  timing traced term by term, and the views and flat run mended.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11
 (partition) and r13 (top), and by the same scripts from the routed top of
-r15 (esch_top_final.png). The drop maps are drawn by scripts/ir_map.py from
-the sign-off command's voltage files of r09, r11 and r14 (partition) and r15
-(top) (VDD left, VSS right, blue at no drop to red at the level's share,
+r15 (esch_top_final.png) and r17 (esch_top_final_r17.png). The drop maps
+are drawn by scripts/ir_map.py from the sign-off command's voltage files of
+r09, r11 and r14 (partition) and r15 and r17 (top) (VDD left, VSS right, blue at no drop to red at the level's share,
 white above it).
