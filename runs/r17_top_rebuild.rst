@@ -310,7 +310,9 @@ Own checks on this layout
   flat timing was not made.
 - `make measure-ir` passes: 0.378% (partition) plus 2.191% (top) at 1.25
   times the virus power, 2.569% (17.98 mV) against 3%.
-- `make scan-shift` on both final netlists: SCAN_RESULT
+- `make scan-shift` on both final netlists passes: the partition's 4
+  chains, and all 24 of the top's (the partitions' 16 through the top's
+  ports, 5 core, 2 fabric and 1 APB).
 - `make measure-summary` counts 23,489 top cells and 137,521 over both
   levels, 1.20 times the figure of about 115,000; SLVT 14.5% over both
   levels.

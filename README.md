@@ -45,7 +45,7 @@ targets on those two layouts. Each row names its run, recorded in runs/.
 | Partition outline 1.5:1 at 48%, at most 9,460 um2 | 79.434 x 119.070 um, 9,458.2 um2 | r16 | met |
 | Top die at most 64,190 um2, channels at most 12 um | 256.176 x 250.56 um, 64,187.5 um2 (96.23 um spine), channel 11.35 um | r17 | met |
 | Pins by edge, east column mirrored | all partition pins east, top pins by interface edge | r16, r17 | met (own floorplan check) |
-| Scan chains of one domain, at most 1,000 flops, shift simulation | partition 4 x 798, top 5 core, 2 fabric, 1 APB; every chain shifts in both levels' final netlists (`make scan-shift`) | r16, r17 | SCAN_STATUS |
+| Scan chains of one domain, at most 1,000 flops, shift simulation | partition 4 x 798, top 5 core, 2 fabric, 1 APB; every chain shifts in both levels' final netlists (`make scan-shift`) | r16, r17 | met |
 | Clock skew and insertion | partition 267.7 ps mean, 57.6 ps skew at SS; top clk_core 478.9 ps mean, port registers within 36.7 ps of their clock's mean; the sign-off clocks check passes at both levels (worst clock-pin slew 37.3 ps at the top) | r16, r17 | met |
 | Static IR at most 3% at 1.25 x virus power, shared 0.3% partition and 2.1% top | partition 0.274% (VDD) and 0.302% (VSS) at 24.49 mW; top 1.497% (VDD) and 1.753% (VSS) at 155.97 mW; both levels at 1.25 x: 2.569% (`make measure-ir`) | r16, r17 | top and sum met; partition 0.002 points over its share |
 | Routing layers: partition M6, top M7 | both routed with 0 router violations, nothing above M6 in the partition or M7 at the top | r16, r17 | met |
