@@ -3,10 +3,11 @@
 # ============================================================================
 
 import argparse
-import csv
 import struct
 import sys
 import zlib
+
+from ir_files import voltage_rows
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--ir", required=True, help="sign-off ir folder")
@@ -26,27 +27,12 @@ def fail(text):
 
 # worst drop in each pixel, from the voltage at every pin and node
 def read_drops(net):
-    path = f"{args.ir}/{net}.voltage.csv"
-    try:
-        rows = open(path, newline="")
-    except OSError:
-        fail(f"no {path}")
     drops = {}
-    with rows:
-        reader = csv.reader(rows)
-        header = next(reader, None)
-        if header is None or header[-3:] != ["X location", "Y location", "Voltage"]:
-            fail(f"unexpected header in {path}")
-        for number, row in enumerate(reader, start=2):
-            try:
-                x, y, volts = (float(value) for value in row[-3:])
-            except ValueError:
-                fail(f"{path} line {number} unparsed")
-            drop = (args.supply - volts) if net == "VDD" else volts
-            key = (int(x / args.pixel_um), int(y / args.pixel_um))
-            drops[key] = max(drops.get(key, 0.0), drop)
+    for _, _, x, y, drop in voltage_rows(args.ir, net, args.supply, fail):
+        key = (int(x / args.pixel_um), int(y / args.pixel_um))
+        drops[key] = max(drops.get(key, 0.0), drop)
     if not drops:
-        fail(f"no points in {path}")
+        fail(f"no points in {args.ir}/{net}.voltage.csv")
     return drops
 
 

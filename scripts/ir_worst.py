@@ -3,8 +3,9 @@
 # ============================================================================
 
 import argparse
-import csv
 import sys
+
+from ir_files import COLUMNS, voltage_rows
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--ir", required=True, help="sign-off ir folder")
@@ -14,6 +15,7 @@ args = parser.parse_args()
 
 # fill, decaps and taps draw no current of their own
 SKIP = ("FILLER", "DECAP", "TAP", "PHY_")
+HEADER = ["Instance", "Terminal", "Layer"] + COLUMNS
 
 
 def fail(text):
@@ -23,26 +25,15 @@ def fail(text):
 
 def worst(net):
     path = f"{args.ir}/{net}.voltage.csv"
-    try:
-        rows = open(path, newline="")
-    except OSError:
-        fail(f"no {path}")
     drops = {}
-    with rows:
-        reader = csv.reader(rows)
-        header = next(reader, None)
-        if header != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
-            fail(f"unexpected header in {path}")
-        for number, row in enumerate(reader, start=2):
-            if len(row) != 6:
-                fail(f"{path}:{number}: {len(row)} fields")
-            name = row[0]
-            if name.startswith(SKIP):
-                continue
-            volts = float(row[5])
-            drop = volts if net == "VSS" else args.supply - volts
-            if drop > drops.get(name, (-1.0,))[0]:
-                drops[name] = (drop, float(row[3]), float(row[4]))
+    for number, row, x, y, drop in voltage_rows(args.ir, net, args.supply, fail, HEADER):
+        if len(row) != 6:
+            fail(f"{path}:{number}: {len(row)} fields")
+        name = row[0]
+        if name.startswith(SKIP):
+            continue
+        if drop > drops.get(name, (-1.0,))[0]:
+            drops[name] = (drop, x, y)
     if not drops:
         fail(f"no instance in {path}")
     return sorted(drops.items(), key=lambda item: -item[1][0])[:args.count]
