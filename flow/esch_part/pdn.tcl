@@ -75,8 +75,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The banks draw about 3.6 mA each through their M4 pins. Most of the drop
 # to them lies in the M5 run from the nearest M6 pin strap (runs/r09), so
 # the M6 pitch is 2.7 um and the M5 straps over a bank are 0.216 um wide.
+# Above and below a bank the core M5 straps stop one row from it, so that
+# they reach the rails of the first rows there. With the 1 um halo those
+# rows drew their current along the rails from beside the bank, and a delay
+# buffer above bank 2 had the partition's worst VSS drop (runs/r16).
 define_pdn_grid -name banks -voltage_domains CORE -macro \
-  -cells fakeregfile_64x64 -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+  -cells fakeregfile_64x64 -orient {R0 MY} -halo {1.0 0.27 1.0 0.27}
 
 add_pdn_stripe -grid banks -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.5
 
