@@ -272,13 +272,20 @@ include flow/handoff.mk
 
 # Both levels to GDS and their hand-off views, then the sign-off command on
 # each level and the project's own checks on the final databases. Every
-# step runs; the target fails if any of them failed.
+# step runs; the target fails if any of them failed. The partition's run
+# starts once its views are written and goes on beside the top's build,
+# with PART_SIGNOFF_JOBS of the cores.
 FINAL_CHECKS := scan-shift scan-shift-case measure measure-cases flat-timing \
                 check-flat-timing-cases check-floorplan handoff-case
+PART_SIGNOFF_JOBS ?= 4
 signoff:
-	@$(MAKE) --no-print-directory handoff
-	@status=0; \
-	signoff run signoff/$(PART).toml -j $(NUM_CORES) || status=1; \
+	@$(MAKE) --no-print-directory part-abstract
+	@status=0; mkdir -p $(BUILD)/signoff; part_log=$(BUILD)/signoff/$(PART).log; \
+	signoff run signoff/$(PART).toml -j $(PART_SIGNOFF_JOBS) > $$part_log 2>&1 & part_run=$$!; \
+	$(MAKE) --no-print-directory handoff || build=failed; \
+	wait $$part_run || status=1; \
+	cat $$part_log; \
+	[ -z "$$build" ] || { echo "signoff: the top's build or the hand-off failed"; exit 1; }; \
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) || status=1; \
 	for target in $(FINAL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target SCAN_SHIFT_STAGE=6_final \
