@@ -7,7 +7,7 @@ include flow/common.mk
 .NOTPARALLEL:
 .PHONY: part-size-check pictures all place ci ci-run ci-bench ci-early xcheck ci-flow clean-part clean-top \
         part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final part-eco \
-        part-abstract part-check bench-own \
+        part-abstract part-check bench-own mutant-survivors \
         top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-eco \
         top-abstract handoff signoff
 
@@ -306,7 +306,7 @@ ci-flow: part-gpl part-check
 ci:
 	@$(MAKE) --no-print-directory ci-run PART_VIEW_STAGE=place
 
-ci-run: ci-bench bench-own xcheck ci-flow check-floorplan-part ci-early
+ci-run: ci-bench bench-own xcheck mutant-survivors ci-flow check-floorplan-part ci-early
 
 # sign-off checks that need only the sources, at both levels (coverage
 # from RTL freeze on)
@@ -322,6 +322,10 @@ bench-own:
 # four-state reset check in Icarus
 xcheck:
 	bash scripts/xcheck.sh
+
+# survivors of the top's mutant check beside the original units
+mutant-survivors:
+	python3 scripts/mutant_survivors.py
 
 # constraints and taps of the placed partition and the synthesized top
 ci-early: part-gpl top-synth

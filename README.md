@@ -120,6 +120,7 @@ It runs, in this order:
   checks on both levels,
 - the clock-gate runs and the bench's bad inputs (`make bench-own`),
 - the four-state reset check in Icarus (`make xcheck`),
+- the top's mutant survivors beside their original units (`make mutant-survivors`),
 - the partition from synthesis through global placement, held to the flow
   checks (unconstrained endpoints, constraints that match nothing, illegal
   macros, unconnected supply pins) and to the floorplan and scan targets,
@@ -143,6 +144,7 @@ content of its inputs changed:
 | `make handoff` | GDS, LEF with supply pins, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF at each corner and the resolved SDC of each mode and corner of both levels in build/handoff, with a manifest |
 | `make signoff` | both levels to GDS and hand-off, the sign-off command on each level, then the scan shift simulation, measurements, flat timing and floorplan checks, with their bad-input cases |
 | `make scan-shift`, `make measure`, `make flat-timing`, `make bench-own` | the project's own checks, each also with its `-case` or `-cases` target or bad inputs |
+| `make mutant-survivors` | the top's mutant survivors, each simulated beside its original unit under random legal traffic and resets with no output difference allowed, and bad-input mutations that must differ |
 
 Other targets: `make top-ir-estimate` checks the top grid's static drop at
 the estimated virus power before placement and that the feed points in
