@@ -878,10 +878,15 @@ between the levels, since their drops add: 0.3% (2.1 mV) inside a partition
 from its M6 pins down, and 2.1% (14.7 mV) at the top from the bumps to the
 partition pins and the top's own cells. The partition is fed over its whole
 area from straps directly above it, and its share covers only the short
-descent through M6 to M1. The partition drops 0.214% at its own virus power
-(run r14). Both levels' drops are scaled by 1.25 and summed, so the top could
-take up to 3 / 1.25 - 0.214 = 2.186% before the sum reached 3%. Its own share
-of 2.1% is therefore the binding limit.
+descent through M6 to M1. Above and below each bank the core M5 straps stop
+one row from the bank. With a halo of 1 um there, the straps ended at their
+last via above the halo, so the first two rails above a bank had no via
+stack, and a delay buffer of the register tree in that row dropped 0.302% on
+VSS (run r16). With the one-row halo every rail has its stack, and the
+partition drops 0.175% on VSS and 0.123% on VDD at its own virus power of
+24.51 mW (run r19). Both levels' drops are scaled by 1.25 and summed, so the
+top could take up to 3 / 1.25 - 0.175 = 2.225% before the sum reached 3%.
+Its own share of 2.1% is therefore the binding limit.
 
 The top grid runs from the bumps down to the rails as listed below. The bumps
 lie in a 5 x 5 array at a 50 um pitch, 13 VDD and 12 VSS. For IR analysis each
