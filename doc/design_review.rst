@@ -94,7 +94,9 @@ shown with a failing case, and each is covered by a run of the testbench
      - Stage 1 is not gated.
      - the top's whole sign-off run, clocks check: port registers of every
        clock within the limit at every corner, port skew 36.6 ps at SS
-       against 62.5 ps (runs/r15, met)
+       against 62.5 ps (runs/r15, met); in the release run the bus port
+       registers 24.5 ps against 50 ps (clk_fabric) and the core port
+       registers 46.7 ps against 62.5 ps at SS (runs/r19, met)
    * - R8
      - At the estimated 90 mW (1.6 W/mm2) of the power virus, a grid fed at
        one point per bump drops about 2.7% at the top alone, more than the
@@ -109,12 +111,14 @@ shown with a failing case, and each is covered by a run of the testbench
        11.11 mV on VSS against 14.7 mV); the partition's own IR run at the
        virus activity (0.274% on VDD and 0.303% on VSS in runs/r11; 0.210%
        and 0.214% after the fix of runs/r14; 0.274% and 0.302% over the virus
-       window on the rebuilt partition, runs/r16, open by 0.002 points); the
+       window on the rebuilt partition, runs/r16, open by 0.002 points;
+       0.123% and 0.175% with the one-row bank halo, runs/r19, met); the
        top's layout run with virus activity (1.97% on VDD and 2.32% on VSS
        against 2.1% at 134.5 mW, runs/r15; 1.497% and 1.753% at 155.97 mW
-       over the virus window with the grid derived again, runs/r17, met);
-       both levels at 1.25 times the virus power 2.569% against 3%
-       (runs/r17, met)
+       over the virus window with the grid derived again, runs/r17; 1.499%
+       and 1.815% at 156.6 mW in the release run, runs/r19, met); both
+       levels at 1.25 times the virus power 2.569% (runs/r17) and 2.488%
+       (runs/r19) against 3%, met
    * - R9
      - At 320 consumers, five 28 um banks in one column need 160 um with
        their 2 um halos, against a partition core height of about 154 um at

@@ -13,10 +13,12 @@ ports at the edges given in section 2 and its supply at the M9 straps under
 the bump sites given in section 5. The partition's own views are delivered as
 well, for flat timing and for checks inside `esch_top`.
 
-The figures in these notes come from the partition's run r14 and the top's
-run r15, whose records are kept with the project's runs. The design is not
-signed off, and section 8 lists what is open. The levels are summarized
-below.
+The figures in these notes come from the release run r19, in which one
+`make signoff` at commit 80a781e rebuilt both levels from a clean checkout,
+and whose record is kept with the project's runs. The partition is signed
+off. The top is not signed off, because its sign-off run ends SIGNOFF OPEN
+on the mutant check, and section 8 lists what is open. The levels are
+summarized below.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -33,15 +35,15 @@ below.
      - 79.434 x 119.070
      - M1 to M6
      - M6 straps
-     - 28,757
-     - r14
+     - 28,702
+     - r19
    * - top
      - `esch_top`
      - 256.176 x 250.56
      - M1 to M7
      - M9 straps
-     - 23,748 and 4 partitions
-     - r15
+     - 23,893 and 4 partitions
+     - r19
 
 The top's M8 and M9 carry only the supply grid. The top's abstract blocks M1
 to M8 over the whole outline and M9 between its supply straps, so the DPU
@@ -57,7 +59,7 @@ The partitions stand in a 2x2 array around a vertical spine 96.23 um wide,
 with a channel of 11.35 um between the north and south rows. The east column
 is the same block mirrored about the y axis (orientation MY), so that the pins
 of every partition face the spine. The positions in the top are listed below
-(r15).
+(r19).
 
 .. list-table:: Partition instances
    :header-rows: 1
@@ -99,7 +101,7 @@ edges and the registers at the south end.
 Every pin of `esch_top` lies on the die edge named in the table. Wide buses
 alternate between two layers along the edge, so each layer holds about half
 of the bits. The spans are the pin centres along the edge, measured from the
-die's lower left corner (r15).
+die's lower left corner (r19).
 
 .. list-table:: Pins of `esch_top` by edge and layer
    :header-rows: 1
@@ -165,7 +167,7 @@ the bus pins lie over the spine.
 
 All 225 signal pins of `esch_part` lie on M4 on its east edge, x = 79.434 um
 in its own orientation, and so face the spine in every position. The groups
-are listed below from the south (r14).
+are listed below from the south (r19).
 
 .. list-table:: Pins of `esch_part` on its east edge
    :header-rows: 1
@@ -176,8 +178,10 @@ are listed below from the south (r14).
      - y 11.916 to 26.124
    * - `ret_valid`, `ret_ready`, `ret_index[7:0]`, `ret_credits[15:0]`
      - y 47.532 to 49.932
-   * - `take_valid`, `take_cost[11:0]`
-     - y 57.708 to 58.860
+   * - `take_valid`
+     - y 51.276
+   * - `take_cost[11:0]`
+     - y 57.804 to 58.860
    * - `clk_core`
      - y 59.244
    * - `offer_valid`, `offer_class[3:0]`, `offer_index[7:0]`
@@ -226,13 +230,14 @@ the uncertainty that the constraints carry in both modes.
      - APB slave and its registers
 
 The clock trees are built inside the block, and the Liberty views time them
-as propagated clocks, so their arcs include the block's insertion delay. In
-run r15 the mean `clk_core` arrival at the top's
-registers is 469.6 ps at SS, with 74.5 ps of skew, and the partitions'
-registers lie between 26.6 ps ahead of that mean and 4.7 ps after it. Inside
-the partition the mean arrival is 269.2 ps at SS with 67.1 ps of skew (r14).
-The partition's clock pin is driven in the top by a buffer 2 um away, with
-17.8 to 19.4 ps of slew (r15).
+as propagated clocks, so their arcs include the block's insertion delay. The
+mean `clk_core` arrival at the top's registers is 461.5 ps at SS, with
+83.1 ps of skew, and the mean arrival at each partition's registers lies
+between 1.5 ps ahead of that mean and 8.8 ps after it. Inside the partition
+the mean arrival is 268.4 ps at SS with 43.6 ps of skew, and the clock pins
+of its three banks lie between 78.3 ps ahead of that mean and 20.9 ps after
+it. The partition's clock pin is driven in the top by a buffer 2 um away,
+with 17.8 to 19.9 ps of slew at SS. All these figures are from run r19.
 
 3.2 Resets
 ----------
@@ -257,8 +262,9 @@ Description, section 1.1.
    * - `rst_core_n`
      - `ev_ready`, `cpl_ready` and `gnt_valid` are 0. APB accesses to core
        registers complete with `apb_pslverr` at 1 and `apb_prdata` at 0.
-     - FIFO, grant buffer and return queues empty, every eligible bit and
-       pool open flag 0. Consumer words and pool balances in SRAM are kept
+     - FIFO, grant buffer and return queues empty, every eligible bit,
+       headroom class, credits-positive bit and pending bit 0, every pool
+       open flag 0. Consumer words and pool balances in SRAM are kept
        and must be written before an eligible bit is set.
    * - `rst_fabric_n`
      - `bus_out` is all zeros from the third fabric cycle after the port
@@ -354,7 +360,7 @@ static and its paths get four core cycles for setup (section 6).
 
 The register picked as reference differs with the corner, because the mean
 moves with it, and is the same in both modes. Each resolved SDC names its
-own. The references at SS are listed below (r14, r15).
+own. The references at SS are listed below (r19).
 
 .. list-table:: Reference registers at SS
    :header-rows: 1
@@ -364,16 +370,16 @@ own. The references at SS are listed below (r14, r15).
      - Reference clock pin
    * - `esch_part`
      - `clk_core`
-     - `u_cfg.bank_wdata[53]$_SDFFE_PN0P_/CLK`
+     - `u_retq.g_bank[2].g_slot[3].slot_credits[0]$_DFF_P_/CLK`
    * - `esch_top`
      - `clk_core`
-     - `u_ingress.g_prefetch[1].slot_data[35]$_DFF_P_/CLK`
+     - `u_pick.key[13]$_SDFFE_PN0P_/CLK`
    * - `esch_top`
      - `clk_fabric`
-     - `u_bus.stage2_side[530]$_SDFF_PN0_/CLK`
+     - `u_bus.stage1[140]$_SDFF_PN0_/CLK`
    * - `esch_top`
      - `clk_apb`
-     - `u_regs.ind_rdata_hi[23]$_SDFFE_PN0P_/CLK`
+     - `u_regs.ind_wdata_hi[30]$_SDFFE_PN0P_/CLK`
 
 4.2 Partition Budgets
 ---------------------
@@ -450,11 +456,14 @@ connects are listed below.
    * - top
      - M1 and M2 rails, M5 and M6 in the spine, M7 over the whole die, M8
        rows and M9 columns at the bump pitch
-     - 20 VDD and 20 VSS straps on M9, vertical, 1.6 um wide
+     - 29 VDD and 29 VSS straps on M9, vertical, 1.6 um wide
 
 The top's M7 straps (0.544 um wide, 10.8 um pitch) cross the partitions' M6
 straps and are joined to them by V6 arrays, so a partition draws its supply
-from directly above its whole area.
+from directly above its whole area. Inside the partition the bank grid keeps
+a halo of 1.0 um beside each bank and of one row (0.27 um) above and below
+it, so the core M5 straps reach the rails of the first rows above and below
+a bank.
 
 5.2 Bumps
 ---------
@@ -464,8 +473,9 @@ array centred on it. The first bump centre is at x = 28.088 um,
 y = 25.28 um, and a bump is VDD where its column and row indices add up to an
 even number, so there are 13 VDD and 12 VSS bumps. Each pad is 16 um wide.
 Under every bump column run three VDD and VSS pairs of M9 straps, 1.6 um wide
-with 1.2 um between them, and a further pair runs midway between columns. M8
-repeats the pattern under the bump rows.
+with 1.2 um between them. Three more pairs run midway between columns, and
+two beyond the last column at the east edge. M8 repeats the pattern under the
+bump rows.
 
 The DPU must connect each bump site to the M9 straps of the bump's own net
 under its pad, and to no others. The IR analysis feeds each bump as points
@@ -495,21 +505,27 @@ figures are listed below.
      - Run
    * - partition
      - 0.3%
-     - 0.210%
-     - 0.214%
-     - 23.04 mW
-     - r14
+     - 0.123%
+     - 0.175%
+     - 24.51 mW
+     - r19
    * - top
      - 2.1%
-     - 1.97%
-     - 2.32%
-     - 134.5 mW
-     - r15
+     - 1.499%
+     - 1.815%
+     - 156.6 mW
+     - r19
 
-The top's VSS drop is over its share, at a clock buffer beside the FIFO
-macros. Summed over both levels at 1.25 times the virus power the drop is
-3.168% (0.268% in the partition and 2.900% at the top), over the 3% limit
-(r15). The top grid was sized for the 90 mW of the first estimate.
+Power and drop are taken over the virus window of the testbench run
+(198,282 to 199,532 ns), and the top's power counts each partition with its
+own 24.51 mW. They are estimates, because the SRAM power is the internal
+power of the typical view plus the requirements' figure for each macro. The
+partition's worst drop is on VSS at bank 1 (1.22 mV) and on VDD at a clock
+buffer of the register tree (0.86 mV). The top's worst VSS drop lies at a
+buffer of the bus's gated slice clocks on the south edge (12.7 mV), and its
+worst VDD drop at a pool macro (10.5 mV). Summed over both levels at 1.25
+times the virus power the drop is 2.488% (0.219% in the partition and
+2.269% at the top), under the 3% limit (r19).
 
 6 Test
 ======
@@ -518,7 +534,7 @@ Scan is full, and every flop is an ASAP7 `SDFH*` scan flop. Its only output
 is QN, so each chain inverts along its length. A chain holds flops of one
 clock domain only and never ends on a synchronizer's first stage. The
 partitions' chains run through the top's ports. The chains are listed below
-(r14, r15).
+(r19).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -613,7 +629,7 @@ an estimate.
 
 The netlists leave out fill, tap and decap cells, which have no signal pin.
 They are identical to the netlists that the sign-off command writes from the
-same layouts for its own checks (r14 for the partition, r15 for the top).
+same layouts for its own checks (r19).
 The top's netlist instantiates `esch_part` and the SRAM macros as cells, and
 the partition's netlist defines `esch_part`.
 
@@ -646,15 +662,35 @@ reference registers, so a DPU timing run of `shift` must treat that arc the
 same way.
 
 A timing session in OpenSTA on the partition's netlist, SPEF and resolved
-`func` constraints at SS gives a worst setup slack of +1.1 ps and a worst
-hold slack of +34.9 ps. These are the sign-off setup figure and the
-threshold-swap run's hold figure at SS (r14).
+`func` constraints at SS gives a worst setup slack of +24.5 ps and a worst
+hold slack of +36.4 ps, on the same endpoints as the sign-off figures at SS
+(r19).
 
 8 Known Limits and Open Items
 =============================
 
-The design is not signed off. The items below are open after runs r14 and
-r15, and each is given with its figure.
+The partition is signed off. On the release layout its whole sign-off run
+ends SIGNOFF PASS with 28 checks passed, and its run at the release bars
+ends SIGNOFF PASS with 29 (r19). Its static drop, which missed the 0.3%
+share on VSS in run r16 (0.302%), is 0.175% on VSS and 0.123% on VDD now
+that the bank grid's halo above and below a bank is one row (section 5.1).
+Note that the partition's run inside `make signoff` itself ended SIGNOFF FAIL
+on one item with the same figures, so `make signoff` ended with an error
+although no other step failed. The pending list still held the drop row,
+and the command fails a pending row under which nothing fails. The row was
+removed and the whole run repeated on the same layout.
+
+The top is not signed off. Its sign-off run ends SIGNOFF OPEN with 29 checks
+passed and the mutant check open, and its levels check accepts the
+partition's run at the release bars. Setup and hold are met at every corner
+in both modes, both on the partition's views (setup +3.5 ps at SS, hold
++5.0 ps at FF) and in flat timing across both levels (setup +14.8 ps at SS,
+hold +5.0 ps at FF). The scan shift simulation passes through all 24 chains
+of the top's netlist. The misses of runs r14 and r15 that earlier versions
+of these notes listed are all met in r19. These were the top's drop, DRC at
+the bank vias, hold at the event ports, slew on long spine wires, flat
+timing and the gate-level runs from an all-ones start. The items that stay
+open are listed below.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -662,51 +698,30 @@ r15, and each is given with its figure.
    * - Item
      - Figure
      - Run
-   * - top IR drop
-     - VSS 2.32% against the 2.1% share, VDD 1.97%, at 134.5 mW. The sum
-       over both levels at 1.25 times the virus power is 3.168% against 3%.
-     - r15
-   * - DRC inside the partitions
-     - 598 M4.W.3 markers at the VIA45 arrays over each bank's M4 supply
-       pins, whose M4 enclosure is 0.096 um tall. The fix is in the
-       partition's grid and needs both levels rebuilt, which changes every
-       view.
-     - r15
-   * - hold at the event ports
-     - -6.9 ps at TT and -14.1 ps at FF on 27 `ev_data` registers. The
-       reference register on the extracted layout lies earlier than the one
-       the flow repaired against.
-     - r15
-   * - slew
-     - two pins on long spine wires over 0.32 ns, worst 0.39 ns at SS
-     - r15
-   * - flat timing across both levels
-     - setup -27.5 ps on 55 paths from the top's open-flag registers into
-       the partitions' stage 1, hold -27.1 ps at SS at the event ports. The
-       partition's timing view passes these paths at the top (+23.5 ps), so
-       timing on the views alone does not show them.
-     - r15
-   * - gate-level runs from an all-ones start
-     - every run stops on the partition's RTL assertions, which judge state
-       before the synchronized core reset has acted
-     - r15
-   * - mutants
-     - top 23 of 30 caught, partition 25 of 30, against 26
-     - r14, r15
+   * - mutants of the top
+     - 25 of 30 caught over all modules against 26, and 20 of 20 in control
+       logic. The five survivors are three clock-gate enables (a multiply
+       gate, a leaf gate and the FIFO bypass register's gate in reset), the
+       FIFO's write enable inside its chip enable, and one bit of a
+       register file's read data between reads. None changes an output in
+       normal use. The sign-off command replaces a mutant only on an
+       equivalence proof, which it does not try at this size.
+       `make mutant-survivors` stands in, as signoff/pending records. It
+       simulates each survivor beside its original unit under random legal
+       traffic and resets, and finds no output difference over 120,000 to
+       400,359 cycles. That target is not part of `make signoff`, and it ran
+       on the same RTL outside r19.
+     - r19
    * - placed cells
-     - 138,776 over both levels, 1.21 times the figure of about 115,000,
-       mostly hold buffers
-     - r14, r15
-   * - bank clock pins
-     - clocked 41 to 69 ps ahead of the registers' mean, covered by hold
-       repair
-     - r14
+     - 138,701 over both levels (4 x 28,702 + 23,893), 1.21 times the figure
+       of about 115,000 and within the quarter that the consumer range
+       allows. Of these, 19,968 are hold, repair and port buffers.
+     - r19
 
-Two questions of the interface are open as well. The reset table of the
-Dickcissel-ESCH Interface Description, section 1.1, does not name the
-leaves' credits-positive flag, which a core reset clears. With all traffic
-on one bank, one indirect word read cost four grants in the testbench, where
-section 6.2 of that document states at most one.
+The two questions of the interface that earlier versions of these notes
+left open are settled in the Dickcissel-ESCH Interface Description. Its reset
+table (section 1.1) names the credits-positive bit, and section 6.2 bounds
+the cost of an access to a bank that carries all traffic at four grants.
 
 The following limits of the views stand apart from these items:
 
@@ -714,6 +729,9 @@ The following limits of the views stand apart from these items:
   files are empty. The DPU must supply their layouts before a chip-level DRC
   or LVS.
 - The SRAM timing and power are from one typical view and are estimates.
+- The sign-off DRC ran on 136 of the top's 676 windows and on 36 of the
+  partition's 96. The kit has no LVS deck, so sign-off traced the metal to
+  the cells' pins and extracted no devices.
 - The SPEF files hold one RC corner under three names.
 - The design's behavioural limits, such as the rate of traffic confined to
   one bank, are stated in the Dickcissel-ESCH Interface Description, section

@@ -968,32 +968,32 @@ each has its own strap:
 The via stacks carry little of the drop. With the resistance of any one via
 layer from V2 to V8 set near zero, the worst drop moved by 1.4 mV at most.
 
-The drop of the present grid was found by rebuilding it on the routed database
-of run r15 and running the sign-off command's drop check on that database, at
-the same power, as the following table shows. The signal routing of run r15
-stays in place, so the figures are estimates until the top is rebuilt on this
-grid.
+The drop of the present grid was first estimated by rebuilding it on the
+routed database of run r15, and then measured on the top rebuilt on it. The
+virus power is now taken over the window that the virus run prints, which
+gives 156.6 mW for the top of the release run (r19) against 134.5 mW
+averaged over the whole run in r15. The measured drops are listed below.
 
-.. list-table:: Top drop at the virus power (134.5 mW)
+.. list-table:: Top drop under the virus activity
    :header-rows: 1
 
    * - Rail
-     - First grid
-     - Present grid
+     - First grid (r15, 134.5 mW)
+     - Present grid (r19, 156.6 mW)
      - Worst place on the present grid
    * - VSS
      - 16.24 mV (2.32%)
-     - 8.89 mV (1.27%)
-     - `u_part3`
+     - 12.71 mV (1.815%)
+     - the bus output stage's slice clocks at the south edge
    * - VDD
      - 13.76 mV (1.97%)
-     - 9.84 mV (1.41%)
+     - 10.49 mV (1.499%)
      - the pool macros
 
-The top is thus 0.69 points (4.9 mV) inside its 2.1% share on VDD, and 0.83
-points on VSS. With the partition's 0.214%, both levels together drop
-1.25 x (1.41 + 0.214) = 2.03% (14.2 mV) at 1.25 times the virus power, which
-leaves 0.97 points (6.8 mV) of the 3% limit.
+The top is thus 0.29 points (2.0 mV) inside its 2.1% share on VSS and 0.60
+points on VDD. With the partition's 0.175%, both levels together drop
+1.25 x (1.815 + 0.175) = 2.488% (17.4 mV) at 1.25 times the virus power,
+which leaves 0.51 points (3.6 mV) of the 3% limit.
 
 Before placement the grid is checked on the floorplan at the first estimate
 of 90 mW, with 47 mW in the SRAMs at the requirements' figures and the rest
@@ -1048,9 +1048,9 @@ table gives each beside the measured figure and the run record that holds it.
        (r13)
    * - power-virus power
      - 90 mW
-     - partition 24.49 mW and top 155.9 mW over the virus window (r16,
-       r17); 134.5 mW over the whole virus run (r15); the first grid
-       estimate used 90 mW (r05)
+     - partition 24.51 mW and top 156.6 mW over the virus window (r19);
+       134.5 mW over the whole virus run (r15); the first grid estimate
+       used 90 mW (r05)
 
 7.7 Placed Cells
 ----------------
@@ -1060,15 +1060,15 @@ and flops. The routed levels hold more, because every hold, repair and port
 buffer is a placed cell. The table below counts them by kind in the final
 databases (`make measure-summary`, taps not counted in the totals). The
 planned size of the block at 192 consumers per partition is therefore about
-137,500 placed cells, 1.20 times the requirement's figure, within the
+138,700 placed cells, 1.21 times the requirement's figure, within the
 quarter either way that the accepted range of consumers allows.
 
 .. list-table:: Placed cells by kind
    :header-rows: 1
 
    * - Kind
-     - Partition (r16)
-     - Top (r17)
+     - Partition (r19)
+     - Top (r19)
      - Both levels
    * - logic
      - 22,203
@@ -1079,29 +1079,29 @@ quarter either way that the accepted range of consumers allows.
      - 3,391
      - 16,155
    * - clock buffers and gates
-     - 592
-     - 480
-     - 2,848
+     - 600
+     - 467
+     - 2,867
    * - hold buffers
-     - 850
-     - 4,757
-     - 8,157
+     - 995
+     - 5,092
+     - 9,072
    * - repair buffers
-     - 1,256
-     - 3,165
-     - 8,189
+     - 1,297
+     - 3,248
+     - 8,436
    * - port buffers
      - 224
-     - 1,565
-     - 2,461
+     - 1,564
+     - 2,460
    * - tie cells
      - 192
      - 192
      - 960
    * - placed cells
-     - 28,508
-     - 23,489
-     - 137,521
+     - 28,702
+     - 23,893
+     - 138,701
 
 Hold buffers are the largest addition. At the top most of them lie on the
 packet bus inputs and on shift paths between chains' neighbours on

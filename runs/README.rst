@@ -225,6 +225,28 @@ every routed partition.
      - --
      - --
      - --
+   * - r19
+     - esch_part, release
+     - 80a781e
+     - sign-off (release run, then recorded and --release runs)
+     - +24.5 ps
+     - 0
+     - +11.1 ps (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 28,702
+     - 3,842
+   * - r19
+     - esch_top, release
+     - 80a781e
+     - sign-off (release run, then recorded and --release runs), flat timing
+     - +3.5 ps
+     - 0
+     - +5.0 ps (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 23,893
+     - 3,190
    * - r06
      - mutants, both levels
      - c899fb7
@@ -273,11 +295,15 @@ The records:
   sign-off runs, the drop maps before and after, and flat timing.
 - r18_flat_timing_trace.rst: the gap between the partition's views and flat
   timing traced term by term, and the views and flat run mended.
+- r19_release.rst: Release 1.0, both levels built from a clean checkout by
+  one `make signoff` with the partition's new bank halo, their whole
+  sign-off runs, the release runs, flat timing and the own checks.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11
 (partition) and r13 (top), and by the same scripts from the routed top of
-r15 (esch_top_final.png) and r17 (esch_top_final_r17.png). The drop maps
+r15 (esch_top_final.png), r17 (esch_top_final_r17.png) and r19
+(esch_top_final_r19.png). The drop maps
 are drawn by scripts/ir_map.py from the sign-off command's voltage files of
-r09, r11 and r14 (partition) and r15 and r17 (top) (VDD left, VSS right, blue at no drop to red at the level's share,
+r09, r11, r14, r16 and r19 (partition) and r15, r17 and r19 (top) (VDD left, VSS right, blue at no drop to red at the level's share,
 white above it).

@@ -8,105 +8,108 @@ completions. It also carries the DPU's 576-bit packet bus across its area on
 the fabric clock. It is built in ASAP7 at 800 MHz as four hardened partitions
 (`esch_part`, 192 consumers each) around a spine at the top (`esch_top`).
 
-The design is not signed off. Both levels were rebuilt by make from
-committed files in this pass (runs r16 and r17), each with a scripted ECO
-stage on its routed database, and the sign-off command ran whole on each.
-The partition's run ends SIGNOFF OPEN on one miss, its VSS drop of 0.302%
-against its 0.3% share, in a row inside a bank's grid halo. The top's run
-ends SIGNOFF OPEN too, on mutants (25 of 30 against 26) and on the
-partition's open drop, which its levels check carries. Setup and hold are met at every corner in both modes at
-both levels and in flat timing across them, the top's drop is 1.75% against
-its 2.1% share at 155.9 mW of virus power, and its DRC run is clean. The
-table of targets says what is met and what is open, and signoff/pending
-lists each miss with its figure and cause.
+## Release 1.0
 
-The RTL was frozen at commit 9a4c967 and reopened once, at b40e847, for the
-reasons in run r16 (assertions that judged state before their reset, and a
-synthesis cone on `take_valid`).
+Release 1.0 is commit 80a781e, built from a clean checkout by one
+`make signoff NUM_CORES=10` into an empty build folder (run r19, 3 h 23 min).
+Every figure below comes from that run, or from the whole sign-off runs that
+followed it on the same layouts, and each row names its run.
 
-![esch_top routed, run r17: four partitions around the 96 um spine, FIFO and pool macros at its centre](runs/img/esch_top_final_r17.png)
+- The partition `esch_part` is signed off: its whole run with `--record`
+  and its run with `--release` both end SIGNOFF PASS. The release run's own
+  sign-off of the partition ended FAIL only because signoff/pending still
+  listed the drop that the new layout clears; the row was then removed.
+- The top `esch_top` is not signed off. Its whole run ends SIGNOFF OPEN on
+  one check, mutants (25 of 30 caught against a bar of 26). The five
+  survivors change no output in normal use, and the sign-off command tries
+  no equivalence proof at this size, so the item stands in signoff/pending
+  as a tool row; `make mutant-survivors` stands in for the proof with
+  side-by-side simulation. At the release bars an open item fails, so the
+  top's `--release` run ends SIGNOFF FAIL on that one check, with its other
+  29 checks passing.
+- Setup and hold are met in both modes at every corner, at both levels and
+  in flat timing across them. Both levels pass DRC, LVS, gate-level runs,
+  equivalence and their drop shares, and the sum of both levels' drops is
+  2.488% at 1.25 times the virus power against 3%.
+
+![esch_top routed in the release run r19: four partitions around the 96 um spine, FIFO and pool macros at its centre](runs/img/esch_top_final_r19.png)
 
 ## Targets and results
 
-The partition's figures come from its whole sign-off run on the layout
-built from commit 6a05631 (run r16), the top's from the run on the layout
-built from commit 5945c3a with the ECO stage of commit 2c74aea (run r17).
-Flat timing, scan shift and the drop sum come from the project's own
-targets on those two layouts. Each row names its run, recorded in runs/.
+The partition's figures come from its whole sign-off run on the release
+layout, the top's from the release run's own sign-off of the top, and flat
+timing, scan shift, the clock measurement and the drop sum from the
+project's own targets at the end of the release run (run r19, layouts built
+from commit 80a781e).
 
 | Target (specification) | Measured | Run | Status |
 |---|---|---|---|
-| Core clock 800 MHz at SS, 5% OCV, setup | partition +24.5 ps, top +6.1 ps at sign-off; flat across both levels +15.1 ps | r16, r17 | met |
-| Fabric 1.0 GHz, APB 200 MHz, setup | met at sign-off and flat | r17 | met |
-| Hold at SS, TT and FF, both modes | partition +11.2 ps (FF); top +9.0 ps (FF); flat +9.0 ps (func), +8.2 ps (shift) (FF) | r16, r17 | met |
-| One grant and one completion per core cycle, sustained | 100% and 100% (`+test=sustained`, and over the virus window) | bench, both levels | met in RTL and in the gate-level runs |
-| About 115,000 placed cells, 20 SRAM macros | 4 x 28,508 (partition) + 23,489 (top) = 137,521, 1.20 times the figure; 16 macros at 192 consumers. The specification (section 7.7) counts them by kind | r16, r17 | open: within the quarter that the consumer range allows, hold, repair and port buffers add about a fifth |
-| SLVT at most 32% of cells | partition 16.7%, top 3.9%, 14.5% over both levels | r16, r17 | met |
-| Partition outline 1.5:1 at 48%, at most 9,460 um2 | 79.434 x 119.070 um, 9,458.2 um2 | r16 | met |
-| Top die at most 64,190 um2, channels at most 12 um | 256.176 x 250.56 um, 64,187.5 um2 (96.23 um spine), channel 11.35 um | r17 | met |
-| Pins by edge, east column mirrored | all partition pins east, top pins by interface edge | r16, r17 | met (own floorplan check) |
-| Scan chains of one domain, at most 1,000 flops, shift simulation | partition 4 x 798, top 5 core, 2 fabric, 1 APB; every chain shifts in both levels' final netlists (`make scan-shift`) | r16, r17 | met |
-| Clock skew and insertion | partition 267.7 ps mean, 57.6 ps skew at SS; top clk_core 478.9 ps mean, port registers within 36.7 ps of their clock's mean; the sign-off clocks check passes at both levels (worst clock-pin slew 37.3 ps at the top) | r16, r17 | met |
-| Static IR at most 3% at 1.25 x virus power, shared 0.3% partition and 2.1% top | partition 0.274% (VDD) and 0.302% (VSS) at 24.49 mW; top 1.497% (VDD) and 1.753% (VSS) at 155.97 mW; both levels at 1.25 x: 2.569% (`make measure-ir`) | r16, r17 | top and sum met; partition 0.002 points over its share |
-| Routing layers: partition M6, top M7 | both routed with 0 router violations, nothing above M6 in the partition or M7 at the top | r16, r17 | met |
-| DRC and LVS | both pass at both levels; the top's windows now draw over the banks' vias without a marker | r16, r17 | met |
-| Mutants: 26 of 30, 14 of 20 | partition 28 and 18; top 25 and 20 | r16, r17 | partition met; top open |
-| Coverage 90% of lines and branches | top 99.8% and 98.9%, partition 100% and 98.9% | r16, r17 | met, in continuous integration |
+| Core clock 800 MHz at SS, 5% OCV, setup | partition +24.5 ps, top +3.5 ps at sign-off; flat across both levels +14.8 ps | r19 | met |
+| Fabric 1.0 GHz, APB 200 MHz, setup | top +213.3 ps (fabric) and +761.1 ps (APB) at SS in flat timing; met at sign-off | r19 | met |
+| Hold at SS, TT and FF, both modes | partition +11.1 ps (FF); top +5.0 ps (FF); flat +5.0 ps (func), +9.4 ps (shift) (FF) | r19 | met |
+| One grant and one completion per core cycle, sustained | 100% and 100% (`+test=sustained`, and over the virus window) | r19, bench of both levels | met in RTL and in the gate-level runs |
+| About 115,000 placed cells, 20 SRAM macros | 4 x 28,702 (partition) + 23,893 (top) = 138,701, 1.21 times the figure; 16 macros at 192 consumers. The specification (section 7.7) counts them by kind | r19 | open: within the quarter that the consumer range allows, hold, repair and port buffers add about a fifth |
+| SLVT at most 32% of cells | partition 16.7%, top 3.7%, 14.5% over both levels | r19 | met |
+| Partition outline 1.5:1 at 48%, at most 9,460 um2 | 79.434 x 119.070 um, 9,458.2 um2 | r19 | met |
+| Top die at most 64,190 um2, channels at most 12 um | 256.176 x 250.56 um, 64,187.5 um2 (96.23 um spine), channel 11.35 um | r19 | met |
+| Pins by edge, east column mirrored | all partition pins east, top pins by interface edge | r19 | met (own floorplan check) |
+| Scan chains of one domain, at most 1,000 flops, shift simulation | partition 4 chains of up to 798, top 5 core, 2 fabric, 1 APB; every chain shifts in both levels' final netlists (`make scan-shift`) | r19 | met |
+| Clock skew and insertion | partition 268.4 ps mean, 43.6 ps skew at SS; top clk_core 461.5 ps mean, 83.1 ps skew, port registers within 46.7 ps of their clock's mean (limit 62.5 ps); clock-pin slew 25.8 ps (partition) and 23.3 ps (top) at TT | r19 | met |
+| Static IR at most 3% at 1.25 x virus power, shared 0.3% partition and 2.1% top | partition 0.123% (VDD) and 0.175% (VSS) at 24.51 mW; top 1.499% (VDD) and 1.815% (VSS) at 156.63 mW; both levels at 1.25 x: 2.488% (`make measure-ir`) | r19 | met |
+| Routing layers: partition M6, top M7 | both routed with 0 router violations, nothing above M6 in the partition or M7 at the top | r19 | met |
+| DRC and LVS | both pass at both levels | r19 | met |
+| Mutants: 26 of 30, 14 of 20 | partition 28 and 18; top 25 and 20 | r19 | partition met; top open (tool row) |
+| Coverage 90% of lines and branches | partition 100% and 98.9%, top 99.8% and 99.0% | r19 | met, in continuous integration |
 
 ## What is closed and what is open
 
-Closed in this pass:
+Closed in the release run:
 
-- DRC at the banks: each bank's M4 supply pins are drawn as wiring, so the
-  bank grid's via pads merge into them (M4.W.3, 598 markers at the top in
-  r15, none now);
-- the top's drop: the grid derived again from the measured virus power
-  (specification, section 7.4), with straps added where the map showed the
-  drop, and the clock buffers at the hot spots spread (no dummy loads, a
-  branch buffer moved to its sinks); the drop maps before and after are in
-  run r17;
-- hold at the event ports and the slew pins on long spine wires, by the
-  ECO stage on sign-off's parasitics (`make part-eco`, `make top-eco`),
-  which also moves a register left on a clock branch to a leaf;
-- flat timing: the partition's views carry its own OCV in their check arcs
-  and are taken at an 80 ps input slew that the top is held to, and flat
-  timing takes the top's port references from the top's own registers
-  (run r18);
-- gate-level runs from all ones and random starts at both levels: the
-  partition's assertions judge nothing before their reset has been seen;
-- `take_valid` reaches the offer registers through 2 to 3 gates after
-  synthesis (9 to 10 before); the partition meets setup by 24.5 ps;
-- the bench: a memory-bypass phase, the bank-free figure, the
-  credits-positive flag on a core reset, a sweep from every leaf, and the
-  `test_mode` usage rule as an assertion in every run, each settled in the
-  interface description; clock-gate runs with bad-input cases
-  (`make bench-own`);
-- partition mutants 28 of 30 and 18 of 20;
-- flow hygiene: stages hash only the files that they read, the top's port
-  buffers keep the port's own net, and the partition grid's stripe values
-  are variables;
-- the hand-off target (`make handoff`: netlists with and without supply
-  pins, LEF with supply pins, SPEF per corner, the resolved SDC per mode
-  and corner, a manifest), run on the r14 and r15 layouts and not yet on
-  these, and the integration notes (doc/integration.rst), whose figures
-  are still those of r14 and r15.
+- the partition's drop: above and below each bank the core M5 straps now
+  stop one row from the bank, so that the first rails there have their via
+  stacks (0.302% on VSS in r16, 0.175% now), and the partition is signed
+  off;
+- both levels built by make from a clean checkout in one invocation, with
+  the hand-off views (`make handoff`: GDS, LEF with supply pins, Liberty at
+  SS, TT and FF, netlists with and without supply pins, SPEF per corner, the
+  resolved SDC per mode and corner, a manifest) and the project's own
+  checks on the final layouts: flat timing, scan shift of every chain,
+  clock measurement, cell counts, the drop sum and the floorplan check, each
+  with its bad-input cases;
+- the integration notes (doc/integration.rst) and the specification's drop
+  budget (section 7.4) carry the release run's figures;
+- the top's mutant survivors: each is simulated beside its original unit
+  under random legal traffic and resets with no output difference
+  (`make mutant-survivors`, in continuous integration), and four
+  non-equivalent mutations are caught.
+
+Closed in the passes before (runs r16 to r18): DRC at the banks' supply
+pins, the top grid derived from the measured virus power with the hot spots
+cleared, hold at the event ports and the slew of long spine wires by the
+ECO stage on sign-off's parasitics, flat timing across the levels, the
+gate-level runs from all ones and random starts, the bench's memory-bypass,
+bank-free and credits-positive checks and the `test_mode` usage assertion,
+and the flow's stage hashes.
 
 Open:
 
-- the partition's VSS drop, 0.302% against its 0.3% share, at a delay buffer
-  in the first row above bank 2, inside the bank grid's halo, where the core
-  M5 straps are cut (run r16). The fix rebuilds both levels;
-- top mutants 25 of 30 against 26: the five survivors change nothing that a
-  port shows, and the command tries no proof at this size (run r17);
-- placed cells 1.20 times the figure of about 115,000, mostly hold buffers
+- top mutants 25 of 30 against 26 (signoff/pending, a tool row): the five
+  survivors change no output in normal use, and the command tries no proof
+  at this size;
+- placed cells 1.21 times the figure of about 115,000, mostly hold buffers
   on the packet bus inputs and shift paths (specification, section 7.7);
-- the clock trees are long (269 ps in the partition, about 480 ps at the
+  the top's hold buffers rose from 4,757 (r17) to 5,092;
+- the clock trees are long (268 ps in the partition, about 460 ps at the
   top), and shortening them means restructuring the partition's gated
   branches (specification, section 6.6);
-- the top's clock-tree stage took 36 minutes, nearly all in one hold repair
-  on a scan input that it could not mend (run r17);
-- the release run from a clean checkout (`make signoff` in one invocation)
-  has not been made.
+- the top's clock-tree stage takes about 28 minutes, nearly all in one hold
+  repair on the global route;
+- the partition's views were compared with flat timing by their worst
+  figures only, not path by path;
+- in the ECO stage's make recipe the check loop repeats its log path, the
+  stray-register search relies on the tree builder's `clkbuf_` names, and
+  the reset guard of the partition's assertions is written in two RTL
+  files.
 
 ## Building and testing
 
@@ -127,8 +130,8 @@ It runs, in this order:
 - `signoff run --early` on the placed partition and on the top synthesized on
   the placed partition's views.
 
-On a clean checkout with eight threads it took 30 minutes (commit fd806a9),
-with the top's flow running on the same machine.
+On a clean checkout with eight threads it took 26 minutes (commit 9b1a9c1),
+with the release run on the same machine.
 
 The implementation targets, each of which reruns a stage only when the
 content of its inputs changed:
@@ -142,7 +145,7 @@ content of its inputs changed:
 | `make top-eco` | the same ECO stage on the routed top |
 | `make top-abstract` | top LEF and Liberty for each corner |
 | `make handoff` | GDS, LEF with supply pins, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF at each corner and the resolved SDC of each mode and corner of both levels in build/handoff, with a manifest |
-| `make signoff` | both levels to GDS and hand-off, the sign-off command on each level, then the scan shift simulation, measurements, flat timing and floorplan checks, with their bad-input cases |
+| `make signoff` | both levels to GDS and hand-off, the sign-off command on each level (the partition's beside the top's build, on `PART_SIGNOFF_JOBS` cores), then the scan shift simulation, measurements, flat timing and floorplan checks, with their bad-input cases; the release run took 3 h 23 min at `NUM_CORES=10` |
 | `make scan-shift`, `make measure`, `make flat-timing`, `make bench-own` | the project's own checks, each also with its `-case` or `-cases` target or bad inputs |
 | `make mutant-survivors` | the top's mutant survivors, each simulated beside its original unit under random legal traffic and resets with no output difference allowed, and bad-input mutations that must differ |
 
