@@ -1,6 +1,6 @@
-=============================================
+===================================================
 r19: Release 1.0, Both Levels from a Clean Checkout
-=============================================
+===================================================
 
 Release 1.0 was built as a new user would build it: a fresh clone of commit
 80a781e, an empty build folder, and one `make signoff NUM_CORES=10`. That
