@@ -701,15 +701,17 @@ full rate by one (section 4.1).
 6.6 Clock Trees
 ---------------
 
-The core clock reaches the partition's registers about 269 ps after its pin
-at SS, and the top's registers about 470 ps after the top's port. The
+The core clock reaches the partition's registers about 268 ps after its pin
+at SS, and the top's registers about 462 ps after the top's port (run r19). The
 partition's own tree is long because its gated branches (bank, leaf and
 return-slot clock gates, about 213 ps to the gate and two levels after it)
 set the insertion delay, and the free branches to the other registers carry
 four delay buffers (about 124 ps) to match them. The banks' clock pins hang
 on leaf buffers of their own, about 70 ps ahead of the registers' mean: the
 banks' inputs need about 50 ps of hold and their outputs keep over 170 ps, so
-an early bank clock costs no hold buffers (run r16).
+an early bank clock costs no hold buffers (run r16). In the release run two
+banks' clock pins arrive about 78 ps ahead of the registers' mean and the
+third 21 ps after it, with timing met at every corner (run r19).
 
 At the top, the path to each partition's clock pin takes about 206 ps at SS
 (62 ps of wire from the port to the root, the root buffer, one level and the
@@ -723,7 +725,7 @@ The 5% derates cost about 10% of the latency that a path's launch and capture
 do not share. Port budgets count from a reference register with no credit
 for the shared tree, so every port window loses about 49 ps at the top, and
 each 100 ps taken off the insertion would return about 10 ps. The delay
-buffers draw about 1 mW of the 134.5 mW of virus power. Shortening the trees
+buffers draw about 1 mW of the top's virus power (134.5 mW in run r15). Shortening the trees
 means restructuring the partition's gated branches and writing its views
 again, and it is not done.
 
