@@ -702,8 +702,8 @@ full rate by one (section 4.1).
 ---------------
 
 The core clock reaches the partition's registers about 268 ps after its pin
-at SS, and the top's registers about 462 ps after the top's port (run r19). The
-partition's own tree is long because its gated branches (bank, leaf and
+at SS, and the top's registers about 462 ps after the top's port (run
+r19). The partition's own tree is long because its gated branches (bank, leaf and
 return-slot clock gates, about 213 ps to the gate and two levels after it)
 set the insertion delay, and the free branches to the other registers carry
 four delay buffers (about 124 ps) to match them. The banks' clock pins hang
@@ -725,9 +725,9 @@ The 5% derates cost about 10% of the latency that a path's launch and capture
 do not share. Port budgets count from a reference register with no credit
 for the shared tree, so every port window loses about 49 ps at the top, and
 each 100 ps taken off the insertion would return about 10 ps. The delay
-buffers draw about 1 mW of the top's virus power (134.5 mW in run r15). Shortening the trees
-means restructuring the partition's gated branches and writing its views
-again, and it is not done.
+buffers draw about 1 mW of the top's virus power (134.5 mW in run r15).
+Shortening the trees means restructuring the partition's gated branches and
+writing its views again, and it is not done.
 
 7 Floorplan
 ===========

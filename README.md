@@ -32,6 +32,10 @@ followed it on the same layouts, and each row names its run.
   equivalence and their drop shares, and the sum of both levels' drops is
   2.488% at 1.25 times the virus power against 3%.
 
+The RTL was frozen at commit 9a4c967 and reopened once, at b40e847, for the
+reasons in run r16 (assertions that judged state before their reset, and a
+synthesis cone on `take_valid`). It has not changed since.
+
 ![esch_top routed in the release run r19: four partitions around the 96 um spine, FIFO and pool macros at its centre](runs/img/esch_top_final_r19.png)
 
 ## Targets and results
