@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "die_area_um2"
 max = 9460.0
+
+# Clock-tree rework after release 1.0: virus power no higher than release 1.0 (run r19, 24.51 mW)
+[[goal]]
+figure = "power_mw"
+max = 24.6

@@ -92,3 +92,8 @@ min = 100.0
 [[goal]]
 figure = "die_area_um2"
 max = 64190.0
+
+# Clock-tree rework after release 1.0: virus power no higher than release 1.0 (run r19, 156.63 mW)
+[[goal]]
+figure = "power_mw"
+max = 156.7
