@@ -62,10 +62,14 @@ export POST_RESIZE_TCL       = $(PART_DIR)/repair.tcl
 # Memory clock pins come off the clock net before the tree and go onto leaf
 # buffers of their own after it. Port budgets count from the built tree, so
 # the SDC is read again after it and timing is repaired only then.
-export PRE_CTS_TCL            = $(ESCH_SCRIPTS)/cts_pre.tcl
-export POST_CTS_TCL           = $(ESCH_SCRIPTS)/cts_post.tcl
+export PRE_CTS_TCL            = $(PART_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(PART_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ESCH_SDC               = $(SDC_FILE)
+
+# The tree builder's dummy loads only pad its own balance, which the hook
+# redoes after moving the gates.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Flat timing reads hold inside a block 4 to 6 ps worse than alone. The
 # first routed partition lost 37 ps of setup from global to detailed routing

@@ -9,7 +9,8 @@ IR_LIBS     := $(filter-out %FAKE.lib,$(sort $(wildcard $(FLOW_HOME)/platforms/a
 CASES_DIR   := $(BUILD)/$(TOP)/cases
 
 .PHONY: top-ir-estimate top-timing check-floorplan check-floorplan-part check-floorplan-top \
-        check-floorplan-cases
+        check-floorplan-cases check-chains-cts check-chains-cts-part check-chains-cts-top \
+        check-chains-cts-cases check-chains-cts-cases-part check-chains-cts-cases-top
 
 # ----------------------------------------------------------------------------
 # Static drop of the top grid at the estimated virus power
@@ -65,6 +66,16 @@ check-floorplan-top: top-place
 
 check-floorplan: check-floorplan-part check-floorplan-top
 
+# The clock-tree stage re-orders the chains, so both levels are held to the
+# same items again on its database.
+check-chains-cts-part: part-cts
+	@$(call floorplan_check,$(PART),$(PART_OUT)/4_cts.odb,flow/$(PART)/config.mk,placed,$(BUILD)/$(PART)/check_chains_cts.log)
+
+check-chains-cts-top: top-cts
+	@$(call floorplan_check,$(TOP),$(TOP_OUT)/4_cts.odb,$(TOP_DIR)/config.mk,placed,$(BUILD)/$(TOP)/check_chains_cts.log)
+
+check-chains-cts: check-chains-cts-part check-chains-cts-top
+
 # ----------------------------------------------------------------------------
 # Bad inputs: each check must fail on them
 # ----------------------------------------------------------------------------
@@ -96,3 +107,23 @@ check-floorplan-cases: top-place
 	@$(call must_fail,floorplan_chain_mixed,\
 	  $(call floorplan_check,$(TOP),$(CASES_DIR)/floorplan_chain_mixed.odb,$(TOP_DIR)/config.mk,placed,$(CASES_DIR)/floorplan_chain_mixed.log),\
 	  $(CASES_DIR)/floorplan_chain_mixed.log,scan_chains: FAIL.*mixes)
+
+# The same checks on the databases after the clock tree: the partition with
+# one chain over the length limit, the top with two chains crossing domains.
+check-chains-cts-cases-part: part-cts
+	@mkdir -p $(BUILD)/$(PART)/cases
+	@CASE_INPUT=$(PART_OUT)/4_cts.odb CASE_OUTPUT=$(BUILD)/$(PART)/cases/floorplan_chain_long.odb \
+	  $(OPENROAD) -no_init -exit tests/cases/floorplan_chain_long.tcl > $(BUILD)/$(PART)/cases/floorplan_chain_long_make.log 2>&1
+	@$(call must_fail,floorplan_chain_long,\
+	  $(call floorplan_check,$(PART),$(BUILD)/$(PART)/cases/floorplan_chain_long.odb,flow/$(PART)/config.mk,placed,$(BUILD)/$(PART)/cases/floorplan_chain_long.log),\
+	  $(BUILD)/$(PART)/cases/floorplan_chain_long.log,scan_chains: FAIL.*holds [0-9]* flops)
+
+check-chains-cts-cases-top: top-cts
+	@mkdir -p $(CASES_DIR)
+	@CASE_INPUT=$(TOP_OUT)/4_cts.odb CASE_OUTPUT=$(CASES_DIR)/chain_mixed_cts.odb \
+	  $(OPENROAD) -no_init -exit tests/cases/floorplan_chain_mixed.tcl > $(CASES_DIR)/chain_mixed_cts_make.log 2>&1
+	@$(call must_fail,floorplan_chain_mixed on 4_cts,\
+	  $(call floorplan_check,$(TOP),$(CASES_DIR)/chain_mixed_cts.odb,$(TOP_DIR)/config.mk,placed,$(CASES_DIR)/chain_mixed_cts.log),\
+	  $(CASES_DIR)/chain_mixed_cts.log,scan_chains: FAIL.*mixes)
+
+check-chains-cts-cases: check-chains-cts-cases-part check-chains-cts-cases-top

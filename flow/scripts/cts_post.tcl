@@ -154,6 +154,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
+source $::env(ESCH_SCRIPTS)/scan_reorder.tcl
+
 # Shift paths between scan flops on different branches need hold buffers
 # beyond the resizer's default share of the design.
 repair_timing_helper -max_buffer_percent 40

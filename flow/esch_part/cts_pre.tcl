@@ -1,0 +1,112 @@
+# ============================================================================
+# cts_pre.tcl : the partition's clock gates before the tree
+# ============================================================================
+
+source $::env(ESCH_SCRIPTS)/cts_pre.tcl
+
+set block [ord::get_db_block]
+set gate_split_sinks 128
+
+proc centre {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    lassign $item - ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# sinks as {iterm x y}, split into equal halves across the longer side
+proc bisect {items parts} {
+  if {$parts <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
+                 [bisect [lrange $sorted $half end] [expr {$parts / 2}]]]
+}
+
+# ----------------------------------------------------------------------------
+# Split gates that span the partition
+# ----------------------------------------------------------------------------
+
+# Each bank's leaf gate clocks 384 registers spread over the east half of
+# the partition, so the tree below it took three levels and about 120 ps.
+# A gate with more than gate_split_sinks sinks is cloned, each copy taking
+# an equal share of the sinks by location. The copies share the enable and
+# test inputs.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set split 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set parts 1
+  while {[llength $sinks] > $parts * $gate_split_sinks} {
+    set parts [expr {$parts * 2}]
+  }
+  if {$parts == 1} {
+    continue
+  }
+  set groups [bisect $sinks $parts]
+  for {set index 1} {$index < $parts} {incr index} {
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+    set net  [odb::dbNet_create $block "[$gated getName]_split$index"]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach item [lindex $groups $index] {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+  puts "cts_pre: [$gate getName] split into $parts gates of about [expr {[llength $sinks] / $parts}] sinks"
+}
+
+# ----------------------------------------------------------------------------
+# Gates at the centre of their sinks
+# ----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  lassign [$inst getLocation] old_x old_y
+  lassign [centre $sinks] x y
+  $inst setLocation $x $y
+  puts [format "cts_pre: %s moved %.1f um to the centre of its %d sinks" [$inst getName] \
+    [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] [llength $sinks]]
+}
+global_connect
+detailed_placement
