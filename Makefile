@@ -46,7 +46,8 @@ part-place: part-gpl
 	@$(call stage,$(PART),place,gpl,$(PART_CONFIG) flow/$(PART)/repair.tcl,\
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(PART_OUT)/3_place.odb)
 
-PART_CTS    := $(PART_CONFIG) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+PART_CTS    := $(PART_CONFIG) flow/$(PART)/cts_pre.tcl flow/$(PART)/cts_post.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+               flow/scripts/scan_reorder.tcl
 
 part-cts: part-place
 	@$(call stage,$(PART),cts,place,$(PART_CTS),\
@@ -91,7 +92,7 @@ eco_checks = for step in $(ECO_CHECKS); do \
 eco_parasitics = signoff run signoff/$(1).toml --only parasitics -j $(NUM_CORES) --out $(BUILD)/signoff/eco_$(1)_$(2) \
 	  > $$logs/parasitics_$(2).log || { tail -5 $$logs/parasitics_$(2).log; exit 1; }
 eco = set -e; $(2); out=$(call results,$(1)); stamps=$(BUILD)/$(1)/stamps; logs=$(BUILD)/$(1)/eco; \
-	hash=$$(cat $$stamps/final flow/scripts/eco.tcl constraints/$(1).sdc | sha256sum | cut -c1-32); \
+	hash=$$(cat $$stamps/final flow/scripts/eco.tcl flow/scripts/trace_clock_tree.tcl constraints/$(1).sdc | sha256sum | cut -c1-32); \
 	if [ "$$hash" = "$$(cat $$stamps/eco 2>/dev/null)" ]; then echo "$(1) eco: up to date"; exit 0; fi; \
 	rm -f $$stamps/eco; rm -rf $$logs; mkdir -p $$logs; echo "$(1) eco: running"; start=$$(date +%s); \
 	if [ "$$(sha256sum < $$out/6_final.odb)" = "$$(cat $$stamps/eco_final 2>/dev/null)" ]; then \
@@ -144,14 +145,14 @@ endif
 # $(call views,LEVEL,STAGE,ODB,SPEF,DIR,EXTRA_SETTINGS)
 views = set -e; \
 	hash=$$(cat $(BUILD)/$(1)/stamps/$(2) constraints/$(1).sdc \
-	  flow/scripts/write_abstract.tcl | sha256sum | cut -c1-32); \
+	  flow/scripts/write_abstract.tcl flow/scripts/trace_clock_tree.tcl | sha256sum | cut -c1-32); \
 	if [ -f $(5)/$(1).lef ] && [ "$$hash" = "$$(cat $(5)/stamp 2>/dev/null)" ]; then \
 	  echo "$(1) views: up to date"; \
 	else \
 	  rm -f $(5)/stamp; mkdir -p $(5); \
 	  for corner in slow fast typical; do \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/write_abstract.tcl \
-	      RUN_LOG_NAME_STEM=abstract_$(2)_$$corner CORNERS=$$corner \
+	      RUN_LOG_NAME_STEM=abstract_$(2)_$$corner CORNERS=$$corner ABSTRACT_STAGE=$(2) \
 	      ABSTRACT_DATABASE=$(3) ABSTRACT_SPEF=$(4) ABSTRACT_DIR=$(5) $(6) \
 	      > $(5)/$$corner.log 2>&1 || touch $(5)/$$corner.failed & \
 	  done; \
@@ -189,12 +190,13 @@ TOP         := esch_top
 TOP_OUT     := $(call results,$(TOP))
 TOP_CONFIG  := flow/common.mk flow/$(TOP)/config.mk
 TOP_RTL     := rtl/esch_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/part/*.sv rtl/top/*.sv))
-TOP_CTS     := $(TOP_CONFIG) constraints/$(TOP).sdc flow/scripts/cts_pre.tcl \
-               flow/scripts/cts_post.tcl flow/$(TOP)/cts_post.tcl
+TOP_CTS     := $(TOP_CONFIG) constraints/$(TOP).sdc flow/$(TOP)/cts_pre.tcl flow/scripts/cts_pre.tcl \
+               flow/scripts/cts_post.tcl flow/scripts/scan_reorder.tcl flow/$(TOP)/cts_post.tcl
 
 # The top reads the partition as a cell of its Liberty view from synthesis on.
 TOP_VIEWS   := $(PART_ABSTRACT)/$(PART).lef $(PART_ABSTRACT)/$(PART)_slow.lib \
-               $(PART_ABSTRACT)/$(PART)_fast.lib $(PART_ABSTRACT)/$(PART)_typical.lib
+               $(PART_ABSTRACT)/$(PART)_fast.lib $(PART_ABSTRACT)/$(PART)_typical.lib \
+               $(PART_ABSTRACT)/$(PART)_slow.insertion
 
 top-synth: part-abstract
 	@$(call stage,$(TOP),synth,,$(TOP_CONFIG) constraints/$(TOP).sdc $(TOP_RTL) $(TOP_VIEWS),\

@@ -111,6 +111,35 @@ measure_case = mkdir -p $(MEASURE_CASES); \
                CASE_INPUT=$(2) CASE_OUTPUT=$(3) $(OPENROAD) -no_init -exit tests/cases/$(1) \
                  > $(3:.odb=_make.log) 2>&1 || { echo "$(1): the bad input was not written"; exit 1; }
 
+# The clock trees are traced from the ports by the summary, the ECO check
+# and the views, on the partition's final database and the flow's own
+# parasitics of it. A renamed tree must give the lines and exit status of
+# the original.
+TRACE_SPEF ?= $(MEASURE_PART_OUT)/6_final.spef
+
+# $(call trace_eco,ODB,LOG)
+trace_eco = mkdir -p $(MEASURE_CASES)/parasitics; ln -sf $(TRACE_SPEF) $(MEASURE_CASES)/parasitics/SS.spef; \
+            $(call orfs,$(PART)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl \
+              RUN_LOG_NAME_STEM=case_$(notdir $(basename $(2))) CORNERS=slow ECO_MODE=func ECO_REPAIR=0 \
+              ECO_INPUT=$(1) ECO_SPEF=$(MEASURE_CASES)/parasitics ECO_SDC=$(REPO)/constraints/$(PART).sdc \
+              > $(2) 2>&1
+
+# $(call trace_views,STAGE,ODB,LOG)
+trace_views = $(call orfs,$(PART)) run RUN_SCRIPT=$(REPO)/flow/scripts/write_abstract.tcl \
+                RUN_LOG_NAME_STEM=case_$(notdir $(basename $(3))) CORNERS=slow ABSTRACT_STAGE=$(1) \
+                ABSTRACT_DATABASE=$(2) ABSTRACT_SPEF=$(TRACE_SPEF) ABSTRACT_DIR=$(basename $(3)) \
+                > $(3) 2>&1
+
+# $(call must_match,NAME,PATTERN,ORIGINAL_COMMAND,ORIGINAL_LOG,CASE_COMMAND,CASE_LOG)
+must_match = ( $(3) ) > /dev/null; original=$$?; ( $(5) ) > /dev/null; renamed=$$?; \
+             grep '$(2)' $(4) > $(4:.log=.lines); grep '$(2)' $(6) > $(6:.log=.lines); \
+             if [ $$original -eq $$renamed ] && [ -s $(4:.log=.lines) ] && cmp -s $(4:.log=.lines) $(6:.log=.lines); then \
+               echo "$(1): as on the original"; cat $(6:.log=.lines); \
+             else \
+               echo "$(1): differs from the original (exit $$original and $$renamed), see $(6)"; \
+               diff $(4:.log=.lines) $(6:.log=.lines); exit 1; \
+             fi
+
 measure-cases:
 	@$(call measure_case,clock_tree_flat.tcl,$(CLOCK_PART_ODB),$(MEASURE_CASES)/clock_tree_flat.odb)
 	@$(call must_fail,clock_tree_flat,\
@@ -132,6 +161,30 @@ measure-cases:
 	  $(call measure_summary,esch_top,$(MEASURE_CASES)/summary_spine_wide.odb,tests/cases/summary_part_small.txt,\
 	    $(MEASURE_CASES)/summary_spine_wide.log),\
 	  $(MEASURE_CASES)/summary_spine_wide.log,spine: FAIL)
+	@$(call measure_case,clock_tree_removed.tcl,$(SUMMARY_PART_ODB),$(MEASURE_CASES)/clock_tree_removed.odb)
+	@$(call must_fail,summary_tree_removed,\
+	  $(call measure_summary,esch_part,$(MEASURE_CASES)/clock_tree_removed.odb,,$(MEASURE_CASES)/summary_tree_removed.log),\
+	  $(MEASURE_CASES)/summary_tree_removed.log,clock_tree: FAIL .no clock tree from clk_core)
+	@$(call must_fail,eco_tree_removed,\
+	  $(call trace_eco,$(MEASURE_CASES)/clock_tree_removed.odb,$(MEASURE_CASES)/eco_tree_removed.log),\
+	  $(MEASURE_CASES)/eco_tree_removed.log,eco: no clock tree from clk_core)
+	@$(call must_fail,views_tree_removed,\
+	  $(call trace_views,eco,$(MEASURE_CASES)/clock_tree_removed.odb,$(MEASURE_CASES)/views_tree_removed.log),\
+	  $(MEASURE_CASES)/views_tree_removed.log,write_abstract: no clock tree from clk_core)
+	@$(call must_fail,views_tree_unexpected,\
+	  $(call trace_views,place,$(SUMMARY_PART_ODB),$(MEASURE_CASES)/views_tree_unexpected.log),\
+	  $(MEASURE_CASES)/views_tree_unexpected.log,write_abstract: the place database has a clock tree from clk_core)
+	@$(call measure_case,clock_tree_renamed.tcl,$(SUMMARY_PART_ODB),$(MEASURE_CASES)/clock_tree_renamed.odb)
+	@$(call must_match,summary_tree_renamed,^summary:,\
+	  $(call measure_summary,esch_part,$(SUMMARY_PART_ODB),,$(MEASURE_CASES)/summary_tree_original.log),\
+	  $(MEASURE_CASES)/summary_tree_original.log,\
+	  $(call measure_summary,esch_part,$(MEASURE_CASES)/clock_tree_renamed.odb,,$(MEASURE_CASES)/summary_tree_renamed.log),\
+	  $(MEASURE_CASES)/summary_tree_renamed.log)
+	@$(call must_match,eco_tree_renamed,^eco: .*\( tree \| on a branch \),\
+	  $(call trace_eco,$(SUMMARY_PART_ODB),$(MEASURE_CASES)/eco_tree_original.log),\
+	  $(MEASURE_CASES)/eco_tree_original.log,\
+	  $(call trace_eco,$(MEASURE_CASES)/clock_tree_renamed.odb,$(MEASURE_CASES)/eco_tree_renamed.log),\
+	  $(MEASURE_CASES)/eco_tree_renamed.log)
 	@$(call must_fail,ir_levels_part_over,\
 	  $(PYTHON_EXE) scripts/measure_ir.py tests/cases/ir_levels_part_over.json tests/cases/ir_levels_top.json \
 	    > $(MEASURE_CASES)/ir_levels_part_over.log 2>&1,\

@@ -94,13 +94,36 @@ report slvt_share [expr {$cells > 0 && $slvt_pct <= $max_slvt_pct}] \
 set figures [dict create level $level database $::env(SUMMARY_ODB) cells $cells slvt [dict get $vt SL]]
 
 # ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The tree's buffers, inverters and clock gates are traced from the clock
+# ports, whatever names the tree builder gave them.
+source [file join [file dirname [info script]] .. flow scripts trace_clock_tree.tcl]
+set clock_ports {clk_core clk_fabric clk_apb}
+set trace [esch_clock_trace $block $clock_ports]
+if {![dict size [dict get $trace ports]]} {
+  report clock_tree 0 "none of the ports [join $clock_ports {, }] is in the database"
+}
+dict for {port counts} [dict get $trace ports] {
+  set buffers   [dict get $counts buffers]
+  set registers [dict get $counts registers]
+  if {$registers && !$buffers} {
+    report clock_tree 0 "no clock tree from $port, whose nets reach $registers register clock pins"
+    continue
+  }
+  report clock_tree 1 [format "%s: %d buffers and inverters, %d clock gates, %d register and %d macro clock pins" \
+    $port $buffers [dict get $counts gates] $registers [dict get $counts macros]]
+}
+
+# ----------------------------------------------------------------------------
 # Placed cells by kind
 # ----------------------------------------------------------------------------
 
-# The kind follows the instance name that each tool gives (the tree builder
-# clkbuf, clkload and delaybuf, hold repair hold, the port buffers input and
-# output) and the master otherwise. Taps and tie cells are listed beside the
-# count above, which leaves taps out.
+# The kind follows the trace above for the clock trees, the instance name
+# that each tool gives otherwise (hold repair hold, the port buffers input
+# and output, lockup latches lockup_) and then the master. Taps and tie
+# cells are listed beside the count above, which leaves taps out.
 proc cell_kind {inst} {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
@@ -111,13 +134,16 @@ proc cell_kind {inst} {
   if {[regexp {^TIE(HI|LO)} $master]} {
     return ties
   }
-  if {[regexp {^ICG} $master] || [regexp {^(clkbuf|clkload|delaybuf)} $leaf]} {
+  if {[dict exists $::trace cells $name]} {
     return clock
   }
   if {[regexp {^hold[0-9]} $leaf]} {
     return hold
   }
-  if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+  if {[regexp {^(DHL|DLL)} $master] || [string match lockup_* $leaf]} {
+    return latches
+  }
+  if {[regexp {^(DFF|SDF)} $master]} {
     return flops
   }
   if {[regexp {^(input|output|port_buffer)[0-9_]} $leaf]} {
@@ -129,14 +155,14 @@ proc cell_kind {inst} {
   return logic
 }
 
-set kinds [dict create logic 0 flops 0 clock 0 hold 0 repair 0 ports 0 ties 0 taps 0 fill 0]
+set kinds [dict create logic 0 flops 0 latches 0 clock 0 hold 0 repair 0 ports 0 ties 0 taps 0 fill 0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
   }
   dict incr kinds [cell_kind $inst]
 }
-puts [format "summary: %s: kinds: logic %d, flops %d, clock buffers and gates %d, hold buffers %d, repair buffers %d, port buffers %d, tie cells %d, taps %d (fill and decaps %d)" \
+puts [format "summary: %s: kinds: logic %d, flops %d, latches %d, clock buffers and gates %d, hold buffers %d, repair buffers %d, port buffers %d, tie cells %d, taps %d (fill and decaps %d)" \
   $level {*}[dict values $kinds]]
 
 # ----------------------------------------------------------------------------

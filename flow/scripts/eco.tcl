@@ -82,38 +82,44 @@ proc state {when} {
 }
 
 # ----------------------------------------------------------------------------
-# Registers on the tree's branches
+# Clock trees and registers on their branches
 # ----------------------------------------------------------------------------
+
+# The trees are traced from the clock ports of the SDC. A routed database
+# without a tree on a clock that reaches registers cannot be repaired here.
+source $::env(ESCH_SCRIPTS)/trace_clock_tree.tcl
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set clock_ports [lsort -unique $clock_ports]
+if {![llength $clock_ports]} {
+  error "eco: the SDC has no clock on a port"
+}
+set trace [esch_clock_trace [ord::get_db_block] $clock_ports]
+foreach port $clock_ports {
+  if {![dict exists $trace ports $port]} {
+    error "eco: clock port $port is not in the database"
+  }
+  set counts [dict get $trace ports $port]
+  puts [format "eco: %s tree %s: %d buffers and inverters, %d clock gates, %d register clock pins" \
+    $step $port [dict get $counts buffers] [dict get $counts gates] [dict get $counts registers]]
+  if {[dict get $counts registers] && ![dict get $counts buffers]} {
+    error "eco: no clock tree from $port, whose nets reach [dict get $counts registers] register clock pins"
+  }
+}
 
 # A register whose clock net also feeds clock buffers hangs on a branch wire
 # that the tree builder sized for buffers. One bus register of the rebuilt
 # top drew 128 ps of clock slew at TT there, against the 60 ps that sign-off
 # allows at a clock pin, which the kit's Liberty does not limit. Each such
 # register moves to the nearest leaf buffer of the same tree.
-proc stray_clock_pins {} {
-  set stray {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
-    }
-    set clock ""
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set inst [get_full_name [get_cells -of_objects $load]]
-      if {[regexp {^clkbuf_.*_(clk_[a-z]+(?:_regs)?)$} $inst -> name]} {
-        set clock $name
-      }
-    }
-    if {$clock ne ""} {
-      lappend stray [list [get_full_name $pin] $clock]
-    }
-  }
-  return $stray
-}
-
-set strays [stray_clock_pins]
+set strays [dict get $trace strays]
 foreach entry $strays {
-  puts "eco: $step before clock pin on a branch [lindex $entry 0]"
+  set iterm [lindex $entry 0]
+  puts "eco: $step before clock pin on a branch [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 set before [state before]
@@ -186,27 +192,26 @@ est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 
 foreach entry $strays {
-  lassign $entry pin_name clock
-  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  lassign $entry iterm domain
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   lassign [[$iterm getInst] getLocation] x y
   set best ""
   set best_distance 0
-  foreach leaf [$block getInsts] {
-    if {![string match "clkbuf_leaf_*_$clock" [$leaf getName]]} {
-      continue
-    }
-    lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  if {[dict exists $trace leaves $domain]} {
+    foreach leaf [dict get $trace leaves $domain] {
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {
-    error "eco: no leaf buffer of $clock for $pin_name"
+    error "eco: no leaf buffer below [lindex $domain 0] for $pin_name"
   }
   $iterm disconnect
-  $iterm connect [[$best findITerm Y] getNet]
+  $iterm connect [esch_clock_output $best]
   puts [format "eco: %s: %s moved to %s, %.1f um away" $step $pin_name [$best getName] \
     [ord::dbu_to_microns $best_distance]]
 }

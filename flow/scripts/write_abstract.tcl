@@ -16,9 +16,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # enters the arcs through propagated clocks.
 # The SDC takes its port budgets from the mean register clock arrival at
 # the time it is read, so the parasitics are read first, as in eco.tcl.
+# The stage that wrote the database says whether it has a tree, and the
+# trace below holds the database to it.
 set ::env(ESCH_VIEW) 1
+set stage  $::env(ABSTRACT_STAGE)
+if {$stage ni {place cts eco}} {
+  error "write_abstract: unknown stage '$stage'"
+}
 set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
-set tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+set tree   [expr {$stage ne "place"}]
 if {$routed} {
   read_spef $::env(ABSTRACT_SPEF)
 } else {
@@ -32,13 +38,64 @@ read_sdc $::env(SDC_FILE)
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
-
 set_clock_latency -source 0 [all_clocks]
+
+# clock trees traced from the ports
+source $::env(ESCH_SCRIPTS)/trace_clock_tree.tcl
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set clock_ports [lsort -unique $clock_ports]
+if {![llength $clock_ports]} {
+  error "write_abstract: the SDC has no clock on a port"
+}
+set trace [esch_clock_trace [ord::get_db_block] $clock_ports]
+foreach port $clock_ports {
+  if {![dict exists $trace ports $port]} {
+    error "write_abstract: clock port $port is not in the database"
+  }
+  set buffers   [dict get $trace ports $port buffers]
+  set registers [dict get $trace ports $port registers]
+  if {$tree && $registers && !$buffers} {
+    error "write_abstract: no clock tree from $port on the $stage database, whose nets reach $registers register clock pins"
+  }
+  if {!$tree && $buffers} {
+    error "write_abstract: the $stage database has a clock tree from $port ($buffers buffers and inverters)"
+  }
+  puts [format "write_abstract: %s tree %s: %d buffers and inverters, %d register clock pins, %s clocks" \
+    $stage $port $buffers $registers [expr {$tree ? "propagated" : "ideal"}]]
+}
 
 set corner $::env(CORNERS)
 set design $::env(DESIGN_NAME)
 file mkdir $::env(ABSTRACT_DIR)
 set view $::env(ABSTRACT_DIR)/${design}_$corner.lib
+
+# Mean late clock arrival of the registers from the pin, which the top's
+# tree is balanced to (its clock-tree hook reads the slow corner's).
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $master] || [string match fake* $master]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+    lappend arrivals $arrival
+  }
+}
+if {![llength $arrivals]} {
+  error "write_abstract: no register clock pin has an arrival"
+}
+set insertion [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set stream [open $::env(ABSTRACT_DIR)/${design}_$corner.insertion w]
+puts $stream [format %.1f $insertion]
+close $stream
+puts [format "write_abstract: %s %s, registers' mean clock arrival %.1f ps over %d registers" \
+  $design $corner $insertion [llength $arrivals]]
 
 # ----------------------------------------------------------------------------
 # Check arcs with the block's derates
