@@ -17,6 +17,10 @@ export PLATFORM        = asap7
 PART_VIEWS      ?= $(ESCH_ROOT)/build/esch_part/abstract
 export PART_LEF        = $(PART_VIEWS)/esch_part.lef
 export PART_SLOW_LIB   = $(PART_VIEWS)/esch_part_slow.lib
+
+# mean clock arrival of the partition's registers from its pin at SS (ps),
+# written with its views; the top's tree is balanced to it
+export ESCH_PART_INSERTION := $(shell cat $(PART_VIEWS)/esch_part_slow.insertion 2>/dev/null)
 export PART_FAST_LIB   = $(PART_VIEWS)/esch_part_fast.lib
 
 SRAM_LEFS        = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
@@ -128,7 +132,7 @@ export POST_GLOBAL_PLACE_TCL = $(ESCH_SCRIPTS)/scan_stitch.tcl
 
 # port budgets count from the built tree, so the SDC is read again after it
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(ESCH_SCRIPTS)/cts_pre.tcl
+export PRE_CTS_TCL            = $(ESCH_TOP_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(ESCH_TOP_DIR)/cts_post.tcl
 
 # The partitions and the clock gates are the sinks of each clock's macro

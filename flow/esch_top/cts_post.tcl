@@ -78,48 +78,174 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Top registers balanced to the partitions' registers
+# ----------------------------------------------------------------------------
+
+# The tree builder is run without the partitions' insertion delay, so that
+# it balances the top's branches among themselves. Each branch below the
+# trunk's root is then delayed to reach the partitions' registers, whose
+# arrival is the pin's plus the partition's own mean insertion (written
+# beside its views). Clocking the top earlier would take the difference from
+# the hold of every path into a partition.
+set delay_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set delay_step   30.0
+
+proc esch_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc esch_tree_cell {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]
+}
+
+# mean late arrival of the top's registers below an instance, in ps
+proc esch_branch_mean {inst} {
+  set times {}
+  set stack {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend stack [$iterm getNet]
+    }
+  }
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach load [esch_loads $net] {
+      set sink [$load getInst]
+      if {[[$sink getMaster] isBlock]} {
+        continue
+      }
+      if {[esch_tree_cell $sink]} {
+        foreach iterm [$sink getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend stack [$iterm getNet]
+          }
+        }
+      } elseif {[[$load getMTerm] getName] eq "CLK"} {
+        lappend times [get_property [get_pins [$sink getName]/CLK] arrival_max_rise]
+      }
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc esch_place_buffer {block master name x y input} {
+  set inst [odb::dbInst_create $block $master $name]
+  set net  [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc esch_insert_delay {iterm count master} {
+  global esch_delay_index
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  $iterm disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master clkdelay_$esch_delay_index]
+    set next [odb::dbNet_create $block clkdelay_net_$esch_delay_index]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $next
+    incr esch_delay_index
+  }
+  $iterm connect $net
+}
+
+set ::esch_delay_index 0
+set part_insertion [expr {[info exists ::env(ESCH_PART_INSERTION)] ? $::env(ESCH_PART_INSERTION) : ""}]
+if {![string is double -strict $part_insertion]} {
+  error "cts_post: no partition insertion beside its views (ESCH_PART_INSERTION '$part_insertion')"
+}
+set root_net [[[$block findInst clktrunk_root] findITerm Y] getNet]
+
+# Each side's two partitions are fed from the root by one buffer between
+# their pins, and each pin by a buffer 2 um from it (a pin fed from the
+# spine's centre line took 54 to 103 ps of slew at SS). The root driving the
+# four pin buffers itself reached them 5 to 8 ps later (runs/r20).
+set pin_gap [ord::microns_to_dbu 2.0]
+lassign [[$block findInst clktrunk_root] getLocation] root_x root_y
+set sides [dict create]
+foreach name $::esch_part_clock_pins {
+  set iterm [[$block findInst $name] findITerm clk_core]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend sides [expr {$x < $root_x ? "west" : "east"}] [list $iterm $x $y]
+}
+set offset [expr {$pin_gap + [$delay_master getWidth]}]
+foreach side [dict keys $sides] {
+  set pins [dict get $sides $side]
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+  set x [expr {$side eq "west" ? $x + $offset : $x - $offset}]
+  set side_net [esch_place_buffer $block $delay_master clkside_$side $x $root_y $root_net]
+  foreach pin $pins {
+    lassign $pin iterm pin_x pin_y
+    set name [[$iterm getInst] getName]
+    set x [expr {$side eq "west" ? $pin_x + $offset : $pin_x - $offset}]
+    $iterm connect [esch_place_buffer $block $delay_master clkbuf_pin_$name $x $pin_y $side_net]
+    puts [format "cts_post: %s/clk_core driven by clkbuf_pin_%s at (%.1f, %.1f) from clkside_%s" \
+      $name $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $pin_y] $side]
+  }
+}
+global_connect
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $::env(ESCH_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst findITerm clk_core] ne "NULL"} {
+    set arrival [get_property [get_pins [$inst getName]/clk_core] arrival_max_rise]
+    lappend pins $arrival
+    puts [format "cts_post: %s/clk_core at %.1f ps, its registers at %.1f ps" [$inst getName] $arrival [expr {$arrival + $part_insertion}]]
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $part_insertion}]
+
+set inserted 0
+foreach iterm [esch_loads $root_net] {
+  set inst [$iterm getInst]
+  if {[string match clkside_* [$inst getName]]} {
+    continue
+  }
+  set mean [esch_branch_mean $inst]
+  if {$mean eq ""} {
+    continue
+  }
+  set count [expr {max(0, int(($target - $mean) / $delay_step + 0.25))}]
+  puts [format "cts_post: branch %s: registers at %.1f ps, %.1f ps before the partitions' registers, %d delay buffers" \
+    [$inst getName] $mean [expr {$target - $mean}] $count]
+  if {$count > 0} {
+    esch_insert_delay $iterm $count $delay_master
+    incr inserted $count
+  }
+}
+puts [format "cts_post: target %.1f ps, %d delay buffers" $target $inserted]
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Memories and repair on placement wires
 # ----------------------------------------------------------------------------
 
 # The shared step gives the memories their clock leaves, reads the SDC again
 # on the built tree and repairs timing on placement wires.
 source $::env(ESCH_SCRIPTS)/cts_post.tcl
-
-# ----------------------------------------------------------------------------
-# A buffer beside each partition's clock pin
-# ----------------------------------------------------------------------------
-
-# The tree builder taps the partitions' clock pins from buffers at the
-# spine's centre line, up to 90 um of wire away, which gave those pins 54 to
-# 103 ps of slew at SS on the global route (ASAP7's clock-pin limit is 60 ps
-# at typical). A buffer 2 um from each pin drives it instead.
-set pin_buffer     BUFx24_ASAP7_75t_L
-set pin_buffer_gap 2.0
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "esch_part"} {
-    continue
-  }
-  set name  [$inst getName]
-  set iterm [$inst findITerm clk_core]
-  set pin   [$iterm getBBox]
-  set body  [$inst getBBox]
-  set px [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-  set py [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-  set cx [ord::dbu_to_microns [expr {([$body xMin] + [$body xMax]) / 2}]]
-  set width  [ord::dbu_to_microns [[[ord::get_db] findMaster $pin_buffer] getWidth]]
-  # the pin faces the spine: east of a west partition, west of an east one
-  if {$px > $cx} {
-    set x [expr {$px + $pin_buffer_gap}]
-  } else {
-    set x [expr {$px - $pin_buffer_gap - $width}]
-  }
-  insert_buffer -buffer_cell $pin_buffer -load_pins [get_pins $name/clk_core] \
-    -location [list $x $py] -buffer_name clkbuf_pin_$name -net_name clknet_pin_$name
-  [$iterm getNet] setSigType CLOCK
-  puts [format "cts_post: %s/clk_core at (%.2f, %.2f) driven by a buffer at (%.2f, %.2f)" \
-    $name $px $py $x $py]
-}
 
 # ----------------------------------------------------------------------------
 # A buffer at each port that meets logic

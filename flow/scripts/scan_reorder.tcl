@@ -121,11 +121,42 @@ proc scan_reorder_next {net} {
   return [list $flops $ports]
 }
 
+# A flop that captures a foreign or asynchronous signal: its D is reached
+# by no clocked check, only by a set_max_delay bound, or straight from a
+# port or from a flop of another clock. No chain may end on one, because
+# the capture of the chain's last bit would then cross domains. Nor may a
+# chain end on a flop whose QN net already carries a functional port, which
+# would then share it with scan_out.
+proc scan_reorder_no_end {inst} {
+  foreach bterm [[[$inst findITerm QN] getNet] getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 1
+    }
+  }
+  set ends [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay max]
+  if {[llength $ends] == 0} {
+    return 1
+  }
+  foreach end $ends {
+    if {[$end is_unconstrained] || [$end is_path_delay]} {
+      return 1
+    }
+  }
+  lassign [scan_reorder_source [[$inst findITerm D] getNet]] kind from
+  if {$kind eq "port" && ![string match scan_* $from]} {
+    return 1
+  }
+  if {$kind eq "inst" && [dict exists $::scan_domain [$from getName]] \
+        && [dict get $::scan_domain [$from getName]] ne [dict get $::scan_domain [$inst getName]]} {
+    return 1
+  }
+  return 0
+}
+
 # The chains are traced from their scan_in ports, so that the stage can run
 # again on its own input after the chain file has been rewritten. A chain's
 # head is the net on its first SI, behind the scan_in buffer where there is
-# one. Its tail is the pin that takes the last QN today: the A pin of the
-# scan_out buffer, or the port itself where the last QN net drives it.
+# one. Its tail is its last flop, which stays last.
 set old_chains {}
 set heads {}
 set tails {}
@@ -167,35 +198,12 @@ dict for {clock bits} $::env(SCAN_CHAINS) {
 
     set head [[[lindex $order 0] findITerm SI] getNet]
 
-    # tail pin
-    set last [lindex $order end]
-    set net [$scan_out getNet]
-    if {[[$last findITerm QN] getNet] eq $net} {
-      set tail [list bterm $scan_out]
-    } else {
-      # back from the port through buffers that feed nothing else
-      set tail ""
-      for {set depth 0} {$depth < 16} {incr depth} {
-        set driver [scan_reorder_driver $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] \
-              || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
-          break
-        }
-        set input [$driver findITerm A]
-        set net [$input getNet]
-        if {$net eq "NULL"} {
-          break
-        }
-        set tail [list iterm $input]
-        set upstream [scan_reorder_driver $net]
-        if {$upstream eq "" || ![string match BUF* [[$upstream getMaster] getName]] \
-              || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
-          break
-        }
-      }
-      if {$tail eq "" || [scan_reorder_source $net] ne [list inst $last]} {
-        error "scan_reorder: scan_out\[$bit\] is not reached from [$last getName] through buffers of its own"
-      }
+    # The last flop keeps its place, and with it whatever joins its QN to
+    # scan_out: a port buffer, the port itself, or a net that the repair
+    # shares with functional loads.
+    set tail [lindex $order end]
+    if {[scan_reorder_no_end $tail]} {
+      error "scan_reorder: chain $bit ends on [$tail getName], which no chain may end on"
     }
 
     dict set old_chains $bit $order
@@ -313,38 +321,6 @@ proc scan_reorder_place {object} {
   return [$object getLocation]
 }
 
-# A flop that captures a foreign or asynchronous signal: its D is reached
-# by no clocked check, only by a set_max_delay bound, or straight from a
-# port or from a flop of another clock. No chain may end on one, because
-# the capture of the chain's last bit would then cross domains. Nor may a
-# chain end on a flop whose QN net already carries a functional port, which
-# would then share it with scan_out.
-proc scan_reorder_no_end {inst} {
-  foreach bterm [[[$inst findITerm QN] getNet] getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-      return 1
-    }
-  }
-  set ends [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay max]
-  if {[llength $ends] == 0} {
-    return 1
-  }
-  foreach end $ends {
-    if {[$end is_unconstrained] || [$end is_path_delay]} {
-      return 1
-    }
-  }
-  lassign [scan_reorder_source [[$inst findITerm D] getNet]] kind from
-  if {$kind eq "port" && ![string match scan_* $from]} {
-    return 1
-  }
-  if {$kind eq "inst" && [dict exists $::scan_domain [$from getName]] \
-        && [dict get $::scan_domain [$from getName]] ne [dict get $::scan_domain [$inst getName]]} {
-    return 1
-  }
-  return 0
-}
-
 set new_chains {}
 set crossings_before 0
 set crossings_after 0
@@ -374,6 +350,12 @@ dict for {clock bits} $::env(SCAN_CHAINS) {
   if {$total > $count * $max_length} {
     error "scan_reorder: $total flops in $clock exceed $count chains of $max_length"
   }
+  set last_flops {}
+  foreach bit $bits {
+    dict set last_flops [[dict get $tails $bit] getName] $bit
+  }
+  set ::scan_order [lmap inst $::scan_order {expr {[dict exists $last_flops [$inst getName]] ? [continue] : $inst}}]
+  set total [llength $::scan_order]
 
   # Equal pieces of the order, each given to the chain whose ports lie
   # nearest its ends. A piece is never reversed, which would turn its
@@ -393,12 +375,8 @@ dict for {clock bits} $::env(SCAN_CHAINS) {
     } else {
       lassign [scan_reorder_place [scan_reorder_driver $head]] head_x head_y
     }
-    lassign [dict get $tails $bit] kind tail
-    if {$kind eq "bterm"} {
-      lassign [scan_reorder_place $tail] tail_x tail_y
-    } else {
-      lassign [scan_reorder_place [$tail getInst]] tail_x tail_y
-    }
+    set tail [dict get $tails $bit]
+    lassign [$tail getLocation] tail_x tail_y
 
     set best ""
     set best_cost -1
@@ -411,18 +389,8 @@ dict for {clock bits} $::env(SCAN_CHAINS) {
         set best_cost $cost
       }
     }
-    set order [lindex $pieces $best]
+    set order [concat [lindex $pieces $best] [list $tail]]
     set pieces [lreplace $pieces $best $best]
-
-    # last flop
-    set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [scan_reorder_no_end [lindex $order $last]]} {
-      incr last -1
-    }
-    if {$last < 0} {
-      error "scan_reorder: chain $bit of $clock has no flop to end on"
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     dict set new_chains $bit [list $clock $order]
     incr crossings_before [scan_reorder_crossings [dict get $old_chains $bit]]
@@ -435,14 +403,7 @@ dict for {clock bits} $::env(SCAN_CHAINS) {
 # Stitch
 # ----------------------------------------------------------------------------
 
-# Every tail pin is taken off first, since a new chain can end on a flop
-# that ends another chain today.
-dict for {bit tail} $tails {
-  lassign $tail kind pin
-  $pin disconnect
-}
-
-# SI onto the previous QN, last QN onto the tail pin
+# SI onto the previous QN
 set old_nets {}
 dict for {bit chain} $new_chains {
   lassign $chain clock order
@@ -462,8 +423,6 @@ dict for {bit chain} $new_chains {
       $output connect $net
     }
   }
-  lassign [dict get $tails $bit] kind pin
-  $pin connect $net
 }
 
 # Buffers that fed SI pins alone now drive nothing. Port nets are never
