@@ -278,7 +278,8 @@ include flow/handoff.mk
 # starts once its views are written and goes on beside the top's build,
 # with PART_SIGNOFF_JOBS of the cores.
 FINAL_CHECKS := scan-shift scan-shift-case measure measure-cases flat-timing \
-                check-flat-timing-cases check-floorplan handoff-case
+                check-flat-timing-cases check-floorplan check-chains-cts \
+                check-chains-cts-cases handoff-case
 PART_SIGNOFF_JOBS ?= 4
 signoff:
 	@$(MAKE) --no-print-directory part-abstract

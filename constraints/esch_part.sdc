@@ -21,7 +21,6 @@ set hold_io          0
 
 set output_load      4
 set input_driver     BUFx4_ASAP7_75t_L
-set clock_driver     BUFx24_ASAP7_75t_L
 set view_input_slew  80
 
 # ----------------------------------------------------------------------------
@@ -92,8 +91,6 @@ if {$mode eq "shift"} {
 # each input pin, and the views carry it as the pin's max_transition.
 if {![info exists ::env(ESCH_VIEW)]} {
   set_driving_cell -lib_cell $input_driver -pin Y [all_inputs]
-  # the top drives clk_core from a BUFx24 beside the pin
-  set_driving_cell -lib_cell $clock_driver -pin Y [get_ports clk_core]
 } else {
   set_input_transition $view_input_slew [all_inputs -no_clocks]
 }

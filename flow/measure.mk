@@ -22,9 +22,9 @@ IR_PART_REPORT   ?= $(BUILD)/signoff/esch_part/report.json
 IR_TOP_REPORT    ?= $(BUILD)/signoff/esch_top/report.json
 
 .PHONY: measure measure-clock measure-clock-part measure-clock-top measure-summary \
-        measure-summary-part measure-summary-top measure-ir measure-cases
+        measure-summary-part measure-summary-top measure-ir measure-cases measure-clock-power
 
-measure: measure-clock measure-summary measure-ir
+measure: measure-clock measure-summary measure-ir measure-clock-power
 
 # ----------------------------------------------------------------------------
 # Liberty by corner
@@ -32,7 +32,7 @@ measure: measure-clock measure-summary measure-ir
 
 MEASURE_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MEASURE_SRAMS    := $(MEASURE_LIB_DIR)/fakeregfile_64x64.lib $(MEASURE_LIB_DIR)/fakeram_256x128.lib
-measure_corner    = $(if $(filter slow,$(1)),SS,FF)
+measure_corner    = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 measure_libs      = $(filter-out %FAKE.lib %_250407.lib.gz,$(sort $(foreach vt,R L SL,\
                       $(wildcard $(MEASURE_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_$(call measure_corner,$(1))_nldm_*)))) \
                     $(MEASURE_SRAMS)
@@ -103,6 +103,25 @@ measure-ir:
 	@$(PYTHON_EXE) scripts/measure_ir.py $(IR_PART_REPORT) $(IR_TOP_REPORT)
 
 # ----------------------------------------------------------------------------
+# Clock network power at TT on the final databases
+# ----------------------------------------------------------------------------
+
+POWER_PART_SPEF ?= $(MEASURE_PART_OUT)/6_final.spef
+POWER_TOP_SPEF  ?= $(MEASURE_TOP_OUT)/6_final.spef
+
+# $(call clock_power,LEVEL,ODB,SPEF,EXTRA_LIBS,LOG)
+clock_power = POWER_LEVEL=$(1) POWER_ODB=$(strip $(2)) POWER_SPEF=$(strip $(3)) \
+              POWER_SDC=$(REPO)/constraints/$(1).sdc POWER_LIBS='$(call measure_libs,typical) $(4)' \
+              $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/clock_power.tcl > $(5) 2>&1; \
+              status=$$?; grep '^clock_power:' $(5); exit $$status
+
+measure-clock-power:
+	@mkdir -p $(MEASURE_DIR); status=0; \
+	( $(call clock_power,esch_part,$(SUMMARY_PART_ODB),$(POWER_PART_SPEF),,$(MEASURE_DIR)/clock_power_part.log) ) || status=1; \
+	( $(call clock_power,esch_top,$(SUMMARY_TOP_ODB),$(POWER_TOP_SPEF),$(MEASURE_VIEWS)/esch_part_typical.lib,$(MEASURE_DIR)/clock_power_top.log) ) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Bad inputs: each measurement must fail on them
 # ----------------------------------------------------------------------------
 
@@ -171,6 +190,9 @@ measure-cases:
 	@$(call must_fail,views_tree_removed,\
 	  $(call trace_views,eco,$(MEASURE_CASES)/clock_tree_removed.odb,$(MEASURE_CASES)/views_tree_removed.log),\
 	  $(MEASURE_CASES)/views_tree_removed.log,write_abstract: no clock tree from clk_core)
+	@$(call must_fail,clock_power_tree_removed,\
+	  $(call clock_power,esch_part,$(MEASURE_CASES)/clock_tree_removed.odb,$(POWER_PART_SPEF),,$(MEASURE_CASES)/clock_power_tree_removed.log),\
+	  $(MEASURE_CASES)/clock_power_tree_removed.log,FAIL .no clock tree from clk_core)
 	@$(call must_fail,views_tree_unexpected,\
 	  $(call trace_views,place,$(SUMMARY_PART_ODB),$(MEASURE_CASES)/views_tree_unexpected.log),\
 	  $(MEASURE_CASES)/views_tree_unexpected.log,write_abstract: the place database has a clock tree from clk_core)

@@ -205,6 +205,32 @@ dict for {inst_name pin_names} $banks {
   puts "cts_post: $inst_name clocked by clkbank_$stem from the pin's net"
 }
 set ::esch_macro_clock_pins {}
+
+# ----------------------------------------------------------------------------
+# Root beside the pin
+# ----------------------------------------------------------------------------
+
+# The pin's net spreads over about 300 um to the feeds, the free registers'
+# root and the banks. A root buffer beside the pin takes that load, so that
+# the pin itself drives one short net (sign-off drives every port, the clock
+# too, by a cell of drive 8 at most).
+set root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set pin_box [[$block findBTerm $clock_port] getBBox]
+set core [$block getCoreArea]
+set root_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$root_master getWidth])}]
+set root_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$root_master getHeight])}]
+set root [odb::dbInst_create $block $root_master clkroot]
+set root_net [odb::dbNet_create $block clkroot_net]
+$root_net setSigType CLOCK
+foreach iterm [loads_of $port_net] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $root_net
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+puts [format "cts_post: clkroot beside the pin at (%.1f, %.1f)" [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
 global_connect
 detailed_placement
 

@@ -279,8 +279,10 @@ global_route -end_incremental
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# Threshold swaps alone leave every wire in place.
-if {[llength $touched]} {
+# The incremental global route takes the wires off every net of a swapped
+# cell, so a repair of threshold swaps alone is routed again as well (on the
+# rebuilt partition three swaps left seven nets without wires).
+if {[llength $touched] || $resized} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
