@@ -16,6 +16,7 @@ proc setting {name {default ""}} {
 set repo                  [file normalize [file join [file dirname [info script]] ..]]
 set top                   esch_top
 set part                  esch_part
+set session               [setting FLAT_SESSION         flat]
 set corner                [setting FLAT_CORNER]
 set mode                  [setting SIGNOFF_MODE]
 set parasitics            [setting FLAT_PARASITICS      spef]
@@ -24,6 +25,9 @@ set top_netlist           [setting FLAT_TOP_NETLIST     $repo/build/signoff/$top
 set part_netlist          [setting FLAT_PART_NETLIST    $repo/build/signoff/$part/layout/final.v]
 set top_spef              [setting FLAT_TOP_SPEF        $repo/build/signoff/$top/parasitics/%.spef]
 set part_spef             [setting FLAT_PART_SPEF       $repo/build/signoff/$part/parasitics/%.spef]
+set part_views            [setting FLAT_PART_VIEWS      $repo/build/$part/abstract]
+set view_paths            [setting FLAT_VIEW_PATHS]
+set compare_count         [setting FLAT_COMPARE_COUNT   100]
 set sdc_file              [setting FLAT_SDC             $repo/constraints/$top.sdc]
 set unannotated_limit_pct [setting FLAT_UNANNOTATED_PCT 0.5]
 set references            [setting FLAT_REFERENCES      top]
@@ -51,6 +55,15 @@ proc stop {text} {
   exit 1
 }
 
+proc verdict {} {
+  if {$::failures} {
+    puts "flat_timing: FAIL ($::failures items)"
+    exit 1
+  }
+  puts "flat_timing: PASS"
+  exit 0
+}
+
 proc require_file {what path} {
   if {![file readable $path]} {
     stop "$what: missing file $path"
@@ -64,6 +77,9 @@ if {![dict exists $corner_tags $corner]} {
   stop "corner: FLAT_CORNER must be slow, fast or typical, not '$corner'"
 }
 set tag [dict get $corner_tags $corner]
+if {$session ni {flat view}} {
+  stop "session: FLAT_SESSION must be flat or view, not '$session'"
+}
 set top_spef  [string map [list % $tag] $top_spef]
 set part_spef [string map [list % $tag] $part_spef]
 if {$mode ni {func shift}} {
@@ -78,7 +94,7 @@ if {$clocking ni {propagated ideal}} {
 if {$references ni {top all}} {
   stop "constraints: FLAT_REFERENCES must be top or all, not '$references'"
 }
-item "session: corner $corner, mode $mode, parasitics $parasitics, clocks $clocking"
+item "session: $session, corner $corner, mode $mode, parasitics $parasitics, clocks $clocking"
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -105,17 +121,27 @@ foreach macro {fakeregfile_64x64 fakeram_256x128} {
   read_liberty $library_dir/$macro.lib
 }
 
+# A view session times each partition as the cell of its view for the
+# corner, as the top's sign-off does.
+if {$session eq "view"} {
+  set view_file $part_views/${part}_$corner.lib
+  require_file "$part view" $view_file
+  read_liberty $view_file
+}
+
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
 
-# The partition module comes from its own netlist, read last so that it
-# replaces any stub of it in the top's. Its Liberty view is never read, so
+# Flat, the partition module comes from its own netlist, read last so that
+# it replaces any stub of it in the top's. Its Liberty view is not read, so
 # each copy is timed cell by cell.
 require_file "$top netlist" $top_netlist
-require_file "$part netlist" $part_netlist
 read_verilog $top_netlist
-read_verilog $part_netlist
+if {$session eq "flat"} {
+  require_file "$part netlist" $part_netlist
+  read_verilog $part_netlist
+}
 if {![link_design $top]} {
   stop "link: $top did not link"
 }
@@ -130,8 +156,12 @@ if {![llength $instances]} {
   stop "link: $top has no instance of $part"
 }
 foreach name $instances {
-  if {![get_property [get_cells $name] is_hierarchical]} {
+  set hierarchical [get_property [get_cells $name] is_hierarchical]
+  if {$session eq "flat" && !$hierarchical} {
     stop "link: $name is not defined by the $part netlist"
+  }
+  if {$session eq "view" && ($hierarchical || [[get_cells $name] liberty_cell] eq "NULL")} {
+    stop "link: $name is not the cell of the $part view"
   }
 }
 item "link: $part instances [join [lsort $instances] {, }]"
@@ -169,7 +199,7 @@ if {[llength $unlinked]} {
   item "link: [tcl::mathop::+ {*}[dict values $leaves]] leaf instances, none unlinked" PASS
 }
 foreach name $instances {
-  if {![dict exists $leaves $name]} {
+  if {$session eq "flat" && ![dict exists $leaves $name]} {
     item "link: $name holds no cell" FAIL
   }
 }
@@ -234,10 +264,12 @@ proc read_parasitics {args} {
 if {$parasitics eq "spef"} {
   set drivers [lindex [unannotated_drivers] 0]
   require_file "$top spef" $top_spef
-  require_file "$part spef" $part_spef
   read_parasitics $top_spef
-  foreach name $instances {
-    read_parasitics -path $name $part_spef
+  if {$session eq "flat"} {
+    require_file "$part spef" $part_spef
+    foreach name $instances {
+      read_parasitics -path $name $part_spef
+    }
   }
   lassign [unannotated_drivers] count partial names
   set unannotated {}
@@ -267,6 +299,8 @@ if {$parasitics eq "spef"} {
 # Flat, the SDC would also average the partitions' registers and take one of
 # them (behind the partition's tree and clock gates) as the reference, so the
 # clock is stopped at each partition's clock pin while the SDC is read.
+# OpenSTA counts a view's clock pin as a register, as its check arcs end
+# there, so a view session stops the clock at that pin itself.
 set ::env(SIGNOFF_MODE) $mode
 if {$clocking eq "propagated"} {
   set ::clock_tree_built 1
@@ -275,6 +309,10 @@ set part_clock_pins {}
 foreach name $instances {
   if {![llength [get_pins -quiet $name/clk_core]]} {
     stop "constraints: $name has no pin clk_core"
+  }
+  if {$session eq "view"} {
+    lappend part_clock_pins [get_pins $name/clk_core]
+    continue
   }
   foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $name/clk_core]] {
     if {![get_property $leaf is_hierarchical] && [region $leaf] eq $name
@@ -362,6 +400,113 @@ foreach pin [all_registers -clock_pins] {
   } else {
     lappend part_starts $pin
   }
+}
+
+# ----------------------------------------------------------------------------
+# Interface paths of the views
+# ----------------------------------------------------------------------------
+
+# The view session lists the worst paths of each check between a top
+# register and a partition pin, and ends there. The flat session times the
+# same paths further below. A view slack above the flat slack of its path
+# by more than the tolerance, which covers rounding only, fails.
+set tolerance 0.5
+
+proc slack_ps {path_end} {
+  return [expr {[$path_end slack] * 1e12}]
+}
+
+proc register_name {pin} {
+  return [get_full_name [get_cells -of_objects $pin]]
+}
+
+if {$session eq "view"} {
+  set top_registers {}
+  set top_data_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[region $pin] eq "top"} {
+      lappend top_registers $pin
+    }
+  }
+  foreach pin [all_registers -data_pins] {
+    if {[region $pin] eq "top"} {
+      lappend top_data_pins $pin
+    }
+  }
+  set view_inputs {}
+  foreach pin $boundary_inputs {
+    if {[get_name $pin] ne "clk_core"} {
+      lappend view_inputs $pin
+    }
+  }
+
+  set listed {}
+  foreach check {setup hold} side {max min} {
+    # each input's worst path from a top register
+    set found {}
+    foreach path_end [find_timing_paths -path_delay $side -from $top_registers -to $view_inputs \
+                        -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+      lappend found [list [slack_ps $path_end] in [get_full_name [get_property $path_end endpoint]] \
+                       [register_name [get_property $path_end startpoint]]]
+    }
+
+    # Each output's worst path to a top register takes a search of its own.
+    # The output pin's slack bounds that path's from below, so the outputs
+    # are searched in that order until none can enter the list.
+    set bounds {}
+    foreach pin $boundary_outputs {
+      set bound [get_property $pin slack_$side]
+      if {[string is double -strict $bound]} {
+        lappend bounds [list [expr {[sta::time_ui_sta $bound] * 1e12}] $pin]
+      }
+    }
+    foreach bound [lsort -real -index 0 $bounds] {
+      lassign $bound lowest pin
+      if {[llength $found] >= $compare_count} {
+        set found [lrange [lsort -real -index 0 $found] 0 [expr {$compare_count - 1}]]
+        if {$lowest > [lindex $found end 0]} {
+          break
+        }
+      }
+      set ends [find_timing_paths -path_delay $side -from $pin -to $top_data_pins \
+                  -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      if {[llength $ends]} {
+        set path_end [lindex $ends 0]
+        lappend found [list [slack_ps $path_end] out [get_full_name $pin] \
+                         [get_full_name [get_property $path_end endpoint]]]
+      }
+    }
+    set found [lrange [lsort -real -index 0 $found] 0 [expr {$compare_count - 1}]]
+    dict set listed $check $found
+
+    set inputs [llength [lsearch -all -exact -index 1 $found in]]
+    set text [format "%-7s %-5s %-5s interface paths: %d listed, %d in and %d out" \
+                $corner $mode $check [llength $found] $inputs [expr {[llength $found] - $inputs}]]
+    if {[llength $found] == $compare_count} {
+      item [format "%s, slack %.1f to %.1f ps" $text [lindex $found 0 0] [lindex $found end 0]] PASS
+    } else {
+      item "$text, short of $compare_count" FAIL
+    }
+  }
+
+  # one path a line: check, direction, partition pin, top register (its
+  # instance for an input, its data pin for an output), view slack in ps
+  if {$view_paths eq ""} {
+    stop "compare: FLAT_VIEW_PATHS names no file for the path list"
+  }
+  set file [open $view_paths.tmp w]
+  puts $file [list $corner $mode $compare_count]
+  dict for {check found} $listed {
+    foreach path $found {
+      lassign $path slack direction pin register
+      puts $file [list $check $direction $pin $register [format %.3f $slack]]
+    }
+  }
+  puts $file end
+  close $file
+  file rename -force $view_paths.tmp $view_paths
+  item "compare: path list in $view_paths"
+  verdict
 }
 
 # ----------------------------------------------------------------------------
@@ -506,6 +651,149 @@ foreach kind {top->partition partition->top partition->partition} {
 }
 
 # ----------------------------------------------------------------------------
+# Interface paths against the views
+# ----------------------------------------------------------------------------
+
+# A list written by a view session of this corner and mode, whole and
+# readable, or nothing.
+proc read_view_paths {path} {
+  if {$path eq "" || ![file readable $path]} {
+    item "compare: no path list of a view session (FLAT_VIEW_PATHS '$path')" FAIL
+    return {}
+  }
+  set file [open $path]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  if {[lindex $lines 0] ne [list $::corner $::mode $::compare_count] || [lindex $lines end] ne "end"} {
+    item "compare: $path is not a whole list for $::corner $::mode of $::compare_count paths" FAIL
+    return {}
+  }
+  set paths {}
+  foreach line [lrange $lines 1 end-1] {
+    if {[catch {llength $line} count] || $count != 5 || [lindex $line 0] ni {setup hold}
+        || [lindex $line 1] ni {in out} || ![string is double -strict [lindex $line 4]]} {
+      item "compare: unreadable line in $path: $line" FAIL
+      return {}
+    }
+    dict lappend paths [lindex $line 0] [lrange $line 1 end]
+  }
+  return $paths
+}
+
+# Leaf pins inside the partition on the net of one of its pins: the loads
+# of an input, the driver of an output.
+proc boundary_leaves {pin_name direction} {
+  set instance [lindex [split $pin_name /] 0]
+  set wanted [expr {$direction eq "in" ? "input" : "output"}]
+  set leaves {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $pin_name]] {
+    if {![get_property $pin is_hierarchical] && [region $pin] eq $instance
+        && [get_property $pin direction] eq $wanted} {
+      lappend leaves $pin
+    }
+  }
+  return $leaves
+}
+
+# Worst flat path of a listed path: from the same top register through the
+# partition's leaf pins on the pin's net to any endpoint inside (in), or from
+# any start inside through them to the same top register (out). Each takes
+# a search of its own, about a second at the full top, because OpenSTA
+# drops the -through of a group_path and so cannot time them all at once.
+# Returns {slack other_end} or {"" reason}.
+proc flat_worst {side direction pin register} {
+  set leaves [boundary_leaves $pin $direction]
+  if {![llength $leaves]} {
+    return [list "" "no cell inside on the net of $pin"]
+  }
+  if {$direction eq "in"} {
+    set start [get_cells -quiet $register]
+    if {[llength $start] != 1} {
+      return [list "" "no $register in the flat netlist"]
+    }
+    set ends [find_timing_paths -path_delay $side -from $start -through $leaves \
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  } else {
+    set end [get_pins -quiet $register]
+    if {[llength $end] != 1} {
+      return [list "" "no $register in the flat netlist"]
+    }
+    set ends [find_timing_paths -path_delay $side -through $leaves -to $end \
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  }
+  if {![llength $ends]} {
+    return [list "" "no flat path through this pin [expr {$direction eq "in" ? "from" : "to"}] $register"]
+  }
+  set path_end [lindex $ends 0]
+  if {$direction eq "in"} {
+    return [list [slack_ps $path_end] [get_full_name [get_property $path_end endpoint]]]
+  }
+  return [list [slack_ps $path_end] [register_name [get_property $path_end startpoint]]]
+}
+
+set view_list [read_view_paths $view_paths]
+set totals [list 0 0 0 ""]
+foreach check {setup hold} side {max min} {
+  if {![dict exists $view_list $check]} {
+    item [format "%-7s %-5s %-5s interface paths: none listed" $corner $mode $check] FAIL
+    continue
+  }
+  set paths [dict get $view_list $check]
+  set started [clock seconds]
+  set compared 0
+  set unmatched 0
+  set optimistic 0
+  set largest ""
+  foreach path $paths {
+    lassign $path direction pin register view
+    set text [format "%-7s %-5s %-5s %-3s %-24s view %7.1f" $corner $mode $check $direction $pin $view]
+    lassign [flat_worst $side $direction $pin $register] slack other
+    if {$slack eq ""} {
+      item "$text ps, $other" FAIL
+      incr unmatched
+      continue
+    }
+    set difference [expr {$view - $slack}]
+    incr compared
+    if {$largest eq "" || $difference > $largest} {
+      set largest $difference
+    }
+    if {$direction eq "in"} {
+      set ends "from $register to $other"
+    } else {
+      set ends "from $other to $register"
+    }
+    set text [format "%s  flat %7.1f  view-flat %6.1f ps  %s" $text $slack $difference $ends]
+    if {$difference > $tolerance} {
+      incr optimistic
+      item $text FAIL
+    } else {
+      item $text PASS
+    }
+  }
+  set text [format "%-7s %-5s %-5s interface paths: %d compared, %d without a flat path, %d optimistic" \
+              $corner $mode $check $compared $unmatched $optimistic]
+  if {$largest ne ""} {
+    append text [format ", view-flat at most %.1f ps (tolerance %.1f ps)" $largest $tolerance]
+  }
+  append text ", [expr {[clock seconds] - $started}] s"
+  item $text [expr {$compared && !$unmatched && !$optimistic ? "PASS" : "FAIL"}]
+  lassign $totals all_compared all_unmatched all_optimistic all_largest
+  if {$largest ne "" && ($all_largest eq "" || $largest > $all_largest)} {
+    set all_largest $largest
+  }
+  set totals [list [expr {$all_compared + $compared}] [expr {$all_unmatched + $unmatched}] \
+                [expr {$all_optimistic + $optimistic}] $all_largest]
+}
+lassign $totals compared unmatched optimistic largest
+set text [format "%-7s %-5s interface paths: %d compared, %d without a flat path, %d optimistic" \
+            $corner $mode $compared $unmatched $optimistic]
+if {$largest ne ""} {
+  append text [format ", view-flat at most %.1f ps" $largest]
+}
+item $text [expr {$compared == 2 * $compare_count && !$unmatched && !$optimistic ? "PASS" : "FAIL"}]
+
+# ----------------------------------------------------------------------------
 # Path reports
 # ----------------------------------------------------------------------------
 
@@ -519,9 +807,4 @@ puts ""
 # Verdict
 # ----------------------------------------------------------------------------
 
-if {$failures} {
-  puts "flat_timing: FAIL ($failures items)"
-  exit 1
-}
-puts "flat_timing: PASS"
-exit 0
+verdict
