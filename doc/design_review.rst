@@ -8,7 +8,9 @@ Dickcissel-ESCH Design Review
 The plan was reviewed against the requirements before design work, and the
 table below keeps the result. Faults R1 to R10 were found in that review.
 Faults S1 to S5 were found in a second review of the fixed plan, and their
-fixes are part of the Dickcissel-ESCH Interface Description. Every fault was
+fixes are part of the Dickcissel-ESCH Interface Description. Faults C1 to C5
+were found in the plan of the clock-tree rework after release 1.0, and were
+fixed in that plan before work began. Every fault was
 shown with a failing case, and each is covered by a run of the testbench
 `esch_tb` (named by its `+test` argument) or by a flow run.
 
@@ -187,3 +189,65 @@ shown with a failing case, and each is covered by a run of the testbench
        not taken.
      - `single_part` (candidates in two subtrees of `u_part0`,
        `grant_rate_pct` of 100)
+   * - C1
+     - The top's insertion target ignores the arrival at the partitions'
+       pins: with the partition at 180 ps and its pins at 206 ps, the top's
+       registers arrive at about 386 ps, and a flat 340 ps target would clock
+       them about 46 ps early, taking that from the hold of every path into a
+       partition.
+     - high
+     - Targets on the pins' arrival (170 ps) and on the insertion (the pins'
+       arrival plus the partition's, 350 ps), and the top's registers
+       balanced to the partitions' registers from the insertion written
+       beside the partition's views.
+     - the top's clock-tree stage on the rebuilt partition's views and the
+       clock measurement at SS (runs/r21): the top's registers at 368.6 ps,
+       the partitions' at their pins' arrival plus the 187.4 ps of their
+       views, 377 to 389 ps; neither target met (pins 190 to 202 ps,
+       insertion 368.6 ps)
+   * - C2
+     - The first lockup latch between two leaves of the partition fails the
+       structure check, which lists no latch, and the partition's sign-off
+       with it, found only after a whole run.
+     - high
+     - Low-phase lockup latches under one name prefix, the structure
+       check's allow entry in the same change that inserts the first, and
+       latches counted as their own kind.
+     - no lockup latch was inserted: after the chains were re-ordered along
+       the tree, shift paths took 81 hold buffers in the partition (321 in
+       release 1.0) and 24 at the top (361); one shift path in the
+       partition takes three buffers and two at the top take four, which
+       latches would save eleven buffers of; the cell summary counts
+       latches apart (0)
+   * - C3
+     - Re-stitching after the tree ties the first scan input to the port's
+       net and deletes the scan_out buffer, the port-buffer and structure
+       failures of r15.
+     - high
+     - The chains are re-ordered in the clock-tree hook before hold repair,
+       each keeping the net on its first scan input and its last flop, and
+       with it the path to scan_out; the chain file is written again and
+       the chain checks run on the database after the tree.
+     - `make check-chains-cts` and `make check-chains-cts-cases` on both
+       levels' databases after the tree, and the shift simulation of every
+       chain in the final netlists (runs/r20, r21)
+   * - C4
+     - The ECO stage's stray-register search, the views' tree test and the
+       cell summary find the tree by the builder's `clkbuf_` names, so a
+       renamed tree reports clean, writes views with ideal clocks and counts
+       tree buffers as repair buffers.
+     - medium
+     - All three trace the clock nets from the clock ports and fail when no
+       tree is found.
+     - `make measure-cases`: with the tree removed the summary, the ECO
+       check and the views fail, and with it renamed the summary and the
+       ECO check give the original's lines
+   * - C5
+     - The cell target of 135,000 does not follow from the hold targets:
+       138,701 - (4 x 995 + 5,092) + (4 x 600 + 3,000) = 135,029 before any
+       lockup latch or cloned gate.
+     - medium
+     - 135,500, with lockup latches counted in the hold-buffer targets.
+     - the cell summary of the rebuilt levels (`make measure-summary`):
+       134,383 placed cells before the top's ECO stage (runs/r21)
+

@@ -701,33 +701,79 @@ full rate by one (section 4.1).
 6.6 Clock Trees
 ---------------
 
-The core clock reaches the partition's registers about 268 ps after its pin
-at SS, and the top's registers about 462 ps after the top's port (run
-r19). The partition's own tree is long because its gated branches (bank, leaf and
-return-slot clock gates, about 213 ps to the gate and two levels after it)
-set the insertion delay, and the free branches to the other registers carry
-four delay buffers (about 124 ps) to match them. The banks' clock pins hang
-on leaf buffers of their own, about 70 ps ahead of the registers' mean: the
-banks' inputs need about 50 ps of hold and their outputs keep over 170 ps, so
-an early bank clock costs no hold buffers (run r16). In the release run two
-banks' clock pins arrive about 78 ps ahead of the registers' mean and the
-third 21 ps after it, with timing met at every corner (run r19).
+Release 1.0 (run r19) reaches the partition's registers about 268 ps after
+its clock pin at SS and the top's registers about 462 ps after the top's
+port. In the partition the tree builder put the 36 clock gates on a macro
+tree rooted at their centroid, about 133 ps from the pin, and each bank's
+leaf gate then drove 384 registers over the whole east half through three
+more levels. The free registers carried five delay buffers to match. At the
+top the partitions' pins and the top's registers split at the port, 128 um
+of unbuffered wire from the spine, so no path between the levels had a
+common path, and ten delay buffers on the top's register branches balanced
+them with the partitions.
 
-At the top, the path to each partition's clock pin takes about 206 ps at SS
-(62 ps of wire from the port to the root, the root buffer, one level and the
-buffer beside the pin), and the top's own registers must meet the partition's
-registers at the same time, about 470 ps after the port. Ten delay buffers
-(about 290 ps) on the top's register branches do that. The top's insertion
-delay is therefore the partition pin's arrival plus the partition's own
-insertion, and it shrinks only with them.
+The rework of runs r20 and r21 builds the trees as follows.
 
-The 5% derates cost about 10% of the latency that a path's launch and capture
-do not share. Port budgets count from a reference register with no credit
-for the shared tree, so every port window loses about 49 ps at the top, and
-each 100 ps taken off the insertion would return about 10 ps. The delay
-buffers draw about 1 mW of the top's virus power (134.5 mW in run r15).
-Shortening the trees means restructuring the partition's gated branches and
-writing its views again, and it is not done.
+- Partition. Before the tree, a gate with more than 128 sinks (each bank's
+  leaf gate) is split by location into copies of 96 sinks, and every gate
+  is placed at the centre of its sinks. After the tree, the gates come off
+  the builder's macro tree and are fed from a root beside the pin by eight
+  buffers beside them, each gate is sized to ICGx5 and drives its leaf buffers
+  itself, the free registers lose the builder's delay chain, and each bank's
+  clock pins get a buffer of their own on the root's net. Branches that
+  arrive more than 22 ps before the latest one get delay buffers, and the
+  hook's log names the latest branch that sets them.
+- Top. One buffer beside the `clk_core` port and the root at the spine's
+  centre form the trunk. The partitions' pins come off the net before the
+  tree and are fed after it from the root, by one buffer a side and one
+  beside each pin. The tree builder balances the top's own branches, and
+  the hook then delays them to the partitions' registers, whose arrival is
+  the pin's plus the partition's mean insertion written beside its views.
+- Scan chains are re-ordered along the tree before hold repair, each chain
+  keeping its last flop, so that neighbours share a leaf.
+
+.. list-table:: Clock trees at SS (routed layouts, mean and spread of the registers' arrival)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r19, rebuilt)
+     - Rework (r20, r21)
+   * - partition insertion, skew
+     - 268.4 ps, 43.6 ps
+     - 249.5 ps, 43.7 ps (222.7 ps, 26.4 ps with the root beside the pin,
+       on placement wires)
+   * - partition banks from the registers' mean
+     - -78 to +21 ps
+     - -94 to -89 ps
+   * - partition clock buffers and gates, clock network power at TT
+     - 600, 4.20 mW
+     - 371, 3.88 mW
+   * - partitions' clock pins after the port
+     - 191 to 201 ps
+     - 190 to 202 ps
+   * - top `clk_core` insertion, skew
+     - 460.3 ps, 82.5 ps
+     - 368.6 ps, 43.4 ps
+   * - top `clk_fabric` and `clk_apb` insertion
+     - 254.9 ps, 113.7 ps
+     - 261.7 ps, 112.1 ps
+   * - top clock buffers and gates, clock network power at TT
+     - 467, 5.50 mW
+     - 443, 5.31 mW
+
+The partition's pin is driven by a BUFx4, as every port is at sign-off.
+The rework was built with a BUFx24 there, which the sign-off command
+rejects, and its pin then drove the whole 300 um net; a root buffer beside
+the pin now takes that load (run r20).
+
+The targets of 180 ps for the partition's insertion and 170 ps for the
+partitions' pins at the top are not met. The partition's pin net now feeds
+the gates' feeds, the free registers' root and the banks, about 300 um of
+wire, and its feeds are reached 86 to 136 ps after the pin; no arrangement
+tried gets a gate's clock below about 100 ps even with a strong driver at
+the pin. At the top the trunk's root is reached 110 ps after the port and
+each side and pin buffer takes about 40 ps (run r21). Clocking the gates early also costs their enables setup
+margin: the leaf gates' enables are the partition's worst setup paths.
 
 7 Floorplan
 ===========
@@ -1104,6 +1150,12 @@ quarter either way that the accepted range of consumers allows.
      - 28,702
      - 23,893
      - 138,701
+
+The clock-tree rework's build (runs r20 and r21, before the top's ECO stage)
+holds 28,154 placed cells in the partition and 21,767 at the top, 134,383
+over both levels (1.17 times the figure), with 688 and 3,079 hold buffers
+and 371 and 443 clock buffers and gates. Re-ordering the chains along the
+tree took the partition's hold buffers on scan inputs from 321 to 81.
 
 Hold buffers are the largest addition. At the top most of them lie on the
 packet bus inputs and on shift paths between chains' neighbours on

@@ -247,6 +247,28 @@ every routed partition.
      - 0 (router and sign-off)
      - 23,893
      - 3,190
+   * - r20
+     - esch_part, clock tree rebuilt
+     - dc50883
+     - sign-off (whole run)
+     - -9.1 ps
+     - -30.0 ps
+     - +13.7 ps (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 28,154
+     - 3,787
+   * - r21
+     - esch_top, trunk, on r20's views
+     - fea0bad
+     - final, before the ECO stage (sign-off's parasitics)
+     - +2.3 ps
+     - 0
+     - -8.5 ps (FF, 3 endpoints)
+     - 0
+     - 0 (router)
+     - 21,767
+     - --
    * - r06
      - mutants, both levels
      - c899fb7
@@ -298,6 +320,10 @@ The records:
 - r19_release.rst: Release 1.0, both levels built from a clean checkout by
   one `make signoff` with the partition's new bank halo, their whole
   sign-off runs, the release runs, flat timing and the own checks.
+- r20_partition_tree.rst: the partition's clock tree traced and rebuilt
+  (trials E1 to D4), the chain re-order, the build and its ECO stage.
+- r21_top_trunk.rst: the top's trunk and balance (trials t1 to t7), the
+  build on the rebuilt partition's views and both levels' sign-off runs.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11

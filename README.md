@@ -38,6 +38,72 @@ synthesis cone on `take_valid`). It has not changed since.
 
 ![esch_top routed in the release run r19: four partitions around the 96 um spine, FIFO and pool macros at its centre](runs/img/esch_top_final_r19.png)
 
+## Release 1.1, in progress
+
+Release 1.1 rebuilds the clock trees of both levels (specification,
+section 6.6). It is not made yet: no clean-checkout `make signoff` run has
+been done, and Release 1.0 above stays the release. The flow of the rework
+is committed, and one build of each level was made and read at eight
+threads (runs r20 and r21, partition at commit dc50883 with its chain
+re-order, top at fea0bad on that partition's views).
+
+What changed:
+
+- Partition: gates split by location and placed at their sinks' centre, fed
+  from a root beside the pin by buffers beside them, sized to drive their
+  leaves; banks clocked early from the root; the free registers without the
+  builder's delay chain; delay buffers only on branches that arrive early.
+- Top: one buffered trunk from the `clk_core` port to a root at the spine's
+  centre, below which the partitions' pins and the top's branches split, and
+  the top's branches balanced to the partitions' registers.
+- Scan chains re-ordered along the tree in the clock-tree stage, before hold
+  repair, behind the port buffers.
+- The ECO stage, the views and the cell summary find the trees by tracing
+  from the clock ports (`make measure-cases` holds them to a removed and a
+  renamed tree); the ECO stage routes again after threshold swaps alone;
+  `make measure-clock-power` gives the clock network's power.
+
+The build's figures against Release 1.0, at SS unless stated. Clock
+figures are `make measure-clock`'s on the flow's parasitics, the release's
+from a rebuild of it that reproduced r19's figures; the top's are before
+its ECO stage, and the partition's timing, power and drop come from its
+whole sign-off run (runs r20 and r21).
+
+| Figure | Release 1.0 (r19) | Rework build (r20, r21) |
+|---|---|---|
+| partition insertion (mean), skew, BUFx4 at its pin | 268.4 ps, 43.6 ps | 249.5 ps, 43.7 ps (222.7 ps, 26.4 ps with the root beside the pin, placement wires) |
+| partitions' clock pins after the `clk_core` port, their slew | 191 to 201 ps, 18 to 20 ps | 190 to 202 ps, 55 to 62 ps (the partition's pin net, since moved behind a root) |
+| top `clk_core` insertion (mean), skew | 461.5 ps, 83.1 ps | 368.6 ps, 43.4 ps |
+| top `clk_fabric`, `clk_apb` insertion, skew | 254.9 ps, 37.9 ps; 113.7 ps, 15.2 ps | 261.7 ps, 47.5 ps; 112.1 ps, 11.5 ps |
+| common path of the worst interface paths | none (split at the port) | the trunk, port to spine centre (110 ps late at SS) |
+| hold buffers, partition and top | 995 and 5,092 | 688 and 3,079 (targets 600 and 3,000) |
+| clock buffers and gates, partition and top | 600 and 467 | 371 and 443 |
+| placed cells over both levels | 138,701 | 134,383 (target 135,500) |
+| setup: partition, top | +24.5 ps, +3.5 ps | -9.1 ps (leaf gates' enables), +2.3 ps |
+| hold at FF: partition, top | +11.1 ps, +5.0 ps | +13.7 ps, -8.5 ps (three event-port registers, before the ECO stage) |
+| partition virus power (goal 24.6 mW), clock power at its activity | 24.51 mW, 1.82 mW | 24.49 mW, 1.79 mW |
+| clock network power at TT (`make measure-clock-power`), partition and top | 4.20 mW and 5.50 mW | 3.88 mW and 5.31 mW |
+| partition drop VSS | 0.175% | 0.175% |
+| top clock-tree stage | 1,700 s | 875 s (306 s on the release views with an idle machine) |
+
+What is open in the rework:
+
+- the partition's build misses setup at SS by 9.1 ps on the enables of its
+  split leaf gates, which the early gates leave less time, and the sign-off
+  command's sdc check fails its BUFx24 clock driver; the driver is back to
+  the BUFx4 of every port and a root beside the pin takes the load (commit
+  7c80835), which is not yet routed;
+- the insertion targets (partition 180 ps, partitions' pins 170 ps, top
+  350 ps) are not met in three attempts each (runs r20 and r21);
+- the hold-buffer targets (600 per partition, 3,000 at the top) are missed
+  (688 and 3,079 before the top's ECO stage): at the top 1,087 of the hold
+  chains start at `bus_in` ports, whose capture registers have 420 ps of
+  setup to spare but whose own fanout has only +22 ps of hold at the median
+  (run r21); the cell target of 135,500 is met (134,383);
+- no lockup latch was needed, so none was inserted;
+- a clean-checkout `make signoff` of the release commit, and the integration
+  notes, which still describe Release 1.0.
+
 ## Targets and results
 
 The partition's figures come from its whole sign-off run on the release
@@ -104,14 +170,16 @@ Open:
   on the packet bus inputs and shift paths (specification, section 7.7);
   the top's hold buffers rose from 4,757 (r17) to 5,092;
 - the clock trees are long (268 ps in the partition, about 460 ps at the
-  top), and shortening them means restructuring the partition's gated
-  branches (specification, section 6.6);
-- the top's clock-tree stage takes about 28 minutes, nearly all in one hold
-  repair on the global route;
-- the partition's views were compared with flat timing by their worst
-  figures only, not path by path;
-- in the ECO stage's make recipe the check loop repeats its log path, the
-  stray-register search relies on the tree builder's `clkbuf_` names, and
+  top); the rework toward Release 1.1 (above) rebuilds them;
+- the top's clock-tree stage of Release 1.0 takes about 28 minutes, nearly
+  all in one hold repair on the global route (875 s in the rework's build);
+- compared path by path with flat timing (`make flat-timing`), the
+  partition's views of Release 1.0 are up to 31.5 ps optimistic for hold on
+  the partition's outputs and up to 4.9 ps for setup at FF, because a
+  view's clock-to-output comes from the late path alone; no hold miss is
+  hidden (lowest flat slack on those paths 59.5 ps), but `make flat-timing`
+  fails until the view writer gives the outputs their early path (run r21);
+- in the ECO stage's make recipe the check loop repeats its log path, and
   the reset guard of the partition's assertions is written in two RTL
   files.
 
@@ -134,8 +202,8 @@ It runs, in this order:
 - `signoff run --early` on the placed partition and on the top synthesized on
   the placed partition's views.
 
-On a clean checkout with eight threads it took 26 minutes (commit 9b1a9c1),
-with the release run on the same machine.
+On a clean checkout with eight threads it took 31 minutes (commit 7c80835),
+with two builds and a sign-off run on the same machine.
 
 The implementation targets, each of which reruns a stage only when the
 content of its inputs changed:
@@ -150,7 +218,8 @@ content of its inputs changed:
 | `make top-abstract` | top LEF and Liberty for each corner |
 | `make handoff` | GDS, LEF with supply pins, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF at each corner and the resolved SDC of each mode and corner of both levels in build/handoff, with a manifest |
 | `make signoff` | both levels to GDS and hand-off, the sign-off command on each level (the partition's beside the top's build, on `PART_SIGNOFF_JOBS` cores), then the scan shift simulation, measurements, flat timing and floorplan checks, with their bad-input cases; the release run took 3 h 23 min at `NUM_CORES=10` |
-| `make scan-shift`, `make measure`, `make flat-timing`, `make bench-own` | the project's own checks, each also with its `-case` or `-cases` target or bad inputs |
+| `make scan-shift`, `make measure`, `make flat-timing`, `make bench-own` | the project's own checks, each also with its `-case` or `-cases` target or bad inputs; `make measure` includes the clock network's power, and `make flat-timing` compares the partition's views with flat timing path by path over the 100 worst interface paths |
+| `make check-chains-cts` | the chain checks on both levels' databases after the clock tree, where the chains are re-ordered |
 | `make mutant-survivors` | the top's mutant survivors, each simulated beside its original unit under random legal traffic and resets with no output difference allowed, and bad-input mutations that must differ |
 
 Other targets: `make top-ir-estimate` checks the top grid's static drop at
