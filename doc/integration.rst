@@ -733,6 +733,12 @@ The following limits of the views stand apart from these items:
   partition's 96. The kit has no LVS deck, so sign-off traced the metal to
   the cells' pins and extracted no devices.
 - The SPEF files hold one RC corner under three names.
+- Compared path by path with flat timing over the 100 worst interface paths
+  of each check, the partition's views are up to 31.5 ps optimistic for
+  hold on the partition's outputs at SS (14.1 ps at FF) and up to 4.9 ps for
+  setup at FF, because each output's clock-to-output value is the late
+  path's. Flat timing of the release layouts holds every such path with at
+  least 59.5 ps of hold (run r21).
 - The design's behavioural limits, such as the rate of traffic confined to
   one bank, are stated in the Dickcissel-ESCH Interface Description, section
   2.2, and the Dickcissel-ESCH Design Specification, section 3.3.

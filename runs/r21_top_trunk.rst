@@ -249,3 +249,78 @@ conservative, and `make flat-timing` fails until the output arcs carry the
 early path. The setup misses at FF and TT (up to 4.9 ps) are on
 `offer_valid` and `offer_class`. Paths from one partition straight to
 another and from the top's input ports are not compared.
+
+Sign-off of the top build
+-------------------------
+
+The top's ECO stage repaired on sign-off's parasitics (133 cells added, the
+stray register moved to a leaf) but stopped in its detailed route on a pin
+without access point:
+
+.. code-block:: text
+
+  [ERROR DRT-1231] Pin u_ingress.buffer_data\[52\]$_SDFF_PN0_/D does not have access point
+  Error: eco.tcl, 324 eco: no net found in: DRT-1231
+
+The stage's retry takes the pins from the error's text, which names none
+(the pin is only in the log), so the top was signed off on its final
+database before the ECO stage, with every check but the slow ones (DRC,
+LVS, gate-level runs and the bench's, which the RTL and CI cover):
+
+.. code-block:: text
+
+  FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 2 pins over; worst place7654/A 0.3518 ns (at most 0.32), place7470/A 0.3391 ns (at most 0.32)
+  FAIL  slack        34 of 36 items passed
+          fail hold/func/FF: -0.008455 ns (at least 0), ev_data[27] to u_ingress.port_data[27]$_SDFFE_PN0P_/D; 3 of 7716 endpoints miss, by 0.01018 ns in all
+  FAIL  clocks       20 of 22 items passed
+          fail slew/func/TT: 144.11 ps (at most 60), u_bus.stage2_side[512]$_SDFF_PN0_/CLK; 1 of 3391 pins over
+  FAIL  levels       0 of 1 items passed
+          fail esch_part: build/signoff/esch_part/report.json says FAIL
+  PASS  power        5 of 5 items passed
+  PASS  ir           2 of 2 items passed
+  SIGNOFF FAIL esch_top (not signed off): 15 passed; failed: slack, clocks, electrical, levels, goals
+
+The first three are what the ECO stage found and had repaired; the goals
+item fails only on the bench's figures, whose check was not run. The top's
+virus power is 155.11 mW against its goal of 156.7 mW (release 1.0:
+156.63 mW), its own clock network draws 4.44 mW of it (4.69 mW in the
+release rebuild), and its drop is 1.711% (release 1.0: 1.815% on VSS).
+Setup at SS is +2.3 ps, sign-off's clock latency 368.6 ps with 47.5 ps of
+skew, and the port registers lie within 27.8 ps of their clock's mean.
+
+The worst interface path at SS runs from a top register into `u_part0`.
+Launch and capture share the trunk (`clktrunk_0`, `clktrunk_root`), and
+the common-path credit is 12.2 ps; release 1.0's interface paths parted at
+the port and had none:
+
+.. code-block:: text
+
+  29.4   34.5 ^ clktrunk_0/Y (BUFx24_ASAP7_75t_L)
+  62.8   97.2 ^ clktrunk_root/Y (BUFx24_ASAP7_75t_L)
+  32.7  130.0 ^ clkdelay_0/Y (BUFx24_ASAP7_75t_L)
+  ...
+   1.2  741.4 ^ u_part0/grp_open[3] (esch_part)
+  26.1 1279.8 ^ clktrunk_0/Y (BUFx24_ASAP7_75t_L)
+  55.3 1335.1 ^ clktrunk_root/Y (BUFx24_ASAP7_75t_L)
+  39.2 1374.2 ^ clkside_west/Y (BUFx24_ASAP7_75t_L)
+  58.8 1433.0 ^ clkbuf_pin_u_part0/Y (BUFx24_ASAP7_75t_L)
+ -35.0 1404.2   clock uncertainty
+  12.2 1416.3   clock reconvergence pessimism
+          2.3   slack (MET)
+
+Flat timing of the build (`make flat-timing FLAT_SOURCE=flow`, the top
+before its ECO stage):
+
+.. code-block:: text
+
+  flat_timing: slow    func  clk_core   setup WNS      3.5 ps  TNS        0.0 ps      0 failing endpoints: PASS
+  flat_timing: fast    func  clk_core   hold  WNS     -7.9 ps  TNS       -8.9 ps      2 failing endpoints: FAIL
+  flat_timing: fast    shift clk_core   hold  WNS    -11.3 ps  TNS      -23.1 ps      5 failing endpoints: FAIL
+  flat_timing: slow    func  hold  interface paths: 100 compared, 0 without a flat path, 40 optimistic, view-flat at most 32.6 ps (tolerance 0.5 ps)
+  flat_timing: fast    func  setup interface paths: 100 compared, 0 without a flat path, 10 optimistic, view-flat at most 2.1 ps (tolerance 0.5 ps)
+
+Release 1.0 kept +14.8 ps of setup flat and +5.0 ps (func) and +9.4 ps
+(shift) of hold at FF after its ECO stage. The rework's top misses the
+issue's setup targets (+15 ps on the views, +25 ps flat) and needs its ECO
+stage for hold.

@@ -75,16 +75,19 @@ whole sign-off run (runs r20 and r21).
 | partitions' clock pins after the `clk_core` port, their slew | 191 to 201 ps, 18 to 20 ps | 190 to 202 ps, 55 to 62 ps (the partition's pin net, since moved behind a root) |
 | top `clk_core` insertion (mean), skew | 461.5 ps, 83.1 ps | 368.6 ps, 43.4 ps |
 | top `clk_fabric`, `clk_apb` insertion, skew | 254.9 ps, 37.9 ps; 113.7 ps, 15.2 ps | 261.7 ps, 47.5 ps; 112.1 ps, 11.5 ps |
-| common path of the worst interface paths | none (split at the port) | the trunk, port to spine centre (110 ps late at SS) |
 | hold buffers, partition and top | 995 and 5,092 | 688 and 3,079 (targets 600 and 3,000) |
 | clock buffers and gates, partition and top | 600 and 467 | 371 and 443 |
 | placed cells over both levels | 138,701 | 134,383 (target 135,500) |
 | setup: partition, top | +24.5 ps, +3.5 ps | -9.1 ps (leaf gates' enables), +2.3 ps |
 | hold at FF: partition, top | +11.1 ps, +5.0 ps | +13.7 ps, -8.5 ps (three event-port registers, before the ECO stage) |
+| flat timing: setup at SS, hold at FF (func, shift) | +14.8 ps; +5.0 ps, +9.4 ps | +3.5 ps; -7.9 ps, -11.3 ps (top before its ECO stage) |
+| common-path credit on the worst interface path (SS) | none | 12.2 ps (the trunk) |
+| top virus power (goal 156.7 mW), its own clock power | 156.63 mW, 4.69 mW | 155.11 mW, 4.44 mW |
+| top drop | 1.815% (VSS) | 1.711% |
 | partition virus power (goal 24.6 mW), clock power at its activity | 24.51 mW, 1.82 mW | 24.49 mW, 1.79 mW |
 | clock network power at TT (`make measure-clock-power`), partition and top | 4.20 mW and 5.50 mW | 3.88 mW and 5.31 mW |
 | partition drop VSS | 0.175% | 0.175% |
-| top clock-tree stage | 1,700 s | 875 s (306 s on the release views with an idle machine) |
+| top clock-tree stage (target under 15 minutes) | 1,700 s | 875 s (306 s on the release views with an idle machine) |
 
 What is open in the rework:
 
@@ -95,12 +98,20 @@ What is open in the rework:
   7c80835), which is not yet routed;
 - the insertion targets (partition 180 ps, partitions' pins 170 ps, top
   350 ps) are not met in three attempts each (runs r20 and r21);
+- the setup targets (top +15 ps on the views and +25 ps flat, partition
+  +24.5 ps) are missed: +2.3 ps, +3.5 ps and -9.1 ps, and the top needs its
+  ECO stage for hold at FF;
 - the hold-buffer targets (600 per partition, 3,000 at the top) are missed
   (688 and 3,079 before the top's ECO stage): at the top 1,087 of the hold
   chains start at `bus_in` ports, whose capture registers have 420 ps of
   setup to spare but whose own fanout has only +22 ps of hold at the median
   (run r21); the cell target of 135,500 is met (134,383);
-- no lockup latch was needed, so none was inserted;
+- the top's ECO stage stopped in its detailed route on a pin without
+  access point (DRT-1231): the stage's retry takes the pins from the error
+  text, which names none, so the build's top figures are from before that
+  stage;
+- three shift paths still take three or four hold buffers; no lockup latch
+  was inserted;
 - a clean-checkout `make signoff` of the release commit, and the integration
   notes, which still describe Release 1.0.
 
