@@ -324,3 +324,9 @@ Release 1.0 kept +14.8 ps of setup flat and +5.0 ps (func) and +9.4 ps
 (shift) of hold at FF after its ECO stage. The rework's top misses the
 issue's setup targets (+15 ps on the views, +25 ps flat) and needs its ECO
 stage for hold.
+
+.. figure:: img/esch_top_final_r21.png
+
+   The top of the build, routed (before its ECO stage): partitions and
+   macros blue, flops and clock gates red, SLVT cells green, other cells
+   grey (scripts/layout_boxes.tcl and layout_picture.py).

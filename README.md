@@ -172,11 +172,22 @@ gate-level runs from all ones and random starts, the bench's memory-bypass,
 bank-free and credits-positive checks and the `test_mode` usage assertion,
 and the flow's stage hashes.
 
+Closed since the release run, in the flow (runs r20 and r21):
+
+- the ECO stage's stray-register search, the views' tree test and the cell
+  summary find the trees by tracing from the clock ports, and each fails
+  when a needed tree is missing (review fault C4);
+- the ECO stage routes again after a repair of threshold swaps alone, which
+  had left nets without wires;
+- the partition's views are compared with flat timing path by path, and the
+  clock network's power is measured (`make measure-clock-power`).
+
 Open:
 
 - top mutants 25 of 30 against 26 (signoff/pending, a tool row): the five
   survivors change no output in normal use, and the command tries no proof
-  at this size;
+  at this size; run again by sign-off 1.6d in continuous integration on
+  commit 7c80835, the row stays open;
 - placed cells 1.21 times the figure of about 115,000, mostly hold buffers
   on the packet bus inputs and shift paths (specification, section 7.7);
   the top's hold buffers rose from 4,757 (r17) to 5,092;
