@@ -4,7 +4,7 @@
 
 # The tree builder reaches the clock gates through a macro tree rooted at
 # their centroid, about 140 ps after the pin at SS, and then delays the free
-# registers to match. Here every gate is fed straight from the pin's net by
+# registers to match. Here every gate is fed from one root beside the pin by
 # a buffer beside its group, and the free registers and each gate are then
 # balanced by delay buffers where the arrivals call for them.
 
@@ -169,8 +169,8 @@ foreach group [bisect $items $parts] {
 # Bank clock pins
 # ----------------------------------------------------------------------------
 
-# Each bank gets a buffer of its own beside its clock pins, fed from the pin's
-# net, so that it is clocked well ahead of the registers: its inputs need
+# Each bank gets a buffer of its own beside its clock pins, fed from the
+# root, so that it is clocked well ahead of the registers: its inputs need
 # about 50 ps of hold and its outputs keep over 170 ps (runs/r16). Hung on
 # the free registers' tree instead, one bank came 20 ps after their mean.
 set bank_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -202,7 +202,7 @@ dict for {inst_name pin_names} $banks {
   }
   $buffer setLocation $x [expr {$py - [$bank_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  puts "cts_post: $inst_name clocked by clkbank_$stem from the pin's net"
+  puts "cts_post: $inst_name clocked by clkbank_$stem"
 }
 set ::esch_macro_clock_pins {}
 
