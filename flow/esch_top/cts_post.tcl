@@ -172,8 +172,9 @@ set root_net [[[$block findInst clktrunk_root] findITerm Y] getNet]
 
 # Each side's two partitions are fed from the root by one buffer between
 # their pins, and each pin by a buffer 2 um from it (a pin fed from the
-# spine's centre line took 54 to 103 ps of slew at SS). The root driving the
-# four pin buffers itself reached them 5 to 8 ps later (runs/r20).
+# spine's centre line took 54 to 103 ps of slew at SS). With the root
+# driving the four pin buffers itself, the pins came 182 to 200 ps after the
+# port, against 189 to 193 ps this way (runs/r21).
 set pin_gap [ord::microns_to_dbu 2.0]
 lassign [[$block findInst clktrunk_root] getLocation] root_x root_y
 set sides [dict create]
