@@ -81,8 +81,9 @@ detailed_placement
 # Top registers balanced to the partitions' registers
 # ----------------------------------------------------------------------------
 
-# The tree builder is run without the partitions' insertion delay, so that
-# it balances the top's branches among themselves. Each branch below the
+# The partitions' pins are off the clock net while the tree is built
+# (cts_pre.tcl), so the tree builder balances the top's branches among
+# themselves. The pins are then fed from the root, and each branch below the
 # trunk's root is then delayed to reach the partitions' registers, whose
 # arrival is the pin's plus the partition's own mean insertion (written
 # beside its views). Clocking the top earlier would take the difference from
