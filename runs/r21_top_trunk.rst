@@ -262,7 +262,7 @@ without access point:
   [ERROR DRT-1231] Pin u_ingress.buffer_data\[52\]$_SDFF_PN0_/D does not have access point
   Error: eco.tcl, 324 eco: no net found in: DRT-1231
 
-The stage's retry takes the pins from the error's text, which names none
+The stage's retry took the pins from the error's text, which names none
 (the pin is only in the log), so the top was signed off on its final
 database before the ECO stage, with every check but the slow ones (DRC,
 LVS, gate-level runs and the bench's, which the RTL and CI cover):
@@ -281,7 +281,20 @@ LVS, gate-level runs and the bench's, which the RTL and CI cover):
   PASS  ir           2 of 2 items passed
   SIGNOFF FAIL esch_top (not signed off): 15 passed; failed: slack, clocks, electrical, levels, goals
 
-The first three are what the ECO stage found and had repaired; the goals
+The retry now also reads the pins from the router's log line (commit
+after d949c42). A rerun of the stage's repair session on the same database
+met the same pin and went on:
+
+.. code-block:: text
+
+  [ERROR DRT-1231] Pin u_ingress.buffer_data\[52\]$_SDFF_PN0_/D does not have access point
+  eco: SS+FF+TT flow: routing again after DRT-1231 on _04526_
+  [INFO DRT-0199]   Number of violations = 7319.
+
+Its second route began with 7,319 markers in its first pass and had not
+ended when this record was written, so whether it routes clean is open.
+
+The first three failures are what the ECO stage found and had repaired; the goals
 item fails only on the bench's figures, whose check was not run. The top's
 virus power is 155.11 mW against its goal of 156.7 mW (release 1.0:
 156.63 mW), its own clock network draws 4.44 mW of it (4.69 mW in the

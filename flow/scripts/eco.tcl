@@ -303,6 +303,28 @@ if {[llength $touched] || $resized} {
         lappend stuck [get_full_name [get_nets -of_objects $pin]]
       }
     }
+
+    # The error's own text may name no pin; the router's log line does.
+    set log ""
+    if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+      set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    }
+    if {![llength $stuck] && $log ne "" && [file exists $log]} {
+      set stream [open $log r]
+      set text [read $stream]
+      close $stream
+      foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set slash [string last / $name]
+        set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend stuck [[$iterm getNet] getName]
+        }
+      }
+    }
     if {![llength $stuck]} {
       error "eco: no net found in: $message"
     }

@@ -107,9 +107,11 @@ What is open in the rework:
   setup to spare but whose own fanout has only +22 ps of hold at the median
   (run r21); the cell target of 135,500 is met (134,383);
 - the top's ECO stage stopped in its detailed route on a pin without
-  access point (DRT-1231): the stage's retry takes the pins from the error
-  text, which names none, so the build's top figures are from before that
-  stage;
+  access point (DRT-1231), because the stage's retry took the pins from the
+  error's text, which names none, so the build's top figures are from
+  before that stage; the retry now reads them from the router's log line,
+  and a rerun of the stage's repair found the net and routed again, but
+  that route had not ended when these results were written (run r21);
 - three shift paths still take three or four hold buffers; no lockup latch
   was inserted;
 - a clean-checkout `make signoff` of the release commit, and the integration
