@@ -282,7 +282,7 @@ LVS, gate-level runs and the bench's, which the RTL and CI cover):
   SIGNOFF FAIL esch_top (not signed off): 15 passed; failed: slack, clocks, electrical, levels, goals
 
 The retry now also reads the pins from the router's log line (commit
-after d949c42). A rerun of the stage's repair session on the same database
+2e2aae5). A rerun of the stage's repair session on the same database
 met the same pin and went on:
 
 .. code-block:: text
