@@ -291,8 +291,15 @@ met the same pin and went on:
   eco: SS+FF+TT flow: routing again after DRT-1231 on _04526_
   [INFO DRT-0199]   Number of violations = 7319.
 
-Its second route began with 7,319 markers in its first pass and had not
-ended when this record was written, so whether it routes clean is open.
+Its second route began with 7,319 markers and stopped after 64 passes with
+245, so the stage still fails on this layout:
+
+.. code-block:: text
+
+  eco: SS+FF+TT flow: 245 routing violations
+  Error: eco.tcl, 346 eco: SS+FF+TT flow left 245 routing violations, see .../eco_drc.rpt
+
+The markers were not read before this record was written.
 
 The first three failures are what the ECO stage found and had repaired; the goals
 item fails only on the bench's figures, whose check was not run. The top's

@@ -111,7 +111,8 @@ What is open in the rework:
   error's text, which names none, so the build's top figures are from
   before that stage; the retry now reads them from the router's log line,
   and a rerun of the stage's repair found the net and routed again, but
-  that route had not ended when these results were written (run r21);
+  that route ended with 245 violations after 64 passes, so the stage still
+  fails there (run r21);
 - three shift paths still take three or four hold buffers; no lockup latch
   was inserted;
 - a clean-checkout `make signoff` of the release commit, and the integration
