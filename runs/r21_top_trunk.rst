@@ -300,9 +300,9 @@ Its second route began with 7,319 markers and stopped after 64 passes with
   Error: eco.tcl, 346 eco: SS+FF+TT flow left 245 routing violations, see .../eco_drc.rpt
 
 Of the 245 markers, 208 are of the router's Metal type and 207 lie on M1
-and M2; the Metal markers gather within 10 um of the die's south edge
-between x = 100 and 140 um, where the spine's south ports and their
-buffers sit. The cause
+and M2. The largest group of the Metal markers, 53, lies within 10 um of
+the die's south edge between x = 100 and 140 um, where the spine's south
+ports and their buffers sit; the rest are spread. The cause
 was not traced.
 
 The first three failures are what the ECO stage found and had repaired; the goals
