@@ -47,7 +47,7 @@ part-place: part-gpl
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(PART_OUT)/3_place.odb)
 
 PART_CTS    := $(PART_CONFIG) flow/$(PART)/cts_pre.tcl flow/$(PART)/cts_post.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
-               flow/scripts/scan_reorder.tcl
+               flow/scripts/scan_reorder.tcl flow/scripts/clock_build.tcl
 
 part-cts: part-place
 	@$(call stage,$(PART),cts,place,$(PART_CTS),\
@@ -191,7 +191,8 @@ TOP_OUT     := $(call results,$(TOP))
 TOP_CONFIG  := flow/common.mk flow/$(TOP)/config.mk
 TOP_RTL     := rtl/esch_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/part/*.sv rtl/top/*.sv))
 TOP_CTS     := $(TOP_CONFIG) constraints/$(TOP).sdc flow/$(TOP)/cts_pre.tcl flow/scripts/cts_pre.tcl \
-               flow/scripts/cts_post.tcl flow/scripts/scan_reorder.tcl flow/$(TOP)/cts_post.tcl
+               flow/scripts/cts_post.tcl flow/scripts/scan_reorder.tcl flow/scripts/clock_build.tcl \
+               flow/$(TOP)/cts_post.tcl
 
 # The top reads the partition as a cell of its Liberty view from synthesis on.
 TOP_VIEWS   := $(PART_ABSTRACT)/$(PART).lef $(PART_ABSTRACT)/$(PART)_slow.lib \

@@ -8,6 +8,8 @@
 # a buffer beside its group, and the free registers and each gate are then
 # balanced by delay buffers where the arrivals call for them.
 
+source $::env(ESCH_SCRIPTS)/clock_build.tcl
+
 set block       [ord::get_db_block]
 set feed_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set delay_cell  BUFx24_ASAP7_75t_L
@@ -26,36 +28,8 @@ proc centre_of {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc loads_of {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-
 proc tree_buffer {inst} {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
-}
-
-# gates as {inst x y}, split into equal halves across the longer side
-proc bisect {items parts} {
-  if {$parts <= 1} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
-                 [bisect [lrange $sorted $half end] [expr {$parts / 2}]]]
 }
 
 set port_net [[$block findBTerm $clock_port] getNet]
@@ -86,7 +60,7 @@ while {$changed} {
       continue
     }
     set net [$output getNet]
-    if {$net ne "NULL" && ([llength [loads_of $net]] || [llength [$net getBTerms]])} {
+    if {$net ne "NULL" && ([llength [esch_loads $net]] || [llength [$net getBTerms]])} {
       continue
     }
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
@@ -107,7 +81,7 @@ puts "cts_post: [llength $gates] gates taken off the macro tree, $pruned of its 
 # register tree's root.
 set removed 0
 while {1} {
-  set loads [loads_of $port_net]
+  set loads [esch_loads $port_net]
   set chain ""
   foreach iterm $loads {
     set inst [$iterm getInst]
@@ -118,7 +92,7 @@ while {1} {
     if {$next eq "NULL"} {
       continue
     }
-    set below [loads_of $next]
+    set below [esch_loads $next]
     if {[llength $below] == 1 && [tree_buffer [[lindex $below 0] getInst]]} {
       set chain $inst
     }
@@ -127,14 +101,14 @@ while {1} {
     break
   }
   set next [[$chain findITerm Y] getNet]
-  set load [lindex [loads_of $next] 0]
+  set load [lindex [esch_loads $next] 0]
   $load disconnect
   $load connect $port_net
   odb::dbInst_destroy $chain
   odb::dbNet_destroy $next
   incr removed
 }
-set roots [lmap iterm [loads_of $port_net] {$iterm getInst}]
+set roots [lmap iterm [esch_loads $port_net] {$iterm getInst}]
 puts "cts_post: $removed delay buffers removed ahead of the register tree, the pin drives [join [lmap inst $roots {$inst getName}] {, }]"
 
 # ----------------------------------------------------------------------------
@@ -147,7 +121,7 @@ while {[llength $gates] > $parts * $group_gates} {
 }
 set items [lmap gate $gates {list $gate {*}[$gate getLocation]}]
 set feed 0
-foreach group [bisect $items $parts] {
+foreach group [esch_bisect $items $parts] {
   set members [lmap item $group {lindex $item 0}]
   set buffer [odb::dbInst_create $block $feed_master clkfeed_$feed]
   set net [odb::dbNet_create $block clkfeed_net_$feed]
@@ -222,7 +196,7 @@ set root_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin])
 set root [odb::dbInst_create $block $root_master clkroot]
 set root_net [odb::dbNet_create $block clkroot_net]
 $root_net setSigType CLOCK
-foreach iterm [loads_of $port_net] {
+foreach iterm [esch_loads $port_net] {
   $iterm disconnect
   $iterm connect $root_net
 }
@@ -244,7 +218,7 @@ set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 set collapsed 0
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
-  set loads [loads_of $gated]
+  set loads [esch_loads $gated]
   if {[llength $loads] != 1} {
     continue
   }
@@ -253,7 +227,7 @@ foreach gate $gates {
     continue
   }
   set below [[$first findITerm Y] getNet]
-  foreach iterm [loads_of $below] {
+  foreach iterm [esch_loads $below] {
     $iterm disconnect
     $iterm connect $gated
   }
@@ -274,54 +248,6 @@ set ::clock_tree_built 1
 read_sdc $::env(ESCH_SDC)
 set_propagated_clock [all_clocks]
 
-# mean late arrival at SS of the registers below a pin, in ps
-proc sink_mean {iterm} {
-  set inst [$iterm getInst]
-  set times {}
-  set stack [list [[$inst findITerm [expr {[tree_buffer $inst] ? "Y" : "GCLK"}]] getNet]]
-  while {[llength $stack]} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    foreach load [loads_of $net] {
-      set inst [$load getInst]
-      if {[tree_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
-        set output [$inst findITerm [expr {[tree_buffer $inst] ? "Y" : "GCLK"}]]
-        if {[$output getNet] ne "NULL"} {
-          lappend stack [$output getNet]
-        }
-      } elseif {[[$load getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
-        set value [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-        lappend times $value
-      }
-    }
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-proc insert_delay {iterm count master} {
-  global delay_index
-  set block [ord::get_db_block]
-  set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  $iterm disconnect
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master clkdelay_$delay_index]
-    set next [odb::dbNet_create $block clkdelay_net_$delay_index]
-    $next setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $next
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $next
-    incr delay_index
-  }
-  $iterm connect $net
-}
-
-set ::delay_index 0
 for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement
   set branches {}
@@ -333,7 +259,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   set means [dict create]
   foreach iterm $branches {
-    set mean [sink_mean $iterm]
+    set mean [esch_branch_mean [$iterm getInst]]
     if {$mean ne ""} {
       dict set means $iterm $mean
     }
@@ -355,7 +281,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     if {$count > 0} {
       puts [format "cts_post: pass %d, %s/%s: registers at %.1f ps, %.1f ps before the latest branch, %d delay buffers" \
         $pass [[$iterm getInst] getName] [[$iterm getMTerm] getName] $mean [expr {$latest - $mean}] $count]
-      insert_delay $iterm $count [[ord::get_db] findMaster $delay_cell]
+      esch_insert_delay $iterm $count [[ord::get_db] findMaster $delay_cell]
       incr inserted $count
     }
   }

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(ESCH_SCRIPTS)/cts_pre.tcl
+source $::env(ESCH_SCRIPTS)/clock_build.tcl
 
 set block [ord::get_db_block]
 set gate_split_sinks 128
@@ -16,21 +17,6 @@ proc centre {items} {
     incr y $iy
   }
   return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
-}
-
-# sinks as {iterm x y}, split into equal halves across the longer side
-proc bisect {items parts} {
-  if {$parts <= 1} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
-                 [bisect [lrange $sorted $half end] [expr {$parts / 2}]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -66,7 +52,7 @@ foreach gate $gates {
   if {$parts == 1} {
     continue
   }
-  set groups [bisect $sinks $parts]
+  set groups [esch_bisect $sinks $parts]
   for {set index 1} {$index < $parts} {incr index} {
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
     set net  [odb::dbNet_create $block "[$gated getName]_split$index"]

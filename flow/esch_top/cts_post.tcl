@@ -91,80 +91,8 @@ detailed_placement
 set delay_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set delay_step   30.0
 
-proc esch_loads {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
+source $::env(ESCH_SCRIPTS)/clock_build.tcl
 
-proc esch_tree_cell {inst} {
-  return [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]
-}
-
-# mean late arrival of the top's registers below an instance, in ps
-proc esch_branch_mean {inst} {
-  set times {}
-  set stack {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend stack [$iterm getNet]
-    }
-  }
-  while {[llength $stack]} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    foreach load [esch_loads $net] {
-      set sink [$load getInst]
-      if {[[$sink getMaster] isBlock]} {
-        continue
-      }
-      if {[esch_tree_cell $sink]} {
-        foreach iterm [$sink getITerms] {
-          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend stack [$iterm getNet]
-          }
-        }
-      } elseif {[[$load getMTerm] getName] eq "CLK"} {
-        lappend times [get_property [get_pins [$sink getName]/CLK] arrival_max_rise]
-      }
-    }
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-proc esch_place_buffer {block master name x y input} {
-  set inst [odb::dbInst_create $block $master $name]
-  set net  [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-proc esch_insert_delay {iterm count master} {
-  global esch_delay_index
-  set block [ord::get_db_block]
-  set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  $iterm disconnect
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master clkdelay_$esch_delay_index]
-    set next [odb::dbNet_create $block clkdelay_net_$esch_delay_index]
-    $next setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $next
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $next
-    incr esch_delay_index
-  }
-  $iterm connect $net
-}
-
-set ::esch_delay_index 0
 set part_insertion [expr {[info exists ::env(ESCH_PART_INSERTION)] ? $::env(ESCH_PART_INSERTION) : ""}]
 if {![string is double -strict $part_insertion]} {
   error "cts_post: no partition insertion beside its views (ESCH_PART_INSERTION '$part_insertion')"

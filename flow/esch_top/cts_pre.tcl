@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(ESCH_SCRIPTS)/cts_pre.tcl
+source $::env(ESCH_SCRIPTS)/clock_build.tcl
 
 set block         [ord::get_db_block]
 set trunk_master  [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
@@ -10,17 +11,6 @@ set trunk_step    [ord::microns_to_dbu 150]
 
 proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc esch_place_buffer {block master name x y input} {
-  set inst [odb::dbInst_create $block $master $name]
-  set net  [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  return $net
 }
 
 # ----------------------------------------------------------------------------
@@ -32,7 +22,7 @@ proc esch_place_buffer {block master name x y input} {
 # tree put the split at the port, 128 um of unbuffered wire from the spine.
 set port     [$block findBTerm clk_core]
 set port_net [$port getNet]
-set loads    [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set loads    [esch_loads $port_net]
 lassign [centre_of [$port getBBox]] px py
 lassign [centre_of [$block getCoreArea]] rx ry
 set core [$block getCoreArea]
