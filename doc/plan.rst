@@ -747,7 +747,7 @@ The rework of runs r20 and r21 builds the trees as follows.
      - -94 to -89 ps
    * - partition clock buffers and gates, clock network power at TT
      - 600, 4.20 mW
-     - 371, 3.88 mW
+     - 371, 3.90 mW
    * - partitions' clock pins after the port
      - 191 to 201 ps
      - 190 to 202 ps

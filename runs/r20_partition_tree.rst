@@ -189,8 +189,8 @@ enables are now the partition's worst setup paths; release 1.0 kept
      - 995 (321, 111)
      - 688 (81, 0)
    * - clock network power at TT (`make measure-clock-power`)
-     - 4.197 mW
-     - 3.879 mW
+     - 4.198 mW
+     - 3.900 mW
    * - setup at SS (ECO stage)
      - +24.5 ps
      - -9.1 ps

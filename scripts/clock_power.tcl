@@ -38,13 +38,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow scripts trace_clock_tree.tcl]
-set ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend ports [get_full_name $source]
-  }
-}
-set trace [esch_clock_trace [ord::get_db_block] [lsort -unique $ports]]
+set trace [esch_clock_trace [ord::get_db_block] [esch_clock_ports clock_power]]
 dict for {port counts} [dict get $trace ports] {
   if {[dict get $counts registers] && ![dict get $counts buffers]} {
     fail "no clock tree from $port, whose nets reach [dict get $counts registers] register clock pins"

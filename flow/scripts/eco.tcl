@@ -88,16 +88,7 @@ proc state {when} {
 # The trees are traced from the clock ports of the SDC. A routed database
 # without a tree on a clock that reaches registers cannot be repaired here.
 source $::env(ESCH_SCRIPTS)/trace_clock_tree.tcl
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set clock_ports [lsort -unique $clock_ports]
-if {![llength $clock_ports]} {
-  error "eco: the SDC has no clock on a port"
-}
+set clock_ports [esch_clock_ports eco]
 set trace [esch_clock_trace [ord::get_db_block] $clock_ports]
 foreach port $clock_ports {
   if {![dict exists $trace ports $port]} {

@@ -35,6 +35,20 @@ proc esch_clock_output {inst} {
   return ""
 }
 
+# the ports that the SDC's clocks start from
+proc esch_clock_ports {prefix} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  if {![llength $ports]} {
+    error "$prefix: the SDC has no clock on a port"
+  }
+  return [lsort -unique $ports]
+}
+
 proc esch_clock_trace {block ports} {
   set cells   [dict create]
   set counted [dict create]

@@ -42,16 +42,7 @@ set_clock_latency -source 0 [all_clocks]
 
 # clock trees traced from the ports
 source $::env(ESCH_SCRIPTS)/trace_clock_tree.tcl
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set clock_ports [lsort -unique $clock_ports]
-if {![llength $clock_ports]} {
-  error "write_abstract: the SDC has no clock on a port"
-}
+set clock_ports [esch_clock_ports write_abstract]
 set trace [esch_clock_trace [ord::get_db_block] $clock_ports]
 foreach port $clock_ports {
   if {![dict exists $trace ports $port]} {

@@ -85,7 +85,7 @@ whole sign-off run (runs r20 and r21).
 | top virus power (goal 156.7 mW), its own clock power | 156.63 mW, 4.69 mW | 155.11 mW, 4.44 mW |
 | top drop | 1.815% (VSS) | 1.711% |
 | partition virus power (goal 24.6 mW), clock power at its activity | 24.51 mW, 1.82 mW | 24.49 mW, 1.79 mW |
-| clock network power at TT (`make measure-clock-power`), partition and top | 4.20 mW and 5.50 mW | 3.88 mW and 5.31 mW |
+| clock network power at TT (`make measure-clock-power`), partition and top | 4.20 mW and 5.50 mW | 3.90 mW and 5.31 mW |
 | partition drop VSS | 0.175% | 0.175% |
 | top clock-tree stage (target under 15 minutes) | 1,700 s | 875 s (306 s on the release views with an idle machine) |
 
