@@ -36,6 +36,7 @@ foreach inst [$block getInsts] {
 }
 
 set split 0
+set split_groups {}
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set sinks {}
@@ -53,6 +54,7 @@ foreach gate $gates {
     continue
   }
   set groups [esch_bisect $sinks $parts]
+  set group [list $gate]
   for {set index 1} {$index < $parts} {incr index} {
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
     set net  [odb::dbNet_create $block "[$gated getName]_split$index"]
@@ -68,8 +70,10 @@ foreach gate $gates {
     }
     $copy setLocation {*}[$gate getLocation]
     $copy setPlacementStatus PLACED
+    lappend group $copy
     incr split
   }
+  lappend split_groups $group
   puts "cts_pre: [$gate getName] split into $parts gates of about [expr {[llength $sinks] / $parts}] sinks"
 }
 
@@ -94,5 +98,63 @@ foreach inst [$block getInsts] {
   puts [format "cts_pre: %s moved %.1f um to the centre of its %d sinks" [$inst getName] \
     [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] [llength $sinks]]
 }
+# ----------------------------------------------------------------------------
+# An enable driver beside each copy of a split gate
+# ----------------------------------------------------------------------------
+
+# The copies of a split gate share its enable net, so one driver reaches
+# gates across the partition. In run r20 a NAND2x2 drove the four copies of
+# a leaf gate (155 ps slew, 60 ps of setup time at ENA), and those enables
+# were the partition's worst setup paths. Where the enable's driver is one
+# combinational cell that feeds only the copies, each copy gets a clone of
+# it beside it, on the same inputs; the original moves beside the first.
+proc enable_driver {net} {
+  if {[llength [$net getBTerms]]} {
+    return ""
+  }
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  set inst [[lindex $drivers 0] getInst]
+  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[[$inst getMaster] isSequential] || [llength $outputs] != 1} {
+    return ""
+  }
+  return $inst
+}
+
+set cloned 0
+foreach group $split_groups {
+  set gate [lindex $group 0]
+  set enable [[$gate findITerm ENA] getNet]
+  set driver [enable_driver $enable]
+  set loads [esch_loads $enable]
+  if {$driver eq "" || [llength $loads] != [llength $group]} {
+    puts "cts_pre: [$gate getName] keeps its shared enable [$enable getName] ([llength $loads] loads)"
+    continue
+  }
+  set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  for {set index 1} {$index < [llength $group]} {incr index} {
+    set copy [lindex $group $index]
+    set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$index"]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[$enable getName]_split$index"]
+    [$clone findITerm [[$output getMTerm] getName]] connect $net
+    [$copy findITerm ENA] disconnect
+    [$copy findITerm ENA] connect $net
+    $clone setLocation {*}[$copy getLocation]
+    $clone setPlacementStatus PLACED
+    incr cloned
+  }
+  $driver setLocation {*}[$gate getLocation]
+  puts "cts_pre: [$gate getName] and its [expr {[llength $group] - 1}] copies each get an enable driver [[$driver getMaster] getName]"
+}
+puts "cts_pre: $split gate copies, $cloned enable drivers cloned"
+
 global_connect
 detailed_placement
