@@ -281,48 +281,30 @@ if {[llength $touched] || $resized} {
   append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
-  # A pin that has lost its access point (DRT-1231) can sit on a net that the
-  # repair never touched. That net's wires are destroyed as well, and the
-  # route is run once more.
+  # The incremental route can stop on a pin without an access point
+  # (DRT-1231) on a net that the repair never touched, or end with markers:
+  # on the top of run r21 it stopped so, and a second incremental route on
+  # the stuck net ended at 245 markers after 64 passes. Every signal wire is
+  # then destroyed and the whole design routed again on the guides that the
+  # incremental global route has just written for every net.
   if {[catch {detailed_route {*}$route_args} message]} {
     if {![string match "*DRT-1231*" $message]} {
       error $message
     }
-    set stuck {}
-    foreach word [regexp -all -inline {\S+} $message] {
-      foreach pin [get_pins -quiet [string trim $word "(),."]] {
-        lappend stuck [get_full_name [get_nets -of_objects $pin]]
+    puts "eco: $step: incremental route stopped on DRT-1231"
+    set routed_clean 0
+  } else {
+    set routed_clean [expr {[drt::detailed_route_num_drvs] == 0}]
+  }
+  if {!$routed_clean} {
+    set destroyed 0
+    foreach net [$::block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
       }
     }
-
-    # The error's own text may name no pin; the router's log line does.
-    set log ""
-    if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
-      set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-    }
-    if {![llength $stuck] && $log ne "" && [file exists $log]} {
-      set stream [open $log r]
-      set text [read $stream]
-      close $stream
-      foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set slash [string last / $name]
-        set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-          continue
-        }
-        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          lappend stuck [[$iterm getNet] getName]
-        }
-      }
-    }
-    if {![llength $stuck]} {
-      error "eco: no net found in: $message"
-    }
-    puts "eco: $step: routing again after DRT-1231 on [lsort -unique $stuck]"
-    destroy_wires [lsort -unique $stuck]
-    global_route -start_incremental
-    global_route -end_incremental
+    puts "eco: $step: routing all $destroyed signal nets again"
     detailed_route {*}$route_args
   }
 
