@@ -66,14 +66,17 @@ file mkdir $::env(ABSTRACT_DIR)
 set view $::env(ABSTRACT_DIR)/${design}_$corner.lib
 
 # Mean late clock arrival of the registers from the pin, which the top's
-# tree is balanced to (its clock-tree hook reads the slow corner's).
+# tree is balanced to (its clock-tree hook reads the slow corner's). Ideal
+# clocks have none. Their registers' arrival property holds data arrivals
+# instead (a mean of 872.7 ps on the placed partition, about 1,035 ps on
+# registers behind clock gates), so it is not read.
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match ICG* $master] || [string match fake* $master]} {
     continue
   }
-  set arrival [get_property $pin arrival_max_rise]
+  set arrival [expr {$tree ? [get_property $pin arrival_max_rise] : 0.0}]
   if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
     lappend arrivals $arrival
   }
