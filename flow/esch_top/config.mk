@@ -155,6 +155,11 @@ export ESCH_SDC               = $(SDC_FILE)
 # hand, not 15: the first routed top took 5,649 hold buffers at 15.
 export HOLD_SLACK_MARGIN      = 8
 
+# Setup is repaired to 25 ps, the margin flat timing must keep at SS. With
+# none, the worst interface path of run r21 kept +2.3 ps with a NAND2x1
+# driving 16.5 fF (216 ps of slew) towards a partition's group-flag pin.
+export SETUP_SLACK_MARGIN     = 25
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
