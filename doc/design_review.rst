@@ -201,10 +201,12 @@ shown with a failing case, and each is covered by a run of the testbench
        balanced to the partitions' registers from the insertion written
        beside the partition's views.
      - the top's clock-tree stage on the rebuilt partition's views and the
-       clock measurement at SS (runs/r21): the top's registers at 368.6 ps,
-       the partitions' at their pins' arrival plus the 187.4 ps of their
-       views, 377 to 389 ps; neither target met (pins 190 to 202 ps,
-       insertion 368.6 ps)
+       clock measurement at SS (runs/r21, r22): in r22 the hook balanced
+       the top's branches to 449.5 ps, the pins' arrival plus the slow
+       view's 249.1 ps, and the top's registers came out at 397.0 ps
+       against the partitions' registers at 418 to 426 ps (midway
+       arrivals); neither target met (pins 180 to 189 ps, insertion
+       397.0 ps)
    * - C2
      - The first lockup latch between two leaves of the partition fails the
        structure check, which lists no latch, and the partition's sign-off
@@ -217,8 +219,8 @@ shown with a failing case, and each is covered by a run of the testbench
        the tree, shift paths took 81 hold buffers in the partition (321 in
        release 1.0) and 24 at the top (361); one shift path in the
        partition takes three buffers and two at the top take four, which
-       latches would save eleven buffers of; the cell summary counts
-       latches apart (0)
+       latches would save eleven buffers of (runs/r20, r21); the cell
+       summary counts latches apart (0 in r22)
    * - C3
      - Re-stitching after the tree ties the first scan input to the port's
        net and deletes the scan_out buffer, the port-buffer and structure
@@ -249,5 +251,6 @@ shown with a failing case, and each is covered by a run of the testbench
      - medium
      - 135,500, with lockup latches counted in the hold-buffer targets.
      - the cell summary of the rebuilt levels (`make measure-summary`):
-       134,383 placed cells before the top's ECO stage (runs/r21)
+       134,543 placed cells after both ECO stages, with 575 and 3,258 hold
+       buffers (runs/r22)
 

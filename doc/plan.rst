@@ -712,7 +712,7 @@ of unbuffered wire from the spine, so no path between the levels had a
 common path, and ten delay buffers on the top's register branches balanced
 them with the partitions.
 
-The rework of runs r20 and r21 builds the trees as follows.
+The rework (runs r20 to r22) builds the trees as follows.
 
 - Partition. Before the tree, a gate with more than 128 sinks (each bank's
   leaf gate) is split by location into copies of 96 sinks, and every gate
@@ -737,29 +737,28 @@ The rework of runs r20 and r21 builds the trees as follows.
 
    * - Figure
      - Release 1.0 (r19, rebuilt)
-     - Rework (r20, r21)
+     - Rework (r22)
    * - partition insertion, skew
      - 268.4 ps, 43.6 ps
-     - 249.5 ps, 43.7 ps (222.7 ps, 26.4 ps with the root beside the pin,
-       on placement wires)
+     - 238.0 ps, 50.0 ps
    * - partition banks from the registers' mean
      - -78 to +21 ps
-     - -94 to -89 ps
+     - -74 to -68 ps
    * - partition clock buffers and gates, clock network power at TT
      - 600, 4.20 mW
-     - 371, 3.90 mW
+     - 372, 3.94 mW
    * - partitions' clock pins after the port
      - 191 to 201 ps
-     - 190 to 202 ps
+     - 180 to 189 ps
    * - top `clk_core` insertion, skew
      - 460.3 ps, 82.5 ps
-     - 368.6 ps, 43.4 ps
+     - 397.0 ps, 40.0 ps
    * - top `clk_fabric` and `clk_apb` insertion
      - 254.9 ps, 113.7 ps
-     - 261.7 ps, 112.1 ps
+     - 266.8 ps, 115.3 ps
    * - top clock buffers and gates, clock network power at TT
      - 467, 5.50 mW
-     - 443, 5.31 mW
+     - 464, 5.48 mW
 
 The partition's pin is driven by a BUFx4, as every port is at sign-off.
 The rework was built with a BUFx24 there, which the sign-off command
@@ -767,13 +766,19 @@ rejects, and its pin then drove the whole 300 um net; a root buffer beside
 the pin now takes that load (run r20).
 
 The targets of 180 ps for the partition's insertion and 170 ps for the
-partitions' pins at the top are not met. The partition's pin net now feeds
-the gates' feeds, the free registers' root and the banks, about 300 um of
-wire, and its feeds are reached 86 to 136 ps after the pin; no arrangement
-tried gets a gate's clock below about 100 ps even with a strong driver at
-the pin. At the top the trunk's root is reached 110 ps after the port and
-each side and pin buffer takes about 40 ps (run r21). Clocking the gates early also costs their enables setup
-margin: the leaf gates' enables are the partition's worst setup paths.
+partitions' pins at the top are not met. In the partition the root beside
+the pin drives one net to the gates' feeds and the banks, 144 um at its
+longest, and the latest branch (the original of bank 2's leaf gate) sets
+the insertion: the other branches get 28 delay buffers to match it. At the
+top the trunk's root is reached about 107 ps after the port, and the side
+and pin buffers take about 35 and 45 ps. The top's registers are balanced to the
+partitions' registers, so the top's insertion follows the partition's
+(run r22).
+
+Clocking the gates early costs their enables setup margin. Each copy of a
+split leaf gate therefore has its own enable driver beside it; with one
+driver for all four copies the enables missed setup at SS by 9.1 ps
+(runs r20 and r22).
 
 7 Floorplan
 ===========
@@ -1151,11 +1156,11 @@ quarter either way that the accepted range of consumers allows.
      - 23,893
      - 138,701
 
-The clock-tree rework's build (runs r20 and r21, before the top's ECO stage)
-holds 28,154 placed cells in the partition and 21,767 at the top, 134,383
-over both levels (1.17 times the figure), with 688 and 3,079 hold buffers
-and 371 and 443 clock buffers and gates. Re-ordering the chains along the
-tree took the partition's hold buffers on scan inputs from 321 to 81.
+The clock-tree rework's build (run r22) holds 28,125 placed cells in the
+partition and 22,043 at the top, 134,543 over both levels (1.17 times the
+figure), with 575 and 3,258 hold buffers and 372 and 464 clock buffers and
+gates. Re-ordering the chains along the tree took the partition's hold
+buffers on scan inputs from 321 to 81 (run r20).
 
 Hold buffers are the largest addition. At the top most of them lie on the
 packet bus inputs and on shift paths between chains' neighbours on

@@ -269,6 +269,28 @@ every routed partition.
      - 0 (router)
      - 21,767
      - --
+   * - r22
+     - esch_part, cloned enable drivers
+     - e2631ee
+     - sign-off (whole run, --record and --release)
+     - +37.8 ps
+     - 0
+     - +4.9 ps (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 28,125
+     - 3,789
+   * - r22
+     - esch_top, on r22's partition views
+     - 661c843
+     - sign-off (whole run, --record)
+     - +27.4 ps
+     - 0
+     - +10.2 ps (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 22,043
+     - 3,053
    * - r06
      - mutants, both levels
      - c899fb7
@@ -324,6 +346,9 @@ The records:
   (trials E1 to D4), the chain re-order, the build and its ECO stage.
 - r21_top_trunk.rst: the top's trunk and balance (trials t1 to t7), the
   build on the rebuilt partition's views and both levels' sign-off runs.
+- r22_rework_build.rst: both levels built again with one enable driver
+  for each copy of a split gate and the top's setup margin, their sign-off
+  runs and own checks, and the ECO route of r21 tried again.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11

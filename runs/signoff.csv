@@ -4,35 +4,35 @@ esch_part,bench_cycles,195244
 esch_part,bench_grant_rate_pct,100
 esch_part,bench_virus_end_ns,199532
 esch_part,bench_virus_start_ns,198282
-esch_part,cell_area_um2,3841.96
+esch_part,cell_area_um2,3789.17
 esch_part,core_area_um2,9034.1
 esch_part,die_area_um2,9458.21
 esch_part,excepted_endpoints,534
 esch_part,exceptions,5
-esch_part,hold_slack_ns,0.011052
+esch_part,hold_slack_ns,0.004913
 esch_part,multicycles,3
 esch_part,period_ns,1.25
-esch_part,power_mw,24.5072
-esch_part,setup_slack_ns,0.024523
+esch_part,power_mw,24.5363
+esch_part,setup_slack_ns,0.037832
 esch_part,synth_cells,27566
-esch_part,timed_endpoints,13475
-esch_part,wire_length_um,210364
+esch_part,timed_endpoints,13493
+esch_part,wire_length_um,209017
 esch_top,bench_completion_rate_pct,100
 esch_top,bench_cycles,195244
 esch_top,bench_grant_rate_pct,100
 esch_top,bench_virus_end_ns,199532
 esch_top,bench_virus_start_ns,198282
-esch_top,cell_area_um2,3189.91
+esch_top,cell_area_um2,3053.3
 esch_top,core_area_um2,63641.4
 esch_top,die_area_um2,64187.5
 esch_top,excepted_endpoints,2364
 esch_top,exceptions,15
-esch_top,hold_slack_ns,0.004965
+esch_top,hold_slack_ns,0.010173
 esch_top,max_delays_ns,17.25
 esch_top,multicycles,7
 esch_top,period_ns,1.25
-esch_top,power_mw,156.632
-esch_top,setup_slack_ns,0.003491
+esch_top,power_mw,155.623
+esch_top,setup_slack_ns,0.027368
 esch_top,synth_cells,14412
 esch_top,timed_endpoints,16986
-esch_top,wire_length_um,375428
+esch_top,wire_length_um,372160

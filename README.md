@@ -41,82 +41,87 @@ synthesis cone on `take_valid`). It has not changed since.
 ## Release 1.1, in progress
 
 Release 1.1 rebuilds the clock trees of both levels (specification,
-section 6.6). It is not made yet: no clean-checkout `make signoff` run has
-been done, and Release 1.0 above stays the release. The flow of the rework
-is committed, and one build of each level was made and read at eight
-threads (runs r20 and r21, partition at commit dc50883 with its chain
-re-order, top at fea0bad on that partition's views).
+section 6.6). It is not made yet: no clean-checkout `make signoff` of one
+commit has been run, and Release 1.0 above stays the release. The rework's
+second build (run r22) was made with make at eight threads in a clone that
+followed commits e2631ee to 6a8782d, each stage rebuilt when the content
+of its inputs changed; its figures below are from that build.
+
+- The partition is signed off on the build: its whole run with `--record`
+  ends SIGNOFF PASS (28 checks) and its run with `--release` SIGNOFF PASS
+  (29 checks).
+- The top's whole run in `make signoff` passed 28 checks and failed one,
+  record, since runs/signoff.csv then held Release 1.0's figures (cell area
+  3,053.3 um2 against 3,189.9 um2). Its whole run with `--record` then
+  ended SIGNOFF OPEN on mutants alone (28 checks passed), and
+  runs/signoff.csv now holds this build's figures of both levels.
+- Of the project's own checks on the final layouts, scan shift of every
+  chain, the clock measurement, the cell summary, the drop sum, the clock
+  power, the floorplan and chain checks each passed with their bad-input
+  cases. `make flat-timing` failed: flat timing met every target, but the
+  partition's views are optimistic against it on some interface paths
+  (signoff/pending).
 
 What changed:
 
-- Partition: gates split by location and placed at their sinks' centre, fed
-  from a root beside the pin by buffers beside them, sized to drive their
-  leaves; banks clocked early from the root; the free registers without the
-  builder's delay chain; delay buffers only on branches that arrive early.
+- Partition: gates split by location and placed at their sinks' centre,
+  fed from a root beside the pin by buffers beside them and sized to drive
+  their leaves; each copy of a split gate has its own enable driver; banks
+  clocked early from the root; the free registers without the builder's
+  delay chain; delay buffers only on branches that arrive early.
 - Top: one buffered trunk from the `clk_core` port to a root at the spine's
-  centre, below which the partitions' pins and the top's branches split, and
-  the top's branches balanced to the partitions' registers.
+  centre, below which the partitions' pins and the top's branches split;
+  the top's branches balanced to the partitions' registers; setup repaired
+  to a 25 ps margin.
 - Scan chains re-ordered along the tree in the clock-tree stage, before hold
   repair, behind the port buffers.
 - The ECO stage, the views and the cell summary find the trees by tracing
   from the clock ports (`make measure-cases` holds them to a removed and a
-  renamed tree); the ECO stage routes again after threshold swaps alone;
-  `make measure-clock-power` gives the clock network's power.
+  renamed tree); the ECO stage routes again after threshold swaps alone and
+  routes the whole design again when its incremental route does not end
+  clean; `make measure-clock-power` gives the clock network's power.
 
-The build's figures against Release 1.0, at SS unless stated. Clock
-figures are `make measure-clock`'s on the flow's parasitics, the release's
-from a rebuild of it that reproduced r19's figures; the top's are before
-its ECO stage, and the partition's timing, power and drop come from its
-whole sign-off run (runs r20 and r21).
+The build's figures against Release 1.0 at SS unless stated, from
+`make signoff`'s sign-off runs and own checks on the final layouts (run
+r22; Release 1.0's clock figures from a rebuild of it that reproduced
+r19's).
 
-| Figure | Release 1.0 (r19) | Rework build (r20, r21) |
-|---|---|---|
-| partition insertion (mean), skew, BUFx4 at its pin | 268.4 ps, 43.6 ps | 249.5 ps, 43.7 ps (222.7 ps, 26.4 ps with the root beside the pin, placement wires) |
-| partitions' clock pins after the `clk_core` port, their slew | 191 to 201 ps, 18 to 20 ps | 190 to 202 ps, 55 to 62 ps (the partition's pin net, since moved behind a root) |
-| top `clk_core` insertion (mean), skew | 461.5 ps, 83.1 ps | 368.6 ps, 43.4 ps |
-| top `clk_fabric`, `clk_apb` insertion, skew | 254.9 ps, 37.9 ps; 113.7 ps, 15.2 ps | 261.7 ps, 47.5 ps; 112.1 ps, 11.5 ps |
-| hold buffers, partition and top | 995 and 5,092 | 688 and 3,079 (targets 600 and 3,000) |
-| clock buffers and gates, partition and top | 600 and 467 | 371 and 443 |
-| placed cells over both levels | 138,701 | 134,383 (target 135,500) |
-| setup: partition, top | +24.5 ps, +3.5 ps | -9.1 ps (leaf gates' enables), +2.3 ps |
-| hold at FF: partition, top | +11.1 ps, +5.0 ps | +13.7 ps, -8.5 ps (three event-port registers, before the ECO stage) |
-| flat timing: setup at SS, hold at FF (func, shift) | +14.8 ps; +5.0 ps, +9.4 ps | +3.5 ps; -7.9 ps, -11.3 ps (top before its ECO stage) |
-| common-path credit on the worst interface path (SS) | none | 12.2 ps (the trunk) |
-| top virus power (goal 156.7 mW), its own clock power | 156.63 mW, 4.69 mW | 155.11 mW, 4.44 mW |
-| top drop | 1.815% (VSS) | 1.711% |
-| partition virus power (goal 24.6 mW), clock power at its activity | 24.51 mW, 1.82 mW | 24.49 mW, 1.79 mW |
-| clock network power at TT (`make measure-clock-power`), partition and top | 4.20 mW and 5.50 mW | 3.90 mW and 5.31 mW |
-| partition drop VSS | 0.175% | 0.175% |
-| top clock-tree stage (target under 15 minutes) | 1,700 s | 875 s (306 s on the release views with an idle machine) |
+| Figure | Release 1.0 (r19) | Rework build (r22) | Target |
+|---|---|---|---|
+| partition insertion (mean), skew | 268.4 ps, 43.6 ps | 238.0 ps, 50.0 ps | 180 ps, 50 ps |
+| partitions' clock pins after the `clk_core` port, their slew | 191 to 201 ps, 18 to 20 ps | 180.4 to 188.5 ps, 12.6 to 13.5 ps | 170 ps |
+| top `clk_core` insertion (mean), skew | 461.5 ps, 83.1 ps | 397.0 ps, 40.0 ps | 350 ps |
+| top `clk_fabric`, `clk_apb` insertion, skew | 254.9 ps, 37.9 ps; 113.7 ps, 15.2 ps | 266.8 ps, 40.2 ps; 115.3 ps, 15.4 ps | |
+| common-path credit on the worst interface path | none | 13.6 ps (the trunk) | |
+| hold buffers, partition and top | 995 and 5,092 | 575 and 3,258 | 600 and 3,000 |
+| clock buffers and gates, partition and top | 600 and 467 | 372 and 464 | |
+| placed cells over both levels | 138,701 | 134,543 | 135,500 |
+| setup: partition, top (sign-off) | +24.5 ps, +3.5 ps | +37.8 ps, +27.4 ps | +24.5 ps, +15 ps |
+| hold: partition, top (sign-off, FF) | +11.1 ps, +5.0 ps | +4.9 ps, +10.2 ps | +5 ps |
+| flat timing: setup at SS, hold at FF (func, shift) | +14.8 ps; +5.0 ps, +9.4 ps | +36.9 ps; +6.7 ps, +8.8 ps | +25 ps; +5 ps |
+| views against flat timing, 100 worst interface paths | -- | up to 28.4 ps optimistic for hold (outputs, SS), 5.4 ps for setup (FF) | none optimistic |
+| virus power, partition and top (goals 24.6 and 156.7 mW) | 24.51 mW, 156.63 mW | 24.54 mW, 155.62 mW | |
+| clock network power at TT (`make measure-clock-power`), partition and top | 4.20 mW and 5.50 mW | 3.94 mW and 5.48 mW | |
+| drop sum at 1.25 times the virus power | 2.488% | 2.481% | 3% |
+| top clock-tree stage | 1,700 s | 1,059 s (beside the partition's sign-off run) | 900 s |
 
 What is open in the rework:
 
-- the partition's build misses setup at SS by 9.1 ps on the enables of its
-  split leaf gates, which the early gates leave less time, and the sign-off
-  command's sdc check fails its BUFx24 clock driver; the driver is back to
-  the BUFx4 of every port and a root beside the pin takes the load (commit
-  7c80835), which is not yet routed;
-- the insertion targets (partition 180 ps, partitions' pins 170 ps, top
-  350 ps) are not met in three attempts each (runs r20 and r21);
-- the setup targets (top +15 ps on the views and +25 ps flat, partition
-  +24.5 ps) are missed: +2.3 ps, +3.5 ps and -9.1 ps, and the top needs its
-  ECO stage for hold at FF;
-- the hold-buffer targets (600 per partition, 3,000 at the top) are missed
-  (688 and 3,079 before the top's ECO stage): at the top 1,087 of the hold
-  chains start at `bus_in` ports, whose capture registers have 420 ps of
-  setup to spare but whose own fanout has only +22 ps of hold at the median
-  (run r21); the cell target of 135,500 is met (134,383);
-- the top's ECO stage stopped in its detailed route on a pin without
-  access point (DRT-1231), because the stage's retry took the pins from the
-  error's text, which names none, so the build's top figures are from
-  before that stage; the retry now reads them from the router's log line,
-  and a rerun of the stage's repair found the net and routed again, but
-  that route ended with 245 violations after 64 passes, so the stage still
-  fails there (run r21);
-- three shift paths still take three or four hold buffers; no lockup latch
-  was inserted;
-- a clean-checkout `make signoff` of the release commit, and the integration
-  notes, which still describe Release 1.0.
+- a clean-checkout `make signoff` of one commit, the README's release
+  section with that commit, and the integration notes, which still describe
+  Release 1.0;
+- the insertion targets (partition 180 ps, pins 170 ps, top 350 ps): the
+  partition's latest branch hangs 144 um of net from the root beside its
+  pin, and 28 delay buffers bring the other branches up to it (run r22);
+  the top's registers are balanced to the partitions' registers, so its
+  insertion follows the partition's;
+- the hold targets: 3,258 hold buffers at the top against 3,000, and hold
+  at FF of +4.9 ps in the partition against +5 ps; no lockup latch was
+  inserted, and three shift paths still take three or four hold buffers;
+- the top's clock-tree stage took 1,059 s against 15 minutes, beside the
+  partition's sign-off run;
+- the partition's views against flat timing, path by path (below, and
+  signoff/pending).
 
 ## Targets and results
 
