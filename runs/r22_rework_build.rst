@@ -149,3 +149,84 @@ routed again in a session of their own with no other change, took 191 markers af
 with their non-default rules taken off first, 5. The second trial was
 stopped there, and no change was made to the stage: the build above
 routed clean with the rules in place.
+
+Sign-off runs
+-------------
+
+The partition's whole run in `make signoff` failed only because
+signoff/pending still listed the slack of r20, under which nothing failed.
+With the row removed, its run with `--record` and its run with `--release`
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS esch_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS esch_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's whole run in `make signoff` failed only its record check, which
+compared the build with release 1.0's figures (cell area 3,053.3 um2
+against 3,189.9 um2 recorded, 2% allowed). Its run with `--record` wrote
+this build's figures:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=3053.3 wire_length_um=3.7216e+05 power_mw=155.62 period_ns=1.25 setup_slack_ns=0.027368 hold_slack_ns=0.010173 ...
+   SIGNOFF OPEN esch_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+At the release bars the open row fails, so the top's run with `--release`
+ended on mutants alone, its other 29 checks passing:
+
+.. code-block:: text
+
+   SIGNOFF FAIL esch_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+The mutant check, run again on its own with sign-off 1.6d, caught 25 of
+30 as before (460 s), and its row stays open.
+
+Own checks
+----------
+
+`make signoff` ran the project's checks on the final layouts. Scan shift
+passed on all 24 chains of both levels, and the clock measurement, the
+cell summary, the drop sum (2.481% at 1.25 times the virus power), the
+clock power, the floorplan checks on the placed and tree databases and the
+hand-off manifest passed, each case failing as it must.
+
+.. code-block:: text
+
+   clock_tree: esch_top slow clk_core   registers   1993  arrival min  378.3  mean  397.0  max  418.2  skew  40.0 ps  (early min  353.4, late max  447.2)
+   clock_tree: esch_top slow clk_core   u_part0  pin  186.1 (slew   13.3)  registers min  401.3  mean  424.1  max  451.3  from the top's mean  +27.1 ps
+   summary: esch_top: kinds: logic 9939, flops 3391, latches 0, clock buffers and gates 464, hold buffers 3258, repair buffers 3236, port buffers 1563, tie cells 192, taps 4518 (fill and decaps 75506)
+   summary: esch_top: all_levels_cells: pass (134543 = 22043 + 4 x 28125, 1.17 of the planned 115000, allowed 0.75 to 1.25)
+
+`make flat-timing` failed. Flat timing itself met every target (setup
++36.9 ps at SS, hold +6.7 ps in func and +8.8 ps in shift at FF), but path
+by path the partition's views were optimistic on some interface paths:
+
+.. code-block:: text
+
+   flat_timing: slow    func  hold  interface paths: 100 compared, 0 without a flat path, 13 optimistic, view-flat at most 28.4 ps (tolerance 0.5 ps), 31 s: FAIL
+   flat_timing: fast    func  setup interface paths: 100 compared, 0 without a flat path, 5 optimistic, view-flat at most 5.4 ps (tolerance 0.5 ps), 62 s: FAIL
+
+The hold gap was traced on r21's layouts for u_part3/cfg_rdata[37] at SS
+(view 179.7 ps, flat 151.0 ps). The capture side is the same in both
+sessions, so the gap is at launch. The view gives each output one
+clock-to-output arc, written from the block's late path. Inside the block
+that output's late and early paths differ by 17.6 ps (the kit's minimum
+and maximum pin capacitances), which the top's 5% derates do not cover,
+and the written arc lies 10.5 ps above the block's own late path (not
+traced further). OpenSTA keeps only the first arc of a pin and edge, so no
+single value serves hold and setup. A trial with a second, early view read
+with `read_liberty -min` brought the hold gap to 0.6 to 2.1 ps without
+moving setup, but the top's flow and the sign-off command read one
+Liberty per block and corner, so no change was made.
+
+Not run or not met
+------------------
+
+- No clean-checkout `make signoff` of one commit: the build followed the
+  commits above in one clone.
+- The insertion targets (180, 170 and 350 ps), the top's hold-buffer
+  target (3,000) and the clock-tree stage's 15 minutes are missed, and the
+  partition's hold at FF is +4.9 ps against +5 ps.
+- No lockup latch was inserted.

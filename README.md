@@ -54,7 +54,10 @@ of its inputs changed; its figures below are from that build.
   record, since runs/signoff.csv then held Release 1.0's figures (cell area
   3,053.3 um2 against 3,189.9 um2). Its whole run with `--record` then
   ended SIGNOFF OPEN on mutants alone (28 checks passed), and
-  runs/signoff.csv now holds this build's figures of both levels.
+  runs/signoff.csv now holds this build's figures of both levels. At the
+  release bars the open row fails, so its `--release` run ends SIGNOFF
+  FAIL on mutants alone, with its other 29 checks passing, as in
+  Release 1.0.
 - Of the project's own checks on the final layouts, scan shift of every
   chain, the clock measurement, the cell summary, the drop sum, the clock
   power, the floorplan and chain checks each passed with their bad-input
@@ -180,35 +183,37 @@ gate-level runs from all ones and random starts, the bench's memory-bypass,
 bank-free and credits-positive checks and the `test_mode` usage assertion,
 and the flow's stage hashes.
 
-Closed since the release run, in the flow (runs r20 and r21):
+Closed since the release run, in the flow (runs r20 to r22):
 
 - the ECO stage's stray-register search, the views' tree test and the cell
   summary find the trees by tracing from the clock ports, and each fails
   when a needed tree is missing (review fault C4);
 - the ECO stage routes again after a repair of threshold swaps alone, which
-  had left nets without wires;
+  had left nets without wires, and routes the whole design again when its
+  incremental route does not end clean;
 - the partition's views are compared with flat timing path by path, and the
-  clock network's power is measured (`make measure-clock-power`).
+  clock network's power is measured (`make measure-clock-power`);
+- the views written from a placed partition give a clock insertion of 0,
+  where they had read data arrivals through the clock gates (872.7 ps);
+- the rework's build (r22) signs off the partition, leaves the top open on
+  its mutant tool row alone, and meets setup at both levels and flat with
+  the margins of the rework.
 
 Open:
 
 - top mutants 25 of 30 against 26 (signoff/pending, a tool row): the five
   survivors change no output in normal use, and the command tries no proof
-  at this size; run again by sign-off 1.6d in continuous integration on
-  commit 7c80835, the row stays open;
-- placed cells 1.21 times the figure of about 115,000, mostly hold buffers
-  on the packet bus inputs and shift paths (specification, section 7.7);
-  the top's hold buffers rose from 4,757 (r17) to 5,092;
-- the clock trees are long (268 ps in the partition, about 460 ps at the
-  top); the rework toward Release 1.1 (above) rebuilds them;
-- the top's clock-tree stage of Release 1.0 takes about 28 minutes, nearly
-  all in one hold repair on the global route (875 s in the rework's build);
+  at this size; run again with sign-off 1.6d (run r22), the row stays open;
+- placed cells 1.21 times the figure of about 115,000 in Release 1.0,
+  mostly hold buffers on the packet bus inputs and shift paths
+  (specification, section 7.7); 1.17 times in the rework's build;
+- Release 1.1 itself (above), with the rework's open targets;
 - compared path by path with flat timing (`make flat-timing`), the
-  partition's views of Release 1.0 are up to 31.5 ps optimistic for hold on
-  the partition's outputs and up to 4.9 ps for setup at FF, because a
-  view's clock-to-output comes from the late path alone; no hold miss is
-  hidden (lowest flat slack on those paths 59.5 ps), but `make flat-timing`
-  fails until the view writer gives the outputs their early path (run r21);
+  partition's views are up to 28.4 ps optimistic for hold on the
+  partition's outputs and up to 5.4 ps for setup at FF, because each output
+  has one clock-to-output arc, taken from the late path; no miss is hidden,
+  since flat timing holds +6.7 ps of hold at FF, but `make flat-timing`
+  fails (signoff/pending, run r22);
 - in the ECO stage's make recipe the check loop repeats its log path, and
   the reset guard of the partition's assertions is written in two RTL
   files.
@@ -232,8 +237,8 @@ It runs, in this order:
 - `signoff run --early` on the placed partition and on the top synthesized on
   the placed partition's views.
 
-On a clean checkout with eight threads it took 31 minutes (commit 7c80835),
-with two builds and a sign-off run on the same machine.
+On a clean checkout with eight threads it took 26 minutes (commit da23b16),
+with a sign-off run beside it on the same machine.
 
 The implementation targets, each of which reruns a stage only when the
 content of its inputs changed:
