@@ -150,6 +150,54 @@ with their non-default rules taken off first, 5. The second trial was
 stopped there, and no change was made to the stage: the build above
 routed clean with the rules in place.
 
+Trials on the partition's root
+------------------------------
+
+Two trials ran the partition's clock-tree stage alone on this build's
+placement, with the root's twelve loads split by location under buffers
+at the centres of their groups. Neither was kept:
+
+.. list-table:: Latest branch of the partition's tree (clock-tree stage, placement wires, SS)
+   :header-rows: 1
+
+   * - Trial
+     - Root's loads
+     - Latest branch
+     - Delay buffers
+     - Hold buffers of the stage
+   * - build
+     - on the root
+     - 253.5 ps (bank 2's leaf gate)
+     - 28
+     - 160
+   * - T1
+     - two buffers of six loads
+     - 249.6 ps (bank 1's leaf gate, first copy)
+     - 30
+     - 141
+   * - T2
+     - four buffers of three loads
+     - 276.4 ps
+     - 45
+     - 189
+
+A level of buffers under the root costs about as much as the wire it
+saves. The leaf gates' branches stay the latest: on the build's latest
+path the feed buffer, the ICGx5 and the leaf buffer below it take 219 ps
+after the root's output.
+
+Top's trees
+-----------
+
+The trace of the top's final database (`scripts/clock_trace.tcl`, SS) finds
+`clk_core` 14 levels deep, its latest sinks under the register block's run
+gate at 452.5 ps. Besides the trunk, 16 buffers with one load each stand
+on its branches: the hook's five (`clkdelay_0` to `clkdelay_4`, which
+delay the top's two branches to the partitions' registers) and the tree
+builder's own chain on each gated branch (`delaybuf_0` to `delaybuf_9`,
+and `clkbuf_regs_0`). `clk_fabric` carries three, which balance its two
+halves (286.9 to 313.8 ps against 314.5 to 332.8 ps), and `clk_apb` none.
+
 Sign-off runs
 -------------
 
