@@ -87,9 +87,9 @@ summary of the final database (`make measure-clock-part` and
 
 The insertion target of 180 ps is still missed. The trace
 (`scripts/clock_trace.tcl`) shows what sets it. The latest sinks hang
-below the original gate of bank 2's leaf gate, whose feed buffer sits
-144 um of net away from the root beside the pin (49.5 ps of wire), and 28
-delay buffers bring the other branches up to that branch:
+below the original gate of bank 2's leaf gate, whose feed buffer is
+reached through 49.5 ps of the root's 144 um net, and 28 delay buffers
+bring the other branches up to that branch:
 
 .. code-block:: text
 
@@ -99,8 +99,8 @@ delay buffers bring the other branches up to that branch:
    clock_trace: esch_part clk_core      3 g_bank\[2\].u_leaf_gate.u_icg ICGx5_ASAP7_75t_L      (  54.1,   21.9) wire   3.3 ps  cell  59.7 ps  out  204.5 ps  net   48.8 um
    clock_trace: esch_part clk_core      4 clkbuf_3_7__f_g_bank\[2\].u_leaf_gate.gclk BUFx24_ASAP7_75t_L     (  62.7,   35.1) wire   4.7 ps  cell  45.3 ps  out  254.5 ps  net   21.3 um
 
-The root's single net to twelve feed and bank buffers across the
-partition is the next thing to split. It was not tried in this build.
+The root drives one net to twelve feed and bank buffers across the
+partition. Splitting it is tried below.
 
 Top build
 ---------

@@ -114,8 +114,9 @@ What is open in the rework:
   section with that commit, and the integration notes, which still describe
   Release 1.0;
 - the insertion targets (partition 180 ps, pins 170 ps, top 350 ps): the
-  partition's latest branch hangs 144 um of net from the root beside its
-  pin, and 28 delay buffers bring the other branches up to it (run r22);
+  partition's latest branch is fed through 49.5 ps of the root's 144 um
+  net, and 28 delay buffers bring the other branches up to it; a level of
+  buffers under the root saved 4 ps at best (run r22);
   the top's registers are balanced to the partitions' registers, so its
   insertion follows the partition's;
 - the hold targets: 3,258 hold buffers at the top against 3,000, and hold
