@@ -767,8 +767,8 @@ the pin now takes that load (run r20).
 
 The targets of 180 ps for the partition's insertion and 170 ps for the
 partitions' pins at the top are not met. In the partition the root beside
-the pin drives one net to the gates' feeds and the banks, 144 um at its
-longest, and the latest branch (the original of bank 2's leaf gate) sets
+the pin drives one net of 144 um to the gates' feeds and the banks, and
+the latest branch (the original of bank 2's leaf gate) sets
 the insertion: the other branches get 28 delay buffers to match it. At the
 top the trunk's root is reached about 107 ps after the port, and the side
 and pin buffers take about 35 and 45 ps. The top's registers are balanced to the
