@@ -98,6 +98,7 @@ foreach inst [$block getInsts] {
   puts [format "cts_pre: %s moved %.1f um to the centre of its %d sinks" [$inst getName] \
     [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] [llength $sinks]]
 }
+
 # ----------------------------------------------------------------------------
 # An enable driver beside each copy of a split gate
 # ----------------------------------------------------------------------------
@@ -121,20 +122,20 @@ proc enable_driver {net} {
   if {[[$inst getMaster] isSequential] || [llength $outputs] != 1} {
     return ""
   }
-  return $inst
+  return [lindex $drivers 0]
 }
 
 set cloned 0
 foreach group $split_groups {
   set gate [lindex $group 0]
   set enable [[$gate findITerm ENA] getNet]
-  set driver [enable_driver $enable]
+  set output [enable_driver $enable]
   set loads [esch_loads $enable]
-  if {$driver eq "" || [llength $loads] != [llength $group]} {
+  if {$output eq "" || [llength $loads] != [llength $group]} {
     puts "cts_pre: [$gate getName] keeps its shared enable [$enable getName] ([llength $loads] loads)"
     continue
   }
-  set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set driver [$output getInst]
   for {set index 1} {$index < [llength $group]} {incr index} {
     set copy [lindex $group $index]
     set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$index"]
