@@ -9,7 +9,9 @@ and an ECO stage that routes the whole design again when its incremental
 route does not end clean. The build ran with make at eight threads in a
 clone of commits e2631ee to 661c843; each stage's hash covers the files it
 reads, and the commits after e2631ee change no file that a partition stage
-before its views reads.
+before its views reads. After the build, commit f43f74a tidied the partition's clock
+hook; on this placement its clock-tree stage writes a byte-identical
+database.
 
 Enables of the split leaf gates
 -------------------------------
