@@ -22,9 +22,10 @@ IR_PART_REPORT   ?= $(BUILD)/signoff/esch_part/report.json
 IR_TOP_REPORT    ?= $(BUILD)/signoff/esch_top/report.json
 
 .PHONY: measure measure-clock measure-clock-part measure-clock-top measure-summary \
-        measure-summary-part measure-summary-top measure-ir measure-cases measure-clock-power
+        measure-summary-part measure-summary-top measure-ir measure-cases measure-clock-power \
+        measure-bus-hold
 
-measure: measure-clock measure-summary measure-ir measure-clock-power
+measure: measure-clock measure-summary measure-ir measure-clock-power measure-bus-hold
 
 # ----------------------------------------------------------------------------
 # Liberty by corner
@@ -122,6 +123,21 @@ measure-clock-power:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Hold need of the packet bus inputs at FF, on sign-off's extraction
+# ----------------------------------------------------------------------------
+
+BUS_HOLD_SPEF ?= $(BUILD)/signoff/esch_top/parasitics/FF.spef
+
+# $(call bus_hold,ODB,LOG)
+bus_hold = BUS_ODB=$(strip $(1)) BUS_SPEF=$(BUS_HOLD_SPEF) BUS_SDC=$(REPO)/constraints/esch_top.sdc \
+           BUS_LIBS='$(call measure_libs,fast) $(MEASURE_VIEWS)/esch_part_fast.lib' \
+           $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/measure_bus_hold.tcl > $(2) 2>&1; \
+           status=$$?; grep '^bus_hold:' $(2); exit $$status
+
+measure-bus-hold:
+	@mkdir -p $(MEASURE_DIR); $(call bus_hold,$(SUMMARY_TOP_ODB),$(MEASURE_DIR)/bus_hold.log)
+
+# ----------------------------------------------------------------------------
 # Bad inputs: each measurement must fail on them
 # ----------------------------------------------------------------------------
 
@@ -207,6 +223,9 @@ measure-cases:
 	  $(MEASURE_CASES)/eco_tree_original.log,\
 	  $(call trace_eco,$(MEASURE_CASES)/clock_tree_renamed.odb,$(MEASURE_CASES)/eco_tree_renamed.log),\
 	  $(MEASURE_CASES)/eco_tree_renamed.log)
+	@$(call must_fail,bus_hold_no_bus,\
+	  $(call bus_hold,$(SUMMARY_PART_ODB),$(MEASURE_CASES)/bus_hold_no_bus.log),\
+	  $(MEASURE_CASES)/bus_hold_no_bus.log,bus_hold: FAIL .no bus_in port)
 	@$(call must_fail,ir_levels_part_over,\
 	  $(PYTHON_EXE) scripts/measure_ir.py tests/cases/ir_levels_part_over.json tests/cases/ir_levels_top.json \
 	    > $(MEASURE_CASES)/ir_levels_part_over.log 2>&1,\
