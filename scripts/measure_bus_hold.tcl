@@ -69,3 +69,37 @@ set count  [llength $needs]
 set mean   [expr {[tcl::mathop::+ {*}$needs] / $count}]
 puts [format "bus_hold: %d bus_in bits, %d edges: hold need at FF min %.1f, median %.1f, mean %.1f, max %.1f ps" \
   [llength $ports] $count [lindex $needs 0] [lindex $needs [expr {$count / 2}]] $mean [lindex $needs end]]
+
+# The repair's hold buffers (hold*) on the bus inputs: every buffer reached
+# from a bus_in port through buffers alone, against all hold buffers.
+set block [ord::get_db_block]
+set seen [dict create]
+set on_bus 0
+foreach port $ports {
+  set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [dict exists $seen [$inst getName]]
+          || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[string match hold* [$inst getName]]} {
+        incr on_bus
+      }
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set all 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr all
+  }
+}
+puts "bus_hold: $on_bus of the $all hold buffers lie on the bus_in paths"
