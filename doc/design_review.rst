@@ -206,7 +206,7 @@ shown with a failing case, and each is covered by a run of the testbench
        view's 249.1 ps, and the top's registers came out at 397.0 ps
        against the partitions' registers at 418 to 426 ps (midway
        arrivals); neither target met (pins 180 to 189 ps, insertion
-       397.0 ps)
+       397.0 ps); Release 1.1 (run r23) gives the same figures
    * - C2
      - The first lockup latch between two leaves of the partition fails the
        structure check, which lists no latch, and the partition's sign-off
@@ -215,12 +215,14 @@ shown with a failing case, and each is covered by a run of the testbench
      - Low-phase lockup latches under one name prefix, the structure
        check's allow entry in the same change that inserts the first, and
        latches counted as their own kind.
-     - no lockup latch was inserted: after the chains were re-ordered along
-       the tree, shift paths took 81 hold buffers in the partition (321 in
-       release 1.0) and 24 at the top (361); one shift path in the
-       partition takes three buffers and two at the top take four, which
-       latches would save eleven buffers of (runs/r20, r21); the cell
-       summary counts latches apart (0 in r22)
+     - no lockup latch is in Release 1.1: after the chains were re-ordered
+       along the tree, shift paths took 81 hold buffers in the partition
+       (321 in release 1.0) and 24 at the top (361) (runs/r20, r21); in the
+       release layouts three shift paths between leaves in the partition
+       keep three hold buffers in series and one at the top five (runs/r23);
+       the cell summary counts latches apart (0 in r22 and r23). A trial
+       (runs/r24) puts lockup latches in place of more than two hold
+       buffers in series, with the allow entry in the same change
    * - C3
      - Re-stitching after the tree ties the first scan input to the port's
        net and deletes the scan_out buffer, the port-buffer and structure
@@ -252,5 +254,5 @@ shown with a failing case, and each is covered by a run of the testbench
      - 135,500, with lockup latches counted in the hold-buffer targets.
      - the cell summary of the rebuilt levels (`make measure-summary`):
        134,543 placed cells after both ECO stages, with 575 and 3,258 hold
-       buffers (runs/r22)
+       buffers (runs/r22, r23)
 

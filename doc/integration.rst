@@ -13,12 +13,13 @@ ports at the edges given in section 2 and its supply at the M9 straps under
 the bump sites given in section 5. The partition's own views are delivered as
 well, for flat timing and for checks inside `esch_top`.
 
-The figures in these notes come from the release run r19, in which one
-`make signoff` at commit 80a781e rebuilt both levels from a clean checkout,
-and whose record is kept with the project's runs. The partition is signed
-off. The top is not signed off, because its sign-off run ends SIGNOFF OPEN
-on the mutant check, and section 8 lists what is open. The levels are
-summarized below.
+The figures in these notes come from the release run r23 of Release 1.1, in
+which one `make signoff` at commit c652709 rebuilt both levels from a clean
+checkout, and whose record is kept with the project's runs. Release 1.1
+rebuilt the clock trees of Release 1.0 (run r19) with the same RTL, floorplan
+and pins. The partition is signed off. The top is not signed off, because
+its sign-off run ends SIGNOFF OPEN on the mutant check, and section 8 lists
+what is open. The levels are summarized below.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -35,15 +36,15 @@ summarized below.
      - 79.434 x 119.070
      - M1 to M6
      - M6 straps
-     - 28,702
-     - r19
+     - 28,125
+     - r23
    * - top
      - `esch_top`
      - 256.176 x 250.56
      - M1 to M7
      - M9 straps
-     - 23,893 and 4 partitions
-     - r19
+     - 22,043 and 4 partitions
+     - r23
 
 The top's M8 and M9 carry only the supply grid. The top's abstract blocks M1
 to M8 over the whole outline and M9 between its supply straps, so the DPU
@@ -59,7 +60,7 @@ The partitions stand in a 2x2 array around a vertical spine 96.23 um wide,
 with a channel of 11.35 um between the north and south rows. The east column
 is the same block mirrored about the y axis (orientation MY), so that the pins
 of every partition face the spine. The positions in the top are listed below
-(r19).
+(r19 and r23, which place them identically).
 
 .. list-table:: Partition instances
    :header-rows: 1
@@ -101,7 +102,7 @@ edges and the registers at the south end.
 Every pin of `esch_top` lies on the die edge named in the table. Wide buses
 alternate between two layers along the edge, so each layer holds about half
 of the bits. The spans are the pin centres along the edge, measured from the
-die's lower left corner (r19).
+die's lower left corner (r19 and r23, which place them identically).
 
 .. list-table:: Pins of `esch_top` by edge and layer
    :header-rows: 1
@@ -167,7 +168,7 @@ the bus pins lie over the spine.
 
 All 225 signal pins of `esch_part` lie on M4 on its east edge, x = 79.434 um
 in its own orientation, and so face the spine in every position. The groups
-are listed below from the south (r19).
+are listed below from the south (r19 and r23, which place them identically).
 
 .. list-table:: Pins of `esch_part` on its east edge
    :header-rows: 1
@@ -230,14 +231,19 @@ the uncertainty that the constraints carry in both modes.
      - APB slave and its registers
 
 The clock trees are built inside the block, and the Liberty views time them
-as propagated clocks, so their arcs include the block's insertion delay. The
-mean `clk_core` arrival at the top's registers is 461.5 ps at SS, with
-83.1 ps of skew, and the mean arrival at each partition's registers lies
-between 1.5 ps ahead of that mean and 8.8 ps after it. Inside the partition
-the mean arrival is 268.4 ps at SS with 43.6 ps of skew, and the clock pins
-of its three banks lie between 78.3 ps ahead of that mean and 20.9 ps after
-it. The partition's clock pin is driven in the top by a buffer 2 um away,
-with 17.8 to 19.9 ps of slew at SS. All these figures are from run r19.
+as propagated clocks, so their arcs include the block's insertion delay.
+`clk_core` runs from its port through one buffered trunk to a root at the
+spine's centre, where the partitions' clock pins and the top's own branches
+split, so every path between the top and a partition shares the trunk. The
+partitions' clock pins are reached 180.4 to 188.5 ps after the port, with
+12.6 to 13.5 ps of slew, at SS. The mean `clk_core` arrival at the top's
+registers is 397.0 ps at SS, with 40.0 ps of skew, and the mean arrival at
+each partition's registers lies 21.4 to 29.4 ps after it. Inside the
+partition the mean arrival is 238.0 ps at SS with 50.0 ps of skew, and the
+clock pins of its three banks lie 68.1 to 74.2 ps ahead of that mean. At the
+top, `clk_fabric` reaches its registers at a mean of 266.8 ps with 40.2 ps of
+skew, and `clk_apb` at 115.3 ps with 15.4 ps. All these figures are from
+run r23.
 
 3.2 Resets
 ----------
@@ -360,7 +366,7 @@ static and its paths get four core cycles for setup (section 6).
 
 The register picked as reference differs with the corner, because the mean
 moves with it, and is the same in both modes. Each resolved SDC names its
-own. The references at SS are listed below (r19).
+own. The references at SS are listed below (r23).
 
 .. list-table:: Reference registers at SS
    :header-rows: 1
@@ -370,16 +376,16 @@ own. The references at SS are listed below (r19).
      - Reference clock pin
    * - `esch_part`
      - `clk_core`
-     - `u_retq.g_bank[2].g_slot[3].slot_credits[0]$_DFF_P_/CLK`
+     - `u_retq.g_bank[1].g_slot[3].slot_entry[0]$_DFF_P_/CLK`
    * - `esch_top`
      - `clk_core`
-     - `u_pick.key[13]$_SDFFE_PN0P_/CLK`
+     - `u_ingress.buffer_data[112]$_SDFF_PN0_/CLK`
    * - `esch_top`
      - `clk_fabric`
-     - `u_bus.stage1[140]$_SDFF_PN0_/CLK`
+     - `u_bus.stage1[119]$_SDFF_PN0_/CLK`
    * - `esch_top`
      - `clk_apb`
-     - `u_regs.ind_wdata_hi[30]$_SDFFE_PN0P_/CLK`
+     - `u_regs.apb_state[0]$_DFF_P_/CLK`
 
 4.2 Partition Budgets
 ---------------------
@@ -505,27 +511,27 @@ figures are listed below.
      - Run
    * - partition
      - 0.3%
-     - 0.123%
-     - 0.175%
-     - 24.51 mW
-     - r19
+     - 0.186%
+     - 0.223%
+     - 24.54 mW
+     - r23
    * - top
      - 2.1%
-     - 1.499%
-     - 1.815%
-     - 156.6 mW
-     - r19
+     - 1.491%
+     - 1.762%
+     - 155.6 mW
+     - r23
 
 Power and drop are taken over the virus window of the testbench run
 (198,282 to 199,532 ns), and the top's power counts each partition with its
-own 24.51 mW. They are estimates, because the SRAM power is the internal
+own 24.54 mW. They are estimates, because the SRAM power is the internal
 power of the typical view plus the requirements' figure for each macro. The
-partition's worst drop is on VSS at bank 1 (1.22 mV) and on VDD at a clock
-buffer of the register tree (0.86 mV). The top's worst VSS drop lies at a
-buffer of the bus's gated slice clocks on the south edge (12.7 mV), and its
-worst VDD drop at a pool macro (10.5 mV). Summed over both levels at 1.25
-times the virus power the drop is 2.488% (0.219% in the partition and
-2.269% at the top), under the 3% limit (r19).
+partition's worst drop is at the root buffer of its clock tree beside its
+clock pin, on VSS (1.56 mV) and on VDD (1.31 mV). The top's worst VSS drop
+lies at a register of the bus's slices on the south edge (12.3 mV), and its
+worst VDD drop at a pool macro (10.4 mV). Summed over both levels at 1.25
+times the virus power the drop is 2.481% (0.279% in the partition and
+2.203% at the top), under the 3% limit (r23).
 
 6 Test
 ======
@@ -533,8 +539,9 @@ times the virus power the drop is 2.488% (0.219% in the partition and
 Scan is full, and every flop is an ASAP7 `SDFH*` scan flop. Its only output
 is QN, so each chain inverts along its length. A chain holds flops of one
 clock domain only and never ends on a synchronizer's first stage. The
-partitions' chains run through the top's ports. The chains are listed below
-(r19).
+partitions' chains run through the top's ports. Each level's chains are
+ordered along its clock tree, so that neighbours mostly share a leaf. The
+chains are listed below (r23).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -553,7 +560,7 @@ partitions' chains run through the top's ports. The chains are listed below
      - top
      - `clk_core`
      - 5
-     - 399, 399, 399, 398, 398
+     - 399, 399, 398, 398, 399
    * - [22:21]
      - top
      - `clk_fabric`
@@ -629,7 +636,7 @@ an estimate.
 
 The netlists leave out fill, tap and decap cells, which have no signal pin.
 They are identical to the netlists that the sign-off command writes from the
-same layouts for its own checks (r19).
+same layouts for its own checks (r23).
 The top's netlist instantiates `esch_part` and the SRAM macros as cells, and
 the partition's netlist defines `esch_part`.
 
@@ -662,35 +669,25 @@ reference registers, so a DPU timing run of `shift` must treat that arc the
 same way.
 
 A timing session in OpenSTA on the partition's netlist, SPEF and resolved
-`func` constraints at SS gives a worst setup slack of +24.5 ps and a worst
-hold slack of +36.4 ps, on the same endpoints as the sign-off figures at SS
-(r19).
+`func` constraints at SS gives a worst setup slack of +37.8 ps and a worst
+hold slack of +21.9 ps, on the same endpoints as the sign-off figures at SS
+(r23).
 
 8 Known Limits and Open Items
 =============================
 
 The partition is signed off. On the release layout its whole sign-off run
-ends SIGNOFF PASS with 28 checks passed, and its run at the release bars
-ends SIGNOFF PASS with 29 (r19). Its static drop, which missed the 0.3%
-share on VSS in run r16 (0.302%), is 0.175% on VSS and 0.123% on VDD now
-that the bank grid's halo above and below a bank is one row (section 5.1).
-Note that the partition's run inside `make signoff` itself ended SIGNOFF FAIL
-on one item with the same figures, so `make signoff` ended with an error
-although no other step failed. The pending list still held the drop row,
-and the command fails a pending row under which nothing fails. The row was
-removed and the whole run repeated on the same layout.
+ends SIGNOFF PASS with 29 checks passed, and its run at the release bars
+ends SIGNOFF PASS with 29 as well (r23).
 
 The top is not signed off. Its sign-off run ends SIGNOFF OPEN with 29 checks
-passed and the mutant check open, and its levels check accepts the
-partition's run at the release bars. Setup and hold are met at every corner
-in both modes, both on the partition's views (setup +3.5 ps at SS, hold
-+5.0 ps at FF) and in flat timing across both levels (setup +14.8 ps at SS,
-hold +5.0 ps at FF). The scan shift simulation passes through all 24 chains
-of the top's netlist. The misses of runs r14 and r15 that earlier versions
-of these notes listed are all met in r19. These were the top's drop, DRC at
-the bank vias, hold at the event ports, slew on long spine wires, flat
-timing and the gate-level runs from an all-ones start. The items that stay
-open are listed below.
+passed and the mutant check open, and its
+levels check accepts the partition's run. Setup and hold are met at every
+corner in both modes, both on the partition's views (setup +27.4 ps at SS,
+hold +10.2 ps at FF) and in flat timing across both levels (setup +36.9 ps
+at SS, hold +6.7 ps in func and +8.8 ps in shift at FF). The partition's own
+hold at FF is +4.9 ps. The scan shift simulation passes through all 24
+chains of the top's netlist. The items that stay open are listed below.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -705,18 +702,26 @@ open are listed below.
        FIFO's write enable inside its chip enable, and one bit of a
        register file's read data between reads. None changes an output in
        normal use. The sign-off command replaces a mutant only on an
-       equivalence proof, which it does not try at this size.
+       equivalence proof, which it does not try at this size; run again
+       with sign-off 1.6d, it caught 25 of 30 as before.
        `make mutant-survivors` stands in, as signoff/pending records. It
        simulates each survivor beside its original unit under random legal
        traffic and resets, and finds no output difference over 120,000 to
-       400,359 cycles. That target is not part of `make signoff`, and it ran
-       on the same RTL outside r19.
-     - r19
+       400,359 cycles. That target is not part of `make signoff`, and it
+       runs in continuous integration on the same RTL.
+     - r19, r24
    * - placed cells
-     - 138,701 over both levels (4 x 28,702 + 23,893), 1.21 times the figure
+     - 134,543 over both levels (4 x 28,125 + 22,043), 1.17 times the figure
        of about 115,000 and within the quarter that the consumer range
-       allows. Of these, 19,968 are hold, repair and port buffers.
-     - r19
+       allows. Of these, 16,681 are hold, repair and port buffers.
+     - r23
+   * - clock-tree targets of Release 1.1
+     - partition insertion 238.0 ps against 180 ps, the partitions' clock
+       pins 180.4 to 188.5 ps after the port against 170 ps, the top's
+       `clk_core` insertion 397.0 ps against 350 ps, 3,258 hold buffers at
+       the top against 3,000, and the partition's hold at FF +4.9 ps
+       against +5 ps. None of these is a sign-off limit.
+     - r23
 
 The two questions of the interface that earlier versions of these notes
 left open are settled in the Dickcissel-ESCH Interface Description. Its reset
@@ -730,15 +735,17 @@ The following limits of the views stand apart from these items:
   or LVS.
 - The SRAM timing and power are from one typical view and are estimates.
 - The sign-off DRC ran on 136 of the top's 676 windows and on 36 of the
-  partition's 96. The kit has no LVS deck, so sign-off traced the metal to
+  partition's 96 (r23). The kit has no LVS deck, so sign-off traced the metal to
   the cells' pins and extracted no devices.
 - The SPEF files hold one RC corner under three names.
 - Compared path by path with flat timing over the 100 worst interface paths
-  of each check, the partition's views are up to 31.5 ps optimistic for
-  hold on the partition's outputs at SS (14.1 ps at FF) and up to 4.9 ps for
-  setup at FF, because each output's clock-to-output value is the late
-  path's. Flat timing of the release layouts holds every such path with at
-  least 59.5 ps of hold (run r21).
+  of each check, the partition's views are up to 28.4 ps optimistic for
+  hold on the partition's outputs at SS (18.0 ps at TT, 0.8 ps at FF) and up
+  to 5.4 ps for setup at FF, because each output's clock-to-output value is
+  the late path's. Flat timing of the release layouts holds every path on
+  which the views are optimistic at SS with at least 146.7 ps of hold
+  (run r23). A DPU timing run on the views should keep that much margin on
+  the partition's outputs, or time them flat.
 - The design's behavioural limits, such as the rate of traffic confined to
   one bank, are stated in the Dickcissel-ESCH Interface Description, section
   2.2, and the Dickcissel-ESCH Design Specification, section 3.3.

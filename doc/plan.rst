@@ -712,7 +712,8 @@ of unbuffered wire from the spine, so no path between the levels had a
 common path, and ten delay buffers on the top's register branches balanced
 them with the partitions.
 
-The rework (runs r20 to r22) builds the trees as follows.
+The rework (runs r20 to r22), released as Release 1.1 (run r23), builds
+the trees as follows.
 
 - Partition. Before the tree, a gate with more than 128 sinks (each bank's
   leaf gate) is split by location into copies of 96 sinks, and every gate
@@ -737,7 +738,7 @@ The rework (runs r20 to r22) builds the trees as follows.
 
    * - Figure
      - Release 1.0 (r19, rebuilt)
-     - Rework (r22)
+     - Release 1.1 (r23)
    * - partition insertion, skew
      - 268.4 ps, 43.6 ps
      - 238.0 ps, 50.0 ps
@@ -757,8 +758,11 @@ The rework (runs r20 to r22) builds the trees as follows.
      - 254.9 ps, 113.7 ps
      - 266.8 ps, 115.3 ps
    * - top clock buffers and gates, clock network power at TT
-     - 467, 5.50 mW
+     - 469, 5.50 mW
      - 464, 5.48 mW
+   * - common-path credit on the worst interface path (setup, SS)
+     - none: the paths part at the port
+     - 13.6 ps, the trunk
 
 The partition's pin is driven by a BUFx4, as every port is at sign-off.
 The rework was built with a BUFx24 there, which the sign-off command
@@ -773,7 +777,12 @@ the insertion: the other branches get 28 delay buffers to match it. At the
 top the trunk's root is reached about 107 ps after the port, and the side
 and pin buffers take about 35 and 45 ps. The top's registers are balanced to the
 partitions' registers, so the top's insertion follows the partition's
-(run r22).
+(runs r22 and r23). Both targets stay missed in Release 1.1 after the
+attempts that runs r20 to r22 record: the partition's gates split and
+placed at their sinks with their own enable drivers, its root's net split
+under two or four buffers (249.6 and 276.4 ps on the latest branch against
+253.5 ps), and three ways of feeding the partitions' pins from the trunk's
+root (189 to 193 ps, 182 to 200 ps, and 180 to 189 ps).
 
 Clocking the gates early costs their enables setup margin. Each copy of a
 split leaf gate therefore has its own enable driver beside it; with one
@@ -1111,59 +1120,86 @@ table gives each beside the measured figure and the run record that holds it.
 The requirement's figure of about 115,000 placed cells was sized on logic
 and flops. The routed levels hold more, because every hold, repair and port
 buffer is a placed cell. The table below counts them by kind in the final
-databases (`make measure-summary`, taps not counted in the totals). The
-planned size of the block at 192 consumers per partition is therefore about
-138,700 placed cells, 1.21 times the requirement's figure, within the
+databases of Release 1.1 (`make measure-summary`, run r23), beside those of
+Release 1.0 counted by the same script on a rebuild of it whose clock
+figures reproduced r19's; taps are not counted in the totals. The block at
+192 consumers per partition holds 134,543 placed cells, 1.17 times the
+requirement's figure (138,701, 1.21 times, in Release 1.0), within the
 quarter either way that the accepted range of consumers allows.
 
 .. list-table:: Placed cells by kind
    :header-rows: 1
 
    * - Kind
-     - Partition (r19)
-     - Top (r19)
-     - Both levels
+     - Partition, 1.0
+     - Partition, 1.1
+     - Top, 1.0
+     - Top, 1.1
+     - Both levels, 1.1
    * - logic
      - 22,203
+     - 22,214
      - 9,939
-     - 98,751
+     - 9,939
+     - 98,795
    * - flops
      - 3,191
+     - 3,191
+     - 3,391
      - 3,391
      - 16,155
+   * - latches
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
    * - clock buffers and gates
      - 600
-     - 467
-     - 2,867
+     - 372
+     - 469
+     - 464
+     - 1,952
    * - hold buffers
      - 995
+     - 575
      - 5,092
-     - 9,072
+     - 3,258
+     - 5,558
    * - repair buffers
      - 1,297
-     - 3,248
-     - 8,436
+     - 1,357
+     - 3,246
+     - 3,236
+     - 8,664
    * - port buffers
      - 224
+     - 224
      - 1,564
-     - 2,460
+     - 1,563
+     - 2,459
    * - tie cells
+     - 192
+     - 192
      - 192
      - 192
      - 960
    * - placed cells
      - 28,702
+     - 28,125
      - 23,893
-     - 138,701
+     - 22,043
+     - 134,543
 
-The clock-tree rework's build (run r22) holds 28,125 placed cells in the
-partition and 22,043 at the top, 134,543 over both levels (1.17 times the
-figure), with 575 and 3,258 hold buffers and 372 and 464 clock buffers and
-gates. Re-ordering the chains along the tree took the partition's hold
-buffers on scan inputs from 321 to 81 (run r20).
+The rework's targets for Release 1.1 were 600 hold buffers in the
+partition, 3,000 at the top and 135,500 placed cells over both levels; the
+partition and the total are met, the top is not. Re-ordering the chains
+along the tree took the partition's hold buffers on scan inputs from 321 to
+81 (run r20).
 
-Hold buffers are the largest addition. At the top most of them lie on the
-packet bus inputs and on shift paths between chains' neighbours on
-different clock leaves: an input's hold check counts from its reference
+Hold buffers are the largest addition. At the top 1,819 of the 3,258 lie
+on the packet bus inputs: an input's hold check counts from its reference
 register's early arrival with no credit for the shared tree (section 6.6),
-and at FF each bus bit needs about 38 ps from its port to its register.
+and at FF a bus bit needs 32.6 ps from its port to its register at the
+median (10.5 to 54.2 ps; 35.2 ps in Release 1.0). Both figures are from
+`make measure-bus-hold` on the layouts of r23 (run r24).

@@ -291,6 +291,50 @@ every routed partition.
      - 0 (router and sign-off)
      - 22,043
      - 3,053
+   * - r23
+     - esch_part, Release 1.1 (clean checkout, one make signoff)
+     - c652709
+     - sign-off (whole run, --release)
+     - +37.8 ps
+     - 0
+     - +4.9 ps (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 28,125
+     - 3,789
+   * - r23
+     - esch_top, Release 1.1
+     - c652709
+     - sign-off (whole run, --release)
+     - +27.4 ps
+     - 0
+     - +10.2 ps (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 22,043
+     - 3,053
+   * - r24
+     - esch_part, lockup latches (trial)
+     - c652709 with the scripts of 006c713 wired in
+     - sign-off, ten checks (--only)
+     - +43.0 ps
+     - 0
+     - +4.5 ps (FF)
+     - 0
+     - 0 (router)
+     - 28,121
+     - --
+   * - r24
+     - esch_top, lockup latches (trial), on r22's partition views
+     - c652709 with the scripts of 006c713 wired in
+     - ECO stage, failed (225 routing violations)
+     - --
+     - --
+     - --
+     - --
+     - 0 (router, before the ECO stage)
+     - --
+     - --
    * - r06
      - mutants, both levels
      - c899fb7

@@ -8,10 +8,140 @@ completions. It also carries the DPU's 576-bit packet bus across its area on
 the fabric clock. It is built in ASAP7 at 800 MHz as four hardened partitions
 (`esch_part`, 192 consumers each) around a spine at the top (`esch_top`).
 
+## Release 1.1
+
+Release 1.1 is commit c652709, built from a clean checkout by one
+`make signoff NUM_CORES=8` into an empty build folder (run r23, 3 h 17 min).
+It rebuilds the clock trees of both levels (specification, section 6.6)
+with the RTL and the bench of Release 1.0. Every figure in this section
+comes from that run, and each row names its run.
+
+- The partition `esch_part` is signed off: its whole run in `make signoff`
+  ended SIGNOFF PASS with 29 checks passed, its figures within 2% of those recorded from r22, and its run with `--release` on the same layout
+  ended SIGNOFF PASS with 29.
+- The top `esch_top` is not signed off. Its whole run in `make signoff`
+  ended SIGNOFF OPEN on mutants alone, with 29 checks passed, the record among them. The open item is the mutant check's tool row of
+  Release 1.0 (signoff/pending), run again with sign-off 1.6d outside the
+  release run (643 s, 25 of 30 caught as before). At the release bars the
+  open row fails, so the top's `--release` run ended SIGNOFF FAIL on mutants alone, with its other 29 checks passing, as in Release 1.0.
+- Of the project's own checks on the final layouts, scan shift of all 24
+  chains, the clock measurement, the cell summary, the drop sum, the clock
+  power, the floorplan and chain checks and the hand-off manifest passed,
+  each with its bad-input cases. `make flat-timing` failed: flat timing met
+  every target, but path by path the partition's views are optimistic
+  against it on some interface paths (signoff/pending, listed below).
+  `make signoff` therefore ended with an error, on `make flat-timing` alone.
+
+![esch_top routed: four partitions around the 96 um spine, FIFO and pool macros at its centre (run r22; the picture drawn from r23's database is byte-identical)](runs/img/esch_top_final_r22.png)
+
+What changed against Release 1.0:
+
+- Partition: gates split by location and placed at their sinks' centre,
+  fed from a root beside the pin by buffers beside them and sized to drive
+  their leaves; each copy of a split gate has its own enable driver; banks
+  clocked early from the root; the free registers without the builder's
+  delay chain; delay buffers only on branches that arrive early.
+- Top: one buffered trunk from the `clk_core` port to a root at the spine's
+  centre, below which the partitions' pins and the top's branches split, so
+  every path between the top and a partition shares the trunk; the top's
+  branches balanced to the partitions' registers; setup repaired to a
+  25 ps margin.
+- Scan chains re-ordered along the tree in the clock-tree stage, before hold
+  repair, behind the port buffers, and the chain checks run on the database
+  after the tree.
+- The ECO stage, the views and the cell summary find the trees by tracing
+  from the clock ports; the ECO stage routes again after threshold swaps
+  alone and routes the whole design again when its incremental route does
+  not end clean; `make measure-clock-power` gives the clock network's power.
+
+The release's figures against Release 1.0, at SS unless stated:
+
+| Figure | Release 1.0 (r19) | Release 1.1 (r23) | Target |
+|---|---|---|---|
+| partition `clk_core` insertion (mean), skew | 268.4 ps, 43.6 ps | 238.0 ps, 50.0 ps | 180 ps, 50 ps |
+| partitions' clock pins after the `clk_core` port, their slew | 191 to 201 ps, 18 to 20 ps | 180.4 to 188.5 ps, 12.6 to 13.5 ps | 170 ps |
+| top `clk_core` insertion (mean), skew | 461.5 ps, 83.1 ps | 397.0 ps, 40.0 ps | 350 ps |
+| top `clk_fabric` insertion (mean), skew | 254.9 ps, 37.9 ps | 266.8 ps, 40.2 ps | |
+| top `clk_apb` insertion (mean), skew | 113.7 ps, 15.2 ps | 115.3 ps, 15.4 ps | |
+| common-path credit on the worst interface path | none (paths part at the port) | 13.6 ps (the trunk) | |
+| hold buffers, partition and top | 995 and 5,092 | 575 and 3,258 | 600 and 3,000 |
+| placed cells, partition and top | 28,702 and 23,893 | 28,125 and 22,043 | |
+| placed cells over both levels | 138,701 | 134,543 | 135,500 |
+| setup: partition, top (sign-off) | +24.5 ps, +3.5 ps | +37.8 ps, +27.4 ps | +24.5 ps, +15 ps |
+| hold at FF: partition, top (sign-off, both modes) | +11.1 ps, +5.0 ps | +4.9 ps, +10.2 ps | +5 ps |
+| flat timing: setup at SS; hold at FF, func and shift | +14.8 ps; +5.0 ps, +9.4 ps | +36.9 ps; +6.7 ps, +8.8 ps | +25 ps; +5 ps |
+| views against flat timing, 100 worst interface paths | not compared | up to 28.4 ps optimistic for hold (outputs, SS), 5.4 ps for setup (FF) | none optimistic |
+| virus power, partition and top | 24.51 mW, 156.63 mW | 24.54 mW, 155.62 mW | 24.6 mW, 156.7 mW (locked goals) |
+| clock network power at TT (`make measure-clock-power`), partition and top | 4.20 mW, 5.50 mW | 3.94 mW, 5.48 mW | |
+| drop sum at 1.25 times the virus power | 2.488% | 2.481% | 3% |
+| top clock-tree stage | 1,700 s | 1,199 s (1,059 s in r22) | 900 s |
+| packet bus inputs' hold need at FF (`make measure-bus-hold`), median and range | 35.2 ps, 6.9 to 54.7 ps | 32.6 ps, 10.5 to 54.2 ps (r24, on r23's layouts) | |
+
+Placed cells by kind, from the cell summary (`make measure-summary`) of each
+level's final layout. Release 1.0's were counted by the same script on a
+rebuild of it whose clock figures reproduced r19's.
+
+| Kind | Partition, 1.0 | Partition, 1.1 | Top, 1.0 | Top, 1.1 |
+|---|---|---|---|---|
+| logic | 22,203 | 22,214 | 9,939 | 9,939 |
+| flops | 3,191 | 3,191 | 3,391 | 3,391 |
+| latches | 0 | 0 | 0 | 0 |
+| clock buffers and gates | 600 | 372 | 469 | 464 |
+| hold buffers | 995 | 575 | 5,092 | 3,258 |
+| repair buffers | 1,297 | 1,357 | 3,246 | 3,236 |
+| port buffers | 224 | 224 | 1,564 | 1,563 |
+| tie cells | 192 | 192 | 192 | 192 |
+| placed cells | 28,702 | 28,125 | 23,893 | 22,043 |
+
+Targets of the rework that the release misses, each after the attempts
+listed, with its best figure and what limits it:
+
+- Partition insertion 180 ps (238.0 ps): gates split and placed at their
+  sinks' centre (r20), each copy of a split gate given its own enable
+  driver (r22), and the root's net split under two or four buffers by
+  location (trials in r22, 249.6 and 276.4 ps against 253.5 ps on the
+  latest branch). The latest branch is bank 2's leaf gate, fed through
+  49.5 ps of the root's 144 um net; 28 delay buffers bring the other
+  branches up to it.
+- Partitions' clock pins 170 ps after the port (180.4 to 188.5 ps): the
+  pins fed from the trunk's root through one buffer a side and one beside
+  each pin (r21, t5: 189 to 193 ps), from the root directly (t6: 182 to
+  200 ps), and the trunk of r22. About 62 ps is the unbuffered wire from
+  the port to the root.
+- Top `clk_core` insertion 350 ps (397.0 ps): the top's registers are
+  balanced to the partitions' registers, so the figure is the pins' arrival
+  plus the partition's insertion, less the balance's share; it follows the
+  two misses above.
+- Top hold buffers 3,000 (3,258): chains re-ordered along the tree (r20,
+  r21), the trunk shared by every path between the levels (r21, r22), and
+  lockup latches on shift paths with more than two hold buffers (r24, one
+  latch in place of five buffers at the top; not in this release). 1,819
+  of the 3,258 lie on the packet bus inputs (`make measure-bus-hold`, r24),
+  whose hold need the rework hardly changed (35.2 to 32.6 ps median).
+- Partition hold at FF +5 ps (+4.9 ps, on the path from `scan_in[0]` to
+  the first flop of chain 0, whose budget counts from the reference
+  register's early arrival): the ECO stage held to a +5 ps target added 8
+  hold buffers, but its incremental route of the partition kept 210 M1/M2
+  spacing markers through two passes and was not kept (r24). Only one
+  attempt was made.
+- Top clock-tree stage 900 s (1,199 s beside the partition's sign-off run
+  and two trial runs; 1,059 s in r22 beside the sign-off run alone): most
+  of it is the hold repair on the global route (946 s in r22). Release 1.0
+  took 1,700 s.
+- Views against flat timing: each partition output has one clock-to-output
+  arc, written from the block's late path, which the top also reads for
+  hold (signoff/pending).
+- No lockup latch in this release: three shift paths between leaves in the
+  partition keep three hold buffers in series, and one at the top five
+  (run r23). A trial that puts latches in their place is recorded in
+  run r24.
+
 ## Release 1.0
 
 Release 1.0 is commit 80a781e, built from a clean checkout by one
 `make signoff NUM_CORES=10` into an empty build folder (run r19, 3 h 23 min).
+It stays buildable: a clean checkout of that commit and the same command
+into an empty build folder rebuild it.
 Every figure below comes from that run, or from the whole sign-off runs that
 followed it on the same layouts, and each row names its run.
 
@@ -38,183 +168,85 @@ synthesis cone on `take_valid`). It has not changed since.
 
 ![esch_top routed in the release run r19: four partitions around the 96 um spine, FIFO and pool macros at its centre](runs/img/esch_top_final_r19.png)
 
-## Release 1.1, in progress
-
-Release 1.1 rebuilds the clock trees of both levels (specification,
-section 6.6). It is not made yet: no clean-checkout `make signoff` of one
-commit has been run, and Release 1.0 above stays the release. The rework's
-second build (run r22) was made with make at eight threads in a clone that
-followed commits e2631ee to 6a8782d, each stage rebuilt when the content
-of its inputs changed; its figures below are from that build.
-
-- The partition is signed off on the build: its whole run with `--record`
-  ends SIGNOFF PASS (28 checks) and its run with `--release` SIGNOFF PASS
-  (29 checks).
-- The top's whole run in `make signoff` passed 28 checks and failed one,
-  record, since runs/signoff.csv then held Release 1.0's figures (cell area
-  3,053.3 um2 against 3,189.9 um2). Its whole run with `--record` then
-  ended SIGNOFF OPEN on mutants alone (28 checks passed), and
-  runs/signoff.csv now holds this build's figures of both levels. At the
-  release bars the open row fails, so its `--release` run ends SIGNOFF
-  FAIL on mutants alone, with its other 29 checks passing, as in
-  Release 1.0.
-- Of the project's own checks on the final layouts, scan shift of every
-  chain, the clock measurement, the cell summary, the drop sum, the clock
-  power, the floorplan and chain checks each passed with their bad-input
-  cases. `make flat-timing` failed: flat timing met every target, but the
-  partition's views are optimistic against it on some interface paths
-  (signoff/pending).
-
-What changed:
-
-- Partition: gates split by location and placed at their sinks' centre,
-  fed from a root beside the pin by buffers beside them and sized to drive
-  their leaves; each copy of a split gate has its own enable driver; banks
-  clocked early from the root; the free registers without the builder's
-  delay chain; delay buffers only on branches that arrive early.
-- Top: one buffered trunk from the `clk_core` port to a root at the spine's
-  centre, below which the partitions' pins and the top's branches split;
-  the top's branches balanced to the partitions' registers; setup repaired
-  to a 25 ps margin.
-- Scan chains re-ordered along the tree in the clock-tree stage, before hold
-  repair, behind the port buffers.
-- The ECO stage, the views and the cell summary find the trees by tracing
-  from the clock ports (`make measure-cases` holds them to a removed and a
-  renamed tree); the ECO stage routes again after threshold swaps alone and
-  routes the whole design again when its incremental route does not end
-  clean; `make measure-clock-power` gives the clock network's power.
-
-The build's figures against Release 1.0 at SS unless stated, from
-`make signoff`'s sign-off runs and own checks on the final layouts (run
-r22; Release 1.0's clock figures from a rebuild of it that reproduced
-r19's).
-
-| Figure | Release 1.0 (r19) | Rework build (r22) | Target |
-|---|---|---|---|
-| partition insertion (mean), skew | 268.4 ps, 43.6 ps | 238.0 ps, 50.0 ps | 180 ps, 50 ps |
-| partitions' clock pins after the `clk_core` port, their slew | 191 to 201 ps, 18 to 20 ps | 180.4 to 188.5 ps, 12.6 to 13.5 ps | 170 ps |
-| top `clk_core` insertion (mean), skew | 461.5 ps, 83.1 ps | 397.0 ps, 40.0 ps | 350 ps |
-| top `clk_fabric`, `clk_apb` insertion, skew | 254.9 ps, 37.9 ps; 113.7 ps, 15.2 ps | 266.8 ps, 40.2 ps; 115.3 ps, 15.4 ps | |
-| common-path credit on the worst interface path | none | 13.6 ps (the trunk) | |
-| hold buffers, partition and top | 995 and 5,092 | 575 and 3,258 | 600 and 3,000 |
-| clock buffers and gates, partition and top | 600 and 467 | 372 and 464 | |
-| placed cells over both levels | 138,701 | 134,543 | 135,500 |
-| setup: partition, top (sign-off) | +24.5 ps, +3.5 ps | +37.8 ps, +27.4 ps | +24.5 ps, +15 ps |
-| hold: partition, top (sign-off, FF) | +11.1 ps, +5.0 ps | +4.9 ps, +10.2 ps | +5 ps |
-| flat timing: setup at SS, hold at FF (func, shift) | +14.8 ps; +5.0 ps, +9.4 ps | +36.9 ps; +6.7 ps, +8.8 ps | +25 ps; +5 ps |
-| views against flat timing, 100 worst interface paths | -- | up to 28.4 ps optimistic for hold (outputs, SS), 5.4 ps for setup (FF) | none optimistic |
-| virus power, partition and top (goals 24.6 and 156.7 mW) | 24.51 mW, 156.63 mW | 24.54 mW, 155.62 mW | |
-| clock network power at TT (`make measure-clock-power`), partition and top | 4.20 mW and 5.50 mW | 3.94 mW and 5.48 mW | |
-| drop sum at 1.25 times the virus power | 2.488% | 2.481% | 3% |
-| top clock-tree stage | 1,700 s | 1,059 s (beside the partition's sign-off run) | 900 s |
-
-What is open in the rework:
-
-- a clean-checkout `make signoff` of one commit, the README's release
-  section with that commit, and the integration notes, which still describe
-  Release 1.0;
-- the insertion targets (partition 180 ps, pins 170 ps, top 350 ps): the
-  partition's latest branch is fed through 49.5 ps of the root's 144 um
-  net, and 28 delay buffers bring the other branches up to it; a level of
-  buffers under the root saved 4 ps at best (run r22);
-  the top's registers are balanced to the partitions' registers, so its
-  insertion follows the partition's;
-- the hold targets: 3,258 hold buffers at the top against 3,000, and hold
-  at FF of +4.9 ps in the partition against +5 ps; no lockup latch was
-  inserted, and three shift paths still take three or four hold buffers;
-- the top's clock-tree stage took 1,059 s against 15 minutes, beside the
-  partition's sign-off run;
-- the partition's views against flat timing, path by path (below, and
-  signoff/pending).
-
 ## Targets and results
 
-The partition's figures come from its whole sign-off run on the release
-layout, the top's from the release run's own sign-off of the top, and flat
-timing, scan shift, the clock measurement and the drop sum from the
-project's own targets at the end of the release run (run r19, layouts built
-from commit 80a781e).
+The figures are those of Release 1.1 (run r23, layouts built from commit
+c652709): the partition's from its whole sign-off run in `make signoff`,
+the top's from the release run's own sign-off of the top, and flat timing,
+scan shift, the clock measurement and the drop sum from the project's own
+checks at the end of that run.
 
 | Target (specification) | Measured | Run | Status |
 |---|---|---|---|
-| Core clock 800 MHz at SS, 5% OCV, setup | partition +24.5 ps, top +3.5 ps at sign-off; flat across both levels +14.8 ps | r19 | met |
-| Fabric 1.0 GHz, APB 200 MHz, setup | top +213.3 ps (fabric) and +761.1 ps (APB) at SS in flat timing; met at sign-off | r19 | met |
-| Hold at SS, TT and FF, both modes | partition +11.1 ps (FF); top +5.0 ps (FF); flat +5.0 ps (func), +9.4 ps (shift) (FF) | r19 | met |
-| One grant and one completion per core cycle, sustained | 100% and 100% (`+test=sustained`, and over the virus window) | r19, bench of both levels | met in RTL and in the gate-level runs |
-| About 115,000 placed cells, 20 SRAM macros | 4 x 28,702 (partition) + 23,893 (top) = 138,701, 1.21 times the figure; 16 macros at 192 consumers. The specification (section 7.7) counts them by kind | r19 | open: within the quarter that the consumer range allows, hold, repair and port buffers add about a fifth |
-| SLVT at most 32% of cells | partition 16.7%, top 3.7%, 14.5% over both levels | r19 | met |
-| Partition outline 1.5:1 at 48%, at most 9,460 um2 | 79.434 x 119.070 um, 9,458.2 um2 | r19 | met |
-| Top die at most 64,190 um2, channels at most 12 um | 256.176 x 250.56 um, 64,187.5 um2 (96.23 um spine), channel 11.35 um | r19 | met |
-| Pins by edge, east column mirrored | all partition pins east, top pins by interface edge | r19 | met (own floorplan check) |
-| Scan chains of one domain, at most 1,000 flops, shift simulation | partition 4 chains of up to 798, top 5 core, 2 fabric, 1 APB; every chain shifts in both levels' final netlists (`make scan-shift`) | r19 | met |
-| Clock skew and insertion | partition 268.4 ps mean, 43.6 ps skew at SS; top clk_core 461.5 ps mean, 83.1 ps skew, port registers within 46.7 ps of their clock's mean (limit 62.5 ps); clock-pin slew 25.8 ps (partition) and 23.3 ps (top) at TT | r19 | met |
-| Static IR at most 3% at 1.25 x virus power, shared 0.3% partition and 2.1% top | partition 0.123% (VDD) and 0.175% (VSS) at 24.51 mW; top 1.499% (VDD) and 1.815% (VSS) at 156.63 mW; both levels at 1.25 x: 2.488% (`make measure-ir`) | r19 | met |
-| Routing layers: partition M6, top M7 | both routed with 0 router violations, nothing above M6 in the partition or M7 at the top | r19 | met |
-| DRC and LVS | both pass at both levels | r19 | met |
-| Mutants: 26 of 30, 14 of 20 | partition 28 and 18; top 25 and 20 | r19 | partition met; top open (tool row) |
-| Coverage 90% of lines and branches | partition 100% and 98.9%, top 99.8% and 99.0% | r19 | met, in continuous integration |
+| Core clock 800 MHz at SS, 5% OCV, setup | partition +37.8 ps, top +27.4 ps at sign-off; flat across both levels +36.9 ps | r23 | met |
+| Fabric 1.0 GHz, APB 200 MHz, setup | top +225.4 ps (fabric) and +715.7 ps (APB) at SS in flat timing; met at sign-off | r23 | met |
+| Hold at SS, TT and FF, both modes | partition +4.9 ps (FF); top +10.2 ps (FF); flat +6.7 ps (func), +8.8 ps (shift) (FF) | r23 | met |
+| One grant and one completion per core cycle, sustained | 100% and 100% (`+test=sustained`, and over the virus window) | r23, bench of both levels | met in RTL and in the gate-level runs |
+| About 115,000 placed cells, 20 SRAM macros | 4 x 28,125 (partition) + 22,043 (top) = 134,543, 1.17 times the figure; 16 macros at 192 consumers. The specification (section 7.7) counts them by kind | r23 | open: within the quarter that the consumer range allows, hold, repair and port buffers add about an eighth |
+| SLVT at most 32% of cells | partition 16.8%, top 4.1%, 14.7% over both levels | r23 | met |
+| Partition outline 1.5:1 at 48%, at most 9,460 um2 | 79.434 x 119.070 um, 9,458.2 um2 | r23 | met |
+| Top die at most 64,190 um2, channels at most 12 um | 256.176 x 250.56 um, 64,187.5 um2 (96.23 um spine), channel 11.35 um | r23 | met |
+| Pins by edge, east column mirrored | all partition pins east, top pins by interface edge | r23 | met (own floorplan check) |
+| Scan chains of one domain, at most 1,000 flops, shift simulation | partition 4 chains of up to 798, top 5 core, 2 fabric, 1 APB; every chain shifts in both levels' final netlists (`make scan-shift`) | r23 | met |
+| Clock skew and insertion | partition 238.0 ps mean, 50.0 ps skew at SS; top clk_core 397.0 ps mean, 40.0 ps skew, port registers within 27.2 ps of their clock's mean in the partition (limit 62.5 ps) and at the top within 18.8 ps (clk_core, limit 62.5 ps), 22.7 ps (clk_fabric, limit 50 ps) and 9.0 ps (clk_apb, limit 250 ps); clock-pin slew 25.1 ps (partition) and 26.6 ps (top) at TT | r23 | met |
+| Static IR at most 3% at 1.25 x virus power, shared 0.3% partition and 2.1% top | partition 0.186% (VDD) and 0.223% (VSS) at 24.54 mW; top 1.491% (VDD) and 1.762% (VSS) at 155.62 mW; both levels at 1.25 x: 2.481% (`make measure-ir`) | r23 | met |
+| Routing layers: partition M6, top M7 | both routed with 0 router violations, nothing above M6 in the partition or M7 at the top | r23 | met |
+| DRC and LVS | both pass at both levels | r23 | met |
+| Mutants: 26 of 30, 14 of 20 | partition 28 and 18; top 25 and 20 | r23 | partition met; top open (tool row) |
+| Coverage 90% of lines and branches | partition 100% and 98.9%, top 99.8% and 99.0% | r23 | met, in continuous integration |
 
 ## What is closed and what is open
 
-Closed in the release run:
+Closed in Release 1.1 (runs r20 to r23):
 
-- the partition's drop: above and below each bank the core M5 straps now
-  stop one row from the bank, so that the first rails there have their via
-  stacks (0.302% on VSS in r16, 0.175% now), and the partition is signed
-  off;
-- both levels built by make from a clean checkout in one invocation, with
-  the hand-off views (`make handoff`: GDS, LEF with supply pins, Liberty at
-  SS, TT and FF, netlists with and without supply pins, SPEF per corner, the
-  resolved SDC per mode and corner, a manifest) and the project's own
-  checks on the final layouts: flat timing, scan shift of every chain,
-  clock measurement, cell counts, the drop sum and the floorplan check, each
-  with its bad-input cases;
-- the integration notes (doc/integration.rst) and the specification's drop
-  budget (section 7.4) carry the release run's figures;
-- the top's mutant survivors: each is simulated beside its original unit
-  under random legal traffic and resets with no output difference
-  (`make mutant-survivors`, in continuous integration), and four
-  non-equivalent mutations are caught.
-
-Closed in the passes before (runs r16 to r18): DRC at the banks' supply
-pins, the top grid derived from the measured virus power with the hot spots
-cleared, hold at the event ports and the slew of long spine wires by the
-ECO stage on sign-off's parasitics, flat timing across the levels, the
-gate-level runs from all ones and random starts, the bench's memory-bypass,
-bank-free and credits-positive checks and the `test_mode` usage assertion,
-and the flow's stage hashes.
-
-Closed since the release run, in the flow (runs r20 to r22):
-
+- the clock trees of both levels rebuilt: the partition's gates placed at
+  their sinks and fed early, the top's paths to and from the partitions on
+  one shared trunk with its common-path credit, and the cost of Release
+  1.0's trees taken back as the table above shows (hold buffers, placed
+  cells, setup margin at the top, clock power);
+- the scan chains re-ordered along the tree before hold repair, behind the
+  port buffers, with the chain checks on the database after the tree
+  (review fault C3);
 - the ECO stage's stray-register search, the views' tree test and the cell
   summary find the trees by tracing from the clock ports, and each fails
   when a needed tree is missing (review fault C4);
 - the ECO stage routes again after a repair of threshold swaps alone, which
   had left nets without wires, and routes the whole design again when its
   incremental route does not end clean;
-- the partition's views are compared with flat timing path by path, and the
-  clock network's power is measured (`make measure-clock-power`);
+- the partition's views are compared with flat timing path by path, the
+  clock network's power is measured (`make measure-clock-power`), and the
+  packet bus inputs' hold need (`make measure-bus-hold`, after the release
+  commit);
 - the views written from a placed partition give a clock insertion of 0,
-  where they had read data arrivals through the clock gates (872.7 ps);
-- the rework's build (r22) signs off the partition, leaves the top open on
-  its mutant tool row alone, and meets setup at both levels and flat with
-  the margins of the rework.
+  where they had read data arrivals through the clock gates (872.7 ps).
+
+Closed in Release 1.0 and the passes before it (runs r16 to r19): the
+partition's drop, DRC at the banks' supply pins, the top grid derived from
+the measured virus power, hold at the event ports and the slew of long
+spine wires by the ECO stage on sign-off's parasitics, flat timing across
+the levels, the gate-level runs from all ones and random starts, the
+hand-off views and the project's own checks on the final layouts, and the
+top's mutant survivors simulated beside their original units
+(`make mutant-survivors`).
 
 Open:
 
 - top mutants 25 of 30 against 26 (signoff/pending, a tool row): the five
   survivors change no output in normal use, and the command tries no proof
-  at this size; run again with sign-off 1.6d (run r22), the row stays open;
-- placed cells 1.21 times the figure of about 115,000 in Release 1.0,
-  mostly hold buffers on the packet bus inputs and shift paths
-  (specification, section 7.7); 1.17 times in the rework's build;
-- Release 1.1 itself (above), with the rework's open targets;
+  at this size; run again with sign-off 1.6d (run r24), the row stays open;
 - compared path by path with flat timing (`make flat-timing`), the
   partition's views are up to 28.4 ps optimistic for hold on the
-  partition's outputs and up to 5.4 ps for setup at FF, because each output
-  has one clock-to-output arc, taken from the late path; no miss is hidden,
-  since flat timing holds +6.7 ps of hold at FF, but `make flat-timing`
-  fails (signoff/pending, run r22);
+  partition's outputs at SS and up to 5.4 ps for setup at FF, because each
+  output has one clock-to-output arc, taken from the late path; no miss is
+  hidden, since flat timing holds +6.7 ps of hold at FF, but
+  `make flat-timing` fails (signoff/pending, run r23);
+- the rework's targets that Release 1.1 misses (listed in its section
+  above): insertion of both levels, the top's hold buffers, the
+  partition's hold at FF, the top's clock-tree stage time, and lockup
+  latches;
+- placed cells 1.17 times the figure of about 115,000, mostly hold buffers
+  on the packet bus inputs and repair and port buffers (specification,
+  section 7.7);
 - in the ECO stage's make recipe the check loop repeats its log path, and
   the reset guard of the partition's assertions is written in two RTL
   files.
@@ -253,7 +285,7 @@ content of its inputs changed:
 | `make top-eco` | the same ECO stage on the routed top |
 | `make top-abstract` | top LEF and Liberty for each corner |
 | `make handoff` | GDS, LEF with supply pins, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF at each corner and the resolved SDC of each mode and corner of both levels in build/handoff, with a manifest |
-| `make signoff` | both levels to GDS and hand-off, the sign-off command on each level (the partition's beside the top's build, on `PART_SIGNOFF_JOBS` cores), then the scan shift simulation, measurements, flat timing and floorplan checks, with their bad-input cases; the release run took 3 h 23 min at `NUM_CORES=10` |
+| `make signoff` | both levels to GDS and hand-off, the sign-off command on each level (the partition's beside the top's build, on `PART_SIGNOFF_JOBS` cores), then the scan shift simulation, measurements, flat timing and floorplan checks, with their bad-input cases; Release 1.1's run took 3 h 17 min at `NUM_CORES=8`, Release 1.0's 3 h 23 min at `NUM_CORES=10` |
 | `make scan-shift`, `make measure`, `make flat-timing`, `make bench-own` | the project's own checks, each also with its `-case` or `-cases` target or bad inputs; `make measure` includes the clock network's power, and `make flat-timing` compares the partition's views with flat timing path by path over the 100 worst interface paths |
 | `make check-chains-cts` | the chain checks on both levels' databases after the clock tree, where the chains are re-ordered |
 | `make mutant-survivors` | the top's mutant survivors, each simulated beside its original unit under random legal traffic and resets with no output difference allowed, and bad-input mutations that must differ |
