@@ -14,16 +14,23 @@ Release 1.1 is commit c652709, built from a clean checkout by one
 `make signoff NUM_CORES=8` into an empty build folder (run r23, 3 h 17 min).
 It rebuilds the clock trees of both levels (specification, section 6.6)
 with the RTL and the bench of Release 1.0. Every figure in this section
-comes from that run, and each row names its run.
+comes from that run, except where a row names run r24: measurements made
+on its layouts afterwards, and the mutant check run on its own. The
+commits after c652709 add the measurement `make measure-bus-hold` (part of
+`make measure`), lockup-latch scripts that the flow does not yet use, and
+documents; none changes a stage of the build.
 
 - The partition `esch_part` is signed off: its whole run in `make signoff`
-  ended SIGNOFF PASS with 29 checks passed, its figures within 2% of those recorded from r22, and its run with `--release` on the same layout
+  ended SIGNOFF PASS with 29 checks passed (its figures within 2% of those
+  recorded from r22), and its run with `--release` on the same layout
   ended SIGNOFF PASS with 29.
 - The top `esch_top` is not signed off. Its whole run in `make signoff`
-  ended SIGNOFF OPEN on mutants alone, with 29 checks passed, the record among them. The open item is the mutant check's tool row of
-  Release 1.0 (signoff/pending), run again with sign-off 1.6d outside the
-  release run (643 s, 25 of 30 caught as before). At the release bars the
-  open row fails, so the top's `--release` run ended SIGNOFF FAIL on mutants alone, with its other 29 checks passing, as in Release 1.0.
+  ended SIGNOFF OPEN on mutants alone, with 29 checks passed, the record
+  among them. The open item is the mutant check's tool row of Release 1.0
+  (signoff/pending); run again on its own with sign-off 1.6d (r24, 643 s),
+  it caught 25 of 30 as before. At the release bars the open row fails, so
+  the top's `--release` run ended SIGNOFF FAIL on mutants alone, with its
+  other 29 checks passing, as in Release 1.0.
 - Of the project's own checks on the final layouts, scan shift of all 24
   chains, the clock measurement, the cell summary, the drop sum, the clock
   power, the floorplan and chain checks and the hand-off manifest passed,
