@@ -277,8 +277,8 @@ It runs, in this order:
 - `signoff run --early` on the placed partition and on the top synthesized on
   the placed partition's views.
 
-On a clean checkout with eight threads it took 26 minutes (commit da23b16),
-with a sign-off run beside it on the same machine.
+On a clean checkout with eight threads, an empty HOME and no other run beside
+it, `bash .ci/run` took 23 minutes (commit d9b64a6).
 
 The implementation targets, each of which reruns a stage only when the
 content of its inputs changed:
