@@ -83,11 +83,12 @@ part-final: part-route
 ECO_CHECKS := slow:func fast:func typical:func
 ECO_FINAL  := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 eco_checks = for step in $(ECO_CHECKS); do \
-	  $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_check_$(2)_$${step%:*}_$${step\#*:} \
-	    CORNERS=$${step%:*} ECO_MODE=$${step\#*:} ECO_REPAIR=0 ECO_INPUT=$$out/6_final.odb \
+	  corner=$${step%:*}; mode=$${step\#*:}; log=$$logs/check_$(2)_$${corner}_$$mode.log; \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_check_$(2)_$${corner}_$$mode \
+	    CORNERS=$$corner ECO_MODE=$$mode ECO_REPAIR=0 ECO_INPUT=$$out/6_final.odb \
 	    ECO_SPEF=$(BUILD)/signoff/eco_$(1)_$(2)/parasitics ECO_SDC=$(REPO)/constraints/$(1).sdc $(3) \
-	    > $$logs/check_$(2)_$${step%:*}_$${step\#*:}.log 2>&1 || { tail -20 $$logs/check_$(2)_$${step%:*}_$${step\#*:}.log; exit 1; }; \
-	  grep '^eco: .*\( before: \|: clean\|: fails\)' $$logs/check_$(2)_$${step%:*}_$${step\#*:}.log; \
+	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep '^eco: .*\( before: \|: clean\|: fails\)' $$log; \
 	done
 eco_parasitics = signoff run signoff/$(1).toml --only parasitics -j $(NUM_CORES) --out $(BUILD)/signoff/eco_$(1)_$(2) \
 	  > $$logs/parasitics_$(2).log || { tail -5 $$logs/parasitics_$(2).log; exit 1; }
