@@ -335,6 +335,17 @@ every routed partition.
      - 0 (router, before the ECO stage)
      - --
      - --
+   * - r25
+     - esch_part and esch_top, rebuilt on a new machine
+     - 2c1337c
+     - ECO stage (no sign-off run but mutants)
+     - +37.8 ps; +27.4 ps
+     - 0
+     - +4.9 ps; +10.2 ps (FF)
+     - 0
+     - 0 (router)
+     - --
+     - --
    * - r06
      - mutants, both levels
      - c899fb7
@@ -390,6 +401,8 @@ The records:
   (trials E1 to D4), the chain re-order, the build and its ECO stage.
 - r21_top_trunk.rst: the top's trunk and balance (trials t1 to t7), the
   build on the rebuilt partition's views and both levels' sign-off runs.
+- r25_rebuild.rst: both levels rebuilt on a replaced machine, stage
+  times, the partition's hold at FF traced to global route, mutants again.
 - r22_rework_build.rst: both levels built again with one enable driver
   for each copy of a split gate and the top's setup margin, their sign-off
   runs and own checks, and the ECO route of r21 tried again.

@@ -14,11 +14,13 @@ Release 1.1 is commit c652709, built from a clean checkout by one
 `make signoff NUM_CORES=8` into an empty build folder (run r23, 3 h 17 min).
 It rebuilds the clock trees of both levels (specification, section 6.6)
 with the RTL and the bench of Release 1.0. Every figure in this section
-comes from that run, except where a row names run r24: measurements made
-on its layouts afterwards, and the mutant check run on its own. The
+comes from that run, except where a row names run r24 (measurements made
+on its layouts afterwards, and the mutant check run on its own) or run
+r25 (both levels rebuilt from 2c1337c on a replaced machine). The
 commits after c652709 add the measurement `make measure-bus-hold` (part of
-`make measure`), lockup-latch scripts that the flow does not yet use, and
-documents; none changes a stage of the build.
+`make measure`), lockup-latch scripts that the flow does not yet use, an ECO
+check loop that names each log once (the same commands), and documents;
+none changes a stage of the build.
 
 - The partition `esch_part` is signed off: its whole run in `make signoff`
   ended SIGNOFF PASS with 29 checks passed (its figures within 2% of those
@@ -130,11 +132,18 @@ listed, with its best figure and what limits it:
   register's early arrival): the ECO stage held to a +5 ps target added 8
   hold buffers, but its incremental route of the partition kept 210 M1/M2
   spacing markers through two passes and was not kept (r24). Only one
-  attempt was made.
+  attempt was made. Run r25 found the miss already on the global route
+  (+3.9 ps at FF read one corner alone, whereas the flow repairs to 15 ps
+  with three corners loaded); the reference register that the
+  three-corner session picks was not read, and a repair that reads each
+  corner alone was not tried.
 - Top clock-tree stage 900 s (1,199 s beside the partition's sign-off run
   and two trial runs; 1,059 s in r22 beside the sign-off run alone): most
   of it is the hold repair on the global route (946 s in r22). Release 1.0
-  took 1,700 s.
+  took 1,700 s. Built again at eight threads with no other run beside it
+  (run r25, commit 2c1337c, same flow as the release), the stage took
+  826 s: the target is met only on a machine given to the build alone, and
+  the release's figure stands.
 - Views against flat timing: each partition output has one clock-to-output
   arc, written from the block's late path, which the top also reads for
   hold (signoff/pending).
@@ -240,7 +249,8 @@ Open:
 
 - top mutants 25 of 30 against 26 (signoff/pending, a tool row): the five
   survivors change no output in normal use, and the command tries no proof
-  at this size; run again with sign-off 1.6d (run r24), the row stays open;
+  at this size; run again with sign-off 1.6d (runs r24 and r25, 25 of 30
+  both times), the row stays open;
 - compared path by path with flat timing (`make flat-timing`), the
   partition's views are up to 28.4 ps optimistic for hold on the
   partition's outputs at SS and up to 5.4 ps for setup at FF, because each
