@@ -264,9 +264,9 @@ Open:
 - placed cells 1.17 times the figure of about 115,000, mostly hold buffers
   on the packet bus inputs and repair and port buffers (specification,
   section 7.7);
-- in the ECO stage's make recipe the check loop repeats its log path, and
-  the reset guard of the partition's assertions is written in two RTL
-  files.
+- the reset guard of the partition's assertions is written in two RTL
+  files (the rework changes no RTL). The ECO check loop's repeated log
+  path is mended (commit f3e40ed).
 
 ## Building and testing
 
