@@ -401,11 +401,15 @@ The records:
   (trials E1 to D4), the chain re-order, the build and its ECO stage.
 - r21_top_trunk.rst: the top's trunk and balance (trials t1 to t7), the
   build on the rebuilt partition's views and both levels' sign-off runs.
-- r25_rebuild.rst: both levels rebuilt on a replaced machine, stage
-  times, the partition's hold at FF traced to global route, mutants again.
 - r22_rework_build.rst: both levels built again with one enable driver
   for each copy of a split gate and the top's setup margin, their sign-off
   runs and own checks, and the ECO route of r21 tried again.
+- r23_release_1_1.rst: Release 1.1, both levels built from a clean
+  checkout of c652709 by one `make signoff`, with its sign-off runs.
+- r24_hold_trials.rst: trials beside r23 (the ECO stage held to +5 ps,
+  lockup latches, the bus inputs' hold need, mutants again).
+- r25_rebuild.rst: both levels rebuilt on a replaced machine, stage
+  times, the partition's hold at FF traced to global route, mutants again.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11

@@ -19,14 +19,19 @@ Stage times (seconds, eight threads)
 
 The top's clock-tree stage took 826 s with no other run beside it, under
 the rework's 900 s. Release 1.1 gave 1,199 s with two trials beside it and
-r22 gave 1,059 s beside the partition's sign-off run. The target is met
-only on a machine given to the build alone.
+r22 gave 1,059 s beside the partition's sign-off run. This one run met the
+target with the machine given to the build alone; the release's figure
+stands.
 
 ECO-stage checks
 ----------------
 
-The partition's and the top's checks print the same figures as in r22 and
-r23 (``build/esch_part/eco``, ``build/esch_top/eco``):
+The checks' setup at SS and hold at FF equal the figures that the README
+quotes for r23 (partition +37.8 and +4.9 ps, top +27.4 and +10.2 ps), and
+the partition's FF setup equals r24's quoted 154.8 ps; the other figures
+below were not compared with r23's. Global routing ended with no overflow
+and detailed routing with 0 violations at both levels (the flow's logs). The check lines (``build/esch_part/eco``,
+``build/esch_top/eco``):
 
 .. code-block:: text
 
@@ -49,8 +54,9 @@ again: the same three lines, in 151 s.
 Partition hold at FF (+4.9 ps against +5 ps)
 --------------------------------------------
 
-A trace script (one FF session in func mode, the SDC read after the
-parasitics, as the ECO check does) read the partition's global-route
+A trace script, not committed (one FF session in func mode, the SDC read
+after the parasitics, as the ECO check does; its reference and worst-hold
+lines are those of flow/scripts/eco.tcl), read the partition's global-route
 database with parasitics estimated from the global route, and its final
 database with sign-off's FF extraction:
 

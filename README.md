@@ -142,8 +142,8 @@ listed, with its best figure and what limits it:
   of it is the hold repair on the global route (946 s in r22). Release 1.0
   took 1,700 s. Built again at eight threads with no other run beside it
   (run r25, commit 2c1337c, same flow as the release), the stage took
-  826 s: the target is met only on a machine given to the build alone, and
-  the release's figure stands.
+  826 s: this one run met the target with the machine given to the build
+  alone, and the release's figure stands.
 - Views against flat timing: each partition output has one clock-to-output
   arc, written from the block's late path, which the top also reads for
   hold (signoff/pending).
