@@ -117,6 +117,14 @@ set before [state before]
 if {!$repair} {
   set misses [expr {[dict get $before setup_ends] + [dict get $before hold_ends] \
                     + [dict get $before slew] + [dict get $before capacitance] + [llength $strays]}]
+  # Hold is held to the specification's margin (at least +5 ps at every
+  # corner), not only to zero: a database that meets hold by less fails the
+  # check, and the repair session then works to ECO_HOLD_MARGIN.
+  if {[info exists ::env(ECO_HOLD_TARGET)] && [dict get $before hold] < $::env(ECO_HOLD_TARGET)} {
+    puts [format "eco: %s before: hold %.1f ps below the target of %s ps" \
+      $step [dict get $before hold] $::env(ECO_HOLD_TARGET)]
+    incr misses
+  }
   puts "eco: $step: [expr {$misses ? "fails" : "clean"}]"
   exit
 }
@@ -172,6 +180,23 @@ proc masters {} {
 }
 
 remove_fillers
+
+# The tree builder's non-default rules (double spacing) come off the clock
+# nets before the repair is routed. The router, run again in a new session
+# on the routed partition, kept 210 metal spacing markers between those
+# nets and the rails from one pass to the next, though the flow's own route
+# of the same nets had ended clean and the repair touched none of them
+# (run r26). The wires keep the spacing that the rule gave them, which the
+# default rule allows.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "eco: $step: non-default rule taken off $cleared clock nets"
+
 set terms_before   [net_terms]
 set masters_before [masters]
 
