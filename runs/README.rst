@@ -346,6 +346,28 @@ every routed partition.
      - 0 (router)
      - --
      - --
+   * - r26
+     - esch_part, flow budgets as sign-off counts them (rejected)
+     - 9367b84 with a trial SDC, not committed
+     - ECO stage checks
+     - +48.9 ps
+     - 0
+     - +2.5 ps (FF)
+     - 0
+     - 0 (router)
+     - 28,293
+     - --
+   * - r26
+     - esch_part, ECO stage with the clock nets' rules off
+     - 6bea4ce (on the routed partition of 9367b84)
+     - ECO stage
+     - +37.8 ps
+     - 0
+     - +8.7 ps (FF)
+     - 0
+     - 0 (router)
+     - 28,133
+     - --
    * - r06
      - mutants, both levels
      - c899fb7
@@ -410,6 +432,10 @@ The records:
   lockup latches, the bus inputs' hold need, mutants again).
 - r25_rebuild.rst: both levels rebuilt on a replaced machine, stage
   times, the partition's hold at FF traced to global route, mutants again.
+- r26_partition_hold.rst: the partition's hold at FF traced on sign-off's
+  parasitics, three attempts on it (routing rounds, flow budgets as
+  sign-off counts them, the ECO stage with the clock nets' rules off), and
+  mutants again.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11

@@ -1,0 +1,192 @@
+=====================================================
+r26: Partition Hold at FF, Traced, and Three Attempts
+=====================================================
+
+The partition's worst hold at FF is +4.9 ps in Release 1.1 (r23) and in
+its rebuild (r25), against the rework's target of +5 ps. This run traces
+where the flow loses it and makes three more attempts on it (the first was
+r24's). It
+also runs the top's mutant check again. Every build here ran at eight
+threads on this machine, from an empty build folder, and no other build ran
+beside it; the traces ran beside the builds at one thread each.
+
+Base build
+----------
+
+Commit 9367b84 (the tree of Release 1.1, c652709, with the documents and
+scripts of r24 and r25), partition alone, by ``make part-eco NUM_CORES=8``.
+The ECO stage's checks print the figures of r23 and r25:
+
+.. code-block:: text
+
+   eco: SS func before: setup 37.8 ps (0 endpoints), hold 21.9 ps (0 endpoints), 0 slew and 0 capacitance violations
+   eco: FF func before: setup 154.8 ps (0 endpoints), hold 4.9 ps (0 endpoints), 0 slew and 0 capacitance violations
+   eco: TT func before: setup 121.2 ps (0 endpoints), hold 16.2 ps (0 endpoints), 0 slew and 0 capacitance violations
+
+Stage times: synth 81 s, floorplan 39, gpl 144, place 45, cts 79, grt 269,
+route 2169 (three trace sessions and the mutant check ran beside it),
+final and ECO 142.
+
+Trace on sign-off's parasitics
+------------------------------
+
+The ECO stage's own session (flow/scripts/eco.tcl up to its first report,
+then ``report_checks -path_delay min``) read the base build's final
+database with sign-off's extraction of each corner, once with FF alone in
+func mode, as sign-off times it, and once with the three corners loaded in
+flow mode, as the repair session does. The worst hold endpoints at FF:
+
+.. code-block:: text
+
+   endpoint                                            FF alone   three corners
+   g_sub[12]...g_leaf[7].class_q[0]/SI  (from scan_in[0])   4.91        6.85
+   u_cfg.bank_wdata[51]/D               (from a cfg input)  5.89        7.83
+   u_cfg.bank_wdata[38]/D               (from a cfg input)  7.25        9.19
+   g_bank[2].u_bank.r_operand[8]/D      (internal)          6.69        6.69
+   g_bank[1].u_bank.r_entry[1]/D        (internal)          7.08        7.08
+
+   reference register, FF alone:       u_retq.g_bank[0].age[5]/CLK
+   reference register, three corners:  g_sub[1].u_subtree.g_leaf[7].pending/CLK
+
+Every path from an input reads 1.94 ps better with three corners loaded;
+internal paths read the same. The early arrival at FF of the two reference
+registers differs by exactly that amount. So the miss has two parts: about
+8 ps that every path loses between the flow's repair on the global route
+(to 15 ps) and the extracted layout, which leaves the internal paths at
++6.7 ps and more, and 1.94 ps that the input paths lose on top because the
+flow and sign-off count their budgets from different registers.
+
+This corrects the reading of r25. There a trace read +3.9 ps at FF on the
+global-route database one corner alone, against the flow's 15 ps, and
+guessed that the corner count made the difference. Repeated on this build
+with the same kind of session (a fresh global route in the trace session),
+FF alone and three corners both read -0.26 ps on the same internal path
+(`g_bank[2].u_bank.l_word[14]`), where the flow's repair had ended at
+15.0 ps: the trace's own global route gives other parasitics than the
+flow's, so such a trace cannot judge the flow's repair, and the +3.9 ps of
+r25 says nothing about the corner count.
+
+Second attempt: the ECO stage held to +5 ps, with routing rounds
+----------------------------------------------------------------------
+
+The change of r24 (commit 2b37e31: the ECO check fails below a hold target
+of +5 ps, so that the repair session runs) was applied again, and the
+repair session's detailed route was given rounds: one pass each in the
+first two, and, where markers remained, the wires of every net that the
+router's report named were destroyed and routed again. As in r24, the
+three-corner repair added 8 hold buffers on 16 nets. The rounds:
+
+.. code-block:: text
+
+   eco: SS+FF+TT flow before: setup 40.4 ps (0 endpoints), hold 6.7 ps (0 endpoints), 0 slew and 0 capacitance violations
+   eco: SS+FF+TT flow: 8 cells added, 0 resized, 16 nets to route again
+   round 1 (passes 0 and 1, 5 min 26 s and 6 min):  210 markers, 210 markers
+   eco: SS+FF+TT flow: round 1 ended with 210 markers on 22 nets; their wires are destroyed and routed again
+   round 2, pass 0:                                  639 markers
+
+The router's report of round 1 reads where r24's did not: all 210 are metal
+spacing (68 on M1, 142 on M2) between a clock net and a rail (VDD or VSS),
+on the 22 nets of the partition's tree that carry the tree builder's
+non-default rule (double spacing), such as `g_bank[1].u_bank.m_clk` and
+`g_bank[1].u_bank.u_w_gate.gclk`. The markers grew over pass 0 as the
+router swept the whole partition, though none of those nets was touched
+by the repair; the same 47 nets carry the same rules in the databases of
+the global route, the route and the final stage. The flow's own detailed
+route of the same nets ended with 0 violations, so the router, run again
+in a new session on the routed database, judges the rule's spacing to the
+rails where the flow's route did not, or routes them otherwise. Routing
+those nets again made it worse. The trial was stopped in round 2, and the
+rounds were not kept in the ECO stage: the top's ECO route, which has
+routed its repairs clean in one call (r22, r23, r25), would have met the
+same one-pass rounds. The fourth attempt below takes the rules off.
+
+Third attempt: the flow's hold budgets counted as sign-off counts them
+---------------------------------------------------------------------
+
+In flow mode with several corners loaded, the partition's SDC now finds
+for each corner the register that ``at_mean_arrival`` would take with
+that corner alone, and counts each input's hold budget from the earliest
+early arrival, and each output's from the latest late arrival, of those
+registers (constraints/esch_part.sdc, port budgets). The sign-off modes are
+unchanged. On the base build's final database the three-corner session
+then read the `scan_in[0]` path at +4.91 ps, as FF alone does (budgets
+-1.94 ps for inputs, -2.61 ps for outputs against `hold_io`).
+
+The flow loads two corners (SS and FF) at the clock-tree stage, where the
+SDC is read after the tree on placement parasitics, and writes the
+budgets into the SDC that the later stages read:
+
+.. code-block:: text
+
+   esch_part.sdc: flow hold budgets: corner slow alone would take g_bank[0].u_bank.l_word[26]/CLK, early -0.28 ps and late 0.89 ps from g_bank[2].u_bank.l_word[13]/CLK
+   esch_part.sdc: flow hold budgets: corner fast alone would take g_bank[2].u_bank.sweep_cap[10]/CLK, early -0.44 ps and late 0.22 ps from g_bank[2].u_bank.l_word[13]/CLK
+   esch_part.sdc: flow hold budgets: inputs -0.44 ps, outputs -0.89 ps
+
+On the partition built with it (commit 9367b84 with this SDC, not
+committed), the clock-tree stage inserted 163 hold buffers (160 in the
+base build) and the global-route stage began its repair from -19.2 ps
+(286 endpoints) where the base build began from -12.9 ps (194 endpoints),
+and inserted 330 hold buffers where the base build inserted 186. Placement
+was byte-identical to the base build's; from the tree on, the layouts
+differ. The ECO stage's checks:
+
+.. code-block:: text
+
+   eco: SS func before: setup 48.9 ps (0 endpoints), hold 16.1 ps (0 endpoints), 0 slew and 0 capacitance violations
+   eco: FF func before: setup 153.1 ps (0 endpoints), hold 2.5 ps (0 endpoints), 0 slew and 0 capacitance violations
+   eco: TT func before: setup 122.7 ps (0 endpoints), hold 9.6 ps (0 endpoints), 0 slew and 0 capacitance violations
+
+703 cells named by hold repair (574 in the base build) and 28,293 placed
+cells (28,125). With three corners loaded, the SDC's budgets on this
+layout were -2.20 ps for inputs and -1.76 ps for outputs, and the worst
+FF path (`scan_in[0]` to the same flop) read +2.48 ps both alone and with
+three corners: the two sessions now agree, but the layout lost more
+between global route and extraction than the base build did, on internal
+paths as well (`g_sub[11]...class_q[3]` +4.98 ps). The change made every
+hold figure and the hold-buffer count worse, and was not kept. The ECO
+stage's repair, which the check then called for, was stopped before it
+routed.
+
+Fourth attempt: the ECO stage with the clock nets' rules taken off
+------------------------------------------------------------------
+
+The markers of the second attempt lie between the rails and the clock nets
+that carry the tree builder's non-default rule. The repair session of the
+ECO stage now takes the rule off every net before it routes (the wires
+keep the spacing that the rule gave them, which the default rule allows),
+and the check fails below +5 ps (commit 6bea4ce). On the base build's
+routed partition, restored from its copy:
+
+.. code-block:: text
+
+   eco: FF func before: hold 4.9 ps below the target of 5 ps
+   eco: FF func: fails
+   eco: SS+FF+TT flow before: setup 40.4 ps (0 endpoints), hold 6.7 ps (0 endpoints), 0 slew and 0 capacitance violations
+   eco: SS+FF+TT flow: non-default rule taken off 47 clock nets
+   eco: SS+FF+TT flow: 8 cells added, 0 resized, 16 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: SS+FF+TT flow: 0 routing violations
+   eco: SS+FF+TT flow: repaired
+   eco: SS func before: setup 37.8 ps (0 endpoints), hold 21.9 ps (0 endpoints), 0 slew and 0 capacitance violations
+   eco: FF func before: setup 154.7 ps (0 endpoints), hold 8.7 ps (0 endpoints), 0 slew and 0 capacitance violations
+   eco: TT func before: setup 121.2 ps (0 endpoints), hold 16.2 ps (0 endpoints), 0 slew and 0 capacitance violations
+   esch_part eco: done in 793 s
+
+One pass of the incremental route ended with 0 violations. The partition's
+hold at FF is +8.7 ps in the ECO stage's check, with its setup at SS
+unchanged; the 8 hold buffers bring the count to 582 (574 named by the
+repair before), under the rework's 600.
+
+A whole sign-off run of this partition, and the top built on its views
+with the same ECO stage, were started after this stage (`make signoff`
+in the same build folder); this version of the record does not hold
+their results.
+
+Mutants again
+-------------
+
+``signoff run signoff/esch_top.toml --only mutants -j 4`` with sign-off
+1.6d, beside the base build: 25 of 30 caught (bar 26), 462 s, the same
+five survivors (a multiply gate's enable, a leaf gate's enable in reset,
+the FIFO's write enable inside its chip enable, register-file read data,
+and the FIFO bypass register's gate in reset). The tool row stays open.

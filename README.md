@@ -19,8 +19,13 @@ on its layouts afterwards, and the mutant check run on its own) or run
 r25 (both levels rebuilt from 2c1337c on a replaced machine). The
 commits after c652709 add the measurement `make measure-bus-hold` (part of
 `make measure`), lockup-latch scripts that the flow does not yet use, an ECO
-check loop that names each log once (the same commands), and documents;
-none changes a stage of the build.
+check loop that names each log once (the same commands), and documents.
+One changes a stage of the build, after the release: from commit
+6bea4ce on, the ECO stage's check fails below +5 ps of hold, and its
+repair session takes the tree builder's non-default rules off the clock
+nets before it routes (run r26). A build of that commit gives other
+layouts than this release's; its figures are those of run r26, not of
+this section.
 
 - The partition `esch_part` is signed off: its whole run in `make signoff`
   ended SIGNOFF PASS with 29 checks passed (its figures within 2% of those
@@ -127,16 +132,21 @@ listed, with its best figure and what limits it:
   latch in place of five buffers at the top; not in this release). 1,819
   of the 3,258 lie on the packet bus inputs (`make measure-bus-hold`, r24),
   whose hold need the rework hardly changed (35.2 to 32.6 ps median).
-- Partition hold at FF +5 ps (+4.9 ps, on the path from `scan_in[0]` to
-  the first flop of chain 0, whose budget counts from the reference
-  register's early arrival): the ECO stage held to a +5 ps target added 8
-  hold buffers, but its incremental route of the partition kept 210 M1/M2
-  spacing markers through two passes and was not kept (r24). Only one
-  attempt was made. Run r25 found the miss already on the global route
-  (+3.9 ps at FF read one corner alone, whereas the flow repairs to 15 ps
-  with three corners loaded); the reference register that the
-  three-corner session picks was not read, and a repair that reads each
-  corner alone was not tried.
+- Partition hold at FF +5 ps (+4.9 ps in this release, on the path from
+  `scan_in[0]` to the first flop of chain 0). After the release, run r26
+  traced it: every path loses about 8 ps between the flow's repair on the
+  global route and the extracted layout, and the inputs lose 1.94 ps more
+  because the flow, with several corners loaded, counts their budgets
+  from another reference register than sign-off does at FF alone. Of the
+  attempts, the ECO stage held to +5 ps could not route its 8 hold buffers
+  (r24: 210 markers; r26: the markers lie between the tree's clock nets,
+  which carry the tree builder's double-spacing rule, and the rails, and
+  routing those nets again made 639); hold budgets counted as sign-off
+  counts them gave +2.5 ps and 703 hold buffers (r26, not kept); and the
+  ECO stage with the rules taken off the clock nets before its route
+  routed the 8 buffers with 0 violations and read +8.7 ps at FF, with
+  setup at SS unchanged at +37.8 ps (r26, commit 6bea4ce, after the
+  release).
 - Top clock-tree stage 900 s (1,199 s beside the partition's sign-off run
   and two trial runs; 1,059 s in r22 beside the sign-off run alone): most
   of it is the hold repair on the global route (946 s in r22). Release 1.0
@@ -260,13 +270,16 @@ Open:
 - the rework's targets that Release 1.1 misses (listed in its section
   above): insertion of both levels, the top's hold buffers, the
   partition's hold at FF, the top's clock-tree stage time, and lockup
-  latches;
+  latches; of these, the partition's hold at FF reads +8.7 ps after the
+  release, in run r26 on commit 6bea4ce, in the partition's ECO stage
+  check, not yet in a release or a whole sign-off run;
 - placed cells 1.17 times the figure of about 115,000, mostly hold buffers
   on the packet bus inputs and repair and port buffers (specification,
   section 7.7);
 - the reset guard of the partition's assertions is written in two RTL
   files (the rework changes no RTL). The ECO check loop's repeated log
-  path is mended (commit f3e40ed).
+  path is mended (commit f3e40ed), and so is the parasitics step's
+  (commit 6bea4ce).
 
 ## Building and testing
 
