@@ -177,10 +177,22 @@ hold at FF is +8.7 ps in the ECO stage's check, with its setup at SS
 unchanged; the 8 hold buffers bring the count to 582 (574 named by the
 repair before), under the rework's 600.
 
-A whole sign-off run of this partition, and the top built on its views
-with the same ECO stage, were started after this stage (`make signoff`
-in the same build folder); this version of the record does not hold
-their results.
+Then ``make signoff NUM_CORES=8`` ran in the same build folder: the
+partition's views were written again from this layout, and its whole
+sign-off run (four jobs, beside the top's build) ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS esch_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=24.536 period_ns=1.25 setup_slack_ns=0.037827 hold_slack_ns=0.008694 ...
+
+Every check passed, DRC, LVS, gate-level runs, drop and mutants among them
+(1,106 s for the slowest, mutants). Setup +37.8 ps at SS and hold +8.7 ps
+(the sign-off command's own figures); virus power 24.536 mW against the
+locked goal of 24.6 mW.
+
+The top built on these views, with the same ECO stage, is reported below
+where its run ended before this record was written.
 
 Mutants again
 -------------

@@ -145,8 +145,9 @@ listed, with its best figure and what limits it:
   counts them gave +2.5 ps and 703 hold buffers (r26, not kept); and the
   ECO stage with the rules taken off the clock nets before its route
   routed the 8 buffers with 0 violations and read +8.7 ps at FF, with
-  setup at SS unchanged at +37.8 ps (r26, commit 6bea4ce, after the
-  release).
+  setup at SS unchanged at +37.8 ps; the partition's whole sign-off run
+  on that layout ended SIGNOFF PASS with 29 checks (r26, commit 6bea4ce,
+  after the release).
 - Top clock-tree stage 900 s (1,199 s beside the partition's sign-off run
   and two trial runs; 1,059 s in r22 beside the sign-off run alone): most
   of it is the hold repair on the global route (946 s in r22). Release 1.0
@@ -271,8 +272,8 @@ Open:
   above): insertion of both levels, the top's hold buffers, the
   partition's hold at FF, the top's clock-tree stage time, and lockup
   latches; of these, the partition's hold at FF reads +8.7 ps after the
-  release, in run r26 on commit 6bea4ce, in the partition's ECO stage
-  check, not yet in a release or a whole sign-off run;
+  release, in run r26 on commit 6bea4ce, where the partition's whole
+  sign-off run ended SIGNOFF PASS; it is not yet in a release;
 - placed cells 1.17 times the figure of about 115,000, mostly hold buffers
   on the packet bus inputs and repair and port buffers (specification,
   section 7.7);
