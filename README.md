@@ -302,7 +302,8 @@ It runs, in this order:
   the placed partition's views.
 
 On a clean checkout with eight threads, an empty HOME and no other run beside
-it, `bash .ci/run` took 23 minutes (commit d9b64a6).
+it, `bash .ci/run` took 23 minutes (commit d9b64a6); on commit 1f1c74b,
+beside a build of the top at eight threads, it passed in 24 minutes.
 
 The implementation targets, each of which reruns a stage only when the
 content of its inputs changed:
