@@ -191,8 +191,50 @@ Every check passed, DRC, LVS, gate-level runs, drop and mutants among them
 (the sign-off command's own figures); virus power 24.536 mW against the
 locked goal of 24.6 mW.
 
-The top built on these views, with the same ECO stage, is reported below
-where its run ended before this record was written.
+The top on the new partition
+---------------------------
+
+The same ``make signoff`` built the top on these views (commit 1f1c74b's
+flow, which is 6bea4ce's), beside the partition's sign-off run and, for
+24 minutes, a continuous-integration run. Stage times: synth 28 s,
+floorplan 46, gpl 110, place 69, cts 1,308 (with the two runs beside it),
+grt 551. The clock-tree and global-route stages inserted 2,069, 758 and 116
+hold buffers (2,943).
+
+The ECO stage:
+
+.. code-block:: text
+
+   eco: SS func before: setup 28.9 ps (0 endpoints), hold 8.6 ps (0 endpoints), 5 slew and 0 capacitance violations
+   eco: FF func before: setup 277.3 ps (0 endpoints), hold -16.5 ps (8 endpoints), 0 slew and 0 capacitance violations
+   eco: TT func before: setup 213.5 ps (0 endpoints), hold -6.2 ps (3 endpoints), 1 slew and 0 capacitance violations
+   eco: SS+FF+TT flow before: setup 28.9 ps (0 endpoints), hold -17.4 ps (9 endpoints), 5 slew and 0 capacitance violations
+   eco: SS+FF+TT flow: non-default rule taken off 73 clock nets
+   eco: SS+FF+TT flow: u_bus.stage2_side\[512\]$_SDFF_PN0_/CLK moved to clkbuf_leaf_31_clk_fabric_regs, 49.8 um away
+   eco: SS+FF+TT flow: 393 cells added, 0 resized, 780 nets to route again
+   eco: SS+FF+TT flow: 0 routing violations                (six passes, the last 12 min 19 s)
+   eco: SS func before: setup 29.2 ps (0 endpoints), hold 20.9 ps (0 endpoints), 0 slew and 0 capacitance violations
+   eco: FF func before: setup 265.1 ps (0 endpoints), hold 0.8 ps (0 endpoints), 0 slew and 0 capacitance violations
+   eco: FF func before: hold 0.8 ps below the target of 5 ps
+   eco: TT func before: setup 209.2 ps (0 endpoints), hold 14.7 ps (0 endpoints), 0 slew and 0 capacitance violations
+   esch_top eco: done in 1163 s
+
+With the rules off, the top's incremental route of 393 new cells ended
+with 0 violations, as the top's route with the rules on did in r22, r23
+and r25 (313 cells). The top's hold at FF after its one repair round is
++0.8 ps, against +10.2 ps in Release 1.1: the worst path runs from the
+event input `ev_data[27]` to `u_ingress.port_data[27]` (a session as the
+FF check, ``report_checks -path_delay min``), whose budget sign-off counts
+from `u_grant.skid_event[36]` at FF alone, while the repair session,
+with three corners loaded, counted it from `u_grant.skid_event[44]` and
+repaired with its 10 ps margin (its own slack after the repair is not
+printed). This is the same split as the partition's
+inputs above; the top's event ports already needed the ECO stage in r21
+and r22 (hold -8.5 ps at FF on three event-port registers before repair).
+So with this flow the partition meets the +5 ps target and the top, in
+this build, does not; the top's sign-off figure is the one that its run
+below gives. A second repair round, or a repair session that reads FF
+alone for the ports, was not tried.
 
 Mutants again
 -------------

@@ -273,7 +273,12 @@ Open:
   partition's hold at FF, the top's clock-tree stage time, and lockup
   latches; of these, the partition's hold at FF reads +8.7 ps after the
   release, in run r26 on commit 6bea4ce, where the partition's whole
-  sign-off run ended SIGNOFF PASS; it is not yet in a release;
+  sign-off run ended SIGNOFF PASS; it is not yet in a release, and the
+  top built on that partition in the same run read +0.8 ps at FF after
+  its one ECO repair round (Release 1.1: +10.2 ps), on an event input
+  whose budget the repair session counts from another reference register
+  than sign-off at FF alone, so that build misses the +5 ps target at the
+  top;
 - placed cells 1.17 times the figure of about 115,000, mostly hold buffers
   on the packet bus inputs and repair and port buffers (specification,
   section 7.7);
