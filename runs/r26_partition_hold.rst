@@ -236,6 +236,12 @@ this build, does not; the top's sign-off figure is the one that its run
 below gives. A second repair round, or a repair session that reads FF
 alone for the ports, was not tried.
 
+The lockup-latch trial of r24 stopped on the top's ECO route: an
+incremental route that stopped on DRT-1231, and then a route of the whole
+top that left 225 markers, mostly between clock nets and the rails. The
+second of those may be the markers that the rules cause; whether the
+latch trial now routes with the rules off was not tried.
+
 Mutants again
 -------------
 

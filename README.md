@@ -147,7 +147,8 @@ listed, with its best figure and what limits it:
   routed the 8 buffers with 0 violations and read +8.7 ps at FF, with
   setup at SS unchanged at +37.8 ps; the partition's whole sign-off run
   on that layout ended SIGNOFF PASS with 29 checks (r26, commit 6bea4ce,
-  after the release).
+  after the release). The top built on that partition in the same run
+  read +0.8 ps at FF after its ECO stage (listed under Open below).
 - Top clock-tree stage 900 s (1,199 s beside the partition's sign-off run
   and two trial runs; 1,059 s in r22 beside the sign-off run alone): most
   of it is the hold repair on the global route (946 s in r22). Release 1.0
@@ -316,7 +317,7 @@ content of its inputs changed:
 | Target | Result |
 |---|---|
 | `make part-final` | partition to GDS (synthesis, floorplan, placement, clock tree, global and detailed routing) |
-| `make part-eco` | the ECO stage on the routed partition: func mode timed at each corner on the sign-off command's parasitics; where one fails, sizing, buffering and registers moved off clock branches, routed once, and the final stage again |
+| `make part-eco` | the ECO stage on the routed partition: func mode timed at each corner on the sign-off command's parasitics; where one fails (a miss, or hold below +5 ps), sizing, buffering and registers moved off clock branches, routed once with the clock tree's non-default rules taken off, and the final stage again |
 | `make part-abstract` | partition LEF and Liberty for each corner |
 | `make top-final` | top to GDS on the partition's views, with the partition's GDS merged in |
 | `make top-eco` | the same ECO stage on the routed top |
