@@ -368,6 +368,17 @@ every routed partition.
      - 0 (router)
      - 28,133
      - --
+   * - r26
+     - esch_top on the repaired partition's views
+     - 1f1c74b (flow of 6bea4ce)
+     - whole sign-off run (OPEN on mutants alone)
+     - +29.2 ps
+     - 0
+     - +0.8 ps (FF)
+     - 0
+     - 0 (router)
+     - --
+     - --
    * - r06
      - mutants, both levels
      - c899fb7

@@ -236,6 +236,30 @@ this build, does not; the top's sign-off figure is the one that its run
 below gives. A second repair round, or a repair session that reads FF
 alone for the ports, was not tried.
 
+The top's whole sign-off run in the same ``make signoff`` (eight jobs,
+1,317 s for its slowest check, mutants):
+
+.. code-block:: text
+
+   SIGNOFF OPEN esch_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... power_mw=155.43 period_ns=1.25 setup_slack_ns=0.029168 hold_slack_ns=0.000812 ...
+
+As in Release 1.1, the top is OPEN on its mutant tool row alone, with
+`levels` passing on the partition's SIGNOFF PASS; setup +29.2 ps at SS,
+hold +0.8 ps at FF, virus power 155.43 mW against the locked goal of
+156.7 mW. The project's own checks that ``make signoff`` runs after the
+sign-off runs (scan shift, measurements and their bad-input cases, flat
+timing) were still running when this record was written, and are not
+reported here.
+
+A trial repair session on a copy of the top's final database, with FF
+alone loaded in func mode (the budgets counted as sign-off counts them at
+FF) and the 10 ps margins, added 106 hold buffers on 212 nets, and its
+incremental route ended with 0 violations after four passes. It was not
+put through the final stage, sign-off's extraction or the checks, so its
+hold and its setup at SS were not read; with SS not loaded, such a repair
+does not guard setup at SS.
+
 The lockup-latch trial of r24 stopped on the top's ECO route: an
 incremental route that stopped on DRT-1231, and then a route of the whole
 top that left 225 markers, mostly between clock nets and the rails. The

@@ -279,7 +279,8 @@ Open:
   its one ECO repair round (Release 1.1: +10.2 ps), on an event input
   whose budget the repair session counts from another reference register
   than sign-off at FF alone, so that build misses the +5 ps target at the
-  top;
+  top; the top's whole sign-off run there ended SIGNOFF OPEN on its
+  mutant tool row alone, as in the release, with hold +0.8 ps;
 - placed cells 1.17 times the figure of about 115,000, mostly hold buffers
   on the packet bus inputs and repair and port buffers (specification,
   section 7.7);
