@@ -16,7 +16,8 @@ It rebuilds the clock trees of both levels (specification, section 6.6)
 with the RTL and the bench of Release 1.0. Every figure in this section
 comes from that run, except where a row names run r24 (measurements made
 on its layouts afterwards, and the mutant check run on its own) or run
-r25 (both levels rebuilt from 2c1337c on a replaced machine). The
+r25 (both levels rebuilt from 2c1337c on a replaced machine) or run r26
+(both levels built with the ECO stage of 6bea4ce, after the release). The
 commits after c652709 add the measurement `make measure-bus-hold` (part of
 `make measure`), lockup-latch scripts that the flow does not yet use, an ECO
 check loop that names each log once (the same commands), and documents.
@@ -261,8 +262,9 @@ Open:
 
 - top mutants 25 of 30 against 26 (signoff/pending, a tool row): the five
   survivors change no output in normal use, and the command tries no proof
-  at this size; run again with sign-off 1.6d (runs r24 and r25, 25 of 30
-  both times), the row stays open;
+  at this size; run again with sign-off 1.6d (runs r24, r25 and r26,
+  25 of 30 each time, the last two in 465 s and 462 s), the row stays
+  open;
 - compared path by path with flat timing (`make flat-timing`), the
   partition's views are up to 28.4 ps optimistic for hold on the
   partition's outputs at SS and up to 5.4 ps for setup at FF, because each
