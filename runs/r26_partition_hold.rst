@@ -247,10 +247,34 @@ The top's whole sign-off run in the same ``make signoff`` (eight jobs,
 As in Release 1.1, the top is OPEN on its mutant tool row alone, with
 `levels` passing on the partition's SIGNOFF PASS; setup +29.2 ps at SS,
 hold +0.8 ps at FF, virus power 155.43 mW against the locked goal of
-156.7 mW. The project's own checks that ``make signoff`` runs after the
-sign-off runs (scan shift, measurements and their bad-input cases, flat
-timing) were still running when this record was written, and are not
-reported here.
+156.7 mW. The project's own checks that ``make signoff`` runs after the sign-off
+runs, as far as they had run when this record was written:
+
+.. code-block:: text
+
+   scan_shift: esch_part PASS
+   scan_shift: esch_top PASS
+   scan-shift-case: the short chain fails as expected
+   clock_tree: esch_part slow clk_core   registers   3191  arrival min  215.2  mean  238.0  max  265.2  skew  50.0 ps
+   clock_tree: esch_top slow clk_core   registers   1993  arrival min  376.0  mean  411.7  max  456.6  skew  80.6 ps
+   clock_tree: esch_top slow clk_core   u_part1  pin  180.4 (slew   12.6) ... u_part2  pin  188.6 (slew   13.5)
+   clock_tree: esch_part slow PASS, esch_part fast PASS, esch_top slow PASS, esch_top fast PASS
+   summary: esch_part: kinds: logic 22214, flops 3191, latches 0, clock buffers and gates 372, hold buffers 583, repair buffers 1357, port buffers 224, tie cells 192
+   summary: esch_top: kinds: logic 9939, flops 3391, latches 0, clock buffers and gates 449, hold buffers 3296, repair buffers 3245, port buffers 1563, tie cells 192
+   summary: esch_top: all_levels_cells: pass (134607 = 22075 + 4 x 28133, 1.17 of the planned 115000, allowed 0.75 to 1.25)
+   ir_levels: sum: pass (2.475% (17.32 mV) at 1.25 x virus power, at most 3.0% (21.0 mV))
+   clock_power: esch_part: clock network 3.942 mW ...; esch_top: clock network 5.398 mW ...
+   bus_hold: 576 bus_in bits, 1152 edges: hold need at FF min 13.3, median 33.1, mean 34.4, max 57.1 ps
+   bus_hold: 1495 of the 3296 hold buffers lie on the bus_in paths
+   eco_hold_target: failed as it must      (the new check's bad-input case, in make measure-cases)
+
+Against Release 1.1 (r23): the partition's tree is the same (238.0 ps
+mean, 50.0 ps skew), and its hold buffers rise from 575 to 583 (the
+ECO stage's 8). The top's clock-tree figures moved with its rebuild
+(clk_core mean 411.7 ps and skew 80.6 ps, against 397.0 and 40.0 ps),
+its hold buffers are 3,296 (3,258), and both levels hold 134,607 placed
+cells (134,543; target 135,500). Flat timing and the chain checks after
+the tree had not ended when this record was written.
 
 A trial repair session on a copy of the top's final database, with FF
 alone loaded in func mode (the budgets counted as sign-off counts them at
