@@ -271,7 +271,9 @@ runs, as far as they had run when this record was written:
 Against Release 1.1 (r23): the partition's tree is the same (238.0 ps
 mean, 50.0 ps skew), and its hold buffers rise from 575 to 583 (the
 ECO stage's 8). The top's clock-tree figures moved with its rebuild
-(clk_core mean 411.7 ps and skew 80.6 ps, against 397.0 and 40.0 ps),
+(clk_core mean 411.7 ps and skew 80.6 ps, against 397.0 and 40.0 ps;
+its latest register arrives at 456.6 ps against 418.2 ps, and why was
+not traced),
 its hold buffers are 3,296 (3,258), and both levels hold 134,607 placed
 cells (134,543; target 135,500). Flat timing and the chain checks after
 the tree had not ended when this record was written.
