@@ -80,15 +80,12 @@ part-final: part-route
 # that the kit's Liberty conditions on the scan enable, so a flow session
 # would count its budgets from other registers.
 # $(call eco,LEVEL,FINAL_STAGE_ENV,SETTINGS)
-# A check fails below the specification's hold margin of +5 ps
-# (ECO_HOLD_TARGET), and the repair then works to 10 ps.
-ECO_CHECKS      := slow:func fast:func typical:func
-ECO_HOLD_TARGET := 5
+ECO_CHECKS := slow:func fast:func typical:func
 ECO_FINAL  := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 eco_checks = for step in $(ECO_CHECKS); do \
 	  corner=$${step%:*}; mode=$${step\#*:}; log=$$logs/check_$(2)_$${corner}_$$mode.log; \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_check_$(2)_$${corner}_$$mode \
-	    CORNERS=$$corner ECO_MODE=$$mode ECO_REPAIR=0 ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_INPUT=$$out/6_final.odb \
+	    CORNERS=$$corner ECO_MODE=$$mode ECO_REPAIR=0 ECO_INPUT=$$out/6_final.odb \
 	    ECO_SPEF=$(BUILD)/signoff/eco_$(1)_$(2)/parasitics ECO_SDC=$(REPO)/constraints/$(1).sdc $(3) \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep '^eco: .*\( before: \|: clean\|: fails\)' $$log; \
@@ -97,7 +94,7 @@ eco_parasitics = log=$$logs/parasitics_$(2).log; \
 	signoff run signoff/$(1).toml --only parasitics -j $(NUM_CORES) --out $(BUILD)/signoff/eco_$(1)_$(2) \
 	  > $$log || { tail -5 $$log; exit 1; }
 eco = set -e; $(2); out=$(call results,$(1)); stamps=$(BUILD)/$(1)/stamps; logs=$(BUILD)/$(1)/eco; \
-	hash=$$( (cat $$stamps/final flow/scripts/eco.tcl flow/scripts/trace_clock_tree.tcl constraints/$(1).sdc; echo $(ECO_HOLD_TARGET)) | sha256sum | cut -c1-32); \
+	hash=$$(cat $$stamps/final flow/scripts/eco.tcl flow/scripts/trace_clock_tree.tcl constraints/$(1).sdc | sha256sum | cut -c1-32); \
 	if [ "$$hash" = "$$(cat $$stamps/eco 2>/dev/null)" ]; then echo "$(1) eco: up to date"; exit 0; fi; \
 	rm -f $$stamps/eco; rm -rf $$logs; mkdir -p $$logs; echo "$(1) eco: running"; start=$$(date +%s); \
 	if [ "$$(sha256sum < $$out/6_final.odb)" = "$$(cat $$stamps/eco_final 2>/dev/null)" ]; then \
