@@ -268,6 +268,20 @@ runs, as far as they had run when this record was written:
    bus_hold: 1495 of the 3296 hold buffers lie on the bus_in paths
    eco_hold_target: failed as it must      (the new check's bad-input case, in make measure-cases)
 
+Flat timing (``make flat-timing``) failed. Path by path, the views are
+optimistic on the same outputs as in Release 1.1 (up to 28.3 ps for hold
+at SS; the pending row). And flat timing itself misses hold in shift at
+FF on this build:
+
+.. code-block:: text
+
+   flat_timing: fast    shift clk_core   hold  WNS     -8.6 ps  TNS       -8.6 ps      1 failing endpoints: FAIL
+   (ev_data[27] -> hold12723 -> input902 -> _20308_ -> u_ingress.port_data[27]/D, slack -8.59 ps)
+
+It is the event input whose hold the top's ECO check read at +0.8 ps in
+func mode; flat timing counts its budget from its own reference register
+in shift mode. Release 1.1's flat timing held +8.8 ps there.
+
 Against Release 1.1 (r23): the partition's tree is the same (238.0 ps
 mean, 50.0 ps skew), and its hold buffers rise from 575 to 583 (the
 ECO stage's 8). The top's clock-tree figures moved with its rebuild
@@ -275,8 +289,23 @@ ECO stage's 8). The top's clock-tree figures moved with its rebuild
 its latest register arrives at 456.6 ps against 418.2 ps, and why was
 not traced),
 its hold buffers are 3,296 (3,258), and both levels hold 134,607 placed
-cells (134,543; target 135,500). Flat timing and the chain checks after
-the tree had not ended when this record was written.
+cells (134,543; target 135,500). The chain checks after the tree, which
+``make signoff`` runs last, had not ended when this record was written.
+
+Decision
+--------
+
+With the +5 ps check, the partition meets the rework's hold target, but
+the top built on it misses hold at FF in flat timing and keeps +0.8 ps in
+its own check, where Release 1.1's top held +10.2 ps. The top's miss
+comes from its one repair round, which counts the event inputs' budgets
+from another reference register than the checks do; the partition's
+change only moved the top's layout onto such a path. The check was taken
+back out (commit d686150), so that the flow builds the release's balance
+again, and the rules stay off the clock nets in the repair session, which
+routed both levels' repairs clean here. A build of d686150 was not run.
+The next step is a repair of the top's ports that reads FF alone (the
+trial above), checked at SS as well.
 
 A trial repair session on a copy of the top's final database, with FF
 alone loaded in func mode (the budgets counted as sign-off counts them at

@@ -21,12 +21,15 @@ r25 (both levels rebuilt from 2c1337c on a replaced machine) or run r26
 commits after c652709 add the measurement `make measure-bus-hold` (part of
 `make measure`), lockup-latch scripts that the flow does not yet use, an ECO
 check loop that names each log once (the same commands), and documents.
-One changes a stage of the build, after the release: from commit
-6bea4ce on, the ECO stage's check fails below +5 ps of hold, and its
-repair session takes the tree builder's non-default rules off the clock
-nets before it routes (run r26). A build of that commit gives other
-layouts than this release's; its figures are those of run r26, not of
-this section.
+Two change a stage of the build, after the release. Commit 6bea4ce made
+the ECO stage's check fail below +5 ps of hold and its repair session
+take the tree builder's non-default rules off the clock nets before it
+routes; the layouts of run r26 were built with it. Commit d686150 took
+the +5 ps check back out, because the top built in r26 then missed hold
+(below), and kept the rules taken off. A build of d686150 was not run:
+its partition's ECO stage then repairs nothing, as in the release, and
+its top's repair is routed with the rules off, which r26 routed clean on
+another layout of the top.
 
 - The partition `esch_part` is signed off: its whole run in `make signoff`
   ended SIGNOFF PASS with 29 checks passed (its figures within 2% of those
@@ -148,8 +151,10 @@ listed, with its best figure and what limits it:
   routed the 8 buffers with 0 violations and read +8.7 ps at FF, with
   setup at SS unchanged at +37.8 ps; the partition's whole sign-off run
   on that layout ended SIGNOFF PASS with 29 checks (r26, commit 6bea4ce,
-  after the release). The top built on that partition in the same run
-  read +0.8 ps at FF after its ECO stage (listed under Open below).
+  after the release). But the top built on that partition in the same
+  run read +0.8 ps at FF after its ECO stage, and flat timing -8.6 ps of
+  hold in shift at FF, both on the event input `ev_data[27]`, so the +5 ps
+  check was taken back out (d686150; listed under Open below).
 - Top clock-tree stage 900 s (1,199 s beside the partition's sign-off run
   and two trial runs; 1,059 s in r22 beside the sign-off run alone): most
   of it is the hold repair on the global route (946 s in r22). Release 1.0
@@ -274,15 +279,16 @@ Open:
 - the rework's targets that Release 1.1 misses (listed in its section
   above): insertion of both levels, the top's hold buffers, the
   partition's hold at FF, the top's clock-tree stage time, and lockup
-  latches; of these, the partition's hold at FF reads +8.7 ps after the
-  release, in run r26 on commit 6bea4ce, where the partition's whole
-  sign-off run ended SIGNOFF PASS; it is not yet in a release, and the
-  top built on that partition in the same run read +0.8 ps at FF after
-  its one ECO repair round (Release 1.1: +10.2 ps), on an event input
-  whose budget the repair session counts from another reference register
-  than sign-off at FF alone, so that build misses the +5 ps target at the
-  top; the top's whole sign-off run there ended SIGNOFF OPEN on its
-  mutant tool row alone, as in the release, with hold +0.8 ps;
+  latches; of these, the partition's hold at FF read +8.7 ps in run r26
+  with the ECO stage of commit 6bea4ce (its whole sign-off run: SIGNOFF
+  PASS), but the top built on that partition read +0.8 ps at FF after its
+  one ECO repair round (Release 1.1: +10.2 ps) and flat timing -8.6 ps of
+  hold in shift at FF, on the event input `ev_data[27]`, whose budget the
+  repair session counts from another reference register than sign-off
+  does at FF alone (the top's whole sign-off run there ended SIGNOFF OPEN
+  on its mutant tool row alone); the +5 ps check was taken back out
+  (d686150), and a repair that reads FF alone for the top's ports is the
+  next step (one trial routed clean, not evaluated);
 - placed cells 1.17 times the figure of about 115,000, mostly hold buffers
   on the packet bus inputs and repair and port buffers (specification,
   section 7.7);
@@ -320,7 +326,7 @@ content of its inputs changed:
 | Target | Result |
 |---|---|
 | `make part-final` | partition to GDS (synthesis, floorplan, placement, clock tree, global and detailed routing) |
-| `make part-eco` | the ECO stage on the routed partition: func mode timed at each corner on the sign-off command's parasitics; where one fails (a miss, or hold below +5 ps), sizing, buffering and registers moved off clock branches, routed once with the clock tree's non-default rules taken off, and the final stage again |
+| `make part-eco` | the ECO stage on the routed partition: func mode timed at each corner on the sign-off command's parasitics; where one fails, sizing, buffering and registers moved off clock branches, routed once with the clock tree's non-default rules taken off, and the final stage again |
 | `make part-abstract` | partition LEF and Liberty for each corner |
 | `make top-final` | top to GDS on the partition's views, with the partition's GDS merged in |
 | `make top-eco` | the same ECO stage on the routed top |
