@@ -5,10 +5,9 @@ r26: Partition Hold at FF, Traced, and Three Attempts
 The partition's worst hold at FF is +4.9 ps in Release 1.1 (r23) and in
 its rebuild (r25), against the rework's target of +5 ps. This run traces
 where the flow loses it and makes three more attempts on it (the first was
-r24's). It
-also runs the top's mutant check again. Every build here ran at eight
-threads on this machine, from an empty build folder, and no other build ran
-beside it; the traces ran beside the builds at one thread each.
+r24's). It also runs the top's mutant check again. Every build here ran at
+eight threads on this machine; what ran beside each is said with its stage
+times. The traces ran at one thread each.
 
 Base build
 ----------
@@ -67,7 +66,7 @@ flow's, so such a trace cannot judge the flow's repair, and the +3.9 ps of
 r25 says nothing about the corner count.
 
 Second attempt: the ECO stage held to +5 ps, with routing rounds
-----------------------------------------------------------------------
+----------------------------------------------------------------
 
 The change of r24 (commit 2b37e31: the ECO check fails below a hold target
 of +5 ps, so that the repair session runs) was applied again, and the
@@ -92,23 +91,24 @@ non-default rule (double spacing), such as `g_bank[1].u_bank.m_clk` and
 router swept the whole partition, though none of those nets was touched
 by the repair; the same 47 nets carry the same rules in the databases of
 the global route, the route and the final stage. The flow's own detailed
-route of the same nets ended with 0 violations, so the router, run again
-in a new session on the routed database, judges the rule's spacing to the
-rails where the flow's route did not, or routes them otherwise. Routing
+route of the same nets ended with 0 violations, so either the router, run
+again in a new session on the routed database, judges the rule's spacing
+to the rails where the flow's route did not, or it routes them otherwise;
+which of the two was not found. Routing
 those nets again made it worse. The trial was stopped in round 2, and the
 rounds were not kept in the ECO stage: the top's ECO route, which has
 routed its repairs clean in one call (r22, r23, r25), would have met the
 same one-pass rounds. The fourth attempt below takes the rules off.
 
 Third attempt: the flow's hold budgets counted as sign-off counts them
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
-In flow mode with several corners loaded, the partition's SDC now finds
-for each corner the register that ``at_mean_arrival`` would take with
+In this trial (not committed), in flow mode with several corners loaded,
+the partition's SDC found for each corner the register that ``at_mean_arrival`` would take with
 that corner alone, and counts each input's hold budget from the earliest
 early arrival, and each output's from the latest late arrival, of those
-registers (constraints/esch_part.sdc, port budgets). The sign-off modes are
-unchanged. On the base build's final database the three-corner session
+registers (in the port budgets of constraints/esch_part.sdc). The
+sign-off modes were unchanged. On the base build's final database the three-corner session
 then read the `scan_in[0]` path at +4.91 ps, as FF alone does (budgets
 -1.94 ps for inputs, -2.61 ps for outputs against `hold_io`).
 
@@ -151,10 +151,12 @@ Fourth attempt: the ECO stage with the clock nets' rules taken off
 ------------------------------------------------------------------
 
 The markers of the second attempt lie between the rails and the clock nets
-that carry the tree builder's non-default rule. The repair session of the
-ECO stage now takes the rule off every net before it routes (the wires
-keep the spacing that the rule gave them, which the default rule allows),
-and the check fails below +5 ps (commit 6bea4ce). On the base build's
+that carry the tree builder's non-default rule. With commit 6bea4ce the
+repair session of the ECO stage takes the rule off every net before it
+routes (the wires keep the spacing that the rule gave them, which the
+default rule allows), and the check fails below +5 ps; commit d686150
+later took the check back out and kept the rules off (see the decision
+below). On the base build's
 routed partition, restored from its copy:
 
 .. code-block:: text
@@ -192,7 +194,7 @@ Every check passed, DRC, LVS, gate-level runs, drop and mutants among them
 locked goal of 24.6 mW.
 
 The top on the new partition
----------------------------
+----------------------------
 
 The same ``make signoff`` built the top on these views (commit 1f1c74b's
 flow, which is 6bea4ce's), beside the partition's sign-off run and, for
