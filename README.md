@@ -318,7 +318,9 @@ It runs, in this order:
 
 On a clean checkout with eight threads, an empty HOME and no other run beside
 it, `bash .ci/run` took 23 minutes (commit d9b64a6); on commit 1f1c74b,
-beside a build of the top at eight threads, it passed in 24 minutes.
+beside a build of the top at eight threads, it passed in 24 minutes, and
+on commit d7572cb, beside the last of the project's own checks, in 22
+minutes.
 
 The implementation targets, each of which reruns a stage only when the
 content of its inputs changed:
