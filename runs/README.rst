@@ -347,6 +347,17 @@ every routed partition.
      - --
      - --
    * - r26
+     - esch_part, ECO stage held to +5 ps with routing rounds (rejected)
+     - 9367b84 with a trial ECO script, not committed
+     - ECO repair session, stopped in its second routing round
+     - +40.4 ps (three corners, before the repair)
+     - 0
+     - +4.9 ps (FF, before the repair)
+     - 0
+     - 210, then 639 (router)
+     - 28,133 (8 cells added)
+     - --
+   * - r26
      - esch_part, flow budgets as sign-off counts them (rejected)
      - 9367b84 with a trial SDC, not committed
      - ECO stage checks
@@ -360,7 +371,7 @@ every routed partition.
    * - r26
      - esch_part, ECO stage with the clock nets' rules off
      - 6bea4ce (on the routed partition of 9367b84)
-     - ECO stage
+     - whole sign-off run (PASS)
      - +37.8 ps
      - 0
      - +8.7 ps (FF)
@@ -374,10 +385,10 @@ every routed partition.
      - whole sign-off run (OPEN on mutants alone)
      - +29.2 ps
      - 0
-     - +0.8 ps (FF)
+     - +0.8 ps (FF); flat timing -8.6 ps (FF, shift)
      - 0
      - 0 (router)
-     - --
+     - 22,075
      - --
    * - r06
      - mutants, both levels

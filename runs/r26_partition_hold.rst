@@ -323,6 +323,9 @@ top that left 225 markers, mostly between clock nets and the rails. The
 second of those may be the markers that the rules cause; whether the
 latch trial now routes with the rules off was not tried.
 
+No layout picture was drawn of r26's layouts; the last committed picture
+is r22's (runs/img/esch_top_final_r22.png).
+
 Mutants again
 -------------
 
