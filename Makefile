@@ -67,34 +67,49 @@ part-final: part-route
 
 # ECO on the routed database of a level. Sign-off's own parasitics of the
 # layout are timed in func mode in one session for each corner. Where any
-# of them fails, one session with every corner loaded, in the flow's mode
-# (which also holds the shift paths), sizes and buffers, places the new
-# cells and routes what it touched once; the final stage then runs again on
-# it and the checks are repeated on new parasitics. What they still find is
-# left to sign-off. The stage always starts from the route stage's result.
-# The repair keeps 10 ps of hold in hand: its references are picked over
-# every corner at once, and the repaired layout moves the mean clock
-# arrival, so a check can take another register (on the first routed top a
-# 5 ps margin left one event-port register 2.9 ps short at FF).
+# of them fails, one session with the failing corners loaded, in the flow's
+# mode (which also holds the shift paths), sizes and buffers, places the
+# new cells and routes what it touched once; the final stage then runs
+# again on it and the checks are repeated on new parasitics. A second round
+# repairs what they still find in the same way, and what is left after it
+# is left to sign-off. The stage always starts from the route stage's
+# result.
+# The repair keeps 10 ps of hold in hand: with several corners loaded, the
+# SDC counts the port budgets from a register picked over all of them, not
+# from the one that sign-off picks at each corner, and the repaired layout
+# moves the mean clock arrival, so a check can take another register (on
+# the first routed top a 5 ps margin left one event-port register 2.9 ps
+# short at FF). A round with one corner loaded picks sign-off's register:
+# in run r26 a three-corner round left the top's event input ev_data[27]
+# at +0.8 ps at FF.
 # Shift mode is not checked here: sign-off times it with clock-gate arcs
 # that the kit's Liberty conditions on the scan enable, so a flow session
 # would count its budgets from other registers.
+# A check fails below the specification's hold margin of +5 ps
+# (ECO_HOLD_TARGET), and the repair then works to 10 ps.
 # $(call eco,LEVEL,FINAL_STAGE_ENV,SETTINGS)
-ECO_CHECKS := slow:func fast:func typical:func
+ECO_CHECKS      := slow:func fast:func typical:func
+ECO_HOLD_TARGET := 5
+ECO_ROUNDS      := 2
 ECO_FINAL  := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 eco_checks = for step in $(ECO_CHECKS); do \
 	  corner=$${step%:*}; mode=$${step\#*:}; log=$$logs/check_$(2)_$${corner}_$$mode.log; \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_check_$(2)_$${corner}_$$mode \
-	    CORNERS=$$corner ECO_MODE=$$mode ECO_REPAIR=0 ECO_INPUT=$$out/6_final.odb \
+	    CORNERS=$$corner ECO_MODE=$$mode ECO_REPAIR=0 ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_INPUT=$$out/6_final.odb \
 	    ECO_SPEF=$(BUILD)/signoff/eco_$(1)_$(2)/parasitics ECO_SDC=$(REPO)/constraints/$(1).sdc $(3) \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep '^eco: .*\( before: \|: clean\|: fails\)' $$log; \
 	done
+# the corners whose checks of $(1) failed, in the order of ECO_CHECKS
+eco_failing = $$(for step in $(ECO_CHECKS); do corner=$${step%:*}; mode=$${step\#*:}; \
+	  if grep -q '^eco: .*: fails' $$logs/check_$(1)_$${corner}_$$mode.log; then echo $$corner; fi; \
+	done | uniq | tr '\n' ' ' | sed 's/ $$//')
 eco_parasitics = log=$$logs/parasitics_$(2).log; \
 	signoff run signoff/$(1).toml --only parasitics -j $(NUM_CORES) --out $(BUILD)/signoff/eco_$(1)_$(2) \
 	  > $$log || { tail -5 $$log; exit 1; }
 eco = set -e; $(2); out=$(call results,$(1)); stamps=$(BUILD)/$(1)/stamps; logs=$(BUILD)/$(1)/eco; \
-	hash=$$(cat $$stamps/final flow/scripts/eco.tcl flow/scripts/trace_clock_tree.tcl constraints/$(1).sdc | sha256sum | cut -c1-32); \
+	hash=$$( (cat $$stamps/final flow/scripts/eco.tcl flow/scripts/trace_clock_tree.tcl constraints/$(1).sdc; \
+	  echo $(ECO_HOLD_TARGET) $(ECO_ROUNDS) $(ECO_CHECKS)) | sha256sum | cut -c1-32); \
 	if [ "$$hash" = "$$(cat $$stamps/eco 2>/dev/null)" ]; then echo "$(1) eco: up to date"; exit 0; fi; \
 	rm -f $$stamps/eco; rm -rf $$logs; mkdir -p $$logs; echo "$(1) eco: running"; start=$$(date +%s); \
 	if [ "$$(sha256sum < $$out/6_final.odb)" = "$$(cat $$stamps/eco_final 2>/dev/null)" ]; then \
@@ -104,21 +119,25 @@ eco = set -e; $(2); out=$(call results,$(1)); stamps=$(BUILD)/$(1)/stamps; logs=
 	rm -f $$stamps/eco_final; \
 	$(call eco_parasitics,$(1),before); \
 	$(call eco_checks,$(1),before,$(3)); \
-	if grep -q '^eco: .*: fails' $$logs/check_before_*.log; then \
-	  $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_repair \
-	    CORNERS="slow fast typical" ECO_MODE=$(FLOW_MODE) ECO_REPAIR=1 ECO_INPUT=$$out/6_final.odb \
-	    ECO_SPEF=$(BUILD)/signoff/eco_$(1)_before/parasitics ECO_SDC=$(REPO)/constraints/$(1).sdc \
+	last=before; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  corners="$(call eco_failing,$${last})"; \
+	  [ -n "$$corners" ] || break; \
+	  echo "$(1) eco: round $$round repairs with $$corners loaded"; \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_repair$$round \
+	    CORNERS="$$corners" ECO_MODE=$(FLOW_MODE) ECO_REPAIR=1 ECO_INPUT=$$out/6_final.odb \
+	    ECO_SPEF=$(BUILD)/signoff/eco_$(1)_$${last}/parasitics ECO_SDC=$(REPO)/constraints/$(1).sdc \
 	    ECO_OUTPUT=$$out/5_4_eco.odb ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 $(3) \
-	    > $$logs/repair.log 2>&1 || { tail -20 $$logs/repair.log; exit 1; }; \
-	  grep '^eco: .*\(cells added\|routing violations\|nothing to repair\|repaired\)' $$logs/repair.log; \
-	  if grep -q '^eco: .*: repaired' $$logs/repair.log; then \
-	    cp $$out/5_4_eco.odb $$out/5_route.odb; \
-	    for target in $(ECO_FINAL); do $(call orfs,$(1)) $$target > /dev/null; done; \
-	    sha256sum < $$out/6_final.odb > $$stamps/eco_final; \
-	    $(call eco_parasitics,$(1),after); \
-	    $(call eco_checks,$(1),after,$(3)); \
-	  fi; \
-	fi; \
+	    > $$logs/repair$$round.log 2>&1 || { tail -20 $$logs/repair$$round.log; exit 1; }; \
+	  grep '^eco: .*\(cells added\|routing violations\|nothing to repair\|repaired\)' $$logs/repair$$round.log; \
+	  grep -q '^eco: .*: repaired' $$logs/repair$$round.log || break; \
+	  cp $$out/5_4_eco.odb $$out/5_route.odb; \
+	  for target in $(ECO_FINAL); do $(call orfs,$(1)) $$target > /dev/null; done; \
+	  sha256sum < $$out/6_final.odb > $$stamps/eco_final; \
+	  last=after$$round; \
+	  $(call eco_parasitics,$(1),$${last}); \
+	  $(call eco_checks,$(1),$${last},$(3)); \
+	done; \
 	echo $$hash > $$stamps/eco; echo "$(1) eco: done in $$(( $$(date +%s) - start )) s"
 
 part-eco: part-final

@@ -22,6 +22,7 @@ set hold_io          0
 set output_load      4
 set input_driver     BUFx4_ASAP7_75t_L
 set view_input_slew  80
+set view_clock_slew  13
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -89,10 +90,18 @@ if {$mode eq "shift"} {
 # delay write_timing_model would otherwise add to every arc. Their check
 # arcs are scalar, so they are taken at the slew that the top must keep at
 # each input pin, and the views carry it as the pin's max_transition.
+# The clock pin takes the slew that the top's pin buffers deliver to it
+# (12.6 to 13.5 ps at SS, 9.5 to 10.2 at TT, 8.3 to 9.0 at FF, run r27):
+# at no slew, the views clocked the partition's registers about 4 ps
+# earlier than flat timing does, and read up to 2.4 ps optimistic for the
+# hold of inputs and 2.9 ps for the setup of outputs. The slow corner's
+# slew serves at every corner; with it, no input or output path of the 100
+# worst at FF and TT read optimistic against flat timing (run r27).
 if {![info exists ::env(ESCH_VIEW)]} {
   set_driving_cell -lib_cell $input_driver -pin Y [all_inputs]
 } else {
   set_input_transition $view_input_slew [all_inputs -no_clocks]
+  set_input_transition $view_clock_slew [get_ports clk_core]
 }
 set_load $output_load [all_outputs]
 

@@ -152,11 +152,11 @@ measure_case = mkdir -p $(MEASURE_CASES); \
 # the original.
 TRACE_SPEF ?= $(MEASURE_PART_OUT)/6_final.spef
 
-# $(call trace_eco,ODB,LOG)
+# $(call trace_eco,ODB,LOG[,SETTINGS])
 trace_eco = mkdir -p $(MEASURE_CASES)/parasitics; ln -sf $(TRACE_SPEF) $(MEASURE_CASES)/parasitics/SS.spef; \
             $(call orfs,$(PART)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl \
               RUN_LOG_NAME_STEM=case_$(notdir $(basename $(2))) CORNERS=slow ECO_MODE=func ECO_REPAIR=0 \
-              ECO_INPUT=$(1) ECO_SPEF=$(MEASURE_CASES)/parasitics ECO_SDC=$(REPO)/constraints/$(PART).sdc \
+              ECO_INPUT=$(1) ECO_SPEF=$(MEASURE_CASES)/parasitics ECO_SDC=$(REPO)/constraints/$(PART).sdc $(3) \
               > $(2) 2>&1
 
 # $(call trace_views,STAGE,ODB,LOG)
@@ -226,6 +226,10 @@ measure-cases:
 	@$(call must_fail,bus_hold_no_bus,\
 	  $(call bus_hold,$(SUMMARY_PART_ODB),$(MEASURE_CASES)/bus_hold_no_bus.log),\
 	  $(MEASURE_CASES)/bus_hold_no_bus.log,bus_hold: FAIL .no bus_in port)
+	@$(call must_fail,eco_hold_target,\
+	  $(call trace_eco,$(SUMMARY_PART_ODB),$(MEASURE_CASES)/eco_hold_target.log,ECO_HOLD_TARGET=1000) \
+	    && ! grep -q '^eco: SS func: fails' $(MEASURE_CASES)/eco_hold_target.log,\
+	  $(MEASURE_CASES)/eco_hold_target.log,hold .* below the target of 1000 ps)
 	@$(call must_fail,ir_levels_part_over,\
 	  $(PYTHON_EXE) scripts/measure_ir.py tests/cases/ir_levels_part_over.json tests/cases/ir_levels_top.json \
 	    > $(MEASURE_CASES)/ir_levels_part_over.log 2>&1,\

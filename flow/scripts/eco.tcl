@@ -10,9 +10,9 @@ source $::env(FASTROUTE_TCL)
 
 # A check session takes one corner and one mode, as sign-off times them: the
 # SDC takes its port budgets from the register nearest the mean clock
-# arrival of the corners loaded. The repair session loads every corner in
-# the flow's mode, so that all repairs are routed once, and keeps margins
-# for the references that it picks across the corners.
+# arrival of the corners loaded. The repair session loads the corners whose
+# checks failed, in the flow's mode, so that all their repairs are routed
+# once, and keeps margins for the references that it picks across them.
 set corners $::env(CORNERS)
 set mode    $::env(ECO_MODE)
 set repair  $::env(ECO_REPAIR)
@@ -117,6 +117,14 @@ set before [state before]
 if {!$repair} {
   set misses [expr {[dict get $before setup_ends] + [dict get $before hold_ends] \
                     + [dict get $before slew] + [dict get $before capacitance] + [llength $strays]}]
+  # Hold is held to the specification's margin (at least +5 ps at every
+  # corner), not only to zero: a database that meets hold by less fails the
+  # check, and the repair session then works to ECO_HOLD_MARGIN.
+  if {[info exists ::env(ECO_HOLD_TARGET)] && [dict get $before hold] < $::env(ECO_HOLD_TARGET)} {
+    puts [format "eco: %s before: hold %.1f ps below the target of %s ps" \
+      $step [dict get $before hold] $::env(ECO_HOLD_TARGET)]
+    incr misses
+  }
   puts "eco: $step: [expr {$misses ? "fails" : "clean"}]"
   exit
 }
