@@ -61,16 +61,17 @@ if {[llength $sram_cells]} {
 # A partition's view carries one clock-to-output arc for each output and
 # edge, written from the block's late path (OpenSTA keeps one arc of a pin
 # and edge), which the top reads for hold as well. Inside the block the
-# early path of an output is about 9% shorter (the kit's minimum pin
-# capacitances and early slews), so with the 5% early derate the views
-# read hold from the outputs up to 31.3 ps optimistic at SS against flat
-# timing (run r27). The early derate of the view's cell covers that:
-# at 0.88 six outputs still read up to 2.2 ps optimistic, at 0.86 none, and
-# the 100 worst hold paths from the outputs read 6.1 to 10.8 ps
-# pessimistic at SS. The late derate keeps 1% more than the cells' on
-# the clock-to-output arcs: at FF the outputs' setup read within 0.2 ps
-# of flat timing with 5%. Neither touches the views' setup and hold
-# arcs (-cell_check), which write_abstract raises by the block's derates.
+# early path of an output is up to about 8% shorter than the arc (the
+# kit's minimum pin capacitances and early slews), so with the 5% early
+# derate the views read hold from the outputs up to 31.3 ps optimistic at
+# SS against flat timing (run r27, views with the clock slew). The early
+# derate of the view's cell covers that: at 0.88 six outputs still read
+# up to 2.2 ps optimistic, at 0.86 none, and the 100 worst hold paths from
+# the outputs read 6.1 to 10.8 ps pessimistic at SS. The late derate keeps
+# 1% more than the cells' on the clock-to-output arcs: at FF the outputs'
+# setup read within 0.2 ps of flat timing with 5%. Neither touches the
+# views' setup and hold arcs (-cell_check), which write_abstract raises by
+# the block's derates.
 set part_cells [get_lib_cells -quiet */esch_part]
 if {[llength $part_cells]} {
   set_timing_derate -early 0.86 -cell_delay $part_cells

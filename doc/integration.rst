@@ -439,6 +439,24 @@ because the timing model would otherwise add its delay to every arc. They
 carry no derate, because the level above derates the block's arcs as it
 derates any cell.
 
+These notes describe Release 1.1. From commit 1e02cb7 on (after the
+release; run r27, which did not become a release, see below) the
+partition's views are written with 13 ps of slew on `clk_core`, the slew
+that the top's pin buffers deliver at SS (12.6 to 13.5 ps; 8.3 to 10.2 ps
+at FF and TT); the release's views have none, which clocks the
+partition's registers about 4 ps early in them. Each output of a view has
+one clock-to-output arc per edge, written from the block's late path, and
+OpenSTA reads that arc for hold as well; the block's early path to an
+output is up to about 8% shorter. From the same commit the top's SDC
+derates the cell delays of the partition's view to 0.86 early and 1.06
+late (the kit's cells: 0.95 and 1.05). A run that times the top with the
+partition's views must keep both lines; with the partitions as netlists
+they match nothing. With them, no interface path of the 100 worst of any
+check read optimistic against flat timing in run r27. The top's own views
+are written with no slew on its clock ports, so the DPU's clock edge at
+those ports is not in them: on the partition, 13 ps of slew moved the
+registers' mean clock arrival by about 4 ps at SS.
+
 5 Power Grid
 ============
 
@@ -745,7 +763,10 @@ The following limits of the views stand apart from these items:
   the late path's. Flat timing of the release layouts holds every path on
   which the views are optimistic at SS with at least 146.7 ps of hold
   (run r23). A DPU timing run on the views should keep that much margin on
-  the partition's outputs, or time them flat.
+  the partition's outputs, or time them flat. The constraints of commit
+  1e02cb7 (section 4.3) remove this optimism, but the top built with them
+  in run r27 failed sign-off's clock slew limit at TT on 11 clock pins and
+  missed the +5 ps hold target at FF (+3.6 ps), so it is not released.
 - The design's behavioural limits, such as the rate of traffic confined to
   one bank, are stated in the Dickcissel-ESCH Interface Description, section
   2.2, and the Dickcissel-ESCH Design Specification, section 3.3.

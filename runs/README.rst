@@ -390,6 +390,28 @@ every routed partition.
      - 0 (router)
      - 22,075
      - --
+   * - r27
+     - esch_part, views with the clock slew, ECO held to +5 ps in rounds
+     - 1e02cb7 (clean checkout, one make signoff)
+     - whole sign-off run (PASS)
+     - +26.8 ps
+     - 0
+     - +10.3 ps (FF)
+     - 0
+     - 0 (router)
+     - 28,140
+     - --
+   * - r27
+     - esch_top on those views, derates on the view, ECO in two rounds
+     - 1e02cb7 (clean checkout, one make signoff)
+     - whole sign-off run (FAIL: clock-pin slew at TT; mutants open)
+     - +19.8 ps; flat +26.8 ps
+     - 0
+     - +3.6 ps (FF); flat +3.6 ps (FF, func)
+     - 0
+     - 0 (router)
+     - 22,572
+     - --
    * - r06
      - mutants, both levels
      - c899fb7
@@ -458,6 +480,11 @@ The records:
   parasitics, three attempts on it (routing rounds, flow budgets as
   sign-off counts them, the ECO stage with the clock nets' rules off), and
   mutants again.
+- r27_views_and_eco.rst: why the views read optimistic against flat
+  timing and the constraints that end it, the ECO stage in rounds with
+  the failing corners, a clean-checkout build of both levels with them
+  (the partition signed off, the top failing sign-off's clock-pin slew at
+  TT), and the lockup-latch count on its layouts.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11

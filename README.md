@@ -21,8 +21,9 @@ r25 (both levels rebuilt from 2c1337c on a replaced machine) or run r26
 commits after c652709 add the measurement `make measure-bus-hold` (part of
 `make measure`), lockup-latch scripts that the flow does not yet use, an ECO
 check loop that names each log once (the same commands), and documents.
-Two change a stage of the build, after the release. Commit 6bea4ce made
-the ECO stage's check fail below +5 ps of hold and its repair session
+Three change a stage of the build, after the release (the third,
+1e02cb7, below). Commit 6bea4ce made the ECO stage's check fail below
++5 ps of hold and its repair session
 take the tree builder's non-default rules off the clock nets before it
 routes; the layouts of run r26 were built with it. Commit d686150 took
 the +5 ps check back out, because the top built in r26 then missed hold
@@ -30,6 +31,25 @@ the +5 ps check back out, because the top built in r26 then missed hold
 its partition's ECO stage then repairs nothing, as in the release, and
 its top's repair is routed with the rules off, which r26 routed clean on
 another layout of the top.
+
+Commit 1e02cb7 changes the views, the top's constraints and the ECO stage
+again, and was built from a clean checkout by one `make signoff` (run r27,
+3 h 23 min); it is not a release. The partition's views take the 13 ps
+clock slew that the top's pin buffers deliver, the top's SDC derates the
+view's cell delays to 0.86 early and 1.06 late (each output has one
+clock-to-output arc, taken from the late path), the ECO check fails below
++5 ps of hold again, and the ECO stage repairs in up to two rounds with
+only the failing corners loaded. In r27 `make flat-timing` passed in every
+session, so the views read no interface path optimistic, and the partition
+signed off (SIGNOFF PASS, 29 checks) with +10.3 ps of hold at FF. But the
+top's sign-off run ended SIGNOFF FAIL: 11 register clock pins behind
+`u_ingress.buffer_clk` had up to 69.3 ps of clock slew at TT against the
+limit of 60 ps (the tree came out so before the ECO stage), and the
+mutant tool row stays open. Against this release the top also read
++3.6 ps of hold at FF, +19.8 ps of setup, 3,893 hold buffers and a
+`clk_core` insertion of 448.0 ps (its partitions' pins 215.2 to 228.6 ps),
+and the partition +26.8 ps of setup (runs/r27_views_and_eco.rst). The
+commits after 1e02cb7 change documents and one comment in the top's SDC.
 
 - The partition `esch_part` is signed off: its whole run in `make signoff`
   ended SIGNOFF PASS with 29 checks passed (its figures within 2% of those
@@ -154,21 +174,30 @@ listed, with its best figure and what limits it:
   after the release). But the top built on that partition in the same
   run read +0.8 ps at FF after its ECO stage, and flat timing -8.6 ps of
   hold in shift at FF, both on the event input `ev_data[27]`, so the +5 ps
-  check was taken back out (d686150; listed under Open below).
+  check was taken back out (d686150; listed under Open below). In run
+  r27 (commit 1e02cb7, not a release) the check is back and the repair
+  reads FF alone: the partition read +10.3 ps at FF and signed off, at
+  +26.8 ps of setup (a hold buffer now sits on its worst input at SS), but
+  its top read +3.6 ps at FF after two rounds.
 - Top clock-tree stage 900 s (1,199 s beside the partition's sign-off run
   and two trial runs; 1,059 s in r22 beside the sign-off run alone): most
   of it is the hold repair on the global route (946 s in r22). Release 1.0
   took 1,700 s. Built again at eight threads with no other run beside it
   (run r25, commit 2c1337c, same flow as the release), the stage took
   826 s: this one run met the target with the machine given to the build
-  alone, and the release's figure stands.
+  alone, and the release's figure stands. In run r27 (not a release) it
+  took 578 s beside the partition's sign-off run.
 - Views against flat timing: each partition output has one clock-to-output
   arc, written from the block's late path, which the top also reads for
-  hold (signoff/pending).
+  hold, and the views were written with no slew on the clock pin
+  (signoff/pending). The constraints of commit 1e02cb7 cover both, and
+  `make flat-timing` passed on the layouts of run r27, which are not
+  released.
 - No lockup latch in this release: three shift paths between leaves in the
   partition keep three hold buffers in series, and one at the top five
   (run r23). A trial that puts latches in their place is recorded in
-  run r24.
+  run r24. On the layouts of run r27 the top has no shift path with more
+  than two hold buffers in series, and the partition the same three.
 
 ## Release 1.0
 
@@ -267,15 +296,22 @@ Open:
 
 - top mutants 25 of 30 against 26 (signoff/pending, a tool row): the five
   survivors change no output in normal use, and the command tries no proof
-  at this size; run again with sign-off 1.6d (runs r24, r25 and r26,
-  25 of 30 each time, the last two in 465 s and 462 s), the row stays
-  open;
-- compared path by path with flat timing (`make flat-timing`), the
-  partition's views are up to 28.4 ps optimistic for hold on the
+  at this size; run again with sign-off 1.6d (runs r24, r25, r26 and in
+  r27's whole top run, 25 of 30 each time), the row stays open;
+- compared path by path with flat timing (`make flat-timing`), Release
+  1.1's partition views are up to 28.4 ps optimistic for hold on the
   partition's outputs at SS and up to 5.4 ps for setup at FF, because each
-  output has one clock-to-output arc, taken from the late path; no miss is
-  hidden, since flat timing holds +6.7 ps of hold at FF, but
-  `make flat-timing` fails (signoff/pending, run r23);
+  output has one clock-to-output arc, taken from the late path, and the
+  views had no clock slew; no miss is hidden, since flat timing holds
+  +6.7 ps of hold at FF, but `make flat-timing` fails (signoff/pending,
+  run r23). The constraints of commit 1e02cb7 end it (`make flat-timing`
+  passed in run r27);
+- the top built by commit 1e02cb7 (run r27) fails sign-off's clock-pin
+  slew limit at TT (69.3 ps against 60 ps on 11 pins behind
+  `u_ingress.buffer_clk`), reads +3.6 ps of hold at FF after two ECO
+  rounds (the second, with FF alone, put its one buffer on another path),
+  and its trunk reaches the partitions' pins about 35 ps later than
+  Release 1.1's; none of the three was traced to a cause;
 - the rework's targets that Release 1.1 misses (listed in its section
   above): insertion of both levels, the top's hold buffers, the
   partition's hold at FF, the top's clock-tree stage time, and lockup
@@ -287,8 +323,9 @@ Open:
   repair session counts from another reference register than sign-off
   does at FF alone (the top's whole sign-off run there ended SIGNOFF OPEN
   on its mutant tool row alone); the +5 ps check was taken back out
-  (d686150), and a repair that reads FF alone for the top's ports is the
-  next step (one trial routed clean, not evaluated);
+  (d686150); commit 1e02cb7 brought it back with repair rounds that load
+  only the failing corners, and in run r27 the partition met it (+10.3 ps)
+  and the top did not (+3.6 ps);
 - placed cells 1.17 times the figure of about 115,000, mostly hold buffers
   on the packet bus inputs and repair and port buffers (specification,
   section 7.7);
@@ -318,9 +355,10 @@ It runs, in this order:
 
 On a clean checkout with eight threads, an empty HOME and no other run beside
 it, `bash .ci/run` took 23 minutes (commit d9b64a6); on commit 1f1c74b,
-beside a build of the top at eight threads, it passed in 24 minutes, and
-on commit d7572cb, beside the last of the project's own checks, in 22
-minutes.
+beside a build of the top at eight threads, it passed in 24 minutes, on
+commit d7572cb, beside the last of the project's own checks, in 22
+minutes, and on commit 1e02cb7, beside the partition's build of run r27,
+in 26 minutes.
 
 The implementation targets, each of which reruns a stage only when the
 content of its inputs changed:
@@ -328,7 +366,7 @@ content of its inputs changed:
 | Target | Result |
 |---|---|
 | `make part-final` | partition to GDS (synthesis, floorplan, placement, clock tree, global and detailed routing) |
-| `make part-eco` | the ECO stage on the routed partition: func mode timed at each corner on the sign-off command's parasitics; where one fails, sizing, buffering and registers moved off clock branches, routed once with the clock tree's non-default rules taken off, and the final stage again |
+| `make part-eco` | the ECO stage on the routed partition: func mode timed at each corner on the sign-off command's parasitics, failing below +5 ps of hold; where one fails, sizing, buffering and registers moved off clock branches with the failing corners loaded, routed once with the clock tree's non-default rules taken off, and the final stage again, in up to two rounds |
 | `make part-abstract` | partition LEF and Liberty for each corner |
 | `make top-final` | top to GDS on the partition's views, with the partition's GDS merged in |
 | `make top-eco` | the same ECO stage on the routed top |
