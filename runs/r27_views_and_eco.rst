@@ -260,11 +260,44 @@ layout being r23's up to its ECO stage); at the top 3,359, 23 and 1, none
 with more than two. So the top of this build needs no latch, and the
 partition's three paths still would take one each.
 
+Where the top's clock lost time
+-------------------------------
+
+Read after the build, from the top's final DEF and a view session on
+sign-off's extraction at SS (late arrivals, rising edge, against the
+r26 top read the same way at the start of this run):
+
+.. code-block:: text
+
+                                  r26      r27
+   clktrunk_0/Y                   32.8     33.3 ps   (its net: 19.6 fF, then 29.9 fF)
+   clktrunk_root/Y               108.1    136.8 ps   (slew at its input 85.9, then 144.2 ps, falling edge)
+   clkside_east/Y                148.3    190.3 ps
+   u_part3/clk_core              195.1    236.6 ps
+
+The trunk's net from clktrunk_0 beside the port to the root at the
+spine's centre carried no non-default rule on the routed layout before
+the ECO stage (the tree builder's rule sat on clktrunk_root_net and the
+nets below it, not on this net or on the leaf nets). In r27 it
+runs 96 um east on M4 at y = 121 um, then drops 19 um south on M5, crosses
+on M6 and climbs 21 um north on M5 to the root at (127.3, 125.3) um: about
+40 um more than the straight way. The leaf net of the worst clock pin
+(clknet_4_13__leaf_u_ingress.buffer_clk) runs 26 um north on M3 from its
+buffer, 23 um east on M4 at y = 170 um and back 20 to 34 um south on M3 to
+its five registers, which lie 22 um east of the buffer at y = 136 to
+151 um. Both detours lie around the spine's centre, and the top's global
+route took 630 s (Release 1.1: 131 to 551 s in its builds): the clock nets
+were routed around congestion there. Release 1.1's layout was not read the
+same way, so the comparison rests on r26's top. Giving the trunk and leaf
+nets a rule and upper layers before routing is the step this points to; it
+was not tried.
+
 Not done
 --------
 
-- The top's clock slew at TT and its slower trunk were not traced to a
-  cause, and no fix was tried.
+- The top's clock slew at TT and its slower trunk were traced to the
+  detours above but not to why the congestion moved, and no fix was
+  tried.
 - No layout picture was drawn of these layouts.
 - The per-corner clock slew (8.3 to 13.5 ps) was not tried in the views;
   the slow corner's serves at every corner.
