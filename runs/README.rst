@@ -412,6 +412,17 @@ every routed partition.
      - 0 (router)
      - 22,572
      - --
+   * - r28
+     - esch_top, clock nets routed from M5 up (trial)
+     - e7ce602 with one setting, not committed
+     - detailed route and final stage (no ECO, no sign-off run)
+     - +24.8 ps (flow; r27 +31.2)
+     - 0
+     - -0.4 ps (flow; r27 -10.8)
+     - 0
+     - --
+     - 26,558 (r27 26,908)
+     - --
    * - r06
      - mutants, both levels
      - c899fb7
@@ -485,6 +496,9 @@ The records:
   the failing corners, a clean-checkout build of both levels with them
   (the partition signed off, the top failing sign-off's clock-pin slew at
   TT), and the lockup-latch count on its layouts.
+- r28_clock_layers.rst: the top's clock nets routed from M5 up, judged
+  at global route and on the routed layout before any ECO against r27 (a
+  trial, not committed).
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11

@@ -311,7 +311,13 @@ Open:
   `u_ingress.buffer_clk`), reads +3.6 ps of hold at FF after two ECO
   rounds (the second, with FF alone, put its one buffer on another path),
   and its trunk reaches the partitions' pins about 35 ps later than
-  Release 1.1's; none of the three was traced to a cause;
+  Release 1.1's; the trunk's first net and the worst leaf net detour about
+  40 um around the spine's centre. Routing the top's clock nets from M5 up
+  instead of M4 (trial r28, not committed) brought the pins 25 to 31 ps
+  earlier on the routed layout before any ECO and left 5 clock pins over
+  60 ps at TT there besides the one the ECO stage moves (r27: 11), but
+  tripled the clock-tree stage's repair (stage 1,982 s); it went no
+  further than detailed routing;
 - the rework's targets that Release 1.1 misses (listed in its section
   above): insertion of both levels, the top's hold buffers, the
   partition's hold at FF, the top's clock-tree stage time, and lockup
