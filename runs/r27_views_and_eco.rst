@@ -109,10 +109,9 @@ The build
 Commit 1e02cb7, cloned into an empty folder and built by one
 ``make signoff NUM_CORES=8`` (00:38 to 04:02, 3 h 23 min). Beside it ran
 continuous integration for the first 26 minutes (`bash .ci/run` on a clean
-clone of the same commit, with an empty HOME: passed), the six scratch
-sessions of the view trial's last set, and from the top's global route on
-a copy of the top's build at four threads (below), stopped after its
-global route. Stage times (s):
+clone of the same commit, with an empty HOME: passed), and, from the top's
+ECO stage on, a copy of the top's build at four threads (the latch trial
+below), stopped in its detailed route. Stage times (s):
 
 .. code-block:: text
 
@@ -251,8 +250,8 @@ configuration (all uncommitted). Its scripts found no path to change:
    global-route stage: scan_lockup: shift paths between leaves by hold buffers in series: 288 with 0, 15 with 1, 1 with 2
                        scan_lockup: 0 lockup latches in place of 0 hold buffers on 304 shift paths between leaves (0 in all)
 
-The trial was stopped there, since the rest of it would have rebuilt
-r27's top at another thread count. On r27's final layouts,
+The trial was stopped in its detailed route, since the rest of it would
+have rebuilt r27's top at another thread count. On r27's final layouts,
 scripts/trace_shift_buffers.tcl counts scan inputs by hold buffers in
 series back to the driving flop: in the partition 3,105 with none, 76 with
 one, 3 with two and 3 with three (the three paths of r24, the partition's
