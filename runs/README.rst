@@ -504,7 +504,8 @@ The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11
 (partition) and r13 (top), and by the same scripts from the routed top of
 r15 (esch_top_final.png), r17 (esch_top_final_r17.png), r19
-(esch_top_final_r19.png) and r21 (esch_top_final_r21.png). The drop maps
+(esch_top_final_r19.png), r21 (esch_top_final_r21.png) and r27
+(esch_top_final_r27.png). The drop maps
 are drawn by scripts/ir_map.py from the sign-off command's voltage files of
 r09, r11, r14, r16 and r19 (partition) and r15, r17 and r19 (top) (VDD left, VSS right, blue at no drop to red at the level's share,
 white above it).

@@ -297,6 +297,14 @@ Not done
 - The top's clock slew at TT and its slower trunk were traced to the
   detours above but not to why the congestion moved, and no fix was
   tried.
-- No layout picture was drawn of these layouts.
 - The per-corner clock slew (8.3 to 13.5 ps) was not tried in the views;
   the slow corner's serves at every corner.
+
+The top's final layout, drawn after the run by scripts/layout_boxes.tcl
+and layout_picture.py (as `make pictures` does) from r27's 6_final.odb:
+
+.. image:: img/esch_top_final_r27.png
+
+After the run, the row flat-timing was taken out of signoff/pending, since
+the check no longer fails, and a row esch_top:clocks was added for the
+clock-pin slew at TT that this build misses.

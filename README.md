@@ -67,7 +67,8 @@ commits after 1e02cb7 change documents and one comment in the top's SDC.
   power, the floorplan and chain checks and the hand-off manifest passed,
   each with its bad-input cases. `make flat-timing` failed: flat timing met
   every target, but path by path the partition's views are optimistic
-  against it on some interface paths (signoff/pending, listed below).
+  against it on some interface paths (listed below; its row in
+  signoff/pending was taken out once run r27 passed the check).
   `make signoff` therefore ended with an error, on `make flat-timing` alone.
 
 ![esch_top routed: four partitions around the 96 um spine, FIFO and pool macros at its centre (run r22; the picture drawn from r23's database is byte-identical)](runs/img/esch_top_final_r22.png)
@@ -190,7 +191,7 @@ listed, with its best figure and what limits it:
 - Views against flat timing: each partition output has one clock-to-output
   arc, written from the block's late path, which the top also reads for
   hold, and the views were written with no slew on the clock pin
-  (signoff/pending). The constraints of commit 1e02cb7 cover both, and
+  (run r23). The constraints of commit 1e02cb7 cover both, and
   `make flat-timing` passed on the layouts of run r27, which are not
   released.
 - No lockup latch in this release: three shift paths between leaves in the
@@ -303,12 +304,14 @@ Open:
   partition's outputs at SS and up to 5.4 ps for setup at FF, because each
   output has one clock-to-output arc, taken from the late path, and the
   views had no clock slew; no miss is hidden, since flat timing holds
-  +6.7 ps of hold at FF, but `make flat-timing` fails (signoff/pending,
-  run r23). The constraints of commit 1e02cb7 end it (`make flat-timing`
-  passed in run r27);
+  +6.7 ps of hold at FF, but `make flat-timing` fails (run r23). The
+  constraints of commit 1e02cb7 end it (`make flat-timing` passed in run
+  r27), so signoff/pending no longer lists it;
 - the top built by commit 1e02cb7 (run r27) fails sign-off's clock-pin
   slew limit at TT (69.3 ps against 60 ps on 11 pins behind
-  `u_ingress.buffer_clk`), reads +3.6 ps of hold at FF after two ECO
+  `u_ingress.buffer_clk`; r27 ended SIGNOFF FAIL on it, and it is now a
+  row of signoff/pending, so the same run would end OPEN, which is not a
+  sign-off), reads +3.6 ps of hold at FF after two ECO
   rounds (the second, with FF alone, put its one buffer on another path),
   and its trunk reaches the partitions' pins about 35 ps later than
   Release 1.1's; the trunk's first net and the worst leaf net detour about
