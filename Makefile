@@ -54,7 +54,7 @@ part-cts: part-place
 	  do-4_1_cts do-4_cts,$(PART_OUT)/4_cts.odb)
 
 part-grt: part-cts
-	@$(call stage,$(PART),grt,cts,$(PART_CONFIG),\
+	@$(call stage,$(PART),grt,cts,$(PART_CONFIG) flow/scripts/scan_lockup.tcl flow/scripts/scan_lockup_grt.tcl,\
 	  do-5_1_grt,$(PART_OUT)/5_1_grt.odb)
 
 part-route: part-grt
@@ -67,8 +67,9 @@ part-final: part-route
 
 # ECO on the routed database of a level. Sign-off's own parasitics of the
 # layout are timed in func mode in one session for each corner. Where any
-# of them fails, one session with the failing corners loaded, in the flow's
-# mode (which also holds the shift paths), sizes and buffers, places the
+# of them fails, one session with the failing corners loaded, and the slow
+# corner always, in the flow's mode (which also holds the shift paths),
+# sizes and buffers, places the
 # new cells and routes what it touched once; the final stage then runs
 # again on it and the checks are repeated on new parasitics. A second round
 # repairs what they still find in the same way, and what is left after it
@@ -81,7 +82,9 @@ part-final: part-route
 # the first routed top a 5 ps margin left one event-port register 2.9 ps
 # short at FF). A round with one corner loaded picks sign-off's register:
 # in run r26 a three-corner round left the top's event input ev_data[27]
-# at +0.8 ps at FF.
+# at +0.8 ps at FF. With the fast corner alone loaded, the repair of run
+# r27's partition did not see setup at SS, which fell from +37.8 to
+# +26.8 ps, so the slow corner is loaded in every round.
 # Shift mode is not checked here: sign-off times it with clock-gate arcs
 # that the kit's Liberty conditions on the scan enable, so a flow session
 # would count its budgets from other registers.
@@ -123,6 +126,7 @@ eco = set -e; $(2); out=$(call results,$(1)); stamps=$(BUILD)/$(1)/stamps; logs=
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  corners="$(call eco_failing,$${last})"; \
 	  [ -n "$$corners" ] || break; \
+	  case " $$corners " in *" slow "*) ;; *) corners="slow $$corners" ;; esac; \
 	  echo "$(1) eco: round $$round repairs with $$corners loaded"; \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_repair$$round \
 	    CORNERS="$$corners" ECO_MODE=$(FLOW_MODE) ECO_REPAIR=1 ECO_INPUT=$$out/6_final.odb \
@@ -213,7 +217,7 @@ TOP_CONFIG  := flow/common.mk flow/$(TOP)/config.mk
 TOP_RTL     := rtl/esch_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/part/*.sv rtl/top/*.sv))
 TOP_CTS     := $(TOP_CONFIG) constraints/$(TOP).sdc flow/$(TOP)/cts_pre.tcl flow/scripts/cts_pre.tcl \
                flow/scripts/cts_post.tcl flow/scripts/scan_reorder.tcl flow/scripts/clock_build.tcl \
-               flow/$(TOP)/cts_post.tcl
+               flow/$(TOP)/cts_post.tcl flow/scripts/trace_clock_tree.tcl
 
 # The top reads the partition as a cell of its Liberty view from synthesis on.
 TOP_VIEWS   := $(PART_ABSTRACT)/$(PART).lef $(PART_ABSTRACT)/$(PART)_slow.lib \

@@ -72,6 +72,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
+# Lockup latches that the global-route stage puts on shift paths between
+# clock leaves in place of more than two hold buffers in series.
+[[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "lockup latches on scan shift paths between clock leaves, transparent while the launching leaf's clock is low"
+
 # The virus run first writes every consumer's word, then holds the virus
 # activity over a window that it prints; power and drop are taken over that
 # window, not over the whole run.

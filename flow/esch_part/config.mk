@@ -81,6 +81,12 @@ export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 export SKIP_REPORT_METRICS    = 1
 
+# After the global-route stage's repair, a shift path between flops on
+# different clock leaves that carries more than two hold buffers in series
+# gets a lockup latch in their place (flow/scripts/scan_lockup.tcl). Run r27's
+# partition had three such paths with three buffers each (runs r24, r27).
+export POST_GLOBAL_ROUTE_TCL  = $(ESCH_SCRIPTS)/scan_lockup_grt.tcl
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------

@@ -75,6 +75,93 @@ foreach inst [$block getInsts] {
   puts [format "cts_post: %s moved beside %s, %.1f um nearer the centre of its sinks" \
     [$inst getName] [$driver getName] [ord::dbu_to_microns [expr {$own - $above}]]]
 }
+
+# ----------------------------------------------------------------------------
+# Leaf buffers at their registers
+# ----------------------------------------------------------------------------
+
+# The tree builder put the leaf buffers of the ingress buffer's gated clock
+# over the west ingress memory, and legalisation moved them to its west
+# edge, while their registers stand in the channel between the two ingress
+# memories: seven leaves 19 to 31 um from the centre of their registers. The
+# leaf nets then crossed or went round the memory, and 10 of those registers
+# drew 60 to 81 ps of clock slew at TT against sign-off's 60 ps (runs r27,
+# r28). A leaf buffer that stands over 15 um from the centre of its
+# registers moves to that centre, and legalisation then puts it on the
+# nearest free site.
+source $::env(ESCH_SCRIPTS)/trace_clock_tree.tcl
+set leaf_limit [ord::microns_to_dbu 15]
+set tree [esch_clock_trace $block [esch_clock_ports cts_post]]
+dict for {domain leaves} [dict get $tree leaves] {
+  foreach leaf $leaves {
+    set sinks {}
+    foreach iterm [[esch_clock_output $leaf] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [esch_centre $sink] sx sy
+      incr x $sx
+      incr y $sy
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    lassign [esch_centre $leaf] lx ly
+    set offset [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$offset <= $leaf_limit} {
+      continue
+    }
+    set master [$leaf getMaster]
+    $leaf setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    puts [format "cts_post: leaf %s moved %.1f um to the centre of its %d registers" \
+      [$leaf getName] [ord::dbu_to_microns $offset] [llength $sinks]]
+  }
+}
+
+# A register far from its own leaf buffer hangs at the end of a long leaf
+# wire: u_ingress.port_data[87] stood 39 um from its leaf, whose other
+# registers lie together, and drew 65.6 ps of clock slew at TT on r27's
+# routed top. A register over 25 um from its leaf buffer moves to the
+# nearest leaf buffer of its own domain when that one is at most half as
+# far. Leaves of one domain are balanced with each other, so the move
+# changes its arrival by about the skew alone.
+set stray_limit [ord::microns_to_dbu 25]
+dict for {domain leaves} [dict get $tree leaves] {
+  foreach leaf $leaves {
+    lassign [esch_centre $leaf] lx ly
+    foreach iterm [[esch_clock_output $leaf] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [esch_centre [$iterm getInst]] sx sy
+      set own [expr {abs($lx - $sx) + abs($ly - $sy)}]
+      if {$own <= $stray_limit} {
+        continue
+      }
+      set best ""
+      set best_distance $own
+      foreach other $leaves {
+        lassign [esch_centre $other] ox oy
+        set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
+        if {$distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq "" || 2 * $best_distance > $own} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [esch_clock_output $best]
+      puts [format "cts_post: %s/%s moved from leaf %s (%.1f um) to leaf %s (%.1f um)" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] \
+        [ord::dbu_to_microns $own] [$best getName] [ord::dbu_to_microns $best_distance]]
+    }
+  }
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

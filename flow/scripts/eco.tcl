@@ -28,19 +28,23 @@ set step "[join $labels +] $mode"
 
 # The SDC is read after the parasitics, so that it picks its reference
 # registers on the extracted layout.
-foreach corner $corners label $labels {
-  set spef $::env(ECO_SPEF)/$label.spef
-  if {![file exists $spef]} {
-    error "eco: no $spef"
-  }
-  if {[llength $corners] == 1} {
-    read_spef $spef
-    set ::env(SIGNOFF_CORNER) $label
-    set ::env(SIGNOFF_ROLE)   $corner
-  } else {
-    read_spef -corner $corner $spef
+proc read_extracted {} {
+  global corners labels
+  foreach corner $corners label $labels {
+    set spef $::env(ECO_SPEF)/$label.spef
+    if {![file exists $spef]} {
+      error "eco: no $spef"
+    }
+    if {[llength $corners] == 1} {
+      read_spef $spef
+      set ::env(SIGNOFF_CORNER) $label
+      set ::env(SIGNOFF_ROLE)   $corner
+    } else {
+      read_spef -corner $corner $spef
+    }
   }
 }
+read_extracted
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -240,6 +244,68 @@ if {$setup_fail} {
 }
 if {$hold_fail} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
+  # repair_timing estimates every net from placement once it has started,
+  # so the extracted parasitics are gone from its view: on run r27's top
+  # its second round began at +3.6 ps at the data pin
+  # u_ingress.g_bank[1].u_ram.u_ram/wd_in[23] at FF, put its one buffer on
+  # another net and ended at +10.0 ps, and the next check read the same
+  # path at +3.6 ps (the repair alone, with no cell added, takes that pin
+  # from +3.6 to +16.5 ps in a scratch session, and reading the extraction
+  # again brings it back to +3.6 ps). The extraction is therefore read
+  # again here; the nets that the repair split keep their old parasitics
+  # and the new ones placement estimates. Each endpoint still below the
+  # margin then gets a buffer in front of its own pin, up to two, while its
+  # setup slack keeps the margin plus what a buffer costs at SS. Setup is
+  # read only with the slow corner loaded (the Makefile loads it in every
+  # repair session).
+  read_extracted
+  if {"slow" in $corners} {
+    # The endpoints and their slacks are all read before the first
+    # insertion, and the paths are read out before any other query: a
+    # timing query while path objects were held, or after insert_buffer,
+    # stopped OpenROAD (an assertion, then a crash in Path::vertex) in this
+    # version. A buffer gives about 8 ps at FF, so an endpoint short of the
+    # margin by more than 7 ps gets two in series.
+    set endpoint_buffer BUFx2_ASAP7_75t_L
+    set setup_floor [expr {$::env(ECO_SETUP_MARGIN) + 30.0}]
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_MARGIN) - 1e-3}] \
+                    -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+      lappend endpoints [list [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
+    }
+    set endpoints [lmap entry $endpoints {
+      lassign $entry name hold
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        puts "eco: $step: $name keeps hold [format %.1f $hold] ps, not a pin"
+        continue
+      }
+      list $pin $name $hold [get_property $pin slack_max]
+    }]
+    set buffered 0
+    foreach entry $endpoints {
+      lassign $entry pin name hold setup
+      set count [expr {$::env(ECO_HOLD_MARGIN) - $hold > 7.0 ? 2 : 1}]
+      if {$setup < $setup_floor + 30.0 * ($count - 1)} {
+        puts [format "eco: %s: %s keeps hold %.1f ps, setup %.1f ps leaves no room for a buffer" \
+          $step $name $hold $setup]
+        continue
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        incr buffered
+        if {[catch {insert_buffer -buffer_cell $endpoint_buffer -load_pins $pin \
+                      -buffer_name eco_hold_$buffered -net_name eco_hold_net_$buffered} message]} {
+          puts "eco: $step: $name keeps hold [format %.1f $hold] ps, no buffer in front of it: $message"
+          break
+        }
+        puts [format "eco: %s: eco_hold_%d in front of %s (hold %.1f ps, setup %.1f ps)" \
+          $step $buffered $name $hold $setup]
+      }
+    }
+  } else {
+    puts "eco: $step: no slow corner loaded, endpoints left below the hold margin are not buffered"
+  }
 }
 
 # legalization of new and resized cells alone
@@ -312,14 +378,49 @@ if {[llength $touched] || $resized} {
   # the stuck net ended at 245 markers after 64 passes. Every signal wire is
   # then destroyed and the whole design routed again on the guides that the
   # incremental global route has just written for every net.
-  if {[catch {detailed_route {*}$route_args} message]} {
+  # Before that, the net of the pin that the router names loses its wires
+  # as well and the incremental route runs again, up to three times: a pin
+  # that old wires crowd gets its access points back once they are gone.
+  set routed_clean 0
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    # the router's messages are copied into a string as well, since the
+    # error that it raises names only its code
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      set routed_clean [expr {[drt::detailed_route_num_drvs] == 0}]
+      break
+    }
     if {![string match "*DRT-1231*" $message]} {
       error $message
     }
-    puts "eco: $step: incremental route stopped on DRT-1231"
-    set routed_clean 0
-  } else {
-    set routed_clean [expr {[drt::detailed_route_num_drvs] == 0}]
+    set stuck ""
+    if {[regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      puts "eco: $step: incremental route stopped on DRT-1231 at $pin_name"
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$::block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          set stuck [[$iterm getNet] getName]
+        }
+      }
+    } else {
+      puts "eco: $step: incremental route stopped on DRT-1231, no pin named"
+    }
+    if {$attempt == 4 || $stuck eq "" || [lsearch -exact $touched $stuck] >= 0} {
+      break
+    }
+    lappend touched $stuck
+    global_route -start_incremental
+    destroy_wires [list $stuck]
+    global_route -end_incremental
+    puts "eco: $step: wires of $stuck taken off, incremental route again"
   }
   if {!$routed_clean} {
     set destroyed 0

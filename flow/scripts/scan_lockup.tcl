@@ -2,12 +2,14 @@
 # scan_lockup.tcl : lockup latches on shift paths between leaves
 # ============================================================================
 
-# Not yet part of the flow. Run r24 tried it sourced at the end of each
-# level's clock-tree hook, after its last hold repair, and again after the
-# global-route stage's repair (POST_GLOBAL_ROUTE_TCL =
-# scan_lockup_grt.tcl), with a latch entry under [[allow]] in each level's
-# sign-off configuration. The chains are read from SCAN_CHAIN_FILE, which
-# scan_reorder.tcl writes.
+# The partition sources it after the global-route stage's repair
+# (POST_GLOBAL_ROUTE_TCL = scan_lockup_grt.tcl), and its sign-off
+# configuration lists the latches under [[allow]]. Run r24 also tried it at
+# the end of each level's clock-tree hook, where it changed nothing. The
+# top does not source it: its routed layouts of run r27 have no shift path
+# with more than two hold buffers in series, and sign-off fails an
+# [[allow]] name that matches nothing. The chains are read from
+# SCAN_CHAIN_FILE, which scan_reorder.tcl writes.
 #
 # A shift path from a flop on one leaf to the scan input of a flop on a
 # later leaf takes hold buffers. Where the repair has put more than

@@ -2,8 +2,8 @@
 # scan_lockup_grt.tcl : lockup latches after the global-route stage's repair
 # ============================================================================
 
-# For POST_GLOBAL_ROUTE_TCL of both levels (not yet set; see
-# scan_lockup.tcl): the repair on the global route can put more hold
-# buffers on a shift path than the clock-tree stage left.
+# POST_GLOBAL_ROUTE_TCL of the partition (see scan_lockup.tcl): the
+# repair on the global route can put more hold buffers on a shift path
+# than the clock-tree stage left.
 set ::env(LOCKUP_ROUTED) 1
 source $::env(ESCH_SCRIPTS)/scan_lockup.tcl
