@@ -223,6 +223,11 @@ measure-cases:
 	  $(MEASURE_CASES)/eco_tree_original.log,\
 	  $(call trace_eco,$(MEASURE_CASES)/clock_tree_renamed.odb,$(MEASURE_CASES)/eco_tree_renamed.log),\
 	  $(MEASURE_CASES)/eco_tree_renamed.log)
+	@$(call measure_case,floorplan_latch_renamed.tcl,$(SUMMARY_PART_ODB),$(MEASURE_CASES)/floorplan_latch_renamed.odb)
+	@$(call must_fail,floorplan_latch_renamed,\
+	  $(call floorplan_check,esch_part,$(MEASURE_CASES)/floorplan_latch_renamed.odb,flow/esch_part/config.mk,placed,\
+	    $(MEASURE_CASES)/floorplan_latch_renamed.log),\
+	  $(MEASURE_CASES)/floorplan_latch_renamed.log,scan_flops: FAIL)
 	@$(call must_fail,bus_hold_no_bus,\
 	  $(call bus_hold,$(SUMMARY_PART_ODB),$(MEASURE_CASES)/bus_hold_no_bus.log),\
 	  $(MEASURE_CASES)/bus_hold_no_bus.log,bus_hold: FAIL .no bus_in port)

@@ -382,7 +382,14 @@ proc source_of {net} {
   return [list none ""]
 }
 
-# Loads of a net, seen through buffers: {iterm ITERM} or {bterm BTERM}.
+# A lockup latch that the flow puts on a shift path between clock leaves
+# (flow/scripts/scan_lockup.tcl): a DLL cell under the prefix lockup_.
+proc is_lockup {inst} {
+  return [expr {[string match lockup_* [$inst getName]] && [string match DLL* [[$inst getMaster] getName]]}]
+}
+
+# Loads of a net, seen through buffers and through lockup latches from D to
+# Q: {iterm ITERM} or {bterm BTERM}.
 proc loads_of {net} {
   set found {}
   set nets [list $net]
@@ -395,6 +402,8 @@ proc loads_of {net} {
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[is_lockup $inst] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend nets [[$inst findITerm Q] getNet]
       } else {
         lappend found [list iterm $iterm]
       }
@@ -407,9 +416,10 @@ proc loads_of {net} {
 }
 
 if {$stage eq "placed"} {
-  # every flop a scan flop
+  # every flop a scan flop; lockup latches apart
   set flops {}
   set plain {}
+  set lockups 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
@@ -417,12 +427,14 @@ if {$stage eq "placed"} {
     }
     if {[string match SDFH* [$master getName]]} {
       dict set flops [$inst getName] [clock_port [$inst findITerm CLK]]
+    } elseif {[is_lockup $inst]} {
+      incr lockups
     } else {
       lappend plain "[$inst getName] ([$master getName])"
     }
   }
   report scan_flops [expr {[dict size $flops] > 0 && [llength $plain] == 0}] \
-    "[dict size $flops] scan flops, others: [expr {[llength $plain] ? [join [lrange $plain 0 4] {, }] : {none}}]"
+    "[dict size $flops] scan flops, $lockups lockup latches, others: [expr {[llength $plain] ? [join [lrange $plain 0 4] {, }] : {none}}]"
 
   # chains from each scan_in port through SI and QN to a scan_out port
   set chained [dict create]
