@@ -423,6 +423,39 @@ every routed partition.
      - --
      - 26,558 (r27 26,908)
      - --
+   * - r29
+     - esch_top, leaves at their registers, clock nets from M4 (trial)
+     - 2212ca1's hook on r27's placement and views, four and six threads
+     - detailed route and final stage (no ECO, no sign-off run)
+     - --
+     - --
+     - --
+     - 0
+     - 0 (router)
+     - --
+     - --
+   * - r30
+     - esch_part, lockup latches, ECO on the extraction
+     - 2212ca1 (clean checkout, one make signoff)
+     - whole sign-off run (PASS); --release (PASS)
+     - +27.6 ps
+     - 0
+     - +9.3 ps (FF)
+     - 0
+     - 0 (router)
+     - 28,136
+     - --
+   * - r30
+     - esch_top, leaves at their registers
+     - 2212ca1 (clean checkout, one make signoff)
+     - whole sign-off run (FAIL on a stale pending row; mutants open)
+     - +23.3 ps; flat +24.8 ps
+     - 0
+     - +8.2 ps (FF); flat +8.8 ps (FF, func)
+     - 0
+     - 0 (router)
+     - 22,406
+     - --
    * - r06
      - mutants, both levels
      - c899fb7
@@ -499,13 +532,21 @@ The records:
 - r28_clock_layers.rst: the top's clock nets routed from M5 up, judged
   at global route and on the routed layout before any ECO against r27 (a
   trial, not committed).
+- r29_leaves_and_eco.rst: the top's slow clock pins traced to leaf
+  buffers legalised across a memory from their registers, the clock-tree
+  hook that moves them, judged with M4 and M5 clock layers; the ECO
+  repair's lost extraction and the endpoint buffers; the partition's
+  lockup latches.
+- r30_rebuild.rst: both levels built from a clean checkout of 2212ca1 by
+  one `make signoff`, their sign-off runs, the two errors of that run
+  outside the layouts, and the own checks run again on its layouts.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11
 (partition) and r13 (top), and by the same scripts from the routed top of
 r15 (esch_top_final.png), r17 (esch_top_final_r17.png), r19
-(esch_top_final_r19.png), r21 (esch_top_final_r21.png) and r27
-(esch_top_final_r27.png). The drop maps
+(esch_top_final_r19.png), r21 (esch_top_final_r21.png), r27
+(esch_top_final_r27.png) and r30 (esch_top_final_r30.png). The drop maps
 are drawn by scripts/ir_map.py from the sign-off command's voltage files of
 r09, r11, r14, r16 and r19 (partition) and r15, r17 and r19 (top) (VDD left, VSS right, blue at no drop to red at the level's share,
 white above it).

@@ -13,43 +13,60 @@ the fabric clock. It is built in ASAP7 at 800 MHz as four hardened partitions
 Release 1.1 is commit c652709, built from a clean checkout by one
 `make signoff NUM_CORES=8` into an empty build folder (run r23, 3 h 17 min).
 It rebuilds the clock trees of both levels (specification, section 6.6)
-with the RTL and the bench of Release 1.0. Every figure in this section
-comes from that run, except where a row names run r24 (measurements made
-on its layouts afterwards, and the mutant check run on its own) or run
-r25 (both levels rebuilt from 2c1337c on a replaced machine) or run r26
-(both levels built with the ECO stage of 6bea4ce, after the release). The
-commits after c652709 add the measurement `make measure-bus-hold` (part of
-`make measure`), lockup-latch scripts that the flow does not yet use, an ECO
-check loop that names each log once (the same commands), and documents.
-Three change a stage of the build, after the release (the third,
-1e02cb7, below). Commit 6bea4ce made the ECO stage's check fail below
-+5 ps of hold and its repair session
-take the tree builder's non-default rules off the clock nets before it
-routes; the layouts of run r26 were built with it. Commit d686150 took
-the +5 ps check back out, because the top built in r26 then missed hold
-(below), and kept the rules taken off. A build of d686150 was not run:
-its partition's ECO stage then repairs nothing, as in the release, and
-its top's repair is routed with the rules off, which r26 routed clean on
-another layout of the top.
+with the RTL and the bench of Release 1.0. The bullets, the picture and
+the column "Release 1.1 (r23)" below come from that run, except where a
+row names run r24 (measurements made on its layouts afterwards).
 
-Commit 1e02cb7 changes the views, the top's constraints and the ECO stage
-again, and was built from a clean checkout by one `make signoff` (run r27,
-3 h 23 min); it is not a release. The partition's views take the 13 ps
-clock slew that the top's pin buffers deliver, the top's SDC derates the
-view's cell delays to 0.86 early and 1.06 late (each output has one
-clock-to-output arc, taken from the late path), the ECO check fails below
-+5 ps of hold again, and the ECO stage repairs in up to two rounds with
-only the failing corners loaded. In r27 `make flat-timing` passed in every
-session, so the views read no interface path optimistic, and the partition
-signed off (SIGNOFF PASS, 29 checks) with +10.3 ps of hold at FF. But the
-top's sign-off run ended SIGNOFF FAIL: 11 register clock pins behind
-`u_ingress.buffer_clk` had up to 69.3 ps of clock slew at TT against the
-limit of 60 ps (the tree came out so before the ECO stage), and the
-mutant tool row stays open. Against this release the top also read
-+3.6 ps of hold at FF, +19.8 ps of setup, 3,893 hold buffers and a
-`clk_core` insertion of 448.0 ps (its partitions' pins 215.2 to 228.6 ps),
-and the partition +26.8 ps of setup (runs/r27_views_and_eco.rst). The
-commits after 1e02cb7 change documents and one comment in the top's SDC.
+The current commit is not a release. Its layouts were built from a clean
+checkout of commit 2212ca1 by one `make signoff NUM_CORES=8` into an empty
+build folder (run r30, 2 h 49 min); the column "2212ca1 (r30)" comes from
+that run and from the checks run again on its layouts afterwards. The
+commits after 2212ca1 change no file that a stage of the build reads:
+they take a row out of signoff/pending, teach the project's floorplan
+check the lockup latches, and change documents. Against the release, r30
+passes `make flat-timing` (the views read no interface path optimistic
+against flat timing), holds +9.3 ps at FF in the partition (release
++4.9 ps), has lockup latches on two of the partition's shift paths, and
+keeps the top's clock-tree stage at 592 s; it is worse on the top's
+insertion, the partitions' pin arrival, the top's hold buffers and
+setup (the table below). On r30's layouts:
+
+- the partition's whole sign-off run in `make signoff` ended SIGNOFF PASS
+  (29 checks), and its `--release` run with commit dadf8fb SIGNOFF PASS
+  (29);
+- the top's whole sign-off run in `make signoff` ended SIGNOFF FAIL on one
+  item, the pending row esch_top:clocks under which nothing failed any
+  more (sign-off asks for it to be taken out), with mutants OPEN on its
+  tool row and 28 checks passed; commit dadf8fb takes the row out, and the
+  top's whole run with it is listed in runs/r30_rebuild.rst;
+- `make measure` stopped on the project's floorplan check, which read the
+  partition's two lockup latches as plain registers and cut its chains
+  there; with commit 639e280's check, `make measure` and
+  `make measure-cases` pass on the same layouts. Every other own check
+  (flat timing, scan shift of all 24 chains, the hand-off manifest, the
+  floorplan and chain checks with their bad-input cases) passed within
+  `make signoff`.
+
+A clean-checkout `make signoff` of the current commit has not been run;
+it is what a release of this state needs.
+
+![esch_top routed in run r30 (commit 2212ca1): four partitions around the 96 um spine, FIFO and pool macros at its centre](runs/img/esch_top_final_r30.png)
+
+Commits between c652709 and 2212ca1 that change the build: 1e02cb7 (the
+partition's views written with the clock slew that the top delivers, a
+derate on the view's cell in the top's SDC, the ECO stage held to +5 ps
+of hold in up to two rounds) and 2212ca1 (the top's clock-tree hook puts
+leaf buffers that stand over 15 um from their registers at their centre
+and moves a register over 25 um from its leaf to a nearer leaf of its
+domain; the ECO stage loads the slow corner in every repair, reads the
+extraction again after the resizer's repair and buffers the endpoints
+still under its margin; the partition's global-route stage puts lockup
+latches on shift paths with more than two hold buffers in series). A
+clean-checkout build of 1e02cb7 (run r27) failed the top's clock-pin slew
+at TT (69.3 ps against 60 ps on 11 pins, leaf buffers legalised across a
+memory from their registers), which 2212ca1 mends (runs/r29).
+
+Release 1.1, run r23:
 
 - The partition `esch_part` is signed off: its whole run in `make signoff`
   ended SIGNOFF PASS with 29 checks passed (its figures within 2% of those
@@ -93,112 +110,97 @@ What changed against Release 1.0:
   alone and routes the whole design again when its incremental route does
   not end clean; `make measure-clock-power` gives the clock network's power.
 
-The release's figures against Release 1.0, at SS unless stated:
+The release's figures against Release 1.0, and those of r30, at SS unless
+stated:
 
-| Figure | Release 1.0 (r19) | Release 1.1 (r23) | Target |
-|---|---|---|---|
-| partition `clk_core` insertion (mean), skew | 268.4 ps, 43.6 ps | 238.0 ps, 50.0 ps | 180 ps, 50 ps |
-| partitions' clock pins after the `clk_core` port, their slew | 191 to 201 ps, 18 to 20 ps | 180.4 to 188.5 ps, 12.6 to 13.5 ps | 170 ps |
-| top `clk_core` insertion (mean), skew | 461.5 ps, 83.1 ps | 397.0 ps, 40.0 ps | 350 ps |
-| top `clk_fabric` insertion (mean), skew | 254.9 ps, 37.9 ps | 266.8 ps, 40.2 ps | |
-| top `clk_apb` insertion (mean), skew | 113.7 ps, 15.2 ps | 115.3 ps, 15.4 ps | |
-| common-path credit on the worst interface path | none (paths part at the port) | 13.6 ps (the trunk) | |
-| hold buffers, partition and top | 995 and 5,092 | 575 and 3,258 | 600 and 3,000 |
-| placed cells, partition and top | 28,702 and 23,893 | 28,125 and 22,043 | |
-| placed cells over both levels | 138,701 | 134,543 | 135,500 |
-| setup: partition, top (sign-off) | +24.5 ps, +3.5 ps | +37.8 ps, +27.4 ps | +24.5 ps, +15 ps |
-| hold at FF: partition, top (sign-off, both modes) | +11.1 ps, +5.0 ps | +4.9 ps, +10.2 ps | +5 ps |
-| flat timing: setup at SS; hold at FF, func and shift | +14.8 ps; +5.0 ps, +9.4 ps | +36.9 ps; +6.7 ps, +8.8 ps | +25 ps; +5 ps |
-| views against flat timing, 100 worst interface paths | not compared | up to 28.4 ps optimistic for hold (outputs, SS), 5.4 ps for setup (FF) | none optimistic |
-| virus power, partition and top | 24.51 mW, 156.63 mW | 24.54 mW, 155.62 mW | 24.6 mW, 156.7 mW (locked goals) |
-| clock network power at TT (`make measure-clock-power`), partition and top | 4.20 mW, 5.50 mW | 3.94 mW, 5.48 mW | |
-| drop sum at 1.25 times the virus power | 2.488% | 2.481% | 3% |
-| top clock-tree stage | 1,700 s | 1,199 s (1,059 s in r22) | 900 s |
-| packet bus inputs' hold need at FF (`make measure-bus-hold`), median and range | 35.2 ps, 6.9 to 54.7 ps | 32.6 ps, 10.5 to 54.2 ps (r24, on r23's layouts) | |
+| Figure | Release 1.0 (r19) | Release 1.1 (r23) | 2212ca1 (r30) | Target |
+|---|---|---|---|---|
+| partition `clk_core` insertion (mean), skew | 268.4 ps, 43.6 ps | 238.0 ps, 50.0 ps | 238.7 ps, 49.2 ps | 180 ps, 50 ps |
+| partitions' clock pins after the `clk_core` port, their slew | 191 to 201 ps, 18 to 20 ps | 180.4 to 188.5 ps, 12.6 to 13.5 ps | 189.3 to 204.6 ps, 12.6 to 13.4 ps | 170 ps |
+| top `clk_core` insertion (mean), skew | 461.5 ps, 83.1 ps | 397.0 ps, 40.0 ps | 424.8 ps, 63.9 ps | 350 ps |
+| top `clk_fabric` insertion (mean), skew | 254.9 ps, 37.9 ps | 266.8 ps, 40.2 ps | 259.2 ps, 37.9 ps | |
+| top `clk_apb` insertion (mean), skew | 113.7 ps, 15.2 ps | 115.3 ps, 15.4 ps | 114.8 ps, 10.9 ps | |
+| clock-pin slew at TT, partition and top (sign-off, at most 60 ps) | | 25.1 ps, 26.6 ps | 24.3 ps, 42.1 ps | |
+| common-path credit on the worst interface path | none (paths part at the port) | 13.6 ps (the trunk) | 13.9 ps (the trunk) | |
+| hold buffers, partition and top | 995 and 5,092 | 575 and 3,258 | 584 and 3,682 | 600 and 3,000 |
+| lockup latches, partition and top | none | none | 2 and none | on shift paths with more than two hold buffers |
+| placed cells, partition and top | 28,702 and 23,893 | 28,125 and 22,043 | 28,136 and 22,406 | |
+| placed cells over both levels | 138,701 | 134,543 | 134,950 | 135,500 |
+| setup: partition, top (sign-off) | +24.5 ps, +3.5 ps | +37.8 ps, +27.4 ps | +27.6 ps, +23.3 ps | +24.5 ps, +15 ps |
+| hold: partition, top (sign-off, both modes, every corner) | +11.1 ps, +5.0 ps | +4.9 ps, +10.2 ps | +9.3 ps, +8.2 ps | +5 ps |
+| flat timing: setup at SS; hold at FF, func and shift | +14.8 ps; +5.0 ps, +9.4 ps | +36.9 ps; +6.7 ps, +8.8 ps | +24.8 ps; +8.8 ps, +10.3 ps | +25 ps; +5 ps |
+| views against flat timing, 100 worst interface paths | not compared | up to 28.4 ps optimistic for hold (outputs, SS), 5.4 ps for setup (FF) | none optimistic (all twelve sessions) | none optimistic |
+| virus power, partition and top | 24.51 mW, 156.63 mW | 24.54 mW, 155.62 mW | 24.54 mW, 155.51 mW | 24.6 mW, 156.7 mW (locked goals) |
+| clock network power at TT (`make measure-clock-power`), partition and top | 4.20 mW, 5.50 mW | 3.94 mW, 5.48 mW | 3.94 mW, 5.35 mW | |
+| drop sum at 1.25 times the virus power | 2.488% | 2.481% | 2.482% | 3% |
+| top clock-tree stage | 1,700 s | 1,199 s (1,059 s in r22) | 592 s | 900 s |
+| packet bus inputs' hold need at FF (`make measure-bus-hold`), median and range | 35.2 ps, 6.9 to 54.7 ps | 32.6 ps, 10.5 to 54.2 ps (r24, on r23's layouts) | 29.9 ps, 9.6 to 49.1 ps | |
 
 Placed cells by kind, from the cell summary (`make measure-summary`) of each
 level's final layout. Release 1.0's were counted by the same script on a
 rebuild of it whose clock figures reproduced r19's.
 
-| Kind | Partition, 1.0 | Partition, 1.1 | Top, 1.0 | Top, 1.1 |
-|---|---|---|---|---|
-| logic | 22,203 | 22,214 | 9,939 | 9,939 |
-| flops | 3,191 | 3,191 | 3,391 | 3,391 |
-| latches | 0 | 0 | 0 | 0 |
-| clock buffers and gates | 600 | 372 | 469 | 464 |
-| hold buffers | 995 | 575 | 5,092 | 3,258 |
-| repair buffers | 1,297 | 1,357 | 3,246 | 3,236 |
-| port buffers | 224 | 224 | 1,564 | 1,563 |
-| tie cells | 192 | 192 | 192 | 192 |
-| placed cells | 28,702 | 28,125 | 23,893 | 22,043 |
+| Kind | Partition, 1.0 | Partition, 1.1 | Partition, r30 | Top, 1.0 | Top, 1.1 | Top, r30 |
+|---|---|---|---|---|---|---|
+| logic | 22,203 | 22,214 | 22,214 | 9,939 | 9,939 | 9,939 |
+| flops | 3,191 | 3,191 | 3,191 | 3,391 | 3,391 | 3,391 |
+| latches | 0 | 0 | 2 | 0 | 0 | 0 |
+| clock buffers and gates | 600 | 372 | 372 | 469 | 464 | 448 |
+| hold buffers | 995 | 575 | 584 | 5,092 | 3,258 | 3,682 |
+| repair buffers | 1,297 | 1,357 | 1,357 | 3,246 | 3,236 | 3,192 |
+| port buffers | 224 | 224 | 224 | 1,564 | 1,563 | 1,562 |
+| tie cells | 192 | 192 | 192 | 192 | 192 | 192 |
+| placed cells | 28,702 | 28,125 | 28,136 | 23,893 | 22,043 | 22,406 |
 
 Targets of the rework that the release misses, each after the attempts
-listed, with its best figure and what limits it:
+listed, with its best figure, what limits it, and where r30 stands:
 
-- Partition insertion 180 ps (238.0 ps): gates split and placed at their
-  sinks' centre (r20), each copy of a split gate given its own enable
-  driver (r22), and the root's net split under two or four buffers by
-  location (trials in r22, 249.6 and 276.4 ps against 253.5 ps on the
-  latest branch). The latest branch is bank 2's leaf gate, fed through
-  49.5 ps of the root's 144 um net; 28 delay buffers bring the other
-  branches up to it.
-- Partitions' clock pins 170 ps after the port (180.4 to 188.5 ps): the
-  pins fed from the trunk's root through one buffer a side and one beside
-  each pin (r21, t5: 189 to 193 ps), from the root directly (t6: 182 to
-  200 ps), and the trunk of r22. About 62 ps is the unbuffered wire from
-  the port to the root.
-- Top `clk_core` insertion 350 ps (397.0 ps): the top's registers are
-  balanced to the partitions' registers, so the figure is the pins' arrival
-  plus the partition's insertion, less the balance's share; it follows the
-  two misses above.
-- Top hold buffers 3,000 (3,258): chains re-ordered along the tree (r20,
-  r21), the trunk shared by every path between the levels (r21, r22), and
-  lockup latches on shift paths with more than two hold buffers (r24, one
-  latch in place of five buffers at the top; not in this release). 1,819
-  of the 3,258 lie on the packet bus inputs (`make measure-bus-hold`, r24),
-  whose hold need the rework hardly changed (35.2 to 32.6 ps median).
-- Partition hold at FF +5 ps (+4.9 ps in this release, on the path from
-  `scan_in[0]` to the first flop of chain 0). After the release, run r26
-  traced it: every path loses about 8 ps between the flow's repair on the
-  global route and the extracted layout, and the inputs lose 1.94 ps more
-  because the flow, with several corners loaded, counts their budgets
-  from another reference register than sign-off does at FF alone. Of the
-  attempts, the ECO stage held to +5 ps could not route its 8 hold buffers
-  (r24: 210 markers; r26: the markers lie between the tree's clock nets,
-  which carry the tree builder's double-spacing rule, and the rails, and
-  routing those nets again made 639); hold budgets counted as sign-off
-  counts them gave +2.5 ps and 703 hold buffers (r26, not kept); and the
-  ECO stage with the rules taken off the clock nets before its route
-  routed the 8 buffers with 0 violations and read +8.7 ps at FF, with
-  setup at SS unchanged at +37.8 ps; the partition's whole sign-off run
-  on that layout ended SIGNOFF PASS with 29 checks (r26, commit 6bea4ce,
-  after the release). But the top built on that partition in the same
-  run read +0.8 ps at FF after its ECO stage, and flat timing -8.6 ps of
-  hold in shift at FF, both on the event input `ev_data[27]`, so the +5 ps
-  check was taken back out (d686150; listed under Open below). In run
-  r27 (commit 1e02cb7, not a release) the check is back and the repair
-  reads FF alone: the partition read +10.3 ps at FF and signed off, at
-  +26.8 ps of setup (a hold buffer now sits on its worst input at SS), but
-  its top read +3.6 ps at FF after two rounds.
-- Top clock-tree stage 900 s (1,199 s beside the partition's sign-off run
-  and two trial runs; 1,059 s in r22 beside the sign-off run alone): most
-  of it is the hold repair on the global route (946 s in r22). Release 1.0
-  took 1,700 s. Built again at eight threads with no other run beside it
-  (run r25, commit 2c1337c, same flow as the release), the stage took
-  826 s: this one run met the target with the machine given to the build
-  alone, and the release's figure stands. In run r27 (not a release) it
-  took 578 s beside the partition's sign-off run.
-- Views against flat timing: each partition output has one clock-to-output
-  arc, written from the block's late path, which the top also reads for
-  hold, and the views were written with no slew on the clock pin
-  (run r23). The constraints of commit 1e02cb7 cover both, and
-  `make flat-timing` passed on the layouts of run r27, which are not
-  released.
-- No lockup latch in this release: three shift paths between leaves in the
-  partition keep three hold buffers in series, and one at the top five
-  (run r23). A trial that puts latches in their place is recorded in
-  run r24. On the layouts of run r27 the top has no shift path with more
-  than two hold buffers in series, and the partition the same three.
+- Partition insertion 180 ps (release 238.0 ps, r30 238.7 ps): gates
+  split and placed at their sinks' centre (r20), each copy of a split gate
+  given its own enable driver (r22), and the root's net split under two or
+  four buffers by location (trials in r22, 249.6 and 276.4 ps against
+  253.5 ps on the latest branch). The latest branch is bank 2's leaf gate,
+  fed through 49.5 ps of the root's 144 um net; 28 delay buffers bring the
+  other branches up to it.
+- Partitions' clock pins 170 ps after the port (release 180.4 to 188.5 ps,
+  r30 189.3 to 204.6 ps): the pins fed from the trunk's root through one
+  buffer a side and one beside each pin (r21, t5: 189 to 193 ps), from the
+  root directly (t6: 182 to 200 ps), the trunk of r22, and the clock nets
+  routed from M5 up (r28, r29: no gain once the leaves sit at their
+  registers). About 62 ps is the unbuffered wire from the port to the
+  root, and the trunk's route varies from build to build (r27: 215.2 to
+  228.6 ps).
+- Top `clk_core` insertion 350 ps (release 397.0 ps, r30 424.8 ps): the
+  top's registers are balanced to the partitions' registers, so the figure
+  is the pins' arrival plus the partition's insertion, less the balance's
+  share; it follows the two misses above.
+- Top hold buffers 3,000 (release 3,258, r30 3,682): chains re-ordered
+  along the tree (r20, r21), the trunk shared by every path between the
+  levels (r21, r22), and lockup latches on shift paths with more than two
+  hold buffers (r24, r30: the top has no such path, so none is placed
+  there). 1,576 of r30's 3,682 lie on the packet bus inputs
+  (`make measure-bus-hold`), whose hold need the rework hardly changed
+  (35.2 ps median in Release 1.0, 29.9 ps in r30).
+- Flat setup at SS +25 ps: met in the release (+36.9 ps), missed by
+  0.2 ps in r30 (+24.8 ps, `u_pools.half_open[90]` to a partition's
+  `grp_open[10]` input), where the top's own setup is +23.3 ps against its
+  +15 ps target. The top's flow repairs setup to 25 ps on its global
+  route; the ECO stage's hold repair then works to a 10 ps setup margin.
+- Partition hold at FF +5 ps: missed in the release (+4.9 ps), met in r30
+  (+9.3 ps) by the ECO stage held to +5 ps (1e02cb7), after the attempts
+  of r24 and r26 (runs/r26_partition_hold.rst, runs/r27_views_and_eco.rst).
+- Top clock-tree stage 900 s: missed in the release (1,199 s beside the
+  partition's sign-off run and two trial runs), met in r30 (592 s beside
+  the partition's sign-off run and other runs).
+- Views against flat timing: missed in the release (each partition output
+  has one clock-to-output arc, written from the block's late path, and the
+  views had no clock slew); met in r27 and r30 with the constraints of
+  1e02cb7.
+- Lockup latches: none in the release; r30 has two in the partition, in
+  place of six hold buffers. The third shift path with three hold buffers
+  in series keeps them, because one of its buffers also feeds three other
+  scan inputs (flow/scripts/scan_lockup.tcl takes only buffers that drive
+  nothing else).
 
 ## Release 1.0
 
@@ -238,7 +240,10 @@ The figures are those of Release 1.1 (run r23, layouts built from commit
 c652709): the partition's from its whole sign-off run in `make signoff`,
 the top's from the release run's own sign-off of the top, and flat timing,
 scan shift, the clock measurement and the drop sum from the project's own
-checks at the end of that run.
+checks at the end of that run. The layouts of run r30 (commit 2212ca1, not
+a release) meet the same targets, with the figures in the Release 1.1
+section's table, except flat setup at SS (+24.8 ps against +25 ps); their
+clock-pin slew at TT is 42.1 ps at the top.
 
 | Target (specification) | Measured | Run | Status |
 |---|---|---|---|
@@ -284,6 +289,23 @@ Closed in Release 1.1 (runs r20 to r23):
 - the views written from a placed partition give a clock insertion of 0,
   where they had read data arrivals through the clock gates (872.7 ps).
 
+Closed after the release, in the layouts of run r30 (commit 2212ca1, not a
+release; runs r27 to r30):
+
+- the partition's views against flat timing: written with the clock slew
+  that the top's pin buffers deliver, and derated in the top's SDC, they
+  read no interface path optimistic in any of the twelve sessions of
+  `make flat-timing`;
+- hold of at least +5 ps at every corner and in both modes at both levels
+  (partition +9.3 ps, top +8.2 ps, flat +8.8 ps), with the ECO stage held
+  to that target and its repair judged on the extraction;
+- lockup latches on the partition's shift paths with more than two hold
+  buffers in series (two, listed under `[[allow]]`; the structure check
+  lists them, and the floorplan check, the cell summary and the scan
+  shift simulation count and pass them; review fault C2);
+- the top's clock-tree stage under 900 s (592 s), and its clock-pin slew
+  at TT under 60 ps with the leaf buffers at their registers.
+
 Closed in Release 1.0 and the passes before it (runs r16 to r19): the
 partition's drop, DRC at the banks' supply pins, the top grid derived from
 the measured virus power, hold at the event ports and the slew of long
@@ -297,44 +319,28 @@ Open:
 
 - top mutants 25 of 30 against 26 (signoff/pending, a tool row): the five
   survivors change no output in normal use, and the command tries no proof
-  at this size; run again with sign-off 1.6d (runs r24, r25, r26 and in
-  r27's whole top run, 25 of 30 each time), the row stays open;
-- compared path by path with flat timing (`make flat-timing`), Release
-  1.1's partition views are up to 28.4 ps optimistic for hold on the
-  partition's outputs at SS and up to 5.4 ps for setup at FF, because each
-  output has one clock-to-output arc, taken from the late path, and the
-  views had no clock slew; no miss is hidden, since flat timing holds
-  +6.7 ps of hold at FF, but `make flat-timing` fails (run r23). The
-  constraints of commit 1e02cb7 end it (`make flat-timing` passed in run
-  r27), so signoff/pending no longer lists it;
-- the top built by commit 1e02cb7 (run r27) fails sign-off's clock-pin
-  slew limit at TT (69.3 ps against 60 ps on 11 pins behind
-  `u_ingress.buffer_clk`; r27 ended SIGNOFF FAIL on it, and it is now a
-  row of signoff/pending, so the same run would end OPEN, which is not a
-  sign-off), reads +3.6 ps of hold at FF after two ECO
-  rounds (the second, with FF alone, put its one buffer on another path),
-  and its trunk reaches the partitions' pins about 35 ps later than
-  Release 1.1's; the trunk's first net and the worst leaf net detour about
-  40 um around the spine's centre. Routing the top's clock nets from M5 up
-  instead of M4 (trial r28, not committed) brought the pins 25 to 31 ps
-  earlier on the routed layout before any ECO and left 5 clock pins over
-  60 ps at TT there besides the one the ECO stage moves (r27: 11), but
-  tripled the clock-tree stage's repair (stage 1,982 s); it went no
-  further than detailed routing;
-- the rework's targets that Release 1.1 misses (listed in its section
-  above): insertion of both levels, the top's hold buffers, the
-  partition's hold at FF, the top's clock-tree stage time, and lockup
-  latches; of these, the partition's hold at FF read +8.7 ps in run r26
-  with the ECO stage of commit 6bea4ce (its whole sign-off run: SIGNOFF
-  PASS), but the top built on that partition read +0.8 ps at FF after its
-  one ECO repair round (Release 1.1: +10.2 ps) and flat timing -8.6 ps of
-  hold in shift at FF, on the event input `ev_data[27]`, whose budget the
-  repair session counts from another reference register than sign-off
-  does at FF alone (the top's whole sign-off run there ended SIGNOFF OPEN
-  on its mutant tool row alone); the +5 ps check was taken back out
-  (d686150); commit 1e02cb7 brought it back with repair rounds that load
-  only the failing corners, and in run r27 the partition met it (+10.3 ps)
-  and the top did not (+3.6 ps);
+  at this size; run again with sign-off 1.6d (runs r24 to r27, and in
+  r30's whole top runs, 25 of 30 each time), the row stays open;
+- a release of the current state: run r30 built 2212ca1 from a clean
+  checkout and its layouts pass as listed in the Release 1.1 section, but
+  its `make signoff` ended with an error on the stale pending row and on
+  the project's floorplan check, both mended after it (dadf8fb, 639e280)
+  without a change to the build; a clean-checkout `make signoff` of the
+  current commit has not been run;
+- the rework's targets that are missed (listed in the Release 1.1
+  section): insertion of both levels and the partitions' pin arrival, the
+  top's hold buffers (3,682 in r30 against 3,000), and in r30 flat setup
+  at SS by 0.2 ps; the third shift path in the partition with three hold
+  buffers in series keeps them;
+- the top built by commit 1e02cb7 (run r27) failed sign-off's clock-pin
+  slew limit at TT; 2212ca1 puts the leaf buffers at their registers, and
+  r30's top passes it (42.1 ps). The ECO stage of 1e02cb7 read the
+  resizer's own estimate after its repair and left r27's top at +3.6 ps
+  of hold at FF; 2212ca1 reads the extraction again (runs/r29: +10.0 ps
+  on r27's layout; r30's top +8.2 ps);
+- the ECO stage's resizer guards setup on its own estimate: its hold
+  repair took the partition's setup at SS from +43.0 to +27.6 ps in r30
+  with the slow corner loaded;
 - placed cells 1.17 times the figure of about 115,000, mostly hold buffers
   on the packet bus inputs and repair and port buffers (specification,
   section 7.7);
@@ -366,8 +372,9 @@ On a clean checkout with eight threads, an empty HOME and no other run beside
 it, `bash .ci/run` took 23 minutes (commit d9b64a6); on commit 1f1c74b,
 beside a build of the top at eight threads, it passed in 24 minutes, on
 commit d7572cb, beside the last of the project's own checks, in 22
-minutes, and on commit 1e02cb7, beside the partition's build of run r27,
-in 26 minutes.
+minutes, on commit 1e02cb7, beside the partition's build of run r27,
+in 26 minutes, and on commit 2212ca1, at the lowest priority beside the
+build of run r30, in 19 minutes.
 
 The implementation targets, each of which reruns a stage only when the
 content of its inputs changed:
@@ -375,13 +382,13 @@ content of its inputs changed:
 | Target | Result |
 |---|---|
 | `make part-final` | partition to GDS (synthesis, floorplan, placement, clock tree, global and detailed routing) |
-| `make part-eco` | the ECO stage on the routed partition: func mode timed at each corner on the sign-off command's parasitics, failing below +5 ps of hold; where one fails, sizing, buffering and registers moved off clock branches with the failing corners loaded, routed once with the clock tree's non-default rules taken off, and the final stage again, in up to two rounds |
+| `make part-eco` | the ECO stage on the routed partition: func mode timed at each corner on the sign-off command's parasitics, failing below +5 ps of hold; where one fails, sizing, buffering and registers moved off clock branches with the failing corners and the slow corner loaded, then the extraction read again and a buffer or two in front of each endpoint still under the margin, routed once with the clock tree's non-default rules taken off, and the final stage again, in up to two rounds |
 | `make part-abstract` | partition LEF and Liberty for each corner |
 | `make top-final` | top to GDS on the partition's views, with the partition's GDS merged in |
 | `make top-eco` | the same ECO stage on the routed top |
 | `make top-abstract` | top LEF and Liberty for each corner |
 | `make handoff` | GDS, LEF with supply pins, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF at each corner and the resolved SDC of each mode and corner of both levels in build/handoff, with a manifest |
-| `make signoff` | both levels to GDS and hand-off, the sign-off command on each level (the partition's beside the top's build, on `PART_SIGNOFF_JOBS` cores), then the scan shift simulation, measurements, flat timing and floorplan checks, with their bad-input cases; Release 1.1's run took 3 h 17 min at `NUM_CORES=8`, Release 1.0's 3 h 23 min at `NUM_CORES=10` |
+| `make signoff` | both levels to GDS and hand-off, the sign-off command on each level (the partition's beside the top's build, on `PART_SIGNOFF_JOBS` cores), then the scan shift simulation, measurements, flat timing and floorplan checks, with their bad-input cases; Release 1.1's run took 3 h 17 min at `NUM_CORES=8`, Release 1.0's 3 h 23 min at `NUM_CORES=10`, and r30's 2 h 49 min at `NUM_CORES=8` |
 | `make scan-shift`, `make measure`, `make flat-timing`, `make bench-own` | the project's own checks, each also with its `-case` or `-cases` target or bad inputs; `make measure` includes the clock network's power, and `make flat-timing` compares the partition's views with flat timing path by path over the 100 worst interface paths |
 | `make check-chains-cts` | the chain checks on both levels' databases after the clock tree, where the chains are re-ordered |
 | `make mutant-survivors` | the top's mutant survivors, each simulated beside its original unit under random legal traffic and resets with no output difference allowed, and bad-input mutations that must differ |
