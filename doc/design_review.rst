@@ -222,7 +222,14 @@ shown with a failing case, and each is covered by a run of the testbench
        keep three hold buffers in series and one at the top five (runs/r23);
        the cell summary counts latches apart (0 in r22 and r23). A trial
        (runs/r24) puts lockup latches in place of more than two hold
-       buffers in series, with the allow entry in the same change
+       buffers in series, with the allow entry in the same change. Commit
+       2212ca1 (after the release) does so in the partition's global-route
+       stage with the allow entry in the same commit; in run r30 the
+       partition's whole sign-off run passed its structure check ("latches
+       that are listed: 2") and ended SIGNOFF PASS, the cell summary
+       counted 2 latches, and the project's floorplan check, which had read
+       them as plain registers, was taught them in commit 639e280 with a
+       bad-input case (runs/r30)
    * - C3
      - Re-stitching after the tree ties the first scan input to the port's
        net and deletes the scan_out buffer, the port-buffer and structure

@@ -590,6 +590,14 @@ chains are listed below (r23).
      - 1
      - 244
 
+From commit 2212ca1 on (after the release; run r30), a shift path
+between flops on different clock leaves of the partition that carries more
+than two hold buffers in series after the global-route stage gets a
+lockup latch in their place: a `DLLx1_ASAP7_75t_L` named `lockup_N`,
+transparent while the launching leaf's clock is low, clocked from that
+leaf. In r30 chains 2 and 3 of each partition hold one each. A latch adds
+no shift cycle, and the chains keep their lengths.
+
 In shift mode `scan_en` and `test_mode` are 1 and every clock runs at
 100 MHz from its own port, so a full load takes 798 shift cycles, or 7.98 us.
 In the RTL `scan_out` is 0, because the flops are swapped and stitched on the
@@ -767,6 +775,10 @@ The following limits of the views stand apart from these items:
   1e02cb7 (section 4.3) remove this optimism, but the top built with them
   in run r27 failed sign-off's clock slew limit at TT on 11 clock pins and
   missed the +5 ps hold target at FF (+3.6 ps), so it is not released.
+  The layouts of run r30 (commit 2212ca1, built from a clean checkout)
+  pass `make flat-timing`, sign-off's clock checks at both levels and
+  +5 ps of hold at every corner, but are not released either: the
+  current commit has not been built from a clean checkout.
 - The design's behavioural limits, such as the rate of traffic confined to
   one bank, are stated in the Dickcissel-ESCH Interface Description, section
   2.2, and the Dickcissel-ESCH Design Specification, section 3.3.

@@ -784,6 +784,20 @@ under two or four buffers (249.6 and 276.4 ps on the latest branch against
 253.5 ps), and three ways of feeding the partitions' pins from the trunk's
 root (189 to 193 ps, 182 to 200 ps, and 180 to 189 ps).
 
+After the release, a clean-checkout build of commit 1e02cb7 (run r27)
+showed the top's tree with seven leaf buffers of the ingress buffer's gated
+clock legalised west of the west ingress memory, 19 to 31 um from their
+registers in the channel between the two ingress memories; ten of those
+registers drew up to 69.3 ps of clock slew at TT against sign-off's 60 ps.
+From commit 2212ca1 the top's clock-tree hook moves a leaf buffer that
+stands over 15 um from the centre of its registers to that centre, and a
+register over 25 um from its leaf to a leaf of its own domain at most half
+as far (runs r29, r30). In r30 (not released) the top's worst clock-pin
+slew at TT is 42.1 ps, the partitions' pins arrive 189.3 to 204.6 ps after
+the port, the top's `clk_core` insertion is 424.8 ps with 63.9 ps of skew,
+the partition's is 238.7 ps with 49.2 ps, and the common-path credit on
+the worst interface path is 13.9 ps.
+
 Clocking the gates early costs their enables setup margin. Each copy of a
 split leaf gate therefore has its own enable driver beside it; with one
 driver for all four copies the enables missed setup at SS by 9.1 ps
@@ -1203,3 +1217,14 @@ register's early arrival with no credit for the shared tree (section 6.6),
 and at FF a bus bit needs 32.6 ps from its port to its register at the
 median (10.5 to 54.2 ps; 35.2 ps in Release 1.0). Both figures are from
 `make measure-bus-hold` on the layouts of r23 (run r24).
+
+After the release, the layouts of run r30 (commit 2212ca1, built from a
+clean checkout but not released) hold 28,136 placed cells in each
+partition (22,214 logic, 3,191 flops, 2 lockup latches, 372 clock buffers
+and gates, 584 hold buffers, 1,357 repair buffers, 224 port buffers, 192
+tie cells) and 22,406 at the top (448 clock buffers and gates, 3,682 hold
+buffers, 3,192 repair buffers, 1,562 port buffers, the rest as in
+Release 1.1), 134,950 over both levels. The two latches stand on shift
+paths between clock leaves in place of six hold buffers. 1,576 of the
+top's 3,682 hold buffers lie on the packet bus inputs, whose need at FF
+is 29.9 ps at the median (9.6 to 49.1 ps).
