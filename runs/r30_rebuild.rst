@@ -141,6 +141,23 @@ floorplan check:
 - the hand-off manifest (34 files), the chain checks after the tree, and
   every bad-input case of these checks.
 
+Sign-off again, with commit dadf8fb
+------------------------------------
+
+With dadf8fb's signoff/pending (the clocks row out), the sign-off command
+was run again on r30's layouts from a clone of dadf8fb whose build folder
+is r30's (`--out` elsewhere, four jobs):
+
+.. code-block:: text
+
+   esch_top, whole run:      SIGNOFF OPEN esch_top (not signed off): 29 passed; open: mutants
+                             PASS  clocks       22 of 22 items passed
+                             OPEN  mutants      25 of 30 caught (0 others proved equivalent)
+   esch_part, --release:     SIGNOFF PASS esch_part: 29 passed
+
+The mutant check, a tool row that is tried again in each whole run,
+caught 25 of 30, as in runs r24 to r27.
+
 Against Release 1.1 (r23)
 -------------------------
 
@@ -157,4 +174,6 @@ against 397.0 and 40.0 ps) and the partitions' pins (189.3 to 204.6 ps,
 against 180.4 to 188.5 ps); the top's hold buffers (3,682 against 3,258);
 setup at SS (partition +27.6 ps against +37.8 ps, top +23.3 ps against
 +27.4 ps, flat +24.8 ps against +36.9 ps, 0.2 ps short of the rework's
-+25 ps).
++25 ps). The top's flow repairs setup to 25 ps on its global route; the
+routed top read +25.6 ps at SS before its ECO stage and +23.3 ps after
+it, whose hold repair keeps only 10 ps of setup in hand.

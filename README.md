@@ -38,7 +38,8 @@ setup (the table below). On r30's layouts:
   item, the pending row esch_top:clocks under which nothing failed any
   more (sign-off asks for it to be taken out), with mutants OPEN on its
   tool row and 28 checks passed; commit dadf8fb takes the row out, and the
-  top's whole run with it is listed in runs/r30_rebuild.rst;
+  top's whole run on the same layouts with it ended SIGNOFF OPEN on mutants
+  alone (29 checks passed, 25 of 30 mutants caught);
 - `make measure` stopped on the project's floorplan check, which read the
   partition's two lockup latches as plain registers and cut its chains
   there; with commit 639e280's check, `make measure` and
