@@ -82,9 +82,12 @@ part-final: part-route
 # the first routed top a 5 ps margin left one event-port register 2.9 ps
 # short at FF). A round with one corner loaded picks sign-off's register:
 # in run r26 a three-corner round left the top's event input ev_data[27]
-# at +0.8 ps at FF. With the fast corner alone loaded, the repair of run
-# r27's partition did not see setup at SS, which fell from +37.8 to
-# +26.8 ps, so the slow corner is loaded in every round.
+# at +0.8 ps at FF. The slow corner is loaded in every round so that the
+# buffers that eco.tcl puts in front of endpoints after the resizer's
+# repair can read setup at SS. It does not keep the resizer's own hold
+# repair from spending setup, which that judges on its placement estimate
+# (runs/r29): the partition's setup at SS fell from +43.0 to +27.6 ps with
+# it loaded in run r30, and from +37.8 to +26.8 ps with FF alone in r27.
 # Shift mode is not checked here: sign-off times it with clock-gate arcs
 # that the kit's Liberty conditions on the scan enable, so a flow session
 # would count its budgets from other registers.
