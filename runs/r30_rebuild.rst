@@ -32,9 +32,11 @@ layouts:
   DLL cells apart and traces through them from D to Q, with a bad-input
   case (a renamed latch) that must fail.
 
-Neither commit changes a file that a stage of the build reads, so a build
-of 639e280 gives these layouts again. Not run: a clean-checkout
-`make signoff` of 639e280 or later.
+Neither commit, nor any after them up to the record's own, changes a
+file that a stage of the build reads (the later ones change documents and
+a comment in the Makefile), so a build of the current commit should give
+these layouts again. Not run: a clean-checkout `make signoff` of 639e280
+or later.
 
 Partition
 ---------

@@ -23,7 +23,8 @@ build folder (run r30, 2 h 49 min); the column "2212ca1 (r30)" comes from
 that run and from the checks run again on its layouts afterwards. The
 commits after 2212ca1 change no file that a stage of the build reads:
 they take a row out of signoff/pending, teach the project's floorplan
-check the lockup latches, and change documents. Against the release, r30
+check the lockup latches, and change documents and a comment in the
+Makefile. Against the release, r30
 passes `make flat-timing` (the views read no interface path optimistic
 against flat timing), holds +9.3 ps at FF in the partition (release
 +4.9 ps), has lockup latches on two of the partition's shift paths, and
