@@ -375,8 +375,9 @@ it, `bash .ci/run` took 23 minutes (commit d9b64a6); on commit 1f1c74b,
 beside a build of the top at eight threads, it passed in 24 minutes, on
 commit d7572cb, beside the last of the project's own checks, in 22
 minutes, on commit 1e02cb7, beside the partition's build of run r27,
-in 26 minutes, and on commit 2212ca1, at the lowest priority beside the
-build of run r30, in 19 minutes.
+in 26 minutes, on commit 2212ca1, at the lowest priority beside the
+build of run r30, in 19 minutes, and on commit 639e280, at the lowest
+priority beside sign-off runs, in 18 minutes.
 
 The implementation targets, each of which reruns a stage only when the
 content of its inputs changed:
