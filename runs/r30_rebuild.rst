@@ -156,9 +156,12 @@ is r30's (`--out` elsewhere, four jobs):
                              PASS  clocks       22 of 22 items passed
                              OPEN  mutants      25 of 30 caught (0 others proved equivalent)
    esch_part, --release:     SIGNOFF PASS esch_part: 29 passed
+   esch_top, --release:      SIGNOFF FAIL esch_top (not signed off): 29 passed; failed: mutants
 
 The mutant check, a tool row that is tried again in each whole run,
-caught 25 of 30, as in runs r24 to r27.
+caught 25 of 30, as in runs r24 to r27; at the release bars an open row
+fails, so the top's `--release` run ends FAIL on it alone, as in
+Releases 1.0 and 1.1.
 
 Against Release 1.1 (r23)
 -------------------------

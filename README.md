@@ -40,7 +40,9 @@ setup (the table below). On r30's layouts:
   more (sign-off asks for it to be taken out), with mutants OPEN on its
   tool row and 28 checks passed; commit dadf8fb takes the row out, and the
   top's whole run on the same layouts with it ended SIGNOFF OPEN on mutants
-  alone (29 checks passed, 25 of 30 mutants caught);
+  alone (29 checks passed, 25 of 30 mutants caught), and its `--release`
+  run SIGNOFF FAIL on mutants alone (29 passed), as in Releases 1.0 and
+  1.1;
 - `make measure` stopped on the project's floorplan check, which read the
   partition's two lockup latches as plain registers and cut its chains
   there; with commit 639e280's check, `make measure` and
