@@ -97,6 +97,15 @@ part-final: part-route
 ECO_CHECKS      := slow:func fast:func typical:func
 ECO_HOLD_TARGET := 5
 ECO_ROUNDS      := 2
+# Setup margin of the repair session, for its setup repair and as the floor
+# of its hold repair. The top's is 30 ps: its routed layout loses setup
+# where the repair re-routes near a path, which the resizer's estimate
+# does not see (run r30: +25.6 to +23.3 ps at SS, flat setup +24.8 ps
+# against the specification's +25 ps). With 30 ps the repair swaps the
+# threshold of one cell on that path first (runs/r32: +31.5 ps at SS, hold
+# at FF +7.7 ps). The partition keeps 10 ps.
+ECO_SETUP_MARGIN_esch_part := 10
+ECO_SETUP_MARGIN_esch_top  := 30
 ECO_FINAL  := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 eco_checks = for step in $(ECO_CHECKS); do \
 	  corner=$${step%:*}; mode=$${step\#*:}; log=$$logs/check_$(2)_$${corner}_$$mode.log; \
@@ -115,7 +124,7 @@ eco_parasitics = log=$$logs/parasitics_$(2).log; \
 	  > $$log || { tail -5 $$log; exit 1; }
 eco = set -e; $(2); out=$(call results,$(1)); stamps=$(BUILD)/$(1)/stamps; logs=$(BUILD)/$(1)/eco; \
 	hash=$$( (cat $$stamps/final flow/scripts/eco.tcl flow/scripts/trace_clock_tree.tcl constraints/$(1).sdc; \
-	  echo $(ECO_HOLD_TARGET) $(ECO_ROUNDS) $(ECO_CHECKS)) | sha256sum | cut -c1-32); \
+	  echo $(ECO_HOLD_TARGET) $(ECO_ROUNDS) $(ECO_CHECKS) $(ECO_SETUP_MARGIN_$(1))) | sha256sum | cut -c1-32); \
 	if [ "$$hash" = "$$(cat $$stamps/eco 2>/dev/null)" ]; then echo "$(1) eco: up to date"; exit 0; fi; \
 	rm -f $$stamps/eco; rm -rf $$logs; mkdir -p $$logs; echo "$(1) eco: running"; start=$$(date +%s); \
 	if [ "$$(sha256sum < $$out/6_final.odb)" = "$$(cat $$stamps/eco_final 2>/dev/null)" ]; then \
@@ -134,7 +143,7 @@ eco = set -e; $(2); out=$(call results,$(1)); stamps=$(BUILD)/$(1)/stamps; logs=
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_repair$$round \
 	    CORNERS="$$corners" ECO_MODE=$(FLOW_MODE) ECO_REPAIR=1 ECO_INPUT=$$out/6_final.odb \
 	    ECO_SPEF=$(BUILD)/signoff/eco_$(1)_$${last}/parasitics ECO_SDC=$(REPO)/constraints/$(1).sdc \
-	    ECO_OUTPUT=$$out/5_4_eco.odb ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 $(3) \
+	    ECO_OUTPUT=$$out/5_4_eco.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_MARGIN=10 $(3) \
 	    > $$logs/repair$$round.log 2>&1 || { tail -20 $$logs/repair$$round.log; exit 1; }; \
 	  grep '^eco: .*\(cells added\|routing violations\|nothing to repair\|repaired\)' $$logs/repair$$round.log; \
 	  grep -q '^eco: .*: repaired' $$logs/repair$$round.log || break; \
