@@ -456,6 +456,50 @@ every routed partition.
      - 0 (router)
      - 22,406
      - --
+   * - r31
+     - both levels, reproducing r30
+     - 5c88b38 (clean checkout, one make signoff)
+     - whole sign-off runs (partition PASS, top OPEN on mutants)
+     - +27.6 ps, +23.3 ps; flat +24.8 ps
+     - 0
+     - +9.3 ps, +8.2 ps (FF)
+     - 0
+     - 0 (router)
+     - 28,136 and 22,406
+     - --
+   * - r32
+     - esch_top, setup margins (three trials on r30's layouts)
+     - 2212ca1 with one setting each; the third committed as cdded1f
+     - ECO stage, and global route for trial 2
+     - +23.3, -- and +31.5 ps; flat +31.5 ps (trial 3)
+     - 0
+     - +8.2 ps, -12.1 ps (flow, global route), +7.7 ps (FF)
+     - 0
+     - 0 (router)
+     - 22,406
+     - --
+   * - r33
+     - esch_part, Release 1.2
+     - cdded1f (clean checkout, one make signoff)
+     - whole sign-off run (PASS); --release (PASS)
+     - +27.6 ps
+     - 0
+     - +9.3 ps (FF)
+     - 0
+     - 0 (router)
+     - 28,136
+     - --
+   * - r33
+     - esch_top, Release 1.2
+     - cdded1f (clean checkout, one make signoff)
+     - whole sign-off run (OPEN on mutants); --release (FAIL on mutants alone)
+     - +31.5 ps; flat +31.5 ps
+     - 0
+     - +7.7 ps (FF); flat +8.8 ps (FF, func)
+     - 0
+     - 0 (router)
+     - 22,406
+     - --
    * - r06
      - mutants, both levels
      - c899fb7
@@ -540,13 +584,20 @@ The records:
 - r30_rebuild.rst: both levels built from a clean checkout of 2212ca1 by
   one `make signoff`, their sign-off runs, the two errors of that run
   outside the layouts, and the own checks run again on its layouts.
+- r31_rebuild.rst: commit 5c88b38 built from a clean checkout, which gave
+  r30's layouts again.
+- r32_top_setup_margin.rst: where the top's ECO stage lost setup, and
+  three margins tried on r30's top (the third kept).
+- r33_release_1_2.rst: Release 1.2, both levels built from a clean
+  checkout of cdded1f by one `make signoff`, with its sign-off runs.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11
 (partition) and r13 (top), and by the same scripts from the routed top of
 r15 (esch_top_final.png), r17 (esch_top_final_r17.png), r19
 (esch_top_final_r19.png), r21 (esch_top_final_r21.png), r27
-(esch_top_final_r27.png) and r30 (esch_top_final_r30.png). The drop maps
+(esch_top_final_r27.png), r30 (esch_top_final_r30.png) and r33
+(esch_top_final_r33.png). The drop maps
 are drawn by scripts/ir_map.py from the sign-off command's voltage files of
 r09, r11, r14, r16 and r19 (partition) and r15, r17 and r19 (top) (VDD left, VSS right, blue at no drop to red at the level's share,
 white above it).
