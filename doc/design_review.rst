@@ -206,7 +206,8 @@ shown with a failing case, and each is covered by a run of the testbench
        view's 249.1 ps, and the top's registers came out at 397.0 ps
        against the partitions' registers at 418 to 426 ps (midway
        arrivals); neither target met (pins 180 to 189 ps, insertion
-       397.0 ps); Release 1.1 (run r23) gives the same figures
+       397.0 ps); Release 1.1 (run r23) gives the same figures, and
+       Release 1.2 (run r33) pins 189.2 to 204.6 ps and insertion 424.8 ps
    * - C2
      - The first lockup latch between two leaves of the partition fails the
        structure check, which lists no latch, and the partition's sign-off
@@ -229,7 +230,9 @@ shown with a failing case, and each is covered by a run of the testbench
        that are listed: 2") and ended SIGNOFF PASS, the cell summary
        counted 2 latches, and the project's floorplan check, which had read
        them as plain registers, was taught them in commit 639e280 with a
-       bad-input case (runs/r30)
+       bad-input case (runs/r30); Release 1.2 (run r33) carries the two
+       latches, and its partition's whole sign-off run and its `--release`
+       run passed the structure check and ended SIGNOFF PASS (runs/r33)
    * - C3
      - Re-stitching after the tree ties the first scan input to the port's
        net and deletes the scan_out buffer, the port-buffer and structure

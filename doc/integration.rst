@@ -13,13 +13,18 @@ ports at the edges given in section 2 and its supply at the M9 straps under
 the bump sites given in section 5. The partition's own views are delivered as
 well, for flat timing and for checks inside `esch_top`.
 
-The figures in these notes come from the release run r23 of Release 1.1, in
-which one `make signoff` at commit c652709 rebuilt both levels from a clean
-checkout, and whose record is kept with the project's runs. Release 1.1
-rebuilt the clock trees of Release 1.0 (run r19) with the same RTL, floorplan
-and pins. The partition is signed off. The top is not signed off, because
-its sign-off run ends SIGNOFF OPEN on the mutant check, and section 8 lists
-what is open. The levels are summarized below.
+The figures in these notes come from the release run r33 of Release 1.2, in
+which one `make signoff` at commit cdded1f rebuilt both levels from a clean
+checkout, and whose record is kept with the project's runs. Release 1.2 has
+the RTL, floorplan and pins of Release 1.1 (run r23). The partition's views
+are written with the clock slew that the top delivers and are derated in the
+top's constraints (section 4.3). The top's clock leaf buffers stand at their
+registers (section 3.1), and two shift paths of the partition carry lockup
+latches (section 6). The ECO stage of each level repairs hold to at least
++5 ps, and at the top its repair works to a setup margin of 30 ps (section
+8). The partition is signed off. The top is not signed off, because its
+sign-off run ends SIGNOFF OPEN on the mutant check, and section 8 lists what
+is open. The levels are summarized below.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -36,15 +41,15 @@ what is open. The levels are summarized below.
      - 79.434 x 119.070
      - M1 to M6
      - M6 straps
-     - 28,125
-     - r23
+     - 28,136
+     - r33
    * - top
      - `esch_top`
      - 256.176 x 250.56
      - M1 to M7
      - M9 straps
-     - 22,043 and 4 partitions
-     - r23
+     - 22,406 and 4 partitions
+     - r33
 
 The top's M8 and M9 carry only the supply grid. The top's abstract blocks M1
 to M8 over the whole outline and M9 between its supply straps, so the DPU
@@ -60,7 +65,7 @@ The partitions stand in a 2x2 array around a vertical spine 96.23 um wide,
 with a channel of 11.35 um between the north and south rows. The east column
 is the same block mirrored about the y axis (orientation MY), so that the pins
 of every partition face the spine. The positions in the top are listed below
-(r19 and r23, which place them identically).
+(run r33, the same as in Releases 1.0 and 1.1).
 
 .. list-table:: Partition instances
    :header-rows: 1
@@ -102,7 +107,7 @@ edges and the registers at the south end.
 Every pin of `esch_top` lies on the die edge named in the table. Wide buses
 alternate between two layers along the edge, so each layer holds about half
 of the bits. The spans are the pin centres along the edge, measured from the
-die's lower left corner (r19 and r23, which place them identically).
+die's lower left corner (run r33, the same as in Releases 1.0 and 1.1).
 
 .. list-table:: Pins of `esch_top` by edge and layer
    :header-rows: 1
@@ -168,7 +173,8 @@ the bus pins lie over the spine.
 
 All 225 signal pins of `esch_part` lie on M4 on its east edge, x = 79.434 um
 in its own orientation, and so face the spine in every position. The groups
-are listed below from the south (r19 and r23, which place them identically).
+are listed below from the south (run r33, the same as in Releases 1.0 and
+1.1).
 
 .. list-table:: Pins of `esch_part` on its east edge
    :header-rows: 1
@@ -235,15 +241,21 @@ as propagated clocks, so their arcs include the block's insertion delay.
 `clk_core` runs from its port through one buffered trunk to a root at the
 spine's centre, where the partitions' clock pins and the top's own branches
 split, so every path between the top and a partition shares the trunk. The
-partitions' clock pins are reached 180.4 to 188.5 ps after the port, with
-12.6 to 13.5 ps of slew, at SS. The mean `clk_core` arrival at the top's
-registers is 397.0 ps at SS, with 40.0 ps of skew, and the mean arrival at
-each partition's registers lies 21.4 to 29.4 ps after it. Inside the
-partition the mean arrival is 238.0 ps at SS with 50.0 ps of skew, and the
-clock pins of its three banks lie 68.1 to 74.2 ps ahead of that mean. At the
-top, `clk_fabric` reaches its registers at a mean of 266.8 ps with 40.2 ps of
-skew, and `clk_apb` at 115.3 ps with 15.4 ps. All these figures are from
-run r23.
+partitions' clock pins are reached 189.2 to 204.6 ps after the port, with
+12.6 to 13.4 ps of slew, at SS. The mean `clk_core` arrival at the top's
+registers is 424.8 ps at SS, with 63.9 ps of skew, and the mean arrival at
+each partition's registers lies 3.1 to 18.5 ps after it. Inside the
+partition the mean arrival is 238.7 ps at SS with 49.2 ps of skew, and the
+clock pins of its three banks lie 67.9 to 74.2 ps ahead of that mean. At the
+top, `clk_fabric` reaches its registers at a mean of 259.6 ps with 38.7 ps of
+skew, and `clk_apb` at 114.8 ps with 10.9 ps. All these figures are from
+run r33.
+
+The top's clock-tree step moves a leaf buffer that stands more than 15 um
+from the centre of its registers to that centre, and a register more than
+25 um from its leaf to a nearer leaf of its own domain. The worst clock-pin
+slew at TT is 42.1 ps at the top and 24.3 ps in the partition, against the
+sign-off limit of 60 ps (run r33).
 
 3.2 Resets
 ----------
@@ -366,7 +378,7 @@ static and its paths get four core cycles for setup (section 6).
 
 The register picked as reference differs with the corner, because the mean
 moves with it, and is the same in both modes. Each resolved SDC names its
-own. The references at SS are listed below (r23).
+own. The references at SS are listed below (run r33).
 
 .. list-table:: Reference registers at SS
    :header-rows: 1
@@ -376,16 +388,16 @@ own. The references at SS are listed below (r23).
      - Reference clock pin
    * - `esch_part`
      - `clk_core`
-     - `u_retq.g_bank[1].g_slot[3].slot_entry[0]$_DFF_P_/CLK`
+     - `u_retq.g_bank[0].g_slot[2].slot_entry[2]$_DFF_P_/CLK`
    * - `esch_top`
      - `clk_core`
-     - `u_ingress.buffer_data[112]$_SDFF_PN0_/CLK`
+     - `u_grant.skid_event[80]$_SDFF_PN0_/CLK`
    * - `esch_top`
      - `clk_fabric`
-     - `u_bus.stage1[119]$_SDFF_PN0_/CLK`
+     - `u_bus.stage2_side[520]$_SDFF_PN0_/CLK`
    * - `esch_top`
      - `clk_apb`
-     - `u_regs.apb_state[0]$_DFF_P_/CLK`
+     - `u_regs.ind_rdata_hi[20]$_SDFFE_PN0P_/CLK`
 
 4.2 Partition Budgets
 ---------------------
@@ -439,23 +451,21 @@ because the timing model would otherwise add its delay to every arc. They
 carry no derate, because the level above derates the block's arcs as it
 derates any cell.
 
-These notes describe Release 1.1. From commit 1e02cb7 on (after the
-release; run r27, which did not become a release, see below) the
-partition's views are written with 13 ps of slew on `clk_core`, the slew
-that the top's pin buffers deliver at SS (12.6 to 13.5 ps; 8.3 to 10.2 ps
-at FF and TT); the release's views have none, which clocks the
-partition's registers about 4 ps early in them. Each output of a view has
-one clock-to-output arc per edge, written from the block's late path, and
-OpenSTA reads that arc for hold as well; the block's early path to an
-output is up to about 8% shorter. From the same commit the top's SDC
-derates the cell delays of the partition's view to 0.86 early and 1.06
-late (the kit's cells: 0.95 and 1.05). A run that times the top with the
-partition's views must keep both lines; with the partitions as netlists
-they match nothing. With them, no interface path of the 100 worst of any
-check read optimistic against flat timing in run r27. The top's own views
-are written with no slew on its clock ports, so the DPU's clock edge at
-those ports is not in them: on the partition, 13 ps of slew moved the
-registers' mean clock arrival by about 4 ps at SS.
+The partition's views are written with 13 ps of slew on `clk_core`, the
+slew that the top's pin buffers deliver at SS (12.6 to 13.4 ps, and 8.3 to
+9.0 ps at FF, in run r33). Views written without it clock the partition's
+registers about 4 ps early. Each output of a view has one clock-to-output
+arc per edge, written from the block's late path, and OpenSTA reads that arc
+for hold as well, although the block's early path to an output is up to
+about 8% shorter. The top's SDC therefore derates the cell delays of the
+partition's view to 0.86 early and 1.06 late, where the kit's cells have
+0.95 and 1.05. A run that times the top with the partition's views must keep
+both lines. With the partitions as netlists they match nothing. With them,
+no interface path of the 100 worst of any check reads optimistic against
+flat timing (section 8). The top's own views are written with no slew on its
+clock ports, so the DPU's clock edge at those ports is not in them. On the
+partition, 13 ps of slew moved the registers' mean clock arrival by about
+4 ps at SS.
 
 5 Power Grid
 ============
@@ -529,27 +539,27 @@ figures are listed below.
      - Run
    * - partition
      - 0.3%
-     - 0.186%
-     - 0.223%
+     - 0.188%
+     - 0.225%
      - 24.54 mW
-     - r23
+     - r33
    * - top
      - 2.1%
-     - 1.491%
-     - 1.762%
-     - 155.6 mW
-     - r23
+     - 1.481%
+     - 1.761%
+     - 155.5 mW
+     - r33
 
 Power and drop are taken over the virus window of the testbench run
 (198,282 to 199,532 ns), and the top's power counts each partition with its
 own 24.54 mW. They are estimates, because the SRAM power is the internal
 power of the typical view plus the requirements' figure for each macro. The
 partition's worst drop is at the root buffer of its clock tree beside its
-clock pin, on VSS (1.56 mV) and on VDD (1.31 mV). The top's worst VSS drop
-lies at a register of the bus's slices on the south edge (12.3 mV), and its
-worst VDD drop at a pool macro (10.4 mV). Summed over both levels at 1.25
-times the virus power the drop is 2.481% (0.279% in the partition and
-2.203% at the top), under the 3% limit (r23).
+clock pin, on VSS (1.57 mV) and on VDD (1.32 mV). The top's worst VSS drop
+lies at a clock buffer of the bus's slices on the south edge (12.3 mV), and
+its worst VDD drop at a pool macro (10.4 mV). Summed over both levels at
+1.25 times the virus power the drop is 2.482% (0.281% in the partition and
+2.201% at the top), under the 3% limit (run r33).
 
 6 Test
 ======
@@ -559,7 +569,7 @@ is QN, so each chain inverts along its length. A chain holds flops of one
 clock domain only and never ends on a synchronizer's first stage. The
 partitions' chains run through the top's ports. Each level's chains are
 ordered along its clock tree, so that neighbours mostly share a leaf. The
-chains are listed below (r23).
+chains are listed below (run r33).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -578,7 +588,7 @@ chains are listed below (r23).
      - top
      - `clk_core`
      - 5
-     - 399, 399, 398, 398, 399
+     - 399, 398, 398, 399, 399
    * - [22:21]
      - top
      - `clk_fabric`
@@ -590,13 +600,12 @@ chains are listed below (r23).
      - 1
      - 244
 
-From commit 2212ca1 on (after the release; run r30), a shift path
-between flops on different clock leaves of the partition that carries more
-than two hold buffers in series after the global-route stage gets a
-lockup latch in their place: a `DLLx1_ASAP7_75t_L` named `lockup_N`,
-transparent while the launching leaf's clock is low, clocked from that
-leaf. In r30 chains 2 and 3 of each partition hold one each. A latch adds
-no shift cycle, and the chains keep their lengths.
+A shift path between flops on different clock leaves of the partition that
+carries more than two hold buffers in series after the global-route stage
+gets a lockup latch in their place. The latch is a `DLLx1_ASAP7_75t_L` named
+`lockup_N`, clocked from the launching leaf and transparent while that
+leaf's clock is low. Chains 2 and 3 of each partition hold one latch each
+(run r33). A latch adds no shift cycle, and the chains keep their lengths.
 
 In shift mode `scan_en` and `test_mode` are 1 and every clock runs at
 100 MHz from its own port, so a full load takes 798 shift cycles, or 7.98 us.
@@ -662,7 +671,7 @@ an estimate.
 
 The netlists leave out fill, tap and decap cells, which have no signal pin.
 They are identical to the netlists that the sign-off command writes from the
-same layouts for its own checks (r23).
+same layouts for its own checks (run r33).
 The top's netlist instantiates `esch_part` and the SRAM macros as cells, and
 the partition's netlist defines `esch_part`.
 
@@ -695,25 +704,32 @@ reference registers, so a DPU timing run of `shift` must treat that arc the
 same way.
 
 A timing session in OpenSTA on the partition's netlist, SPEF and resolved
-`func` constraints at SS gives a worst setup slack of +37.8 ps and a worst
-hold slack of +21.9 ps, on the same endpoints as the sign-off figures at SS
-(r23).
+`func` constraints at SS, with the kit's Liberty, gives a worst setup slack
+of +27.6 ps at `u_offer.offer_sub_hot[7]$_DFF_P_/D` and a worst hold slack
+of +22.1 ps at `g_sub[11].u_subtree.g_leaf[10].class_q[3]$_SDFFE_PN0P_/D`,
+the sign-off figures at SS (r33).
 
 8 Known Limits and Open Items
 =============================
 
 The partition is signed off. On the release layout its whole sign-off run
-ends SIGNOFF PASS with 29 checks passed, and its run at the release bars
-ends SIGNOFF PASS with 29 as well (r23).
+ends SIGNOFF PASS with 29 checks passed (run r33).
 
 The top is not signed off. Its sign-off run ends SIGNOFF OPEN with 29 checks
-passed and the mutant check open, and its
-levels check accepts the partition's run. Setup and hold are met at every
-corner in both modes, both on the partition's views (setup +27.4 ps at SS,
-hold +10.2 ps at FF) and in flat timing across both levels (setup +36.9 ps
-at SS, hold +6.7 ps in func and +8.8 ps in shift at FF). The partition's own
-hold at FF is +4.9 ps. The scan shift simulation passes through all 24
-chains of the top's netlist. The items that stay open are listed below.
+passed and the mutant check open, and its levels check accepts the
+partition's run (run r33). Setup and hold are met at every corner in both
+modes. On the partition's views the top has +31.5 ps of setup at SS and
++7.7 ps of hold at FF. In flat timing across both levels `clk_core` has
++31.5 ps of setup at SS, and +8.8 ps of hold in func and +10.3 ps in shift
+at FF. The flat `shift` session at FF reads +3.5 ps of hold on `clk_fabric`
+from `bus_in[324]`, because it counts the bus budgets from another
+reference register (`u_bus.stage2_side[531]`) than sign-off, whose worst
+hold at FF in `shift` is +7.7 ps. The partition's own setup at SS is +27.6 ps and its hold at FF
++9.3 ps. The ECO stage of each level times its routed layout at every corner
+on sign-off's parasitics and repairs it to at least +5 ps of hold, with a
+setup margin of 30 ps at the top and 10 ps in the partition. The scan shift
+simulation passes through all 24 chains of the top's netlist. The items that
+stay open are listed below.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -727,27 +743,25 @@ chains of the top's netlist. The items that stay open are listed below.
        gate, a leaf gate and the FIFO bypass register's gate in reset), the
        FIFO's write enable inside its chip enable, and one bit of a
        register file's read data between reads. None changes an output in
-       normal use. The sign-off command replaces a mutant only on an
-       equivalence proof, which it does not try at this size; run again
-       with sign-off 1.6d, it caught 25 of 30 as before.
+       normal use. The sign-off command (version 1.6d) replaces a mutant
+       only on an equivalence proof, which it does not try at this size.
        `make mutant-survivors` stands in, as signoff/pending records. It
        simulates each survivor beside its original unit under random legal
        traffic and resets, and finds no output difference over 120,000 to
        400,359 cycles. That target is not part of `make signoff`, and it
        runs in continuous integration on the same RTL.
-     - r19, r24
+     - r33
    * - placed cells
-     - 134,543 over both levels (4 x 28,125 + 22,043), 1.17 times the figure
+     - 134,950 over both levels (4 x 28,136 + 22,406), 1.17 times the figure
        of about 115,000 and within the quarter that the consumer range
-       allows. Of these, 16,681 are hold, repair and port buffers.
-     - r23
-   * - clock-tree targets of Release 1.1
-     - partition insertion 238.0 ps against 180 ps, the partitions' clock
-       pins 180.4 to 188.5 ps after the port against 170 ps, the top's
-       `clk_core` insertion 397.0 ps against 350 ps, 3,258 hold buffers at
-       the top against 3,000, and the partition's hold at FF +4.9 ps
-       against +5 ps. None of these is a sign-off limit.
-     - r23
+       allows. Of these, 17,096 are hold, repair and port buffers.
+     - r33
+   * - clock-tree targets that Release 1.2 misses
+     - partition insertion 238.7 ps against 180 ps, the partitions' clock
+       pins 189.2 to 204.6 ps after the port against 170 ps, the top's
+       `clk_core` insertion 424.8 ps against 350 ps, and 3,682 hold buffers
+       at the top against 3,000. None of these is a sign-off limit.
+     - r33
 
 The two questions of the interface that earlier versions of these notes
 left open are settled in the Dickcissel-ESCH Interface Description. Its reset
@@ -761,24 +775,15 @@ The following limits of the views stand apart from these items:
   or LVS.
 - The SRAM timing and power are from one typical view and are estimates.
 - The sign-off DRC ran on 136 of the top's 676 windows and on 36 of the
-  partition's 96 (r23). The kit has no LVS deck, so sign-off traced the metal to
-  the cells' pins and extracted no devices.
+  partition's 96 (run r33). The kit has no LVS deck, so sign-off traced the
+  metal to the cells' pins and extracted no devices.
 - The SPEF files hold one RC corner under three names.
-- Compared path by path with flat timing over the 100 worst interface paths
-  of each check, the partition's views are up to 28.4 ps optimistic for
-  hold on the partition's outputs at SS (18.0 ps at TT, 0.8 ps at FF) and up
-  to 5.4 ps for setup at FF, because each output's clock-to-output value is
-  the late path's. Flat timing of the release layouts holds every path on
-  which the views are optimistic at SS with at least 146.7 ps of hold
-  (run r23). A DPU timing run on the views should keep that much margin on
-  the partition's outputs, or time them flat. The constraints of commit
-  1e02cb7 (section 4.3) remove this optimism, but the top built with them
-  in run r27 failed sign-off's clock slew limit at TT on 11 clock pins and
-  missed the +5 ps hold target at FF (+3.6 ps), so it is not released.
-  The layouts of run r30 (commit 2212ca1, built from a clean checkout)
-  pass `make flat-timing`, sign-off's clock checks at both levels and
-  +5 ps of hold at every corner, but are not released either: the
-  current commit has not been built from a clean checkout.
+- The partition's views match flat timing only with the clock slew and the
+  derates of section 4.3. With both, `make flat-timing` compared them path
+  by path with flat timing over the 100 worst interface paths of each setup
+  and hold check, at SS, TT and FF in both modes, and read no path
+  optimistic in any of its twelve sessions (run r33). A DPU timing run on
+  the views must keep both.
 - The design's behavioural limits, such as the rate of traffic confined to
   one bank, are stated in the Dickcissel-ESCH Interface Description, section
   2.2, and the Dickcissel-ESCH Design Specification, section 3.3.

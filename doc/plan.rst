@@ -739,30 +739,39 @@ the trees as follows.
    * - Figure
      - Release 1.0 (r19, rebuilt)
      - Release 1.1 (r23)
+     - Release 1.2 (r33)
    * - partition insertion, skew
      - 268.4 ps, 43.6 ps
      - 238.0 ps, 50.0 ps
+     - 238.7 ps, 49.2 ps
    * - partition banks from the registers' mean
      - -78 to +21 ps
+     - -74 to -68 ps
      - -74 to -68 ps
    * - partition clock buffers and gates, clock network power at TT
      - 600, 4.20 mW
      - 372, 3.94 mW
+     - 372, 3.94 mW
    * - partitions' clock pins after the port
      - 191 to 201 ps
      - 180 to 189 ps
+     - 189 to 205 ps
    * - top `clk_core` insertion, skew
      - 460.3 ps, 82.5 ps
      - 397.0 ps, 40.0 ps
+     - 424.8 ps, 63.9 ps
    * - top `clk_fabric` and `clk_apb` insertion
      - 254.9 ps, 113.7 ps
      - 266.8 ps, 115.3 ps
+     - 259.6 ps, 114.8 ps
    * - top clock buffers and gates, clock network power at TT
      - 469, 5.50 mW
      - 464, 5.48 mW
+     - 448, 5.35 mW
    * - common-path credit on the worst interface path (setup, SS)
      - none: the paths part at the port
      - 13.6 ps, the trunk
+     - 13.9 ps, the trunk
 
 The partition's pin is driven by a BUFx4, as every port is at sign-off.
 The rework was built with a BUFx24 there, which the sign-off command
@@ -792,11 +801,10 @@ registers drew up to 69.3 ps of clock slew at TT against sign-off's 60 ps.
 From commit 2212ca1 the top's clock-tree hook moves a leaf buffer that
 stands over 15 um from the centre of its registers to that centre, and a
 register over 25 um from its leaf to a leaf of its own domain at most half
-as far (runs r29, r30). In r30 (not released) the top's worst clock-pin
-slew at TT is 42.1 ps, the partitions' pins arrive 189.3 to 204.6 ps after
-the port, the top's `clk_core` insertion is 424.8 ps with 63.9 ps of skew,
-the partition's is 238.7 ps with 49.2 ps, and the common-path credit on
-the worst interface path is 13.9 ps.
+as far (runs r29, r30). Release 1.2 (run r33) carries these trees. Its
+top's worst clock-pin slew at TT is 42.1 ps, and the later arrival of the
+partitions' pins (up to 204.6 ps against 188.5 ps in Release 1.1) comes
+with the trunk's route, which varies from build to build (runs r27, r30).
 
 Clocking the gates early costs their enables setup margin. Each copy of a
 split leaf gate therefore has its own enable driver beside it; with one
@@ -1134,12 +1142,13 @@ table gives each beside the measured figure and the run record that holds it.
 The requirement's figure of about 115,000 placed cells was sized on logic
 and flops. The routed levels hold more, because every hold, repair and port
 buffer is a placed cell. The table below counts them by kind in the final
-databases of Release 1.1 (`make measure-summary`, run r23), beside those of
-Release 1.0 counted by the same script on a rebuild of it whose clock
-figures reproduced r19's; taps are not counted in the totals. The block at
-192 consumers per partition holds 134,543 placed cells, 1.17 times the
-requirement's figure (138,701, 1.21 times, in Release 1.0), within the
-quarter either way that the accepted range of consumers allows.
+databases of Release 1.2 (`make measure-summary`, run r33) and Release 1.1
+(run r23), beside those of Release 1.0 counted by the same script on a
+rebuild of it whose clock figures reproduced r19's. Taps are not counted in
+the totals. The block at 192 consumers per partition holds 134,950 placed
+cells, 1.17 times the requirement's figure (134,543 in Release 1.1, and
+138,701, 1.21 times, in Release 1.0), within the quarter either way that
+the accepted range of consumers allows.
 
 .. list-table:: Placed cells by kind
    :header-rows: 1
@@ -1147,52 +1156,70 @@ quarter either way that the accepted range of consumers allows.
    * - Kind
      - Partition, 1.0
      - Partition, 1.1
+     - Partition, 1.2
      - Top, 1.0
      - Top, 1.1
-     - Both levels, 1.1
+     - Top, 1.2
+     - Both levels, 1.2
    * - logic
      - 22,203
      - 22,214
+     - 22,214
+     - 9,939
      - 9,939
      - 9,939
      - 98,795
    * - flops
      - 3,191
      - 3,191
+     - 3,191
+     - 3,391
      - 3,391
      - 3,391
      - 16,155
    * - latches
      - 0
      - 0
+     - 2
      - 0
      - 0
      - 0
+     - 8
    * - clock buffers and gates
      - 600
      - 372
+     - 372
      - 469
      - 464
-     - 1,952
+     - 448
+     - 1,936
    * - hold buffers
      - 995
      - 575
+     - 584
      - 5,092
      - 3,258
-     - 5,558
+     - 3,682
+     - 6,018
    * - repair buffers
      - 1,297
      - 1,357
+     - 1,357
      - 3,246
      - 3,236
-     - 8,664
+     - 3,192
+     - 8,620
    * - port buffers
+     - 224
      - 224
      - 224
      - 1,564
      - 1,563
-     - 2,459
+     - 1,562
+     - 2,458
    * - tie cells
+     - 192
+     - 192
      - 192
      - 192
      - 192
@@ -1201,30 +1228,24 @@ quarter either way that the accepted range of consumers allows.
    * - placed cells
      - 28,702
      - 28,125
+     - 28,136
      - 23,893
      - 22,043
-     - 134,543
+     - 22,406
+     - 134,950
 
 The rework's targets for Release 1.1 were 600 hold buffers in the
-partition, 3,000 at the top and 135,500 placed cells over both levels; the
-partition and the total are met, the top is not. Re-ordering the chains
-along the tree took the partition's hold buffers on scan inputs from 321 to
-81 (run r20).
+partition, 3,000 at the top and 135,500 placed cells over both levels.
+Release 1.2 meets the partition's (584 hold buffers and 2 lockup latches)
+and the total, and misses the top's (3,682). Re-ordering the chains along
+the tree took the partition's hold buffers on scan inputs from 321 to 81
+(run r20). The two latches stand on shift paths between clock leaves in
+place of six hold buffers.
 
-Hold buffers are the largest addition. At the top 1,819 of the 3,258 lie
-on the packet bus inputs: an input's hold check counts from its reference
+Hold buffers are the largest addition. At the top 1,576 of the 3,682 lie
+on the packet bus inputs. An input's hold check counts from its reference
 register's early arrival with no credit for the shared tree (section 6.6),
-and at FF a bus bit needs 32.6 ps from its port to its register at the
-median (10.5 to 54.2 ps; 35.2 ps in Release 1.0). Both figures are from
-`make measure-bus-hold` on the layouts of r23 (run r24).
-
-After the release, the layouts of run r30 (commit 2212ca1, built from a
-clean checkout but not released) hold 28,136 placed cells in each
-partition (22,214 logic, 3,191 flops, 2 lockup latches, 372 clock buffers
-and gates, 584 hold buffers, 1,357 repair buffers, 224 port buffers, 192
-tie cells) and 22,406 at the top (448 clock buffers and gates, 3,682 hold
-buffers, 3,192 repair buffers, 1,562 port buffers, the rest as in
-Release 1.1), 134,950 over both levels. The two latches stand on shift
-paths between clock leaves in place of six hold buffers. 1,576 of the
-top's 3,682 hold buffers lie on the packet bus inputs, whose need at FF
-is 29.9 ps at the median (9.6 to 49.1 ps).
+and at FF a bus bit needs 30.4 ps from its port to its register at the
+median (10.1 to 49.6 ps, against 32.6 ps in Release 1.1 and 35.2 ps in
+Release 1.0). Both figures are from `make measure-bus-hold` on the layouts
+of r33.

@@ -8,69 +8,161 @@ completions. It also carries the DPU's 576-bit packet bus across its area on
 the fabric clock. It is built in ASAP7 at 800 MHz as four hardened partitions
 (`esch_part`, 192 consumers each) around a spine at the top (`esch_top`).
 
+## Release 1.2
+
+Release 1.2 is commit cdded1f, built from a clean checkout by one
+`make signoff NUM_CORES=8` into an empty build folder (run r33, 3 h 50 min).
+It keeps the RTL and the bench of Releases 1.0 and 1.1 and the clock
+trees of Release 1.1 (specification, section 6.6), and adds what was
+built after Release 1.1:
+
+- the partition's views written with the clock slew that the top's pin
+  buffers deliver, and a derate on the view's cell in the top's SDC, so
+  that the views read no interface path optimistic against flat timing
+  (commit 1e02cb7, runs/r27);
+- the top's clock-tree hook puts a leaf buffer that stands over 15 um from
+  its registers at their centre, and moves a register over 25 um from its
+  leaf to a nearer leaf of its domain (2212ca1, runs/r29);
+- lockup latches on the partition's shift paths with more than two hold
+  buffers in series, placed in its global-route stage (2212ca1);
+- the ECO stage held to +5 ps of hold in up to two rounds, with the slow
+  corner loaded in each, the extraction read again after the resizer's
+  repair and a buffer or two in front of each endpoint still under its
+  margin (1e02cb7, 2212ca1); the top's repair works to 30 ps of setup
+  (cdded1f, runs/r32).
+
+The bullets, the picture and the column "Release 1.2 (r33)" below come
+from that run, except where a row names another run. The commits after
+cdded1f change run records and documents only.
+
+- The partition `esch_part` is signed off: its whole run in `make signoff`
+  ended SIGNOFF PASS with 29 checks passed, and its run with `--release`
+  on the same layout ended SIGNOFF PASS with 29.
+- The top `esch_top` is not signed off. Its whole run in `make signoff`
+  ended SIGNOFF OPEN on mutants alone, with 29 checks passed, the record
+  among them. The open item is the mutant check's tool row of Release 1.0
+  (signoff/pending), which caught 25 of 30 again. At the release bars the
+  open row fails, so the top's `--release` run ended SIGNOFF FAIL on
+  mutants alone, with its other 29 checks passing, as in Releases 1.0 and
+  1.1.
+- Setup and hold are met in both modes at every corner, at both levels and
+  in flat timing across them. Setup at SS is +27.6 ps in the partition,
+  +31.5 ps at the top and +31.5 ps flat. Hold at FF is +9.3 ps in the
+  partition and +7.7 ps at the top, and flat +8.8 ps (func) and +10.3 ps
+  (shift) on `clk_core` (the `clk_fabric` bus inputs read +3.5 ps in the
+  flat `shift` session, listed as open). `make flat-timing` passed all
+  twelve sessions, so the views read no interface path optimistic against
+  flat timing.
+- The project's own checks at the end of `make signoff` passed, each with
+  its bad-input cases: scan shift of all 24 chains (the two lockup latches
+  among them), the clock measurement, the cell summary, the drop sum
+  (2.482% at 1.25 times the virus power), the clock power, the floorplan
+  and chain checks and the hand-off manifest. `make signoff` ended
+  without an error.
+
+![esch_top routed in the release run r33 (commit cdded1f): four partitions around the 96 um spine, FIFO and pool macros at its centre](runs/img/esch_top_final_r33.png)
+
+Commit 5c88b38, whose build inputs are those of 2212ca1, was also built
+from a clean checkout by one `make signoff NUM_CORES=8` (run r31). It
+gave r30's layouts again: the top's final database and both levels'
+final netlists byte-identical to r30's, and the partition's final DEF
+too. Its `make signoff` ended without an error, with the partition
+SIGNOFF PASS and the top SIGNOFF OPEN on mutants alone (runs/r31).
+
+The releases' figures at SS unless stated:
+
+| Figure | Release 1.0 (r19) | Release 1.1 (r23) | Release 1.2 (r33) | Target |
+|---|---|---|---|---|
+| partition `clk_core` insertion (mean), skew | 268.4 ps, 43.6 ps | 238.0 ps, 50.0 ps | 238.7 ps, 49.2 ps | 180 ps, 50 ps |
+| partitions' clock pins after the `clk_core` port, their slew | 191 to 201 ps, 18 to 20 ps | 180.4 to 188.5 ps, 12.6 to 13.5 ps | 189.2 to 204.6 ps, 12.6 to 13.4 ps | 170 ps |
+| top `clk_core` insertion (mean), skew | 461.5 ps, 83.1 ps | 397.0 ps, 40.0 ps | 424.8 ps, 63.9 ps | 350 ps |
+| top `clk_fabric` insertion (mean), skew | 254.9 ps, 37.9 ps | 266.8 ps, 40.2 ps | 259.6 ps, 38.7 ps | |
+| top `clk_apb` insertion (mean), skew | 113.7 ps, 15.2 ps | 115.3 ps, 15.4 ps | 114.8 ps, 10.9 ps | |
+| clock-pin slew at TT, partition and top (sign-off, at most 60 ps) | | 25.1 ps, 26.6 ps | 24.3 ps, 42.1 ps | |
+| common-path credit on the worst interface path | none (paths part at the port) | 13.6 ps (the trunk) | 13.9 ps (the trunk) | |
+| hold buffers, partition and top | 995 and 5,092 | 575 and 3,258 | 584 and 3,682 | 600 and 3,000 |
+| lockup latches, partition and top | none | none | 2 and none | on shift paths with more than two hold buffers |
+| placed cells, partition and top | 28,702 and 23,893 | 28,125 and 22,043 | 28,136 and 22,406 | |
+| placed cells over both levels | 138,701 | 134,543 | 134,950 | 135,500 |
+| setup: partition, top (sign-off) | +24.5 ps, +3.5 ps | +37.8 ps, +27.4 ps | +27.6 ps, +31.5 ps | +24.5 ps, +15 ps |
+| hold: partition, top (sign-off, both modes, every corner) | +11.1 ps, +5.0 ps | +4.9 ps, +10.2 ps | +9.3 ps, +7.7 ps | +5 ps |
+| flat timing: setup at SS; hold at FF, func and shift | +14.8 ps; +5.0 ps, +9.4 ps | +36.9 ps; +6.7 ps, +8.8 ps | +31.5 ps; +8.8 ps, +10.3 ps | +25 ps; +5 ps |
+| views against flat timing, 100 worst interface paths | not compared | up to 28.4 ps optimistic for hold (outputs, SS), 5.4 ps for setup (FF) | none optimistic (all twelve sessions) | none optimistic |
+| virus power, partition and top | 24.51 mW, 156.63 mW | 24.54 mW, 155.62 mW | 24.54 mW, 155.51 mW | 24.6 mW, 156.7 mW (locked goals) |
+| clock network power at TT (`make measure-clock-power`), partition and top | 4.20 mW, 5.50 mW | 3.94 mW, 5.48 mW | 3.94 mW, 5.35 mW | |
+| drop sum at 1.25 times the virus power | 2.488% | 2.481% | 2.482% | 3% |
+| top clock-tree stage | 1,700 s | 1,199 s (1,059 s in r22) | 857 s | 900 s |
+| packet bus inputs' hold need at FF (`make measure-bus-hold`), median and range | 35.2 ps, 6.9 to 54.7 ps | 32.6 ps, 10.5 to 54.2 ps (r24, on r23's layouts) | 30.4 ps, 10.1 to 49.6 ps | |
+
+Placed cells by kind, from the cell summary (`make measure-summary`) of each
+level's final layout. Release 1.0's were counted by the same script on a
+rebuild of it whose clock figures reproduced r19's.
+
+| Kind | Partition, 1.0 | Partition, 1.1 | Partition, 1.2 | Top, 1.0 | Top, 1.1 | Top, 1.2 |
+|---|---|---|---|---|---|---|
+| logic | 22,203 | 22,214 | 22,214 | 9,939 | 9,939 | 9,939 |
+| flops | 3,191 | 3,191 | 3,191 | 3,391 | 3,391 | 3,391 |
+| latches | 0 | 0 | 2 | 0 | 0 | 0 |
+| clock buffers and gates | 600 | 372 | 372 | 469 | 464 | 448 |
+| hold buffers | 995 | 575 | 584 | 5,092 | 3,258 | 3,682 |
+| repair buffers | 1,297 | 1,357 | 1,357 | 3,246 | 3,236 | 3,192 |
+| port buffers | 224 | 224 | 224 | 1,564 | 1,563 | 1,562 |
+| tie cells | 192 | 192 | 192 | 192 | 192 | 192 |
+| placed cells | 28,702 | 28,125 | 28,136 | 23,893 | 22,043 | 22,406 |
+
+Targets of the rework (the clock trees of Release 1.1) that Release 1.2
+misses, each after the attempts listed, with its best figure and what
+limits it:
+
+- Partition insertion 180 ps (Release 1.1 238.0 ps, Release 1.2
+  238.7 ps): gates split and placed at their sinks' centre (r20), each
+  copy of a split gate given its own enable driver (r22), and the root's
+  net split under two or four buffers by location (trials in r22, 249.6
+  and 276.4 ps against 253.5 ps on the latest branch). The latest branch
+  is bank 2's leaf gate, fed through 49.5 ps of the root's 144 um net; 28
+  delay buffers bring the other branches up to it.
+- Partitions' clock pins 170 ps after the port (Release 1.1 180.4 to
+  188.5 ps, Release 1.2 189.2 to 204.6 ps): the pins fed from the trunk's
+  root through one buffer a side and one beside each pin (r21, t5: 189 to
+  193 ps), from the root directly (t6: 182 to 200 ps), the trunk of r22,
+  and the clock nets routed from M5 up (r28, r29: no gain once the leaves
+  sit at their registers). About 62 ps is the unbuffered wire from the
+  port to the root, and the trunk's route varies from build to build
+  (r27: 215.2 to 228.6 ps).
+- Top `clk_core` insertion 350 ps (Release 1.1 397.0 ps, Release 1.2
+  424.8 ps): the top's registers are balanced to the partitions'
+  registers, so the figure is the pins' arrival plus the partition's
+  insertion, less the balance's share; it follows the two misses above.
+- Top hold buffers 3,000 (Release 1.1 3,258, Release 1.2 3,682): chains
+  re-ordered along the tree (r20, r21), the trunk shared by every path
+  between the levels (r21, r22), and lockup latches on shift paths with
+  more than two hold buffers (r24, r30: the top has no such path, so none
+  is placed there). 1,576 of the 3,682 lie on the packet bus inputs
+  (`make measure-bus-hold`), whose hold need the rework hardly changed
+  (35.2 ps median in Release 1.0, 30.4 ps in Release 1.2). The top's
+  flow setup margin at 30 ps took 61 hold buffers off at global route
+  and lost hold there (runs/r32, trial 2).
+- Lockup latches: Release 1.2 has two in the partition, in place of six
+  hold buffers. The third shift path with three hold buffers in series
+  keeps them, because one of its buffers also feeds three other scan
+  inputs (flow/scripts/scan_lockup.tcl takes only buffers that drive
+  nothing else).
+
+Targets that Release 1.1 missed and Release 1.2 meets: the partition's
+hold at FF +5 ps (Release 1.1 +4.9 ps; the ECO stage held to +5 ps,
+after the attempts of r24 and r26), the top's clock-tree stage under
+900 s (857 s), the views against flat timing (1e02cb7), and flat setup
+at SS +25 ps, which Release 1.1 met (+36.9 ps) and r30 missed by 0.2 ps
+(+24.8 ps; runs/r32).
+
 ## Release 1.1
 
 Release 1.1 is commit c652709, built from a clean checkout by one
 `make signoff NUM_CORES=8` into an empty build folder (run r23, 3 h 17 min).
-It rebuilds the clock trees of both levels (specification, section 6.6)
-with the RTL and the bench of Release 1.0. The bullets, the picture and
-the column "Release 1.1 (r23)" below come from that run, except where a
-row names run r24 (measurements made on its layouts afterwards).
-
-The current commit is not a release. Its layouts were built from a clean
-checkout of commit 2212ca1 by one `make signoff NUM_CORES=8` into an empty
-build folder (run r30, 2 h 49 min); the column "2212ca1 (r30)" comes from
-that run and from the checks run again on its layouts afterwards. The
-commits after 2212ca1 change no file that a stage of the build reads:
-they take a row out of signoff/pending, teach the project's floorplan
-check the lockup latches, and change documents and a comment in the
-Makefile. Against the release, r30
-passes `make flat-timing` (the views read no interface path optimistic
-against flat timing), holds +9.3 ps at FF in the partition (release
-+4.9 ps), has lockup latches on two of the partition's shift paths, and
-keeps the top's clock-tree stage at 592 s; it is worse on the top's
-insertion, the partitions' pin arrival, the top's hold buffers and
-setup (the table below). On r30's layouts:
-
-- the partition's whole sign-off run in `make signoff` ended SIGNOFF PASS
-  (29 checks), and its `--release` run with commit dadf8fb SIGNOFF PASS
-  (29);
-- the top's whole sign-off run in `make signoff` ended SIGNOFF FAIL on one
-  item, the pending row esch_top:clocks under which nothing failed any
-  more (sign-off asks for it to be taken out), with mutants OPEN on its
-  tool row and 28 checks passed; commit dadf8fb takes the row out, and the
-  top's whole run on the same layouts with it ended SIGNOFF OPEN on mutants
-  alone (29 checks passed, 25 of 30 mutants caught), and its `--release`
-  run SIGNOFF FAIL on mutants alone (29 passed), as in Releases 1.0 and
-  1.1;
-- `make measure` stopped on the project's floorplan check, which read the
-  partition's two lockup latches as plain registers and cut its chains
-  there; with commit 639e280's check, `make measure` and
-  `make measure-cases` pass on the same layouts. Every other own check
-  (flat timing, scan shift of all 24 chains, the hand-off manifest, the
-  floorplan and chain checks with their bad-input cases) passed within
-  `make signoff`.
-
-A clean-checkout `make signoff` of the current commit has not been run;
-it is what a release of this state needs.
-
-![esch_top routed in run r30 (commit 2212ca1): four partitions around the 96 um spine, FIFO and pool macros at its centre](runs/img/esch_top_final_r30.png)
-
-Commits between c652709 and 2212ca1 that change the build: 1e02cb7 (the
-partition's views written with the clock slew that the top delivers, a
-derate on the view's cell in the top's SDC, the ECO stage held to +5 ps
-of hold in up to two rounds) and 2212ca1 (the top's clock-tree hook puts
-leaf buffers that stand over 15 um from their registers at their centre
-and moves a register over 25 um from its leaf to a nearer leaf of its
-domain; the ECO stage loads the slow corner in every repair, reads the
-extraction again after the resizer's repair and buffers the endpoints
-still under its margin; the partition's global-route stage puts lockup
-latches on shift paths with more than two hold buffers in series). A
-clean-checkout build of 1e02cb7 (run r27) failed the top's clock-pin slew
-at TT (69.3 ps against 60 ps on 11 pins, leaf buffers legalised across a
-memory from their registers), which 2212ca1 mends (runs/r29).
-
-Release 1.1, run r23:
+It rebuilt the clock trees of both levels with the RTL and the bench of
+Release 1.0. It stays buildable: a clean checkout of that commit and the
+same command into an empty build folder rebuild it. Its figures are the
+column "Release 1.1 (r23)" above.
 
 - The partition `esch_part` is signed off: its whole run in `make signoff`
   ended SIGNOFF PASS with 29 checks passed (its figures within 2% of those
@@ -91,6 +183,7 @@ Release 1.1, run r23:
   against it on some interface paths (listed below; its row in
   signoff/pending was taken out once run r27 passed the check).
   `make signoff` therefore ended with an error, on `make flat-timing` alone.
+  Release 1.2 passes it.
 
 ![esch_top routed: four partitions around the 96 um spine, FIFO and pool macros at its centre (run r22; the picture drawn from r23's database is byte-identical)](runs/img/esch_top_final_r22.png)
 
@@ -113,98 +206,6 @@ What changed against Release 1.0:
   from the clock ports; the ECO stage routes again after threshold swaps
   alone and routes the whole design again when its incremental route does
   not end clean; `make measure-clock-power` gives the clock network's power.
-
-The release's figures against Release 1.0, and those of r30, at SS unless
-stated:
-
-| Figure | Release 1.0 (r19) | Release 1.1 (r23) | 2212ca1 (r30) | Target |
-|---|---|---|---|---|
-| partition `clk_core` insertion (mean), skew | 268.4 ps, 43.6 ps | 238.0 ps, 50.0 ps | 238.7 ps, 49.2 ps | 180 ps, 50 ps |
-| partitions' clock pins after the `clk_core` port, their slew | 191 to 201 ps, 18 to 20 ps | 180.4 to 188.5 ps, 12.6 to 13.5 ps | 189.3 to 204.6 ps, 12.6 to 13.4 ps | 170 ps |
-| top `clk_core` insertion (mean), skew | 461.5 ps, 83.1 ps | 397.0 ps, 40.0 ps | 424.8 ps, 63.9 ps | 350 ps |
-| top `clk_fabric` insertion (mean), skew | 254.9 ps, 37.9 ps | 266.8 ps, 40.2 ps | 259.2 ps, 37.9 ps | |
-| top `clk_apb` insertion (mean), skew | 113.7 ps, 15.2 ps | 115.3 ps, 15.4 ps | 114.8 ps, 10.9 ps | |
-| clock-pin slew at TT, partition and top (sign-off, at most 60 ps) | | 25.1 ps, 26.6 ps | 24.3 ps, 42.1 ps | |
-| common-path credit on the worst interface path | none (paths part at the port) | 13.6 ps (the trunk) | 13.9 ps (the trunk) | |
-| hold buffers, partition and top | 995 and 5,092 | 575 and 3,258 | 584 and 3,682 | 600 and 3,000 |
-| lockup latches, partition and top | none | none | 2 and none | on shift paths with more than two hold buffers |
-| placed cells, partition and top | 28,702 and 23,893 | 28,125 and 22,043 | 28,136 and 22,406 | |
-| placed cells over both levels | 138,701 | 134,543 | 134,950 | 135,500 |
-| setup: partition, top (sign-off) | +24.5 ps, +3.5 ps | +37.8 ps, +27.4 ps | +27.6 ps, +23.3 ps | +24.5 ps, +15 ps |
-| hold: partition, top (sign-off, both modes, every corner) | +11.1 ps, +5.0 ps | +4.9 ps, +10.2 ps | +9.3 ps, +8.2 ps | +5 ps |
-| flat timing: setup at SS; hold at FF, func and shift | +14.8 ps; +5.0 ps, +9.4 ps | +36.9 ps; +6.7 ps, +8.8 ps | +24.8 ps; +8.8 ps, +10.3 ps | +25 ps; +5 ps |
-| views against flat timing, 100 worst interface paths | not compared | up to 28.4 ps optimistic for hold (outputs, SS), 5.4 ps for setup (FF) | none optimistic (all twelve sessions) | none optimistic |
-| virus power, partition and top | 24.51 mW, 156.63 mW | 24.54 mW, 155.62 mW | 24.54 mW, 155.51 mW | 24.6 mW, 156.7 mW (locked goals) |
-| clock network power at TT (`make measure-clock-power`), partition and top | 4.20 mW, 5.50 mW | 3.94 mW, 5.48 mW | 3.94 mW, 5.35 mW | |
-| drop sum at 1.25 times the virus power | 2.488% | 2.481% | 2.482% | 3% |
-| top clock-tree stage | 1,700 s | 1,199 s (1,059 s in r22) | 592 s | 900 s |
-| packet bus inputs' hold need at FF (`make measure-bus-hold`), median and range | 35.2 ps, 6.9 to 54.7 ps | 32.6 ps, 10.5 to 54.2 ps (r24, on r23's layouts) | 29.9 ps, 9.6 to 49.1 ps | |
-
-Placed cells by kind, from the cell summary (`make measure-summary`) of each
-level's final layout. Release 1.0's were counted by the same script on a
-rebuild of it whose clock figures reproduced r19's.
-
-| Kind | Partition, 1.0 | Partition, 1.1 | Partition, r30 | Top, 1.0 | Top, 1.1 | Top, r30 |
-|---|---|---|---|---|---|---|
-| logic | 22,203 | 22,214 | 22,214 | 9,939 | 9,939 | 9,939 |
-| flops | 3,191 | 3,191 | 3,191 | 3,391 | 3,391 | 3,391 |
-| latches | 0 | 0 | 2 | 0 | 0 | 0 |
-| clock buffers and gates | 600 | 372 | 372 | 469 | 464 | 448 |
-| hold buffers | 995 | 575 | 584 | 5,092 | 3,258 | 3,682 |
-| repair buffers | 1,297 | 1,357 | 1,357 | 3,246 | 3,236 | 3,192 |
-| port buffers | 224 | 224 | 224 | 1,564 | 1,563 | 1,562 |
-| tie cells | 192 | 192 | 192 | 192 | 192 | 192 |
-| placed cells | 28,702 | 28,125 | 28,136 | 23,893 | 22,043 | 22,406 |
-
-Targets of the rework that the release misses, each after the attempts
-listed, with its best figure, what limits it, and where r30 stands:
-
-- Partition insertion 180 ps (release 238.0 ps, r30 238.7 ps): gates
-  split and placed at their sinks' centre (r20), each copy of a split gate
-  given its own enable driver (r22), and the root's net split under two or
-  four buffers by location (trials in r22, 249.6 and 276.4 ps against
-  253.5 ps on the latest branch). The latest branch is bank 2's leaf gate,
-  fed through 49.5 ps of the root's 144 um net; 28 delay buffers bring the
-  other branches up to it.
-- Partitions' clock pins 170 ps after the port (release 180.4 to 188.5 ps,
-  r30 189.3 to 204.6 ps): the pins fed from the trunk's root through one
-  buffer a side and one beside each pin (r21, t5: 189 to 193 ps), from the
-  root directly (t6: 182 to 200 ps), the trunk of r22, and the clock nets
-  routed from M5 up (r28, r29: no gain once the leaves sit at their
-  registers). About 62 ps is the unbuffered wire from the port to the
-  root, and the trunk's route varies from build to build (r27: 215.2 to
-  228.6 ps).
-- Top `clk_core` insertion 350 ps (release 397.0 ps, r30 424.8 ps): the
-  top's registers are balanced to the partitions' registers, so the figure
-  is the pins' arrival plus the partition's insertion, less the balance's
-  share; it follows the two misses above.
-- Top hold buffers 3,000 (release 3,258, r30 3,682): chains re-ordered
-  along the tree (r20, r21), the trunk shared by every path between the
-  levels (r21, r22), and lockup latches on shift paths with more than two
-  hold buffers (r24, r30: the top has no such path, so none is placed
-  there). 1,576 of r30's 3,682 lie on the packet bus inputs
-  (`make measure-bus-hold`), whose hold need the rework hardly changed
-  (35.2 ps median in Release 1.0, 29.9 ps in r30).
-- Flat setup at SS +25 ps: met in the release (+36.9 ps), missed by
-  0.2 ps in r30 (+24.8 ps, `u_pools.half_open[90]` to a partition's
-  `grp_open[10]` input), where the top's own setup is +23.3 ps against its
-  +15 ps target. The top's flow repairs setup to 25 ps on its global
-  route; the ECO stage's hold repair then works to a 10 ps setup margin.
-- Partition hold at FF +5 ps: missed in the release (+4.9 ps), met in r30
-  (+9.3 ps) by the ECO stage held to +5 ps (1e02cb7), after the attempts
-  of r24 and r26 (runs/r26_partition_hold.rst, runs/r27_views_and_eco.rst).
-- Top clock-tree stage 900 s: missed in the release (1,199 s beside the
-  partition's sign-off run and two trial runs), met in r30 (592 s beside
-  the partition's sign-off run and other runs).
-- Views against flat timing: missed in the release (each partition output
-  has one clock-to-output arc, written from the block's late path, and the
-  views had no clock slew); met in r27 and r30 with the constraints of
-  1e02cb7.
-- Lockup latches: none in the release; r30 has two in the partition, in
-  place of six hold buffers. The third shift path with three hold buffers
-  in series keeps them, because one of its buffers also feeds three other
-  scan inputs (flow/scripts/scan_lockup.tcl takes only buffers that drive
-  nothing else).
 
 ## Release 1.0
 
@@ -240,75 +241,62 @@ synthesis cone on `take_valid`). It has not changed since.
 
 ## Targets and results
 
-The figures are those of Release 1.1 (run r23, layouts built from commit
-c652709): the partition's from its whole sign-off run in `make signoff`,
-the top's from the release run's own sign-off of the top, and flat timing,
-scan shift, the clock measurement and the drop sum from the project's own
-checks at the end of that run. The layouts of run r30 (commit 2212ca1, not
-a release) meet the same targets, with the figures in the Release 1.1
-section's table, except flat setup at SS (+24.8 ps against +25 ps); their
-clock-pin slew at TT is 42.1 ps at the top.
+The figures are those of Release 1.2 (run r33, layouts built from commit
+cdded1f): the partition's and the top's from their whole sign-off runs in
+`make signoff`, and flat timing, scan shift, the clock measurement and the
+drop sum from the project's own checks at the end of that run.
 
 | Target (specification) | Measured | Run | Status |
 |---|---|---|---|
-| Core clock 800 MHz at SS, 5% OCV, setup | partition +37.8 ps, top +27.4 ps at sign-off; flat across both levels +36.9 ps | r23 | met |
-| Fabric 1.0 GHz, APB 200 MHz, setup | top +225.4 ps (fabric) and +715.7 ps (APB) at SS in flat timing; met at sign-off | r23 | met |
-| Hold at SS, TT and FF, both modes | partition +4.9 ps (FF); top +10.2 ps (FF); flat +6.7 ps (func), +8.8 ps (shift) (FF) | r23 | met |
-| One grant and one completion per core cycle, sustained | 100% and 100% (`+test=sustained`, and over the virus window) | r23, bench of both levels | met in RTL and in the gate-level runs |
-| About 115,000 placed cells, 20 SRAM macros | 4 x 28,125 (partition) + 22,043 (top) = 134,543, 1.17 times the figure; 16 macros at 192 consumers. The specification (section 7.7) counts them by kind | r23 | open: within the quarter that the consumer range allows, hold, repair and port buffers add about an eighth |
-| SLVT at most 32% of cells | partition 16.8%, top 4.1%, 14.7% over both levels | r23 | met |
-| Partition outline 1.5:1 at 48%, at most 9,460 um2 | 79.434 x 119.070 um, 9,458.2 um2 | r23 | met |
-| Top die at most 64,190 um2, channels at most 12 um | 256.176 x 250.56 um, 64,187.5 um2 (96.23 um spine), channel 11.35 um | r23 | met |
-| Pins by edge, east column mirrored | all partition pins east, top pins by interface edge | r23 | met (own floorplan check) |
-| Scan chains of one domain, at most 1,000 flops, shift simulation | partition 4 chains of up to 798, top 5 core, 2 fabric, 1 APB; every chain shifts in both levels' final netlists (`make scan-shift`) | r23 | met |
-| Clock skew and insertion | partition 238.0 ps mean, 50.0 ps skew at SS; top clk_core 397.0 ps mean, 40.0 ps skew, port registers within 27.2 ps of their clock's mean in the partition (limit 62.5 ps) and at the top within 18.8 ps (clk_core, limit 62.5 ps), 22.7 ps (clk_fabric, limit 50 ps) and 9.0 ps (clk_apb, limit 250 ps); clock-pin slew 25.1 ps (partition) and 26.6 ps (top) at TT | r23 | met |
-| Static IR at most 3% at 1.25 x virus power, shared 0.3% partition and 2.1% top | partition 0.186% (VDD) and 0.223% (VSS) at 24.54 mW; top 1.491% (VDD) and 1.762% (VSS) at 155.62 mW; both levels at 1.25 x: 2.481% (`make measure-ir`) | r23 | met |
-| Routing layers: partition M6, top M7 | both routed with 0 router violations, nothing above M6 in the partition or M7 at the top | r23 | met |
-| DRC and LVS | both pass at both levels | r23 | met |
-| Mutants: 26 of 30, 14 of 20 | partition 28 and 18; top 25 and 20 | r23 | partition met; top open (tool row) |
-| Coverage 90% of lines and branches | partition 100% and 98.9%, top 99.8% and 99.0% | r23 | met, in continuous integration |
+| Core clock 800 MHz at SS, 5% OCV, setup | partition +27.6 ps, top +31.5 ps at sign-off; flat across both levels +31.5 ps | r33 | met |
+| Fabric 1.0 GHz, APB 200 MHz, setup | top +238.0 ps (fabric) and +806.4 ps (APB) at SS in flat timing; met at sign-off | r33 | met |
+| Hold at SS, TT and FF, both modes | partition +9.3 ps (FF); top +7.7 ps (FF); flat +8.8 ps (func) and +10.3 ps (shift) for `clk_core` (FF) | r33 | met |
+| One grant and one completion per core cycle, sustained | 100% and 100% (`+test=sustained`, and over the virus window) | r33, bench of both levels | met in RTL and in the gate-level runs |
+| About 115,000 placed cells, 20 SRAM macros | 4 x 28,136 (partition) + 22,406 (top) = 134,950, 1.17 times the figure; 16 macros at 192 consumers. The specification (section 7.7) counts them by kind | r33 | open: within the quarter that the consumer range allows, hold, repair and port buffers add about an eighth |
+| SLVT at most 32% of cells | partition 16.8%, top 4.0%, 14.7% over both levels | r33 | met |
+| Partition outline 1.5:1 at 48%, at most 9,460 um2 | 79.434 x 119.070 um, 9,458.2 um2 | r33 | met |
+| Top die at most 64,190 um2, channels at most 12 um | 256.176 x 250.56 um, 64,187.5 um2 (96.23 um spine), channel 11.35 um | r33 | met |
+| Pins by edge, east column mirrored | all partition pins east, top pins by interface edge | r33 | met (own floorplan check) |
+| Scan chains of one domain, at most 1,000 flops, shift simulation | partition 4 chains of up to 798 (2 lockup latches), top 5 core, 2 fabric, 1 APB; every chain shifts in both levels' final netlists (`make scan-shift`) | r33 | met |
+| Clock skew and insertion | partition 238.7 ps mean, 49.2 ps skew at SS; top clk_core 424.8 ps mean, 63.9 ps skew; port registers all within 30 ps of their clock's mean in the partition, and at the top 66 of 2,213 beyond it, the worst +47.6 ps (clk_core, limit 62.5 ps); clock-pin slew 24.3 ps (partition) and 42.1 ps (top) at TT (sign-off, limit 60 ps) | r33 | met |
+| Static IR at most 3% at 1.25 x virus power, shared 0.3% partition and 2.1% top | partition 0.225% at 24.54 mW; top 1.761% at 155.51 mW (the worse of VDD and VSS at each level); both levels at 1.25 x: 2.482% (`make measure-ir`) | r33 | met |
+| Routing layers: partition M6, top M7 | both routed with 0 router violations, nothing above M6 in the partition or M7 at the top | r33 | met |
+| DRC and LVS | both pass at both levels | r33 | met |
+| Mutants: 26 of 30, 14 of 20 | partition 28 and 18; top 25 and 20 | r33 | partition met; top open (tool row) |
+| Coverage 90% of lines and branches | partition 100% and 98.9%, top 99.8% and 99.0% | r33 | met, in continuous integration |
 
 ## What is closed and what is open
 
-Closed in Release 1.1 (runs r20 to r23):
-
-- the clock trees of both levels rebuilt: the partition's gates placed at
-  their sinks and fed early, the top's paths to and from the partitions on
-  one shared trunk with its common-path credit, and the cost of Release
-  1.0's trees taken back as the table above shows (hold buffers, placed
-  cells, setup margin at the top, clock power);
-- the scan chains re-ordered along the tree before hold repair, behind the
-  port buffers, with the chain checks on the database after the tree
-  (review fault C3);
-- the ECO stage's stray-register search, the views' tree test and the cell
-  summary find the trees by tracing from the clock ports, and each fails
-  when a needed tree is missing (review fault C4);
-- the ECO stage routes again after a repair of threshold swaps alone, which
-  had left nets without wires, and routes the whole design again when its
-  incremental route does not end clean;
-- the partition's views are compared with flat timing path by path, the
-  clock network's power is measured (`make measure-clock-power`), and the
-  packet bus inputs' hold need (`make measure-bus-hold`, after the release
-  commit);
-- the views written from a placed partition give a clock insertion of 0,
-  where they had read data arrivals through the clock gates (872.7 ps).
-
-Closed after the release, in the layouts of run r30 (commit 2212ca1, not a
-release; runs r27 to r30):
+Closed in Release 1.2 (runs r27 to r33):
 
 - the partition's views against flat timing: written with the clock slew
   that the top's pin buffers deliver, and derated in the top's SDC, they
   read no interface path optimistic in any of the twelve sessions of
   `make flat-timing`;
 - hold of at least +5 ps at every corner and in both modes at both levels
-  (partition +9.3 ps, top +8.2 ps, flat +8.8 ps), with the ECO stage held
-  to that target and its repair judged on the extraction;
+  (partition +9.3 ps, top +7.7 ps, flat +8.8 ps), with the ECO
+  stage held to that target and its repair judged on the extraction;
+- flat setup at SS of at least +25 ps (+31.5 ps), with the top's ECO
+  repair working to 30 ps of setup (runs/r32);
 - lockup latches on the partition's shift paths with more than two hold
   buffers in series (two, listed under `[[allow]]`; the structure check
   lists them, and the floorplan check, the cell summary and the scan
   shift simulation count and pass them; review fault C2);
-- the top's clock-tree stage under 900 s (592 s), and its clock-pin slew
+- the top's clock-tree stage under 900 s (857 s), and its clock-pin slew
   at TT under 60 ps with the leaf buffers at their registers.
+
+Closed in Release 1.1 (runs r20 to r23): the clock trees of both levels
+rebuilt (the partition's gates placed at their sinks and fed early, the
+top's paths to and from the partitions on one shared trunk with its
+common-path credit); the scan chains re-ordered along the tree before hold
+repair, behind the port buffers, with the chain checks on the database
+after the tree (review fault C3); the ECO stage's stray-register search,
+the views' tree test and the cell summary find the trees by tracing from
+the clock ports, and each fails when a needed tree is missing (review
+fault C4); the ECO stage routes again after a repair of threshold swaps
+alone and routes the whole design again when its incremental route does
+not end clean; the views compared with flat timing path by path, the
+clock network's power and the bus inputs' hold need measured.
 
 Closed in Release 1.0 and the passes before it (runs r16 to r19): the
 partition's drop, DRC at the banks' supply pins, the top grid derived from
@@ -323,35 +311,31 @@ Open:
 
 - top mutants 25 of 30 against 26 (signoff/pending, a tool row): the five
   survivors change no output in normal use, and the command tries no proof
-  at this size; run again with sign-off 1.6d (runs r24 to r27, and in
-  r30's whole top runs, 25 of 30 each time), the row stays open;
-- a release of the current state: run r30 built 2212ca1 from a clean
-  checkout and its layouts pass as listed in the Release 1.1 section, but
-  its `make signoff` ended with an error on the stale pending row and on
-  the project's floorplan check, both mended after it (dadf8fb, 639e280)
-  without a change to the build; a clean-checkout `make signoff` of the
-  current commit has not been run;
-- the rework's targets that are missed (listed in the Release 1.1
-  section): insertion of both levels and the partitions' pin arrival, the
-  top's hold buffers (3,682 in r30 against 3,000), and in r30 flat setup
-  at SS by 0.2 ps; the third shift path in the partition with three hold
-  buffers in series keeps them;
-- the top built by commit 1e02cb7 (run r27) failed sign-off's clock-pin
-  slew limit at TT; 2212ca1 puts the leaf buffers at their registers, and
-  r30's top passes it (42.1 ps). The ECO stage of 1e02cb7 read the
-  resizer's own estimate after its repair and left r27's top at +3.6 ps
-  of hold at FF; 2212ca1 reads the extraction again (runs/r29: +10.0 ps
-  on r27's layout; r30's top +8.2 ps);
+  at this size; run again with sign-off 1.6d in every whole top run since
+  r24 (r31 and r33 among them), 25 of 30 each time, the row stays open;
+- the rework's targets that Release 1.2 misses (listed in its section):
+  the partition's insertion, the partitions' pin arrival and the top's
+  insertion, and the top's hold buffers (3,682 against 3,000); the third
+  shift path in the partition with three hold buffers in series keeps
+  them;
 - the ECO stage's resizer guards setup on its own estimate: its hold
-  repair took the partition's setup at SS from +43.0 to +27.6 ps in r30
-  with the slow corner loaded;
+  repair took the partition's setup at SS from +43.0 to +27.6 ps (r30,
+  r31, r33), and at the top the stage's route near a path took 2.3 ps
+  that the resizer did not see (runs/r32);
+- flat timing's `shift` session at FF reads +3.5 ps of hold on
+  `clk_fabric` from `bus_in[324]`, below the +5 ps target, because it
+  counts the bus budgets from another reference register
+  (`u_bus.stage2_side[531]`) than sign-off, whose worst hold at FF in
+  `shift` is +7.7 ps; `make flat-timing` passes it (the same in r30 and
+  r31);
+- the ECO stage's retry of its incremental route after a pin without
+  access (DRT-1231) has not been exercised by any build;
 - placed cells 1.17 times the figure of about 115,000, mostly hold buffers
   on the packet bus inputs and repair and port buffers (specification,
   section 7.7);
 - the reset guard of the partition's assertions is written in two RTL
-  files (the rework changes no RTL). The ECO check loop's repeated log
-  path is mended (commit f3e40ed), and so is the parasitics step's
-  (commit 6bea4ce).
+  files, and the centroid arithmetic of the top's clock-tree hook twice
+  (flow/esch_top/cts_post.tcl), each left as built.
 
 ## Building and testing
 
@@ -378,8 +362,9 @@ beside a build of the top at eight threads, it passed in 24 minutes, on
 commit d7572cb, beside the last of the project's own checks, in 22
 minutes, on commit 1e02cb7, beside the partition's build of run r27,
 in 26 minutes, on commit 2212ca1, at the lowest priority beside the
-build of run r30, in 19 minutes, and on commit 639e280, at the lowest
-priority beside sign-off runs, in 18 minutes.
+build of run r30, in 19 minutes, on commit 639e280, at the lowest
+priority beside sign-off runs, in 18 minutes, and on commit cdded1f, at
+the lowest priority beside two builds and a trial, in 31 minutes.
 
 The implementation targets, each of which reruns a stage only when the
 content of its inputs changed:
@@ -393,7 +378,7 @@ content of its inputs changed:
 | `make top-eco` | the same ECO stage on the routed top |
 | `make top-abstract` | top LEF and Liberty for each corner |
 | `make handoff` | GDS, LEF with supply pins, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF at each corner and the resolved SDC of each mode and corner of both levels in build/handoff, with a manifest |
-| `make signoff` | both levels to GDS and hand-off, the sign-off command on each level (the partition's beside the top's build, on `PART_SIGNOFF_JOBS` cores), then the scan shift simulation, measurements, flat timing and floorplan checks, with their bad-input cases; Release 1.1's run took 3 h 17 min at `NUM_CORES=8`, Release 1.0's 3 h 23 min at `NUM_CORES=10`, and r30's 2 h 49 min at `NUM_CORES=8` |
+| `make signoff` | both levels to GDS and hand-off, the sign-off command on each level (the partition's beside the top's build, on `PART_SIGNOFF_JOBS` cores), then the scan shift simulation, measurements, flat timing and floorplan checks, with their bad-input cases; Release 1.2's run took 3 h 50 min at `NUM_CORES=8` beside other runs (r30 2 h 49 min), Release 1.1's 3 h 17 min at `NUM_CORES=8` and Release 1.0's 3 h 23 min at `NUM_CORES=10` |
 | `make scan-shift`, `make measure`, `make flat-timing`, `make bench-own` | the project's own checks, each also with its `-case` or `-cases` target or bad inputs; `make measure` includes the clock network's power, and `make flat-timing` compares the partition's views with flat timing path by path over the 100 worst interface paths |
 | `make check-chains-cts` | the chain checks on both levels' databases after the clock tree, where the chains are re-ordered |
 | `make mutant-survivors` | the top's mutant survivors, each simulated beside its original unit under random legal traffic and resets with no output difference allowed, and bad-input mutations that must differ |
