@@ -802,9 +802,10 @@ From commit 2212ca1 the top's clock-tree hook moves a leaf buffer that
 stands over 15 um from the centre of its registers to that centre, and a
 register over 25 um from its leaf to a leaf of its own domain at most half
 as far (runs r29, r30). Release 1.2 (run r33) carries these trees. Its
-top's worst clock-pin slew at TT is 42.1 ps, and the later arrival of the
-partitions' pins (up to 204.6 ps against 188.5 ps in Release 1.1) comes
-with the trunk's route, which varies from build to build (runs r27, r30).
+top's worst clock-pin slew at TT is 42.1 ps. Its partitions' pins arrive
+up to 204.6 ps after the port, against 188.5 ps in Release 1.1. That
+difference was not traced, though the trunk's route has varied between
+builds before (run r27).
 
 Clocking the gates early costs their enables setup margin. Each copy of a
 split leaf gate therefore has its own enable driver beside it; with one

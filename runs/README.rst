@@ -475,7 +475,7 @@ every routed partition.
      - 0
      - +8.2 ps, -12.1 ps (flow, global route), +7.7 ps (FF)
      - 0
-     - 0 (router)
+     - 0 (router, trials 1 and 3; trial 2 not routed)
      - 22,406
      - --
    * - r33

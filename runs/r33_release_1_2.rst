@@ -24,10 +24,11 @@ Layouts
 
 The partition's final netlist and DEF are byte-identical to those of r30
 and r31, and its ECO stage printed their figures (setup +27.6 ps at SS,
-hold +9.3 ps at FF, 584 hold buffers and 2 lockup latches). The top's
-stages up to its route gave r30's top again; its ECO stage repaired with
-the 30 ps setup margin as trial 3 of r32 did, and its final database is
-byte-identical to that trial's:
+hold +9.3 ps at FF). The top's routed database before its ECO stage
+(5_2_route.odb and 5_3_fillcell.odb) is byte-identical to r30's; its
+global-route database differs in bytes, as the partition's did in r31.
+The top's ECO stage repaired with the 30 ps setup margin as trial 3 of
+r32 did, and its final database is byte-identical to that trial's:
 
 .. code-block:: text
 
