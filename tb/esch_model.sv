@@ -192,6 +192,19 @@ package esch_model;
   // Consumer and pool state
   // ==========================================================================
 
+  // A completion credits half 1 when a grant uses half 0's bank in the same
+  // cycle. The model cannot see that cycle, so a completion that lands near
+  // a grant on half 0 may have gone to either half.
+  localparam int NEAR_BEFORE = 4;
+  localparam int NEAR_AFTER  = 12;
+
+  typedef struct {
+    int     group;
+    longint amount;
+    longint cycle;
+    bit     near;
+  } credit_entry;
+
   class esch_state;
 
     // consumer words and flags
@@ -211,6 +224,12 @@ package esch_model;
     bit     split_exact  [GROUPS];
     longint flip_cycle   [GROUPS];
     longint closed_cycle [GROUPS];
+    int     debit_half   [GROUPS];
+
+    // credits that may sit in half 1 although the model put them in half 0
+    longint half1_slack  [GROUPS];
+    credit_entry credits_open [$];
+    longint half0_grant_cycle;
 
     // sweep condition, kept incrementally
     bit     has_headroom [CONSUMER_SPAN];
@@ -244,7 +263,10 @@ package esch_model;
         split_exact[g]  = 0;
         flip_cycle[g]   = -100;
         closed_cycle[g] = -100;
+        debit_half[g]   = 0;
+        half1_slack[g]  = 0;
       end
+      half0_grant_cycle = -100;
       headroom_count = 0;
       credit_count   = 0;
       grants         = 0;
@@ -260,8 +282,30 @@ package esch_model;
       return half[group][0] + half[group][1];
     endfunction
 
+    // a group is open while either half is open
     function bit group_open(int group);
-      return pool_known[group] && pool_flagged[group] && (pool_sum(group) > 0);
+      return pool_known[group] && pool_flagged[group]
+             && (half[group][0] > 0 || half[group][1] > 0 || half[group][1] + half1_slack[group] > 0);
+    endfunction
+
+    // completions far from every grant on half 0 went to half 0
+    function void settle_credits(longint cycle);
+      while (credits_open.size() > 0 && cycle - credits_open[0].cycle > NEAR_AFTER) begin
+        if (!credits_open[0].near) begin
+          half1_slack[credits_open[0].group] -= credits_open[0].amount;
+        end
+        void'(credits_open.pop_front());
+      end
+    endfunction
+
+    // the split is known again after a write or a read of both halves
+    function void pool_exact(int group);
+      half1_slack[group] = 0;
+      for (int k = credits_open.size() - 1; k >= 0; k--) begin
+        if (credits_open[k].group == group) begin
+          credits_open.delete(k);
+        end
+      end
     endfunction
 
     function int consumer_class(int consumer);
@@ -364,6 +408,7 @@ package esch_model;
       pool_known[group]   = 1;
       pool_flagged[group] = 1;
       split_exact[group]  = 1;
+      pool_exact(group);
       flip_cycle[group]   = cycle;
       if (was_open && !group_open(group)) begin
         closed_cycle[group] = cycle;
@@ -414,6 +459,7 @@ package esch_model;
     function string grant_problem(int consumer, longint cycle, int window);
       int group;
       group = group_of(consumer);
+      settle_credits(cycle);
       if (!consumer_exists(consumer)) begin
         return "it does not exist";
       end
@@ -426,7 +472,7 @@ package esch_model;
       if (!pool_known[group] || !pool_flagged[group]) begin
         return $sformatf("its group %0d has no written pool", group);
       end
-      if (pool_sum(group) <= 0 && cycle > closed_cycle[group] + window) begin
+      if (!group_open(group) && cycle > closed_cycle[group] + window) begin
         return $sformatf("its group %0d has been closed since cycle %0d (balance %0d)",
                          group, closed_cycle[group], pool_sum(group));
       end
@@ -447,8 +493,27 @@ package esch_model;
       credits[consumer] = debit_credits(credits[consumer], cost);
       word_written(consumer);
 
-      // the half follows the open flag, which lags by three cycles
-      which = (half[group][0] > 0) ? 0 : 1;
+      // The half follows the open flags, which lag by three cycles: half 0
+      // while it is open, else half 1 while it is open. A grant that finds
+      // both closed was picked on a stale flag and takes the half of the
+      // grant before it.
+      if (half[group][0] > 0) begin
+        which = 0;
+      end else if (half[group][1] > 0) begin
+        which = 1;
+      end else begin
+        which = debit_half[group];
+      end
+      debit_half[group] = which;
+      settle_credits(cycle);
+      if (which == 0) begin
+        half0_grant_cycle = cycle;
+        foreach (credits_open[k]) begin
+          if (cycle - credits_open[k].cycle <= NEAR_AFTER) begin
+            credits_open[k].near = 1;
+          end
+        end
+      end
       if (cycle - flip_cycle[group] <= 8) begin
         split_exact[group] = 0;
       end
@@ -475,6 +540,7 @@ package esch_model;
         return;
       end
       group    = group_of(consumer);
+      settle_credits(cycle);
       was_open = group_open(group);
 
       credits[consumer] = return_credits(credits[consumer], amount);
@@ -485,6 +551,8 @@ package esch_model;
         flip_cycle[group] = cycle;
       end
       half[group][0] = clamp(half[group][0] + amount, -POOL_MAX - 1, POOL_MAX);
+      half1_slack[group] += amount;
+      credits_open.push_back('{group, amount, cycle, cycle - half0_grant_cycle <= NEAR_BEFORE});
       split_exact[group]  = 0;
       pool_flagged[group] = 1;
       if (was_open && !group_open(group)) begin

@@ -36,6 +36,13 @@ module esch_tb;
   // grants that one consumer access costs when every grant goes to its bank
   localparam int  ACCESS_GRANTS    = 4;
 
+  // Core cycles after which a candidate must be seen in the offers: a grant
+  // comes back at c7 of the debit pipeline, and a return passes the router,
+  // waits at most 9 cycles at its bank and then takes the bank pipeline,
+  // the tree and the pick, about 20 cycles in all. Twice that is allowed.
+  localparam int  ORDER_REOFFER    = 9;
+  localparam int  ORDER_RETURN     = 40;
+
   // ladder rounds of one pass, one per upper number of each partition
   localparam int  LADDER_ROUNDS    = PARTS * CONSUMERS / SUBTREES;
 
@@ -205,8 +212,17 @@ module esch_tb;
   int     ladder_part   = 0;
   longint ladder_edge   = -100;
 
+  // candidates whose classes must be served in order while traffic runs
+  int     order_members [$];
+  bit     order_watch   = 0;
+  longint stand_from    [CONSUMER_SPAN];
+  bit     order_seen    [CONSUMER_SPAN];
+  longint order_faults  = 0;
+
   initial begin
     for (int c = 0; c < CONSUMER_SPAN; c++) begin
+      stand_from[c]    = 0;
+      order_seen[c]    = 0;
       last_grant[c]    = -100;
       last_cost[c]     = 0;
       grant_prompt[c]  = 0;
@@ -326,6 +342,10 @@ module esch_tb;
   bit           apb_in_access  = 0;
   int           ind_cycles_max = 0;
   int           ind_count      = 0;
+
+  // rst_core_n falls core_fall_delay after each core_fall event
+  realtime      core_fall_delay = 0.0;
+  event         core_fall;
 
   // APB-side copies of the indirect registers, to skip repeated writes
   logic [31:0]  shadow_addr    = '0;
@@ -478,6 +498,11 @@ module esch_tb;
       ladder_part = part_of(consumer);
       ladder_edge = edge_index;
 
+      if (order_watch) begin
+        check_order(consumer, edge_index);
+      end
+      stand_from[consumer] = edge_index + ORDER_REOFFER;
+
       cost = int'(data[11:0]);
       model.grant(consumer, cost, edge_index);
       last_grant[consumer] = edge_index;
@@ -492,6 +517,29 @@ module esch_tb;
 
       if (cpl_returns) begin
         push_return(consumer, cost);
+      end
+    endfunction
+
+    // A member of the order watch with a higher class than the consumer
+    // granted may not stand beside it. Members sit in different subtrees, so
+    // the exception of the cycle after a partition's grant does not apply.
+    // Each member passed over is reported once and counted after that.
+    function automatic void check_order(int consumer, longint edge_index);
+      int member;
+      foreach (order_members[k]) begin
+        member = order_members[k];
+        if (member != consumer && model.eligible[member] && model.group_open(group_of(member))
+            && model.consumer_class(member) > model.consumer_class(consumer)
+            && edge_index >= stand_from[member]) begin
+          order_faults++;
+          if (!order_seen[member]) begin
+            order_seen[member] = 1;
+            fail($sformatf("consumer %0d of class %0d granted while consumer %0d of class %0d has stood since cycle %0d",
+                           consumer, model.consumer_class(consumer), member, model.consumer_class(member),
+                           stand_from[member]));
+          end
+          break;
+        end
       end
     endfunction
 
@@ -532,6 +580,9 @@ module esch_tb;
       if (cpl_fire) begin
         model.complete(int'(cpl_consumer), int'(cpl_credits), edge_index);
         last_cpl_edge = edge_index;
+        if (stand_from[int'(cpl_consumer)] < edge_index + ORDER_RETURN) begin
+          stand_from[int'(cpl_consumer)] = edge_index + ORDER_RETURN;
+        end
       end
 
       if (cpl_valid && !cpl_ready && rst_core_n) begin
@@ -1111,6 +1162,7 @@ module esch_tb;
       model.half[group][0]     = low;
       model.half[group][1]     = high;
       model.split_exact[group] = 1;
+      model.pool_exact(group);
     endtask
 
     task automatic check_counters();
@@ -3460,6 +3512,486 @@ module esch_tb;
       check_pool(group);
       check_consumer(spare[0].consumer);
     endtask
+    // ==========================================================================
+    // Run: held class
+    // ==========================================================================
+
+    // Consumer A sits alone in u_part0 with class 5 while eight consumers of
+    // class 14 in the other partitions take every grant of events of cost 0
+    // to 7. A return of 30,000 lifts A to class 15, so A must be granted
+    // within ORDER_RETURN cycles and ahead of class 14 from then on.
+    task automatic run_held_class();
+      setup_t list [$];
+      int     held;
+      int     consumer;
+      int     rivals;
+      longint accepted;
+      longint first;
+
+      held = consumer_at(0, 8, 4);
+      list.push_back(make_setup(held, 4000000, 16 + urand(16), 1, 1, 1));
+      for (int k = 0; k < 8; k++) begin
+        consumer = consumer_at(1 + k % 3, (k * 5 + 2) % GROUPS_PER_PART, (k * 7 + 3) % GROUP_SIZE);
+        list.push_back(make_setup(consumer, 4000000, 10000 + urand(4000), 1, 1, 1));
+      end
+      apply_setups(list, 100000000);
+      foreach (list[k]) begin
+        order_members.push_back(list[k].consumer);
+        stand_from[list[k].consumer] = core_cycle + ORDER_RETURN;
+      end
+
+      cost_mode     = COST_RANGE;
+      cost_low      = 0;
+      cost_high     = 7;
+      cpl_returns   = 0;
+      cpl_enable    = 1;
+      cpl_valid_pct = 100;
+      gnt_ready_pct = 100;
+      ev_valid_pct  = 100;
+      ev_budget     = -1;
+      order_watch   = 1;
+      ev_enable     = 1;
+      core_wait(400);
+      note($sformatf("consumer %0d of class %0d granted %0d times beside eight consumers of class 14",
+                     held, model.consumer_class(held), phase_grants[held]));
+
+      // the return that lifts A to class 15
+      clear_phase();
+      push_completion(held, 30000);
+      wait_completions(50);
+      accepted = last_cpl_edge;
+      while (phase_grants[held] == 0 && core_cycle - accepted < 600) begin
+        core_wait(1);
+      end
+      rivals = 0;
+      foreach (list[k]) begin
+        if (list[k].consumer != held) begin
+          rivals += phase_grants[list[k].consumer];
+        end
+      end
+      first = (phase_grants[held] > 0) ? last_grant[held] : -1;
+      note($sformatf("return of 30000 to consumer %0d accepted at cycle %0d, first grant at cycle %0d, %0d grants to class 14 before it",
+                     held, accepted, first, rivals));
+      if (first < 0 || first - accepted > ORDER_RETURN) begin
+        fail($sformatf("consumer %0d of class %0d not granted within %0d cycles of its return (cycle %0d), while class 14 took %0d grants",
+                       held, model.consumer_class(held), ORDER_RETURN, accepted, rivals));
+      end
+
+      // class 15 keeps its lead while its debits land
+      clear_phase();
+      core_wait(700);
+      note($sformatf("consumer %0d of class %0d granted %0d times in 700 cycles, %0d grants out of class order",
+                     held, model.consumer_class(held), phase_grants[held], order_faults));
+      order_watch = 0;
+      order_members.delete();
+      quiesce(1000);
+      check_all(list);
+    endtask
+
+    // ==========================================================================
+    // Runs: full rate with the candidates in one subtree or one partition
+    // ==========================================================================
+
+    // grants held off until 512 events wait, then released
+    task automatic fill_fifo();
+      longint start;
+      gnt_ready_pct = 0;
+      ev_valid_pct  = 100;
+      ev_budget     = -1;
+      ev_enable     = 1;
+      start = core_cycle;
+      while (!(ev_valid && !ev_ready) && core_cycle - start < 2000) begin
+        core_wait(1);
+      end
+      core_wait(4);
+      if (ev_ready || events.size() < FIFO_DEPTH) begin
+        fail($sformatf("ev_ready %0b with %0d events outstanding and grants held off", ev_ready, events.size()));
+      end
+      gnt_ready_pct = 100;
+    endtask
+
+    // Every grant's cost returns 2 to 12 cycles later, and completions to
+    // consumers that do not exist fill the other cycles, so cpl_valid is 1
+    // throughout. The window starts SETTLE cycles after the grants resume.
+    task automatic full_port_window(input string what, input int part, input longint settle, input longint cycles);
+      real    grant_pct;
+      real    cpl_pct;
+      longint bank_grants;
+      longint share;
+
+      for (int k = 0; k < 4; k++) begin
+        filler.push_back(part * INDEX_SPAN + CONSUMERS + urand(INDEX_SPAN - CONSUMERS));
+      end
+      filler_amount = 1000;
+      cost_mode     = COST_RANGE;
+      cost_low      = 1;
+      cost_high     = 4095;
+      cpl_returns   = 1;
+      cpl_delay_min = 2;
+      cpl_delay_max = 12;
+      cpl_valid_pct = 100;
+      cpl_enable    = 1;
+      fill_fifo();
+      core_wait(settle);
+      cpl_stall_max = 0;
+      clear_phase();
+      measure(cycles, grant_pct, cpl_pct);
+      bank_grants = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        share = 0;
+        for (int index = b; index < CONSUMERS; index += BANKS) begin
+          share += phase_grants[part * INDEX_SPAN + index];
+        end
+        if (share > bank_grants) begin
+          bank_grants = share;
+        end
+      end
+      note($sformatf("%s: %0d grants and %0d completions in %0d cycles, cpl_ready low for at most %0d cycles, at most %0d grants on one bank",
+                     what, window_grants, window_cpls, window_cycles, cpl_stall_max, bank_grants));
+      if (window_grants != window_cycles || window_cpls != window_cycles || cpl_stall_max != 0) begin
+        fail($sformatf("%s: %0d grants and %0d completions in %0d cycles, cpl_ready low for up to %0d cycles",
+                       what, window_grants, window_cpls, window_cycles, cpl_stall_max));
+      end
+      filler.delete();
+      filler_amount = 0;
+      quiesce(2000);
+    endtask
+
+    // Seven candidates j, j + 16, ..., j + 96 of one partition share subtree j
+    // and spread 3, 2 and 2 over the banks.
+    task automatic run_one_subtree();
+      setup_t list [$];
+      int     parts [3];
+      int     subtrees [3];
+
+      parts    = '{1, 3, 0};
+      subtrees = '{5, 10, 15};
+      foreach (parts[r]) begin
+        list.delete();
+        for (int k = 0; k < 7; k++) begin
+          list.push_back(make_setup(parts[r] * INDEX_SPAN + subtrees[r] + SUBTREES * k,
+                                    4000000 + urand(1000), 20000, 1, 1, 1));
+        end
+        apply_setups(list, 100000000);
+        full_port_window($sformatf("seven candidates in subtree %0d of u_part%0d", subtrees[r], parts[r]),
+                         parts[r], 50, 3000);
+        check_all(list);
+        foreach (list[k]) begin
+          write_flags(list[k].consumer, 0);
+        end
+      end
+    endtask
+
+    // Queues 0 and 1 of the 12 cores of one partition put a third of the
+    // grants on each bank. A second set of 24 is drawn at random in another
+    // partition, with no bank above half of them.
+    task automatic run_one_part_cpl();
+      setup_t list [$];
+      bit     taken [CONSUMER_SPAN];
+      int     per_bank [BANKS];
+      int     part;
+      int     consumer;
+
+      for (int g = 0; g < GROUPS_PER_PART; g++) begin
+        for (int q = 0; q < 2; q++) begin
+          list.push_back(make_setup(consumer_at(2, g, q), 4000000 + urand(1000), 20000, 1, 1, 1));
+        end
+      end
+      apply_setups(list, 100000000);
+      full_port_window("queues 0 and 1 of every core of u_part2", 2, 50, 20000);
+      check_all(list);
+      foreach (list[k]) begin
+        write_flags(list[k].consumer, 0);
+      end
+
+      part = (2 + 1 + urand(PARTS - 1)) % PARTS;
+      foreach (taken[c]) begin
+        taken[c] = 0;
+      end
+      foreach (per_bank[b]) begin
+        per_bank[b] = 0;
+      end
+      list.delete();
+      while (list.size() < 24) begin
+        consumer = part * INDEX_SPAN + urand(CONSUMERS);
+        if (!taken[consumer] && per_bank[bank_of(consumer)] < 12) begin
+          taken[consumer] = 1;
+          per_bank[bank_of(consumer)]++;
+          list.push_back(make_setup(consumer, 4000000 + urand(1000), 20000, 1, 1, 1));
+        end
+      end
+      apply_setups(list, 100000000);
+      full_port_window($sformatf("24 random consumers of u_part%0d (%0d, %0d and %0d per bank)",
+                                 part, per_bank[0], per_bank[1], per_bank[2]), part, 50, 20000);
+      check_all(list);
+    endtask
+
+    // ==========================================================================
+    // Run: pool halves
+    // ==========================================================================
+
+    // One round on the pool of a group: the closed half is written first and
+    // the open half last, then events of cost 4,095 wait at all times while
+    // the halves are read over APB in turn. The halves may not fall below
+    // POOL_FLOOR, so the cost outstanding against the pool stays within the
+    // written sum less 2 x POOL_FLOOR. The round ends with the group idle and
+    // both halves read.
+    task automatic pool_round(input string what, input int group, input int open_half,
+                              input longint open_value, input longint closed_value, input longint cycles);
+      longint written;
+      longint outstanding_max;
+      longint lowest [2];
+      longint value;
+      longint granted;
+      longint start;
+      int     reads;
+      bit     running;
+      bit     reported;
+
+      write_pool(group, 1 - open_half, closed_value);
+      write_pool(group, open_half, open_value);
+      written         = model.pool_sum(group);
+      outstanding_max = 0;
+      lowest          = '{open_half == 0 ? open_value : closed_value, open_half == 1 ? open_value : closed_value};
+      granted         = model.grants;
+      reads           = 0;
+      reported        = 0;
+
+      cost_mode     = COST_FIXED;
+      cost_fixed    = COST_MAX;
+      cpl_returns   = 1;
+      cpl_delay_min = 40;
+      cpl_delay_max = 120;
+      cpl_valid_pct = 100;
+      cpl_enable    = 1;
+      gnt_ready_pct = 100;
+      ev_valid_pct  = 100;
+      ev_budget     = 0;
+      ev_enable     = 1;
+      running       = 1;
+      fork
+        begin
+          start = core_cycle;
+          while (core_cycle - start < cycles) begin
+            if (ev_budget == 0 && events.size() < 16) begin
+              ev_budget = 16 - events.size();
+            end
+            if (written - model.pool_sum(group) > outstanding_max) begin
+              outstanding_max = written - model.pool_sum(group);
+            end
+            if (model.pool_sum(group) < 2 * POOL_FLOOR && !reported) begin
+              reported = 1;
+              fail($sformatf("%s: cost of %0d outstanding against pool %0d, written %0d, beyond the bound of %0d",
+                             what, written - model.pool_sum(group), group, written, written - 2 * POOL_FLOOR));
+            end
+            core_wait(1);
+          end
+          ev_budget = 0;
+          running   = 0;
+        end
+        begin
+          while (running) begin
+            read_pool(group, reads % 2, value);
+            if (value < lowest[reads % 2]) begin
+              lowest[reads % 2] = value;
+            end
+            if (value < POOL_FLOOR) begin
+              fail($sformatf("%s: half %0d of pool %0d reads %0d during traffic, below the bound of %0d",
+                             what, reads % 2, group, value, POOL_FLOOR));
+            end
+            reads++;
+          end
+        end
+      join
+
+      // drain while the group reopens, then wait for the last returns
+      start = core_cycle;
+      while ((events.size() > 0 || ev_valid) && core_cycle - last_grant_edge < 400 && core_cycle - start < 4000) begin
+        core_wait(1);
+      end
+      wait_completions(400);
+      core_wait(40);
+      note($sformatf("%s: %0d grants, at most %0d outstanding against %0d written (bound %0d), lowest halves read %0d and %0d in %0d reads",
+                     what, model.grants - granted, outstanding_max, written, written - 2 * POOL_FLOOR,
+                     lowest[0], lowest[1], reads));
+      if (model.grants - granted < 3) begin
+        fail($sformatf("%s: pool %0d opened for %0d grants only", what, group, model.grants - granted));
+      end
+      check_pool(group);
+
+      // events that a closed group leaves behind go out on a large half 0
+      if (events.size() > 0 || ev_valid) begin
+        write_pool(group, 0, 1000000);
+        quiesce(2000);
+        check_pool(group);
+      end
+      ev_enable = 0;
+    endtask
+
+    // Twelve consumers of one group. Half 0 at 20,000 with half 1 at 0, then
+    // half 0 at 1 to 4,000 with half 1 at -12,284 to -8,000, then the same
+    // with the halves swapped. The first round of each pair starts at the
+    // bound itself.
+    task automatic run_pool_halves();
+      setup_t list [$];
+      int     group;
+
+      group = GROUP_STRIDE + 6;
+      for (int q = 0; q < 12; q++) begin
+        list.push_back(make_setup(group * GROUP_SIZE + q, 8000000, 20000, 1, 1, 1));
+      end
+      apply_setups(list, 0);
+
+      pool_round("half 0 at 20000, half 1 at 0", group, 0, 20000, 0, 3000);
+      for (int round = 0; round < 3; round++) begin
+        pool_round($sformatf("half 0 open, half 1 closed (round %0d)", round), group, 0,
+                   1 + urand(4000), (round == 0) ? POOL_FLOOR : POOL_FLOOR + urand(4285), 800);
+      end
+      for (int round = 0; round < 3; round++) begin
+        pool_round($sformatf("half 1 open, half 0 closed (round %0d)", round), group, 1,
+                   1 + urand(4000), (round == 0) ? POOL_FLOOR : POOL_FLOOR + urand(4285), 800);
+      end
+      check_all(list);
+    endtask
+
+    // ==========================================================================
+    // Run: core reset against the indirect response
+    // ==========================================================================
+
+    // One indirect access with rst_core_n falling a set time after its setup
+    // edge, held low until well after the answer. The setup edge is the one
+    // after which apb_psel rises, so the access phase starts one clk_apb
+    // cycle later. The access must end with
+    // PSLVERR and IND_RDATA unchanged, or without error and with its result
+    // in IND_RDATA. A decoy read before it loads IND_RDATA with another value.
+    task automatic cut_access(input string what, input int target, input int address, input bit write,
+                              input logic [63:0] wdata, input logic [63:0] expected, input int decoy,
+                              input real offset_ns, output bit slverr);
+      logic [63:0] earlier;
+      logic [63:0] later;
+      logic [31:0] control;
+      logic [31:0] rdata;
+      bit          aborted;
+      int          cycles;
+      realtime     setup_ns;
+
+      read_word(decoy, earlier);
+      if (earlier !== model.word(decoy)) begin
+        fail($sformatf("consumer %0d reads %h after a core reset, expected %h", decoy, earlier, model.word(decoy)));
+      end
+      ind_prepare(address, wdata, write, write);
+
+      control       = '0;
+      control[1:0]  = target[1:0];
+      control[4]    = write;
+      control[11:8] = write ? FIELD_ALL : 4'b0000;
+      fork
+        begin
+          apb_transfer(1, REG_IND_CTRL, control, IND_BOUND_APB + RESET_BOUND_APB, rdata, slverr, cycles, aborted);
+        end
+        begin
+          wait (apb_in_access);
+          setup_ns        = $realtime - APB_DRIVE_NS - APB_PERIOD_NS;
+          core_fall_delay = setup_ns + offset_ns - $realtime;
+          -> core_fall;
+        end
+      join
+      while (rst_core_n) begin
+        @(posedge clk_apb);
+      end
+
+      // the answer stands while the core domain is still in reset
+      repeat (20) @(posedge clk_apb);
+      #(APB_DRIVE_NS);
+      ind_result(later);
+      rst_core_n = 1'b1;
+      model.core_reset();
+      if (slverr && later !== earlier) begin
+        fail($sformatf("%s cut %0.1f ns after its setup edge ends with PSLVERR, but IND_RDATA changes from %h to %h",
+                       what, offset_ns, earlier, later));
+      end
+      if (!slverr && later !== expected) begin
+        fail($sformatf("%s cut %0.1f ns after its setup edge ends without PSLVERR, IND_RDATA %h, expected %h",
+                       what, offset_ns, later, expected));
+      end
+      wait_core_ready();
+    endtask
+
+    task automatic run_reset_core_resp();
+      int          reader;
+      int          writer;
+      int          decoy;
+      int          group;
+      logic [63:0] word;
+      logic [63:0] old_word;
+      logic [63:0] seen;
+      logic [63:0] balance;
+      real         offset_ns;
+      bit          slverr;
+      int          errors_seen [3];
+      int          steps;
+
+      // the reset is driven here alone
+      core_reset_from = -1;
+      core_reset_to   = -1;
+
+      reader = consumer_at(1, 4, 7);
+      writer = consumer_at(2, 9, 3);
+      decoy  = consumer_at(3, 2, 12);
+      group  = group_of(consumer_at(0, 5, 0));
+      write_word(reader, pack_word(-1234567, 23456, 201, 40000), FIELD_ALL);
+      write_word(writer, pack_word(7654321, -3210, 9, 777), FIELD_ALL);
+      write_word(decoy, pack_word(1111111, 2222, 33, 4444), FIELD_ALL);
+      write_pool(group, 0, 987654321);
+      write_pool(group, 1, -12284);
+      balance = {{32{1'b1}}, 32'hFFFF_D004};
+
+      // an undisturbed access, for the time of its answer
+      ind_prepare(reader, '0, 0, 0);
+      fork
+        ind_start(TARGET_WORD, 0, 4'b0000, slverr, steps);
+        begin
+          wait (apb_in_access);
+          offset_ns = $realtime - APB_DRIVE_NS - APB_PERIOD_NS;
+          do begin
+            @(negedge clk_apb);
+          end while (!apb_pready);
+          note($sformatf("undisturbed word read completes %0.1f ns after its setup edge",
+                         $realtime + APB_PERIOD_NS / 2.0 - offset_ns));
+        end
+      join
+
+      errors_seen = '{0, 0, 0};
+      steps       = 0;
+      for (offset_ns = 15.0; offset_ns < 35.05; offset_ns += 0.3) begin
+        cut_access("word read", TARGET_WORD, reader, 0, '0, model.word(reader), decoy, offset_ns, slverr);
+        errors_seen[0] += int'(slverr);
+
+        word     = {$urandom, $urandom};
+        old_word = model.word(writer);
+        cut_access("word write", TARGET_WORD, writer, 1, word, word, decoy, offset_ns, slverr);
+        errors_seen[1] += int'(slverr);
+        read_word(writer, seen);
+        if (seen === word) begin
+          model.write_word(writer, word, FIELD_ALL);
+        end else if (slverr && seen === old_word) begin
+          note($sformatf("word write cut %0.1f ns after its setup edge was not performed", offset_ns));
+        end else begin
+          fail($sformatf("word write of %h cut %0.1f ns after its setup edge (PSLVERR %0b) leaves %h, earlier %h",
+                         word, offset_ns, slverr, seen, old_word));
+          model.write_word(writer, seen, FIELD_ALL);
+        end
+
+        cut_access("pool read", TARGET_POOL, group | (1 << 12), 0, '0, balance, decoy, offset_ns, slverr);
+        errors_seen[2] += int'(slverr);
+        steps++;
+      end
+      note($sformatf("%0d reset times from 15.0 ns: PSLVERR on %0d word reads, %0d word writes and %0d pool reads",
+                     steps, errors_seen[0], errors_seen[1], errors_seen[2]));
+      check_consumer(reader);
+      check_consumer(writer);
+      check_pool(group);
+    endtask
 
   endclass
 
@@ -3503,6 +4035,16 @@ module esch_tb;
     end
   end
 
+  // A core reset at a time of its own, off the core clock's edges
+  initial begin
+    forever begin
+      @(core_fall);
+      #(core_fall_delay);
+      bench.rst_core_n = 1'b0;
+      rst_core_n       = 1'b0;
+    end
+  end
+
   // The APB tasks change their fields APB_DRIVE_NS after the rising edge,
   // and the ports follow at the falling edge. The reset check runs here too,
   // so that it sees the port after the copy.
@@ -3535,6 +4077,8 @@ module esch_tb;
     case (test_name)
       "sustained", "virus": limit_ns = 400000;
       "sweep":              limit_ns = 300000;
+      "one_part_cpl":       limit_ns = 200000;
+      "reset_core_resp":    limit_ns = 400000;
       default:              limit_ns = 150000;
     endcase
     fork
@@ -3560,6 +4104,11 @@ module esch_tb;
       "config":       bench.run_config();
       "sweep":        bench.run_sweep();
       "pool":         bench.run_pool();
+      "held_class":   bench.run_held_class();
+      "one_subtree":  bench.run_one_subtree();
+      "one_part_cpl": bench.run_one_part_cpl();
+      "pool_halves":  bench.run_pool_halves();
+      "reset_core_resp": bench.run_reset_core_resp();
       default:        bench.fail($sformatf("unknown run %s", test_name));
     endcase
     bench.note($sformatf("%0d grants, %0d completions, %0d sweeps, %0d indirect accesses (longest %0d clk_apb cycles)",

@@ -60,6 +60,11 @@ module esch_pools
   // open flags per half
   logic [1:0][GROUPS-1:0] half_open;
 
+  // flags before the last update, half 1 for the assertions
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]             open_before_update;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // ---------------------------------------------------------------------------
   // Input stage
   // ---------------------------------------------------------------------------
@@ -82,9 +87,14 @@ module esch_pools
     end
   end
 
-  // A grant debits half 0 while it is open. The completion of the same cycle
-  // takes the other bank, so the two never meet on one bank.
-  assign grant_half = ~half_open[0][grant_op_group];
+  // A grant debits half 0 while it is open, else half 1 while it is open. A
+  // grant that finds both closed was picked on a stale flag. It debits a half
+  // that the pick saw open, half 0 if the last update of the group closed it,
+  // so no half is debited more than three times after it was last seen open.
+  // The completion of the same cycle takes the other bank, so the two never
+  // meet on one bank.
+  assign grant_half = ~half_open[0][grant_op_group]
+                    & (half_open[1][grant_op_group] | ~open_before_update[0]);
   assign cpl_half   = grant_op & ~grant_half;
 
   // ---------------------------------------------------------------------------
@@ -143,6 +153,7 @@ module esch_pools
     logic                        last_valid;
     logic [GROUP_W-1:0]          last_group;
     logic signed [31:0]          last_balance;
+    logic                        last_open;
 
     assign grant_here          = grant_op & (grant_half == 1'(bank));
     assign cpl_here            = cpl_op & (cpl_half == 1'(bank));
@@ -219,12 +230,18 @@ module esch_pools
         last_valid   <= 1'b0;
         last_group   <= '0;
         last_balance <= '0;
+        last_open    <= 1'b0;
       end else begin
         last_valid   <= update_valid;
         last_group   <= update_group;
         last_balance <= new_balance;
+        last_open    <= half_open[bank][update_group];
       end
     end
+
+    // The pick saw the flags of the cycle before. They differ from the
+    // current ones only in the group that the last update wrote.
+    assign open_before_update[bank] = last_valid & last_open & (last_group == grant_op_group);
 
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
@@ -267,5 +284,82 @@ module esch_pools
   end
 
   assign group_open = half_open[0] | half_open[1];
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // The checks start once rst_core_n has been seen low at a clock edge. The
+  // initial statement clears the flag after the simulator's random start.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // every grant was picked with its group open
+  logic [1:0] pick_open;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_pick_open
+    assign pick_open[bank] = (g_bank[bank].last_valid && (g_bank[bank].last_group == grant_op_group))
+                           ? g_bank[bank].last_open : half_open[bank][grant_op_group];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n && reset_seen) begin
+      assert (!grant_op || (|pick_open));
+    end
+  end
+
+  // A debit lands at or above 1 - 3 x 4,095. Within two updates of a write to
+  // the same half, two debits on the flag before the write can follow it, so
+  // the bound there is the written value less 2 x 4,095 when that is lower.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_check
+    localparam longint COST_MAX = 2 ** COST_W - 1;
+    localparam longint FLOOR    = 1 - 3 * COST_MAX;
+
+    logic               write_valid [1:2];
+    logic [GROUP_W-1:0] write_group [1:2];
+    longint             write_value [1:2];
+    longint             bound;
+
+    always_comb begin
+      bound = FLOOR;
+      for (int age = 2; age >= 1; age--) begin
+        if (write_valid[age] && (write_group[age] == g_bank[bank].update_group)) begin
+          bound = (write_value[age] - 2 * COST_MAX < FLOOR) ? write_value[age] - 2 * COST_MAX : FLOOR;
+        end
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        write_valid[1] <= 1'b0;
+        write_valid[2] <= 1'b0;
+      end else begin
+        write_valid[1] <= g_bank[bank].update_valid & g_bank[bank].update_set;
+        write_group[1] <= g_bank[bank].update_group;
+        write_value[1] <= longint'(signed'(g_bank[bank].update_operand[31:0]));
+        write_valid[2] <= write_valid[1];
+        write_group[2] <= write_group[1];
+        write_value[2] <= write_value[1];
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core_n && reset_seen && g_bank[bank].update_valid && !g_bank[bank].update_set
+          && (g_bank[bank].update_operand < 0)) begin
+        assert (longint'(g_bank[bank].new_balance) >= bound)
+          else $error("pool half %0d group %0d debited to %0d, below %0d",
+                      bank, g_bank[bank].update_group, g_bank[bank].new_balance, bound);
+      end
+    end
+  end
+`endif
 
 endmodule
