@@ -141,6 +141,7 @@ module esch_regs
   logic [WORD_W-1:0]        resp_data;
   logic [WORD_W-1:0]        resp_next;
   logic                     resp_load;
+  logic                     resp_clear;
   logic                     resp_clk;
   logic                     finish;
   logic [PART_W-1:0]        run_part;
@@ -415,11 +416,13 @@ module esch_regs
   // Core sequence
   // ---------------------------------------------------------------------------
 
+  // resp_error keeps its value through a core reset, because the APB side can
+  // still take the response until it sees the reset. It is written whenever
+  // core_ack rises.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_state <= CORE_IDLE;
       core_ack   <= 1'b0;
-      resp_error <= 1'b0;
       cfg_req    <= '0;
       pool_start <= 1'b0;
     end else begin
@@ -490,9 +493,16 @@ module esch_regs
     resp_load = resp_load & (finish | start);
   end
 
+  // In a core reset the response is cleared only once the request has fallen,
+  // because until then the APB side can still take it. The term is registered
+  // so that the gate enable keeps its single OR.
+  always_ff @(posedge clk_core) begin
+    resp_clear <= ~rst_core_n & ~req_core;
+  end
+
   esch_clock_gate u_resp_gate (
     .clk     (clk_core),
-    .enable  (resp_load | ~rst_core_n),
+    .enable  (resp_load | resp_clear),
     .scan_en (scan_en),
     .gclk    (resp_clk)
   );
