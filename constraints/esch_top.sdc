@@ -97,9 +97,18 @@ if {$esch_mode eq "shift"} {
 # ----------------------------------------------------------------------------
 
 # The timing views are written with ESCH_VIEW set and no driving cell, whose
-# delay write_timing_model would otherwise add to every arc.
+# delay write_timing_model would otherwise add to every arc. Their check
+# arcs are taken at the slew that the driving cell of sign-off gives at an
+# input (BUFx4_ASAP7_75t_L at SS: 17.5 ps into 2.9 fF, 25.4 ps into 5.8 fF),
+# rounded up to cover 7 fF, and the views carry it as each data input's
+# max_transition.
+set input_driver    BUFx4_ASAP7_75t_L
+set view_input_slew 30
+
 if {![info exists ::env(ESCH_VIEW)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+  set_driving_cell -lib_cell $input_driver -pin Y [all_inputs]
+} else {
+  set_input_transition $view_input_slew [all_inputs]
 }
 set_load 5 [all_outputs]
 
