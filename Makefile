@@ -7,7 +7,7 @@ include flow/common.mk
 .NOTPARALLEL:
 .PHONY: part-size-check pictures all place ci ci-run ci-bench ci-early xcheck ci-flow clean-part clean-top \
         part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final part-eco \
-        part-abstract part-check bench-own mutant-survivors \
+        part-abstract part-check bench-own bench-sizes mutant-survivors \
         top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-eco \
         top-abstract handoff signoff
 
@@ -347,7 +347,7 @@ ci-flow: part-gpl part-check
 ci:
 	@$(MAKE) --no-print-directory ci-run PART_VIEW_STAGE=place
 
-ci-run: ci-bench bench-own xcheck mutant-survivors ci-flow check-floorplan-part ci-early
+ci-run: ci-bench bench-own bench-sizes xcheck mutant-survivors ci-flow check-floorplan-part ci-early
 
 # sign-off checks that need only the sources, at both levels (coverage
 # from RTL freeze on)
@@ -359,6 +359,13 @@ ci-bench:
 # clock-gate runs and the bench's bad inputs, outside the sign-off benches
 bench-own:
 	bash scripts/bench_own.sh
+
+# partition bench and the top bench's runs outside the sign-off list, at 192
+# and 320 consumers
+BENCH_SIZES_TOP := held_class one_subtree pool_halves one_part_cpl reset_core_resp
+
+bench-sizes:
+	bash scripts/bench_sizes.sh $(BENCH_SIZES_TOP)
 
 # four-state reset check in Icarus
 xcheck:

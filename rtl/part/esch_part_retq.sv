@@ -22,16 +22,18 @@ module esch_part_retq
   output logic [BANKS-1:0][ENTRY_W-1:0]       head_entry,
   output logic [BANKS-1:0][CREDIT_W-1:0]      head_credits,
   input  logic [BANKS-1:0]                    head_issue,
+  input  logic                                offer_valid,
 
   // aged return: keep debits off its bank
   output logic [BANKS-1:0]                    block
 );
 
-  localparam int SLOTS     = 4;
-  localparam int SLOT_W    = $clog2(SLOTS);
-  localparam int AGE_W     = 3;
-  localparam int AGE_BLOCK = 3;
-  localparam int BANK_W    = $clog2(BANKS);
+  localparam int SLOTS      = 8;
+  localparam int SLOTS_LATE = 4;
+  localparam int SLOT_W     = $clog2(SLOTS);
+  localparam int AGE_W      = 3;
+  localparam int AGE_BLOCK  = 3;
+  localparam int BANK_W     = $clog2(BANKS);
 
   logic                accept;
   logic [BANK_W-1:0]   arrival_bank;
@@ -77,6 +79,7 @@ module esch_part_retq
     logic [SLOTS-1:0]                    valid_next;
     logic [SLOTS-1:0][AGE_W-1:0]         age_next;
     logic [SLOTS-1:0]                    aged_next;
+    logic                                overload;
     logic [SLOT_W:0]                     count_next;
 
     // an empty queue hands the port register straight to the bank
@@ -166,8 +169,21 @@ module esch_part_retq
       end
     end
 
-    assign room[b] = (count_next + (SLOT_W+1)'(accept & (arrival_bank == BANK_W'(b)))) < (SLOT_W+1)'(SLOTS);
+    // A blocked bank that leaves its partition with nothing to offer is
+    // overloaded with returns. Its queue then takes only half its slots
+    // until it has drained, so that traffic confined to one bank still leaves
+    // cycles for debits rather than turning every cycle into a return.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        overload <= 1'b0;
+      end else begin
+        overload <= (aged[b] & ~offer_valid) | (overload & (count_next != '0));
+      end
+    end
+
     assign aged[b] = |aged_next;
+    assign room[b] = (count_next + (SLOT_W+1)'(accept & (arrival_bank == BANK_W'(b))))
+                   < (overload ? (SLOT_W+1)'(SLOTS_LATE) : (SLOT_W+1)'(SLOTS));
   end
 
   // The block acts on the subtree winners, which reach the offer a cycle
