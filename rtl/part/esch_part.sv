@@ -76,19 +76,6 @@ module esch_part
   logic [LEAVES-1:0]                offer_upper_hot;
   logic [SUBTREES-1:0]              take_sub_hot;
   logic [LEAVES-1:0]                take_upper_hot;
-  logic [SUBTREES-1:0]              winner_picked;
-  logic [SUBTREES-1:0]              prev_first;
-  logic [LEAVES-1:0]                prev_upper_hot;
-  logic [SUBTREES-1:0][CLASS_W-1:0] offer_fresh_sub;
-  logic [CLASS_W-1:0]               offer_fresh;
-  logic [SUBTREES-1:0][CLASS_W-1:0] target_fresh;
-
-  always_comb begin
-    offer_fresh = '0;
-    for (int s = 0; s < SUBTREES; s++) begin
-      offer_fresh = offer_fresh | offer_fresh_sub[s];
-    end
-  end
 
   esch_part_offer u_offer (
     .clk             (clk_core),
@@ -97,8 +84,6 @@ module esch_part
     .winner_upper    (winner_upper),
     .winner_class    (winner_class),
     .offer_alive     (|alive_sub),
-    .offer_fresh     (offer_fresh),
-    .target_fresh    (target_fresh),
     .offer_valid     (offer_valid),
     .offer_index     (offer_index),
     .offer_class     (offer_class),
@@ -108,9 +93,6 @@ module esch_part
     .take_index_q    (take_index_q),
     .take_cost_q     (take_cost_q),
     .rot_upper       (rot_upper),
-    .winner_picked   (winner_picked),
-    .prev_first      (prev_first),
-    .prev_upper_hot  (prev_upper_hot),
     .offer_sub_hot   (offer_sub_hot),
     .offer_upper_hot (offer_upper_hot),
     .take_sub_hot    (take_sub_hot),
@@ -288,9 +270,6 @@ module esch_part
       .take_here         (take_sub_hot[s]),
       .take_upper_hot    (take_upper_hot),
       .rot_upper         (rot_upper),
-      .winner_picked     (winner_picked[s]),
-      .prev_first        (prev_first[s]),
-      .prev_upper_hot    (prev_upper_hot),
       .leaf_clk          (leaf_clk),
       .leaf_hit          (leaf_hit),
       .leaf_class        (leaf_class),
@@ -301,9 +280,7 @@ module esch_part
       .winner_valid      (winner_valid[s]),
       .winner_upper      (winner_upper[s]),
       .winner_class      (winner_class[s]),
-      .target_fresh      (target_fresh[s]),
       .offer_alive       (alive_sub[s]),
-      .offer_fresh       (offer_fresh_sub[s]),
       .headroom          (headroom_sub[s]),
       .credit            (credit_sub[s]),
       .pending_any       (pending_sub[s]),

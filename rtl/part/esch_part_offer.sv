@@ -17,10 +17,6 @@ module esch_part_offer
   input  logic [SUBTREES-1:0][CLASS_W-1:0]  winner_class,
   input  logic                              offer_alive,
 
-  // present classes of the offer's leaf and of each subtree's target leaf
-  input  logic [CLASS_W-1:0]                 offer_fresh,
-  input  logic [SUBTREES-1:0][CLASS_W-1:0]  target_fresh,
-
   // partition ports
   output logic                              offer_valid,
   output logic [INDEX_W-1:0]                offer_index,
@@ -33,11 +29,6 @@ module esch_part_offer
   output logic [INDEX_W-1:0]                take_index_q,
   output logic [COST_W-1:0]                 take_cost_q,
   output logic [UPPER_W-1:0]                rot_upper,
-
-  // winners picked for this offer, and the displaced offer
-  output logic [SUBTREES-1:0]               winner_picked,
-  output logic [SUBTREES-1:0]               prev_first,
-  output logic [LEAVES-1:0]                 prev_upper_hot,
 
   // decoded offer and take index for the leaves
   output logic [SUBTREES-1:0]               offer_sub_hot,
@@ -68,22 +59,13 @@ module esch_part_offer
   // Every pair of subtree winners is compared in parallel, which is shallower
   // than a tree. Ties go by subtree number XOR rot, the same order that a
   // binary tree over index[3:0] would give. A winner loaded before the current
-  // offer was chosen can still be that offer, after the displaced offer was
-  // picked, so it is masked by index.
+  // offer was chosen can still be that offer, so it is masked by index.
   logic [SUBTREES-1:0]               valid;
   logic [SUBTREES-1:0][INDEX_W-1:0]  index;
   logic [SUBTREES-1:0][SUBTREES-1:0] beats;
   logic [SUBTREES-1:0]               best;
   logic [SUBTREES-1:0]               held_beats;
-  logic [SUBTREES-1:0]               prev_beats;
   logic [SUBTREES-1:0][LEAVES-1:0]   upper_hot;
-
-  // displaced offer
-  logic                              prev_valid;
-  logic [INDEX_W-1:0]                prev_index;
-  logic [CLASS_W-1:0]                prev_class;
-  logic [SUBTREES-1:0]               prev_sub_hot;
-  logic [SUBTREES-1:0]               prev_here;
 
   for (genvar a = 0; a < SUBTREES; a++) begin : g_row
     assign index[a] = {winner_upper[a], SUB_W'(a)};
@@ -106,7 +88,6 @@ module esch_part_offer
 
     assign best[a]       = valid[a] & (&(beats[a] | ~valid));
     assign held_beats[a] = {offer_class, order(offer_index, rot)} > {winner_class[a], order(index[a], rot)};
-    assign prev_beats[a] = {prev_class, order(prev_index, rot)} > {winner_class[a], order(index[a], rot)};
   end
 
   logic               tree_valid;
@@ -128,23 +109,14 @@ module esch_part_offer
   assign tree_valid = |valid;
 
   // ---------------------------------------------------------------------------
-  // Held and displaced offers against the subtree winners
+  // Held offer against the subtree winners
   // ---------------------------------------------------------------------------
 
-  // A held offer sits in no winner register, and neither does an offer that
-  // was displaced in the cycle before, because its subtree left it out while
-  // it was the offer. Both are compared here by the same key.
-  logic offer_live;
   logic held_valid;
   logic held_wins;
-  logic held_beats_prev;
-  logic prev_wins;
 
-  assign offer_live      = offer_valid & offer_alive;
-  assign held_valid      = offer_live;
-  assign held_beats_prev = {offer_class, order(offer_index, rot)} > {prev_class, order(prev_index, rot)};
-  assign held_wins       = held_valid & (&(held_beats | ~valid)) & (held_beats_prev | ~prev_valid);
-  assign prev_wins       = prev_valid & (&(prev_beats | ~valid));
+  assign held_valid = offer_valid & offer_alive;
+  assign held_wins  = held_valid & (&(held_beats | ~valid));
 
   // take_valid arrives late in the cycle (the top's four-way pick lies
   // between offer and take), so every register that it steers gets two
@@ -152,44 +124,30 @@ module esch_part_offer
   // drives only the final two-way select.
   localparam int OFFER_W = 1 + INDEX_W + CLASS_W + SUBTREES + LEAVES;
 
-  logic [OFFER_W-1:0] offer_held;
-  logic [OFFER_W-1:0] offer_pick;
-  logic [OFFER_W-1:0] prev_state;
+  logic [OFFER_W-1:0] offer_state;
+  logic [OFFER_W-1:0] offer_tree;
   logic [OFFER_W-1:0] offer_if_take;
   logic [OFFER_W-1:0] offer_if_keep;
 
   // The offer index is also kept decoded, so that the leaf masks of the next
-  // cycle start from flops. Every offer is loaded with its leaf's present
-  // class, so that the held offer is compared by the same class as the
-  // winners. A leaf whose class has just fallen to 0 keeps the class it was
-  // offered with, and leaves the offer in the next cycle.
-  function automatic logic [CLASS_W-1:0] present(input logic [CLASS_W-1:0] fresh,
-                                                 input logic [CLASS_W-1:0] registered);
-    return (|fresh) ? fresh : registered;
-  endfunction
+  // cycle start from flops.
+  assign offer_state = {offer_valid, offer_index, offer_class, offer_sub_hot, offer_upper_hot};
+  assign offer_tree  = {tree_valid, tree_index, tree_class, best, tree_upper_hot};
 
-  logic [SUBTREES-1:0] pick_hot;
-  logic [CLASS_W-1:0]  pick_fresh;
+  // taken: the tree's choice, which masks the taken offer
+  assign offer_if_take = rst_n ? offer_tree : '0;
 
-  assign pick_hot = prev_wins ? prev_here : best;
-
+  // not taken: the held offer stays while it beats every subtree winner
   always_comb begin
-    pick_fresh = '0;
-    for (int a = 0; a < SUBTREES; a++) begin
-      pick_fresh = pick_fresh | (pick_hot[a] ? target_fresh[a] : '0);
+    if (!rst_n) begin
+      offer_if_keep = '0;
+    end else if (held_wins) begin
+      offer_if_keep = offer_state;
+    end else begin
+      offer_if_keep = offer_tree;
+      offer_if_keep[OFFER_W-1] = tree_valid | held_valid;
     end
   end
-
-  assign offer_held = {offer_valid, offer_index, present(offer_fresh, offer_class), offer_sub_hot, offer_upper_hot};
-  assign prev_state = {prev_valid, prev_index, present(pick_fresh, prev_class), prev_sub_hot, prev_upper_hot};
-  assign offer_pick = prev_wins ? prev_state
-                                : {tree_valid, tree_index, present(pick_fresh, tree_class), best, tree_upper_hot};
-
-  // taken: the best of the winners and the displaced offer
-  assign offer_if_take = rst_n ? offer_pick : '0;
-
-  // not taken: the held offer stays while it beats every other candidate
-  assign offer_if_keep = !rst_n ? '0 : (held_wins ? offer_held : offer_pick);
 
   logic [OFFER_W-1:0] offer_next;
 
@@ -205,37 +163,6 @@ module esch_part_offer
   always_ff @(posedge clk) begin
     {offer_valid, offer_index, offer_class, offer_sub_hot, offer_upper_hot} <= offer_next;
   end
-
-  // The subtree whose winner or displaced offer becomes the offer shows its
-  // next candidate in the next cycle.
-  logic [SUBTREES-1:0] picked_if_take;
-  logic [SUBTREES-1:0] picked_if_keep;
-  logic [SUBTREES-1:0] picked_next;
-
-  assign picked_if_take = !rst_n ? '0 : pick_hot;
-  assign picked_if_keep = held_wins ? '0 : picked_if_take;
-
-  esch_part_take_select #(
-    .WIDTH (SUBTREES)
-  ) u_picked_select (
-    .take_valid (take_valid),
-    .if_take    (picked_if_take),
-    .if_keep    (picked_if_keep),
-    .next       (picked_next)
-  );
-
-  always_ff @(posedge clk) begin
-    winner_picked <= picked_next;
-  end
-
-  // An offer that loses without a take is displaced for one cycle.
-  always_ff @(posedge clk) begin
-    prev_valid <= rst_n & ~take_valid & offer_live & ~held_wins;
-    {prev_index, prev_class, prev_sub_hot, prev_upper_hot} <= offer_held[OFFER_W-2:0];
-  end
-
-  assign prev_here  = prev_valid ? prev_sub_hot : '0;
-  assign prev_first = prev_here & prev_beats;
 
   // ---------------------------------------------------------------------------
   // Take register and rotation
@@ -292,10 +219,6 @@ module esch_part_offer
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!take_valid || offer_valid);
-      assert (!(prev_valid && offer_valid && (prev_index == offer_index)));
-      for (int a = 0; a < SUBTREES; a++) begin
-        assert (!(winner_valid[a] && prev_valid && (index[a] == prev_index)));
-      end
       assert (!(take_valid_q && offer_valid && (offer_index == take_index_q)));
       assert (offer_sub_hot == (offer_valid ? (SUBTREES'(1) << offer_index[SUB_W-1:0]) : '0));
       assert (!offer_valid || (offer_upper_hot == (LEAVES'(1) << offer_index[INDEX_W-1:SUB_W])));

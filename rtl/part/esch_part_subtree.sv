@@ -20,11 +20,6 @@ module esch_part_subtree
   input  logic [LEAVES-1:0]               take_upper_hot,
   input  logic [UPPER_W-1:0]              rot_upper,
 
-  // winner picked for the offer of this cycle, and the displaced offer
-  input  logic                            winner_picked,
-  input  logic                            prev_first,
-  input  logic [LEAVES-1:0]               prev_upper_hot,
-
   // write broadcast, one lane per leaf
   input  logic [LEAVES-1:0]               leaf_clk,
   input  logic [LEAVES-1:0]               leaf_hit,
@@ -34,15 +29,13 @@ module esch_part_subtree
   input  logic [LEAVES-1:0]               leaf_set_eligible,
   input  logic [LEAVES-1:0]               leaf_eligible,
 
-  // subtree winner, and the present class of the target's leaf
+  // subtree winner
   output logic                            winner_valid,
   output logic [UPPER_W-1:0]              winner_upper,
   output logic [CLASS_W-1:0]              winner_class,
-  output logic [CLASS_W-1:0]              target_fresh,
 
   // status and flag read
   output logic                            offer_alive,
-  output logic [CLASS_W-1:0]              offer_fresh,
   output logic                            headroom,
   output logic                            credit,
   output logic                            pending_any,
@@ -61,8 +54,6 @@ module esch_part_subtree
   logic [LEAVES-1:0]              take_leaf;
   logic [LEAVES-1:0][CLASS_W-1:0] class_leaf;
   logic [LEAVES-1:0][CLASS_W+2:0] flags_leaf;
-  logic [LEAVES-1:0]              target_hot;
-  logic [LEAVES-1:0]              cand_rest;
 
   // ---------------------------------------------------------------------------
   // Leaves
@@ -114,7 +105,6 @@ module esch_part_subtree
     assign credit_leaf[u]   = eligible & cpos & grp_open[u];
     assign pending_leaf[u]  = pending;
     assign class_leaf[u]    = class_q;
-    assign cand_rest[u]     = cand[u] & ~target_hot[u];
     assign flags_leaf[u]    = flags_upper_hot[u] ? {cpos, pending, class_q, eligible} : '0;
     assign take_leaf[u]     = take_hit;
   end
@@ -148,11 +138,9 @@ module esch_part_subtree
   assign pending_any = |pending_leaf;
 
   always_comb begin
-    flags       = '0;
-    offer_fresh = '0;
+    flags = '0;
     for (int u = 0; u < LEAVES; u++) begin
-      flags       = flags | flags_leaf[u];
-      offer_fresh = offer_fresh | ((offer_here & offer_upper_hot[u]) ? class_leaf[u] : '0);
+      flags = flags | flags_leaf[u];
     end
   end
 
@@ -160,24 +148,15 @@ module esch_part_subtree
   // Max tree
   // ---------------------------------------------------------------------------
 
-  // The target is the candidate that stage 2 can pick from this subtree now:
-  // the winner, or the displaced offer where it lies here and ranks above
-  // the winner. The tree runs over the other candidates, and the target's
-  // own leaf is kept beside it. When stage 2 picks the target for the next
-  // offer, the tree's result alone is the subtree's winner in the next
-  // cycle, so that the subtree still adds a candidate. Otherwise the winner
-  // is the better of the two.
   // Node n has children 2n and 2n+1, and the leaves start at TREE_LEAVES. A
-  // leaf that is no candidate enters with class 0, which stands for none.
+  // leaf that is no candidate enters with class 0, which stands for no winner.
   // On a class tie the child with index bit k set wins when rot bit k is 0.
-  localparam int WINNER_W = 1 + UPPER_W + CLASS_W;
-
   logic [CLASS_W-1:0] node_class [1:2*TREE_LEAVES-1];
   logic [UPPER_W-1:0] node_upper [1:2*TREE_LEAVES-1];
 
   for (genvar p = 0; p < TREE_LEAVES; p++) begin : g_base
     if (p < LEAVES) begin : g_real
-      assign node_class[TREE_LEAVES+p] = cand_rest[p] ? class_leaf[p] : '0;
+      assign node_class[TREE_LEAVES+p] = cand[p] ? class_leaf[p] : '0;
       assign node_upper[TREE_LEAVES+p] = UPPER_W'(p);
     end else begin : g_pad
       assign node_class[TREE_LEAVES+p] = '0;
@@ -197,53 +176,17 @@ module esch_part_subtree
     assign node_upper[n] = right_wins ? node_upper[2*n+1] : node_upper[2*n];
   end
 
-  // target leaf
-  logic [UPPER_W-1:0] prev_upper;
-  logic [UPPER_W-1:0] target_upper;
-  logic               target_cand;
-  logic [CLASS_W-1:0] target_class;
-
-  always_comb begin
-    prev_upper   = '0;
-    target_cand  = 1'b0;
-    target_class = '0;
-    for (int u = 0; u < LEAVES; u++) begin
-      prev_upper   = prev_upper | (prev_upper_hot[u] ? UPPER_W'(u) : '0);
-      target_cand  = target_cand | (target_hot[u] & cand[u]);
-      target_class = target_class | (target_hot[u] ? class_leaf[u] : '0);
-    end
-  end
-
-  assign target_upper = prev_first ? prev_upper : winner_upper;
-  assign target_fresh = target_cand ? target_class : '0;
-
-  for (genvar u = 0; u < LEAVES; u++) begin : g_target_hot
-    assign target_hot[u] = prev_first ? prev_upper_hot[u] : (winner_valid & (winner_upper == UPPER_W'(u)));
-  end
-
-  // tree result and target leaf registers
-  logic [WINNER_W-1:0] rest_q;
-  logic [WINNER_W-1:0] target_q;
-
+  // winner register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rest_q   <= '0;
-      target_q <= '0;
+      winner_valid <= 1'b0;
+      winner_upper <= '0;
+      winner_class <= '0;
     end else begin
-      rest_q   <= {|node_class[1], node_upper[1], node_class[1]};
-      target_q <= {target_cand, target_upper, target_fresh};
+      winner_valid <= |cand;
+      winner_upper <= node_upper[1];
+      winner_class <= node_class[1];
     end
   end
-
-  // winner: larger {class, upper XOR rot}, as the tree orders
-  logic [UPPER_W+CLASS_W-1:0] rest_key;
-  logic [UPPER_W+CLASS_W-1:0] target_key;
-  logic                       target_wins;
-
-  assign rest_key    = {rest_q[CLASS_W-1:0], rest_q[WINNER_W-2:CLASS_W] ^ rot_upper};
-  assign target_key  = {target_q[CLASS_W-1:0], target_q[WINNER_W-2:CLASS_W] ^ rot_upper};
-  assign target_wins = ~winner_picked & (target_key > rest_key);
-
-  assign {winner_valid, winner_upper, winner_class} = target_wins ? target_q : rest_q;
 
 endmodule
