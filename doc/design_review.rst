@@ -10,7 +10,8 @@ table below keeps the result. Faults R1 to R10 were found in that review.
 Faults S1 to S5 were found in a second review of the fixed plan, and their
 fixes are part of the Dickcissel-ESCH Interface Description. Faults C1 to C5
 were found in the plan of the clock-tree rework after release 1.0, and were
-fixed in that plan before work began. Every fault was
+fixed in that plan before work began. Faults D3 to D6 were found in runs at
+the ports of Release 1.2 and are repaired in Release 1.3. Every fault was
 shown with a failing case, and each is covered by a run of the testbench
 `esch_tb` (named by its `+test` argument) or by a flow run.
 
@@ -265,4 +266,55 @@ shown with a failing case, and each is covered by a run of the testbench
      - the cell summary of the rebuilt levels (`make measure-summary`):
        134,543 placed cells after both ECO stages, with 575 and 3,258 hold
        buffers (runs/r22, r23)
-
+   * - D3
+     - One group with half 0 written 20,000 and half 1 written 0, events of
+       cost 4,095 always waiting, every cost completed 40 to 120 cycles after
+       its grant. A grant picked on the stale flag after half 0 closed
+       debited half 1, which was closed too, and the completions credited
+       half 0. Half 1 read -65,520 within 1,600 cycles, and the group kept
+       opening on half 0 with about 90,000 outstanding against 20,000
+       written.
+     - high
+     - A grant debits half 0 if it is open, else half 1 if it is open, else
+       the half that was open at the pick. No half falls below -12,284, and
+       the bound is specified with the case of a write.
+     - `pool_halves` (closed halves on both sides, the halves read against
+       the bound, with the pools' bound assertion), run by `make
+       bench-sizes` at 192 and 320 consumers
+   * - D4
+     - 24 consumers of one partition, queues a and b of each of its cores,
+       so every bank carries a third of the grants (case S5), with a
+       completion offered in every cycle. A bank's queue of four returns
+       filled now and then, `ret_ready` fell, and the in-order completion
+       router held every completion: 9,997 completions in 10,000 cycles.
+     - medium
+     - Eight slots per bank. A bank that blocks while its partition has no
+       offer takes four until its queue has drained, so traffic confined to
+       one bank keeps its specified rates.
+     - `one_part_cpl` (one completion per cycle in the S5 case), run by
+       `make bench-sizes` at 192 and 320 consumers, and `one_bank`
+   * - D5
+     - A core reset 23.1 to 31.8 ns after the setup edge of an `IND_CTRL`
+       access (from 18.1 ns for a pool read) cleared the response while the
+       APB side still saw the acknowledge. The access completed with
+       `apb_pslverr` = 0 and `IND_RDATA_HI` and `IND_RDATA_LO` at 0, and a
+       word write in that window had been performed.
+     - high
+     - The response's error flag is not cleared by a core reset, and the
+       gate of its data passes its clock in a core reset only once the core
+       domain sees the request low.
+     - `reset_core_resp` (a core reset from 15 to 35 ns after the setup edge
+       of a word read, a word write and a pool read, in steps of 0.3 ns; each
+       access ends with `apb_pslverr` = 1 and `IND_RDATA` unchanged, or with
+       its result), run by `make bench-sizes` at 192 and 320 consumers
+   * - D6
+     - With `ESCH_VIEW` set, the top's constraints set neither a driving cell
+       nor an input slew, so every setup arc of the top's views was taken at
+       0 ps and no input carried a slew limit. A two-buffer input path into a
+       `DFFHQNx1` at SS has a setup arc of 48.1 ps at 0 ps and 64.9 ps at
+       80 ps.
+     - medium
+     - The top's views are written at 30 ps, the slew of sign-off's driving
+       cell rounded up, with that `max_transition` on every data input.
+     - the views' `max_transition` lines, written by the abstract step, and
+       the release run's record

@@ -207,9 +207,12 @@ are listed below from the south (run r33, the same as in Releases 1.0 and
 ----------
 
 The three clocks are mutually asynchronous, and each enters at its own port.
-Every crossing inside the block passes an `esch_sync` synchronizer, so the
-DPU needs no relation between the clocks. The clocks are listed below with
-the uncertainty that the constraints carry in both modes.
+Every crossing inside the block passes an `esch_sync` synchronizer or is
+held stable by a handshake through one. `clk_core` must run at least four
+times as fast as `clk_apb`, because the core domain must take each register
+command before an APB reset can clear it. `clk_fabric` needs no relation to
+either. The clocks are listed below with the uncertainty that the constraints
+carry in both modes.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -294,10 +297,12 @@ Description, section 1.1.
      - APB registers cleared. An indirect access in flight in the core domain
        completes there and its result is dropped.
 
-No port accepts a transfer while the logic behind it is in reset.
-`ev_ready` and `cpl_ready` rise in the second core cycle after the
-synchronized reset is released, and the first transfer after a reset is
-handled as any other.
+An indirect access whose core part had finished before a core reset
+completes with its result, or with `apb_pslverr` at 1 when the APB side sees
+the reset first (Dickcissel-ESCH Interface Description, section 6.3). No
+port accepts a transfer while the logic behind it is in reset. `ev_ready` and
+`cpl_ready` rise in the second core cycle after the synchronized reset is
+released, and the first transfer after a reset is handled as any other.
 
 4 Interface Timing
 ==================
@@ -462,10 +467,17 @@ partition's view to 0.86 early and 1.06 late, where the kit's cells have
 0.95 and 1.05. A run that times the top with the partition's views must keep
 both lines. With the partitions as netlists they match nothing. With them,
 no interface path of the 100 worst of any check reads optimistic against
-flat timing (section 8). The top's own views are written with no slew on its
-clock ports, so the DPU's clock edge at those ports is not in them. On the
-partition, 13 ps of slew moved the registers' mean clock arrival by about
-4 ps at SS.
+flat timing (section 8). On the partition, 13 ps of slew moved the
+registers' mean clock arrival by about 4 ps at SS.
+
+The top's views are written at an input slew of 30 ps, the slew that
+sign-off's driving cell gives at an input at SS (17.5 ps into 2.9 fF and
+25.4 ps into 5.8 fF), rounded up to cover 7 fF. Each data input of the top's
+views carries 30 ps as its `max_transition`, as each data input of the
+partition's views carries 80 ps, so the DPU must drive every input of
+`esch_top` within 30 ps. The top's constraints set the same 30 ps on its
+clock ports in the views, so the DPU's clock edge at those ports is taken at
+that slew and not as delivered.
 
 5 Power Grid
 ============
@@ -785,5 +797,6 @@ The following limits of the views stand apart from these items:
   optimistic in any of its twelve sessions (run r33). A DPU timing run on
   the views must keep both.
 - The design's behavioural limits, such as the rate of traffic confined to
-  one bank, are stated in the Dickcissel-ESCH Interface Description, section
-  2.2, and the Dickcissel-ESCH Design Specification, section 3.3.
+  one bank and the lowest pool balance, are stated in the Dickcissel-ESCH
+  Interface Description, sections 2.2 and 4, and the Dickcissel-ESCH Design
+  Specification, section 3.3.

@@ -12,10 +12,11 @@ All numbers are given for the build size of 192 consumers per partition
 1 Clocks and Resets
 ===================
 
-The three clocks are mutually asynchronous. Each reset is an asynchronous,
-active-low input that is synchronized by two flip-flops in its own domain, so
-a reset is seen by the logic two to three cycles of its clock after the port
-changes, in both directions.
+The three clocks are mutually asynchronous. `clk_core` must run at least four
+times as fast as `clk_apb`, and `clk_fabric` needs no relation to either. Each
+reset is an asynchronous, active-low input that is synchronized by two
+flip-flops in its own domain, so a reset is seen by the logic two to three
+cycles of its clock after the port changes, in both directions.
 
 .. list-table:: Clocks and resets
    :header-rows: 1
@@ -78,23 +79,29 @@ its bank next writes the word, by a debit, a return, a sweep, a word write or
 a flags write. A word read writes nothing, so a flags read after a core reset
 shows both at 0 even where the credits in the word are above 0.
 
-The first transfer in the first cycle after a reset ends is handled as any
-other. `ev_ready` and `cpl_ready` rise in the second core cycle after the
-synchronized reset is released. The first APB access after `rst_apb_n` rises
-is served normally, also when its setup phase falls into the reset
-synchronizer's delay, because the slave takes up an access from its access
-phase alone. The first bus word after `rst_fabric_n` rises leaves with the
-normal latency.
+A transfer at the edge at which the logic first acts on a reset is the last
+one before it. An event or completion taken there is cleared with the
+domain's state. The first transfer in the first cycle after a reset ends is
+handled as any other. `ev_ready` and `cpl_ready` rise in the second core
+cycle after the synchronized reset is released. The first APB access after
+`rst_apb_n` rises is served normally, also when its setup phase falls into the
+reset synchronizer's delay, because the slave takes up an access from its
+access phase alone. The first bus word after `rst_fabric_n` rises leaves with
+the normal latency.
 
 1.2 Clock Gating
 ----------------
 
 Every clock gate passes its clock while the reset of its domain is asserted,
-so that the synchronous resets behind it act. It is closed while its unit is
-idle, and the whole block is idle when no valid is raised on `ev`, `cpl` and
-`gnt`, no APB access is in progress, no sweep runs, `test_mode` is 0 and
-`bus_in` carries no word with bit 512 set. A gated clock rises only on a
-rising edge of its own clock.
+so that the synchronous resets behind it act, with one exception. The gate of
+the register response in the core domain passes its clock in a core reset
+only from the second core cycle after the core domain sees the APB request
+low, because the APB side can take the response until then. While the
+request stays high, it passes no clock for the whole of the core reset. A
+gate is closed while its unit is idle, and the whole block is idle when no
+valid is raised on `ev`, `cpl` and `gnt`, no APB access is in progress, no
+sweep runs, `test_mode` is 0 and `bus_in` carries no word with bit 512 set. A
+gated clock rises only on a rising edge of its own clock.
 
 2 Top-Level Ports
 =================
@@ -288,8 +295,10 @@ so a consumer granted at edge n is never granted again before edge n + 7.
 Traffic confined to consumers of one bank (the same `index` mod 3 in one
 partition) runs at half the grant rate at most, because every return to that
 bank must wait for a cycle without a debit. The grant rate of such traffic is
-50% when completions follow grants and 36% when a completion is offered in
-every cycle. A return waits in its partition for at most 9 cycles.
+50% at best when completions follow grants (46% with every completion ten
+cycles after its grant) and 36% when a completion is offered in every cycle.
+A return waits in its partition for at most 9 cycles. A completion reaches
+its consumer's leaf within 19 core cycles of its accepting edge.
 
 3 Consumer State
 ================
@@ -393,7 +402,9 @@ and at least one eligible consumer of an open group, in any partition, has
 credits above 0. All four partitions then sweep together. Each partition
 visits every consumer once, on bank cycles that debits and returns leave free.
 A sweep takes at least 3 core cycles per bank entry, about 196 cycles for the
-64 entries of a bank. With no eligible consumer, or with the credits of every
+64 entries of a bank. Under traffic a sweep takes longer, because debits,
+returns and aged configuration accesses go first at its bank. Its length has
+no upper bound. With no eligible consumer, or with the credits of every
 eligible consumer exhausted, no sweep starts, so deficits do not grow while
 consumers are slow.
 
@@ -411,20 +422,29 @@ half is open when its balance is above 0, and a group is open when either half
 is open.
 
 - A grant debits the event's cost from half 0 of the consumer's group if half
-  0 is open, else from half 1. The half is chosen with the open flags of the
-  cycle after the pick.
+  0 is open, else from half 1 if half 1 is open. The half is chosen with the
+  open flags of the cycle after the pick. A grant that finds both halves
+  closed was picked on a stale flag, and it debits the half that was open at
+  the pick, half 0 if both were.
 - A completion credits `cpl_credits` to half 0, unless a grant in the same
   cycle uses half 0's bank, in which case it credits half 1. Balances saturate
   at 2,147,483,647.
 - The open flags follow each debit or credit with a latency of three cycles:
-  a grant picked at edge n changes the flag at edge n + 2. After the grant
-  that closes a half, two more grants of the group can be picked on the stale
-  flag. A half's balance therefore never falls below 1 - 3 x 4,095 = -12,284,
-  as long as software writes no smaller value. Debits saturate at
-  -2,147,483,648.
+  a grant picked at edge n changes the flag at edge n + 2. A half is
+  therefore debited at most three times after it was last seen open, and its
+  balance never falls below 1 - 3 x 4,095 = -12,284 for any sequence of
+  grants and completions. A write of a value v is followed by at most two
+  debits taken on the flags from before the write, so a half that is written
+  while its group is granted can reach v - 8,190 where that is lower. Debits
+  saturate at -2,147,483,648.
 
-A candidate whose group closes while it is offered is not granted once the
-flag shows the group closed.
+While both halves stay at -12,284 or above, the debits less the credits of a
+group since its halves were last written never exceed the sum of the two
+written values by more than 2 x 12,284 = 24,568.
+
+A pool read sets its half's open flag from the balance, as a debit or a
+credit does. A candidate whose group closes while it is offered is not granted
+once the flag shows the group closed.
 
 5 Packet Bus
 ============
@@ -470,7 +490,7 @@ following rules hold for every register:
      - `STATUS`
      - RO
      - APB
-     - bit 0: the core domain is in reset
+     - bit 0: the core domain is in reset; other bits read 0
    * - 0x010
      - `IND_ADDR`
      - RW
@@ -550,6 +570,10 @@ does not exist.
      - consumer word writes: bit 8 deficit, bit 9 credits, bit 10 weight,
        bit 11 quantum; a field whose bit is 0 keeps its value
 
+Bits outside these fields, the field mask outside consumer word writes, and
+flags write data above bit 0 are ignored. So are `IND_ADDR` bit 12 on a
+consumer access and bits [9:6] on a pool access.
+
 .. list-table:: Indirect data by target
    :header-rows: 1
 
@@ -561,8 +585,9 @@ does not exist.
      - the word after the access
    * - consumer flags
      - bit 0: eligible
-     - bit 0 eligible, bits [7:4] class, bit 8 pending, bit 9 credits-positive;
-       after a write, the flags as they stand one cycle after the write
+     - bit 0 eligible, bits [7:4] class, bit 8 pending, bit 9 credits-positive,
+       other bits 0; after a write, the flags as they stand one cycle after
+       the write
    * - pool half
      - bits [31:0]: balance
      - bits [31:0] balance after the access (the written balance after a
@@ -602,11 +627,17 @@ consecutive core cycles and costs at most four grants.
 
 While the core domain is in reset, as `STATUS` bit 0 shows, an access to a
 core register completes in 3 `clk_apb` cycles with `apb_pslverr` = 1 and
-`apb_prdata` = 0. An access whose core part was cut by a core reset also
-completes with `apb_pslverr` = 1, and it may or may not have been performed.
-The core domain acts only on a request that it has seen rise. A request that
-is already high when the core domain leaves reset is answered with
-`apb_pslverr` = 1 and is not performed.
+`apb_prdata` = 0. Accesses that make no core access (`IND_CTRL` reads, writes
+to the counters) complete as at any other time. An access whose core part was
+cut by a core reset also completes with `apb_pslverr` = 1, and it may or may
+not have been performed. An access whose core part had finished before the
+core reset completes with its result, or with `apb_pslverr` = 1 when the APB
+side sees the reset first, because the response is held through the core
+reset until the core domain sees the request low. The core domain acts only
+on a request that it has seen rise. A request that is already high when the
+core domain leaves reset is answered with `apb_pslverr` = 1 and is not
+performed. The limits of a core reset too short for the APB side to see are
+given in the Dickcissel-ESCH Design Specification, section 3.3.
 
 7 Test
 ======
@@ -768,9 +799,9 @@ index of 192 or above.
    * - `sweep_busy`
      - out
      - 1
-     - a take, a pending consumer or a running sweep; 1 until the last sweep
-       write has reached the leaves, and not set by returns or configuration
-       accesses in flight
+     - a take, a pending consumer or a running sweep (a take in c0 shows from
+       c2 to c5); 1 until the last sweep write has reached the leaves, and not
+       set by returns or configuration accesses in flight
    * - `scan_en`, `test_mode`
      - in
      - 1
@@ -793,8 +824,9 @@ A return is accepted at an edge with `ret_valid` and `ret_ready` at 1.
 `ret_ready` falls when the return queue of any bank, with the return just
 accepted, could not take another. A configuration request holds `cfg_req` and
 its fields until it is accepted at an edge with `cfg_ready` at 1. `cfg_ready`
-then falls and rises again in the cycle of `cfg_rvalid`. The latency from the
-accepting edge to `cfg_rvalid` is given below.
+then falls and rises again in the cycle of `cfg_rvalid`. The latency is
+counted from the accepting edge n to the edge that samples `cfg_rvalid` at 1
+(n + 2 for a flags read), and is given below.
 
 .. list-table:: Configuration latency
    :header-rows: 1
@@ -812,10 +844,12 @@ accepting edge to `cfg_rvalid` is given below.
 ---------------
 
 The offer is the candidate with the largest key `{class, s, u}`, where s is
-`index[3:0]` XOR `rot[3:0]` and u is `index[7:4]` XOR `rot[7:4]`. The 8-bit
-counter `rot` is 0 after reset and advances by one on every take. The subtree
-bits therefore rank above the upper bits. The held offer of section 8.3 is
-compared with the new candidates by the same key.
+`index[3:0]` XOR `rot[3:0]` and u is the index bits above [3:0] XOR the same
+bits of `rot`. The subtree bits therefore rank above the upper bits. The
+counter `rot` is as wide as the index (8 bits at 192 consumers, 9 at 320). It
+is 0 after reset and advances by one on every take. In the cycle of a take,
+both stages order by `rot` as it stands before the take advances it. The held
+offer of section 8.3 is compared with the new candidates by the same key.
 
 8.3 Partition Pipeline
 ----------------------
@@ -846,9 +880,10 @@ Cycle c0 is the cycle in which the offer is taken.
      - X can be offered again
 
 When the offer is not taken, the offered consumer is held as a candidate for
-the next offer, with the class that it was offered with. It is dropped when
-its leaf stops being a candidate, because its eligible bit is cleared, its
-class becomes 0, its group closes or its bank is blocked.
+the next offer, with the class that it was offered with. A consumer whose
+leaf stops being a candidate, because its eligible bit is cleared, its class
+becomes 0, its group closes or its bank is blocked, leaves the offer within
+two cycles.
 
 8.4 Requests That Meet
 ----------------------

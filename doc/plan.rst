@@ -12,7 +12,7 @@ completed work. It serves 768 consumers (48 cores with 16 work queues each)
 at 800 MHz in ASAP7, and it carries the DPU's 576-bit packet bus across its
 area on the fabric clock. The ports, registers and the behaviour seen at them
 are specified in the Dickcissel-ESCH Interface Description, which this document
-does not repeat. Cases R1 to R10 and S1 to S5 are those of the
+does not repeat. Cases R1 to R10, S1 to S5, D3 and D4 are those of the
 Dickcissel-ESCH Design Review.
 
 The block is built in two levels. The partition `esch_part` owns 192 consumers
@@ -267,7 +267,7 @@ accesses, so that a registered product is used at once. The two passes and
 the cycle between them set the sweep length given in the Interface
 Description, section 3.3.
 
-The `ret_*` port register is not clock gated and feeds one queue of 4 entries
+The `ret_*` port register is not clock gated and feeds one queue of 8 entries
 per bank. A return goes straight to its bank when that bank's queue is empty.
 Every bank other than the debit's can issue one return per cycle, so up to two
 returns issue per cycle with three banks. A return that has waited 4 cycles
@@ -278,6 +278,18 @@ still reach the bank. Without the block, traffic confined to one bank would
 never leave a cycle for returns (R2). The longest wait measured in the
 testbench is 7 cycles, against the bound of 9 in the Interface Description,
 section 8.4.
+
+`ret_ready` falls when the queue of any bank, with the return just accepted,
+could not take another, and the completion router, which is in order, then
+holds every completion. With one debit and one return per cycle in one
+partition, a queue of 4 entries would fill now and then and stall the
+completions, while 8 keep one completion per cycle (D4). A bank is overloaded
+when a return old enough to block it waits while the partition offers nothing
+(`offer_valid` at 0), and it stays overloaded until its queue is empty.
+Meanwhile its queue takes only 4 returns. Traffic confined to one bank
+therefore still leaves cycles for debits and keeps the grant rates of the
+Interface Description, section 2.2, instead of turning every cycle into a
+return.
 
 A configuration access uses the same pipeline and is ordered with debits,
 returns and the sweep at its bank. A word read does not write the bank, so it
@@ -322,16 +334,24 @@ long time once it returned.
 Each group's pool is kept as two halves, half 0 in one 64x64 bank and half 1
 in the other, each with its own read-modify-write pipeline and bypass. A bank
 is addressed by the 6-bit group number, so 48 of its 64 entries are used. A
-grant debits half 0 when half 0 is open and half 1 otherwise. A completion
-credits half 0 unless the grant of the same cycle uses half 0's bank, in which
-case it credits half 1. The two operations of a cycle therefore never meet on
-one bank and both banks sustain one grant and one completion per cycle.
+grant debits half 0 when half 0 is open, else half 1 when half 1 is open. A
+grant that finds both closed was picked on a stale flag and debits the half
+that was open at the pick, half 0 if both were. A completion credits half 0
+unless the grant of the same cycle uses half 0's bank, in which case it
+credits half 1. The two operations of a cycle therefore never meet on one
+bank and both banks sustain one grant and one completion per cycle.
 
 The open flags, two for every group, are flops beside the banks. They feed the
 pick and the partitions' `grp_open`, and a flag shows the debit of a grant
-picked in c0 from c2 on. After the grant that takes a half from at least 1 to 0
-or below, at most two more grants of the group can be picked on the stale flag.
-The lowest balance is then 1 - 3 x 4,095 = -12,284, as the Interface
+picked in c0 from c2 on. The grant read by a bank in cycle t therefore sees
+the balances after the operations read in t - 2, and its pick saw those of
+t - 3. The flag that the pick saw is the current one unless the last update
+of the bank wrote the same group, in which case it is the flag that update
+found, kept in a register beside the update. Every debit of a half thus rests
+on a balance of at least 1 no more than three operations earlier, and a half
+is debited at most three times after it was last seen open. The lowest
+balance is 1 - 3 x 4,095 = -12,284, and a write of v can be followed by two
+debits on the flags from before it, which gives v - 8,190, as the Interface
 Description, section 4 states.
 
 2.7 Ingress FIFO
@@ -398,7 +418,8 @@ Each reset port is synchronized by `esch_sync` in its own domain, and every
 other flop uses the synchronized reset synchronously, because no ASAP7 scan
 flop has an asynchronous reset. The partitions receive the synchronized core
 reset. Every clock gate's enable includes its domain's reset, and a reset
-therefore reaches the gated flops even on an idle bus. Ports driven by a domain
+therefore reaches the gated flops even on an idle bus. The one exception is
+the gate of the register response, described below. Ports driven by a domain
 in reset are held by registers that are cleared by that reset (`ev_ready`,
 `cpl_ready`, `gnt_valid`, `bus_out`, `apb_pready`). No port accepts a transfer
 while the logic behind it is in reset. The effect of each reset is listed in
@@ -416,9 +437,15 @@ it answers at once while that is asserted. The core side keeps an armed flop
 that is set only after it has seen the request line low, so a request level
 left over from before the core reset is answered with an error and not
 performed twice. The same flop lets the core finish an access whose request an
-APB reset withdrew and drop its result. After an APB reset, the APB side
-waits for the core's acknowledge to fall before it raises a new request. The
-slave takes up an access from its access phase alone when the setup phase fell
+APB reset withdrew and drop its result. The response data and its error flag
+are held through a core reset until the core side has seen the request low,
+because the APB side still takes them on the synchronized acknowledge until
+it sees the reset. The error flag is not cleared by a core reset and is
+written whenever the acknowledge rises. The gate of the response data takes
+the core reset into its enable only together with the low request, so it
+passes no clock while the request stays high. After an APB reset, the APB
+side waits for the core's acknowledge to fall before it raises a new request.
+The slave takes up an access from its access phase alone when the setup phase fell
 into the delay of the APB reset synchronizer. A fabric reset affects only the
 bus.
 
@@ -452,12 +479,17 @@ held for one cycle more than the 8 cycles stated for returns alone.
 ----------------
 
 The following weaknesses of the design as built are known. None of the first
-three is covered by a test.
+four is covered by a test.
 
-- A core reset in the cycle in which the APB side samples the core's answer
-  can return corrupt data with `apb_pslverr` at 0.
 - The first access after a core reset can, in a narrow window, receive a
   spurious `apb_pslverr`.
+- After a core reset too short for the APB side to see, the error flag of the
+  response can change from 0 to 1 at the `clk_apb` edge at which the APB side
+  samples it, and `apb_pslverr` and the write enable of `IND_RDATA_HI` and
+  `IND_RDATA_LO` sample it in separate flops, so they can disagree.
+- After two APB resets in quick succession, the core domain can capture the
+  register command while the second reset clears it, and so perform an
+  access with cleared or partly cleared command fields.
 - A debit can reach the lower saturation limits of deficit or credits only
   when a configuration write races it.
 - Traffic confined to one bank reaches the half rate only when completions
@@ -494,10 +526,12 @@ the Interface Description, section 2.2.
 4.3 Sweep Overhead
 ------------------
 
-No grant leaves while a sweep is running, because a sweep starts only when no
-consumer has headroom. With a sweep of about 196 core cycles, a round that
-holds G grants runs at G / (G + 196) of the full rate at best. Quanta should be
-set so that one round holds several thousand grants.
+Grants continue while a sweep runs. A sweep starts only when no consumer has
+headroom, but a consumer gains headroom as soon as its bank has swept it, and
+it is granted while the sweep goes on. Grants therefore resume as soon as the
+sweep reaches an eligible consumer with credits, and a round of G grants loses
+only the cycles until then, not the whole sweep of about 196 core cycles.
+Quanta should be set so that one round holds several thousand grants.
 
 4.4 Configuration Accesses
 --------------------------
