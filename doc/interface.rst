@@ -298,7 +298,9 @@ bank must wait for a cycle without a debit. The grant rate of such traffic is
 50% at best when completions follow grants (46% with every completion ten
 cycles after its grant) and 36% when a completion is offered in every cycle.
 A return waits in its partition for at most 9 cycles. A completion reaches
-its consumer's leaf within 19 core cycles of its accepting edge.
+its consumer's leaf at the earliest 6 core cycles after its accepting edge.
+No upper bound is derived for the whole path. The longest measured is 18
+core cycles (run r35).
 
 3 Consumer State
 ================
