@@ -10,8 +10,10 @@ table below keeps the result. Faults R1 to R10 were found in that review.
 Faults S1 to S5 were found in a second review of the fixed plan, and their
 fixes are part of the Dickcissel-ESCH Interface Description. Faults C1 to C5
 were found in the plan of the clock-tree rework after release 1.0, and were
-fixed in that plan before work began. Faults D3 to D6 were found in runs at
-the ports of Release 1.2 and are repaired in Release 1.3. Every fault was
+fixed in that plan before work began. Faults D1 to D6 were found in runs at
+the ports of Release 1.2. D3 to D6 are repaired in Release 1.3; D1 and D2
+are repaired at RTL only (commit 116f691), since that repair does not fit
+the partition's outline (runs/r34). Every fault was
 shown with a failing case, and each is covered by a run of the testbench
 `esch_tb` (named by its `+test` argument) or by a flow run.
 
@@ -266,6 +268,34 @@ shown with a failing case, and each is covered by a run of the testbench
      - the cell summary of the rebuilt levels (`make measure-summary`):
        134,543 placed cells after both ECO stages, with 575 and 3,258 hold
        buffers (runs/r22, r23)
+   * - D1
+     - A consumer offered with class 5 and not taken, whose leaf rises to
+       class 15 after a return of 30,000 credits, stays offered with class
+       5. At the top, class 14 consumers of other partitions are granted
+       ahead of it for 400 cycles. An offer displaced without a take is
+       missing from the next offer for a cycle, because its subtree left it
+       out while it was the offer.
+     - high
+     - Open in the built design. At RTL the held offer is loaded with its
+       leaf's present class, and a displaced offer is compared beside the
+       subtree winners for a cycle (116f691).
+     - `held_class` and `held_displaced` of the partition bench and
+       `held_class` of `esch_tb`, run by `make bench-sizes`, listed as
+       misses in signoff/pending
+   * - D2
+     - Seven candidates of one partition with equal `index[3:0]`, the FIFO
+       full, every completion 2 to 12 cycles after its grant: 1,754 grants
+       in 3,000 cycles, because stage 1 registers one winner per subtree and
+       the picked winner's subtree adds no candidate in the next cycle.
+     - high
+     - Open in the built design. At RTL each subtree keeps the leaf that
+       stage 2 can pick beside its tree over the other candidates, and the
+       tree's result alone stands in once that leaf is picked (116f691). It
+       adds about 680 um2 of cells and does not route in the outline
+       (runs/r34).
+     - `one_subtree` and `offer_random` of the partition bench and
+       `one_subtree` of `esch_tb`, run by `make bench-sizes`, listed as
+       misses in signoff/pending
    * - D3
      - One group with half 0 written 20,000 and half 1 written 0, events of
        cost 4,095 always waiting, every cost completed 40 to 120 cycles after

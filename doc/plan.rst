@@ -12,7 +12,7 @@ completed work. It serves 768 consumers (48 cores with 16 work queues each)
 at 800 MHz in ASAP7, and it carries the DPU's 576-bit packet bus across its
 area on the fabric clock. The ports, registers and the behaviour seen at them
 are specified in the Dickcissel-ESCH Interface Description, which this document
-does not repeat. Cases R1 to R10, S1 to S5, D3 and D4 are those of the
+does not repeat. Cases R1 to R10, S1 to S5 and D1 to D4 are those of the
 Dickcissel-ESCH Design Review.
 
 The block is built in two levels. The partition `esch_part` owns 192 consumers
@@ -479,7 +479,7 @@ held for one cycle more than the 8 cycles stated for returns alone.
 ----------------
 
 The following weaknesses of the design as built are known. None of the first
-four is covered by a test.
+three is covered by a test.
 
 - The first access after a core reset can, in a narrow window, receive a
   spurious `apb_pslverr`.
@@ -490,6 +490,11 @@ four is covered by a test.
 - After two APB resets in quick succession, the core domain can capture the
   register command while the second reset clears it, and so perform an
   access with cleared or partly cleared command fields.
+- A held offer keeps the class that it was offered with, and an offer
+  displaced without a take is missing from the next offer for a cycle
+  (review fault D1).
+- Seven candidates in one subtree are offered in every other cycle, because
+  stage 1 registers one winner per subtree (review fault D2).
 - A debit can reach the lower saturation limits of deficit or credits only
   when a configuration write races it.
 - Traffic confined to one bank reaches the half rate only when completions
@@ -509,8 +514,9 @@ A consumer picked in c0 is masked from c1 to c6 and can be offered again in
 c7, so it can be granted once in every seven cycles at most. For one grant per
 cycle, every seven consecutive grants must go to seven different consumers.
 Seven candidates are therefore the least that sustain the full rate, also when
-all of them sit in one partition. With exactly seven, six are in flight in any
-cycle and the seventh is the offer.
+all of them sit in one partition, as long as they sit in more than one subtree
+(section 3.3). With exactly seven, six are in flight in any cycle and the
+seventh is the offer.
 
 4.2 Bank Load
 -------------
