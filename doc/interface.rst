@@ -285,7 +285,8 @@ Throughput is one grant and one completion per core cycle, sustained, as long
 as the following hold:
 
 - the FIFO is not empty and `gnt_ready` and `cpl_valid` are 1,
-- at least seven candidates exist in the block,
+- at least seven candidates exist in the block, and they do not all lie in
+  one partition with one value of `index[3:0]`,
 - no bank of a partition carries more than half of the grants, since every
   grant brings a debit and, later, a return to its consumer's bank,
 - no sweep is running and no configuration access has waited 16 cycles.
