@@ -2755,6 +2755,28 @@ module esch_tb;
       cpl_enable = 1;
       quiesce(1000);
       check_all(list);
+
+      // a completion in every cycle with a third of the grants on each bank,
+      // in each of the other partitions, so that every return slot carries
+      // returns
+      foreach (list[k]) begin
+        write_flags(list[k].consumer, 0);
+      end
+      for (int part = 1; part < PARTS; part++) begin
+        setup_t part_list [$];
+
+        for (int g = 0; g < GROUPS_PER_PART; g++) begin
+          for (int q = 0; q < 2; q++) begin
+            part_list.push_back(make_setup(consumer_at(part, g, q), 4000000 + urand(1000), 20000, 1, 1, 1));
+          end
+        end
+        apply_setups(part_list, 100000000);
+        full_port_window($sformatf("queues 0 and 1 of every core of u_part%0d", part), part, 50, 3000);
+        check_all(part_list);
+        foreach (part_list[k]) begin
+          write_flags(part_list[k].consumer, 0);
+        end
+      end
     endtask
 
     // ==========================================================================
