@@ -22,17 +22,17 @@ esch_top,bench_cycles,195244
 esch_top,bench_grant_rate_pct,100
 esch_top,bench_virus_end_ns,199532
 esch_top,bench_virus_start_ns,198282
-esch_top,cell_area_um2,3053.3
+esch_top,cell_area_um2,3074.19
 esch_top,core_area_um2,63641.4
 esch_top,die_area_um2,64187.5
-esch_top,excepted_endpoints,2364
+esch_top,excepted_endpoints,2396
 esch_top,exceptions,15
-esch_top,hold_slack_ns,0.010173
+esch_top,hold_slack_ns,0.006848
 esch_top,max_delays_ns,17.25
 esch_top,multicycles,7
 esch_top,period_ns,1.25
-esch_top,power_mw,155.623
-esch_top,setup_slack_ns,0.027368
-esch_top,synth_cells,14412
-esch_top,timed_endpoints,16986
-esch_top,wire_length_um,372160
+esch_top,power_mw,157.334
+esch_top,setup_slack_ns,0.037195
+esch_top,synth_cells,14836
+esch_top,timed_endpoints,17058
+esch_top,wire_length_um,374509

@@ -110,7 +110,9 @@ foreach port $clock_ports {
 # that the tree builder sized for buffers. One bus register of the rebuilt
 # top drew 128 ps of clock slew at TT there, against the 60 ps that sign-off
 # allows at a clock pin, which the kit's Liberty does not limit. Each such
-# register moves to the nearest leaf buffer of the same tree.
+# register moves to the nearest leaf buffer of the same tree, or, where
+# none lies within 25 um, gets a leaf buffer of its own on its branch, since
+# a long wire from a far leaf draws the same slew.
 set strays [dict get $trace strays]
 foreach entry $strays {
   set iterm [lindex $entry 0]
@@ -211,6 +213,8 @@ global_route -start_incremental
 est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 
+set stray_reach  25.0
+set stray_leaves 0
 foreach entry $strays {
   lassign $entry iterm domain
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -230,10 +234,34 @@ foreach entry $strays {
   if {$best eq ""} {
     error "eco: no leaf buffer below [lindex $domain 0] for $pin_name"
   }
+  if {[ord::dbu_to_microns $best_distance] <= $stray_reach} {
+    $iterm disconnect
+    $iterm connect [esch_clock_output $best]
+    puts [format "eco: %s: %s moved to %s, %.1f um away" $step $pin_name [$best getName] \
+      [ord::dbu_to_microns $best_distance]]
+    continue
+  }
+
+  # With no leaf within reach, a leaf buffer of the tree's kind is put at
+  # the register on the branch that it hung on.
+  incr stray_leaves
+  set branch [$iterm getNet]
+  set leaf [odb::dbInst_create $block [$best getMaster] eco_clock_leaf_$stray_leaves]
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block eco_clock_net_$stray_leaves]
+  $leaf_net setSigType CLOCK
   $iterm disconnect
-  $iterm connect [esch_clock_output $best]
-  puts [format "eco: %s: %s moved to %s, %.1f um away" $step $pin_name [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  foreach leaf_iterm [$leaf getITerms] {
+    if {[$leaf_iterm isInputSignal]} {
+      $leaf_iterm connect $branch
+    } elseif {[$leaf_iterm isOutputSignal]} {
+      $leaf_iterm connect $leaf_net
+    }
+  }
+  $iterm connect $leaf_net
+  puts [format "eco: %s: %s on eco_clock_leaf_%d of its branch %s, the nearest leaf %s lying %.1f um away" \
+    $step $pin_name $stray_leaves [$branch getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
 if {$rule_fail} {
