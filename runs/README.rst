@@ -500,6 +500,39 @@ every routed partition.
      - 0 (router)
      - 22,406
      - --
+   * - r34
+     - esch_part, repaired offer loop (four variants)
+     - 116f691 and scratch variants
+     - global route (stopped: overflow, or setup -35.7 ps)
+     - --
+     - --
+     - --
+     - 715 to 4,134 spots (full repair)
+     - --
+     - --
+     - 5,088 to 5,375 (synthesis, full repair)
+   * - r35
+     - esch_part, Release 1.3
+     - 6c8d7c9 (empty build folder, make signoff; unchanged in the second pass)
+     - whole sign-off run (OPEN on goals)
+     - +11.4 ps
+     - 0
+     - +12.7 ps (FF)
+     - 0
+     - 0 (router)
+     - 30,104
+     - 4,089
+   * - r35
+     - esch_top, Release 1.3
+     - 6c8d7c9, ECO stage again at 76ce3af
+     - whole sign-off run (FAIL on goals, then listed; OPEN on mutants and levels)
+     - +37.2 ps
+     - 0
+     - +8.0 ps (FF)
+     - 0
+     - 0 (router)
+     - 22,516
+     - 3,075
    * - r06
      - mutants, both levels
      - c899fb7
@@ -590,14 +623,19 @@ The records:
   three margins tried on r30's top (the third kept).
 - r33_release_1_2.rst: Release 1.2, both levels built from a clean
   checkout of cdded1f by one `make signoff`, with its sign-off runs.
+- r34_offer_loop_area.rst: the repaired offer loop's variants against the
+  partition's fixed outline (area, placement, global routing).
+- r35_release_1_3.rst: Release 1.3, both levels built with the port
+  repairs, the ECO stage's leaf for a register on a far branch, and its
+  sign-off runs.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11
 (partition) and r13 (top), and by the same scripts from the routed top of
 r15 (esch_top_final.png), r17 (esch_top_final_r17.png), r19
 (esch_top_final_r19.png), r21 (esch_top_final_r21.png), r27
-(esch_top_final_r27.png), r30 (esch_top_final_r30.png) and r33
-(esch_top_final_r33.png). The drop maps
+(esch_top_final_r27.png), r30 (esch_top_final_r30.png), r33
+(esch_top_final_r33.png) and r35 (esch_top_final_r35.png). The drop maps
 are drawn by scripts/ir_map.py from the sign-off command's voltage files of
 r09, r11, r14, r16 and r19 (partition) and r15, r17 and r19 (top) (VDD left, VSS right, blue at no drop to red at the level's share,
 white above it).

@@ -8,6 +8,56 @@ completions. It also carries the DPU's 576-bit packet bus across its area on
 the fabric clock. It is built in ASAP7 at 800 MHz as four hardened partitions
 (`esch_part`, 192 consumers each) around a spine at the top (`esch_top`).
 
+## Release 1.3
+
+Release 1.3 repairs four of six defects found at the block's ports in
+Release 1.2 (review faults D3 to D6) and lays the design out with them. It
+was built by `make signoff NUM_CORES=8` into an empty build folder from
+commit 6c8d7c9 and, after the top's sign-off had failed on one clock pin,
+again from commit 76ce3af, whose ECO-stage change alone made the top's ECO
+stage and the steps after it run again (run r35).
+
+Repaired and laid out:
+
+- a grant debits a pool half only while it is open, or the half that was
+  open at its pick, so no half falls below -12,284 and the pool still
+  limits its group (D3, `esch_pools.sv`);
+- eight return slots per bank, so that one completion per cycle holds with
+  every bank carrying a third of one partition's grants (D4,
+  `esch_part_retq.sv`); a blocked bank of a partition that offers nothing
+  takes only four until its queue has drained, which keeps the one-bank
+  rates of 50% and 36%;
+- the register response held through a core reset until the APB side can
+  no longer take it (D5, `esch_regs.sv`), and the crossing reasons of the
+  command and response;
+- the top's timing views written at 30 ps of input slew with that
+  `max_transition` on every data input (D6, `constraints/esch_top.sdc`);
+  16 of 816 inputs see more from sign-off's driving cell, up to 43.4 ps,
+  which stands as a miss in signoff/pending;
+- the ECO stage gives a register on a clock branch a leaf buffer of its
+  own when no leaf of its tree lies within 25 um (76ce3af).
+
+Repaired at RTL only: the held offer's class, the displaced offer (D1)
+and the next candidate of a picked subtree (D2), in commit 116f691. With
+them the partition synthesizes to 5,088 um2 of cells against 4,066, fills
+62.5% of its fixed core at global placement and does not route (run r34),
+so commit 6c8d7c9 takes the offer loop back. The bench runs that show D1
+and D2 stay in and stand in signoff/pending as listed misses.
+
+Sign-off of run r35:
+
+- The partition is not signed off: its run in `make signoff` ended SIGNOFF
+  OPEN with 28 checks passed, open on `goals` alone (virus power 25.041 mW
+  against the 24.6 mW goal of the clock-tree rework, which the added return
+  slots exceed; signoff/pending says why the goal does not fit this
+  release).
+- The top is not signed off: its run in `make signoff` ended SIGNOFF FAIL
+  on `goals` (157.35 mW against 156.7 mW), which was listed in
+  signoff/pending only during that run, with `mutants` (its tool row, 25 of
+  30) and `levels` (the partition's OPEN) open and 27 checks passed. TOPFINAL
+- Setup at SS is +11.4 ps in the partition and +37.2 ps at the top; hold at
+  FF is +12.7 ps and +8.0 ps. OWNCHECKS
+
 ## Release 1.2
 
 Release 1.2 is commit cdded1f, built from a clean checkout by one
