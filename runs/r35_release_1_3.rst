@@ -77,12 +77,31 @@ branches, 0 router and 0 DRC violations.
 Top
 ---
 
-TOP
+The top's run in the second `make signoff` ended SIGNOFF FAIL on `goals`
+(157.35 mW against 156.7 mW; the row was added to signoff/pending during the
+run), with `clocks` passing (the longest clock-pin slew at TT 24.1 ps),
+`mutants` open on its tool row (25 of 30, 20 of 20), `levels` open on the
+partition's OPEN, and 27 checks passed. A whole run on the same layouts
+afterwards ended SIGNOFF OPEN on `goals`, `mutants` and `levels`, with 27
+checks passed. Figures: setup +37.2 ps (SS), hold +8.0 ps (FF), 22,516
+placed cells, `clk_core` arrival 460.0 ps and skew 57.1 ps at SS, drop
+1.72%, virus power 157.35 mW, coverage 99.8% and 98.8%.
 
 Own checks
 ----------
 
-OWN
+Scan shift of all 24 chains (partition chains of 878 flops), the cell summary
+(SLVT 15.4% and 4.5%; partition hold buffers 702, top 3,612), the drop sum
+(2.514% at 1.25 times the virus power), the floorplan and chain checks and
+the hand-off manifest passed, each with its bad-input cases.
+`make flat-timing` failed:
+
+.. code-block:: text
+
+   flat_timing: fast    func  setup out u_part2/offer_class[0]   view   760.1  flat   758.8  view-flat    1.3 ps: FAIL
+   flat_timing: fast    shift setup out u_part2/offer_class[0]   view  9510.1  flat  9508.8  view-flat    1.3 ps: FAIL
+
+`make signoff` therefore ended with an error. The cause was not traced.
 
 Views' input slew
 -----------------

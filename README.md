@@ -54,9 +54,17 @@ Sign-off of run r35:
 - The top is not signed off: its run in `make signoff` ended SIGNOFF FAIL
   on `goals` (157.35 mW against 156.7 mW), which was listed in
   signoff/pending only during that run, with `mutants` (its tool row, 25 of
-  30) and `levels` (the partition's OPEN) open and 27 checks passed. TOPFINAL
+  30) and `levels` (the partition's OPEN) open and 27 checks passed. A later whole run on the same layouts, with the row listed, ended
+  SIGNOFF OPEN on `goals`, `mutants` and `levels`, with 27 checks passed.
 - Setup at SS is +11.4 ps in the partition and +37.2 ps at the top; hold at
-  FF is +12.7 ps and +8.0 ps. OWNCHECKS
+  FF is +12.7 ps and +8.0 ps. Of the project's own checks at the end of
+  `make signoff`, scan shift of all 24 chains, the cell summary (SLVT 15.4%
+  and 4.5%), the drop sum (2.514% at 1.25 times the virus power), the
+  floorplan and chain checks and the hand-off manifest passed with their
+  bad-input cases. `make flat-timing` failed: at FF the partition's view
+  reads the setup of output `offer_class[0]` of `u_part2` 1.3 ps optimistic
+  against flat timing (tolerance 0.5 ps), in `func` and `shift`, so `make
+  signoff` ended with an error. This stays open.
 
 ## Release 1.2
 
@@ -291,29 +299,32 @@ synthesis cone on `take_valid`). It has not changed since.
 
 ## Targets and results
 
-The figures are those of Release 1.2 (run r33, layouts built from commit
-cdded1f): the partition's and the top's from their whole sign-off runs in
-`make signoff`, and flat timing, scan shift, the clock measurement and the
-drop sum from the project's own checks at the end of that run.
+The figures are those of Release 1.3 (run r35): the partition's and the top's
+from their sign-off runs in `make signoff`, and flat timing, scan shift, the
+clock measurement and the drop sum from the project's own checks at the end
+of that run. The Release 1.2 figures (run r33) follow in its section.
 
 | Target (specification) | Measured | Run | Status |
 |---|---|---|---|
-| Core clock 800 MHz at SS, 5% OCV, setup | partition +27.6 ps, top +31.5 ps at sign-off; flat across both levels +31.5 ps | r33 | met |
-| Fabric 1.0 GHz, APB 200 MHz, setup | top +238.0 ps (fabric) and +806.4 ps (APB) at SS in flat timing; met at sign-off | r33 | met |
-| Hold at SS, TT and FF, both modes | partition +9.3 ps (FF); top +7.7 ps (FF); flat +8.8 ps (func) and +10.3 ps (shift) for `clk_core` (FF) | r33 | met |
-| One grant and one completion per core cycle, sustained | 100% and 100% (`+test=sustained`, and over the virus window) | r33, bench of both levels | met in RTL and in the gate-level runs |
-| About 115,000 placed cells, 20 SRAM macros | 4 x 28,136 (partition) + 22,406 (top) = 134,950, 1.17 times the figure; 16 macros at 192 consumers. The specification (section 7.7) counts them by kind | r33 | open: within the quarter that the consumer range allows, hold, repair and port buffers add about an eighth |
-| SLVT at most 32% of cells | partition 16.8%, top 4.0%, 14.7% over both levels | r33 | met |
-| Partition outline 1.5:1 at 48%, at most 9,460 um2 | 79.434 x 119.070 um, 9,458.2 um2 | r33 | met |
-| Top die at most 64,190 um2, channels at most 12 um | 256.176 x 250.56 um, 64,187.5 um2 (96.23 um spine), channel 11.35 um | r33 | met |
-| Pins by edge, east column mirrored | all partition pins east, top pins by interface edge | r33 | met (own floorplan check) |
-| Scan chains of one domain, at most 1,000 flops, shift simulation | partition 4 chains of up to 798 (2 lockup latches), top 5 core, 2 fabric, 1 APB; every chain shifts in both levels' final netlists (`make scan-shift`) | r33 | met |
-| Clock skew and insertion | partition 238.7 ps mean, 49.2 ps skew at SS; top clk_core 424.8 ps mean, 63.9 ps skew; port registers all within 30 ps of their clock's mean in the partition, and at the top 66 of 2,213 beyond it, the worst +47.6 ps (clk_core, limit 62.5 ps); clock-pin slew 24.3 ps (partition) and 42.1 ps (top) at TT (sign-off, limit 60 ps) | r33 | met |
-| Static IR at most 3% at 1.25 x virus power, shared 0.3% partition and 2.1% top | partition 0.225% at 24.54 mW; top 1.761% at 155.51 mW (the worse of VDD and VSS at each level); both levels at 1.25 x: 2.482% (`make measure-ir`) | r33 | met |
-| Routing layers: partition M6, top M7 | both routed with 0 router violations, nothing above M6 in the partition or M7 at the top | r33 | met |
-| DRC and LVS | both pass at both levels | r33 | met |
-| Mutants: 26 of 30, 14 of 20 | partition 28 and 18; top 25 and 20 | r33 | partition met; top open (tool row) |
-| Coverage 90% of lines and branches | partition 100% and 98.9%, top 99.8% and 99.0% | r33 | met, in continuous integration |
+| Core clock 800 MHz at SS, 5% OCV, setup | partition +11.4 ps, top +37.2 ps at sign-off; flat timing: one output path 1.3 ps optimistic in the view at FF (`make flat-timing` fails) | r35 | met at sign-off; flat timing open |
+| Hold at SS, TT and FF, both modes | partition +12.7 ps (FF), top +8.0 ps (FF); flat timing not completed without that failure | r35 | met |
+| One grant and one completion per core cycle, sustained | 100% and 100% (`+test=sustained`, over the virus window, and `one_part_cpl` with every bank at a third of one partition's grants); seven candidates in one subtree 1,754 grants in 3,000 cycles (`one_subtree`, D2) | r35, bench of both levels, `make bench-sizes` | open for candidates in one subtree (D2, repaired at RTL only) |
+| The partition's best candidate offered every cycle | a held offer keeps the class it was offered with, and a displaced offer misses the next offer (`held_class`, `held_displaced`, `offer_random`, D1) | `make bench-sizes` | open (D1, repaired at RTL only) |
+| A pool half never below -12,284 | `pool_halves` with closed halves on both sides, and the pools' bound assertion | `make bench-sizes` | met |
+| An access cut by a core reset ends with an error or its result | `reset_core_resp`, 67 reset times for each of three access kinds | `make bench-sizes` | met |
+| Top views at the input slew of sign-off, `max_transition` on every data input | written at 30 ps; sign-off's driving cell gives 30.3 to 43.4 ps at 16 of 816 inputs | r35 | open (signoff/pending) |
+| About 115,000 placed cells, 20 SRAM macros | 4 x 30,104 (partition) + 22,516 (top) = 142,932; 16 macros at 192 consumers | r35 | open: 1.24 times the figure |
+| SLVT at most 32% of cells | partition 15.4%, top 4.5% | r35 | met |
+| Partition outline 1.5:1 at 48%, at most 9,460 um2 | 79.434 x 119.070 um, 9,458.2 um2, 53.5% of the core at sign-off | r35 | outline met; utilization above the 48% sizing |
+| Top die at most 64,190 um2 | 64,187.5 um2 | r35 | met |
+| Scan chains of one domain, at most 1,000 flops, shift simulation | partition 4 chains of up to 878, top 5 core, 2 fabric, 1 APB; every chain shifts in both final netlists (`make scan-shift`) | r35 | met |
+| Clock skew and insertion | partition 264.4 ps mean, 53.9 ps skew at SS, clock-pin slew 25.3 ps; top `clk_core` 460.0 ps, 57.1 ps skew, clock-pin slew 24.1 ps at TT (sign-off, limit 60 ps) | r35 | met at sign-off; the rework's insertion targets missed |
+| Static IR at most 3% at 1.25 x virus power, shared 0.3% partition and 2.1% top | partition 0.29% at 25.04 mW; top 1.72% at 157.35 mW; both levels at 1.25 x: 2.514% (`make measure-ir`) | r35 | met |
+| Virus power goals of the clock-tree rework, 24.6 mW and 156.7 mW | 25.04 mW and 157.35 mW | r35 | missed (signoff/pending: the goals bound the rework, not the requirements) |
+| Routing layers: partition M6, top M7 | both routed with 0 router violations | r35 | met |
+| DRC and LVS | both pass at both levels | r35 | met |
+| Mutants: 26 of 30, 14 of 20 | partition 28 and 18; top 25 and 20 | r35 | partition met; top open (tool row) |
+| Coverage 90% of lines and branches | partition 100% and 98.9%, top 99.8% and 98.8% | r35 | met, in continuous integration |
 
 ## What is closed and what is open
 
@@ -357,8 +368,24 @@ hand-off views and the project's own checks on the final layouts, and the
 top's mutant survivors simulated beside their original units
 (`make mutant-survivors`).
 
-Open:
+Open after Release 1.3 (run r35):
 
+- the held offer's class, the displaced offer (D1) and the one-subtree
+  rate (D2), repaired at RTL in 116f691 but not laid out, because the
+  partition then fills 62.5% of its fixed core and does not route
+  (runs/r34); their bench runs stand in signoff/pending;
+- `make flat-timing`: the partition's view reads one output path
+  (`offer_class[0]` of `u_part2`) 1.3 ps optimistic at FF;
+- the virus-power goals of the clock-tree rework at both levels (25.04 and
+  157.35 mW against 24.6 and 156.7 mW), listed in signoff/pending because
+  they bound the rework rather than follow from the requirements;
+- the top's views at 30 ps of input slew, below the 30.3 to 43.4 ps that
+  sign-off's driving cell gives at 16 inputs;
+- esch_top built at 320 consumers keeps 64 pool groups of 128, so the top
+  bench's held_class fails there for that reason as well;
+- the completion-to-leaf latency is measured (18 core cycles at most), not
+  bounded;
+- the top's clock-tree stage took 1,083 s against 900 s;
 - top mutants 25 of 30 against 26 (signoff/pending, a tool row): the five
   survivors change no output in normal use, and the command tries no proof
   at this size; run again with sign-off 1.6d in every whole top run since
