@@ -54,8 +54,9 @@ Sign-off of run r35:
 - The top is not signed off: its run in `make signoff` ended SIGNOFF FAIL
   on `goals` (157.35 mW against 156.7 mW), which was listed in
   signoff/pending only during that run, with `mutants` (its tool row, 25 of
-  30) and `levels` (the partition's OPEN) open and 27 checks passed. A later whole run on the same layouts, with the row listed, ended
-  SIGNOFF OPEN on `goals`, `mutants` and `levels`, with 27 checks passed.
+  30) and `levels` (the partition's OPEN) open and 27 checks passed. A
+  later whole run on the same layouts, with the row listed, ended SIGNOFF
+  OPEN on `goals`, `mutants` and `levels`, with 27 checks passed.
 - Setup at SS is +11.4 ps in the partition and +37.2 ps at the top; hold at
   FF is +12.7 ps and +8.0 ps. Of the project's own checks at the end of
   `make signoff`, scan shift of all 24 chains, the cell summary (SLVT 15.4%
@@ -306,8 +307,8 @@ of that run. The Release 1.2 figures (run r33) follow in its section.
 
 | Target (specification) | Measured | Run | Status |
 |---|---|---|---|
-| Core clock 800 MHz at SS, 5% OCV, setup | partition +11.4 ps, top +37.2 ps at sign-off; flat timing: one output path 1.3 ps optimistic in the view at FF (`make flat-timing` fails) | r35 | met at sign-off; flat timing open |
-| Hold at SS, TT and FF, both modes | partition +12.7 ps (FF), top +8.0 ps (FF); flat timing not completed without that failure | r35 | met |
+| Core clock 800 MHz at SS, 5% OCV, setup | partition +11.4 ps, top +37.2 ps at sign-off; flat across both levels +38.1 ps (`make flat-timing`, which fails on one view path, below) | r35 | met at sign-off; flat timing open |
+| Hold at SS, TT and FF, both modes | partition +12.7 ps (FF), top +8.0 ps (FF); flat +8.0 ps (func) and +10.5 ps (shift) for `clk_core`, +9.8 and +7.9 ps for `clk_fabric` (FF) | r35 | met |
 | One grant and one completion per core cycle, sustained | 100% and 100% (`+test=sustained`, over the virus window, and `one_part_cpl` with every bank at a third of one partition's grants); seven candidates in one subtree 1,754 grants in 3,000 cycles (`one_subtree`, D2) | r35, bench of both levels, `make bench-sizes` | open for candidates in one subtree (D2, repaired at RTL only) |
 | The partition's best candidate offered every cycle | a held offer keeps the class it was offered with, and a displaced offer misses the next offer (`held_class`, `held_displaced`, `offer_random`, D1) | `make bench-sizes` | open (D1, repaired at RTL only) |
 | A pool half never below -12,284 | `pool_halves` with closed halves on both sides, and the pools' bound assertion | `make bench-sizes` | met |
