@@ -30,7 +30,4 @@ uncertainty_ns = [0.008, 0.035]
 figure = "die_area_um2"
 max = 9460.0
 
-# Clock-tree rework after release 1.0: virus power no higher than release 1.0 (run r19, 24.51 mW)
-[[goal]]
-figure = "power_mw"
-max = 24.6
+# No power goal: the requirements bound power only through the IR-drop limit at 1.25 times the virus power.

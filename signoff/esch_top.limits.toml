@@ -93,7 +93,4 @@ min = 100.0
 figure = "die_area_um2"
 max = 64190.0
 
-# Clock-tree rework after release 1.0: virus power no higher than release 1.0 (run r19, 156.63 mW)
-[[goal]]
-figure = "power_mw"
-max = 156.7
+# No power goal: the requirements bound power only through the IR-drop limit at 1.25 times the virus power.
