@@ -11,9 +11,11 @@
     "rtl/part/esch_part.sv",
     "rtl/part/esch_part_bank.sv",
     "rtl/part/esch_part_cfg.sv",
+    "rtl/part/esch_part_max_tree.sv",
     "rtl/part/esch_part_offer.sv",
     "rtl/part/esch_part_retq.sv",
-    "rtl/part/esch_part_subtree.sv"
+    "rtl/part/esch_part_subtree.sv",
+    "rtl/part/esch_part_take_select.sv"
   ],
   "inc": [],
   "clocks": [

@@ -924,7 +924,7 @@ module esch_part_tb;
     end
   endtask
 
-  // the offer after a displacing take comes from outside its subtree
+  // displaced offer back after each take
   task automatic run_held_displaced();
     int     held;
     int     taken;
@@ -984,56 +984,83 @@ module esch_part_tb;
     take_mode = TAKE_NONE;
   endtask
 
-  // seven candidates of one subtree sustain a take in every cycle
-  task automatic run_one_subtree();
-    int     subtrees [4] = '{0, 6, 11, 15};
-    int     first;
+  // Seven candidates sustain a take in every cycle. Each take's cost comes
+  // back 2 to 12 cycles later.
+  task automatic full_rate_window(string run, string label, int members [$]);
     int     gaps;
     int     takes_before;
     longint start;
 
-    foreach (subtrees[n]) begin
-      first = subtrees[n];
-      for (int k = 0; k < 7; k++) begin
-        write_consumer(first + 16 * k, 8000000, 30000);
-      end
-      access_drain(200);
-      core_wait(4);
+    foreach (members[k]) begin
+      write_consumer(members[k], 8000000, 30000);
+    end
+    access_drain(200);
+    core_wait(4);
 
-      take_mode     = TAKE_EVERY;
-      cost_max      = COST_MAX;
-      take_returns  = 1;
-      ret_keep_pct  = 100;
-      ret_delay_min = 2;
-      ret_delay_max = 12;
-      takes_before  = take_count;
-      gaps          = 0;
-      start         = cycle;
-      while (cycle < start + subtree_cycles) begin
-        if (!offer_valid) begin
-          gaps++;
-          if (gaps <= 3) begin
-            fail($sformatf("one_subtree: no offer %0d cycles after the first take of subtree %0d",
-                           cycle - start, first));
-          end
+    take_mode     = TAKE_EVERY;
+    cost_max      = COST_MAX;
+    take_returns  = 1;
+    ret_keep_pct  = 100;
+    ret_delay_min = 2;
+    ret_delay_max = 12;
+    takes_before  = take_count;
+    gaps          = 0;
+    start         = cycle;
+    while (cycle < start + subtree_cycles) begin
+      if (!offer_valid) begin
+        gaps++;
+        if (gaps <= 3) begin
+          fail($sformatf("%s: no offer %0d cycles after the first take of %s",
+                         run, cycle - start, label));
         end
-        core_wait(1);
       end
-      take_mode = TAKE_NONE;
-      note($sformatf("subtree %0d: %0d takes in %0d cycles, %0d cycles without an offer",
-                     first, take_count - takes_before, subtree_cycles, gaps));
-      if (gaps > 0) begin
-        fail($sformatf("one_subtree: subtree %0d offered in %0d of %0d cycles",
-                       first, subtree_cycles - gaps, subtree_cycles));
-      end
+      core_wait(1);
+    end
+    take_mode = TAKE_NONE;
+    note($sformatf("%s: %0d takes in %0d cycles, %0d cycles without an offer",
+                   label, take_count - takes_before, subtree_cycles, gaps));
+    if (gaps > 0) begin
+      fail($sformatf("%s: %s offered in %0d of %0d cycles",
+                     run, label, subtree_cycles - gaps, subtree_cycles));
+    end
 
+    foreach (members[k]) begin
+      push_access(1, 1, members[k], 4'b0000, 64'd0);
+    end
+    return_drain(200);
+    access_drain(200);
+    take_returns = 0;
+    core_wait(10);
+  endtask
+
+  // seven candidates of one subtree
+  task automatic run_one_subtree();
+    int subtrees [4] = '{0, 6, 11, 15};
+    int members [$];
+
+    foreach (subtrees[n]) begin
+      members.delete();
       for (int k = 0; k < 7; k++) begin
-        push_access(1, 1, first + 16 * k, 4'b0000, 64'd0);
+        members.push_back(subtrees[n] + 16 * k);
       end
-      return_drain(200);
-      access_drain(200);
-      take_returns = 0;
-      core_wait(10);
+      full_rate_window("one_subtree", $sformatf("subtree %0d", subtrees[n]), members);
+    end
+  endtask
+
+  // six candidates of one subtree, two on each bank, and one of another
+  task automatic run_six_and_one();
+    int subtrees [4] = '{0, 6, 11, 15};
+    int members [$];
+    int other;
+
+    foreach (subtrees[n]) begin
+      members.delete();
+      for (int k = 0; k < 6; k++) begin
+        members.push_back(subtrees[n] + 16 * k);
+      end
+      other = (subtrees[n] + 5) % SUBTREES + 16 * (n + 2);
+      members.push_back(other);
+      full_rate_window("six_and_one", $sformatf("subtree %0d with %0d", subtrees[n], other), members);
     end
   endtask
 
@@ -1161,7 +1188,8 @@ module esch_part_tb;
     void'($urandom(seed));
     case (test_name)
       "offer_random": limit_ns = longint'((random_cycles + 20000) * CORE_PERIOD_NS);
-      "one_subtree":  limit_ns = longint'((4 * subtree_cycles + 10000) * CORE_PERIOD_NS);
+      "one_subtree",
+      "six_and_one":  limit_ns = longint'((4 * subtree_cycles + 10000) * CORE_PERIOD_NS);
       default:        limit_ns = 20000;
     endcase
     fork
@@ -1178,6 +1206,7 @@ module esch_part_tb;
       "held_class":     run_held_class();
       "held_displaced": run_held_displaced();
       "one_subtree":    run_one_subtree();
+      "six_and_one":    run_six_and_one();
       "offer_random":   run_offer_random();
       default:          fail($sformatf("unknown run %s", test_name));
     endcase

@@ -76,6 +76,19 @@ module esch_part
   logic [LEAVES-1:0]                offer_upper_hot;
   logic [SUBTREES-1:0]              take_sub_hot;
   logic [LEAVES-1:0]                take_upper_hot;
+  logic [SUBTREES-1:0]              best_sub;
+  logic                             held_wins;
+  logic [SUBTREES-1:0][CLASS_W-1:0] offer_class_sub;
+  logic [CLASS_W-1:0]               offer_fresh;
+  logic [SUBTREES-1:0][CLASS_W-1:0] target_fresh;
+
+  // present class of the offered leaf
+  always_comb begin
+    offer_fresh = '0;
+    for (int s = 0; s < SUBTREES; s++) begin
+      offer_fresh = offer_fresh | offer_class_sub[s];
+    end
+  end
 
   esch_part_offer u_offer (
     .clk             (clk_core),
@@ -84,6 +97,8 @@ module esch_part
     .winner_upper    (winner_upper),
     .winner_class    (winner_class),
     .offer_alive     (|alive_sub),
+    .offer_fresh     (offer_fresh),
+    .target_fresh    (target_fresh),
     .offer_valid     (offer_valid),
     .offer_index     (offer_index),
     .offer_class     (offer_class),
@@ -93,6 +108,8 @@ module esch_part
     .take_index_q    (take_index_q),
     .take_cost_q     (take_cost_q),
     .rot_upper       (rot_upper),
+    .best            (best_sub),
+    .held_wins       (held_wins),
     .offer_sub_hot   (offer_sub_hot),
     .offer_upper_hot (offer_upper_hot),
     .take_sub_hot    (take_sub_hot),
@@ -270,6 +287,10 @@ module esch_part
       .take_here         (take_sub_hot[s]),
       .take_upper_hot    (take_upper_hot),
       .rot_upper         (rot_upper),
+      .offer_upper       (offer_index[INDEX_W-1:SUB_W]),
+      .take_valid        (take_valid),
+      .picked            (best_sub[s]),
+      .held_wins         (held_wins),
       .leaf_clk          (leaf_clk),
       .leaf_hit          (leaf_hit),
       .leaf_class        (leaf_class),
@@ -281,6 +302,8 @@ module esch_part
       .winner_upper      (winner_upper[s]),
       .winner_class      (winner_class[s]),
       .offer_alive       (alive_sub[s]),
+      .offer_class       (offer_class_sub[s]),
+      .target_class      (target_fresh[s]),
       .headroom          (headroom_sub[s]),
       .credit            (credit_sub[s]),
       .pending_any       (pending_sub[s]),

@@ -16,6 +16,8 @@ module esch_part_offer
   input  logic [SUBTREES-1:0][UPPER_W-1:0]  winner_upper,
   input  logic [SUBTREES-1:0][CLASS_W-1:0]  winner_class,
   input  logic                              offer_alive,
+  input  logic [CLASS_W-1:0]                 offer_fresh,
+  input  logic [SUBTREES-1:0][CLASS_W-1:0]  target_fresh,
 
   // partition ports
   output logic                              offer_valid,
@@ -29,6 +31,10 @@ module esch_part_offer
   output logic [INDEX_W-1:0]                take_index_q,
   output logic [COST_W-1:0]                 take_cost_q,
   output logic [UPPER_W-1:0]                rot_upper,
+
+  // stage-2 pick for the subtrees' next winners
+  output logic [SUBTREES-1:0]               best,
+  output logic                              held_wins,
 
   // decoded offer and take index for the leaves
   output logic [SUBTREES-1:0]               offer_sub_hot,
@@ -53,41 +59,53 @@ module esch_part_offer
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Stage 2: all-pairs compare
+  // Stage 2 tree
   // ---------------------------------------------------------------------------
 
-  // Every pair of subtree winners is compared in parallel, which is shallower
-  // than a tree. Ties go by subtree number XOR rot, the same order that a
-  // binary tree over index[3:0] would give. A winner loaded before the current
-  // offer was chosen can still be that offer, so it is masked by index.
+  // A binary tree over index[3:0], one level per subtree bit, with the tie
+  // rule of the subtrees: on equal classes the child with bit k set wins
+  // when rot bit k is 0. No subtree winner is the offer, since the subtrees
+  // leave it out of their entries, so none is masked here. Class 0 stands
+  // for no winner.
   logic [SUBTREES-1:0]               valid;
   logic [SUBTREES-1:0][INDEX_W-1:0]  index;
-  logic [SUBTREES-1:0][SUBTREES-1:0] beats;
-  logic [SUBTREES-1:0]               best;
-  logic [SUBTREES-1:0]               held_beats;
   logic [SUBTREES-1:0][LEAVES-1:0]   upper_hot;
+  logic [SUBTREES-1:0]               held_beats;
+  logic [CLASS_W-1:0]                node_class [1:2*SUBTREES-1];
+  logic [SUBTREES-1:1]               node_right;
 
-  for (genvar a = 0; a < SUBTREES; a++) begin : g_row
+  for (genvar a = 0; a < SUBTREES; a++) begin : g_leaf
     assign index[a] = {winner_upper[a], SUB_W'(a)};
-    assign valid[a] = winner_valid[a] & ~(offer_valid & (index[a] == offer_index));
+    assign valid[a] = winner_valid[a];
+    assign node_class[SUBTREES+a] = winner_valid[a] ? winner_class[a] : '0;
+    assign held_beats[a]          = {offer_class, order(offer_index, rot)} > {winner_class[a], order(index[a], rot)};
 
     for (genvar u = 0; u < LEAVES; u++) begin : g_upper
       assign upper_hot[a][u] = (winner_upper[a] == UPPER_W'(u));
     end
+  end
 
-    assign beats[a][a] = 1'b1;
+  for (genvar n = 1; n < SUBTREES; n++) begin : g_node
+    localparam int DEPTH = $clog2(n + 1) - 1;
+    localparam int BIT   = SUB_W - 1 - DEPTH;
 
-    for (genvar b = a + 1; b < SUBTREES; b++) begin : g_pair
-      localparam int HIGH  = $clog2((a ^ b) + 1) - 1;
-      localparam bit A_BIT = 1'((a >> HIGH) & 1);
+    assign node_right[n] = (node_class[2*n+1] > node_class[2*n])
+                         | ((node_class[2*n+1] == node_class[2*n]) & ~rot[BIT]);
+    assign node_class[n] = node_right[n] ? node_class[2*n+1] : node_class[2*n];
+  end
 
-      assign beats[a][b] = (winner_class[a] > winner_class[b])
-                         | ((winner_class[a] == winner_class[b]) & (rot[HIGH] != A_BIT));
-      assign beats[b][a] = ~beats[a][b];
+  // a winner is best when it won at every node on its way to the root
+  for (genvar a = 0; a < SUBTREES; a++) begin : g_best
+    logic [SUB_W-1:0] won;
+
+    for (genvar d = 0; d < SUB_W; d++) begin : g_level
+      localparam int NODE = (SUBTREES + a) >> (SUB_W - d);
+      localparam bit SIDE = 1'(((SUBTREES + a) >> (SUB_W - 1 - d)) & 1);
+
+      assign won[d] = (node_right[NODE] == SIDE);
     end
 
-    assign best[a]       = valid[a] & (&(beats[a] | ~valid));
-    assign held_beats[a] = {offer_class, order(offer_index, rot)} > {winner_class[a], order(index[a], rot)};
+    assign best[a] = valid[a] & (&won);
   end
 
   logic               tree_valid;
@@ -95,13 +113,19 @@ module esch_part_offer
   logic [CLASS_W-1:0] tree_class;
   logic [LEAVES-1:0]  tree_upper_hot;
 
+  // A new offer takes its leaf's present class, or the winner's class when
+  // the leaf has just stopped being a candidate.
+  logic [CLASS_W-1:0] tree_fresh;
+
   always_comb begin
     tree_index     = '0;
     tree_class     = '0;
+    tree_fresh     = '0;
     tree_upper_hot = '0;
     for (int a = 0; a < SUBTREES; a++) begin
       tree_index     = tree_index | (best[a] ? index[a] : '0);
       tree_class     = tree_class | (best[a] ? winner_class[a] : '0);
+      tree_fresh     = tree_fresh | (best[a] ? target_fresh[a] : '0);
       tree_upper_hot = tree_upper_hot | (best[a] ? upper_hot[a] : '0);
     end
   end
@@ -109,12 +133,14 @@ module esch_part_offer
   assign tree_valid = |valid;
 
   // ---------------------------------------------------------------------------
-  // Held offer against the subtree winners
+  // Held offer against the stage-2 winner
   // ---------------------------------------------------------------------------
 
   logic held_valid;
-  logic held_wins;
 
+  // The held offer is weighed against every winner by the full key, since it
+  // can lie in a winner's subtree. The compares run beside the tree, which
+  // is too slow to come first.
   assign held_valid = offer_valid & offer_alive;
   assign held_wins  = held_valid & (&(held_beats | ~valid));
 
@@ -130,14 +156,14 @@ module esch_part_offer
   logic [OFFER_W-1:0] offer_if_keep;
 
   // The offer index is also kept decoded, so that the leaf masks of the next
-  // cycle start from flops.
-  assign offer_state = {offer_valid, offer_index, offer_class, offer_sub_hot, offer_upper_hot};
-  assign offer_tree  = {tree_valid, tree_index, tree_class, best, tree_upper_hot};
+  // cycle start from flops. A kept offer takes its leaf's present class.
+  assign offer_state = {offer_valid, offer_index, offer_fresh, offer_sub_hot, offer_upper_hot};
+  assign offer_tree  = {tree_valid, tree_index, (|tree_fresh) ? tree_fresh : tree_class, best, tree_upper_hot};
 
   // taken: the tree's choice, which masks the taken offer
   assign offer_if_take = rst_n ? offer_tree : '0;
 
-  // not taken: the held offer stays while it beats every subtree winner
+  // not taken: the held offer stays while it beats the stage-2 winner
   always_comb begin
     if (!rst_n) begin
       offer_if_keep = '0;
@@ -145,7 +171,6 @@ module esch_part_offer
       offer_if_keep = offer_state;
     end else begin
       offer_if_keep = offer_tree;
-      offer_if_keep[OFFER_W-1] = tree_valid | held_valid;
     end
   end
 
@@ -219,33 +244,14 @@ module esch_part_offer
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!take_valid || offer_valid);
+      for (int a = 0; a < SUBTREES; a++) begin
+        assert (!(offer_valid && winner_valid[a] && (index[a] == offer_index)));
+      end
       assert (!(take_valid_q && offer_valid && (offer_index == take_index_q)));
       assert (offer_sub_hot == (offer_valid ? (SUBTREES'(1) << offer_index[SUB_W-1:0]) : '0));
       assert (!offer_valid || (offer_upper_hot == (LEAVES'(1) << offer_index[INDEX_W-1:SUB_W])));
     end
   end
 `endif
-
-endmodule
-
-// ----------------------------------------------------------------------------
-// Final select of the take-steered registers
-// ----------------------------------------------------------------------------
-
-// Synthesis keeps this module whole, so that take_valid reaches each register
-// through one select. Flattened, Yosys turns the hold into a clock enable
-// shared with held_wins, and ABC, which sees every input arrive at the clock
-// edge, moves take_valid to the start of the held_wins compare.
-(* keep_hierarchy *)
-module esch_part_take_select #(
-  parameter int WIDTH = 1
-) (
-  input  logic             take_valid,
-  input  logic [WIDTH-1:0] if_take,
-  input  logic [WIDTH-1:0] if_keep,
-  output logic [WIDTH-1:0] next
-);
-
-  assign next = take_valid ? if_take : if_keep;
 
 endmodule

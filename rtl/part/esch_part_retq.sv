@@ -24,7 +24,7 @@ module esch_part_retq
   input  logic [BANKS-1:0]                    head_issue,
   input  logic                                offer_valid,
 
-  // aged return: keep debits off its bank
+  // refused head return: keep debits off its bank
   output logic [BANKS-1:0]                    block
 );
 
@@ -33,6 +33,8 @@ module esch_part_retq
   localparam int SLOT_W     = $clog2(SLOTS);
   localparam int AGE_W      = 3;
   localparam int AGE_BLOCK  = 3;
+  localparam int REFUSALS   = 3;
+  localparam int REFUSE_W   = $clog2(REFUSALS);
   localparam int BANK_W     = $clog2(BANKS);
 
   logic                accept;
@@ -44,6 +46,7 @@ module esch_part_retq
   logic [ENTRY_W-1:0]  port_entry;
   logic [BANKS-1:0]    room;
   logic [BANKS-1:0]    aged;
+  logic [BANKS-1:0]    hold;
 
   assign accept       = ret_valid & ret_ready;
   assign arrival_bank = BANK_W'(ret_index % INDEX_W'(BANKS));
@@ -81,6 +84,9 @@ module esch_part_retq
     logic [SLOTS-1:0]                    aged_next;
     logic                                overload;
     logic [SLOT_W:0]                     count_next;
+    logic                                refused;
+    logic                                starved;
+    logic [REFUSE_W-1:0]                 refusals;
 
     // an empty queue hands the port register straight to the bank
     assign port_here = port_valid & (port_bank == BANK_W'(b));
@@ -169,6 +175,29 @@ module esch_part_retq
       end
     end
 
+    // head refused by the bank, cycles in a row
+    assign refused = head_valid[b] & ~head_issue[b];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        refusals <= '0;
+      end else if (!refused) begin
+        refusals <= '0;
+      end else if (refusals != REFUSE_W'(REFUSALS - 1)) begin
+        refusals <= refusals + 1'b1;
+      end
+    end
+
+    assign starved = refused & (refusals == REFUSE_W'(REFUSALS - 1));
+    assign aged[b] = |aged_next;
+
+    // Only a head refused in REFUSALS cycles in a row raises the block, which
+    // falls when that head issues. A return aged behind others on a bank that
+    // still issues returns does not block, because with seven candidates the
+    // one not yet masked may sit on that bank. An overloaded bank stays
+    // blocked while any of its returns has aged.
+    assign hold[b] = aged[b] & (starved | overload);
+
     // A blocked bank that leaves its partition with nothing to offer is
     // overloaded with returns. Its queue then takes only half its slots
     // until it has drained, so that traffic confined to one bank still leaves
@@ -177,24 +206,22 @@ module esch_part_retq
       if (!rst_n) begin
         overload <= 1'b0;
       end else begin
-        overload <= (aged[b] & ~offer_valid) | (overload & (count_next != '0));
+        overload <= (hold[b] & ~offer_valid) | (overload & (count_next != '0));
       end
     end
 
-    assign aged[b] = |aged_next;
     assign room[b] = (count_next + (SLOT_W+1)'(accept & (arrival_bank == BANK_W'(b))))
                    < (overload ? (SLOT_W+1)'(SLOTS_LATE) : (SLOT_W+1)'(SLOTS));
   end
 
-  // The block acts on the subtree winners, which reach the offer a cycle
-  // later, so it is set one cycle before the return has waited 4 cycles.
+  // The block acts on stage 1, whose entries reach the offer a cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_ready <= 1'b0;
       block     <= '0;
     end else begin
       ret_ready <= &room;
-      block     <= aged;
+      block     <= hold;
     end
   end
 

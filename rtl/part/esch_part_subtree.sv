@@ -20,6 +20,12 @@ module esch_part_subtree
   input  logic [LEAVES-1:0]               take_upper_hot,
   input  logic [UPPER_W-1:0]              rot_upper,
 
+  // stage-2 pick and the offer's upper bits
+  input  logic [UPPER_W-1:0]              offer_upper,
+  input  logic                            take_valid,
+  input  logic                            picked,
+  input  logic                            held_wins,
+
   // write broadcast, one lane per leaf
   input  logic [LEAVES-1:0]               leaf_clk,
   input  logic [LEAVES-1:0]               leaf_hit,
@@ -36,15 +42,14 @@ module esch_part_subtree
 
   // status and flag read
   output logic                            offer_alive,
+  output logic [CLASS_W-1:0]              offer_class,
+  output logic [CLASS_W-1:0]              target_class,
   output logic                            headroom,
   output logic                            credit,
   output logic                            pending_any,
   input  logic [LEAVES-1:0]               flags_upper_hot,
   output logic [CLASS_W+2:0]              flags
 );
-
-  localparam int LEVELS      = UPPER_W;
-  localparam int TREE_LEAVES = 1 << LEVELS;
 
   logic [LEAVES-1:0]              cand;
   logic [LEAVES-1:0]              alive;
@@ -54,6 +59,7 @@ module esch_part_subtree
   logic [LEAVES-1:0]              take_leaf;
   logic [LEAVES-1:0][CLASS_W-1:0] class_leaf;
   logic [LEAVES-1:0][CLASS_W+2:0] flags_leaf;
+  logic [LEAVES-1:0]              target_hot;
 
   // ---------------------------------------------------------------------------
   // Leaves
@@ -137,10 +143,15 @@ module esch_part_subtree
   assign credit      = |credit_leaf;
   assign pending_any = |pending_leaf;
 
+  // flags, and the present classes of the offered leaf and the target
   always_comb begin
-    flags = '0;
+    flags        = '0;
+    offer_class  = '0;
+    target_class = '0;
     for (int u = 0; u < LEAVES; u++) begin
-      flags = flags | flags_leaf[u];
+      flags        = flags | flags_leaf[u];
+      offer_class  = offer_class | (alive[u] ? class_leaf[u] : '0);
+      target_class = target_class | ((target_hot[u] & cand[u]) ? class_leaf[u] : '0);
     end
   end
 
@@ -148,44 +159,89 @@ module esch_part_subtree
   // Max tree
   // ---------------------------------------------------------------------------
 
-  // Node n has children 2n and 2n+1, and the leaves start at TREE_LEAVES. A
-  // leaf that is no candidate enters with class 0, which stands for no winner.
-  // On a class tie the child with index bit k set wins when rot bit k is 0.
-  logic [CLASS_W-1:0] node_class [1:2*TREE_LEAVES-1];
-  logic [UPPER_W-1:0] node_upper [1:2*TREE_LEAVES-1];
-
-  for (genvar p = 0; p < TREE_LEAVES; p++) begin : g_base
-    if (p < LEAVES) begin : g_real
-      assign node_class[TREE_LEAVES+p] = cand[p] ? class_leaf[p] : '0;
-      assign node_upper[TREE_LEAVES+p] = UPPER_W'(p);
-    end else begin : g_pad
-      assign node_class[TREE_LEAVES+p] = '0;
-      assign node_upper[TREE_LEAVES+p] = '0;
-    end
+  // The target is the subtree's winner, which stage 2 may pick for the next
+  // offer. The tree runs over the other candidates, so that the subtree still
+  // has a winner in the next cycle when the target is picked.
+  for (genvar u = 0; u < LEAVES; u++) begin : g_target
+    assign target_hot[u] = winner_valid & (winner_upper == UPPER_W'(u));
   end
 
-  for (genvar n = 1; n < TREE_LEAVES; n++) begin : g_node
-    localparam int DEPTH = $clog2(n + 1) - 1;
-    localparam int BIT   = LEVELS - 1 - DEPTH;
-    logic right_wins;
+  // The tree is a module of its own, so that synthesis balances it for all
+  // of its inputs. Flattened, it was built for an early grp_open and a late
+  // target, while grp_open arrives last.
+  logic [UPPER_W-1:0] rest_upper;
+  logic [CLASS_W-1:0] rest_class;
 
-    assign right_wins = (node_class[2*n+1] > node_class[2*n])
-                      | ((node_class[2*n+1] == node_class[2*n]) & ~rot_upper[BIT]);
+  esch_part_max_tree #(
+    .LEAVES  (LEAVES),
+    .UPPER_W (UPPER_W)
+  ) u_tree (
+    .cand       (cand & ~target_hot),
+    .class_leaf (class_leaf),
+    .rot_upper  (rot_upper),
+    .best_upper (rest_upper),
+    .best_class (rest_class)
+  );
 
-    assign node_class[n] = right_wins ? node_class[2*n+1] : node_class[2*n];
-    assign node_upper[n] = right_wins ? node_upper[2*n+1] : node_upper[2*n];
-  end
+  // ---------------------------------------------------------------------------
+  // Winner
+  // ---------------------------------------------------------------------------
 
-  // winner register
+  // The winner is the better of two registered entries: the tree's result
+  // over the rest, and one entry kept beside it, which is the target, the
+  // displaced offer, the better of the two, or none. Stage 2's pick and
+  // take_valid decide which, and the compare waits for the next cycle, so that it stays off
+  // the path from grp_open. Entries are ordered by {class, upper XOR rot},
+  // as in the tree, and class 0 stands for none.
+  localparam int ENTRY_W = UPPER_W + CLASS_W;
+
+  logic [ENTRY_W-1:0] rest_q;
+  logic [ENTRY_W-1:0] extra_q;
+
+  function automatic logic over(input logic [ENTRY_W-1:0] a,
+                                input logic [ENTRY_W-1:0] b,
+                                input logic [UPPER_W-1:0] rotation);
+    return {a[CLASS_W-1:0], a[ENTRY_W-1:CLASS_W] ^ rotation}
+         > {b[CLASS_W-1:0], b[ENTRY_W-1:CLASS_W] ^ rotation};
+  endfunction
+
+  assign {winner_upper, winner_class} = over(extra_q, rest_q, rot_upper) ? extra_q : rest_q;
+  assign winner_valid                 = |winner_class;
+
+  // Offer taken: the target stays unless stage 2 picked it. Offer kept: the
+  // target stays. Offer displaced: it rejoins its own subtree in place of a
+  // picked target, or the better of the two stays and the other enters the
+  // tree again in the next cycle.
+  logic [ENTRY_W-1:0] target;
+  logic [ENTRY_W-1:0] offered;
+  logic [ENTRY_W-1:0] better;
+  logic [ENTRY_W-1:0] extra_if_take;
+  logic [ENTRY_W-1:0] extra_if_keep;
+  logic [ENTRY_W-1:0] extra_next;
+
+  assign target  = {winner_upper, target_class};
+  assign offered = {offer_upper, offer_class};
+  assign better  = over(offered, target, rot_upper) ? offered : target;
+
+  assign extra_if_take = picked ? '0 : target;
+  assign extra_if_keep = held_wins ? target : (picked ? offered : better);
+
+  esch_part_take_select #(
+    .WIDTH (ENTRY_W)
+  ) u_extra_select (
+    .take_valid (take_valid),
+    .if_take    (extra_if_take),
+    .if_keep    (extra_if_keep),
+    .next       (extra_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      winner_valid <= 1'b0;
-      winner_upper <= '0;
-      winner_class <= '0;
+      rest_q  <= '0;
+      extra_q <= '0;
     end else begin
-      winner_valid <= |cand;
-      winner_upper <= node_upper[1];
-      winner_class <= node_class[1];
+      rest_q  <= {rest_upper, rest_class};
+      extra_q <= extra_next;
     end
   end
 
