@@ -113,12 +113,12 @@ reason = "request and acknowledge levels of the register handshake, and the core
 scheme = "qualified"
 from   = ["u_regs.cmd_kind", "u_regs.cmd_target", "u_regs.cmd_write", "u_regs.cmd_fields",
           "u_regs.ind_addr", "u_regs.ind_half", "u_regs.ind_wdata_hi", "u_regs.ind_wdata_lo"]
-reason = "command held in clk_apb from the request until clk_core has taken it on the synchronized request; with clk_core at least four times as fast as clk_apb, that is before the first clk_apb edge at which an APB reset can clear it"
+reason = "command held in clk_apb from the request until one clk_apb cycle after the request falls, also when an APB reset withdraws it; clk_core takes it on the synchronized request and stops taking it at most three clk_core cycles after the fall, so the clk_apb period must exceed three clk_core periods (5.00 against 3.75 ns at the functional clocks)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.resp_data", "u_regs.resp_error"]
-reason = "response held in clk_core from the acknowledge until clk_core has seen the request fall, through a core reset as well; clk_apb takes it on the synchronized acknowledge"
+reason = "acknowledge and response held in clk_core from the acknowledge until clk_core has seen the request fall, through a core reset of any length; clk_apb takes the response on the synchronized acknowledge, with no relation between the clocks"
 
 # The virus run first writes every consumer's word, then holds the virus
 # activity over a window that it prints; power and drop are taken over that

@@ -38,8 +38,9 @@ module esch_tb;
 
   // Core cycles after which a candidate must be seen in the offers: a grant
   // comes back at c7 of the debit pipeline, and a return passes the router,
-  // waits at most 9 cycles at its bank and then takes the bank pipeline,
-  // the tree and the pick, about 20 cycles in all. Twice that is allowed.
+  // waits at its bank, 7 cycles at most when it arrives at the head of its
+  // queue, and then takes the bank pipeline, the tree and the pick, about 20
+  // cycles in all. Twice that is allowed.
   localparam int  ORDER_REOFFER    = 9;
   localparam int  ORDER_RETURN     = 40;
 
@@ -4015,6 +4016,285 @@ module esch_tb;
       check_pool(group);
     endtask
 
+    // ==========================================================================
+    // Run: short core reset against the standing answer
+    // ==========================================================================
+
+    // One indirect access with rst_core_n low from a set time after its setup
+    // edge for width + 1 core cycles, give or take half a cycle, which the APB
+    // side mostly does not see. The outcome rule is that of cut_access.
+    task automatic short_cut(input string what, input int target, input int address, input bit write,
+                             input logic [63:0] wdata, input logic [63:0] expected, input int decoy,
+                             input real offset_ns, input int width, output bit slverr);
+      logic [63:0] earlier;
+      logic [63:0] later;
+      logic [31:0] control;
+      logic [31:0] rdata;
+      bit          aborted;
+      int          cycles;
+      realtime     setup_ns;
+
+      read_word(decoy, earlier);
+      if (earlier !== model.word(decoy)) begin
+        fail($sformatf("consumer %0d reads %h after a short core reset, expected %h", decoy, earlier, model.word(decoy)));
+      end
+      ind_prepare(address, wdata, write, write);
+
+      control       = '0;
+      control[1:0]  = target[1:0];
+      control[4]    = write;
+      control[11:8] = write ? FIELD_ALL : 4'b0000;
+      fork
+        begin
+          apb_transfer(1, REG_IND_CTRL, control, IND_BOUND_APB + RESET_BOUND_APB, rdata, slverr, cycles, aborted);
+        end
+        begin
+          wait (apb_in_access);
+          setup_ns        = $realtime - APB_DRIVE_NS - APB_PERIOD_NS;
+          core_fall_delay = setup_ns + offset_ns - $realtime;
+          -> core_fall;
+          while (rst_core_n) begin
+            @(posedge clk_core);
+          end
+          repeat (width) @(posedge clk_core);
+          rst_core_n = 1'b1;
+        end
+      join
+
+      repeat (4) @(posedge clk_apb);
+      #(APB_DRIVE_NS);
+      ind_result(later);
+      model.core_reset();
+      if (slverr && later !== earlier) begin
+        fail($sformatf("%s with a core reset %0.1f ns after its setup edge ends with PSLVERR, but IND_RDATA changes from %h to %h",
+                       what, offset_ns, earlier, later));
+      end
+      if (!slverr && later !== expected) begin
+        fail($sformatf("%s with a core reset %0.1f ns after its setup edge ends without PSLVERR, IND_RDATA %h, expected %h",
+                       what, offset_ns, later, expected));
+      end
+      wait_core_ready();
+    endtask
+
+    // The resets sweep the time from before the core part finishes to after
+    // the answer, so that many of them hit while the acknowledge stands.
+    task automatic run_reset_core_short();
+      int          reader;
+      int          writer;
+      int          decoy;
+      int          group;
+      logic [63:0] word;
+      logic [63:0] old_word;
+      logic [63:0] seen;
+      logic [63:0] balance;
+      real         offset_ns;
+      real         done_ns;
+      bit          slverr;
+      int          errors_seen [3];
+      int          steps;
+      int          width;
+
+      // the reset is driven here alone
+      core_reset_from = -1;
+      core_reset_to   = -1;
+
+      reader = consumer_at(2, 7, 5);
+      writer = consumer_at(3, 1, 10);
+      decoy  = consumer_at(1, 9, 2);
+      group  = group_of(consumer_at(2, 3, 0));
+      write_word(reader, pack_word(4321987, -777, 45, 12345), FIELD_ALL);
+      write_word(writer, pack_word(-2468, 13579, 3, 999), FIELD_ALL);
+      write_word(decoy, pack_word(5555555, 6666, 77, 8888), FIELD_ALL);
+      write_pool(group, 0, -5000);
+      write_pool(group, 1, 123456789);
+      balance = {32'h0, 32'h075B_CD15};
+
+      // an undisturbed access, for the time of its answer
+      ind_prepare(reader, '0, 0, 0);
+      fork
+        ind_start(TARGET_WORD, 0, 4'b0000, slverr, steps);
+        begin
+          wait (apb_in_access);
+          offset_ns = $realtime - APB_DRIVE_NS - APB_PERIOD_NS;
+          do begin
+            @(negedge clk_apb);
+          end while (!apb_pready);
+          done_ns = $realtime + APB_PERIOD_NS / 2.0 - offset_ns;
+          note($sformatf("undisturbed word read completes %0.1f ns after its setup edge", done_ns));
+        end
+      join
+
+      errors_seen = '{0, 0, 0};
+      steps       = 0;
+      for (offset_ns = done_ns - 28.0; offset_ns < done_ns + 1.05; offset_ns += 0.35) begin
+        width = 1 + steps % 3;
+        short_cut("word read", TARGET_WORD, reader, 0, '0, model.word(reader), decoy, offset_ns, width, slverr);
+        errors_seen[0] += int'(slverr);
+
+        word     = {$urandom, $urandom};
+        old_word = model.word(writer);
+        short_cut("word write", TARGET_WORD, writer, 1, word, word, decoy, offset_ns, width, slverr);
+        errors_seen[1] += int'(slverr);
+        read_word(writer, seen);
+        if (seen === word) begin
+          model.write_word(writer, word, FIELD_ALL);
+        end else if (slverr && seen === old_word) begin
+          note($sformatf("word write with a core reset %0.1f ns after its setup edge was not performed", offset_ns));
+        end else begin
+          fail($sformatf("word write of %h with a core reset %0.1f ns after its setup edge (PSLVERR %0b) leaves %h, earlier %h",
+                         word, offset_ns, slverr, seen, old_word));
+          model.write_word(writer, seen, FIELD_ALL);
+        end
+
+        short_cut("pool read", TARGET_POOL, group | (1 << 12), 0, '0, balance, decoy, offset_ns, width, slverr);
+        errors_seen[2] += int'(slverr);
+        steps++;
+      end
+      note($sformatf("%0d short core resets from %0.1f ns: PSLVERR on %0d word reads, %0d word writes and %0d pool reads",
+                     steps, done_ns - 28.0, errors_seen[0], errors_seen[1], errors_seen[2]));
+
+      // the flags stay 0 after a core reset until the word is written again
+      write_word(writer, model.word(writer), FIELD_ALL);
+      check_consumer(reader);
+      check_consumer(writer);
+      check_pool(group);
+    endtask
+
+    // ==========================================================================
+    // Run: two APB resets in quick succession
+    // ==========================================================================
+
+    // Completions of one credit in every cycle keep the bank of the busy
+    // consumer full, so that a word read A of it still runs in the core domain
+    // when an APB reset cuts it. The first access after that reset, a write B
+    // of zero deficit and weight to consumer 0 through the cleared IND_ADDR
+    // and IND_WDATA, waits in the core domain until A is done, and a second
+    // APB reset cuts it at a swept clk_apb edge. B is performed as written or
+    // not at all.
+    task automatic run_reset_apb_twice();
+      int          busy;
+      logic [63:0] original;
+      logic [63:0] zeroed;
+      logic [63:0] seen;
+      logic [31:0] value;
+      bit          slverr;
+      int          cycles;
+      bit          aborted;
+      int          performed;
+      int          trials;
+
+      busy = consumer_at(1, 6, 9);
+      write_word(busy, pack_word(300000, 100, 12, 500), FIELD_ALL);
+      cpl_valid_pct = 100;
+      cpl_enable    = 1;
+      performed     = 0;
+      trials        = 0;
+
+      for (int cut = 1; cut <= 2; cut++) begin
+        for (int hold = 1; hold <= 2; hold++) begin
+          for (int second = 1; second <= 10; second++) begin
+            for (int hold_second = 1; hold_second <= 2; hold_second++) begin
+              original = pack_word(1000 + trials, 2000 + trials, 1 + trials % 200, 3000 + trials);
+              zeroed   = original & 64'hFFFF_00FF_FF00_0000;
+              write_word(0, original, FIELD_ALL);
+              ind_prepare(busy, '0, 0, 0);
+              filler.push_back(busy);
+              filler_amount = 1;
+              core_wait(20 + urand(4));
+
+              // A, cut by the first reset
+              fork
+                begin
+                  apb_transfer(1, REG_IND_CTRL, 32'h0000_0000, IND_BOUND_APB, value, slverr, cycles, aborted);
+                  if (!aborted) begin
+                    fail("word read A finished before the first APB reset");
+                  end
+                end
+                begin
+                  wait (apb_in_access);
+                  repeat (cut - 1) @(posedge clk_apb);
+                  #(APB_DRIVE_NS);
+                  rst_apb_n = 1'b0;
+                  apb_abort = 1;
+                end
+              join
+              apb_abort = 0;
+              shadow_ok = 0;
+              repeat (hold - 1) begin
+                @(posedge clk_apb);
+                #(APB_DRIVE_NS);
+              end
+
+              // B in the cycle in which the first reset ends, cut by the second
+              rst_apb_n   = 1'b1;
+              apb_free_at = $realtime;
+              fork
+                begin
+                  apb_transfer(1, REG_IND_CTRL, 32'h0000_0510, IND_BOUND_APB, value, slverr, cycles, aborted);
+                end
+                begin
+                  wait (apb_in_access);
+                  repeat (second - 1) @(posedge clk_apb);
+                  #(APB_DRIVE_NS);
+                  rst_apb_n = 1'b0;
+                  apb_abort = apb_in_access;
+                  @(posedge clk_apb);
+                  #(APB_DRIVE_NS);
+                end
+              join
+              apb_abort = 0;
+              repeat (hold_second - 1) begin
+                @(posedge clk_apb);
+                #(APB_DRIVE_NS);
+              end
+              filler.delete();
+              filler_amount = 0;
+
+              // The first access after the second reset starts one cycle
+              // after the release. After a reset of one cycle, an answer that
+              // the slave gives within its reset synchronizer's delay still
+              // stands in an access phase that starts at once.
+              rst_apb_n = 1'b1;
+              @(posedge clk_apb);
+              #(APB_DRIVE_NS);
+              apb_free_at = $realtime;
+              apb_transfer(0, REG_ID, 32'h0, REG_BOUND_APB, value, slverr, cycles, aborted);
+              if (value !== ID_VALUE || slverr) begin
+                fail($sformatf("first APB access after two APB resets reads %h with PSLVERR %0b", value, slverr));
+              end
+              foreach (CLEARED_REGS[i]) begin
+                reg_read(CLEARED_REGS[i], value);
+                if (value !== 32'h0) begin
+                  fail($sformatf("register %h reads %h after two APB resets", CLEARED_REGS[i], value));
+                end
+              end
+              shadow_addr = 0;
+              shadow_lo   = 0;
+              shadow_hi   = 0;
+              shadow_ok   = 1;
+
+              core_wait(60);
+              read_word(0, seen);
+              if (seen === zeroed) begin
+                performed++;
+                model.write_word(0, zeroed, FIELD_ALL);
+              end else if (seen !== original) begin
+                fail($sformatf("write B cut by an APB reset in clk_apb cycle %0d after its setup edge leaves consumer 0 at %h, expected %h or %h",
+                               second, seen, original, zeroed));
+                model.write_word(0, seen, FIELD_ALL);
+              end
+              trials++;
+            end
+          end
+        end
+      end
+      note($sformatf("%0d pairs of APB resets: write B performed in %0d", trials, performed));
+      core_wait(200);
+      wait_completions(400);
+      check_consumer(0);
+      check_consumer(busy);
+    endtask
+
   endclass
 
   esch_bench bench = new();
@@ -4101,6 +4381,8 @@ module esch_tb;
       "sweep":              limit_ns = 300000;
       "one_part_cpl":       limit_ns = 200000;
       "reset_core_resp":    limit_ns = 400000;
+      "reset_core_short":   limit_ns = 400000;
+      "reset_apb_twice":    limit_ns = 300000;
       default:              limit_ns = 150000;
     endcase
     fork
@@ -4131,6 +4413,8 @@ module esch_tb;
       "one_part_cpl": bench.run_one_part_cpl();
       "pool_halves":  bench.run_pool_halves();
       "reset_core_resp": bench.run_reset_core_resp();
+      "reset_core_short": bench.run_reset_core_short();
+      "reset_apb_twice": bench.run_reset_apb_twice();
       default:        bench.fail($sformatf("unknown run %s", test_name));
     endcase
     bench.note($sformatf("%0d grants, %0d completions, %0d sweeps, %0d indirect accesses (longest %0d clk_apb cycles)",

@@ -115,6 +115,8 @@ module esch_regs
   logic              ind_exists;
   logic [31:0]       local_rdata;
   logic              apb_req;
+  logic              raise_req;
+  logic              cmd_clear;
   logic [1:0]        cmd_kind;
   logic [1:0]        cmd_target;
   logic              cmd_write;
@@ -250,6 +252,8 @@ module esch_regs
                              ~core_alive_apb |
                              ((apb_state == APB_REQUEST) & ack_apb));
 
+  assign raise_req = (apb_state == APB_IDLE) & access & core_access & core_alive_apb;
+
   always_ff @(posedge clk_apb) begin
     if (!rst_apb_n) begin
       apb_state   <= APB_DRAIN;
@@ -258,10 +262,6 @@ module esch_regs
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
-      cmd_kind    <= KIND_INDIRECT;
-      cmd_target  <= '0;
-      cmd_write   <= 1'b0;
-      cmd_fields  <= '0;
     end else begin
       answered    <= respond | (answered & penable_q);
       apb_pready  <= respond;
@@ -284,18 +284,9 @@ module esch_regs
       // handshake to the core
       case (apb_state)
         APB_IDLE: begin
-          if (access & core_access & core_alive_apb) begin
-            apb_req    <= 1'b1;
-            apb_state  <= APB_REQUEST;
-            cmd_target <= pwdata_q[1:0];
-            cmd_write  <= pwdata_q[4];
-            cmd_fields <= pwdata_q[11:8];
-            case (paddr_q)
-              ADDR_GRANT_COUNT: cmd_kind <= KIND_GRANT;
-              ADDR_CPL_COUNT:   cmd_kind <= KIND_CPL;
-              ADDR_SWEEP_COUNT: cmd_kind <= KIND_SWEEP;
-              default:          cmd_kind <= KIND_INDIRECT;
-            endcase
+          if (raise_req) begin
+            apb_req   <= 1'b1;
+            apb_state <= APB_REQUEST;
           end
         end
         APB_REQUEST: begin
@@ -314,38 +305,67 @@ module esch_regs
   end
 
   // ---------------------------------------------------------------------------
-  // Registers
+  // Command and registers
   // ---------------------------------------------------------------------------
 
+  // An APB reset withdraws the request at its first edge and clears the
+  // command and the indirect registers one clk_apb cycle later. clk_core sees
+  // the request fall within three of its cycles, which is less than one
+  // clk_apb cycle, so it never takes a command that changes.
   always_ff @(posedge clk_apb) begin
-    if (!rst_apb_n) begin
+    cmd_clear <= ~rst_apb_n;
+  end
+
+  always_ff @(posedge clk_apb) begin
+    if (cmd_clear) begin
+      cmd_kind   <= KIND_INDIRECT;
+      cmd_target <= '0;
+      cmd_write  <= 1'b0;
+      cmd_fields <= '0;
+    end else if (rst_apb_n & raise_req) begin
+      cmd_target <= pwdata_q[1:0];
+      cmd_write  <= pwdata_q[4];
+      cmd_fields <= pwdata_q[11:8];
+      case (paddr_q)
+        ADDR_GRANT_COUNT: cmd_kind <= KIND_GRANT;
+        ADDR_CPL_COUNT:   cmd_kind <= KIND_CPL;
+        ADDR_SWEEP_COUNT: cmd_kind <= KIND_SWEEP;
+        default:          cmd_kind <= KIND_INDIRECT;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_apb) begin
+    if (cmd_clear) begin
       ind_addr     <= '0;
       ind_half     <= 1'b0;
       ind_wdata_lo <= '0;
       ind_wdata_hi <= '0;
+    end else if (rst_apb_n & respond & local_access & pwrite_q & ~decode_error) begin
+      case (paddr_q)
+        ADDR_IND_ADDR: begin
+          ind_addr <= pwdata_q[CONSUMER_W-1:0];
+          ind_half <= pwdata_q[12];
+        end
+        ADDR_IND_WDATA_LO: begin
+          ind_wdata_lo <= pwdata_q;
+        end
+        ADDR_IND_WDATA_HI: begin
+          ind_wdata_hi <= pwdata_q;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_apb) begin
+    if (!rst_apb_n) begin
       ind_rdata_lo <= '0;
       ind_rdata_hi <= '0;
-    end else begin
-      if (respond & local_access & pwrite_q & ~decode_error) begin
-        case (paddr_q)
-          ADDR_IND_ADDR: begin
-            ind_addr <= pwdata_q[CONSUMER_W-1:0];
-            ind_half <= pwdata_q[12];
-          end
-          ADDR_IND_WDATA_LO: begin
-            ind_wdata_lo <= pwdata_q;
-          end
-          ADDR_IND_WDATA_HI: begin
-            ind_wdata_hi <= pwdata_q;
-          end
-          default: begin
-          end
-        endcase
-      end
-      if (respond & core_access & core_alive_apb & ~resp_error & (cmd_kind == KIND_INDIRECT)) begin
-        ind_rdata_lo <= resp_data[31:0];
-        ind_rdata_hi <= resp_data[63:32];
-      end
+    end else if (respond & core_access & core_alive_apb & ~resp_error & (cmd_kind == KIND_INDIRECT)) begin
+      ind_rdata_lo <= resp_data[31:0];
+      ind_rdata_hi <= resp_data[63:32];
     end
   end
 
@@ -416,20 +436,23 @@ module esch_regs
   // Core sequence
   // ---------------------------------------------------------------------------
 
-  // resp_error keeps its value through a core reset, because the APB side can
-  // still take the response until it sees the reset. It is written whenever
-  // core_ack rises.
+  // A core reset clears core_ack only once the request is seen low, and
+  // resp_error changes only where core_ack rises, because the APB side can
+  // take the response until the request falls. An acknowledge that outlives
+  // the reset is answered as before it.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_state <= CORE_IDLE;
-      core_ack   <= 1'b0;
+      core_ack   <= core_ack & req_core;
       cfg_req    <= '0;
       pool_start <= 1'b0;
     end else begin
       pool_start <= 1'b0;
       case (core_state)
         CORE_IDLE: begin
-          if (req_core & ~armed) begin
+          if (core_ack) begin
+            core_state <= CORE_ACK;
+          end else if (req_core & ~armed) begin
             core_state <= CORE_ACK;
             core_ack   <= 1'b1;
             resp_error <= 1'b1;
@@ -544,5 +567,65 @@ module esch_regs
       sweep_count <= sweep_count + 32'(sweep_pulse);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // The checks start once rst_core_n has been seen low at a clock edge. The
+  // initial statement clears the flag after the simulator's random start.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // acknowledge and response held until the request is seen low
+  logic              resp_watch;
+  logic              resp_error_held;
+  logic [WORD_W-1:0] resp_data_held;
+
+  initial resp_watch = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (resp_watch) begin
+      assert (core_ack && (resp_error == resp_error_held) && (resp_data == resp_data_held))
+        else $error("response changes before clk_core sees the request fall");
+    end
+    if (!req_core) begin
+      resp_watch <= 1'b0;
+    end else if (reset_seen && core_ack && !resp_watch) begin
+      resp_watch      <= 1'b1;
+      resp_error_held <= resp_error;
+      resp_data_held  <= resp_data;
+    end
+  end
+
+  // clk_core takes the command on the synchronized request, so the command
+  // must not change in a core cycle at either end of which req_core is high.
+  localparam int COMMAND_W = 2 + 2 + 1 + 4 + CONSUMER_W + 1 + 64;
+
+  logic                 command_watch;
+  logic [COMMAND_W-1:0] command;
+  logic [COMMAND_W-1:0] command_held;
+
+  initial command_watch = 1'b0;
+
+  assign command = {cmd_kind, cmd_target, cmd_write, cmd_fields, ind_addr, ind_half, ind_wdata_hi, ind_wdata_lo};
+
+  always @(posedge clk_core) begin
+    if (command_watch || (reset_seen && req_core)) begin
+      assert (command == command_held)
+        else $error("command changes while clk_core sees the request high");
+    end
+    command_watch <= reset_seen && req_core;
+    command_held  <= command;
+  end
+`endif
 
 endmodule
