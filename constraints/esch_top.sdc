@@ -99,11 +99,12 @@ if {$esch_mode eq "shift"} {
 # The timing views are written with ESCH_VIEW set and no driving cell, whose
 # delay write_timing_model would otherwise add to every arc. Their check
 # arcs are taken at the slew that the driving cell of sign-off gives at an
-# input (BUFx4_ASAP7_75t_L at SS: 17.5 ps into 2.9 fF, 25.4 ps into 5.8 fF),
-# rounded up to cover 7 fF, and the views carry it as each data input's
-# max_transition.
+# input, and the views carry it as each data input's max_transition. On the
+# routed top of Release 1.3, BUFx4_ASAP7_75t_L gave up to 43.4 ps at SS (at
+# scan_in, apb_pwdata, apb_psel, gnt_ready and the clock inputs clk_apb and
+# clk_fabric, whose pins and wires load it most), so 45 ps is used.
 set input_driver    BUFx4_ASAP7_75t_L
-set view_input_slew 30
+set view_input_slew 45
 
 if {![info exists ::env(ESCH_VIEW)]} {
   set_driving_cell -lib_cell $input_driver -pin Y [all_inputs]
