@@ -11,11 +11,10 @@ Faults S1 to S5 were found in a second review of the fixed plan, and their
 fixes are part of the Dickcissel-ESCH Interface Description. Faults C1 to C5
 were found in the plan of the clock-tree rework after release 1.0, and were
 fixed in that plan before work began. Faults D1 to D6 were found in runs at
-the ports of Release 1.2. D3 to D6 are repaired in Release 1.3; D1 and D2
-are repaired at RTL only (commit 116f691), since that repair does not fit
-the partition's outline (runs/r34). Every fault was
-shown with a failing case, and each is covered by a run of the testbench
-`esch_tb` (named by its `+test` argument) or by a flow run.
+the ports of Release 1.2. D3 to D6 are repaired in Release 1.3, and D1 and
+D2 in Release 1.4. Every fault was shown with a failing case, and each is
+covered by a run of the testbench `esch_tb` (named by its `+test` argument)
+or by a flow run.
 
 .. list-table:: Faults found in review
    :header-rows: 1
@@ -31,9 +30,9 @@ shown with a failing case, and each is covered by a run of the testbench
        at the end of c0 still holds X. X is offered again and taken in c1,
        before its first debit has reached the bank.
      - high
-     - Stage 2 masks by leaf index and forms two next offers, one without X,
-       selected by `take_valid`. The take register masks X at both stages in
-       c1. Subtrees are interleaved by `index[3:0]`.
+     - Stage 2 forms two next offers, one without X, selected by
+       `take_valid`. No subtree entry holds the offer, and the take register
+       masks X at stage 1 in c1. Subtrees are interleaved by `index[3:0]`.
      - `single_part`, `pool` (one group open), with the assertion that no
        consumer is taken again before its debit reaches its leaf
    * - R2
@@ -43,11 +42,11 @@ shown with a failing case, and each is covered by a run of the testbench
        settle near 50%.
      - high
      - Banks are interleaved by index modulo the bank count. A return that
-       has waited four cycles blocks its bank from the offers. The half rate
-       of traffic confined to one bank is specified.
+       its bank has refused in 3 cycles in a row at the head of its queue
+       blocks the bank from the offers until it issues. The half rate of
+       traffic confined to one bank is specified.
      - `sustained` (one core's 16 queues at 100%), `one_bank` (one-bank rates
-       of the Interface Description, section 2.2, return wait at most 9
-       cycles)
+       of the Interface Description, section 2.2)
    * - R3
      - A group's pool closes while 12 of its consumers keep class above 0,
        and every other consumer runs down to class 0. The partition has no
@@ -276,26 +275,33 @@ shown with a failing case, and each is covered by a run of the testbench
        missing from the next offer for a cycle, because its subtree left it
        out while it was the offer.
      - high
-     - Open in the built design. At RTL the held offer is loaded with its
-       leaf's present class, and a displaced offer is compared beside the
-       subtree winners for a cycle (116f691).
-     - `held_class` and `held_displaced` of the partition bench and
-       `held_class` of `esch_tb`, run by `make bench-sizes`, listed as
-       misses in signoff/pending
+     - A kept offer is loaded with its leaf's present class in every cycle
+       (`esch_part_offer`). An offer displaced without a take is loaded into
+       the entry that its subtree keeps beside the tree's best, unless the
+       subtree's winner stays there and ranks above it, and is compared with
+       the tree's best by the same key in the next cycle
+       (`esch_part_subtree`). The repair is laid out in the release build of
+       Release 1.4.
+     - `held_class`, `held_displaced` and `offer_random` (every offer against
+       the best candidate by key) of the partition bench and `held_class` of
+       `esch_tb`, run by `make bench-sizes` at 192 and 320 consumers
    * - D2
      - Seven candidates of one partition with equal `index[3:0]`, the FIFO
        full, every completion 2 to 12 cycles after its grant: 1,754 grants
        in 3,000 cycles, because stage 1 registers one winner per subtree and
        the picked winner's subtree adds no candidate in the next cycle.
      - high
-     - Open in the built design. At RTL each subtree keeps the leaf that
-       stage 2 can pick beside its tree over the other candidates, and the
-       tree's result alone stands in once that leaf is picked (116f691). It
-       adds about 680 um2 of cells and does not route in the outline
-       (runs/r34).
-     - `one_subtree` and `offer_random` of the partition bench and
-       `one_subtree` of `esch_tb`, run by `make bench-sizes`, listed as
-       misses in signoff/pending
+     - Each subtree's tree runs over its candidates other than the subtree's
+       winner, which is kept in a register beside the tree's best. When stage
+       2 picks that winner, the register drops it and the tree's best already
+       holds the subtree's next candidate, so the offer after a take can be
+       the next candidate of the taken consumer's subtree
+       (`esch_part_subtree`). The repair is laid out in the release build of
+       Release 1.4.
+     - `one_subtree` (seven candidates of one subtree), `six_and_one` (six
+       candidates of one subtree, two on each bank, and one of another) and
+       `offer_random` of the partition bench and `one_subtree` of `esch_tb`,
+       run by `make bench-sizes` at 192 and 320 consumers
    * - D3
      - One group with half 0 written 20,000 and half 1 written 0, events of
        cost 4,095 always waiting, every cost completed 40 to 120 cycles after
@@ -318,9 +324,10 @@ shown with a failing case, and each is covered by a run of the testbench
        filled now and then, `ret_ready` fell, and the in-order completion
        router held every completion: 9,997 completions in 10,000 cycles.
      - medium
-     - Eight slots per bank. A bank that blocks while its partition has no
-       offer takes four until its queue has drained, so traffic confined to
-       one bank keeps its specified rates.
+     - Eight slots per bank. A bank whose block leaves its partition with no
+       offer stays blocked while any of its returns has waited 3 cycles, and
+       its queue takes four until it has drained, so traffic confined to one
+       bank keeps its specified rates.
      - `one_part_cpl` (one completion per cycle in the S5 case), run by
        `make bench-sizes` at 192 and 320 consumers, and `one_bank`
    * - D5

@@ -208,11 +208,14 @@ are listed below from the south (run r33, the same as in Releases 1.0 and
 
 The three clocks are mutually asynchronous, and each enters at its own port.
 Every crossing inside the block passes an `esch_sync` synchronizer or is
-held stable by a handshake through one. `clk_core` must run at least four
-times as fast as `clk_apb`, because the core domain must take each register
-command before an APB reset can clear it. `clk_fabric` needs no relation to
-either. The clocks are listed below with the uncertainty that the constraints
-carry in both modes.
+held stable by a handshake through one. The period of `clk_apb` must be
+longer than three periods of `clk_core`. An APB reset withdraws the register
+request at once and clears the command one `clk_apb` cycle later, and the core
+domain stops taking the command at most three core cycles after the request
+falls. The functional periods leave 1.25 ns of the 5.00 ns `clk_apb` cycle,
+so each of the two clocks may run up to 14% off its rated frequency.
+`clk_fabric` needs no relation to either. The clocks are listed below with the
+uncertainty that the constraints carry in both modes.
 
 .. list-table:: Clocks
    :header-rows: 1

@@ -12,9 +12,11 @@ All numbers are given for the build size of 192 consumers per partition
 1 Clocks and Resets
 ===================
 
-The three clocks are mutually asynchronous. `clk_core` must run at least four
-times as fast as `clk_apb`, and `clk_fabric` needs no relation to either. Each
-reset is an asynchronous, active-low input that is synchronized by two
+The three clocks are mutually asynchronous. The period of `clk_apb` must be
+longer than three periods of `clk_core`, and `clk_fabric` needs no relation to
+either. The functional periods of 5.00 and 1.25 ns meet this with 1.25 ns to
+spare, so each of the two clocks may run up to 14% off its rated frequency.
+Each reset is an asynchronous, active-low input that is synchronized by two
 flip-flops in its own domain, so a reset is seen by the logic two to three
 cycles of its clock after the port changes, in both directions.
 
@@ -72,7 +74,9 @@ other two domains keep running.
    * - `rst_apb_n`
      - `apb_pready` is 0 and `apb_pslverr` 0.
      - APB registers cleared. An indirect access that was in flight in the
-       core domain completes there and its result is discarded.
+       core domain completes there and its result is discarded. An access
+       whose request the reset withdraws before the core domain has taken it
+       is either performed as written or not performed.
 
 A consumer's class and credits-positive bit stay 0 after a core reset until
 its bank next writes the word, by a debit, a return, a sweep, a word write or
@@ -86,8 +90,9 @@ handled as any other. `ev_ready` and `cpl_ready` rise in the second core
 cycle after the synchronized reset is released. The first APB access after
 `rst_apb_n` rises is served normally, also when its setup phase falls into the
 reset synchronizer's delay, because the slave takes up an access from its
-access phase alone. The first bus word after `rst_fabric_n` rises leaves with
-the normal latency.
+access phase alone. A core register access after an APB reset waits in the
+core domain until the core part of an access that the reset cut is done. The
+first bus word after `rst_fabric_n` rises leaves with the normal latency.
 
 1.2 Clock Gating
 ----------------
@@ -266,13 +271,7 @@ pick takes the offer with the highest headroom class whose group is open, and
 equal classes go by a rank of the partitions. The partition just granted gets
 the lowest rank, and the one after it (in the order `u_part0` to `u_part3`,
 wrapping) the highest. After reset `u_part0` ranks highest. Every granted
-consumer had class above 0 when it was picked.
-
-The pick is exact by class with one exception. In the cycle after a partition
-is granted consumer X, its offer is the best candidate outside X's subtree,
-because the next candidate of that subtree reaches the offer one cycle later.
-A lower class of another partition can therefore be granted in that one cycle
-ahead of a higher class in X's subtree. A grant debits the event's cost
+consumer had class above 0 when it was picked. A grant debits the event's cost
 from the consumer's deficit and credits, and from one half of its group's
 pool.
 
@@ -285,8 +284,7 @@ Throughput is one grant and one completion per core cycle, sustained, as long
 as the following hold:
 
 - the FIFO is not empty and `gnt_ready` and `cpl_valid` are 1,
-- at least seven candidates exist in the block, and they do not all lie in
-  one partition with one value of `index[3:0]`,
+- at least seven candidates exist in the block, wherever they lie,
 - no bank of a partition carries more than half of the grants, since every
   grant brings a debit and, later, a return to its consumer's bank,
 - no sweep is running and no configuration access has waited 16 cycles.
@@ -298,10 +296,10 @@ partition) runs at half the grant rate at most, because every return to that
 bank must wait for a cycle without a debit. The grant rate of such traffic is
 50% at best when completions follow grants (46% with every completion ten
 cycles after its grant) and 36% when a completion is offered in every cycle.
-A return waits in its partition for at most 9 cycles. A completion reaches
-its consumer's leaf at the earliest 6 core cycles after its accepting edge.
-No upper bound is derived for the whole path. The longest measured is 18
-core cycles (run r35).
+A return's wait in its partition grows with the number of returns ahead of it
+in its bank's queue, as section 8.4 states. A completion reaches its
+consumer's leaf at the earliest 6 core cycles after its accepting edge. No
+upper bound is derived for the whole path.
 
 3 Consumer State
 ================
@@ -633,14 +631,19 @@ core register completes in 3 `clk_apb` cycles with `apb_pslverr` = 1 and
 `apb_prdata` = 0. Accesses that make no core access (`IND_CTRL` reads, writes
 to the counters) complete as at any other time. An access whose core part was
 cut by a core reset also completes with `apb_pslverr` = 1, and it may or may
-not have been performed. An access whose core part had finished before the
-core reset completes with its result, or with `apb_pslverr` = 1 when the APB
-side sees the reset first, because the response is held through the core
-reset until the core domain sees the request low. The core domain acts only
-on a request that it has seen rise. A request that is already high when the
-core domain leaves reset is answered with `apb_pslverr` = 1 and is not
-performed. The limits of a core reset too short for the APB side to see are
-given in the Dickcissel-ESCH Design Specification, section 3.3.
+not have been performed.
+
+An access whose core part had finished before a core reset of any length
+completes with its result. It completes with `apb_pslverr` = 1 instead, and
+with `IND_RDATA_HI` and `IND_RDATA_LO` unchanged, only when the APB side sees
+the reset first. The acknowledge and the response are held through the core
+reset until the core domain sees the request low, so the APB side never takes
+a response that changes. The core domain acts only on a request that it has
+seen rise. A request that is already high when the core domain leaves reset,
+and that was not answered before the reset, is answered with
+`apb_pslverr` = 1 and is not performed. A known limit of the first access
+after a core reset is given in the Dickcissel-ESCH Design Specification,
+section 3.3.
 
 7 Test
 ======
@@ -851,8 +854,9 @@ The offer is the candidate with the largest key `{class, s, u}`, where s is
 bits of `rot`. The subtree bits therefore rank above the upper bits. The
 counter `rot` is as wide as the index (8 bits at 192 consumers, 9 at 320). It
 is 0 after reset and advances by one on every take. In the cycle of a take,
-both stages order by `rot` as it stands before the take advances it. The held
-offer of section 8.3 is compared with the new candidates by the same key.
+both stages order by `rot` as it stands before the take advances it. A held
+offer, and an offer displaced in the cycle before, are compared with the
+other candidates by the same key (section 8.3).
 
 8.3 Partition Pipeline
 ----------------------
@@ -866,8 +870,9 @@ Cycle c0 is the cycle in which the offer is taken.
      - Partition
    * - c0
      - `offer_*` shows consumer X, `take_valid` is 1. Stage 1 already leaves X
-       out of the subtree winners that it loads at the end of c0. The next
-       offer, loaded at the end of c0, excludes X.
+       out of the subtree entries that it loads at the end of c0. The next
+       offer, loaded at the end of c0, excludes X and can be another consumer
+       of X's subtree.
    * - c1
      - take register holds X and its cost, masks X, sets its pending bit
    * - c2
@@ -882,11 +887,14 @@ Cycle c0 is the cycle in which the offer is taken.
    * - c7
      - X can be offered again
 
-When the offer is not taken, the offered consumer is held as a candidate for
-the next offer, with the class that it was offered with. A consumer whose
-leaf stops being a candidate, because its eligible bit is cleared, its class
-becomes 0, its group closes or its bank is blocked, leaves the offer within
-two cycles.
+When the offer is not taken, the offered consumer stays offered while its
+leaf is a candidate and it ranks above every other candidate by the key of
+section 8.2. Its `offer_class` follows the class of its leaf, one cycle after
+the leaf shows it. An offer that a higher key displaces without a take is a
+candidate for the next offer at once, so it can be offered again right after
+the offer that displaced it. A consumer whose leaf stops being a candidate,
+because its eligible bit is cleared, its class becomes 0, its group closes or
+its bank is blocked, leaves the offer within two cycles.
 
 8.4 Requests That Meet
 ----------------------
@@ -907,10 +915,15 @@ resource.
      - applied one after the other in arrival order; the credits are their
        saturating sum
    * - a return on the bank of this cycle's debit
-     - waits; once it has waited 4 cycles, counted from its accepting edge,
-       its bank is removed from the next offers and from the held offer until
-       it issues, so it waits at most 9 cycles (8, plus one cycle in which an
-       aged configuration access holds returns)
+     - waits in its bank's queue. Once the return at the head of the queue
+       has been refused in 3 cycles in a row, its bank is removed from the
+       next offers and from the held offer until it issues. Each head issues
+       within 7 cycles of reaching the head of its queue, so a return with n
+       returns ahead of it in its bank's queue waits at most 7 x (n + 1)
+       cycles, counted from its accepting edge, plus one cycle for each
+       configuration access that has waited 16 cycles and issues at that
+       bank meanwhile. The bound is derived, and no measured figure is
+       given.
    * - configuration write and debit of one word
      - applied in the order in which they reach the bank; which comes first is
        free, and both take effect

@@ -71,7 +71,8 @@ both levels.
    * - leaves and subtree
      - `esch_part_subtree`
      - per consumer the eligible, class, pending and credits-positive flops
-       of one subtree, and its registered winner
+       of one subtree, its tree, and the two registered entries from which
+       its winner is chosen
    * - offer
      - `esch_part_offer`
      - stage 2, the offer register, the take register and `rot`
@@ -134,20 +135,61 @@ index}`, and the pools start the debit of the group.
 2.2 Partition Pipeline
 ----------------------
 
-The tree has two registered stages. Stage 1 holds 16 subtrees of 12 leaves,
-where subtree `s` contains the consumers whose `index[3:0]` is `s`, and
-registers each subtree's winner. Stage 2 compares every pair of the 16 subtree
-winners at once, drops the winners on blocked banks, weighs the result against
-the current offer and loads the offer register. Because a tenant group is 16
+The tree has two stages. Stage 1 holds 16 subtrees of 12 leaves, where
+subtree `s` contains the consumers whose `index[3:0]` is `s`. At the end of
+every cycle it registers two entries for each subtree, and the subtree's
+winner of the next cycle is the better of them. Stage 2 picks the best of the
+16 subtree winners in a binary tree over `index[3:0]`, weighs it against the
+current offer and loads the offer register. Because a tenant group is 16
 consecutive consumers, every group and every core is spread over all 16
 subtrees and over every bank.
 
 A leaf is a stage 1 candidate when it is eligible, its class is above 0, its
-group is open (`grp_open`), it is not pending, its bank is not blocked by an
-aged return or configuration access, and it is neither the consumer in the take
-register nor the consumer now offered. The table below follows consumer X from
-the cycle c0 in which it is offered and taken. The port view of the same
-sequence is in the Interface Description, section 8.3.
+group is open (`grp_open`), it is not pending, its bank is not blocked by a
+return or an aged configuration access (section 2.4), and it is neither the
+consumer in the take register nor the consumer now offered. The offer is live
+while its leaf meets all the other conditions. The class that a leaf holds in
+the current cycle is its present class. The tree of a subtree runs over its
+candidates except the subtree's winner of the cycle, which is kept as the
+target. When stage 2 picks the target for the next offer, the tree's result
+therefore already holds the subtree's next candidate.
+
+The first entry of a subtree is the tree's best candidate with its present
+class. The second, the kept entry, is loaded from the target, the old offer
+(the offer of the cycle) or neither, as the table below gives for each
+outcome of the cycle. The target enters with its present class, or with
+class 0 when its leaf is no longer a candidate. The old offer enters only in
+its own subtree, with the present class of its leaf while the offer is live
+and with class 0 otherwise.
+
+.. list-table:: Kept entry of a subtree
+   :header-rows: 1
+
+   * - Outcome of the cycle
+     - Stage 2 picked the target
+     - Stage 2 did not pick the target
+   * - offer taken
+     - none
+     - the target
+   * - offer kept
+     - the target
+     - the target
+   * - offer neither taken nor kept
+     - the old offer
+     - the better of the target and the old offer
+
+The winner is the better of the two entries by the key `{class, index[7:4]
+XOR rot[7:4]}`, which is the order of the tree, and a winner of class 0 stands
+for none. This compare lies after the registers, in the cycle in which the
+winner is used, to keep it off the path from `grp_open` through the tree
+(section 6.3). When the target and the old offer compete for the kept entry,
+the winner stays the subtree's best because the better of the two is kept.
+The other is neither offered nor the winner in the next cycle, so it enters
+the tree again.
+
+The table below follows consumer X from the cycle c0 in which it is offered
+and taken. The port view of the same sequence is in the Interface
+Description, section 8.3.
 
 .. list-table:: Partition pipeline
    :header-rows: 1
@@ -186,7 +228,7 @@ sequence is in the Interface Description, section 8.3.
      -
      -
    * - c6
-     - X can be in its subtree register
+     - X can be its subtree's winner
      -
      -
    * - c7
@@ -195,44 +237,56 @@ sequence is in the Interface Description, section 8.3.
      -
 
 Stage 2 computes two next offers because `take_valid` comes from the top late
-in c0. The first excludes X and is loaded when X is taken. The second also
-considers X, with the class that it was offered with, as long as its leaf is
-still a candidate, and is loaded when X is not taken. Both exclude any subtree
-winner that equals X, since a subtree register loaded at the end of the
-previous cycle can still hold it. Only the final 2:1 select and the load of
-the take register depend on `take_valid`. Stage 2 does not mask by the take
-register, because the subtree registers loaded at the end of c0 already
-exclude X.
+in c0. The first is the best subtree winner and is loaded when X is taken.
+The second keeps X while X is live and ranks above every subtree winner, and
+is otherwise the same as the first. It is loaded when X is not taken. Only
+the final 2:1 selects of the offer register, the take register and the kept
+entries depend on `take_valid`. A kept offer is loaded again with the present
+class of its leaf in every cycle, so a class change at the leaf reaches
+`offer_class` one cycle later. A new offer is loaded with the present class
+of its leaf, or with the winner's class when that leaf has just stopped being
+a candidate.
 
-Stage 1 masks the current offer as well, without waiting for `take_valid`,
-which comes too late for it. The subtree register loaded at the end of c0 then
-holds the next best consumer of X's subtree instead of X. If X were masked at
-stage 2 only, its subtree would offer nothing in c1, and with the candidates in
-two subtrees only two grants would leave in every three cycles (S5). When X is
-not taken, nothing is lost, because stage 2 keeps X from the offer register
-itself. The take register masks X at stage 1 in c1, before the pending bit
-takes over from c2. Two assertions in the partition check the sequence: in c1
-the offer never equals the index in the take register, and the pending bit of
-X is clear 7 cycles after X enters the take register, so the debit reaches
-its leaf within 8 cycles.
+No subtree winner is ever the current offer, so stage 2 masks no winner by
+index. The tree leaves out both the offered leaf, which is no candidate, and
+the target. The kept entry drops the target once stage 2 has loaded it into
+the offer register, and it takes the old offer only once that has left the
+offer register. For the same reason no entry of c1 holds X, and stage 2 does
+not mask by the take register.
+
+Stage 1 masks the current offer without waiting for `take_valid`, which comes
+too late for it, so that the entries loaded at the end of c0 already hold the
+next candidates of X's subtree (S5). Since the winner of X's subtree in c0 is
+not X, it can be the offer of c1 when X is taken, and the best of that
+subtree's rest can be the offer of c2. A subtree can thus offer a new
+candidate in every cycle. When X is neither taken nor kept, the kept entry of
+its subtree holds X in c1, or a target that ranks above X, so X competes for
+the offer of c2 with every other candidate. The take register masks X at
+stage 1 in c1, before the pending bit takes over from c2. Three assertions in
+the partition check the sequence: no subtree winner equals the current offer,
+in c1 the offer never equals the index in the take register, and the pending
+bit of X is clear 7 cycles after X enters the take register, so the debit
+reaches its leaf within 8 cycles.
 
 2.3 Tie-Break
 -------------
 
-The offer order is the key of the Interface Description, section 8.2. It needs
-no wide compare. Every node of a subtree joins two halves whose upper index
-bits agree in all higher bits and first differ in one bit k. When their
-classes are equal, the comparison is settled by bit k alone. The half whose
-index has bit k set wins when `rot[k]` is 0, and the other half wins when it
-is 1. Each level inside a subtree therefore uses one bit of `rot[7:4]`.
+The offer order is the key of the Interface Description, section 8.2. The two
+trees need no wide compare for it. Every node of a subtree joins two halves
+whose upper index bits agree in all higher bits and first differ in one bit
+k. When their classes are equal, the comparison is settled by bit k alone.
+The half whose index has bit k set wins when `rot[k]` is 0, and the other
+half wins when it is 1. Each level inside a subtree therefore uses one bit of
+`rot[7:4]`.
 
-Stage 2 compares every pair of subtree winners in parallel, which is
-shallower than a tree. A tie of classes between subtrees a and b is settled by
-the highest bit k in which a and b differ and by `rot[k]`, which gives the
-order that a binary tree over `index[3:0]` would give. The comparison of the
-held offer against the subtree winners is the only full-key compare. At 192
-consumers the upper index bits of a subtree run from 0 to 11, the values 12 to
-15 are never candidates, and the rule is unchanged.
+Stage 2 is a binary tree over `index[3:0]` with the same rule, so each of its
+levels uses one bit of `rot[3:0]`. The remaining compares take the key as a
+whole. The held offer is weighed against the winner of stage 2 by the full
+key, because the two can lie in one subtree. Each subtree compares its two
+entries, and the old offer with the target for its kept entry, by class and
+`index[7:4] XOR rot[7:4]`, which is the full key inside one subtree. At 192
+consumers the upper index bits of a subtree run from 0 to 11, the values 12
+to 15 are never candidates, and the rule is unchanged.
 
 2.4 Debit and Return Unit
 -------------------------
@@ -270,23 +324,34 @@ Description, section 3.3.
 The `ret_*` port register is not clock gated and feeds one queue of 8 entries
 per bank. A return goes straight to its bank when that bank's queue is empty.
 Every bank other than the debit's can issue one return per cycle, so up to two
-returns issue per cycle with three banks. A return that has waited 4 cycles
-(Interface Description, section 8.4) blocks its bank. The bank's leaves are
-then removed at stage 1, its subtree winners at stage 2 and the held offer if
-it is on that bank, until the return issues. Debits already picked or offered
-still reach the bank. Without the block, traffic confined to one bank would
-never leave a cycle for returns (R2). The longest wait measured in the
-testbench is 7 cycles, against the bound of 9 in the Interface Description,
-section 8.4.
+returns issue per cycle with three banks. When the return at the head of a
+queue has been refused in 3 cycles in a row, because a debit took its bank,
+the queue blocks that bank from the next cycle until the head issues. The
+bank's leaves are then removed at stage 1, and so from the subtree entries
+loaded in that cycle, and from the held offer if it is on that bank. Without
+the block, traffic confined to one bank would never leave a cycle for returns
+(R2). A return that waits behind others does not raise the block while its
+bank still issues returns, so that seven candidates with at most three on one
+bank get an offer in every cycle.
+
+Debits already taken or offered still reach the bank after the block rises.
+Every head therefore issues within 7 cycles of reaching the head of its
+queue: 3 refusals, the cycle in which the registered block takes effect, at
+most two more debits and the issue. A return with n returns ahead of it in
+its bank's queue waits at most 7 x (n + 1) cycles, or about 63 cycles in the
+worst case of 8 slots and the port register. This is the bound of the
+Interface Description, section 8.4. It is derived, and no measured figure is
+given for it.
 
 `ret_ready` falls when the queue of any bank, with the return just accepted,
 could not take another, and the completion router, which is in order, then
 holds every completion. With one debit and one return per cycle in one
 partition, a queue of 4 entries would fill now and then and stall the
 completions, while 8 keep one completion per cycle (D4). A bank is overloaded
-when a return old enough to block it waits while the partition offers nothing
-(`offer_valid` at 0), and it stays overloaded until its queue is empty.
-Meanwhile its queue takes only 4 returns. Traffic confined to one bank
+when its block leaves the partition with nothing to offer (`offer_valid` at
+0), and it stays overloaded until its queue is empty. Meanwhile the bank stays
+blocked while any of its returns has waited 3 cycles, counted from the port
+register, and its queue takes only 4 returns. Traffic confined to one bank
 therefore still leaves cycles for debits and keeps the grant rates of the
 Interface Description, section 2.2, instead of turning every cycle into a
 return.
@@ -297,7 +362,7 @@ can never overwrite a debit or a return. A flags write reads the word to
 recompute the class and credits-positive bit, and it sets the eligible bit in
 the write stage, in order with debits and returns. A flags read needs no bank
 and is answered from the leaves. An access that has waited 16 cycles blocks
-its bank from the offers in the same way as an aged return, and it goes ahead
+its bank from the offers in the same way as a refused return, and it goes ahead
 of returns. It still yields to debits already offered and to add passes of
 the sweep, and the longest wait at a bank measured under load is 21 cycles.
 
@@ -435,19 +500,34 @@ A core reset cuts the handshake between the domains. The APB side sees the core
 reset through the synchronized core reset that also drives `STATUS` bit 0, and
 it answers at once while that is asserted. The core side keeps an armed flop
 that is set only after it has seen the request line low, so a request level
-left over from before the core reset is answered with an error and not
-performed twice. The same flop lets the core finish an access whose request an
-APB reset withdrew and drop its result. The response data and its error flag
-are held through a core reset until the core side has seen the request low,
-because the APB side still takes them on the synchronized acknowledge until
-it sees the reset. The error flag is not cleared by a core reset and is
-written whenever the acknowledge rises. The gate of the response data takes
-the core reset into its enable only together with the low request, so it
-passes no clock while the request stays high. After an APB reset, the APB
-side waits for the core's acknowledge to fall before it raises a new request.
-The slave takes up an access from its access phase alone when the setup phase fell
-into the delay of the APB reset synchronizer. A fabric reset affects only the
-bus.
+left over from before the core reset, and not answered before it, is answered
+with an error and not performed twice. The same flop lets the core finish an
+access whose request an APB reset withdrew and drop its result.
+
+The APB side can take the response on the synchronized acknowledge until it
+sees the reset, so a core reset clears the acknowledge only once the core side
+sees the request low. The error flag of the response is not cleared by a core
+reset and changes only where the acknowledge rises. The gate of the response
+data takes the core reset into its enable only together with the low request,
+so it passes no clock while the request stays high. The acknowledge, the
+response data and its error flag are therefore held through a core reset of
+any length until the core side has seen the request low. When the
+acknowledge outlives the reset, the core side then waits for the request to
+fall, as after any acknowledge.
+
+An APB reset withdraws the request at its first `clk_apb` edge and clears the
+command, `IND_ADDR`, `IND_WDATA_HI` and `IND_WDATA_LO` one `clk_apb` cycle
+later. The core side sees the request fall within three core cycles and
+takes a command only while it sees the request high, so it never takes a
+command that changes as long as the period of `clk_apb` is longer than three
+periods of `clk_core`. At the functional periods three core cycles take
+3.75 ns of the 5.00 ns `clk_apb` cycle, so each of the two clocks may run up
+to 14% off its rated frequency. After an APB reset, the APB side waits for
+the core's acknowledge to fall before it raises a new request, and the core
+side takes that request only once the core part of an access that the reset
+cut is done. The slave takes up an access from its access phase alone when
+the setup phase fell into the delay of the APB reset synchronizer. A fabric
+reset affects only the bus.
 
 3.2 Configuration Access Bound
 ------------------------------
@@ -472,29 +552,32 @@ usually finds a free cycle at its bank long before it ages, because one debit
 and one return per cycle leave each of the three banks free a third of the
 time.
 
-Because an aged configuration access has priority over returns, a return can be
-held for one cycle more than the 8 cycles stated for returns alone.
+Because an aged configuration access has priority over returns, each one that
+issues at a bank can hold the head of that bank's return queue for one cycle
+more than section 2.4 gives. The bound of the Interface Description, section
+8.4, counts these cycles.
 
 3.3 Known Limits
 ----------------
 
 The following weaknesses of the design as built are known. None of the first
-three is covered by a test.
+four is covered by a test.
 
 - The first access after a core reset can, in a narrow window, receive a
   spurious `apb_pslverr`.
-- After a core reset too short for the APB side to see, the error flag of the
-  response can change from 0 to 1 at the `clk_apb` edge at which the APB side
-  samples it, and `apb_pslverr` and the write enable of `IND_RDATA_HI` and
-  `IND_RDATA_LO` sample it in separate flops, so they can disagree.
-- After two APB resets in quick succession, the core domain can capture the
-  register command while the second reset clears it, and so perform an
-  access with cleared or partly cleared command fields.
-- A held offer keeps the class that it was offered with, and an offer
-  displaced without a take is missing from the next offer for a cycle
-  (review fault D1).
-- Seven candidates in one subtree are offered in every other cycle, because
-  stage 1 registers one winner per subtree (review fault D2).
+- After an APB reset of one `clk_apb` cycle, an acknowledge that the core
+  domain gives within the delay of the APB reset synchronizer can stay up.
+  An access started at once after the release can then complete with
+  `apb_prdata` = 0 and no error, against the Interface Description, section
+  1.1. The testbench starts its first access after such a reset one
+  `clk_apb` cycle after the release.
+- A core register access after an APB reset waits for the core part of the
+  access that the reset cut. Under heavy traffic the two together may exceed
+  the access bound of the Interface Description, section 6.2. This has not
+  been measured.
+- A return's wait in its partition has no small bound, because it grows by
+  up to 7 cycles for every return ahead of it in its bank's queue (Interface
+  Description, section 8.4).
 - A debit can reach the lower saturation limits of deficit or credits only
   when a configuration write races it.
 - Traffic confined to one bank reaches the half rate only when completions
@@ -513,10 +596,11 @@ three is covered by a test.
 A consumer picked in c0 is masked from c1 to c6 and can be offered again in
 c7, so it can be granted once in every seven cycles at most. For one grant per
 cycle, every seven consecutive grants must go to seven different consumers.
-Seven candidates are therefore the least that sustain the full rate, also when
-all of them sit in one partition, as long as they sit in more than one subtree
-(section 3.3). With exactly seven, six are in flight in any cycle and the
-seventh is the offer.
+Seven candidates are therefore the least that sustain the full rate, wherever
+they sit, also when all of them sit in one subtree of one partition, because
+the offer of the cycle after a take can be the next candidate of the taken
+consumer's subtree (section 2.2). With exactly seven, six are in flight in any
+cycle and the seventh is the offer.
 
 4.2 Bank Load
 -------------
@@ -525,8 +609,8 @@ Since a bank performs one operation per cycle, the debits and returns at a bank
 must average at most one per cycle. When completions follow grants, this holds
 while no bank carries more than half of the grants. Traffic confined to one
 bank (the same `index` modulo 3 in one partition) runs at half rate at best:
-each return to that bank waits until the aging block of section 2.4 leaves the
-bank a cycle without a debit. The measured rates of such traffic are given in
+each return to that bank waits until the block of section 2.4 leaves the bank
+a cycle without a debit. The measured rates of such traffic are given in
 the Interface Description, section 2.2.
 
 4.3 Sweep Overhead
@@ -685,7 +769,7 @@ channel row.
      - 480 ps
      - 650 ps
    * - partition input
-     - `take_valid` fanout to about 40 loads 60 ps, offer select 30 ps, setup
+     - `take_valid` fanout to 226 loads 60 ps, offer select 30 ps, setup
        30 ps, derate
      - 125 ps
      - 315 ps
@@ -699,7 +783,10 @@ partitions' clock trees are the least certain figures. By this split the
 output delay on `offer_*` would be 650 + 315 = 965 ps and the input delay on
 `take_*` 250 + 650 = 900 ps. Placement showed that the partition needs more of
 the cycle than the estimate gives it: about ten logic levels lie between
-`take_valid` and the offer registers. The partition's constraints therefore
+`take_valid` and the offer registers. The 226 loads at 192 consumers are
+counted from the RTL as the select bits of the offer register (41), the take
+register (40) and the 16 kept entries (8 each), and the 17 flops of
+`take_valid_q` and `take_sub_hot`. The partition's constraints therefore
 use 900 ps on `offer_*` and 850 ps on `take_*`, which leaves the top 550 ps
 for the pick, and the top is checked against the partition's timing view with
 those arcs. The other partition ports get half a cycle each (625 ps), because
