@@ -3882,14 +3882,16 @@ module esch_tb;
     // ==========================================================================
 
     // One indirect access with rst_core_n falling a set time after its setup
-    // edge, held low until well after the answer. The setup edge is the one
-    // after which apb_psel rises, so the access phase starts one clk_apb
-    // cycle later. The access must end with
-    // PSLVERR and IND_RDATA unchanged, or without error and with its result
-    // in IND_RDATA. A decoy read before it loads IND_RDATA with another value.
+    // edge. With width 0 the reset is held low until well after the answer;
+    // otherwise it lasts width + 1 core cycles, give or take half a cycle,
+    // which the APB side mostly does not see. The setup edge is the one after
+    // which apb_psel rises, so the access phase starts one clk_apb cycle
+    // later. The access must end with PSLVERR and IND_RDATA unchanged, or
+    // without error and with its result in IND_RDATA. A decoy read before it
+    // loads IND_RDATA with another value.
     task automatic cut_access(input string what, input int target, input int address, input bit write,
                               input logic [63:0] wdata, input logic [63:0] expected, input int decoy,
-                              input real offset_ns, output bit slverr);
+                              input real offset_ns, input int width, output bit slverr);
       logic [63:0] earlier;
       logic [63:0] later;
       logic [31:0] control;
@@ -3897,10 +3899,13 @@ module esch_tb;
       bit          aborted;
       int          cycles;
       realtime     setup_ns;
+      string       how;
 
+      how = (width == 0) ? "cut" : "with a core reset";
       read_word(decoy, earlier);
       if (earlier !== model.word(decoy)) begin
-        fail($sformatf("consumer %0d reads %h after a core reset, expected %h", decoy, earlier, model.word(decoy)));
+        fail($sformatf("consumer %0d reads %h after a %score reset, expected %h",
+                       decoy, earlier, (width == 0) ? "" : "short ", model.word(decoy)));
       end
       ind_prepare(address, wdata, write, write);
 
@@ -3917,25 +3922,36 @@ module esch_tb;
           setup_ns        = $realtime - APB_DRIVE_NS - APB_PERIOD_NS;
           core_fall_delay = setup_ns + offset_ns - $realtime;
           -> core_fall;
+          if (width > 0) begin
+            while (rst_core_n) begin
+              @(posedge clk_core);
+            end
+            repeat (width) @(posedge clk_core);
+            rst_core_n = 1'b1;
+          end
         end
       join
-      while (rst_core_n) begin
-        @(posedge clk_apb);
-      end
 
-      // the answer stands while the core domain is still in reset
-      repeat (20) @(posedge clk_apb);
+      // a long reset stands while the answer is read
+      if (width == 0) begin
+        while (rst_core_n) begin
+          @(posedge clk_apb);
+        end
+        repeat (20) @(posedge clk_apb);
+      end else begin
+        repeat (4) @(posedge clk_apb);
+      end
       #(APB_DRIVE_NS);
       ind_result(later);
       rst_core_n = 1'b1;
       model.core_reset();
       if (slverr && later !== earlier) begin
-        fail($sformatf("%s cut %0.1f ns after its setup edge ends with PSLVERR, but IND_RDATA changes from %h to %h",
-                       what, offset_ns, earlier, later));
+        fail($sformatf("%s %s %0.1f ns after its setup edge ends with PSLVERR, but IND_RDATA changes from %h to %h",
+                       what, how, offset_ns, earlier, later));
       end
       if (!slverr && later !== expected) begin
-        fail($sformatf("%s cut %0.1f ns after its setup edge ends without PSLVERR, IND_RDATA %h, expected %h",
-                       what, offset_ns, later, expected));
+        fail($sformatf("%s %s %0.1f ns after its setup edge ends without PSLVERR, IND_RDATA %h, expected %h",
+                       what, how, offset_ns, later, expected));
       end
       wait_core_ready();
     endtask
@@ -3987,12 +4003,12 @@ module esch_tb;
       errors_seen = '{0, 0, 0};
       steps       = 0;
       for (offset_ns = 15.0; offset_ns < 35.05; offset_ns += 0.3) begin
-        cut_access("word read", TARGET_WORD, reader, 0, '0, model.word(reader), decoy, offset_ns, slverr);
+        cut_access("word read", TARGET_WORD, reader, 0, '0, model.word(reader), decoy, offset_ns, 0, slverr);
         errors_seen[0] += int'(slverr);
 
         word     = {$urandom, $urandom};
         old_word = model.word(writer);
-        cut_access("word write", TARGET_WORD, writer, 1, word, word, decoy, offset_ns, slverr);
+        cut_access("word write", TARGET_WORD, writer, 1, word, word, decoy, offset_ns, 0, slverr);
         errors_seen[1] += int'(slverr);
         read_word(writer, seen);
         if (seen === word) begin
@@ -4005,7 +4021,7 @@ module esch_tb;
           model.write_word(writer, seen, FIELD_ALL);
         end
 
-        cut_access("pool read", TARGET_POOL, group | (1 << 12), 0, '0, balance, decoy, offset_ns, slverr);
+        cut_access("pool read", TARGET_POOL, group | (1 << 12), 0, '0, balance, decoy, offset_ns, 0, slverr);
         errors_seen[2] += int'(slverr);
         steps++;
       end
@@ -4019,62 +4035,6 @@ module esch_tb;
     // ==========================================================================
     // Run: short core reset against the standing answer
     // ==========================================================================
-
-    // One indirect access with rst_core_n low from a set time after its setup
-    // edge for width + 1 core cycles, give or take half a cycle, which the APB
-    // side mostly does not see. The outcome rule is that of cut_access.
-    task automatic short_cut(input string what, input int target, input int address, input bit write,
-                             input logic [63:0] wdata, input logic [63:0] expected, input int decoy,
-                             input real offset_ns, input int width, output bit slverr);
-      logic [63:0] earlier;
-      logic [63:0] later;
-      logic [31:0] control;
-      logic [31:0] rdata;
-      bit          aborted;
-      int          cycles;
-      realtime     setup_ns;
-
-      read_word(decoy, earlier);
-      if (earlier !== model.word(decoy)) begin
-        fail($sformatf("consumer %0d reads %h after a short core reset, expected %h", decoy, earlier, model.word(decoy)));
-      end
-      ind_prepare(address, wdata, write, write);
-
-      control       = '0;
-      control[1:0]  = target[1:0];
-      control[4]    = write;
-      control[11:8] = write ? FIELD_ALL : 4'b0000;
-      fork
-        begin
-          apb_transfer(1, REG_IND_CTRL, control, IND_BOUND_APB + RESET_BOUND_APB, rdata, slverr, cycles, aborted);
-        end
-        begin
-          wait (apb_in_access);
-          setup_ns        = $realtime - APB_DRIVE_NS - APB_PERIOD_NS;
-          core_fall_delay = setup_ns + offset_ns - $realtime;
-          -> core_fall;
-          while (rst_core_n) begin
-            @(posedge clk_core);
-          end
-          repeat (width) @(posedge clk_core);
-          rst_core_n = 1'b1;
-        end
-      join
-
-      repeat (4) @(posedge clk_apb);
-      #(APB_DRIVE_NS);
-      ind_result(later);
-      model.core_reset();
-      if (slverr && later !== earlier) begin
-        fail($sformatf("%s with a core reset %0.1f ns after its setup edge ends with PSLVERR, but IND_RDATA changes from %h to %h",
-                       what, offset_ns, earlier, later));
-      end
-      if (!slverr && later !== expected) begin
-        fail($sformatf("%s with a core reset %0.1f ns after its setup edge ends without PSLVERR, IND_RDATA %h, expected %h",
-                       what, offset_ns, later, expected));
-      end
-      wait_core_ready();
-    endtask
 
     // The resets sweep the time from before the core part finishes to after
     // the answer, so that many of them hit while the acknowledge stands.
@@ -4128,12 +4088,12 @@ module esch_tb;
       steps       = 0;
       for (offset_ns = done_ns - 28.0; offset_ns < done_ns + 1.05; offset_ns += 0.35) begin
         width = 1 + steps % 3;
-        short_cut("word read", TARGET_WORD, reader, 0, '0, model.word(reader), decoy, offset_ns, width, slverr);
+        cut_access("word read", TARGET_WORD, reader, 0, '0, model.word(reader), decoy, offset_ns, width, slverr);
         errors_seen[0] += int'(slverr);
 
         word     = {$urandom, $urandom};
         old_word = model.word(writer);
-        short_cut("word write", TARGET_WORD, writer, 1, word, word, decoy, offset_ns, width, slverr);
+        cut_access("word write", TARGET_WORD, writer, 1, word, word, decoy, offset_ns, width, slverr);
         errors_seen[1] += int'(slverr);
         read_word(writer, seen);
         if (seen === word) begin
@@ -4146,7 +4106,7 @@ module esch_tb;
           model.write_word(writer, seen, FIELD_ALL);
         end
 
-        short_cut("pool read", TARGET_POOL, group | (1 << 12), 0, '0, balance, decoy, offset_ns, width, slverr);
+        cut_access("pool read", TARGET_POOL, group | (1 << 12), 0, '0, balance, decoy, offset_ns, width, slverr);
         errors_seen[2] += int'(slverr);
         steps++;
       end
