@@ -47,6 +47,9 @@ module esch_tb;
   // ladder rounds of one pass, one per upper number of each partition
   localparam int  LADDER_ROUNDS    = PARTS * CONSUMERS / SUBTREES;
 
+  // rounds of one leaf in each partition, so that the partitions' classes meet
+  localparam int  CROSS_ROUNDS     = 24;
+
   // clk_apb cycles from the completion that starts a sweep to the first
   // write that meets it, set so that six shifts straddle both passes of
   // entry 14
@@ -1967,6 +1970,52 @@ module esch_tb;
         foreach (ladder[k]) begin
           if (phase_grants[ladder[k]] != 1) begin
             fail($sformatf("ladder round %0d: consumer %0d of class %0d granted %0d times, expected once",
+                           round, ladder[k], model.consumer_class(ladder[k]), phase_grants[ladder[k]]));
+          end
+        end
+      end
+      ladder.delete();
+
+      // Cross rounds: two leaves in each partition, eight different classes
+      // from 1 to 12, and one event each, granted back to back in class
+      // order. Here the top's pick between the partitions decides, also on
+      // the new offer of a partition granted in the cycle before, so a wrong
+      // offer_class shows, which the rounds inside one partition cannot see.
+      for (int round = 0; round < CROSS_ROUNDS; round++) begin
+        int levels [$];
+        int pick;
+
+        levels.delete();
+        while (levels.size() < 2 * PARTS) begin
+          pick = 1 + urand(12);
+          if (!(pick inside {levels})) begin
+            levels.push_back(pick);
+          end
+        end
+        ladder.delete();
+        foreach (levels[k]) begin
+          consumer = (k % PARTS) * INDEX_SPAN + urand(CONSUMERS / SUBTREES) * SUBTREES
+                   + (k / PARTS) * (SUBTREES / 2) + urand(SUBTREES / 2);
+          amount   = (1 << (levels[k] - 1)) + urand(1 << (levels[k] - 1)) - int'(model.credits[consumer]);
+          push_completion(consumer, amount);
+          ladder.push_back(consumer);
+        end
+        cpl_enable    = 1;
+        cpl_valid_pct = 100;
+        wait_completions(200);
+        core_wait(20);
+        clear_phase();
+        ladder_watch = 1;
+        target       = events.granted_total + ladder.size();
+        ev_budget    = ladder.size();
+        ev_enable    = 1;
+        wait_grants(target, 400);
+        core_wait(10);
+        ladder_watch = 0;
+        ev_enable    = 0;
+        foreach (ladder[k]) begin
+          if (phase_grants[ladder[k]] != 1) begin
+            fail($sformatf("cross round %0d: consumer %0d of class %0d granted %0d times, expected once",
                            round, ladder[k], model.consumer_class(ladder[k]), phase_grants[ladder[k]]));
           end
         end
