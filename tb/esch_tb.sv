@@ -216,6 +216,11 @@ module esch_tb;
   int     ladder_part   = 0;
   longint ladder_edge   = -100;
 
+  // rotations still possible for the partition of a tie round
+  bit     tie_watch     = 0;
+  int     tie_part      = 0;
+  bit     tie_rots      [INDEX_SPAN];
+
   // candidates whose classes must be served in order while traffic runs
   int     order_members [$];
   bit     order_watch   = 0;
@@ -451,6 +456,59 @@ module esch_tb;
       cpl_queue.push_back(entry);
     endfunction
 
+    // Among the consumers of the highest class in the tie round's partition,
+    // the offer is the one with the largest {index[3:0], index[7:4]} after
+    // XOR with rot, which moves on by one with each take of the partition.
+    // The rotations that would give this grant are kept, moved on by one.
+    function automatic int tie_winner(int rotation);
+      int best;
+      int best_key;
+      int top_class;
+      int mixed;
+      int key;
+
+      top_class = 0;
+      for (int index = 0; index < CONSUMERS; index++) begin
+        if (model.consumer_class(tie_part * INDEX_SPAN + index) > top_class) begin
+          top_class = model.consumer_class(tie_part * INDEX_SPAN + index);
+        end
+      end
+      best     = -1;
+      best_key = -1;
+      for (int index = 0; index < CONSUMERS; index++) begin
+        if (model.consumer_class(tie_part * INDEX_SPAN + index) == top_class) begin
+          mixed = index ^ rotation;
+          key   = ((mixed % SUBTREES) << (INDEX_W - $clog2(SUBTREES))) | (mixed / SUBTREES);
+          if (key > best_key) begin
+            best     = index;
+            best_key = key;
+          end
+        end
+      end
+      return best;
+    endfunction
+
+    function automatic void check_tie(int consumer);
+      bit next [INDEX_SPAN];
+      bit found;
+
+      found = 0;
+      for (int rotation = 0; rotation < INDEX_SPAN; rotation++) begin
+        next[rotation] = 0;
+      end
+      for (int rotation = 0; rotation < INDEX_SPAN; rotation++) begin
+        if (tie_rots[rotation] && tie_winner(rotation) == index_of(consumer)) begin
+          next[(rotation + 1) % INDEX_SPAN] = 1;
+          found = 1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("tie round: consumer %0d granted, which no rotation ranks first among the equal classes of u_part%0d",
+                       consumer, tie_part));
+      end
+      tie_rots = next;
+    endfunction
+
     function automatic void check_grant(int consumer, logic [127:0] data, longint edge_index);
       event_entry expected;
       string      problem;
@@ -497,6 +555,10 @@ module esch_tb;
             break;
           end
         end
+      end
+
+      if (tie_watch && part_of(consumer) == tie_part) begin
+        check_tie(consumer);
       end
 
       ladder_part = part_of(consumer);
@@ -2021,6 +2083,56 @@ module esch_tb;
         end
       end
       ladder.delete();
+
+      // Tie rounds: every consumer of one partition with class 12, the other
+      // partitions silent, and events of cost 1 one at a time, so that every
+      // pick is settled by rot alone. Over 256 grants rot takes every value,
+      // and each node of both trees decides with both values of its bit.
+      for (int part = 0; part < PARTS; part++) begin
+        for (int index = 0; index < CONSUMERS; index++) begin
+          consumer = part * INDEX_SPAN + index;
+          if (model.credits[consumer] < 2048) begin
+            push_completion(consumer, 2500 + urand(1000) - int'(model.credits[consumer]));
+          end
+        end
+        cpl_enable    = 1;
+        cpl_valid_pct = 100;
+        wait_completions(4 * CONSUMERS);
+        core_wait(20);
+        tie_part = part;
+        for (int rotation = 0; rotation < INDEX_SPAN; rotation++) begin
+          tie_rots[rotation] = 1;
+        end
+        tie_watch = 1;
+        data      = '0;
+        for (int n = 0; n < INDEX_SPAN; n++) begin
+          target       = events.granted_total + 1;
+          data[127:12] = {$urandom, $urandom, $urandom, $urandom};
+          data[11:0]   = 12'd1;
+          ev_inject.push_back(data);
+          wait_grants(target, 100);
+          core_wait(8);
+        end
+        tie_watch = 0;
+
+        // one event of 4,095 for each consumer takes the partition back to
+        // class 0
+        clear_phase();
+        target    = events.granted_total + CONSUMERS;
+        ev_budget = CONSUMERS;
+        ev_enable = 1;
+        wait_grants(target, 20 * CONSUMERS);
+        core_wait(10);
+        ev_enable = 0;
+        for (int index = 0; index < CONSUMERS; index++) begin
+          if (model.consumer_class(part * INDEX_SPAN + index) != 0) begin
+            fail($sformatf("tie round: consumer %0d keeps class %0d after its drain",
+                           part * INDEX_SPAN + index, model.consumer_class(part * INDEX_SPAN + index)));
+          end
+        end
+        wait_completions(4 * CONSUMERS);
+        core_wait(20);
+      end
 
       // One consumer at a time gets credits 1 and then one event of cost 1.
       // It alone has headroom for some cycles, so a lost headroom bit would
