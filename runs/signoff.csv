@@ -1,22 +1,22 @@
 name,figure,value
 esch_part,bench_completion_rate_pct,100
-esch_part,bench_cycles,195244
+esch_part,bench_cycles,212588
 esch_part,bench_grant_rate_pct,100
 esch_part,bench_virus_end_ns,199532
 esch_part,bench_virus_start_ns,198282
-esch_part,cell_area_um2,4089.17
+esch_part,cell_area_um2,4668.17
 esch_part,core_area_um2,9034.1
 esch_part,die_area_um2,9458.21
 esch_part,excepted_endpoints,534
 esch_part,exceptions,5
-esch_part,hold_slack_ns,0.012651
+esch_part,hold_slack_ns,0.010179
 esch_part,multicycles,3
 esch_part,period_ns,1.25
-esch_part,power_mw,25.0415
-esch_part,setup_slack_ns,0.011433
-esch_part,synth_cells,29509
-esch_part,timed_endpoints,14813
-esch_part,wire_length_um,215297
+esch_part,power_mw,25.8771
+esch_part,setup_slack_ns,0.011846
+esch_part,synth_cells,33968
+esch_part,timed_endpoints,15285
+esch_part,wire_length_um,264949
 esch_top,bench_completion_rate_pct,100
 esch_top,bench_cycles,195244
 esch_top,bench_grant_rate_pct,100
