@@ -628,6 +628,10 @@ The records:
 - r35_release_1_3.rst: Release 1.3, both levels built with the port
   repairs, the ECO stage's leaf for a register on a far branch, and its
   sign-off runs.
+- r36_release_1_4.rst: Release 1.4, the offer loop's variants against the
+  partition's outline at global placement, both levels built with the
+  repaired offer loop, the return queue's new block and the register
+  crossings, and their sign-off runs.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11

@@ -8,6 +8,57 @@ completions. It also carries the DPU's 576-bit packet bus across its area on
 the fabric clock. It is built in ASAP7 at 800 MHz as four hardened partitions
 (`esch_part`, 192 consumers each) around a spine at the top (`esch_top`).
 
+## Release 1.4
+
+Release 1.4 repairs the last two defects found at the ports in Release 1.2
+(review faults D1 and D2) and two cases of the register crossings, and lays
+the design out with them (run r36, one `make signoff NUM_CORES=8` of commit
+5af2bfc into an empty build folder; the bench commits after it change no
+RTL).
+
+Repaired and laid out:
+
+- the partition offers its best candidate in every cycle: a held offer
+  follows its leaf's class, an offer displaced without a take competes
+  again in the next cycle, and the next candidate of a picked subtree can
+  be offered at once, so seven candidates in one subtree get an offer in
+  every cycle (D1, D2; each subtree registers its tree's best and one kept
+  entry, `esch_part_subtree.sv`, and stage 2 is a binary tree); the
+  partition still fits its fixed outline, at 56.5% of its core at global
+  placement (runs/r36);
+- the return queue blocks a bank only when the head of its queue has been
+  refused in 3 cycles in a row (`esch_part_retq.sv`), which gives seven
+  candidates in one subtree 3,000 offers in 3,000 cycles; the one-bank
+  rates are unchanged, and the return wait is bounded by 7 x (n + 1)
+  cycles for a return with n ahead of it;
+- the register response is held through a core reset of any length, and an
+  APB reset clears the command a `clk_apb` cycle after it withdraws the
+  request (`esch_regs.sv`); the design needs the `clk_apb` period above
+  three `clk_core` periods;
+- the top's views are written at 45 ps of input slew;
+- the limits carry no virus-power goal.
+
+New tests: the partition bench's `six_and_one` and the top bench's
+`reset_core_short` and `reset_apb_twice` (in `make bench-sizes` at 192 and
+320 consumers), two assertions in `esch_regs.sv`, and the cross and tie
+rounds of the sign-off bench's virus run. Each failed on the old RTL or on
+a mutant of the new one (runs/r36).
+
+Sign-off of run r36:
+
+- The partition is not signed off: its whole run ended SIGNOFF FAIL on
+  `ir` (0.305% on VSS at the clock root buffer against the 0.3% share) and
+  `electrical` (320.9 ps at one feed buffer's input at FF against 320 ps),
+  with 26 checks passed, mutants among them. Both stand in
+  signoff/pending. Setup at SS +11.8 ps, hold at FF +10.2 ps, virus power
+  25.88 mW.
+- The top's layout of run r36 passed its ECO stage at +30.1 ps of setup at
+  SS and +7.2 ps of hold at FF (the stage's own OpenSTA on sign-off's
+  extraction). Its sign-off run, the flat timing across both levels and the
+  project's other checks at the end of `make signoff` had not ended at
+  this commit; until they do, the top is not signed off and the table
+  below keeps the figures of Release 1.3.
+
 ## Release 1.3
 
 Release 1.3 repairs four of six defects found at the block's ports in
@@ -300,7 +351,9 @@ synthesis cone on `take_valid`). It has not changed since.
 
 ## Targets and results
 
-The figures are those of Release 1.3 (run r35): the partition's and the top's
+The partition's figures of Release 1.4 (run r36) are given in its section.
+Until the top's sign-off of run r36 has ended, the table keeps the figures
+of Release 1.3 (run r35): the partition's and the top's
 from their sign-off runs in `make signoff`, and flat timing, scan shift, the
 clock measurement and the drop sum from the project's own checks at the end
 of that run. The Release 1.2 figures (run r33) follow in its section.
@@ -369,28 +422,48 @@ hand-off views and the project's own checks on the final layouts, and the
 top's mutant survivors simulated beside their original units
 (`make mutant-survivors`).
 
-Open after Release 1.3 (run r35):
+Open after Release 1.4 (run r36):
 
-- the held offer's class, the displaced offer (D1) and the one-subtree
-  rate (D2), repaired at RTL in 116f691 but not laid out, because the
-  partition then fills 62.5% of its fixed core and does not route
-  (runs/r34); their bench runs stand in signoff/pending;
-- `make flat-timing`: the partition's view reads one output path
-  (`offer_class[0]` of `u_part2`) 1.3 ps optimistic at FF;
-- the virus-power goals of the clock-tree rework at both levels (25.04 and
-  157.35 mW against 24.6 and 156.7 mW), listed in signoff/pending because
-  they bound the rework rather than follow from the requirements;
-- the top's views at 30 ps of input slew, below the 30.3 to 43.4 ps that
-  sign-off's driving cell gives at 16 inputs;
-- esch_top built at 320 consumers keeps 64 pool groups of 128, so the top
-  bench's held_class fails there for that reason as well;
-- the completion-to-leaf latency is measured (18 core cycles at most), not
-  bounded;
-- the top's clock-tree stage took 1,083 s against 900 s;
+- the partition's static drop on VSS, 0.305% against its 0.3% share, and
+  the slew at one feed buffer of its clock root at FF, 320.9 ps against
+  320 ps (signoff/pending); both lie at the clock root buffer, and mending
+  them needs its clock tree built again;
+- the top's views at 45 ps of input slew, exceeded at `scan_in[8]`
+  (73.7 ps at SS from sign-off's driving cell; signoff/pending);
+- the top's clock-tree stage took 2,553 s (900 s target), 2,415 s of it in
+  hold repair;
+- placed cells: the partition grew to 35,766 with the repaired offer loop
+  and fills 60.0% of its core at sign-off;
+- mutants of the subtree's tie rule at one node survive the sign-off bench,
+  whose tie rounds meet no tie at such a node while the subtree's kept
+  target stands;
+- three weaknesses of the crossings and the return queue listed in the
+  Design Specification, section 3.3 (an answer after an APB reset of one
+  cycle, the access bound after an APB reset, and the return wait that
+  grows with the queue);
+- esch_top built at 320 consumers keeps 64 pool groups of 128 (the top
+  bench's held_class fails there on the pools alone);
+- the completion-to-leaf latency is not bounded as a whole.
+
+Closed in Release 1.4: the held offer's class and the displaced offer
+(D1), the one-subtree rate (D2), the short core reset against the
+response, the second APB reset against the command, and the virus-power
+goals (no longer in the limits).
+
+Open after Release 1.3 (run r35), as far as Release 1.4 leaves them:
+
+- `make flat-timing` of run r35: the partition's view read one output
+  path (`offer_class[0]` of `u_part2`) 1.3 ps optimistic at FF; run r36's
+  flat timing had not run at this commit;
 - top mutants 25 of 30 against 26 (signoff/pending, a tool row): the five
   survivors change no output in normal use, and the command tries no proof
   at this size; run again with sign-off 1.6d in every whole top run since
   r24 (r31 and r33 among them), 25 of 30 each time, the row stays open;
+  on the sources of Release 1.4 before the cross and tie rounds the top's
+  check caught 23 of 30, two new survivors lying in the partition's offer
+  logic (the held compare's mask of an invalid winner, which changes
+  nothing because an invalid winner has class 0, and a subtree's tie rule
+  at one node);
 - the rework's targets that Release 1.2 misses (listed in its section):
   the partition's insertion, the partitions' pin arrival and the top's
   insertion, and the top's hold buffers (3,682 against 3,000); the third
