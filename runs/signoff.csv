@@ -18,21 +18,21 @@ esch_part,synth_cells,33968
 esch_part,timed_endpoints,15285
 esch_part,wire_length_um,264949
 esch_top,bench_completion_rate_pct,100
-esch_top,bench_cycles,195244
+esch_top,bench_cycles,212588
 esch_top,bench_grant_rate_pct,100
 esch_top,bench_virus_end_ns,199532
 esch_top,bench_virus_start_ns,198282
-esch_top,cell_area_um2,3074.19
+esch_top,cell_area_um2,3125.82
 esch_top,core_area_um2,63641.4
 esch_top,die_area_um2,64187.5
 esch_top,excepted_endpoints,2396
 esch_top,exceptions,15
-esch_top,hold_slack_ns,0.006848
+esch_top,hold_slack_ns,0.007197
 esch_top,max_delays_ns,17.25
 esch_top,multicycles,7
 esch_top,period_ns,1.25
-esch_top,power_mw,157.334
-esch_top,setup_slack_ns,0.037195
-esch_top,synth_cells,14836
-esch_top,timed_endpoints,17058
-esch_top,wire_length_um,374509
+esch_top,power_mw,161.466
+esch_top,setup_slack_ns,0.030133
+esch_top,synth_cells,14615
+esch_top,timed_endpoints,17062
+esch_top,wire_length_um,375779
