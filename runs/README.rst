@@ -533,6 +533,28 @@ every routed partition.
      - 0 (router)
      - 22,516
      - 3,075
+   * - r36
+     - esch_part, Release 1.4
+     - 5af2bfc (empty build folder, make signoff); second whole sign-off run with the bench of dd27dfc
+     - whole sign-off run (FAIL on ir and electrical)
+     - +11.8 ps
+     - 0
+     - +10.2 ps (FF)
+     - 0
+     - 0 (router)
+     - 35,766
+     - 4,668
+   * - r36
+     - esch_top, Release 1.4
+     - 5af2bfc (empty build folder, make signoff); second whole sign-off run with --record
+     - whole sign-off run (FAIL on levels; OPEN on mutants)
+     - +30.1 ps
+     - 0
+     - +7.2 ps (FF)
+     - 0
+     - 0 (router)
+     - 22,974
+     - 3,126
    * - r06
      - mutants, both levels
      - c899fb7
@@ -639,7 +661,8 @@ layout_boxes.tcl and layout_picture.py) from the placed databases of r11
 r15 (esch_top_final.png), r17 (esch_top_final_r17.png), r19
 (esch_top_final_r19.png), r21 (esch_top_final_r21.png), r27
 (esch_top_final_r27.png), r30 (esch_top_final_r30.png), r33
-(esch_top_final_r33.png) and r35 (esch_top_final_r35.png). The drop maps
+(esch_top_final_r33.png), r35 (esch_top_final_r35.png) and r36
+(esch_top_final_r36.png). The drop maps
 are drawn by scripts/ir_map.py from the sign-off command's voltage files of
 r09, r11, r14, r16 and r19 (partition) and r15, r17 and r19 (top) (VDD left, VSS right, blue at no drop to red at the level's share,
 white above it).

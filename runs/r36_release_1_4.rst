@@ -103,8 +103,45 @@ script of that session is not committed. The item stays in signoff/pending.
 
 The picture is img/esch_top_final_r36.png.
 
-The top's sign-off run and the project's own checks at the end of `make
-signoff` had not ended when this record was written.
+Top sign-off and own checks
+---------------------------
+
+.. code-block:: text
+
+   make signoff:     SIGNOFF FAIL esch_top (not signed off): 27 passed; failed: levels, record; open: mutants
+   second, --record: SIGNOFF FAIL esch_top (not signed off): 27 passed; failed: levels; open: mutants
+   OPEN  mutants     fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+Setup at SS +30.1 ps, hold at FF +7.2 ps, virus power 161.47 mW, drop
+1.81%, clock-pin slew 26.3 ps. `levels` fails on the partition's FAIL. The
+record failed in the first run because runs/signoff.csv held Release 1.3's
+figures (power 157.33 mW, bench cycles); the second run wrote them. Of the
+seven mutant survivors, five are those of every run since r24; the held
+compare's mask of an invalid winner changes nothing (an invalid winner has
+class 0, a held offer at least 1), and the subtree's tie rule at one node is
+not reached by the sign-off bench.
+
+The project's own checks at the end of `make signoff`:
+
+.. code-block:: text
+
+   scan_shift: esch_top PASS   (24 chains; partition chains 907 and 908)
+   flat_timing: all twelve sessions PASS
+   flat_timing: slow    func  clk_core   setup WNS     30.1 ps
+   flat_timing: fast    func  clk_core   hold  WNS      9.2 ps
+   flat_timing: fast    func  clk_fabric hold  WNS      7.2 ps
+   summary: esch_top: all_levels_cells: FAIL (166038 = 22974 + 4 x 35766, 1.44 of the planned 115000, allowed 0.75 to 1.25)
+   ir_levels: sum: pass (2.647% (18.53 mV) at 1.25 x virus power, at most 3.0% (21.0 mV))
+   clock_power: esch_top PASS  (clock network 5.456 mW at TT, 13.0% of 41.910 mW at default activity)
+   bus_hold: 2015 of the 4173 hold buffers lie on the bus_in paths
+
+The cell summary's failure stopped `make measure` before the drop sum, the
+clock power and the bus hold; those three were run on their own on the same
+databases (`make measure-ir`, `measure-clock-power measure-bus-hold`), and
+the bad-input cases of all of them ran in `make signoff` and failed as they
+must. The flat sessions compare the views with flat timing path by path
+and found no view optimistic: view minus flat slack is at most -2.1 ps over
+the listed paths of all sessions. `make signoff` ended with an error.
 
 Not run
 -------

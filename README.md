@@ -52,12 +52,23 @@ Sign-off of run r36:
   with 26 checks passed, mutants among them. Both stand in
   signoff/pending. Setup at SS +11.8 ps, hold at FF +10.2 ps, virus power
   25.88 mW.
-- The top's layout of run r36 passed its ECO stage at +30.1 ps of setup at
-  SS and +7.2 ps of hold at FF (the stage's own OpenSTA on sign-off's
-  extraction). Its sign-off run, the flat timing across both levels and the
-  project's other checks at the end of `make signoff` had not ended at
-  this commit; until they do, the top is not signed off and the table
-  below keeps the figures of Release 1.3.
+- The top is not signed off: its whole run in `make signoff` ended SIGNOFF
+  FAIL on `levels` (the partition's FAIL) and `record` (its figures were
+  those of Release 1.3), with `mutants` open (23 of 30, its tool row) and 27
+  checks passed. A second whole run on the same layout with `--record`
+  renewed runs/signoff.csv and ended SIGNOFF FAIL on `levels` alone, with
+  `mutants` open and 27 checks passed. Setup at SS +30.1 ps, hold at FF
+  +7.2 ps, virus power 161.47 mW, drop 1.81%.
+- `make flat-timing` passed all twelve sessions (flat setup at SS
+  +30.1 ps; hold at FF +9.2 and +10.4 ps on `clk_core`, +7.2 and +10.0 ps
+  on `clk_fabric`, func and shift), so the 1.3 ps view optimism of
+  Release 1.3 is gone. Scan shift of all 24 chains, the clock measurement,
+  the drop sum (2.647% at 1.25 times the virus power), the clock power and
+  the bus hold need passed. The cell summary failed on the placed cells of
+  both levels (166,038, 1.44 times the figure of about 115,000, against
+  1.25), so `make measure` and with it `make signoff` ended with an error;
+  the drop sum, the clock power and the bus hold were then run on their
+  own on the same databases. This stands in signoff/pending.
 
 ## Release 1.3
 
@@ -351,34 +362,32 @@ synthesis cone on `take_valid`). It has not changed since.
 
 ## Targets and results
 
-The partition's figures of Release 1.4 (run r36) are given in its section.
-Until the top's sign-off of run r36 has ended, the table keeps the figures
-of Release 1.3 (run r35): the partition's and the top's
-from their sign-off runs in `make signoff`, and flat timing, scan shift, the
-clock measurement and the drop sum from the project's own checks at the end
-of that run. The Release 1.2 figures (run r33) follow in its section.
+The figures are those of Release 1.4 (run r36): the partition's from its
+second whole sign-off run, the top's from its sign-off runs, and flat
+timing, scan shift, the clock measurement, the cell summary and the drop
+sum from the project's own checks on the same layouts. The figures of
+Release 1.3 are in runs/r35 and those of Release 1.2 in its section.
 
 | Target (specification) | Measured | Run | Status |
 |---|---|---|---|
-| Core clock 800 MHz at SS, 5% OCV, setup | partition +11.4 ps, top +37.2 ps at sign-off; flat across both levels +38.1 ps (`make flat-timing`, which fails on one view path, below) | r35 | met at sign-off; flat timing open |
-| Hold at SS, TT and FF, both modes | partition +12.7 ps (FF), top +8.0 ps (FF); flat +8.0 ps (func) and +10.5 ps (shift) for `clk_core`, +9.8 and +7.9 ps for `clk_fabric` (FF) | r35 | met |
-| One grant and one completion per core cycle, sustained | 100% and 100% (`+test=sustained`, over the virus window, and `one_part_cpl` with every bank at a third of one partition's grants); seven candidates in one subtree 1,754 grants in 3,000 cycles (`one_subtree`, D2) | r35, bench of both levels, `make bench-sizes` | open for candidates in one subtree (D2, repaired at RTL only) |
-| The partition's best candidate offered every cycle | a held offer keeps the class it was offered with, and a displaced offer misses the next offer (`held_class`, `held_displaced`, `offer_random`, D1) | `make bench-sizes` | open (D1, repaired at RTL only) |
+| Core clock 800 MHz at SS, 5% OCV, setup | partition +11.8 ps, top +30.1 ps at sign-off; flat across both levels +30.1 ps (`make flat-timing`, all twelve sessions pass) | r36 | met |
+| Hold at SS, TT and FF, both modes | partition +10.2 ps (FF), top +7.2 ps (FF); flat +9.2 ps (func) and +10.4 ps (shift) for `clk_core`, +7.2 and +10.0 ps for `clk_fabric` (FF) | r36 | met |
+| One grant and one completion per core cycle, sustained | 100% and 100% (`+test=sustained`, over the virus window, and `one_part_cpl` with every bank at a third of one partition's grants); seven candidates in one subtree 3,000 offers and grants in 3,000 cycles (`one_subtree`, partition and top benches, and `six_and_one`) | r36, bench of both levels, `make bench-sizes` | met |
+| The partition's best candidate offered every cycle | `held_class`, `held_displaced`, `offer_random` and `six_and_one` of the partition bench and `held_class` of the top bench pass at 192 and 320 consumers; the virus run's cross and tie rounds | `make bench-sizes`, r36 | met |
 | A pool half never below -12,284 | `pool_halves` with closed halves on both sides, and the pools' bound assertion | `make bench-sizes` | met |
-| An access cut by a core reset ends with an error or its result | `reset_core_resp`, 67 reset times for each of three access kinds | `make bench-sizes` | met |
-| Top views at the input slew of sign-off, `max_transition` on every data input | written at 30 ps; sign-off's driving cell gives 30.3 to 43.4 ps at 16 of 816 inputs | r35 | open (signoff/pending) |
-| About 115,000 placed cells, 20 SRAM macros | 4 x 30,104 (partition) + 22,516 (top) = 142,932; 16 macros at 192 consumers | r35 | open: 1.24 times the figure |
-| SLVT at most 32% of cells | partition 15.4%, top 4.5% | r35 | met |
-| Partition outline 1.5:1 at 48%, at most 9,460 um2 | 79.434 x 119.070 um, 9,458.2 um2, 53.5% of the core at sign-off | r35 | outline met; utilization above the 48% sizing |
-| Top die at most 64,190 um2 | 64,187.5 um2 | r35 | met |
-| Scan chains of one domain, at most 1,000 flops, shift simulation | partition 4 chains of up to 878, top 5 core, 2 fabric, 1 APB; every chain shifts in both final netlists (`make scan-shift`) | r35 | met |
-| Clock skew and insertion | partition 264.4 ps mean, 53.9 ps skew at SS, clock-pin slew 25.3 ps; top `clk_core` 460.0 ps, 57.1 ps skew, clock-pin slew 24.1 ps at TT (sign-off, limit 60 ps) | r35 | met at sign-off; the rework's insertion targets missed |
-| Static IR at most 3% at 1.25 x virus power, shared 0.3% partition and 2.1% top | partition 0.29% at 25.04 mW; top 1.72% at 157.35 mW; both levels at 1.25 x: 2.514% (`make measure-ir`) | r35 | met |
-| Virus power goals of the clock-tree rework, 24.6 mW and 156.7 mW | 25.04 mW and 157.35 mW | r35 | missed (signoff/pending: the goals bound the rework, not the requirements) |
-| Routing layers: partition M6, top M7 | both routed with 0 router violations | r35 | met |
-| DRC and LVS | both pass at both levels | r35 | met |
-| Mutants: 26 of 30, 14 of 20 | partition 28 and 18; top 25 and 20 | r35 | partition met; top open (tool row) |
-| Coverage 90% of lines and branches | partition 100% and 98.9%, top 99.8% and 98.8% | r35 | met, in continuous integration |
+| An access cut by a core reset ends with an error or its result | `reset_core_resp` (67 reset times) and `reset_core_short` (83 short resets) for each of three access kinds, and the response assertion | `make bench-sizes` | met |
+| Top views at the input slew of sign-off, `max_transition` on every data input | written at 45 ps; sign-off's driving cell gives 73.7 ps at `scan_in[8]`, at most 45 ps at the other 815 inputs | r36 | open (signoff/pending) |
+| About 115,000 placed cells, 20 SRAM macros | 4 x 35,766 (partition) + 22,974 (top) = 166,038; 16 macros at 192 consumers | r36 | open: 1.44 times the figure (signoff/pending) |
+| SLVT at most 32% of cells | partition 17.3%, top 4.6%, both levels 15.5% | r36 | met |
+| Partition outline 1.5:1 at 48%, at most 9,460 um2 | 79.434 x 119.070 um, 9,458.2 um2, 60.0% of the core at sign-off | r36 | outline met; utilization above the 48% sizing |
+| Top die at most 64,190 um2 | 64,187.5 um2 | r36 | met |
+| Scan chains of one domain, at most 1,000 flops, shift simulation | partition 4 chains of up to 908, top 5 core, 2 fabric, 1 APB; every chain shifts in both final netlists (`make scan-shift`) | r36 | met |
+| Clock skew and insertion | partition 274.3 ps mean, 79.9 ps skew at SS, clock-pin slew 23.1 ps; top `clk_core` 456.7 ps mean, 51.0 ps skew at SS, clock-pin slew 26.3 ps (sign-off, limit 60 ps) | r36 | met at sign-off; the rework's insertion targets missed |
+| Static IR at most 3% at 1.25 x virus power, shared 0.3% partition and 2.1% top | partition 0.305% at 25.88 mW; top 1.81% at 161.47 mW; both levels at 1.25 x: 2.647% (`make measure-ir`) | r36 | sum met; the partition's share missed (signoff/pending) |
+| Routing layers: partition M6, top M7 | both routed with 0 router violations and no global-route overflow | r36 | met |
+| DRC and LVS | both pass at both levels | r36 | met |
+| Mutants: 26 of 30, 14 of 20 | partition 27 and 17; top 23 and 20 | r36 | partition met; top open (tool row) |
+| Coverage 90% of lines and branches | both levels pass the coverage check | r36 | met, in continuous integration |
 
 ## What is closed and what is open
 
@@ -428,12 +437,17 @@ Open after Release 1.4 (run r36):
   the slew at one feed buffer of its clock root at FF, 320.9 ps against
   320 ps (signoff/pending); both lie at the clock root buffer, and mending
   them needs its clock tree built again;
+- the top's sign-off (FAIL on `levels`, from the partition) and its
+  mutant check, 23 of 30 against 26 (signoff/pending, a tool row with two
+  survivors new in the offer loop);
 - the top's views at 45 ps of input slew, exceeded at `scan_in[8]`
   (73.7 ps at SS from sign-off's driving cell; signoff/pending);
 - the top's clock-tree stage took 2,553 s (900 s target), 2,415 s of it in
   hold repair;
-- placed cells: the partition grew to 35,766 with the repaired offer loop
-  and fills 60.0% of its core at sign-off;
+- placed cells: 166,038 over both levels, 1.44 times the figure of about
+  115,000 (signoff/pending); the partition grew to 35,766 with the repaired
+  offer loop and fills 60.0% of its core at sign-off, so `make measure`
+  and `make signoff` end with an error on the cell summary;
 - mutants of the subtree's tie rule at one node survive the sign-off bench,
   whose tie rounds meet no tie at such a node while the subtree's kept
   target stands;
@@ -447,23 +461,12 @@ Open after Release 1.4 (run r36):
 
 Closed in Release 1.4: the held offer's class and the displaced offer
 (D1), the one-subtree rate (D2), the short core reset against the
-response, the second APB reset against the command, and the virus-power
-goals (no longer in the limits).
+response, the second APB reset against the command, the virus-power goals
+(no longer in the limits), and `make flat-timing`, whose twelve sessions
+pass again (Release 1.3's view read one output path 1.3 ps optimistic).
 
 Open after Release 1.3 (run r35), as far as Release 1.4 leaves them:
 
-- `make flat-timing` of run r35: the partition's view read one output
-  path (`offer_class[0]` of `u_part2`) 1.3 ps optimistic at FF; run r36's
-  flat timing had not run at this commit;
-- top mutants 25 of 30 against 26 (signoff/pending, a tool row): the five
-  survivors change no output in normal use, and the command tries no proof
-  at this size; run again with sign-off 1.6d in every whole top run since
-  r24 (r31 and r33 among them), 25 of 30 each time, the row stays open;
-  on the sources of Release 1.4 before the cross and tie rounds the top's
-  check caught 23 of 30, two new survivors lying in the partition's offer
-  logic (the held compare's mask of an invalid winner, which changes
-  nothing because an invalid winner has class 0, and a subtree's tie rule
-  at one node);
 - the rework's targets that Release 1.2 misses (listed in its section):
   the partition's insertion, the partitions' pin arrival and the top's
   insertion, and the top's hold buffers (3,682 against 3,000); the third
@@ -481,9 +484,6 @@ Open after Release 1.3 (run r35), as far as Release 1.4 leaves them:
   r31);
 - the ECO stage's retry of its incremental route after a pin without
   access (DRT-1231) has not been exercised by any build;
-- placed cells 1.17 times the figure of about 115,000, mostly hold buffers
-  on the packet bus inputs and repair and port buffers (specification,
-  section 7.7);
 - the reset guard of the partition's assertions is written in two RTL
   files, and the centroid arithmetic of the top's clock-tree hook twice
   (flow/esch_top/cts_post.tcl), each left as built.
