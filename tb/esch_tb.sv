@@ -1894,6 +1894,38 @@ module esch_tb;
       note($sformatf("%0d consumers started a sweep each, %0d sweeps in all", order.size(), model.sweeps));
     endtask
 
+    // A ladder member gets credits of its class, from 2^(level - 1) up.
+    task automatic ladder_add(input int consumer, input int level);
+      push_completion(consumer, (1 << (level - 1)) + urand(1 << (level - 1)) - int'(model.credits[consumer]));
+      ladder.push_back(consumer);
+    endtask
+
+    // The credits of the ladder land, then one event for each member, which
+    // must be granted once each and in class order (ladder_watch).
+    task automatic ladder_round(input string name, input int round);
+      longint target;
+
+      cpl_enable    = 1;
+      cpl_valid_pct = 100;
+      wait_completions(200);
+      core_wait(20);
+      clear_phase();
+      ladder_watch = 1;
+      target       = events.granted_total + ladder.size();
+      ev_budget    = ladder.size();
+      ev_enable    = 1;
+      wait_grants(target, 400);
+      core_wait(10);
+      ladder_watch = 0;
+      ev_enable    = 0;
+      foreach (ladder[k]) begin
+        if (phase_grants[ladder[k]] != 1) begin
+          fail($sformatf("%s round %0d: consumer %0d of class %0d granted %0d times, expected once",
+                         name, round, ladder[k], model.consumer_class(ladder[k]), phase_grants[ladder[k]]));
+        end
+      end
+    endtask
+
     task automatic run_virus();
       real     grant_pct;
       real     cpl_pct;
@@ -2012,29 +2044,9 @@ module esch_tb;
         for (int s = 0; s < SUBTREES; s++) begin
           consumer = (step % PARTS) * INDEX_SPAN + (step / PARTS) * SUBTREES + s;
           level    = 1 + (s + step / PARTS + first_level + 6 * (round / LADDER_ROUNDS)) % 12;
-          amount   = (1 << (level - 1)) + urand(1 << (level - 1)) - int'(model.credits[consumer]);
-          push_completion(consumer, amount);
-          ladder.push_back(consumer);
+          ladder_add(consumer, level);
         end
-        cpl_enable    = 1;
-        cpl_valid_pct = 100;
-        wait_completions(200);
-        core_wait(20);
-        clear_phase();
-        ladder_watch = 1;
-        target       = events.granted_total + ladder.size();
-        ev_budget    = ladder.size();
-        ev_enable    = 1;
-        wait_grants(target, 400);
-        core_wait(10);
-        ladder_watch = 0;
-        ev_enable    = 0;
-        foreach (ladder[k]) begin
-          if (phase_grants[ladder[k]] != 1) begin
-            fail($sformatf("ladder round %0d: consumer %0d of class %0d granted %0d times, expected once",
-                           round, ladder[k], model.consumer_class(ladder[k]), phase_grants[ladder[k]]));
-          end
-        end
+        ladder_round("ladder", round);
       end
       ladder.delete();
 
@@ -2058,29 +2070,9 @@ module esch_tb;
         foreach (levels[k]) begin
           consumer = (k % PARTS) * INDEX_SPAN + urand(CONSUMERS / SUBTREES) * SUBTREES
                    + (k / PARTS) * (SUBTREES / 2) + urand(SUBTREES / 2);
-          amount   = (1 << (levels[k] - 1)) + urand(1 << (levels[k] - 1)) - int'(model.credits[consumer]);
-          push_completion(consumer, amount);
-          ladder.push_back(consumer);
+          ladder_add(consumer, levels[k]);
         end
-        cpl_enable    = 1;
-        cpl_valid_pct = 100;
-        wait_completions(200);
-        core_wait(20);
-        clear_phase();
-        ladder_watch = 1;
-        target       = events.granted_total + ladder.size();
-        ev_budget    = ladder.size();
-        ev_enable    = 1;
-        wait_grants(target, 400);
-        core_wait(10);
-        ladder_watch = 0;
-        ev_enable    = 0;
-        foreach (ladder[k]) begin
-          if (phase_grants[ladder[k]] != 1) begin
-            fail($sformatf("cross round %0d: consumer %0d of class %0d granted %0d times, expected once",
-                           round, ladder[k], model.consumer_class(ladder[k]), phase_grants[ladder[k]]));
-          end
-        end
+        ladder_round("cross", round);
       end
       ladder.delete();
 
