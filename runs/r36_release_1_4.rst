@@ -42,8 +42,8 @@ Build
 -----
 
 One `make signoff NUM_CORES=8` of commit 5af2bfc into an empty build
-folder (17:56 on), beside the bench and mutant runs of the same commits at
-low priority. Stage times (s):
+folder (17:56 to 23:07, 311 min), beside the bench and mutant runs of the
+same commits at low priority. Stage times (s):
 
 .. code-block:: text
 
