@@ -29,8 +29,8 @@ Repaired and laid out:
 - the return queue blocks a bank only when the head of its queue has been
   refused in 3 cycles in a row (`esch_part_retq.sv`), which gives seven
   candidates in one subtree 3,000 offers in 3,000 cycles; the one-bank
-  rates are unchanged, and the return wait is bounded by 7 x (n + 1)
-  cycles for a return with n ahead of it;
+  rates are unchanged, and the return wait has a derived bound of
+  7 x (n + 1) cycles for a return with n ahead of it;
 - the register response is held through a core reset of any length, and an
   APB reset clears the command a `clk_apb` cycle after it withdraws the
   request (`esch_regs.sv`); the design needs the `clk_apb` period above
@@ -46,12 +46,15 @@ a mutant of the new one (runs/r36).
 
 Sign-off of run r36:
 
-- The partition is not signed off: its whole run ended SIGNOFF FAIL on
+- The partition is not signed off: its second whole run on the built
+  layout, recorded with `--record`, ended SIGNOFF FAIL on
   `ir` (0.305% on VSS at the clock root buffer against the 0.3% share) and
   `electrical` (320.9 ps at one feed buffer's input at FF against 320 ps),
   with 26 checks passed, mutants among them. Both stand in
   signoff/pending. Setup at SS +11.8 ps, hold at FF +10.2 ps, virus power
-  25.88 mW.
+  25.88 mW. Its first run, inside `make signoff`, read the top bench while
+  a draft of the virus run's tie rounds stood in the tree and also failed
+  `gatesim` and the checks that use that run (runs/r36).
 - The top is not signed off: its whole run in `make signoff` ended SIGNOFF
   FAIL on `levels` (the partition's FAIL) and `record` (its figures were
   those of Release 1.3), with `mutants` open (23 of 30, its tool row) and 27
