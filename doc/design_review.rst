@@ -280,8 +280,8 @@ or by a flow run.
        the entry that its subtree keeps beside the tree's best, unless the
        subtree's winner stays there and ranks above it, and is compared with
        the tree's best by the same key in the next cycle
-       (`esch_part_subtree`). The repair is laid out in the release build of
-       Release 1.4.
+       (`esch_part_subtree`). The repair is laid out in Release 1.4
+       (runs/r36).
      - `held_class`, `held_displaced` and `offer_random` (every offer against
        the best candidate by key) of the partition bench and `held_class` of
        `esch_tb`, run by `make bench-sizes` at 192 and 320 consumers
@@ -296,8 +296,8 @@ or by a flow run.
        2 picks that winner, the register drops it and the tree's best already
        holds the subtree's next candidate, so the offer after a take can be
        the next candidate of the taken consumer's subtree
-       (`esch_part_subtree`). The repair is laid out in the release build of
-       Release 1.4.
+       (`esch_part_subtree`). The repair is laid out in Release 1.4
+       (runs/r36).
      - `one_subtree` (seven candidates of one subtree), `six_and_one` (six
        candidates of one subtree, two on each bank, and one of another) and
        `offer_random` of the partition bench and `one_subtree` of `esch_tb`,
