@@ -2007,7 +2007,6 @@ module esch_tb;
       int           level;
       int           first_level;
       int           step;
-      int           amount;
 
       // drain: grants of 4,095 take 20,000 credits to -475 in five grants each
       clear_phase();
