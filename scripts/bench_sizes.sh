@@ -12,7 +12,7 @@ out=$(realpath -m "${BENCH_OUT:-build/bench_sizes}")
 mkdir -p "$out"
 
 sizes=(192 320)
-part_runs=(held_class held_displaced one_subtree six_and_one offer_random)
+part_runs=(held_class held_displaced one_subtree six_and_one offer_random tie_order return_wait)
 # esch_tb runs named on the command line run at both sizes as well
 top_runs=("$@")
 status=0

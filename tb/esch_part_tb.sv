@@ -40,10 +40,20 @@ module esch_part_tb;
   localparam int  CONFIG_AGE     = 12;
   localparam int  BLOCK_TAIL     = 3;
 
+  // A return that has waited 7 cycles and cannot issue makes the partition
+  // withhold its offer. The model's returns issue no later than the real
+  // ones, so a missing offer is excused from one cycle before that.
+  localparam int  RETURN_LATE    = 6;
+
   localparam int  TAKE_NONE      = 0;
   localparam int  TAKE_ONE       = 1;
   localparam int  TAKE_EVERY     = 2;
   localparam int  TAKE_RANDOM    = 3;
+  localparam int  TAKE_UNTIL     = 4;
+
+  // A return on a busy bank must issue within this many cycles of its
+  // accepting edge.
+  localparam int  RETURN_WAIT    = 9;
 
   string  test_name;
   int     seed;
@@ -51,6 +61,10 @@ module esch_part_tb;
   int     expect_class;
   int     random_cycles;
   int     subtree_cycles;
+  int     set_cycles;
+  int     random_sets;
+  int     tie_rounds;
+  int     tie_cycles;
   bit     trace;
   int     watch;
 
@@ -61,6 +75,10 @@ module esch_part_tb;
     expect_class   = 15;
     random_cycles  = 100000;
     subtree_cycles = 3000;
+    set_cycles     = 20000;
+    random_sets    = 3;
+    tie_rounds     = 8;
+    tie_cycles     = 10000;
     trace          = $test$plusargs("trace");
     watch          = -1;
     void'($value$plusargs("watch=%d", watch));
@@ -70,6 +88,10 @@ module esch_part_tb;
     void'($value$plusargs("expect_class=%d", expect_class));
     void'($value$plusargs("cycles=%d", random_cycles));
     void'($value$plusargs("subtree_cycles=%d", subtree_cycles));
+    void'($value$plusargs("set_cycles=%d", set_cycles));
+    void'($value$plusargs("random_sets=%d", random_sets));
+    void'($value$plusargs("tie_rounds=%d", tie_rounds));
+    void'($value$plusargs("tie_cycles=%d", tie_cycles));
   end
 
   // ==========================================================================
@@ -304,6 +326,7 @@ module esch_part_tb;
   inflight_t inflight [$];
   longint    block_until [BANKS];
   bit        may_block   [BANKS];
+  bit        may_withhold = 0;
   bit        debit_valid = 0;
   int        debit_bank  = 0;
 
@@ -342,6 +365,7 @@ module esch_part_tb;
 
   int      take_mode     = TAKE_NONE;
   int      take_only     = 0;
+  int      take_limit    = 0;
   int      take_pct      = 100;
   int      cost_max      = 0;
   bit      take_returns  = 0;
@@ -453,7 +477,9 @@ module esch_part_tb;
       end
       rival = top_bit(permit);
       if (offered < 0) begin
-        fail($sformatf("no offer while %0d is a candidate of class %0d", i, rival));
+        if (!may_withhold) begin
+          fail($sformatf("no offer while %0d is a candidate of class %0d", i, rival));
+        end
         return;
       end
       if (rival > offered_class) begin
@@ -466,6 +492,172 @@ module esch_part_tb;
                        offered, i, rival, rot_hist[0]));
         return;
       end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Tie order model
+  // ==========================================================================
+
+  // Stage 1 loads each subtree's entries in cycle t - 2 and stage 2 loads the
+  // offer of t in t - 1, and each orders by rot as it stands in its own
+  // cycle. For consumers whose classes stay put, that fixes the offer of
+  // every cycle, which the model predicts from the offer and take of t - 1.
+  int  tie_members [$];
+  bit  tie_checking    = 0;
+  bit  offer_was_valid = 0;
+  int  offer_was       = -1;
+  int  tie_checked     = 0;
+  int  tie_wrong       = 0;
+  int  tie_reached     = 0;
+
+  function automatic int upper_key(int index, int rotation);
+    return (class_of(deficit[index], credits[index]) << UPPER_W) | (((index ^ rotation) % ROT_SPAN) >> SUB_W);
+  endfunction
+
+  function automatic int full_key(int index, int rotation);
+    return (class_of(deficit[index], credits[index]) << INDEX_W) | key_of(index, rotation, rotation);
+  endfunction
+
+  function automatic int tie_expect(int stage1_rot, int stage2_rot);
+    int winner [SUBTREES];
+    int best;
+    bit held;
+
+    // subtree winners, from the stage 1 candidates of t - 2 other than the
+    // offer of t - 1
+    for (int s = 0; s < SUBTREES; s++) begin
+      winner[s] = -1;
+    end
+    foreach (tie_members[k]) begin
+      int index;
+      int s;
+      index = tie_members[k];
+      s     = index % SUBTREES;
+      if (cycle - last_take[index] <= TAKE_MASK || (offer_was_valid && index == offer_was)) begin
+        continue;
+      end
+      if (winner[s] < 0 || upper_key(index, stage1_rot) > upper_key(winner[s], stage1_rot)) begin
+        winner[s] = index;
+      end
+    end
+
+    // stage 2, with the offer of t - 1 held unless it was taken
+    held = offer_was_valid && !debit_valid;
+    best = -1;
+    for (int s = 0; s < SUBTREES; s++) begin
+      if (winner[s] < 0) begin
+        continue;
+      end
+      if (held && full_key(winner[s], stage2_rot) > full_key(offer_was, stage2_rot)) begin
+        held = 0;
+      end
+      if (best < 0 || full_key(winner[s], stage2_rot) > full_key(best, stage2_rot)) begin
+        best = winner[s];
+      end
+    end
+    return held ? offer_was : best;
+  endfunction
+
+  function automatic void check_tie();
+    int    expected;
+    int    expected_class;
+    string outcome;
+
+    expected = tie_expect(rot_hist[2], rot_hist[1]);
+    if (tie_expect(rot_hist[1], rot_hist[1]) != expected) begin
+      tie_reached++;
+    end
+    tie_checked++;
+    expected_class = (expected < 0) ? 0 : class_of(deficit[expected], credits[expected]);
+    if (expected < 0 ? !offer_valid
+                     : (offer_valid && int'(offer_index) == expected && int'(offer_class) == expected_class)) begin
+      return;
+    end
+    tie_wrong++;
+    if (tie_wrong <= 8) begin
+      outcome = "not taken";
+      if (debit_valid) begin
+        outcome = "taken";
+      end
+      fail($sformatf("tie_order: offer valid %0b index %0d class %0d, expected %0d with class %0d (stage 1 by rot %0d, stage 2 by rot %0d, offer %0d %s in the cycle before)",
+                     offer_valid, offer_index, offer_class, expected, expected_class,
+                     rot_hist[2], rot_hist[1], offer_was_valid ? offer_was : -1, outcome));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Return issue watch
+  // ==========================================================================
+
+  // The cycle in which a bank takes a return is not visible at the ports, so
+  // each bank's return handshake is probed inside the partition, sampled at
+  // the rising edge and matched to the returns accepted at the port.
+  localparam int ENTRY_W = $clog2(BANK_DEPTH);
+
+  logic [BANKS-1:0]               bank_issue;
+  logic [BANKS-1:0][ENTRY_W-1:0]  bank_entry;
+  logic [BANKS-1:0][CREDIT_W-1:0] bank_credits;
+  logic [BANKS-1:0]               issue_seen = '0;
+  logic [BANKS-1:0][ENTRY_W-1:0]  issue_entry;
+  logic [BANKS-1:0][CREDIT_W-1:0] issue_credits;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_probe
+    assign bank_issue[b]   = dut.g_bank[b].u_bank.ret_issue;
+    assign bank_entry[b]   = dut.g_bank[b].u_bank.ret_entry;
+    assign bank_credits[b] = dut.g_bank[b].u_bank.ret_credits;
+  end
+
+  always @(posedge clk_core) begin
+    issue_seen    <= bank_issue;
+    issue_entry   <= bank_entry;
+    issue_credits <= bank_credits;
+  end
+
+  inflight_t watched [$];
+  bit        return_watch  = 0;
+  int        held_back     = 0;
+  longint    held_first    = -1;
+  int        wait_longest  = 0;
+  int        wait_late     = 0;
+
+  // Called in cycle t for the returns that the banks took in t - 1. Their
+  // reads are issued in t, as the pipeline counts it, and the wait runs from
+  // the accepting edge to that cycle.
+  function automatic void watch_issues();
+    for (int b = 0; b < BANKS; b++) begin
+      int found;
+      int waited;
+      if (!issue_seen[b]) begin
+        continue;
+      end
+      found = -1;
+      for (int k = 0; k < watched.size(); k++) begin
+        if (bank_of(watched[k].index) == b && watched[k].index / BANKS == int'(issue_entry[b])) begin
+          found = k;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("bank %0d takes a return to entry %0d that no accepted return waits for", b, issue_entry[b]));
+        continue;
+      end
+      if (int'(issue_credits[b]) != watched[found].amount) begin
+        fail($sformatf("bank %0d takes a return of %0d to %0d, whose oldest accepted return is %0d",
+                       b, issue_credits[b], watched[found].index, watched[found].amount));
+      end
+      waited = int'(cycle - watched[found].accepted);
+      if (waited > wait_longest) begin
+        wait_longest = waited;
+      end
+      if (waited > RETURN_WAIT) begin
+        wait_late++;
+        if (wait_late == 1) begin
+          note($sformatf("return of %0d to %0d (bank %0d) accepted at edge %0d issues %0d cycles later",
+                         watched[found].amount, watched[found].index, b, watched[found].accepted, waited));
+        end
+      end
+      watched.delete(found);
     end
   endfunction
 
@@ -561,9 +753,13 @@ module esch_part_tb;
       may_block[b] = (block_until[b] >= cycle) || (cfg_block_until[b] >= cycle)
                   || (cfg_waiting && bank_of(cfg_now.index) == b && cycle - cfg_accepted >= CONFIG_AGE);
     end
+    may_withhold = 0;
     foreach (inflight[k]) begin
       if (cycle - inflight[k].accepted >= RETURN_AGE) begin
         may_block[bank_of(inflight[k].index)] = 1;
+      end
+      if (cycle - inflight[k].accepted >= RETURN_LATE) begin
+        may_withhold = 1;
       end
     end
   endfunction
@@ -594,6 +790,14 @@ module esch_part_tb;
     if (checking) begin
       check_offer();
     end
+    if (return_watch) begin
+      watch_issues();
+    end
+    if (tie_checking) begin
+      check_tie();
+    end
+    offer_was_valid = offer_valid;
+    offer_was       = int'(offer_index);
   endfunction
 
   // ==========================================================================
@@ -658,6 +862,7 @@ module esch_part_tb;
       TAKE_ONE:    want = (index == take_only);
       TAKE_EVERY:  want = 1;
       TAKE_RANDOM: want = (urand(100) < take_pct);
+      TAKE_UNTIL:  want = (take_count < take_limit);
       default:     want = 0;
     endcase
 
@@ -692,6 +897,12 @@ module esch_part_tb;
     end
     ret_valid   = ret_holding;
     ret_index   = INDEX_W'(ret_now.index);
+    if (return_watch && ret_holding && !ret_ready) begin
+      held_back++;
+      if (held_first < 0) begin
+        held_first = cycle;
+      end
+    end
     ret_credits = CREDIT_W'(ret_now.amount);
 
     // accepted at the coming edge
@@ -707,6 +918,9 @@ module esch_part_tb;
       entry.amount   = ret_now.amount;
       entry.accepted = cycle + 1;
       inflight.push_back(entry);
+      if (return_watch) begin
+        watched.push_back(entry);
+      end
       ret_holding  = 0;
       ret_accepted = cycle + 1;
       if ((cfg_waiting || cfg_presented) && cfg_now.index == index) begin
@@ -1179,6 +1393,302 @@ module esch_part_tb;
   endtask
 
   // ==========================================================================
+  // Runs: tie order
+  // ==========================================================================
+
+  // Takes cost nothing here, so every class stays as written. Credits of 12
+  // and 24 give classes 4 and 5.
+  task automatic tie_start(int members [$], int levels [$]);
+    foreach (members[k]) begin
+      write_consumer(members[k], 4000000, levels[k]);
+    end
+    access_drain(2000);
+    core_wait(10);
+    cost_max     = 0;
+    take_returns = 0;
+    tie_members  = members;
+    tie_checking = 1;
+  endtask
+
+  task automatic tie_stop();
+    take_mode    = TAKE_NONE;
+    tie_checking = 0;
+    foreach (tie_members[k]) begin
+      push_access(1, 1, tie_members[k], 4'b0000, 64'd0);
+    end
+    access_drain(2000);
+    core_wait(10);
+  endtask
+
+  // Four consumers of subtree 13 and nine of subtrees 0 to 2, all of class
+  // 4. Takes run until one at rot {11, 15} moves rot's upper bits to 12,
+  // and the cycle after it has no take. Subtree 13 then leads stage 2, and
+  // its winner must be its first by the rot with which its entries were
+  // loaded.
+  task automatic tie_case();
+    int     uppers [4];
+    int     members [$];
+    int     levels [$];
+    int     expected;
+    int     rot_before;
+    int     rot_top;
+    longint taken_at;
+    longint limit;
+    bit     reached;
+
+    if (CONSUMERS / SUBTREES > 15) begin
+      uppers = '{9, 11, 12, 15};
+    end else begin
+      uppers = '{3, 4, 5, 6};
+    end
+    foreach (uppers[k]) begin
+      members.push_back(uppers[k] * SUBTREES + 13);
+    end
+    for (int s = 0; s < 3; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        members.push_back(s + SUBTREES * k);
+      end
+    end
+    foreach (members[k]) begin
+      levels.push_back(12);
+    end
+    tie_start(members, levels);
+
+    rot_before = (11 << SUB_W) | 15;
+    take_limit = take_count + (rot_before - rot_count + ROT_SPAN) % ROT_SPAN + 1;
+    take_mode  = TAKE_UNTIL;
+    limit      = cycle + 2000;
+    while (take_count < take_limit && cycle < limit) begin
+      core_wait(1);
+    end
+    taken_at = take_cycle;
+    while (cycle < taken_at + 2) begin
+      core_wait(1);
+    end
+
+    reached = (take_count == take_limit) && (take_index % SUBTREES != 13);
+    expected = members[0];
+    for (int k = 0; k < 4; k++) begin
+      reached = reached && (taken_at - last_take[members[k]] > TAKE_MASK);
+      if (upper_key(members[k], rot_before) > upper_key(expected, rot_before)) begin
+        expected = members[k];
+      end
+    end
+    rot_top = INDEX_W - 1;
+    if (!reached) begin
+      fail($sformatf("tie_order: no take at rot %0d with %0d, %0d, %0d and %0d as candidates",
+                     rot_before, members[0], members[1], members[2], members[3]));
+    end else if (!(offer_valid && int'(offer_index) == expected && offer_class == 4'd4)) begin
+      fail($sformatf("tie_order: offer valid %0b index %0d class %0d two cycles after the take that moved rot[%0d:4] from 11 to 12, expected %0d with class 4, first of subtree 13 by rot[%0d:4] = 11",
+                     offer_valid, offer_index, offer_class, rot_top, expected, rot_top));
+    end else begin
+      note($sformatf("tie_order: offer of %0d two cycles after the take that moved rot[%0d:4] from 11 to 12",
+                     expected, rot_top));
+    end
+    tie_stop();
+  endtask
+
+  // A few subtrees of equal classes, with random takes
+  task automatic tie_round();
+    int spread [$];
+    int uppers [$];
+    int members [$];
+    int levels [$];
+    int rates [5] = '{35, 55, 75, 90, 100};
+    int subtrees;
+    int depth;
+
+    for (int s = 0; s < SUBTREES; s++) begin
+      spread.push_back(s);
+    end
+    spread.shuffle();
+    subtrees = 3 + urand(3);
+    for (int n = 0; n < subtrees; n++) begin
+      uppers.delete();
+      for (int u = 0; u < CONSUMERS / SUBTREES; u++) begin
+        uppers.push_back(u);
+      end
+      uppers.shuffle();
+      depth = 2 + urand(7);
+      for (int k = 0; k < depth; k++) begin
+        members.push_back(uppers[k] * SUBTREES + spread[n]);
+        levels.push_back((urand(10) == 0) ? 24 : 12);
+      end
+    end
+    tie_start(members, levels);
+
+    take_mode = TAKE_RANDOM;
+    take_pct  = rates[urand(5)];
+    note($sformatf("tie_order: %0d consumers in %0d subtrees, takes in %0d%% of the offers",
+                   members.size(), subtrees, take_pct));
+    core_wait(tie_cycles);
+    tie_stop();
+  endtask
+
+  task automatic run_tie_order();
+    tie_case();
+    for (int n = 0; n < tie_rounds; n++) begin
+      tie_round();
+    end
+    note($sformatf("tie_order: %0d offers checked, %0d out of order, %0d where the rot of stage 1 decides",
+                   tie_checked, tie_wrong, tie_reached));
+    if (tie_wrong > 0) begin
+      fail($sformatf("tie_order: %0d of %0d offers out of order", tie_wrong, tie_checked));
+    end
+    if (tie_reached == 0) begin
+      fail("tie_order: no offer in which the rot of stage 1 decides, so the order was not tested");
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs: return wait at the full rate
+  // ==========================================================================
+
+  function automatic string bank_mix(int members [$]);
+    int    count [BANKS];
+    string text;
+    foreach (count[b]) begin
+      count[b] = 0;
+    end
+    foreach (members[k]) begin
+      count[bank_of(members[k])]++;
+    end
+    text = "";
+    foreach (count[b]) begin
+      text = {text, (b == 0) ? "" : "/", $sformatf("%0d", count[b])};
+    end
+    return text;
+  endfunction
+
+  // 24 consumers, 12 of them on one bank when heavy, else at most 11 on any
+  function automatic void random_set(ref int members [$], input bit heavy);
+    int count [BANKS];
+    int heavy_bank;
+    int index;
+    bit used [CONSUMERS];
+
+    members.delete();
+    foreach (count[b]) begin
+      count[b] = 0;
+    end
+    foreach (used[i]) begin
+      used[i] = 0;
+    end
+    heavy_bank = urand(BANKS);
+    while (heavy && count[heavy_bank] < 12) begin
+      index = heavy_bank + BANKS * urand(CONSUMERS / BANKS);
+      if (!used[index]) begin
+        used[index] = 1;
+        count[heavy_bank]++;
+        members.push_back(index);
+      end
+    end
+    while (members.size() < 24) begin
+      index = urand(CONSUMERS);
+      if (used[index] || (heavy && bank_of(index) == heavy_bank) || count[bank_of(index)] >= 11) begin
+        continue;
+      end
+      used[index] = 1;
+      count[bank_of(index)]++;
+      members.push_back(index);
+    end
+  endfunction
+
+  // A take in every cycle with an offer, each cost returned 2 to 12 cycles
+  // later. Every offer must be taken, no return held at the port, and every
+  // return taken by its bank within RETURN_WAIT cycles of its accepting edge.
+  task automatic return_window(string label, int members [$]);
+    int     takes_before;
+    int     returns_before;
+    int     takes;
+    int     waited;
+    longint start;
+
+    foreach (members[k]) begin
+      write_consumer(members[k], 8388607 - urand(400000), 16000 + urand(8001));
+    end
+    access_drain(2000);
+    core_wait(10);
+
+    watched.delete();
+    held_back     = 0;
+    held_first    = -1;
+    wait_longest  = 0;
+    wait_late     = 0;
+    return_watch  = 1;
+    take_mode     = TAKE_EVERY;
+    cost_max      = COST_MAX;
+    take_returns  = 1;
+    ret_keep_pct  = 100;
+    ret_delay_min = 2;
+    ret_delay_max = 12;
+    takes_before   = take_count;
+    returns_before = ret_count;
+    start          = cycle;
+    while (cycle < start + set_cycles) begin
+      core_wait(1);
+    end
+    take_mode = TAKE_NONE;
+    takes     = take_count - takes_before;
+
+    return_drain(400);
+    waited = 0;
+    while (watched.size() > 0 && waited < 200) begin
+      core_wait(1);
+      waited++;
+    end
+    take_returns = 0;
+    return_watch = 0;
+    note($sformatf("return_wait: %s on the banks: %0d takes in %0d cycles, %0d returns, %0d cycles with a return held at the port, longest wait %0d cycles, %0d over %0d",
+                   label, takes, set_cycles, ret_count - returns_before, held_back, wait_longest, wait_late, RETURN_WAIT));
+    if (takes != set_cycles) begin
+      fail($sformatf("return_wait: %s on the banks: %0d takes in %0d cycles", label, takes, set_cycles));
+    end
+    if (held_back > 0) begin
+      fail($sformatf("return_wait: %s on the banks: ret_ready held a return back in %0d cycles, first in cycle %0d",
+                     label, held_back, held_first));
+    end
+    if (wait_late > 0) begin
+      fail($sformatf("return_wait: %s on the banks: %0d returns issued more than %0d cycles after their accepting edge, the longest after %0d",
+                     label, wait_late, RETURN_WAIT, wait_longest));
+    end
+    if (watched.size() > 0) begin
+      fail($sformatf("return_wait: %s on the banks: %0d returns never issued, the first to %0d accepted at edge %0d",
+                     label, watched.size(), watched[0].index, watched[0].accepted));
+    end
+
+    foreach (members[k]) begin
+      push_access(1, 1, members[k], 4'b0000, 64'd0);
+    end
+    access_drain(2000);
+    core_wait(10);
+  endtask
+
+  task automatic run_return_wait();
+    int given [2][24] = '{
+      '{164, 101, 70, 158, 149, 180, 35, 171, 18, 125, 130, 121,
+        156, 179, 23, 14, 32, 15, 45, 127, 144, 52, 116, 82},
+      '{108, 154, 5, 52, 58, 162, 183, 41, 107, 72, 56, 119,
+        42, 126, 166, 71, 77, 157, 92, 60, 109, 131, 116, 95}
+    };
+    int members [$];
+
+    foreach (given[n]) begin
+      members.delete();
+      foreach (given[n][k]) begin
+        members.push_back(given[n][k]);
+      end
+      return_window(bank_mix(members), members);
+    end
+    for (int n = 0; n < random_sets; n++) begin
+      random_set(members, 0);
+      return_window(bank_mix(members), members);
+      random_set(members, 1);
+      return_window(bank_mix(members), members);
+    end
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1190,6 +1700,8 @@ module esch_part_tb;
       "offer_random": limit_ns = longint'((random_cycles + 20000) * CORE_PERIOD_NS);
       "one_subtree",
       "six_and_one":  limit_ns = longint'((4 * subtree_cycles + 10000) * CORE_PERIOD_NS);
+      "tie_order":    limit_ns = longint'(((tie_rounds + 1) * (tie_cycles + 2000) + 5000) * CORE_PERIOD_NS);
+      "return_wait":  limit_ns = longint'(((2 * random_sets + 2) * (set_cycles + 2000) + 5000) * CORE_PERIOD_NS);
       default:        limit_ns = 20000;
     endcase
     fork
@@ -1208,6 +1720,8 @@ module esch_part_tb;
       "one_subtree":    run_one_subtree();
       "six_and_one":    run_six_and_one();
       "offer_random":   run_offer_random();
+      "tie_order":      run_tie_order();
+      "return_wait":    run_return_wait();
       default:          fail($sformatf("unknown run %s", test_name));
     endcase
     note($sformatf("%0d takes, %0d returns, %0d configuration accesses", take_count, ret_count, cfg_answers));

@@ -81,6 +81,11 @@ module esch_part
   logic [SUBTREES-1:0][CLASS_W-1:0] offer_class_sub;
   logic [CLASS_W-1:0]               offer_fresh;
   logic [SUBTREES-1:0][CLASS_W-1:0] target_fresh;
+  logic                             offer_held;
+  logic [BANKS-1:0]                 ret_late_next;
+  logic [BANKS-1:0]                 ret_head_late_next;
+  logic                             withhold_take;
+  logic                             withhold_keep;
 
   // present class of the offered leaf
   always_comb begin
@@ -99,7 +104,10 @@ module esch_part
     .offer_alive     (|alive_sub),
     .offer_fresh     (offer_fresh),
     .target_fresh    (target_fresh),
+    .withhold_take   (withhold_take),
+    .withhold_keep   (withhold_keep),
     .offer_valid     (offer_valid),
+    .offer_held      (offer_held),
     .offer_index     (offer_index),
     .offer_class     (offer_class),
     .take_valid      (take_valid),
@@ -116,9 +124,53 @@ module esch_part
     .take_upper_hot  (take_upper_hot)
   );
 
+  // The next offer is withheld while a late return cannot issue in the
+  // next cycle. A late head cannot when this cycle's offer is taken on its
+  // bank.
+  logic [BANK_W-1:0] offer_bank;
+
+  assign offer_bank    = BANK_W'(offer_index % INDEX_W'(BANKS));
+  assign withhold_keep = |ret_late_next;
+  assign withhold_take = withhold_keep | ret_head_late_next[offer_bank];
+
   // ---------------------------------------------------------------------------
   // Return queue and configuration
   // ---------------------------------------------------------------------------
+
+  // A bank has spare cover when at least two subtree winners sit on other
+  // banks, so that blocking it leaves candidates to offer.
+  localparam int SPARE_WINNERS = 2;
+
+  logic [BANKS-1:0] spare;
+  logic [BANKS-1:0] spare_next;
+
+  always_comb begin
+    int                count [BANKS];
+    logic [BANK_W-1:0] bank;
+
+    for (int b = 0; b < BANKS; b++) begin
+      count[b] = 0;
+    end
+    for (int s = 0; s < SUBTREES; s++) begin
+      bank = BANK_W'({winner_upper[s], SUB_W'(s)} % INDEX_W'(BANKS));
+      for (int b = 0; b < BANKS; b++) begin
+        if (winner_valid[s] && bank != BANK_W'(b)) begin
+          count[b] = count[b] + 1;
+        end
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      spare_next[b] = (count[b] >= SPARE_WINNERS);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      spare <= '0;
+    end else begin
+      spare <= spare_next;
+    end
+  end
 
   logic [BANKS-1:0]                 ret_head_valid;
   logic [BANKS-1:0][ENTRY_W-1:0]    ret_head_entry;
@@ -138,8 +190,11 @@ module esch_part
     .head_entry   (ret_head_entry),
     .head_credits (ret_head_credits),
     .head_issue   (ret_issue),
-    .offer_valid  (offer_valid),
-    .block        (ret_block)
+    .offer_valid  (offer_held),
+    .spare        (spare),
+    .block        (ret_block),
+    .late_next      (ret_late_next),
+    .head_late_next (ret_head_late_next)
   );
 
   logic [BANKS-1:0]                 cfg_bank_req;

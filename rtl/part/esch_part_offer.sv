@@ -18,9 +18,12 @@ module esch_part_offer
   input  logic                              offer_alive,
   input  logic [CLASS_W-1:0]                 offer_fresh,
   input  logic [SUBTREES-1:0][CLASS_W-1:0]  target_fresh,
+  input  logic                              withhold_take,
+  input  logic                              withhold_keep,
 
-  // partition ports
+  // partition ports, and the offer as held
   output logic                              offer_valid,
+  output logic                              offer_held,
   output logic [INDEX_W-1:0]                offer_index,
   output logic [CLASS_W-1:0]                offer_class,
   input  logic                              take_valid,
@@ -141,7 +144,7 @@ module esch_part_offer
   // The held offer is weighed against every winner by the full key, since it
   // can lie in a winner's subtree. The compares run beside the tree, which
   // is too slow to come first.
-  assign held_valid = offer_valid & offer_alive;
+  assign held_valid = offer_held & offer_alive;
   assign held_wins  = held_valid & (&(held_beats | ~valid));
 
   // take_valid arrives late in the cycle (the top's four-way pick lies
@@ -157,7 +160,7 @@ module esch_part_offer
 
   // The offer index is also kept decoded, so that the leaf masks of the next
   // cycle start from flops. A kept offer takes its leaf's present class.
-  assign offer_state = {offer_valid, offer_index, offer_fresh, offer_sub_hot, offer_upper_hot};
+  assign offer_state = {offer_held, offer_index, offer_fresh, offer_sub_hot, offer_upper_hot};
   assign offer_tree  = {tree_valid, tree_index, (|tree_fresh) ? tree_fresh : tree_class, best, tree_upper_hot};
 
   // taken: the tree's choice, which masks the taken offer
@@ -186,7 +189,25 @@ module esch_part_offer
   );
 
   always_ff @(posedge clk) begin
-    {offer_valid, offer_index, offer_class, offer_sub_hot, offer_upper_hot} <= offer_next;
+    {offer_held, offer_index, offer_class, offer_sub_hot, offer_upper_hot} <= offer_next;
+  end
+
+  // The port shows the offer unless the return queue withholds it. The
+  // withheld offer stays held, and offer_valid comes straight from a flop
+  // because the top's pick lies between the offer and the take.
+  logic shown_next;
+
+  esch_part_take_select #(
+    .WIDTH (1)
+  ) u_shown_select (
+    .take_valid (take_valid),
+    .if_take    (offer_if_take[OFFER_W-1] & ~withhold_take),
+    .if_keep    (offer_if_keep[OFFER_W-1] & ~withhold_keep),
+    .next       (shown_next)
+  );
+
+  always_ff @(posedge clk) begin
+    offer_valid <= shown_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -245,11 +266,11 @@ module esch_part_offer
     if (rst_n && reset_seen) begin
       assert (!take_valid || offer_valid);
       for (int a = 0; a < SUBTREES; a++) begin
-        assert (!(offer_valid && winner_valid[a] && (index[a] == offer_index)));
+        assert (!(offer_held && winner_valid[a] && (index[a] == offer_index)));
       end
-      assert (!(take_valid_q && offer_valid && (offer_index == take_index_q)));
-      assert (offer_sub_hot == (offer_valid ? (SUBTREES'(1) << offer_index[SUB_W-1:0]) : '0));
-      assert (!offer_valid || (offer_upper_hot == (LEAVES'(1) << offer_index[INDEX_W-1:SUB_W])));
+      assert (!(take_valid_q && offer_held && (offer_index == take_index_q)));
+      assert (offer_sub_hot == (offer_held ? (SUBTREES'(1) << offer_index[SUB_W-1:0]) : '0));
+      assert (!offer_held || (offer_upper_hot == (LEAVES'(1) << offer_index[INDEX_W-1:SUB_W])));
     end
   end
 `endif

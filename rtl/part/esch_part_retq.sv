@@ -23,9 +23,12 @@ module esch_part_retq
   output logic [BANKS-1:0][CREDIT_W-1:0]      head_credits,
   input  logic [BANKS-1:0]                    head_issue,
   input  logic                                offer_valid,
+  input  logic [BANKS-1:0]                    spare,
 
-  // refused head return: keep debits off its bank
-  output logic [BANKS-1:0]                    block
+  // aged returns: keep debits off their bank
+  output logic [BANKS-1:0]                    block,
+  output logic [BANKS-1:0]                    late_next,
+  output logic [BANKS-1:0]                    head_late_next
 );
 
   localparam int SLOTS      = 8;
@@ -33,6 +36,7 @@ module esch_part_retq
   localparam int SLOT_W     = $clog2(SLOTS);
   localparam int AGE_W      = 3;
   localparam int AGE_BLOCK  = 3;
+  localparam int AGE_LATE   = 6;
   localparam int REFUSALS   = 3;
   localparam int REFUSE_W   = $clog2(REFUSALS);
   localparam int BANK_W     = $clog2(BANKS);
@@ -82,6 +86,10 @@ module esch_part_retq
     logic [SLOTS-1:0]                    valid_next;
     logic [SLOTS-1:0][AGE_W-1:0]         age_next;
     logic [SLOTS-1:0]                    aged_next;
+    logic [SLOTS-1:0]                    slot_late_next;
+    logic [SLOTS-1:0]                    late_slot;
+    logic [SLOTS-1:0]                    read_next_hot;
+    logic [SLOT_W-1:0]                   read_next;
     logic                                overload;
     logic [SLOT_W:0]                     count_next;
     logic                                refused;
@@ -96,6 +104,8 @@ module esch_part_retq
     assign pop       = head_issue[b] & ~empty;
 
     // pointers
+    assign read_next = !pop ? read_slot : (read_slot == SLOT_W'(SLOTS - 1)) ? '0 : read_slot + 1'b1;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_slot <= '0;
@@ -105,7 +115,7 @@ module esch_part_retq
           write_slot <= (write_slot == SLOT_W'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
         end
         if (pop) begin
-          read_slot <= (read_slot == SLOT_W'(SLOTS - 1)) ? '0 : read_slot + 1'b1;
+          read_slot <= read_next;
         end
       end
     end
@@ -131,14 +141,18 @@ module esch_part_retq
       end
 
       assign aged_next[k] = valid_next[k] & (age_next[k] >= AGE_W'(AGE_BLOCK));
+      assign slot_late_next[k] = valid_next[k] & (age_next[k] >= AGE_W'(AGE_LATE));
+      assign read_next_hot[k]  = (read_next == SLOT_W'(k));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          valid[k] <= 1'b0;
-          age[k]   <= '0;
+          valid[k]     <= 1'b0;
+          age[k]       <= '0;
+          late_slot[k] <= 1'b0;
         end else begin
-          valid[k] <= valid_next[k];
-          age[k]   <= age_next[k];
+          valid[k]     <= valid_next[k];
+          age[k]       <= age_next[k];
+          late_slot[k] <= slot_late_next[k];
         end
       end
 
@@ -162,6 +176,38 @@ module esch_part_retq
       assign entry[k]   = slot_entry;
       assign credits[k] = slot_credits;
     end
+
+`ifndef SYNTHESIS
+    // Each return is picked within 8 cycles of its accepting edge, or 9 when
+    // an aged configuration access takes its bank meanwhile, and reaches the
+    // read address register a cycle later. waited is the wait of a slot's
+    // return if it is picked in this cycle. The check starts once rst_n has
+    // been seen low at a clock edge.
+    logic reset_seen;
+    int   waited [SLOTS];
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always @(posedge clk) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if (rst_n && reset_seen && valid[k] && !(pop && read_slot == SLOT_W'(k))) begin
+          assert (waited[k] < 9)
+            else $error("return in bank %0d slot %0d not picked within 9 cycles", b, k);
+        end
+        if (push && write_slot == SLOT_W'(k)) begin
+          waited[k] <= 2;
+        end else if (valid[k]) begin
+          waited[k] <= waited[k] + 1;
+        end
+      end
+    end
+`endif
 
     assign head_valid[b]   = ~empty | port_here;
     assign head_entry[b]   = empty ? port_entry : entry[read_slot];
@@ -191,12 +237,23 @@ module esch_part_retq
     assign starved = refused & (refusals == REFUSE_W'(REFUSALS - 1));
     assign aged[b] = |aged_next;
 
-    // Only a head refused in REFUSALS cycles in a row raises the block, which
-    // falls when that head issues. A return aged behind others on a bank that
-    // still issues returns does not block, because with seven candidates the
-    // one not yet masked may sit on that bank. An overloaded bank stays
-    // blocked while any of its returns has aged.
-    assign hold[b] = aged[b] & (starved | overload);
+    // An aged return blocks its bank when the bank may take the one cheap
+    // block, when its head has been refused REFUSALS cycles in a row, while
+    // its bank is overloaded, or once a return is late. Without spare
+    // candidates on other banks a block costs a grant whenever the one
+    // candidate not yet masked sits on this bank, so such returns wait for a
+    // free cycle until they are late.
+    assign hold[b] = aged[b] & (cheap[b] | starved | overload | (|late_slot));
+
+    // A late return has waited 7 cycles. A late return that cannot issue
+    // makes the partition withhold its offer, so that no debit takes the bank
+    // in the next cycle. A return behind a late head cannot issue, and the
+    // head cannot while the take register holds a debit for its bank, which
+    // the partition knows only late in the cycle before. These are worked
+    // out a cycle ahead, so that the withheld offer comes from a register. A
+    // block that has stood for 3 cycles already keeps the bank free.
+    assign late_next[b]      = |(slot_late_next & ~read_next_hot) & ~settled_next[b];
+    assign head_late_next[b] = slot_late_next[read_next] & ~settled_next[b];
 
     // A blocked bank that leaves its partition with nothing to offer is
     // overloaded with returns. Its queue then takes only half its slots
@@ -214,15 +271,40 @@ module esch_part_retq
                    < (overload ? (SLOT_W+1)'(SLOTS_LATE) : (SLOT_W+1)'(SLOTS));
   end
 
+  // One bank at a time gets a cheap block, which needs spare candidates on
+  // other banks, because two banks blocked at once can leave too few
+  // candidates to offer. A bank keeps its cheap block while it is aged and
+  // spare, and the lowest bank wins when several ask in one cycle.
+  logic [BANKS-1:0] want;
+  logic [BANKS-1:0] cheap;
+
+  assign want = aged & spare;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_cheap
+    logic others_blocked;
+    logic lower_wants;
+
+    assign others_blocked = |(block & ~(BANKS'(1) << b));
+    assign lower_wants    = |(want & ((BANKS'(1) << b) - 1'b1));
+    assign cheap[b]       = want[b] & (block[b] | (~others_blocked & ~lower_wants));
+  end
+
   // The block acts on stage 1, whose entries reach the offer a cycle later.
+  logic [BANKS-1:0] block_1;
+  logic [BANKS-1:0] settled_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_ready <= 1'b0;
       block     <= '0;
+      block_1   <= '0;
     end else begin
       ret_ready <= &room;
       block     <= hold;
+      block_1   <= block;
     end
   end
+
+  assign settled_next = hold & block & block_1;
 
 endmodule

@@ -192,11 +192,14 @@ module esch_part_subtree
   // displaced offer, the better of the two, or none. Stage 2's pick and
   // take_valid decide which, and the compare waits for the next cycle, so that it stays off
   // the path from grp_open. Entries are ordered by {class, upper XOR rot},
-  // as in the tree, and class 0 stands for none.
+  // as in the tree, and class 0 stands for none. The compare uses the rot
+  // with which both entries were loaded, because a take in that cycle has
+  // advanced rot since.
   localparam int ENTRY_W = UPPER_W + CLASS_W;
 
   logic [ENTRY_W-1:0] rest_q;
   logic [ENTRY_W-1:0] extra_q;
+  logic [UPPER_W-1:0] rot_q;
 
   function automatic logic over(input logic [ENTRY_W-1:0] a,
                                 input logic [ENTRY_W-1:0] b,
@@ -205,7 +208,7 @@ module esch_part_subtree
          > {b[CLASS_W-1:0], b[ENTRY_W-1:CLASS_W] ^ rotation};
   endfunction
 
-  assign {winner_upper, winner_class} = over(extra_q, rest_q, rot_upper) ? extra_q : rest_q;
+  assign {winner_upper, winner_class} = over(extra_q, rest_q, rot_q) ? extra_q : rest_q;
   assign winner_valid                 = |winner_class;
 
   // Offer taken: the target stays unless stage 2 picked it. Offer kept: the
@@ -239,9 +242,11 @@ module esch_part_subtree
     if (!rst_n) begin
       rest_q  <= '0;
       extra_q <= '0;
+      rot_q   <= '0;
     end else begin
       rest_q  <= {rest_upper, rest_class};
       extra_q <= extra_next;
+      rot_q   <= rot_upper;
     end
   end
 
