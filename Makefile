@@ -362,7 +362,7 @@ bench-own:
 
 # partition bench and the top bench's runs outside the sign-off list, at 192
 # and 320 consumers
-BENCH_SIZES_TOP := held_class one_subtree pool_halves one_part_cpl reset_core_resp reset_core_short reset_apb_twice
+BENCH_SIZES_TOP := held_class one_subtree pool_halves one_part_cpl reset_core_resp reset_core_short reset_apb_twice full_rate_sets tie_rotation reset_apb_first
 
 bench-sizes:
 	bash scripts/bench_sizes.sh $(BENCH_SIZES_TOP)

@@ -106,19 +106,19 @@ reason = "asynchronous reset inputs, each released through esch_sync in its own 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.apb_req", "u_regs.core_ack", "u_core_reset_sync.q"]
-reason = "request and acknowledge levels of the register handshake, and the core reset status read on the APB side"
+from   = ["u_regs.apb_req", "u_regs.core_ack", "u_regs.core_busy", "u_core_reset_sync.q"]
+reason = "request, acknowledge and busy levels of the register handshake, and the core reset status read on the APB side"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.cmd_kind", "u_regs.cmd_target", "u_regs.cmd_write", "u_regs.cmd_fields",
           "u_regs.ind_addr", "u_regs.ind_half", "u_regs.ind_wdata_hi", "u_regs.ind_wdata_lo"]
-reason = "command held in clk_apb from the request until one clk_apb cycle after the request falls, also when an APB reset withdraws it; clk_core takes it on the synchronized request and stops taking it at most three clk_core cycles after the fall, so the clk_apb period must exceed three clk_core periods (5.00 against 3.75 ns at the functional clocks)"
+reason = "command held in clk_apb from the request until the second clk_apb edge after the request falls, also when an APB reset or a core reset withdraws it, and a new request is raised only once clk_core is seen idle; clk_core takes the command on the synchronized request and stops taking it at most three clk_core cycles after the fall, so two clk_apb periods must exceed three clk_core periods (10.00 against 3.75 ns at the functional clocks, 8.60 against 4.28 ns with both clocks 14% off)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.resp_data", "u_regs.resp_error"]
-reason = "acknowledge and response held in clk_core from the acknowledge until clk_core has seen the request fall, through a core reset of any length; clk_apb takes the response on the synchronized acknowledge, with no relation between the clocks"
+reason = "acknowledge and response held in clk_core from the acknowledge until clk_core has seen the request fall, through a core reset of any length, and the acknowledge rises only while clk_core sees the request high; clk_apb takes the response on the synchronized acknowledge for the transfer that raised the request, with no relation between the clocks"
 
 # The virus run first writes every consumer's word, then holds the virus
 # activity over a window that it prints; power and drop are taken over that

@@ -15,7 +15,6 @@ module esch_tb;
   // ==========================================================================
 
   localparam real FABRIC_PERIOD_NS = 1.0;
-  localparam real APB_PERIOD_NS    = 5.0;
   localparam real SETTLE_NS        = 0.05;
   localparam real APB_DRIVE_NS     = 1.0;
 
@@ -50,12 +49,19 @@ module esch_tb;
   // rounds of one leaf in each partition, so that the partitions' classes meet
   localparam int  CROSS_ROUNDS     = 24;
 
+  // random sets of each kind in the full-rate set run
+  localparam int  RATE_SETS        = 4;
+
+  // APB reset times per clock pair in the one-cycle APB reset run
+  localparam int  RESET_STEPS      = 260;
+
   // clk_apb cycles from the completion that starts a sweep to the first
   // write that meets it, set so that six shifts straddle both passes of
   // entry 14
   localparam int  WRITE_EDGE       = 5;
 
   real   core_period_ns;
+  real   apb_period_ns;
   string test_name;
   int    seed;
   bit    trace;
@@ -65,6 +71,7 @@ module esch_tb;
 
   initial begin
     core_period_ns = 1.25;
+    apb_period_ns  = 5.0;
     test_name      = "smoke";
     seed           = 1;
     error_limit    = 20;
@@ -76,6 +83,7 @@ module esch_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("test_mode_at=%d", test_mode_at));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
   end
 
   // ==========================================================================
@@ -124,9 +132,9 @@ module esch_tb;
     forever begin
       last_rise = $realtime;
       clk_apb = 1'b1;
-      #(APB_PERIOD_NS / 2.0);
+      #(apb_period_ns / 2.0);
       clk_apb = 1'b0;
-      #(APB_PERIOD_NS / 2.0);
+      #(apb_period_ns / 2.0);
     end
   end
 
@@ -220,6 +228,7 @@ module esch_tb;
   bit     tie_watch     = 0;
   int     tie_part      = 0;
   bit     tie_rots      [INDEX_SPAN];
+  longint tie_edge      = -100;
 
   // candidates whose classes must be served in order while traffic runs
   int     order_members [$];
@@ -356,6 +365,10 @@ module esch_tb;
   realtime      core_fall_delay = 0.0;
   event         core_fall;
 
+  // rst_apb_n falls apb_fall_delay after each apb_fall event, for one period
+  realtime      apb_fall_delay  = 0.0;
+  event         apb_fall;
+
   // APB-side copies of the indirect registers, to skip repeated writes
   logic [31:0]  shadow_addr    = '0;
   logic [31:0]  shadow_lo      = '0;
@@ -456,29 +469,34 @@ module esch_tb;
       cpl_queue.push_back(entry);
     endfunction
 
-    // Among the consumers of the highest class in the tie round's partition,
+    // Among the candidates of the highest class in the tie round's partition,
     // the offer is the one with the largest {index[3:0], index[7:4]} after
     // XOR with rot, which moves on by one with each take of the partition.
-    // The rotations that would give this grant are kept, moved on by one.
-    function automatic int tie_winner(int rotation);
+    // The upper bits can be ranked by another rotation than the subtree bits.
+    // A consumer granted less than REOFFER_CYCLES cycles before is still
+    // pending and no candidate. The rotations that would give this grant are
+    // kept, moved on by one.
+    function automatic int tie_winner(int rotation, int upper_rotation, longint edge_index);
       int best;
       int best_key;
       int top_class;
-      int mixed;
+      int consumer;
       int key;
 
       top_class = 0;
       for (int index = 0; index < CONSUMERS; index++) begin
-        if (model.consumer_class(tie_part * INDEX_SPAN + index) > top_class) begin
-          top_class = model.consumer_class(tie_part * INDEX_SPAN + index);
+        consumer = tie_part * INDEX_SPAN + index;
+        if (edge_index - last_grant[consumer] >= REOFFER_CYCLES && model.consumer_class(consumer) > top_class) begin
+          top_class = model.consumer_class(consumer);
         end
       end
       best     = -1;
       best_key = -1;
       for (int index = 0; index < CONSUMERS; index++) begin
-        if (model.consumer_class(tie_part * INDEX_SPAN + index) == top_class) begin
-          mixed = index ^ rotation;
-          key   = ((mixed % SUBTREES) << (INDEX_W - $clog2(SUBTREES))) | (mixed / SUBTREES);
+        consumer = tie_part * INDEX_SPAN + index;
+        if (edge_index - last_grant[consumer] >= REOFFER_CYCLES && model.consumer_class(consumer) == top_class) begin
+          key = (((index ^ rotation) % SUBTREES) << (INDEX_W - $clog2(SUBTREES)))
+              | ((index ^ upper_rotation) / SUBTREES);
           if (key > best_key) begin
             best     = index;
             best_key = key;
@@ -488,25 +506,44 @@ module esch_tb;
       return best;
     endfunction
 
-    function automatic void check_tie(int consumer);
+    // In the cycle after a take, both stages still order by the rotation from
+    // before that take. The tie rounds never take one partition twice in a
+    // row, so such a pair fails rather than being followed. The subtree
+    // entries that a take loads are ranked by the rotation before it, so a
+    // take two cycles later may still rank the upper bits by that rotation.
+    function automatic void check_tie(int consumer, longint edge_index);
       bit next [INDEX_SPAN];
       bit found;
+      bit loaded;
+      int earlier;
 
-      found = 0;
+      if (ladder_part == tie_part && edge_index == ladder_edge + 1) begin
+        fail($sformatf("tie round: u_part%0d granted in cycles %0d and %0d, back to back", tie_part, ladder_edge, edge_index));
+      end
+      loaded = (edge_index == tie_edge + 2);
+      found  = 0;
       for (int rotation = 0; rotation < INDEX_SPAN; rotation++) begin
         next[rotation] = 0;
       end
       for (int rotation = 0; rotation < INDEX_SPAN; rotation++) begin
-        if (tie_rots[rotation] && tie_winner(rotation) == index_of(consumer)) begin
+        earlier = (rotation + INDEX_SPAN - 1) % INDEX_SPAN;
+        if (tie_rots[rotation] && (tie_winner(rotation, rotation, edge_index) == index_of(consumer)
+                                   || loaded && tie_winner(rotation, earlier, edge_index) == index_of(consumer))) begin
           next[(rotation + 1) % INDEX_SPAN] = 1;
           found = 1;
         end
       end
+      // after a wrong pick every rotation is possible again, so that later
+      // picks are still followed
       if (!found) begin
         fail($sformatf("tie round: consumer %0d granted, which no rotation ranks first among the equal classes of u_part%0d",
                        consumer, tie_part));
+        foreach (next[rotation]) begin
+          next[rotation] = 1;
+        end
       end
       tie_rots = next;
+      tie_edge = edge_index;
     endfunction
 
     function automatic void check_grant(int consumer, logic [127:0] data, longint edge_index);
@@ -558,7 +595,7 @@ module esch_tb;
       end
 
       if (tie_watch && part_of(consumer) == tie_part) begin
-        check_tie(consumer);
+        check_tie(consumer, edge_index);
       end
 
       ladder_part = part_of(consumer);
@@ -2930,6 +2967,9 @@ module esch_tb;
           write_flags(part_list[k].consumer, 0);
         end
       end
+
+      // the two fixed sets of 24 consumers, in u_part0
+      run_full_rate_part0();
     endtask
 
     // ==========================================================================
@@ -3275,7 +3315,7 @@ module esch_tb;
         start = last_cpl_edge;
         for (int b = 0; b < BANKS; b++) begin
           ind_prepare(targets[b], pack_word(0, 0, 1, quantum), 1, 1);
-          while ($realtime < edge_ns + real'(WRITE_EDGE + step + 18 * b) * APB_PERIOD_NS - 0.5) begin
+          while ($realtime < edge_ns + real'(WRITE_EDGE + step + 18 * b) * apb_period_ns - 0.5) begin
             @(posedge clk_apb);
           end
           model.write_word(targets[b], pack_word(0, 0, 1, quantum), FIELD_ALL);
@@ -3902,6 +3942,157 @@ module esch_tb;
     endtask
 
     // ==========================================================================
+    // Run: sets of 24 at the full rate
+    // ==========================================================================
+
+    // per-bank counts of a set, as "7, 6 and 11"
+    function automatic string bank_spread(int indices [$]);
+      int    per_bank [BANKS];
+      string text;
+      foreach (per_bank[b]) begin
+        per_bank[b] = 0;
+      end
+      foreach (indices[k]) begin
+        per_bank[bank_of(indices[k])]++;
+      end
+      text = "";
+      for (int b = 0; b < BANKS; b++) begin
+        text = {text, $sformatf("%0d", per_bank[b]), (b == BANKS - 2) ? " and " : (b < BANKS - 2) ? ", " : ""};
+      end
+      return text;
+    endfunction
+
+    // 24 distinct indices of one partition. With a crowded bank, exactly 12
+    // of them lie on it, otherwise no bank holds more than 11.
+    function automatic void draw_set(output int indices [$], input int crowded);
+      bit taken [INDEX_SPAN];
+      int per_bank [BANKS];
+      int index;
+      foreach (taken[i]) begin
+        taken[i] = 0;
+      end
+      foreach (per_bank[b]) begin
+        per_bank[b] = 0;
+      end
+      indices.delete();
+      while (crowded >= 0 && per_bank[crowded] < 12) begin
+        index = crowded + BANKS * urand(BANK_DEPTH);
+        if (!taken[index]) begin
+          taken[index] = 1;
+          per_bank[crowded]++;
+          indices.push_back(index);
+        end
+      end
+      while (indices.size() < 24) begin
+        index = urand(CONSUMERS);
+        if (!taken[index] && index % BANKS != crowded && per_bank[index % BANKS] < 11) begin
+          taken[index] = 1;
+          per_bank[index % BANKS]++;
+          indices.push_back(index);
+        end
+      end
+    endfunction
+
+    // Eligible, open and near the deficit's maximum, with credits of 16,000
+    // to 24,000, so that the credits set every class.
+    task automatic rate_set(input string what, input int part, input int indices [$]);
+      setup_t list [$];
+      foreach (indices[k]) begin
+        list.push_back(make_setup(part * INDEX_SPAN + indices[k], DEFICIT_MAX - urand(100000),
+                                  16000 + urand(8001), 1, 1, 1));
+      end
+      apply_setups(list, 100000000);
+      full_port_window($sformatf("%s of u_part%0d (%s per bank)", what, part, bank_spread(indices)),
+                       part, 50, 20000);
+      check_all(list);
+      foreach (list[k]) begin
+        write_flags(list[k].consumer, 0);
+      end
+    endtask
+
+    // the two fixed sets, the first in part_a and the second in part_b
+    task automatic rate_fixed_sets(input int part_a, input int part_b);
+      int indices [$];
+
+      indices = '{164, 101, 70, 158, 149, 180, 35, 171, 18, 125, 130, 121,
+                  156, 179, 23, 14, 32, 15, 45, 127, 144, 52, 116, 82};
+      rate_set("fixed set", part_a, indices);
+      indices = '{108, 154, 5, 52, 58, 162, 183, 41, 107, 72, 56, 119,
+                  42, 126, 166, 71, 77, 157, 92, 60, 109, 131, 116, 95};
+      rate_set("fixed set", part_b, indices);
+    endtask
+
+    // Two fixed sets, then random sets in turn with no bank above 11 and with
+    // 12 on one bank
+    task automatic run_full_rate_sets();
+      int indices [$];
+
+      rate_fixed_sets(3, 0);
+      for (int round = 0; round < 2 * RATE_SETS; round++) begin
+        draw_set(indices, (round % 2 == 0) ? -1 : urand(BANKS));
+        rate_set($sformatf("random set %0d", round), urand(PARTS), indices);
+      end
+    endtask
+
+    // Both fixed sets in u_part0, the partition that the mutant check
+    // changes, so that a change to the return queue's blocks shows as a
+    // lost grant in the sign-off runs (single_part ends with it).
+    task automatic run_full_rate_part0();
+      rate_fixed_sets(0, 0);
+    endtask
+
+    // ==========================================================================
+    // Run: equal classes across the rotation
+    // ==========================================================================
+
+    // Every consumer of u_part3 and 24 of u_part1 stand at class 15 and take
+    // events of cost 0 from a full FIFO. The two partitions' offers are equal,
+    // so the rank of the partitions alternates the grants between them, and
+    // the offer of u_part3 that follows a take is never taken itself. Each
+    // take of u_part3 must then follow the order of rot as that take found
+    // it. Three passes of rot bring every change of its upper bits three times.
+    task automatic run_tie_rotation();
+      int     list [$];
+      longint target;
+      longint taken;
+
+      for (int index = 0; index < CONSUMERS; index++) begin
+        list.push_back(3 * INDEX_SPAN + index);
+      end
+      for (int k = 0; k < 24; k++) begin
+        list.push_back(INDEX_SPAN + 7 * k);
+      end
+      configure_uniform(list, pack_word(8000001, 20000, 1, 1));
+
+      tie_part = 3;
+      for (int rotation = 0; rotation < INDEX_SPAN; rotation++) begin
+        tie_rots[rotation] = 1;
+      end
+      tie_watch   = 1;
+      cost_mode   = COST_ZERO;
+      cpl_returns = 0;
+      clear_phase();
+      fill_fifo();
+      target = events.granted_total + 6 * INDEX_SPAN;
+      wait_grants(target, 8 * INDEX_SPAN);
+      tie_watch = 0;
+
+      taken = 0;
+      for (int index = 0; index < CONSUMERS; index++) begin
+        taken += phase_grants[3 * INDEX_SPAN + index];
+      end
+      note($sformatf("u_part3 took %0d of %0d grants of equal class beside u_part1", taken, 6 * INDEX_SPAN));
+      if (taken < 3 * INDEX_SPAN) begin
+        fail($sformatf("u_part3 took %0d grants, fewer than three passes of rot (%0d)", taken, 3 * INDEX_SPAN));
+      end
+      quiesce(2000);
+      for (int k = 0; k < 8; k++) begin
+        check_consumer(list[urand(list.size())]);
+      end
+      check_counters();
+    endtask
+
+    // ==========================================================================
     // Run: pool halves
     // ==========================================================================
 
@@ -4071,7 +4262,7 @@ module esch_tb;
         end
         begin
           wait (apb_in_access);
-          setup_ns        = $realtime - APB_DRIVE_NS - APB_PERIOD_NS;
+          setup_ns        = $realtime - APB_DRIVE_NS - apb_period_ns;
           core_fall_delay = setup_ns + offset_ns - $realtime;
           -> core_fall;
           if (width > 0) begin
@@ -4143,12 +4334,12 @@ module esch_tb;
         ind_start(TARGET_WORD, 0, 4'b0000, slverr, steps);
         begin
           wait (apb_in_access);
-          offset_ns = $realtime - APB_DRIVE_NS - APB_PERIOD_NS;
+          offset_ns = $realtime - APB_DRIVE_NS - apb_period_ns;
           do begin
             @(negedge clk_apb);
           end while (!apb_pready);
           note($sformatf("undisturbed word read completes %0.1f ns after its setup edge",
-                         $realtime + APB_PERIOD_NS / 2.0 - offset_ns));
+                         $realtime + apb_period_ns / 2.0 - offset_ns));
         end
       join
 
@@ -4227,11 +4418,11 @@ module esch_tb;
         ind_start(TARGET_WORD, 0, 4'b0000, slverr, steps);
         begin
           wait (apb_in_access);
-          offset_ns = $realtime - APB_DRIVE_NS - APB_PERIOD_NS;
+          offset_ns = $realtime - APB_DRIVE_NS - apb_period_ns;
           do begin
             @(negedge clk_apb);
           end while (!apb_pready);
-          done_ns = $realtime + APB_PERIOD_NS / 2.0 - offset_ns;
+          done_ns = $realtime + apb_period_ns / 2.0 - offset_ns;
           note($sformatf("undisturbed word read completes %0.1f ns after its setup edge", done_ns));
         end
       join
@@ -4407,6 +4598,106 @@ module esch_tb;
       check_consumer(busy);
     endtask
 
+    // ==========================================================================
+    // Run: first access after a one-cycle APB reset
+    // ==========================================================================
+
+    // rst_apb_n falls offset_ns after the setup edge of a word read of the
+    // consumer in IND_ADDR and rises one clk_apb period later. A word read of
+    // consumer 0 starts at once, through IND_CTRL alone because the reset
+    // clears IND_ADDR. It must be served as any other access. Only the first
+    // few wrong answers are reported in full.
+    task automatic first_after_reset(input int consumer, input real offset_ns, input bit report,
+                                     output bit cut, output bit wrong);
+      logic [63:0] word;
+      logic [31:0] rdata;
+      bit          slverr;
+      int          cycles;
+      bit          aborted;
+      realtime     release_ns;
+
+      ind_prepare(consumer, '0, 0, 0);
+      fork
+        apb_transfer(1, REG_IND_CTRL, 32'h0000_0000, IND_BOUND_APB, rdata, slverr, cycles, cut);
+        begin
+          wait (apb_in_access);
+          apb_fall_delay = offset_ns - APB_DRIVE_NS - apb_period_ns;
+          release_ns     = $realtime + apb_fall_delay + apb_period_ns;
+          -> apb_fall;
+          #(apb_fall_delay + 0.01);
+          apb_abort = apb_in_access;
+        end
+      join
+      if (release_ns > $realtime) begin
+        #(release_ns - $realtime);
+      end
+      apb_abort   = 0;
+      shadow_addr = 0;
+      shadow_lo   = 0;
+      shadow_hi   = 0;
+      shadow_ok   = 1;
+
+      // the core part of a cut read can hold this one up to one access bound
+      apb_free_at = $realtime;
+      apb_transfer(1, REG_IND_CTRL, 32'h0000_0000, 2 * IND_BOUND_APB, rdata, slverr, cycles, aborted);
+      ind_result(word);
+      wrong = slverr || word !== model.word(0);
+      if (wrong && report) begin
+        fail($sformatf("word read of consumer 0 after a one-cycle APB reset %0.2f ns after the setup edge of a read of consumer %0d: PSLVERR %0b, IND_RDATA %h, expected %h",
+                       offset_ns, consumer, slverr, word, model.word(0)));
+      end
+    endtask
+
+    // Two clock pairs at 3.5 core periods per APB period. The reset is swept
+    // in steps of a fortieth of an APB period from the access phase of the
+    // first read to beyond its end.
+    task automatic run_reset_apb_first();
+      setup_t list [$];
+      real    core_ns [2];
+      real    apb_ns [2];
+      int     cuts;
+      int     wrongs;
+      bit     cut;
+      bit     wrong;
+
+      small_set(list, 9, 0);
+      apply_setups(list, 100000000);
+      write_word(0, pack_word(-2345678, 4321, 87, 6543), FIELD_ALL);
+
+      // low costs, so that no deficit runs out and no sweep starts
+      cost_mode = COST_RANGE;
+      cost_low  = 0;
+      cost_high = 63;
+      start_traffic(90, 80, 90, 0, 30);
+
+      core_ns = '{1.429, 12.5};
+      apb_ns  = '{5.0, 43.75};
+      foreach (core_ns[pair]) begin
+        // clk_apb slows first, so that it never runs below three core periods
+        apb_period_ns = apb_ns[pair];
+        repeat (2) @(posedge clk_apb);
+        core_period_ns = core_ns[pair];
+        core_wait(40);
+
+        cuts   = 0;
+        wrongs = 0;
+        for (int step = 0; step < RESET_STEPS; step++) begin
+          first_after_reset(list[4].consumer, apb_period_ns * (1.25 + real'(step) / 40.0), wrongs < 4, cut, wrong);
+          cuts   += int'(cut);
+          wrongs += int'(wrong);
+        end
+        note($sformatf("clk_core %0.3f ns, clk_apb %0.3f ns: %0d one-cycle APB resets, %0d of them during the first read",
+                       core_period_ns, apb_period_ns, RESET_STEPS, cuts));
+        if (wrongs > 0) begin
+          fail($sformatf("clk_core %0.3f ns, clk_apb %0.3f ns: %0d of %0d word reads after a one-cycle APB reset not served normally",
+                         core_period_ns, apb_period_ns, wrongs, RESET_STEPS));
+        end
+      end
+      quiesce(2000);
+      check_all(list);
+      check_consumer(0);
+    endtask
+
   endclass
 
   esch_bench bench = new();
@@ -4459,6 +4750,19 @@ module esch_tb;
     end
   end
 
+  // A one-cycle APB reset, off the APB clock's edges
+  initial begin
+    forever begin
+      @(apb_fall);
+      #(apb_fall_delay);
+      bench.rst_apb_n = 1'b0;
+      rst_apb_n       = 1'b0;
+      #(apb_period_ns);
+      bench.rst_apb_n = 1'b1;
+      rst_apb_n       = 1'b1;
+    end
+  end
+
   // The APB tasks change their fields APB_DRIVE_NS after the rising edge,
   // and the ports follow at the falling edge. The reset check runs here too,
   // so that it sees the port after the copy.
@@ -4492,9 +4796,12 @@ module esch_tb;
       "sustained", "virus": limit_ns = 400000;
       "sweep":              limit_ns = 300000;
       "one_part_cpl":       limit_ns = 200000;
+      "full_rate_sets":     limit_ns = 800000;
+      "full_rate_part0":    limit_ns = 200000;
       "reset_core_resp":    limit_ns = 400000;
       "reset_core_short":   limit_ns = 400000;
       "reset_apb_twice":    limit_ns = 300000;
+      "reset_apb_first":    limit_ns = 1000000;
       default:              limit_ns = 150000;
     endcase
     fork
@@ -4506,7 +4813,8 @@ module esch_tb;
     join_none
 
     bench.start_up();
-    bench.note($sformatf("run %s, clk_core period %0.3f ns, seed %0d", test_name, core_period_ns, seed));
+    bench.note($sformatf("run %s, clk_core period %0.3f ns, clk_apb period %0.3f ns, seed %0d", test_name,
+                         core_period_ns, apb_period_ns, seed));
     case (test_name)
       "smoke":        bench.run_smoke();
       "sustained":    bench.run_sustained();
@@ -4524,6 +4832,10 @@ module esch_tb;
       "one_subtree":  bench.run_one_subtree();
       "one_part_cpl": bench.run_one_part_cpl();
       "pool_halves":  bench.run_pool_halves();
+      "full_rate_sets": bench.run_full_rate_sets();
+      "full_rate_part0": bench.run_full_rate_part0();
+      "tie_rotation": bench.run_tie_rotation();
+      "reset_apb_first": bench.run_reset_apb_first();
       "reset_core_resp": bench.run_reset_core_resp();
       "reset_core_short": bench.run_reset_core_short();
       "reset_apb_twice": bench.run_reset_apb_twice();

@@ -50,6 +50,9 @@ module esch_regs
   localparam int PART_W = $clog2(PARTS);
   localparam int GROUP_SIZE_W = $clog2(GROUP_STRIDE);
 
+  // clk_apb cycles after a withdrawn request before the core's flags count
+  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
+
   // register addresses
   localparam logic [15:0] ADDR_ID           = 16'h0000;
   localparam logic [15:0] ADDR_STATUS       = 16'h0004;
@@ -95,6 +98,7 @@ module esch_regs
   logic              pwrite_q;
   logic [15:0]       paddr_q;
   logic [31:0]       pwdata_q;
+  logic              pready_q;
 
   // APB registers
   logic [CONSUMER_W-1:0] ind_addr;
@@ -115,8 +119,12 @@ module esch_regs
   logic              ind_exists;
   logic [31:0]       local_rdata;
   logic              apb_req;
+  logic              ack_awaited;
+  logic [1:0]        settle;
   logic              raise_req;
+  logic [1:0]        clear_delay;
   logic              cmd_clear;
+  logic [1:0]        kind_next;
   logic [1:0]        cmd_kind;
   logic [1:0]        cmd_target;
   logic              cmd_write;
@@ -124,7 +132,9 @@ module esch_regs
 
   // crossings
   logic              core_ack;
+  logic              core_busy;
   logic              ack_apb;
+  logic              busy_apb;
   logic              core_alive_apb;
   logic              req_core;
 
@@ -172,11 +182,11 @@ module esch_regs
   end
 
   esch_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_apb_sync (
     .clk (clk_apb),
-    .d   ({core_ack, rst_core_n}),
-    .q   ({ack_apb, core_alive_apb})
+    .d   ({core_ack, core_busy, rst_core_n}),
+    .q   ({ack_apb, busy_apb, core_alive_apb})
   );
 
   // ---------------------------------------------------------------------------
@@ -210,7 +220,7 @@ module esch_regs
         local_rdata = {31'd0, ~core_alive_apb};
       end
       ADDR_IND_ADDR: begin
-        local_rdata = {19'd0, ind_half, 2'd0, ind_addr};
+        local_rdata = {19'd0, ind_half, 2'd0, ind_addr} & {32{~cmd_clear}};
       end
       ADDR_IND_CTRL: begin
         if (pwrite_q) begin
@@ -220,10 +230,10 @@ module esch_regs
         end
       end
       ADDR_IND_WDATA_LO: begin
-        local_rdata = ind_wdata_lo;
+        local_rdata = ind_wdata_lo & {32{~cmd_clear}};
       end
       ADDR_IND_WDATA_HI: begin
-        local_rdata = ind_wdata_hi;
+        local_rdata = ind_wdata_hi & {32{~cmd_clear}};
       end
       ADDR_IND_RDATA_LO: begin
         local_rdata = ind_rdata_lo;
@@ -245,31 +255,46 @@ module esch_regs
   // Access control
   // ---------------------------------------------------------------------------
 
-  // A core access waits in APB_DRAIN until the acknowledge of the previous one
-  // has fallen. While the core domain is in reset it is answered at once with
-  // an error, also when its request is already out.
+  // A core access waits in APB_DRAIN until the core domain is idle and has
+  // seen the previous request fall. While the core domain is in reset it is
+  // answered at once with an error, also when its request is already out.
+  // The acknowledge answers only the transfer that raised the request, and
+  // only while its access phase lasts. A transfer cut by an APB reset leaves
+  // that phase before the reset acts, so its answer is dropped.
   assign respond = access & (local_access |
                              ~core_alive_apb |
-                             ((apb_state == APB_REQUEST) & ack_apb));
+                             (ack_awaited & penable_q & ack_apb));
 
   assign raise_req = (apb_state == APB_IDLE) & access & core_access & core_alive_apb;
 
+  // An APB reset or a core reset seen by the APB side withdraws the request,
+  // which clk_core can still take or answer for three of its cycles. The
+  // flags seen at the fourth clk_apb edge after the withdrawal were sampled
+  // at the second, which is later than that while two clk_apb periods exceed
+  // three clk_core periods.
   always_ff @(posedge clk_apb) begin
     if (!rst_apb_n) begin
       apb_state   <= APB_DRAIN;
+      settle      <= SETTLE_CYCLES;
       answered    <= 1'b0;
       apb_req     <= 1'b0;
-      apb_pready  <= 1'b0;
+      ack_awaited <= 1'b0;
+      pready_q    <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
     end else begin
       answered    <= respond | (answered & penable_q);
-      apb_pready  <= respond;
+      pready_q    <= respond;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
 
+      if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end
+
       // answer
       if (respond) begin
+        ack_awaited <= 1'b0;
         if (local_access) begin
           apb_pslverr <= decode_error;
           apb_prdata  <= pwrite_q ? 32'd0 : local_rdata;
@@ -285,8 +310,9 @@ module esch_regs
       case (apb_state)
         APB_IDLE: begin
           if (raise_req) begin
-            apb_req   <= 1'b1;
-            apb_state <= APB_REQUEST;
+            apb_req     <= 1'b1;
+            ack_awaited <= 1'b1;
+            apb_state   <= APB_REQUEST;
           end
         end
         APB_REQUEST: begin
@@ -294,9 +320,15 @@ module esch_regs
             apb_req   <= 1'b0;
             apb_state <= APB_DRAIN;
           end
+          if (~core_alive_apb) begin
+            settle <= SETTLE_CYCLES;
+          end
+          if (~(psel_q & penable_q)) begin
+            ack_awaited <= 1'b0;
+          end
         end
         default: begin
-          if (~ack_apb) begin
+          if ((settle == 2'd0) & ~ack_apb & ~busy_apb) begin
             apb_state <= APB_IDLE;
           end
         end
@@ -304,16 +336,32 @@ module esch_regs
     end
   end
 
+  // An answer given while the APB reset is still in its synchronizer answers
+  // the transfer that the reset cut. A master that starts its next transfer
+  // at once is in that transfer's setup phase one cycle later, and pready is
+  // masked there so that the new transfer does not complete on it.
+  assign apb_pready = pready_q & ~(psel_q & ~penable_q);
+
   // ---------------------------------------------------------------------------
   // Command and registers
   // ---------------------------------------------------------------------------
 
-  // An APB reset withdraws the request at its first edge and clears the
-  // command and the indirect registers one clk_apb cycle later. clk_core sees
-  // the request fall within three of its cycles, which is less than one
-  // clk_apb cycle, so it never takes a command that changes.
+  // An APB reset clears the command and the indirect registers at the second
+  // clk_apb edge after its first one, when clk_core has stopped taking the
+  // withdrawn command. The indirect registers read 0 in the cycle before.
   always_ff @(posedge clk_apb) begin
-    cmd_clear <= ~rst_apb_n;
+    clear_delay <= {clear_delay[0], ~rst_apb_n};
+  end
+
+  assign cmd_clear = clear_delay[1];
+
+  always_comb begin
+    case (paddr_q)
+      ADDR_GRANT_COUNT: kind_next = KIND_GRANT;
+      ADDR_CPL_COUNT:   kind_next = KIND_CPL;
+      ADDR_SWEEP_COUNT: kind_next = KIND_SWEEP;
+      default:          kind_next = KIND_INDIRECT;
+    endcase
   end
 
   always_ff @(posedge clk_apb) begin
@@ -323,25 +371,22 @@ module esch_regs
       cmd_write  <= 1'b0;
       cmd_fields <= '0;
     end else if (rst_apb_n & raise_req) begin
+      cmd_kind   <= kind_next;
       cmd_target <= pwdata_q[1:0];
       cmd_write  <= pwdata_q[4];
       cmd_fields <= pwdata_q[11:8];
-      case (paddr_q)
-        ADDR_GRANT_COUNT: cmd_kind <= KIND_GRANT;
-        ADDR_CPL_COUNT:   cmd_kind <= KIND_CPL;
-        ADDR_SWEEP_COUNT: cmd_kind <= KIND_SWEEP;
-        default:          cmd_kind <= KIND_INDIRECT;
-      endcase
     end
   end
 
+  // a write in the clearing cycle takes effect
   always_ff @(posedge clk_apb) begin
     if (cmd_clear) begin
       ind_addr     <= '0;
       ind_half     <= 1'b0;
       ind_wdata_lo <= '0;
       ind_wdata_hi <= '0;
-    end else if (rst_apb_n & respond & local_access & pwrite_q & ~decode_error) begin
+    end
+    if (rst_apb_n & respond & local_access & pwrite_q & ~decode_error) begin
       case (paddr_q)
         ADDR_IND_ADDR: begin
           ind_addr <= pwdata_q[CONSUMER_W-1:0];
@@ -381,7 +426,7 @@ module esch_regs
 
   // A request is new only after the core has seen the request line low. This
   // keeps a request that outlives a core reset from being performed twice,
-  // and it drops the result of a request withdrawn by an APB reset.
+  // and it drops the result of a request that a reset withdrew.
   assign start  = (core_state == CORE_IDLE) & req_core & armed;
   assign finish = ((core_state == CORE_CFG_WAIT) & cfg_rvalid[run_part]) |
                   ((core_state == CORE_POOL) & pool_rvalid);
@@ -436,14 +481,16 @@ module esch_regs
   // Core sequence
   // ---------------------------------------------------------------------------
 
-  // A core reset clears core_ack only once the request is seen low, and
-  // resp_error changes only where core_ack rises, because the APB side can
-  // take the response until the request falls. An acknowledge that outlives
-  // the reset is answered as before it.
+  // core_ack rises only while the request is seen high and falls once it is
+  // seen low, so it always answers the request that is up. core_busy covers
+  // the whole access and its acknowledge. A core reset keeps an acknowledge
+  // that is up until the request falls, and resp_error changes only where
+  // core_ack rises, because the APB side can take the response until then.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_state <= CORE_IDLE;
       core_ack   <= core_ack & req_core;
+      core_busy  <= core_ack & req_core;
       cfg_req    <= '0;
       pool_start <= 1'b0;
     end else begin
@@ -455,16 +502,20 @@ module esch_regs
           end else if (req_core & ~armed) begin
             core_state <= CORE_ACK;
             core_ack   <= 1'b1;
+            core_busy  <= 1'b1;
             resp_error <= 1'b1;
           end else if (start & (cmd_kind != KIND_INDIRECT)) begin
             core_state <= CORE_ACK;
             core_ack   <= 1'b1;
+            core_busy  <= 1'b1;
             resp_error <= 1'b0;
           end else if (start & (cmd_target == TARGET_POOL)) begin
             core_state <= CORE_POOL;
+            core_busy  <= 1'b1;
             pool_start <= 1'b1;
           end else if (start) begin
             core_state <= CORE_CFG;
+            core_busy  <= 1'b1;
             cfg_req[ind_addr[CONSUMER_W-1 -: PART_W]] <= 1'b1;
           end
         end
@@ -475,18 +526,20 @@ module esch_regs
           end
         end
         CORE_CFG_WAIT, CORE_POOL: begin
-          if (finish & armed) begin
-            core_state <= CORE_IDLE;
-          end else if (finish) begin
+          if (finish & req_core & ~armed) begin
             core_state <= CORE_ACK;
             core_ack   <= 1'b1;
             resp_error <= 1'b0;
+          end else if (finish) begin
+            core_state <= CORE_IDLE;
+            core_busy  <= 1'b0;
           end
         end
         default: begin
           if (~req_core) begin
             core_state <= CORE_IDLE;
             core_ack   <= 1'b0;
+            core_busy  <= 1'b0;
           end
         end
       endcase
@@ -625,6 +678,72 @@ module esch_regs
     end
     command_watch <= reset_seen && req_core;
     command_held  <= command;
+  end
+
+  // the same start for the APB side
+  logic apb_reset_seen;
+
+  initial apb_reset_seen = 1'b0;
+
+  always @(posedge clk_apb) begin
+    if (!rst_apb_n) begin
+      apb_reset_seen <= 1'b1;
+    end
+  end
+
+  // A request is raised only while clk_core is idle and sees the request
+  // line low, and clk_core takes exactly the command it was raised with.
+  logic [COMMAND_W-1:0] command_raised;
+
+  always @(posedge clk_apb) begin
+    if (apb_reset_seen && reset_seen && rst_apb_n && raise_req) begin
+      assert (!req_core && !core_busy && !core_ack)
+        else $error("request raised while clk_core is still busy with an earlier one");
+      command_raised <= {kind_next, pwdata_q[1:0], pwdata_q[4], pwdata_q[11:8],
+                         ind_addr, ind_half, ind_wdata_hi, ind_wdata_lo};
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (apb_reset_seen && reset_seen && rst_core_n && start) begin
+      assert (command == command_raised)
+        else $error("clk_core takes a command other than the one its request was raised with");
+    end
+  end
+
+  // Requests are numbered as they are raised. clk_core notes the number of
+  // the request that it sees rise and of the one that core_ack answers, and
+  // the APB side takes an acknowledge only for its own request.
+  logic [31:0] request_number;
+  logic [31:0] request_seen;
+  logic [31:0] ack_answers;
+  logic        req_core_last;
+  logic        core_ack_last;
+
+  initial request_number = '0;
+
+  always @(posedge clk_apb) begin
+    if (rst_apb_n && raise_req) begin
+      request_number <= request_number + 32'd1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    req_core_last <= req_core;
+    core_ack_last <= core_ack;
+    if (req_core && !req_core_last) begin
+      request_seen <= request_number;
+    end
+    if (core_ack && !core_ack_last) begin
+      ack_answers <= request_seen;
+    end
+  end
+
+  always @(posedge clk_apb) begin
+    if (apb_reset_seen && reset_seen && respond && ack_awaited && penable_q && ack_apb && core_alive_apb) begin
+      assert (ack_answers == request_number)
+        else $error("the APB side takes an acknowledge that answers an earlier request");
+    end
   end
 `endif
 
