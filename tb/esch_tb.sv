@@ -4798,6 +4798,7 @@ module esch_tb;
       "one_part_cpl":       limit_ns = 200000;
       "full_rate_sets":     limit_ns = 800000;
       "full_rate_part0":    limit_ns = 200000;
+      "single_part":        limit_ns = 250000;
       "reset_core_resp":    limit_ns = 400000;
       "reset_core_short":   limit_ns = 400000;
       "reset_apb_twice":    limit_ns = 300000;
