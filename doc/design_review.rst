@@ -12,9 +12,11 @@ fixes are part of the Dickcissel-ESCH Interface Description. Faults C1 to C5
 were found in the plan of the clock-tree rework after release 1.0, and were
 fixed in that plan before work began. Faults D1 to D6 were found in runs at
 the ports of Release 1.2. D3 to D6 are repaired in Release 1.3, and D1 and
-D2 in Release 1.4. Every fault was shown with a failing case, and each is
-covered by a run of the testbench `esch_tb` (named by its `+test` argument)
-or by a flow run.
+D2 in Release 1.4. Fault D9 was found in runs at the ports of Release 1.3,
+and faults D7, D8 and D10 in runs at the ports of Release 1.4. All four are
+repaired in Release 1.5. Every fault was shown with a failing case, and each
+is covered by a run of the testbench `esch_tb` (named by its `+test`
+argument) or by a flow run.
 
 .. list-table:: Faults found in review
    :header-rows: 1
@@ -42,11 +44,14 @@ or by a flow run.
        settle near 50%.
      - high
      - Banks are interleaved by index modulo the bank count. A return that
-       its bank has refused in 3 cycles in a row at the head of its queue
-       blocks the bank from the offers until it issues. The half rate of
+       has waited 4 cycles can block its bank from the offers, and one that
+       has waited 7 makes the partition withhold its offer where a debit
+       could keep it from its bank, so every return's wait has the bound of
+       the Interface Description, section 8.1 (D7). The half rate of
        traffic confined to one bank is specified.
      - `sustained` (one core's 16 queues at 100%), `one_bank` (one-bank rates
-       of the Interface Description, section 2.2)
+       of the Interface Description, section 2.2), `return_wait` of the
+       partition bench
    * - R3
      - A group's pool closes while 12 of its consumers keep class above 0,
        and every other consumer runs down to class 0. The partition has no
@@ -279,9 +284,10 @@ or by a flow run.
        (`esch_part_offer`). An offer displaced without a take is loaded into
        the entry that its subtree keeps beside the tree's best, unless the
        subtree's winner stays there and ranks above it, and is compared with
-       the tree's best by the same key in the next cycle
-       (`esch_part_subtree`). The repair is laid out in Release 1.4
-       (runs/r36).
+       the tree's best by the same key in the next cycle, with the rotation
+       by which both were loaded (`esch_part_subtree`, D8). The repair is
+       laid out in Release 1.4 (runs/r36), and with the compare of D8 in
+       Release 1.5 (runs/r37).
      - `held_class`, `held_displaced` and `offer_random` (every offer against
        the best candidate by key) of the partition bench and `held_class` of
        `esch_tb`, run by `make bench-sizes` at 192 and 320 consumers
@@ -355,3 +361,95 @@ or by a flow run.
        cell rounded up, with that `max_transition` on every data input.
      - the views' `max_transition` lines, written by the abstract step, and
        the release run's record
+   * - D7
+     - 24 consumers of one partition, 7, 6 and 11 on its banks, with
+       credits of 16,000 to 24,000, the FIFO full and a completion in every
+       cycle, each grant's cost returned 2 to 12 cycles after the grant:
+       20,000 grants and 19,957 completions in 20,000 cycles, and returns
+       waiting up to 23 cycles. With 12 of 24 on one bank, 19,797 grants. A
+       bank was blocked only after the head of its queue had been refused in
+       3 cycles in a row, and the block fell when that head issued, so each
+       later return waited for three more refusals. A queue filled,
+       `ret_ready` fell and the completion router, which is in order, held
+       every completion.
+     - high
+     - An aged return blocks its bank when the bank holds the one cheap
+       block (at least two subtree winners on other banks, no other bank
+       blocked), when its head has been refused in 3 cycles in a row, when
+       the bank is overloaded, or when a return is late. A late return (7
+       cycles) makes the partition withhold its offer where a debit could
+       keep it from its bank, so every return's wait has the bound of the
+       Interface Description, section 8.1 (`esch_part_retq`,
+       `esch_part_offer`, `esch_part`). Laid out in Release 1.5 (runs/r37).
+     - `return_wait` of the partition bench (20,000 takes in 20,000 cycles,
+       no return held at the port, every return's read issued within 9
+       cycles) and `full_rate_sets` of `esch_tb`, run by `make bench-sizes`
+       at 192 and 320 consumers, and the assertion of the return bound in
+       `esch_part_retq`, with one set of `return_wait` at 192 and one of
+       `full_rate_sets` at each size short by one or two grants in 20,000
+       (Design Specification, section 3.3)
+   * - D8
+     - At 320 consumers, consumers 157, 189, 205 and 253 of subtree 13 and
+       candidates in other subtrees, all of class 4. An offer taken in cycle
+       c moves `rot[8:4]` from 11 to 12, and the offer of c + 1 is not
+       taken. The offer of c + 2 is 253, which ranks first by neither
+       rotation, while 205 and 189 are candidates. A subtree loaded its two
+       entries by `rot` of c and compared them in c + 1 by `rot` of c + 1.
+     - medium
+     - The upper bits of `rot` are registered beside each subtree's two
+       entries, and the entries are compared by that copy
+       (`esch_part_subtree`). Laid out in Release 1.5 (runs/r37).
+     - `tie_order` of the partition bench (every offer against the order of
+       the Interface Description, section 8.2) and `tie_rotation` of
+       `esch_tb`, run by `make bench-sizes` at 192 and 320 consumers
+   * - D9
+     - Traffic confined to one bank of one partition, with a debit in every
+       cycle, so that a consumer access waits at its bank. A word read A
+       through `IND_CTRL` was cut by an APB reset 1 to 2 `clk_apb` cycles
+       after its setup edge, and an access B was started at once after the
+       release. The APB side raised B's request once the acknowledge had
+       fallen, while A still ran in the core domain, which took B's command
+       when A was done. A second APB reset cleared the command and
+       `IND_ADDR` at an edge within 1 ns of that capture, so the core domain
+       could perform an access with cleared or partly cleared fields.
+     - high
+     - The core side holds a busy flag from taking up a request until the
+       access is done and it has seen the request low, and the APB side
+       raises a new request only when the synchronized acknowledge and busy
+       flag show the core side idle. After a reset withdraws a request, the
+       command, `IND_ADDR`, `IND_WDATA_HI` and `IND_WDATA_LO` are cleared
+       at the second `clk_apb` edge, and no new request is raised before
+       the fourth (`esch_regs`). This needs two `clk_apb` periods to be
+       longer than three `clk_core` periods, as the Interface Description,
+       section 1, states. Laid out in Release 1.5 (runs/r37).
+     - `reset_apb_twice`, run by `make bench-sizes` at 192 and 320
+       consumers, with the assertions in `esch_regs` that the command does
+       not change while `clk_core` sees the request high, that no request is
+       raised while `clk_core` is busy, and that `clk_core` takes the
+       command that its request was raised with
+   * - D10
+     - `clk_core` at 1,429 ps and `clk_apb` at 5,000 ps, with grants and
+       completions on nine consumers. A word read of consumer X through
+       `IND_CTRL` was cut by an APB reset of one `clk_apb` cycle, and a word
+       read of consumer 0 was started at once after the release. The core
+       domain finished the first read after it had seen the request fall and
+       raised an acknowledge one core cycle long. The APB side ended its wait
+       after the reset before that pulse reached it, raised the second
+       request and took the pulse as its answer. The second read completed
+       without error with the word of X in `IND_RDATA_HI` and
+       `IND_RDATA_LO`. The same happened with `clk_core` at 12.5 ns and
+       `clk_apb` at 43.75 ns.
+     - high
+     - The acknowledge is a level that rises only while the core side sees
+       the request high and falls once it sees it low. The APB side takes it
+       only for the transfer that raised the request, during that transfer's
+       access phase. After either reset withdraws a request, the APB side
+       waits for the core side as in D9, and `apb_pready` is masked while
+       the registered bus shows a setup phase (`esch_regs`). Laid out in
+       Release 1.5 (runs/r37).
+     - `reset_apb_first` (a one-cycle APB reset at 260 offsets from the start
+       of a word read, at each of the two clock pairs of the case, each
+       followed at once by a word read of consumer 0), run by `make
+       bench-sizes` at 192 and 320 consumers, and the assertion in
+       `esch_regs` that the APB side takes no acknowledge that answers an
+       earlier request

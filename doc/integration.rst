@@ -207,15 +207,16 @@ are listed below from the south (run r33, the same as in Releases 1.0 and
 ----------
 
 The three clocks are mutually asynchronous, and each enters at its own port.
-Every crossing inside the block passes an `esch_sync` synchronizer or is
-held stable by a handshake through one. The period of `clk_apb` must be
-longer than three periods of `clk_core`. An APB reset withdraws the register
-request at once and clears the command one `clk_apb` cycle later, and the core
-domain stops taking the command at most three core cycles after the request
-falls. The functional periods leave 1.25 ns of the 5.00 ns `clk_apb` cycle,
-so each of the two clocks may run up to 14% off its rated frequency.
-`clk_fabric` needs no relation to either. The clocks are listed below with the
-uncertainty that the constraints carry in both modes.
+Every crossing inside the block passes an `esch_sync` synchronizer or is held
+stable by a handshake through one. Two periods of `clk_apb` must be longer
+than three periods of `clk_core`. The core domain can take or answer a
+withdrawn register request for three core cycles after it falls. The APB side
+changes the command no earlier than its second edge after the withdrawal, and
+raises a new request only on flags sampled at that edge or later. The
+functional periods give 10.00 ns against 3.75 ns, and 8.60 ns against 4.28 ns
+with both clocks 14% off their rated frequencies in the unfavourable
+direction. `clk_fabric` needs no relation to either. The clocks are listed
+below with the uncertainty that the constraints carry in both modes.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -305,7 +306,11 @@ completes with its result, or with `apb_pslverr` at 1 when the APB side sees
 the reset first (Dickcissel-ESCH Interface Description, section 6.3). No
 port accepts a transfer while the logic behind it is in reset. `ev_ready` and
 `cpl_ready` rise in the second core cycle after the synchronized reset is
-released, and the first transfer after a reset is handled as any other.
+released, and the first transfer on the event and completion ports after a
+reset is handled as any other. A core register access after a reset that
+withdrew a request waits with `apb_pready` at 0 until the core part of the
+withdrawn access is done (Dickcissel-ESCH Interface Description, section
+1.1).
 
 4 Interface Timing
 ==================
@@ -313,13 +318,15 @@ released, and the first transfer after a reset is handled as any other.
 4.1 Budgets and Their Reference
 -------------------------------
 
-Every functional port is registered next to its pin. A port's budget is the
-share of the cycle that lies outside the block. It counts from the mean clock
-arrival at the block's registers of that clock, not from the clock pin, so
-the insertion delay of the block's tree is not part of it. For an input, data
-must reach the pin within the budget after the clock edge at the reference.
-For an output, the block leaves the budget between the pin and the next edge
-at the reference. The minimum delay is 0 on every port.
+Every functional port is registered next to its pin, except that `apb_pready`
+is its register masked by the registered `apb_psel` and `apb_penable` in one
+AND gate. A port's budget is the share of the cycle that lies outside the
+block. It counts from the mean clock arrival at the block's registers of that
+clock, not from the clock pin, so the insertion delay of the block's tree is
+not part of it. For an input, data must reach the pin within the budget after
+the clock edge at the reference. For an output, the block leaves the budget
+between the pin and the next edge at the reference. The minimum delay is 0 on
+every port.
 
 The source constraints pick as reference the register whose clock arrival is
 nearest the mean at every corner, and name it with `-reference_pin`. The

@@ -12,13 +12,14 @@ All numbers are given for the build size of 192 consumers per partition
 1 Clocks and Resets
 ===================
 
-The three clocks are mutually asynchronous. The period of `clk_apb` must be
+The three clocks are mutually asynchronous. Two periods of `clk_apb` must be
 longer than three periods of `clk_core`, and `clk_fabric` needs no relation to
-either. The functional periods of 5.00 and 1.25 ns meet this with 1.25 ns to
-spare, so each of the two clocks may run up to 14% off its rated frequency.
-Each reset is an asynchronous, active-low input that is synchronized by two
-flip-flops in its own domain, so a reset is seen by the logic two to three
-cycles of its clock after the port changes, in both directions.
+either. The functional periods give 10.00 ns against 3.75 ns. With each of the
+two clocks 14% off its rated frequency in the unfavourable direction
+(`clk_apb` at 4.30 ns, `clk_core` at 1.425 ns) they give 8.60 ns against
+4.28 ns. Each reset is an asynchronous, active-low input that is synchronized
+by two flip-flops in its own domain, so a reset is seen by the logic two to
+three cycles of its clock after the port changes, in both directions.
 
 .. list-table:: Clocks and resets
    :header-rows: 1
@@ -76,7 +77,7 @@ other two domains keep running.
      - APB registers cleared. An indirect access that was in flight in the
        core domain completes there and its result is discarded. An access
        whose request the reset withdraws before the core domain has taken it
-       is either performed as written or not performed.
+       is performed as written or not performed at all.
 
 A consumer's class and credits-positive bit stay 0 after a core reset until
 its bank next writes the word, by a debit, a return, a sweep, a word write or
@@ -84,15 +85,19 @@ a flags write. A word read writes nothing, so a flags read after a core reset
 shows both at 0 even where the credits in the word are above 0.
 
 A transfer at the edge at which the logic first acts on a reset is the last
-one before it. An event or completion taken there is cleared with the
-domain's state. The first transfer in the first cycle after a reset ends is
-handled as any other. `ev_ready` and `cpl_ready` rise in the second core
-cycle after the synchronized reset is released. The first APB access after
-`rst_apb_n` rises is served normally, also when its setup phase falls into the
-reset synchronizer's delay, because the slave takes up an access from its
-access phase alone. A core register access after an APB reset waits in the
-core domain until the core part of an access that the reset cut is done. The
-first bus word after `rst_fabric_n` rises leaves with the normal latency.
+one before it. An event or completion taken there is cleared with the domain's
+state. The first transfer in the first cycle after a reset ends is handled as
+any other. `ev_ready` and `cpl_ready` rise in the second core cycle after the
+synchronized reset is released. The first APB access after `rst_apb_n` rises
+is served normally, also when its setup phase falls into the reset
+synchronizer's delay. The slave then takes up the access from its access phase
+alone, and an answer to the access that the reset cut is never given to a
+later access. A core register access that follows a reset which withdrew a
+request holds `apb_pready` at 0 for at least four `clk_apb` cycles after the
+withdrawal, and until the core part of the withdrawn access is done. It then
+receives its own answer. The same holds after a core reset that the APB side
+sees while a request is out. The first bus word after `rst_fabric_n` rises
+leaves with the normal latency.
 
 1.2 Clock Gating
 ----------------
@@ -111,9 +116,11 @@ gated clock rises only on a rising edge of its own clock.
 2 Top-Level Ports
 =================
 
-Every functional input and output is registered next to its port. The budget
-is the share of the cycle that is outside the block, counted from the mean
-clock arrival at the port registers, and applies to inputs and outputs alike.
+Every functional input and output is registered next to its port, except that
+`apb_pready` is its register masked by the registered `apb_psel` and
+`apb_penable` in one AND gate. The budget is the share of the cycle that is
+outside the block, counted from the mean clock arrival at the port registers,
+and applies to inputs and outputs alike.
 
 .. list-table:: Ports of `esch_top`
    :header-rows: 1
@@ -266,7 +273,9 @@ A consumer is a candidate when all of the following hold:
 - its tenant group is open.
 
 The grant pairs the FIFO head with the best candidate of the whole block.
-Each partition offers its own best candidate in the order of section 8.2. The
+Each partition offers its own best candidate in the order of section 8.2. A
+partition withholds its offer in some cycles in which one of its returns is
+late (section 8.1), and the pick then chooses among the other offers. The
 pick takes the offer with the highest headroom class whose group is open, and
 equal classes go by a rank of the partitions. The partition just granted gets
 the lowest rank, and the one after it (in the order `u_part0` to `u_part3`,
@@ -289,6 +298,10 @@ as the following hold:
   grant brings a debit and, later, a return to its consumer's bank,
 - no sweep is running and no configuration access has waited 16 cycles.
 
+Where the candidates sit in one partition and lean on one of its banks, the
+rate can fall short by a grant now and then, as the Dickcissel-ESCH Design
+Specification, section 3.3, states.
+
 A consumer is offered again at the earliest seven cycles after it was picked,
 so a consumer granted at edge n is never granted again before edge n + 7.
 Traffic confined to consumers of one bank (the same `index` mod 3 in one
@@ -296,8 +309,7 @@ partition) runs at half the grant rate at most, because every return to that
 bank must wait for a cycle without a debit. The grant rate of such traffic is
 50% at best when completions follow grants (46% with every completion ten
 cycles after its grant) and 36% when a completion is offered in every cycle.
-A return's wait in its partition grows with the number of returns ahead of it
-in its bank's queue, as section 8.4 states. A completion reaches its
+Section 8.1 bounds a return's wait in its partition. A completion reaches its
 consumer's leaf at the earliest 6 core cycles after its accepting edge. No
 upper bound is derived for the whole path.
 
@@ -614,7 +626,9 @@ waited 16 core cycles holds the pick and the completion router for one cycle,
 and its result is returned at most 20 core cycles after its request. An
 indirect access completes within 40 core cycles of reaching the core domain,
 and within 24 `clk_apb` cycles of the `IND_CTRL` write's setup phase at the
-functional periods.
+functional periods. The first core register access after a reset that
+withdrew a request also waits as section 1.1 states, and the bound in
+`clk_apb` cycles does not cover that wait.
 
 Under the throughput conditions of section 2.2 an indirect access costs at
 most one grant and one completion, because candidates on other banks fill
@@ -641,9 +655,7 @@ reset until the core domain sees the request low, so the APB side never takes
 a response that changes. The core domain acts only on a request that it has
 seen rise. A request that is already high when the core domain leaves reset,
 and that was not answered before the reset, is answered with
-`apb_pslverr` = 1 and is not performed. A known limit of the first access
-after a core reset is given in the Dickcissel-ESCH Design Specification,
-section 3.3.
+`apb_pslverr` = 1 and is not performed.
 
 7 Test
 ======
@@ -742,7 +754,8 @@ index of 192 or above.
    * - `offer_valid`, `offer_index`, `offer_class`
      - out
      - 1, 8, 4
-     - the partition's best candidate, from a register
+     - the partition's best candidate, from registers; `offer_valid` is 0
+       while the offer is withheld (section 8.1)
    * - `take_valid`
      - in
      - 1
@@ -846,6 +859,30 @@ counted from the accepting edge n to the edge that samples `cfg_rvalid` at 1
    * - flags write
      - 6 at least
 
+Each bank takes the returns for its consumers in arrival order, in cycles in
+which nothing of higher priority uses it, and the read of a return is issued
+in the cycle after the bank takes it, as c2 is for the debit of a take in c0
+(section 8.3). The priorities at a bank, and the block by which a waiting
+return removes its bank from the next offers and from the held offer, are
+given in the Dickcissel-ESCH Design Specification, section 2.4. Cycle a + k is
+the k-th cycle after a return's accepting edge a. Every return is taken by
+a + 8, so its read is issued within 9 cycles of the accepting edge. When a
+configuration access that has waited 16 cycles takes the bank while the
+return waits, the return is taken by a + 10 and its read issued within 11
+cycles. A return that has not been taken by a + 6 is late from a + 7 until it
+is taken.
+
+The offer is withheld, with `offer_valid` at 0 while the offer register holds
+a consumer, in every cycle in which some bank meets either of the following:
+
+- the bank has a late return that is not at the head of its queue,
+- the offer of the cycle before was taken on that bank, and the return at the
+  head of its queue is late.
+
+A bank whose block stands in that cycle for the third cycle in a row (Design
+Specification, section 2.4) withholds no offer, because no offer on that bank
+can then be taken.
+
 8.2 Offer Order
 ---------------
 
@@ -853,10 +890,18 @@ The offer is the candidate with the largest key `{class, s, u}`, where s is
 `index[3:0]` XOR `rot[3:0]` and u is the index bits above [3:0] XOR the same
 bits of `rot`. The subtree bits therefore rank above the upper bits. The
 counter `rot` is as wide as the index (8 bits at 192 consumers, 9 at 320). It
-is 0 after reset and advances by one on every take. In the cycle of a take,
-both stages order by `rot` as it stands before the take advances it. A held
-offer, and an offer displaced in the cycle before, are compared with the
-other candidates by the same key (section 8.3).
+is 0 after reset and advances by one on every take, at the edge that ends the
+take's cycle.
+
+The two stages of the tree use `rot` of different cycles. Stage 1 chooses the
+best candidate of each subtree by `{class, u}`, with `rot` as it stood in the
+cycle in which it loaded the subtree's entries. Stage 2 chooses among the
+subtree winners and the held offer by the full key, with `rot` of the cycle
+in which it loads the offer. The offer shown in cycle c is therefore chosen by
+`rot` of cycle c - 1 from the held offer and the best candidate of each
+subtree by `rot` of cycle c - 2. A held offer, and an offer displaced in the
+cycle before, are compared with the other candidates by the same key (section
+8.3).
 
 8.3 Partition Pipeline
 ----------------------
@@ -892,9 +937,11 @@ leaf is a candidate and it ranks above every other candidate by the key of
 section 8.2. Its `offer_class` follows the class of its leaf, one cycle after
 the leaf shows it. An offer that a higher key displaces without a take is a
 candidate for the next offer at once, so it can be offered again right after
-the offer that displaced it. A consumer whose leaf stops being a candidate,
-because its eligible bit is cleared, its class becomes 0, its group closes or
-its bank is blocked, leaves the offer within two cycles.
+the offer that displaced it. An offer withheld for a late return (section
+8.1) is not taken, and it stays or leaves by the same rules. A consumer whose
+leaf stops being a candidate, because its eligible bit is cleared, its class
+becomes 0, its group closes or its bank is blocked, leaves the offer within
+two cycles.
 
 8.4 Requests That Meet
 ----------------------
@@ -915,15 +962,8 @@ resource.
      - applied one after the other in arrival order; the credits are their
        saturating sum
    * - a return on the bank of this cycle's debit
-     - waits in its bank's queue. Once the return at the head of the queue
-       has been refused in 3 cycles in a row, its bank is removed from the
-       next offers and from the held offer until it issues. Each head issues
-       within 7 cycles of reaching the head of its queue, so a return with n
-       returns ahead of it in its bank's queue waits at most 7 x (n + 1)
-       cycles, counted from its accepting edge, plus one cycle for each
-       configuration access that has waited 16 cycles and issues at that
-       bank meanwhile. The bound is derived, and no measured figure is
-       given.
+     - the debit takes the bank, and the return waits in its bank's queue
+       for a later cycle, within the bound of section 8.1
    * - configuration write and debit of one word
      - applied in the order in which they reach the bank; which comes first is
        free, and both take effect

@@ -182,10 +182,14 @@ The winner is the better of the two entries by the key `{class, index[7:4]
 XOR rot[7:4]}`, which is the order of the tree, and a winner of class 0 stands
 for none. This compare lies after the registers, in the cycle in which the
 winner is used, to keep it off the path from `grp_open` through the tree
-(section 6.3). When the target and the old offer compete for the kept entry,
-the winner stays the subtree's best because the better of the two is kept.
-The other is neither offered nor the winner in the next cycle, so it enters
-the tree again.
+(section 6.3). The upper bits of `rot` are registered beside the two entries,
+and the compare uses that copy, so both entries are ranked by `rot` of the
+cycle in which they were loaded even when a take in that cycle has advanced
+`rot` since. Stage 2 orders by `rot` of its own cycle, which gives the rule of
+the Interface Description, section 8.2. When the target and the old offer
+compete for the kept entry, the winner stays the subtree's best because the
+better of the two is kept. The other is neither offered nor the winner in the
+next cycle, so it enters the tree again.
 
 The table below follows consumer X from the cycle c0 in which it is offered
 and taken. The port view of the same sequence is in the Interface
@@ -246,6 +250,14 @@ class of its leaf in every cycle, so a class change at the leaf reaches
 `offer_class` one cycle later. A new offer is loaded with the present class
 of its leaf, or with the winner's class when that leaf has just stopped being
 a candidate.
+
+`offer_valid` has a register of its own beside the offer register. It is
+loaded with the next offer's valid bit, cleared when the return queue
+withholds the next offer so that a late return gets its bank (section 2.4).
+The withhold for a take and the one for no take are both ready before
+`take_valid`, which selects between them as it does for the offer register.
+A withheld offer cannot be taken, but inside the partition it still counts
+as held, and it is kept or replaced as an offer that is not taken.
 
 No subtree winner is ever the current offer, so stage 2 masks no winner by
 index. The tree leaves out both the offered leaf, which is no candidate, and
@@ -324,37 +336,90 @@ Description, section 3.3.
 The `ret_*` port register is not clock gated and feeds one queue of 8 entries
 per bank. A return goes straight to its bank when that bank's queue is empty.
 Every bank other than the debit's can issue one return per cycle, so up to two
-returns issue per cycle with three banks. When the return at the head of a
-queue has been refused in 3 cycles in a row, because a debit took its bank,
-the queue blocks that bank from the next cycle until the head issues. The
-bank's leaves are then removed at stage 1, and so from the subtree entries
-loaded in that cycle, and from the held offer if it is on that bank. Without
-the block, traffic confined to one bank would never leave a cycle for returns
-(R2). A return that waits behind others does not raise the block while its
-bank still issues returns, so that seven candidates with at most three on one
-bank get an offer in every cycle.
+returns issue per cycle with three banks. A bank picks an operation in one
+cycle and issues its read from the read address register in the next, so the
+debit of a take in c0 is picked in c1. Below, a is a return's accepting edge
+and a + k the k-th cycle after it, in which the return has waited k cycles.
+The port register holds the return in a + 1.
 
-Debits already taken or offered still reach the bank after the block rises.
-Every head therefore issues within 7 cycles of reaching the head of its
-queue: 3 refusals, the cycle in which the registered block takes effect, at
-most two more debits and the issue. A return with n returns ahead of it in
-its bank's queue waits at most 7 x (n + 1) cycles, or about 63 cycles in the
-worst case of 8 slots and the port register. This is the bound of the
-Interface Description, section 8.4. It is derived, and no measured figure is
-given for it.
+A return that has not been picked by a + 3 is aged from a + 3 on. A bank with
+an aged return is blocked when any of the following holds:
+
+- the bank holds the cheap block. It may take it when it has spare cover, that
+  is at least two subtree winners on other banks in the cycle before, when no
+  other bank is blocked by its returns, and when no lower-numbered bank asks
+  for it in the same cycle. A blocked bank keeps the cheap block while it
+  stays aged and covered.
+- the head of its queue has been refused in 3 cycles in a row,
+- the bank is overloaded (see below),
+- one of its returns is late.
+
+The block is registered and acts from the next cycle. It removes the bank's
+leaves at stage 1, and so from the subtree entries loaded in that cycle, and
+from the held offer if it is on that bank. Without the block, traffic
+confined to one bank would never leave a cycle for returns (R2). A block
+costs a grant whenever the one candidate not yet masked sits on the blocked
+bank, as with seven candidates in one subtree, and two banks blocked at once
+can leave too few candidates to offer. A bank therefore takes the cheap block
+only with spare cover and while no other bank is blocked. Without cover, a
+bank's returns wait for a cycle without a debit until the head has been
+refused 3 times in a row, the bank is overloaded or a return is late.
+
+A return that has not been picked by a + 6 is late from a + 7 until it is
+picked. The partition withholds its next offer, whatever its bank, when in
+the next cycle some bank will have a late return behind its head, or when the
+offer of this cycle is taken on a bank whose head will then be late. Both
+conditions come from the queue's next state, so that `offer_valid` is loaded
+from a register (section 2.2). A bank whose block will then stand for the
+third cycle in a row withholds nothing, because two cycles of block already
+keep its consumers out of the offer register.
+
+Every return is therefore picked by a + 8, and its read issued by a + 9,
+unless an aged configuration access takes its bank meanwhile. Returns arrive
+at most one per cycle, so the returns ahead of a late one arrived earlier and,
+by the same bound, the last of them is picked by a + 7. In a + 8 the return
+heads its queue, and no debit or add pass takes the bank:
+
+- A debit in a + 8 would come from a take of the offer of a + 7. That offer
+  is withheld, or holds no consumer of the bank, when the return is late
+  behind another head in a + 7, or when it heads the queue after the offer
+  of a + 6 was taken on its bank. A late head that no debit keeps from the
+  bank in a + 7 is picked there, unless an add pass takes a + 7.
+- No multiply pass starts while a return waits at the bank, so an add pass
+  picked after a + 2 has been ready since a + 2 or earlier and has waited
+  behind a debit in every cycle since. The head is then refused in every
+  cycle from a + 1, so its block stands from a + 4 and no offer on the bank
+  remains from a + 6. No debit is picked from a + 7 on, so the add pass is
+  picked by a + 7 and no debit follows it in a + 8.
+
+A configuration access that has waited 16 cycles ranks above returns. It
+yields only to debits and to the add pass, and no configuration access issues
+between the two passes of a sweep entry. An aged access that takes the bank
+while a return waits delays that return by one cycle. The withhold does not
+look ahead at aged accesses, so when the access takes the cycle that a
+withheld offer kept free, the offer of that cycle is not withheld and its
+take can put one more debit on the bank. The return is then picked by a + 10
+and its read issued by a + 11. At most one aged access can do so, because
+accesses are serial and each waits 16 cycles before it ages.
+
+This is the bound of the Interface Description, section 8.1. An always-on
+assertion in `esch_part_retq` checks in every simulation that each return is
+picked by a + 9, which the case of the aged access above exceeds by a cycle
+(section 3.3). In the partition bench's `return_wait` run the longest time
+from the accepting edge to the read is 8 cycles at 192 consumers and 7 at
+320.
 
 `ret_ready` falls when the queue of any bank, with the return just accepted,
 could not take another, and the completion router, which is in order, then
 holds every completion. With one debit and one return per cycle in one
 partition, a queue of 4 entries would fill now and then and stall the
 completions, while 8 keep one completion per cycle (D4). A bank is overloaded
-when its block leaves the partition with nothing to offer (`offer_valid` at
-0), and it stays overloaded until its queue is empty. Meanwhile the bank stays
-blocked while any of its returns has waited 3 cycles, counted from the port
-register, and its queue takes only 4 returns. Traffic confined to one bank
-therefore still leaves cycles for debits and keeps the grant rates of the
-Interface Description, section 2.2, instead of turning every cycle into a
-return.
+when its block leaves the partition with nothing to offer (the offer register
+empty), and it stays overloaded until its queue is empty. Meanwhile the bank
+stays blocked while any of its returns is aged, and its queue takes only 4
+returns. Traffic confined to one bank therefore still leaves cycles for
+debits and keeps the grant rates of the Interface Description, section 2.2,
+instead of turning every cycle into a return.
 
 A configuration access uses the same pipeline and is ordered with debits,
 returns and the sweep at its bank. A word read does not write the bank, so it
@@ -362,9 +427,9 @@ can never overwrite a debit or a return. A flags write reads the word to
 recompute the class and credits-positive bit, and it sets the eligible bit in
 the write stage, in order with debits and returns. A flags read needs no bank
 and is answered from the leaves. An access that has waited 16 cycles blocks
-its bank from the offers in the same way as a refused return, and it goes ahead
-of returns. It still yields to debits already offered and to add passes of
-the sweep, and the longest wait at a bank measured under load is 21 cycles.
+its bank from the offers in the same way as a return, and it goes ahead of
+returns. It still yields to debits already offered and to add passes of the
+sweep (section 3.2).
 
 2.5 Sweep
 ---------
@@ -496,13 +561,15 @@ uses before it sets an eligible bit. Because no sweep can start before a
 consumer is eligible, the first configuration writes after a core reset find
 free banks (R4).
 
-A core reset cuts the handshake between the domains. The APB side sees the core
-reset through the synchronized core reset that also drives `STATUS` bit 0, and
-it answers at once while that is asserted. The core side keeps an armed flop
-that is set only after it has seen the request line low, so a request level
-left over from before the core reset, and not answered before it, is answered
-with an error and not performed twice. The same flop lets the core finish an
-access whose request an APB reset withdrew and drop its result.
+A core reset cuts the handshake between the domains. The APB side sees the
+core reset through the synchronized core reset that also drives bit 0 of
+`STATUS`. While that is asserted it answers every core register access at once
+with an error. It withdraws a request that is out and then waits as after an
+APB reset (below). The core side keeps an armed flop that is set only after it
+has seen the request line low, so a request level left over from before the
+core reset, and not answered before it, is answered with an error and not
+performed twice. The same flop lets the core finish an access whose request a
+reset withdrew and drop its result.
 
 The APB side can take the response on the synchronized acknowledge until it
 sees the reset, so a core reset clears the acknowledge only once the core side
@@ -513,20 +580,34 @@ so it passes no clock while the request stays high. The acknowledge, the
 response data and its error flag are therefore held through a core reset of
 any length until the core side has seen the request low. When the
 acknowledge outlives the reset, the core side then waits for the request to
-fall, as after any acknowledge.
+fall, as after any acknowledge. The acknowledge rises only while the core
+side sees the request high, and falls once it sees it low. The APB side takes
+it only for the transfer that raised the request, during that transfer's
+access phase.
 
-An APB reset withdraws the request at its first `clk_apb` edge and clears the
-command, `IND_ADDR`, `IND_WDATA_HI` and `IND_WDATA_LO` one `clk_apb` cycle
-later. The core side sees the request fall within three core cycles and
-takes a command only while it sees the request high, so it never takes a
-command that changes as long as the period of `clk_apb` is longer than three
-periods of `clk_core`. At the functional periods three core cycles take
-3.75 ns of the 5.00 ns `clk_apb` cycle, so each of the two clocks may run up
-to 14% off its rated frequency. After an APB reset, the APB side waits for
-the core's acknowledge to fall before it raises a new request, and the core
-side takes that request only once the core part of an access that the reset
-cut is done. The slave takes up an access from its access phase alone when
-the setup phase fell into the delay of the APB reset synchronizer. A fabric
+An APB reset withdraws the request at its first `clk_apb` edge. The core side
+can still take or answer the withdrawn command for three core cycles after
+that edge, two for its synchronizer and one more when the first stage resolves
+late. The command, `IND_ADDR`, `IND_WDATA_HI` and `IND_WDATA_LO` are therefore
+cleared at the second edge after the withdrawal, and they read 0 in the cycle
+before. A write to them in that cycle takes effect. The APB side raises no new
+request before the fourth edge, and only when acknowledge and busy flags
+sampled at the second edge or later show the core side idle. The core side
+raises its busy flag when it takes up a request, and drops it when the access
+is done and the request is seen low. Both rules need two `clk_apb` periods to
+be longer than three `clk_core` periods, and the Interface Description,
+section 1, gives the margin at the functional periods. In normal operation the
+command changes only with a new request, and the first write to `IND_ADDR` or
+the write data after an answer falls on the third `clk_apb` edge after the
+request falls. A withdrawn access is performed as written or not performed,
+and its result is dropped.
+
+The slave takes up an access from its access phase alone when the setup phase
+fell into the delay of the APB reset synchronizer. An answer that the slave
+gives to the cut transfer inside that delay can reach `apb_pready` while a
+transfer started at once after the release is in its setup phase.
+`apb_pready` is therefore masked while the registered bus shows a setup
+phase, so that the new transfer does not complete on that answer. A fabric
 reset affects only the bus.
 
 3.2 Configuration Access Bound
@@ -552,32 +633,36 @@ usually finds a free cycle at its bank long before it ages, because one debit
 and one return per cycle leave each of the three banks free a third of the
 time.
 
-Because an aged configuration access has priority over returns, each one that
-issues at a bank can hold the head of that bank's return queue for one cycle
-more than section 2.4 gives. The bound of the Interface Description, section
-8.4, counts these cycles.
+Because an aged configuration access ranks above returns, each one that
+issues at a bank can hold the head of that bank's return queue for one cycle.
+The return bound of section 2.4 counts this cycle.
 
 3.3 Known Limits
 ----------------
 
-The following weaknesses of the design as built are known. None of the first
-four is covered by a test.
+The following weaknesses of the design as built are known. The first two are
+not covered by a test.
 
-- The first access after a core reset can, in a narrow window, receive a
-  spurious `apb_pslverr`.
-- After an APB reset of one `clk_apb` cycle, an acknowledge that the core
-  domain gives within the delay of the APB reset synchronizer can stay up.
-  An access started at once after the release can then complete with
-  `apb_prdata` = 0 and no error, against the Interface Description, section
-  1.1. The testbench starts its first access after such a reset one
-  `clk_apb` cycle after the release.
-- A core register access after an APB reset waits for the core part of the
-  access that the reset cut. Under heavy traffic the two together may exceed
-  the access bound of the Interface Description, section 6.2. This has not
-  been measured.
-- A return's wait in its partition has no small bound, because it grows by
-  up to 7 cycles for every return ahead of it in its bank's queue (Interface
-  Description, section 8.4).
+- The withhold of section 2.4 does not look ahead at configuration accesses
+  that have waited 16 cycles. When such an access takes the bank in the cycle
+  that a withheld offer kept free for a late return, the offer of that cycle
+  can put one more debit on the bank, and the return is picked at a + 10, a
+  cycle after the bound that the assertion in `esch_part_retq` checks. The
+  case follows from the RTL and has not been seen in simulation.
+
+- A core register access after a reset that withdrew a request waits at least
+  four `clk_apb` cycles after the withdrawal, and for the core part of the cut
+  access. Under heavy traffic the two together may exceed the access bound of
+  the Interface Description, section 6.2. This has not been bounded.
+- Where the candidates sit in one partition, lean on one of its banks and
+  have every grant followed by a completion, the full rate is missed now and
+  then by a grant or two in 20,000. The partition bench's `return_wait` run
+  at 192 consumers gives 19,998 takes in 20,000 cycles for one random set of
+  24, with 9, 12 and 3 on the three banks. The top bench's `full_rate_sets`
+  run gives 19,999 grants in 20,000 cycles, with every completion, for one
+  random set at 192 consumers (8, 6 and 10 on the banks, at most 42% of the
+  grants on one bank) and one at 320 (12 of 24 on one bank). Every other set
+  of both runs gives the full rate.
 - A debit can reach the lower saturation limits of deficit or credits only
   when a configuration write races it.
 - Traffic confined to one bank reaches the half rate only when completions
@@ -595,12 +680,18 @@ four is covered by a test.
 
 A consumer picked in c0 is masked from c1 to c6 and can be offered again in
 c7, so it can be granted once in every seven cycles at most. For one grant per
-cycle, every seven consecutive grants must go to seven different consumers.
-Seven candidates are therefore the least that sustain the full rate, wherever
-they sit, also when all of them sit in one subtree of one partition, because
-the offer of the cycle after a take can be the next candidate of the taken
-consumer's subtree (section 2.2). With exactly seven, six are in flight in any
-cycle and the seventh is the offer.
+cycle, every seven consecutive grants must go to seven different consumers,
+and seven candidates are therefore the least that can sustain the full rate.
+With exactly seven, six are in flight in any cycle and the seventh is the
+offer. Seven candidates sustain it also when all of them sit in one subtree of
+one partition, because the offer of the cycle after a take can be the next
+candidate of the taken consumer's subtree (section 2.2). In the partition
+bench at 192 and 320 consumers, seven candidates in one subtree, and six in
+one subtree with the seventh in another, give 3,000 takes in 3,000 cycles.
+Seven in one subtree give 3,000 grants in 3,000 cycles in the top bench.
+Candidates of one partition that lean on one of its banks, with every grant
+followed by a completion, miss the full rate now and then, as section 3.3
+lists.
 
 4.2 Bank Load
 -------------
@@ -660,8 +751,9 @@ from its own port.
 ----------------------
 
 The three clocks are mutually asynchronous. Every crossing is a level through
-`esch_sync`: a reset, the request or acknowledge of the register handshake, or
-the core reset status. The uncertainties used in both modes are listed below.
+`esch_sync`: a reset, the request, acknowledge or busy flag of the register
+handshake, or the core reset status. The uncertainties used in both modes are
+listed below.
 
 .. list-table:: Clock uncertainty
    :header-rows: 1
@@ -689,10 +781,13 @@ and SLVT, with SLVT at most 32% of all cells. The modes are `func` and
 6.2 Port Budgets
 ----------------
 
-Every functional port is registered next to it, and its budget counts from the
-mean clock arrival at the port registers. The clock tree's insertion delay does
-not enter it. The inside share of each interface, after the uncertainty and,
-for inputs, a register setup of 30 ps, is shown below.
+Every functional port is registered next to it. The one exception is
+`apb_pready`, whose register is masked by the registered `apb_psel` and
+`apb_penable` in a single AND gate before the pin (section 3.1). A port's
+budget counts from the mean clock arrival at the port registers, and the clock
+tree's insertion delay does not enter it. The inside share of each interface,
+after the uncertainty and, for inputs, a register setup of 30 ps, is shown
+below.
 
 .. list-table:: Inside share of the top-level port budgets
    :header-rows: 1
