@@ -319,15 +319,17 @@ FINAL_CHECKS := scan-shift scan-shift-case measure measure-cases flat-timing \
                 check-flat-timing-cases check-floorplan check-chains-cts \
                 check-chains-cts-cases handoff-case
 PART_SIGNOFF_JOBS ?= 4
+# SIGNOFF_ARGS=--record renews runs/signoff.csv with the figures of the run
+SIGNOFF_ARGS ?=
 signoff:
 	@$(MAKE) --no-print-directory part-abstract
 	@status=0; mkdir -p $(BUILD)/signoff; part_log=$(BUILD)/signoff/$(PART).log; \
-	signoff run signoff/$(PART).toml -j $(PART_SIGNOFF_JOBS) > $$part_log 2>&1 & part_run=$$!; \
+	signoff run signoff/$(PART).toml -j $(PART_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $$part_log 2>&1 & part_run=$$!; \
 	$(MAKE) --no-print-directory handoff || build=failed; \
 	wait $$part_run || status=1; \
 	cat $$part_log; \
 	[ -z "$$build" ] || { echo "signoff: the top's build or the hand-off failed"; exit 1; }; \
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for target in $(FINAL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target SCAN_SHIFT_STAGE=6_final \
 	    CLOCK_PART_ODB=$(PART_OUT)/6_final.odb CLOCK_PART_SPEF=$(PART_OUT)/6_final.spef \
