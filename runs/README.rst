@@ -555,6 +555,28 @@ every routed partition.
      - 0 (router)
      - 22,974
      - 3,126
+   * - r37
+     - esch_part, Release 1.5
+     - 3c7d108 (make part-abstract, then make signoff SIGNOFF_ARGS=--record, into an empty build folder)
+     - whole sign-off run (FAIL on clocks; OPEN on electrical, ir and mutants)
+     - +19.4 ps
+     - 0
+     - +14.2 ps (FF)
+     - 0
+     - 0 (router)
+     - 37,803
+     - 4,837
+   * - r37
+     - esch_top, Release 1.5
+     - 3c7d108 (make signoff SIGNOFF_ARGS=--record; the top's sign-off run again whole after the disk filled)
+     - whole sign-off run (FAIL on levels; OPEN on mutants)
+     - +29.9 ps
+     - 0
+     - +5.7 ps (FF)
+     - 0
+     - 0 (router)
+     - 22,405
+     - 3,090
    * - r06
      - mutants, both levels
      - c899fb7
@@ -654,6 +676,10 @@ The records:
   partition's outline at global placement, both levels built with the
   repaired offer loop, the return queue's new block and the register
   crossings, and their sign-off runs.
+- r37_release_1_5.rst: Release 1.5, the return queue's variants on the
+  partition bench, both levels built with the restored return bound, the
+  offer order by the loading rot and the register handshake, and their
+  sign-off runs.
 
 The layout pictures in img/ are drawn by `make pictures` (scripts
 layout_boxes.tcl and layout_picture.py) from the placed databases of r11
@@ -661,8 +687,8 @@ layout_boxes.tcl and layout_picture.py) from the placed databases of r11
 r15 (esch_top_final.png), r17 (esch_top_final_r17.png), r19
 (esch_top_final_r19.png), r21 (esch_top_final_r21.png), r27
 (esch_top_final_r27.png), r30 (esch_top_final_r30.png), r33
-(esch_top_final_r33.png), r35 (esch_top_final_r35.png) and r36
-(esch_top_final_r36.png). The drop maps
+(esch_top_final_r33.png), r35 (esch_top_final_r35.png), r36
+(esch_top_final_r36.png) and r37 (esch_top_final_r37.png). The drop maps
 are drawn by scripts/ir_map.py from the sign-off command's voltage files of
 r09, r11, r14, r16 and r19 (partition) and r15, r17 and r19 (top) (VDD left, VSS right, blue at no drop to red at the level's share,
 white above it).
