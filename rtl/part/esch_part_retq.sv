@@ -51,6 +51,10 @@ module esch_part_retq
   logic [BANKS-1:0]    room;
   logic [BANKS-1:0]    aged;
   logic [BANKS-1:0]    hold;
+  logic [BANKS-1:0]    want;
+  logic [BANKS-1:0]    cheap;
+  logic [BANKS-1:0]    block_1;
+  logic [BANKS-1:0]    settled_next;
 
   assign accept       = ret_valid & ret_ready;
   assign arrival_bank = BANK_W'(ret_index % INDEX_W'(BANKS));
@@ -275,9 +279,6 @@ module esch_part_retq
   // other banks, because two banks blocked at once can leave too few
   // candidates to offer. A bank keeps its cheap block while it is aged and
   // spare, and the lowest bank wins when several ask in one cycle.
-  logic [BANKS-1:0] want;
-  logic [BANKS-1:0] cheap;
-
   assign want = aged & spare;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_cheap
@@ -290,9 +291,6 @@ module esch_part_retq
   end
 
   // The block acts on stage 1, whose entries reach the offer a cycle later.
-  logic [BANKS-1:0] block_1;
-  logic [BANKS-1:0] settled_next;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_ready <= 1'b0;
