@@ -150,8 +150,12 @@ The floorplan check of the cell summary stopped `make measure` at the
 partition; the top's summary, the drop sum, the clock power and the bus
 hold were run on their own on the same databases (`make -o
 measure-summary-part measure-summary-top`, `make -k measure-ir
-measure-clock-power measure-bus-hold`). The bad-input cases of the checks
-ran and failed as they must.
+measure-clock-power measure-bus-hold`). The floorplan check passes both
+levels at their placed stage (the partition at 58.1%); on the clock-tree
+database it fails the partition's utilization (60.5%), so `make
+check-chains-cts` fails, with its chain items passing. The bad-input cases
+of scan shift, the measurements, flat timing, the chain checks and the
+hand-off manifest ran and failed as they must.
 
 
 Not run
